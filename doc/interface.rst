@@ -228,8 +228,10 @@ data stream holds data only, and each sector's metadata travels on ``mdi`` and `
 
 Sectors follow each other with no gap, so a sector may start and end anywhere in a beat. Output beats are packed,
 so every output beat of a command carries 64 bytes except its last one and a residue beat (see eviction). A
-command whose last beat ends inside a sector has a length error; its partial sector is passed unchanged (no PI
-inserted, checked or removed) and flagged.
+command whose last beat ends inside a sector has a length error. Its partial sector is processed as far as its
+bytes go (a PI whose covered bytes were all sent is inserted or checked, received PI bytes are removed by a strip),
+and the command's last output byte is flagged. In the separate layout the source sends no metadata for a partial
+sector.
 
 Reference field and checks
 --------------------------
@@ -255,8 +257,8 @@ source must keep these rules, which the testbench asserts.
    not been sent completely, the source sends only beats of those commands. The block holds such a sector's last
    output beat until its PI is checked and cannot evict that command, so any other command would wait for ever.
 3. Separate layout: each sector's metadata is sent on ``mdi`` in whole sectors, in the order in which the sectors'
-   last data beats are sent, across all commands, and the source never waits for a data transfer before sending
-   metadata that comes earlier in this order.
+   last data beats are sent, across all commands. The source never holds back a data beat until later metadata has
+   been accepted, and never holds back metadata until a later data beat has been accepted.
 
 A beat that breaks rule 1 (no open command and ``in_first`` = 0), and a first beat for a tag that is already open,
 is a protocol error. The beat is consumed and produces no output, a status word with the protocol bit is returned
@@ -270,11 +272,13 @@ different commands interleave in the order in which they were processed. ``out_e
 carries the last byte of an output sector that had an enabled check fail (not escaped), and on a command's last
 beat when it ends inside a sector. In the separate layout a sector's last byte is its last data byte.
 
-The block has one beat of latency budget per pipeline stage. With ``out_ready`` held at 1 and the expansion buffer
-empty, a beat leaves 11 cycles after its transfer into the block, and the second output beat made by inserting a PI
-leaves 12 cycles after. A stripped sector's last output beat that waits for its PI leaves at most 12 cycles after
-the transfer of the beat that completes the PI. After ``out_ready`` has been low, ingress leaves gaps until the
-expansion buffer is empty, and the limit of 12 cycles then holds again.
+Latency is counted from the transfer of the input beat that carries an output byte (or, for a stripped sector's
+last output beat that waits for its PI, the input beat that completes the PI) to the transfer of the output beat
+that carries it. With ``out_ready`` held at 1, every output beat leaves at most 12 cycles after its input beat. A
+beat leaves after 11 cycles when nothing is ahead of it in the expansion buffer, and the second output beat made
+from one input beat (an inserted PI, or a held beat released) leaves after 12. Ingress leaves a gap in the input
+wherever a following beat would otherwise have to wait more, and after ``out_ready`` has been low it leaves gaps
+until the expansion buffer is empty, so that the limit holds again.
 
 Streams and eviction
 --------------------
@@ -291,8 +295,8 @@ Separate metadata
 
 ``mdi`` words carry each sector's metadata bytes in order, eight to a word, and a sector's metadata starts in a new
 word, so a sector uses ``ceil(n/8)`` words for ``n`` bytes (none for ``n`` = 0). Unused bytes of a sector's last
-word are ignored on ``mdi`` and zero on ``mdo``. ``mdi_tag`` must equal the sector's command tag. A mismatch is
-reported as a protocol error in that command's status and the sector is flagged.
+word are ignored on ``mdi`` and zero on ``mdo``. ``mdi_tag`` must equal the sector's command tag. A mismatch flags
+the sector, is logged as a protocol error and sets the protocol bit of the command's status.
 
 The block holds a sector's last data beat at ingress until all of that sector's metadata words are in the incoming
 buffer. The incoming buffer takes up to 288 words (32 in flops, 256 in SRAM) ahead of their data. Metadata that is
@@ -304,7 +308,8 @@ Status
 ------
 
 One status word is returned for each command, after its last beat has been processed, in the order of those last
-beats. Protocol errors and refused setups return a status word of their own in the same order.
+beats. Protocol errors and refused setups return a status word of their own in the same order, and both are
+logged as protocol errors.
 
 .. list-table:: ``sts_data``
    :header-rows: 1
@@ -431,8 +436,11 @@ Each reset is synchronized, on assertion and on release, by a two-flop synchroni
 - ``reg_rst_n`` resets both halves of the register handshake only. Traffic, formats and the log are untouched.
 
 Either reset must be held low for at least 20 ns (four ``reg_clk`` periods), which covers two synchronizer stages,
-the clock-gate latch and one reset cycle in the slower clock. From two ``clk`` cycles after ``rst_n`` falls until
-the core can accept again, ``in_ready``, ``cmd_ready`` and ``mdi_ready`` are 0, and ``out_valid``, ``sts_valid``
-and ``mdo_valid`` are 0. The readies rise within 8 ``clk`` cycles after the synchronized release. No register
-access completes while either reset is asserted. A request in progress when a reset asserts is abandoned with
-``reg_ack`` low; if ``reg_req`` is still high when both resets have ended, it is served as a new request.
+the clock-gate latch and one reset cycle in the slower clock. Every ready and valid output, and ``reg_ack``, is
+the output of its register ANDed with the inverse of its domain's synchronized reset, so it is 0 in every cycle in
+which that reset acts, and no transfer is taken into logic that is being reset. The synchronized core reset acts
+from the second or third ``clk`` edge after ``rst_n`` falls until the second or third edge after it rises. The
+readies rise within 8 ``clk`` cycles after that. A register access in progress when either synchronized reset acts
+is abandoned with ``reg_ack`` low, and a write may or may not have taken effect (every register write is
+idempotent, so the master repeats it). If ``reg_req`` is still high when both resets have ended, it is served as a
+new request. Contexts in SRAM keep their contents through a reset.

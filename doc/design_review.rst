@@ -1,0 +1,116 @@
+=======================
+Betony-PI design review
+=======================
+
+The plan of Betony-PI was reviewed before design work by working concrete cases through it: area and pins
+against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row is a failing case that the review showed, with the fix that the design took and the test or
+run that covers it. R1 to R14 are the findings on the plan, and R15 to R19 were found when the ports and the
+pipeline stages were specified. A test named ``+test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 33 22
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R1. A 512+8 extended command in generate pauses after 57 beats and is evicted. Its 56-byte residue,
+       pending PI bytes and error summary do not fit the resume row, so its output comes out short or its status
+       misses an error.
+     - serious
+     - The residue leaves as a short beat, with ``out_end`` valid on every beat. The error summary is packed
+       into the resume row. A stream with a held beat is never evicted.
+     - ``+test=eviction``
+   * - R2. In check and strip, a sector's last output beat leaves before the later beat that carries its PI is
+       checked, so its error flag has nowhere to go.
+     - serious
+     - A hold slot in each stream keeps that beat until the check. Its latency counts from the beat that
+       completes the PI. The source may not pause between a stripped sector's data and its PI.
+     - ``+test=errors`` and the source-rule assertion
+   * - R3. With ``mdo_ready`` or ``sts_ready`` low the outgoing metadata or the status words overflow, and a
+       check has nothing to compare when ``mdi`` lags.
+     - serious
+     - Ingress credits cover both queues. A sector's last data beat waits at ingress for its metadata, and the
+       source rules bound the lead and lag.
+     - ``+test=stalls``
+   * - R4. 512+64 separate at full rate needs a write and a read of each single-port metadata macro in every
+       cycle, which halves throughput.
+     - serious
+     - Flop queues carry metadata that moves in step with its data, and the macro holds only the overflow.
+     - ``+test=workload``
+   * - R5. After ``out_ready`` is low for 4 cycles, one beat in and one out per cycle never drains the
+       expansion buffer, and every later beat takes 16 cycles or more.
+     - serious
+     - After a stall ingress leaves gaps until the expansion buffer is empty.
+     - ``+test=stalls``
+   * - R6. At a core reset the stage enables drop, so flops behind clock gates never see their synchronous
+       reset and keep stale or unknown values.
+     - serious
+     - The gate wrapper ORs the reset into the enable, and the minimum reset length counts the gate's latch.
+     - Four-state reset simulation, reset runs
+   * - R7. An ``rst_n`` pulse shorter than a ``reg_clk`` period during a register write is never seen by the
+       ``reg_clk`` half, so the write repeats or stale data is acknowledged.
+     - serious
+     - Each reset is synchronized into both domains and clears both halves of the handshake. The minimum
+       length is 20 ns.
+     - Reset runs
+   * - R8. A beat with ``in_first`` = 0 for a tag that was never started restores an unwritten resume row, and
+       after a core reset leftover beats restore stale state.
+     - serious
+     - A 2,048-bit command state cleared by ``rst_n`` marks open tags. Such beats, and a start on an open tag,
+       are consumed, flagged and logged as protocol errors.
+     - ``+test=protocol``, reset runs
+   * - R9. The first floorplan did not fit. Its centre band was 96% full, a resume block left 1.6 um beside the
+       keep-out, and the south macro row used the whole edge.
+     - serious
+     - A floorplan study with a region table at about 70% or less, interior macro groups, a south pin window
+       and no macro within the eastern 5% and 5 um.
+     - First placement, floorplan check
+   * - R10. ``in_end[5:0]`` cannot express a last beat of 64 bytes.
+     - minor
+     - The value 0 stands for 64, on input and output.
+     - ``+test=formats``
+   * - R11. A keep-out placed by query at a third of the width moves 5 um in the revised outline.
+     - minor
+     - Absolute coordinates from the base outline, used by both.
+     - Floorplan check, both outlines
+   * - R12. The first-error log can record a later sector's tag error ahead of an earlier sector's guard error.
+     - minor
+     - The log is written at stage 11, in port order.
+     - ``+test=errors``
+   * - R13. A registered ready can still accept a beat at the edge where the reset first acts.
+     - minor
+     - Ready and valid outputs are gated by the synchronized reset, so they are 0 in the cycle before that edge.
+     - Reset runs
+   * - R14. The third finishing cycle (``x^-128`` then ``x^-256``) is estimated at 774 ps in LVT against
+       678 ps.
+     - minor
+     - Radix-4 steps or SLVT cells in the finishing unit.
+     - Placed timing of the finishing stages
+   * - R15. Every stream holds a stripped sector waiting for its PI, and the next beat belongs to another
+       command. Ingress blocks on it and the PIs can never arrive.
+     - serious
+     - A source rule forbids that beat (Betony-PI interface, Data beats, rule 2).
+     - Source-rule assertion in every run, ``+test=eviction``
+   * - R16. A reset synchronizer output that asserts asynchronously reaches live synchronous logic, so it can
+       split a register write or drop ``in_ready`` at any point in a cycle.
+     - serious
+     - Assertion is synchronized too, and the minimum reset length counts it.
+     - Reset runs
+   * - R17. An eviction between the two beats of a PI split across beats loses the partial comparison.
+     - serious
+     - The comparison state is kept in the guard field of the resume row.
+     - ``+test=eviction``
+   * - R18. The order of separate metadata between interleaved commands is undefined, so metadata can meet the
+       wrong sector or wait for data that waits for it.
+     - serious
+     - Metadata goes in whole sectors, in the order of the sectors' last data beats (Betony-PI interface, Data
+       beats, rule 3).
+     - ``+test=formats``, ``+test=stalls``
+   * - R19. With 12 stages, the second output beat made by an inserted PI leaves 13 cycles after its input
+       beat.
+     - serious
+     - A normal beat takes 11 cycles.
+     - Latency checks in ``+test=formats`` and ``+test=stalls``

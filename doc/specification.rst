@@ -1,0 +1,819 @@
+=======================
+Betony-PI specification
+=======================
+
+Design
+======
+
+Betony-PI inserts, checks and strips NVMe protection information (PI) on a 512-bit data stream at one beat
+per cycle. An SSD controller has one instance for each direction. On host writes it generates PI for data that
+arrives without it, or checks the PI that the host sent. On host reads it checks the stored PI and then strips
+it or passes it on. The block is one flat level, ``betony_pi``, in ASAP7 at 678 ps (1.475 GHz), with 30 SRAM
+macros. Its ports and registers, and everything observable at them, are specified in Betony-PI interface.
+
+Data enters on the west edge in 64-byte beats, each carrying the tag of its command. A command's context is
+written beforehand through the command port on the north edge and is read from the context memory when the
+command's first beat arrives. The beat guard generator computes masked CRCs over every beat. A stream
+accumulator, one for each command in flight, folds them into the running guard of the command's current sector
+and keeps its reference-tag counter. The guard finishing unit turns the result into the sector's guard, then
+compares the received PI or forms a new one. The byte-realignment shifter inserts or removes PI bytes and packs
+each command's output into full beats, which leave on the east edge with an error flag on the last beat of a
+failing sector. Each command returns a status word on the north edge, where separate metadata also enters and
+leaves on its own 64-bit streams. The register port on the south edge runs on its own clock and gives access
+to the LBA-format table and the first-error log.
+
+Up to ``STREAMS`` commands are in flight at once, interleaved beat by beat at full rate. A further command takes
+the stream of the least recently used command, whose state is saved in the resume memory and restored when
+that command continues.
+
+Formats and operations
+======================
+
+Sector formats
+--------------
+
+A command's format is one of the 16 entries of the LBA-format table, selected by the context. A sector has S
+data bytes (512 or 4,096) and M metadata bytes (0 to 64). The PI is 8 bytes with the 16-bit guard and 16 bytes
+with the 64-bit guard. It sits at the metadata offset O given by the context, so O = 0 places it first in the
+metadata and O = M - P places it last. The guard covers the S data bytes followed by the O metadata bytes ahead
+of the PI, in both layouts. This follows the end-to-end data protection section of the NVM Command Set
+Specification for PI that sits last in metadata longer than the PI.
+
+In the extended layout each sector's metadata follows its data in the data stream, and sectors follow each
+other without gaps, so a sector may start and end anywhere in a beat. In the separate layout the data stream
+holds data only. Since S is a multiple of 64 and every beat but a command's last carries 64 bytes, every sector
+boundary then falls on a beat boundary. The sector's metadata arrives on ``mdi`` and is taken with the sector's
+last data beat. The field positions, the ``FORMAT`` register and the byte counts of each layout are given in
+Betony-PI interface, Formats and PI layout and Sector layout in the byte stream.
+
+Operations
+----------
+
+The context selects one of four operations.
+
+Generate
+   The input carries no PI. The block computes the guard over the covered bytes and inserts a PI with the
+   guard, the context's application tag and the sector's expected reference field. This serves host writes
+   from a host that does not send PI.
+
+Check and pass
+   The input carries PI. The block checks each enabled field and passes the data unchanged. This serves host
+   writes with PI and host reads to a host that takes PI.
+
+Check and strip
+   As check and pass, but the PI is removed from the output. This serves host reads to a host that does not
+   take PI.
+
+Pass
+   Data and metadata pass unchanged with no checks.
+
+Any command is treated as pass when its format has PI disabled or too little metadata to hold
+the PI at its offset, as Betony-PI interface, Formats and PI layout states. The status word reports the
+operation as executed.
+
+Guard computation
+=================
+
+Polynomials
+-----------
+
+The 16-bit guard is the T10 CRC-16 with polynomial 0x8BB7, and the 64-bit guard is the NVMe CRC-64 with
+polynomial 0xAD93D23594C93659. Their initial values, reflection and final XOR are given in Betony-PI interface,
+Formats and PI layout. Both are computed for every beat, and the command's format selects one.
+
+Zero extension
+--------------
+
+The guard is computed so that the one-cycle loop of each accumulator contains only a fixed matrix. Let crc(B)
+be the raw CRC (zero initial value, no final XOR) of a 64-byte beat B in which masked bytes count as zero. The
+beat guard generator computes it for two masks of each beat, in both polynomials, over three pipeline stages.
+The head tree keeps bytes 0 to e-1, where a covered segment ends after byte e-1 (e from 1 to 64). The tail tree
+keeps bytes k to 63, where a segment starts at byte k, and keeps the whole beat (k = 0) for a segment that
+continues through it. Leading zero bytes do not change a raw CRC, so the tail tree's result is the raw CRC of
+bytes k to 63 alone.
+
+With S the running state of a stream, a beat updates the accumulator in one of three ways.
+
+* A segment that continues through the whole beat gives ``S' = S·x^512 ⊕ crc(tail)``.
+* A segment that starts at byte k gives ``S' = T[k] ⊕ crc(tail)``, where ``T[k]`` is the initial value times
+  ``x^(8(64-k))``. ``T`` is a 64-entry constant table for each polynomial. The CRC-16 table is all zeros,
+  because that guard starts from zero.
+* A segment that ends after byte e-1 gives ``H = S·x^512 ⊕ crc(head) = G·x^(8(64-e))``, where G is the guard
+  of the sector before the final XOR.
+
+A sector is at least 512 bytes, so at most one covered segment ends and at most one starts in any beat, and a
+segment that starts in a beat cannot end in it. A beat may end one segment through the head tree and start the
+next through the tail tree. Because seeding uses a table and the end value keeps its factor, no variable shift
+enters the loop. The loop holds the fixed ``x^512`` matrix, the XOR and a select.
+
+Guard finishing
+---------------
+
+At most one segment ends in any beat, so a single finishing pipeline in stages 8 to 10 serves every stream. It
+removes the factor ``x^(8(64-e))`` from H by multiplying with ``x^(-8d)``, d = 64 - e, in a log-structured
+shifter of constant matrices, one step for each binary digit of d (``x^-8`` up to ``x^-256``), two steps in
+each of the three cycles. Where the third cycle does not close in LVT cells, it uses radix-4 steps (``x^-8``,
+``x^-32`` and ``x^-128`` raised to a power of 0 to 3, one step per cycle) or SLVT cells, decided by the placed
+timing. The final XOR is applied after the shift. The result is compared with the received guard, or placed in
+the PI that is formed.
+
+In the separate layout with O greater than 0, the covered metadata is folded in at the sector's last data beat.
+That beat ends the data part with e = 64, and the O covered metadata bytes enter the tail tree in the same beat
+at bytes 0 to O-1 of a 64-byte window. The tail tree is otherwise idle in that beat, because the next sector
+starts with the next beat. The fold gives ``H2 = H·x^512 ⊕ crc(window) = G·x^(8(64-O))``, which is finished as
+above with e = O.
+
+Reference and application tags
+------------------------------
+
+Each stream keeps a reference-tag counter for its command. It starts from the seed in the context and adds one
+for each sector in the low W - T bits of the W-bit reference field, where W is 32 or 48 and T is the
+storage-tag width (taken as W when larger). The upper T bits, the storage tag, stay as in the seed. After a
+restore the counter is rebuilt from the seed and the sectors done. The expected field and the three checks are
+defined in Betony-PI interface, Reference field and checks.
+
+The application tag compare takes the received tag, the context's tag and its mask, and reports a difference in
+any bit that the mask selects. A received application tag of 0xFFFF is the escape value. It turns off every
+check of that sector, the guard check included. Each check is reported only when the
+context enables it. The three results (guard, application tag, reference tag) set the output sector's error
+flag and are accumulated into the stream's 3-bit error summary, which feeds the status word.
+
+A PI may be split across two beats of its command, with beats of other commands between them. The stream then
+keeps the comparison state between the two beats, as described under Streams.
+
+Pipeline
+========
+
+Stages
+------
+
+The pipeline has 11 stages of one cycle each. It never stalls as a whole. Backpressure acts only at ingress,
+so no enable fans out across the datapath. A beat that is transferred in at edge t is loaded into stage n at
+edge t + n - 1, sits in the output registers after edge t + 10, and leaves at edge t + 11 when ``out_ready`` is
+1 and the expansion buffer is empty.
+
+.. list-table:: Pipeline stages, for a beat transferred in at edge t
+   :header-rows: 1
+   :widths: 8 22 56 14
+
+   * - Stage
+     - Unit
+     - Work
+     - Loaded at
+   * - 1
+     - command ingress
+     - Input registers at the west pins, with a skid register behind the registered ``in_ready``.
+     - t
+   * - 2
+     - command ingress
+     - Tag lookup over the streams, command state, allocation and eviction, context and resume reads issued,
+       metadata words taken from the incoming buffer.
+     - t + 1
+   * - 3
+     - command ingress
+     - SRAM read data, format entry, segment positions and byte masks, PI bytes extracted, the beat's
+       descriptor registered.
+     - t + 2
+   * - 4 to 6
+     - beat guard generator
+     - Masked CRC trees, head and tail, both polynomials.
+     - t + 3 to t + 5
+   * - 7
+     - stream accumulators
+     - One-cycle update of the stream's guard state.
+     - t + 6
+   * - 8 to 10
+     - guard finishing
+     - Byte shift, metadata fold, final XOR, PI compare and PI formation.
+     - t + 7 to t + 9
+   * - 11
+     - realignment and egress
+     - Insert or strip, packing with the stream's residue, hold slot, error flags, status, first-error log,
+       output registers loaded when the expansion buffer is empty.
+     - t + 10
+
+The descriptor registered at stage 3 travels beside the guard path through stages 4 to 10 in clock-gated
+registers and meets the guard results at stage 11.
+
+The context read must fit inside the latency. It is issued in stage 2 and the macro's read data arrive within
+stage 3, where the format lookup and the position logic use them before the stage-3 registers. The macro view
+gives 0.218 ns from clock to read data, 0.240 ns with the 10% derate on SRAM timing, which leaves about 0.42 ns
+of the 678 ps cycle, less setup uncertainty, for wire and logic. This figure rests on a typical-only SRAM view
+and is an estimate.
+
+Latency
+-------
+
+The latency limit is 12 cycles from a beat's entry to its exit when there is no backpressure. The
+pipeline uses 11 because one input beat can make two output beats. Inserting a PI adds 8 or 16 bytes, so a full
+input beat that holds an insertion point and meets a residue of at least 64 - P bytes in its stream completes
+two output beats in one stage-11 cycle. The east port passes one beat per cycle, so the second beat leaves one
+cycle after the first, 12 cycles after its input beat. With a 12-stage pipeline it would leave after 13. With
+``out_ready`` held at 1 and the expansion buffer empty, a beat therefore leaves 11 cycles after its transfer and
+the second beat made by an inserted PI 12 cycles after.
+
+The same cycle serves a held stripped beat (see Streams). It is released in stage 11 of the beat that completes
+its PI and leaves ahead of that beat's own output, because it comes first in the command's byte order. It
+therefore leaves at most 12 cycles after the transfer of that beat, even when both leave in the same stage-11
+cycle.
+
+An extra output beat uses a port slot that no input beat freed, so ingress leaves one cycle without a transfer
+for each one. Until that gap reaches the port, each following beat waits one cycle in the expansion buffer and
+leaves 12 cycles after its transfer, which is still the limit. The limit holds only while at most one extra beat
+is outstanding. Ingress must therefore not accept a beat that can make two output beats while an earlier extra
+beat has not yet been matched by a gap. Because ``in_ready`` is registered, this decision for a transfer has to
+be made one cycle before it, from the streams that can make an extra beat with their next beat.
+
+Streams
+=======
+
+Stream state
+------------
+
+A stream holds one command in flight: its context fields, sector offset, sectors done, reference-tag counter,
+guard state, error summary, an output residue of up to 63 bytes, a hold slot of one beat and a pending
+sector-end flag. ``STREAMS`` sets the number of streams. It is planned as 8, with a range of 2 to 12, and is set
+at the first synthesis (see Size).
+
+The guard state of a stream is a 64-bit field with two meanings. While the sector's covered bytes are open it
+holds the running guard. After they end it holds the PI comparison state, which keeps the results of the PI
+fields already received and enough of a field split between beats to finish its compare and the escape rule.
+That state is what survives when the PI is split across two beats, whether or not the stream is evicted between
+them. Its encoding is defined with the accumulator's RTL.
+
+Allocation
+----------
+
+At stage 2 a beat's tag is compared with the tags of all streams. A beat whose command has a stream uses it. A
+command's first beat, or a later beat of a command that has no stream, takes a free stream. The first beat
+reads the context row. A later beat reads the context row and the resume row, and the stream is restored from
+them (see Restore).
+
+Eviction
+--------
+
+When no stream is free, the victim is the least recently used stream, counted by the last beat that used it,
+among those whose command has no beat in the pipeline, no held beat and no pending sector end. Eviction takes
+one cycle, in which ingress holds the waiting beat. In that cycle the victim's resume row is written and a flush
+descriptor enters the pipeline, which sends the victim's residue out as a short beat with ``out_end`` giving its
+byte count. The waiting beat takes the stream in the next cycle.
+
+If every stream has a beat in the pipeline, the waiting beat stays at ingress until one drains, within 10
+cycles. If every stream holds a stripped sector whose PI has not arrived, no stream can drain until beats of
+those commands arrive, and they cannot pass the waiting beat. Betony-PI interface, Data beats, rule 2, forbids
+the source to send such a beat, and the testbench asserts the rule.
+
+Hold slot
+---------
+
+In check and strip with the extended layout and the PI last in the metadata, the output sector ends where its PI
+begins, so the output byte that carries the error flag can be ready before the PI is checked. When the output beat
+holding that byte is complete before the check, it waits in the stream's hold slot. When it is not yet complete,
+the stream keeps a pending sector-end flag instead. Either is resolved by the check result of the beat that
+completes the PI, at its stage 11. Neither can be saved in the resume row, so a stream with a held beat or a
+pending sector end is never a victim.
+
+Restore
+-------
+
+The first beat after a restore loads the stream from the resume row before use. It restores the guard field,
+the sector offset, the sectors done and the error summary, and rebuilds the reference-tag counter. Whether the
+guard field holds a running guard or a PI comparison state follows from the sector offset, which shows whether
+the covered bytes have ended. The context fields are reloaded from the context row. A command evicted in one
+cycle can be restored in the next, and the restore then reads the row that the eviction has just written.
+
+Flow control
+============
+
+Credits
+-------
+
+A beat cannot be stopped once it is in the pipeline, so ingress accepts a beat only when every queue behind the
+pipeline has room for what it and all beats already in stages 1 to 11 can produce.
+
+* The expansion buffer, with the output skid and output registers (130 beats), must have room for two beats for
+  each of those beats, plus two for a flush.
+* The outgoing metadata buffer must have room for one sector's words (up to 8) for each of those beats.
+* The status queue must have room for one word for each of those beats. ``cmd_ready`` is low unless the status
+  queue can also take the word of a refused setup.
+
+In the separate layout a sector's last data beat also waits at ingress until all of the sector's metadata words
+are in the incoming buffer.
+
+Separate metadata
+-----------------
+
+Each metadata buffer holds 32 words in flops and 256 in its SRAM macro. The flop queue carries metadata that
+moves in step with its data at up to 8 words per cycle. The macro holds only what overflows the flops, and
+alternates between a write cycle and a read cycle, so it delivers half a word per cycle. Metadata more than 32
+words ahead of its data passes through the macro, and a format that needs more than half a word per cycle runs
+below full rate until the lead is back within the flops.
+
+Metadata arrives in whole sectors, in the order of the sectors' last data beats across all commands, as Betony-PI
+interface, Data beats, rule 3, requires. The words at the head of the incoming buffer therefore always belong to
+the next sector whose last data beat will arrive. That beat waits at ingress for them, and the source sends them
+without waiting for any data transfer, so a lag never deadlocks. Metadata may lead by up to 288 words. Beyond that
+``mdi_ready`` falls, and the data that the waiting metadata belongs to must still be sent, so the source must not
+hold data back until later metadata has been accepted. Each incoming word is kept with its tag until its sector's
+last data beat takes it, and each outgoing word with its command's tag.
+
+Gaps
+----
+
+Ingress leaves a cycle without a transfer for each extra output beat, as described under Latency. After
+egress backpressure, beats have collected in the expansion buffer. When ``out_ready`` returns to 1, ingress
+leaves gaps until the buffer is empty, each gap letting one more beat leave than enter. The latency of beats
+accepted before the buffer is empty exceeds 11 cycles. Once it is empty, the latency limits of Betony-PI
+interface, Egress, hold again.
+
+Memories
+========
+
+Organisation
+------------
+
+All macros are single-port ASAP7 fakeram views. Their Liberty is typical-only, so every timing figure through
+them is an estimate and carries a 10% derate. The context and resume memories are banked by tag, with the bank
+at ``tag[10:8]`` and the row at ``tag[7:0]``. The SRAMs are instantiated behind one wrapper for each macro type.
+``fakeram7_64x256`` has a simulation model of its own, because the kit ships none.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 16 14 34 36
+
+   * - Memory
+     - Organisation
+     - Macros
+     - Row
+   * - Contexts
+     - 2,048 x 128
+     - 8 ``fakeram_256x128``, one for each bank
+     - ``cmd_data[116:0]`` of the tag's last accepted setup. The tag itself is the address, and bits 127:117
+       are unused.
+   * - Resume state
+     - 2,048 x 96
+     - 8 ``fakeram_256x64`` (bits 63:0) and 8 ``fakeram7_256x32`` (bits 95:64), one of each for each bank
+     - See the resume row below.
+   * - Incoming metadata
+     - 256 x 64
+     - 1 ``fakeram_256x64``
+     - One metadata word.
+   * - Outgoing metadata
+     - 256 x 64
+     - 1 ``fakeram_256x64``
+     - One metadata word.
+   * - Expansion buffer
+     - 128 x 512
+     - 4 ``fakeram7_64x256``, two banks of two side by side
+     - One beat's data. Banks alternate by entry.
+
+.. list-table:: Resume row
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 95:93
+     - Error summary: guard, application tag, reference tag.
+   * - 92:77
+     - Sectors done.
+   * - 76:64
+     - Sector offset, in bytes of the input sector.
+   * - 63:0
+     - Guard field: the running guard while the covered bytes are open, the PI comparison state after they end.
+
+Access
+------
+
+No macro is accessed twice in one cycle.
+
+* A context macro is written by a setup and read by a first beat or a restore. At most one beat is in stage 2 in
+  any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
+  beat waits one cycle at ingress.
+* A resume macro is written by an eviction and read by a restore. An eviction takes a cycle of its own, so the
+  two never meet.
+* A metadata macro alternates between write and read cycles. The flop queues take the traffic that moves at
+  full rate.
+* The expansion buffer takes up to two writes and one read in a cycle. Two beats written together go to
+  consecutive entries and so to different banks. When the read falls on a bank that is also being written, a
+  small flop buffer holds the write until the bank is free.
+
+Command state and protocol errors
+=================================
+
+A 2,048-bit command state in flops records which tags have an open command, from the first beat to the last. It is
+cleared by ``rst_n``, so no resume row written before a reset can be restored after it. A beat with ``in_first`` =
+0 whose tag has no open command, and a first beat for a tag that is open, are protocol errors. Such a beat is
+consumed at stage 2, passes the pipeline as an error descriptor, produces no output, and returns a status word
+with the protocol bit. The first-error log records it at stage 11. An open command of that tag carries on
+unaffected.
+
+A setup for an open tag is refused. The outcomes of every case in which two requests meet on one resource are
+given in Betony-PI interface, Where requests meet.
+
+Resets
+======
+
+Synchronization
+---------------
+
+The block has two resets, both active low and asynchronous at the pins. ``rst_n`` resets the core and
+``reg_rst_n`` the register port. Each is synchronized on assertion and on release by two flops in each clock
+domain, which gives four synchronizers: ``rst_n`` into ``clk`` and into ``reg_clk``, and ``reg_rst_n`` into
+``clk`` and into ``reg_clk``. Every flop that a reset clears takes it as a synchronous reset from its domain's
+synchronizer. No ASAP7 scan flop has an asynchronous reset, and no synchronizer output reaches logic
+asynchronously, so a reset always acts at a clock edge. It cannot split a register write or make a ready output
+fall part-way through a cycle. Both clocks must run while a reset is asserted. In ``test_mode`` the
+synchronizers are bypassed.
+
+Each ready output (``in_ready``, ``cmd_ready``, ``mdi_ready``) and each valid output (``out_valid``,
+``sts_valid``, ``mdo_valid``) is its register gated by the inverted synchronized core reset. It is therefore 0
+in the cycle before the first edge at which the reset acts, so no transfer completes at an edge where the logic
+behind the port is reset. ``reg_ack`` is gated in the same way by both resets as synchronized into ``reg_clk``.
+
+Minimum length
+--------------
+
+Either reset must be held low long enough to act in every flop of both domains before it is released. Counted
+in the slower clock, ``reg_clk`` at 5 ns, that takes up to one period for the first synchronizer stage to sample
+the asynchronous fall, one for the second stage, one for the clock-gate latch to pass the enable that the reset
+forces, and one edge at which the gated flops take the reset. The minimum is four periods, 20 ns. In ``clk`` the
+same four steps take 2.7 ns, so ``reg_clk`` sets the length for both resets.
+
+One domain alone
+----------------
+
+``rst_n`` alone clears the core, as listed in Betony-PI interface, Resets. Through its ``reg_clk`` synchronizer
+it also clears the ``reg_clk`` half of the register handshake, so a register access in flight is abandoned in
+both halves. The ``reg_clk`` domain holds no other state, and the register port is usable again once both
+synchronizers have released.
+
+``reg_rst_n`` alone clears both halves of the register handshake and nothing else. Data, command, status and
+metadata traffic carries on, and the format table and the error log keep their contents. A write that reached
+the ``clk`` domain before the reset acted there may have been performed even though it is never acknowledged.
+Every register write is idempotent, so the master repeats an abandoned write.
+
+Clock gating
+============
+
+Every group of registers with a common enable sits behind one clock gate, instantiated in the RTL through the
+wrapper ``betony_clock_gate``. The groups are these.
+
+* The registers of a pipeline stage, enabled by the stage's valid.
+* The state of a stream, enabled by its update.
+* The output registers of a memory, enabled by its read.
+
+Inside the wrapper the domain's synchronized reset is ORed into the enable, so gated flops see clock edges while
+the reset acts and take their synchronous reset. The gate's latch adds one cycle between a change of enable and
+its effect, which the minimum reset length counts. ``test_mode`` drives the gate's test pin and holds every gate
+open in scan shift.
+
+Modes and scan
+==============
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation, with the clocks and budgets of Clocking.
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift from the tester. Both clocks run at 10 ns, every gate is open and the reset synchronizers are
+       bypassed.
+
+Every flop is a scan flop. The flops are swapped for their scan versions after the floorplan, and the 16 chains
+(``scan_in[15:0]``, ``scan_out[15:0]``) are stitched by location after global placement. The flops clocked by
+``reg_clk`` form chain 15, so no chain changes clock domain, and chains 0 to 14 share the ``clk`` flops in
+balanced lengths. The chain lengths follow from the flop count of the first synthesis.
+
+Clocking
+========
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Clock
+     - Mode
+     - Period
+     - Use
+   * - ``clk``
+     - ``func``
+     - 678 ps
+     - Everything except the ``reg_clk`` half of the register handshake.
+   * - ``reg_clk``
+     - ``func``
+     - 5.0 ns
+     - Register port handshake, asynchronous to ``clk``.
+   * - both
+     - ``shift``
+     - 10.0 ns
+     - Scan shift from the tester.
+
+Clock uncertainty is 20 ps for setup and 8 ps for hold in both modes. Timing is checked at the SS corner (0.63 V,
+100 C) and the FF corner, with a 5% on-chip variation derate on cells and nets. The SRAM views are typical-only,
+so their delays and checks carry a 10% derate.
+
+The only functional crossing between ``clk`` and ``reg_clk`` is the register handshake. Request and acknowledge
+pass through two-flop synchronizers, and address, write data and read data stay stable while the synchronized
+handshake qualifies them. Each crossing is therefore bounded by one ``clk`` period, and its hold is not timed.
+The reset pins are bounded the same way up to their synchronizers.
+
+Port budgets
+------------
+
+Each edge has one external delay, which applies to every port on that edge in both directions. It is counted
+from the mean arrival of the port's clock at the block's registers, so the insertion delay of the block's clock
+tree neither adds to nor takes from the budget, and only the skew of a port register from the mean does. Every
+interface is registered at the pins on both sides, so the block's share covers one register, the wire to the
+pin and that skew. The share below is the period less the external delay and the setup uncertainty.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 12 36 12 20 20
+
+   * - Edge
+     - Ports
+     - Clock
+     - External delay
+     - Block's share
+   * - west
+     - ``in_*``
+     - ``clk``
+     - 305 ps
+     - 353 ps
+   * - east
+     - ``out_*``
+     - ``clk``
+     - 270 ps
+     - 388 ps
+   * - north
+     - ``cmd_*``, ``sts_*``, ``mdi_*``, ``mdo_*``
+     - ``clk``
+     - 340 ps
+     - 318 ps
+   * - south
+     - ``reg_*``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.98 ns
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 340 ps
+     - 318 ps
+   * - south
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - 340 ps
+     - 4.64 ns
+
+In ``shift`` every port has 3.0 ns each way against the 10 ns clock, which leaves the block 6.98 ns.
+
+Size
+====
+
+The size is set by the number of stream accumulators. The planned figures are below.
+
+.. list-table:: Planned cells
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - Unit
+     - Function
+     - Cells
+   * - command ingress and context fetch
+     - Command port, context writes, command state, tag lookup, allocation, eviction, context and resume reads,
+       segment positions, credits
+     - 11,000
+   * - beat guard generator
+     - Head and tail CRC trees in both polynomials, three stages
+     - 22,000
+   * - stream accumulators
+     - Running guard, reference-tag counter, tag compares, error summary, residue and hold slot
+     - 5,000 each
+   * - guard finishing
+     - Byte shift, metadata fold, PI compare and PI formation
+     - 12,000
+   * - byte-realignment shifter
+     - PI insert and strip, output packing
+     - 6,000
+   * - egress
+     - Expansion buffer control, output skid registers, metadata flop queues, status return
+     - 6,000
+   * - register port
+     - Handshake, LBA-format table, first-error log
+     - 3,000
+
+The total is 60,000 + 5,000 x ``STREAMS`` cells, so 100,000 at the planned 8 and 70,000 at 2, about a third
+less. The block's estimate is 80,000 cells, which these figures reach at ``STREAMS`` = 4. The first synthesis
+sets ``STREAMS`` within 2 to 12 to come nearest 80,000 cells, and the planned figures are corrected here if the
+design is still off with it set. Nothing is added or removed to reach a size. Sign-off fits about 110,000
+synthesized cells in one level, so a first synthesis above that allows ``STREAMS`` below its range.
+
+.. list-table:: Measured size
+   :header-rows: 1
+   :widths: 22 12 16 18 16 16
+
+   * - Run
+     - ``STREAMS``
+     - Cells
+     - Cell area (um2)
+     - Mean cell (um2)
+     - SLVT share
+   * - First synthesis
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+
+The row is filled from the first synthesis run.
+
+Floorplan
+=========
+
+Macro area
+----------
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 22 30 10 18 20
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - contexts
+     - 8
+     - 16.72 x 84.0
+     - 11,235.84
+   * - ``fakeram_256x64``
+     - resume, metadata
+     - 10
+     - 16.72 x 42.0
+     - 7,022.40
+   * - ``fakeram7_256x32``
+     - resume
+     - 8
+     - 8.36 x 42.0
+     - 2,808.96
+   * - ``fakeram7_64x256``
+     - expansion buffer
+     - 4
+     - 33.25 x 46.8
+     - 6,224.40
+   * - total
+     -
+     - 30
+     -
+     - 27,291.60
+
+Utilization
+-----------
+
+Utilization is the standard-cell and tap area divided by the core area less the macros and the keep-out. It is
+measured on the placed netlist with scan flops, before the clock tree and repair.
+
+Outline
+-------
+
+The outline is a rectangle of about 1.6:1, long east-west. Two outlines are delivered from one netlist. The
+revised outline removes the eastern 5% of the base die's width. It is fixed at RTL freeze so that the revised
+outline starts at 64% utilization, and the base outline is wider by that strip.
+
+With A the cell and tap area, the revised core area is ``A / 0.64 + 27,291.6 + 144`` um2, the last term being the
+keep-out. For a base die W wide and H high with W = 1.6 H and a core margin m on every side, the revised core is
+``(0.95 W - 2m)(H - 2m)``. The planning figures below take A as 80,000 cells of 0.19 um2 on average, with m = 0.
+Each micrometre of core margin adds about 1.7 um to H. The final outline is computed the same way from the cell
+and tap area of the first placement and the floorplan script's core margin.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Figure
+     - Planning value
+     - Final
+   * - Cell and tap area A
+     - 15,200 um2
+     - pending, first placement at RTL freeze
+   * - Revised core area
+     - 51,186 um2
+     - pending, first placement at RTL freeze
+   * - Die height H
+     - 183.5 um
+     - pending, first placement at RTL freeze
+   * - Base die width W
+     - 293.6 um
+     - pending, first placement at RTL freeze
+   * - Revised die width 0.95 W
+     - 278.9 um
+     - pending, first placement at RTL freeze
+   * - Removed strip 0.05 W
+     - 14.7 um
+     - pending, first placement at RTL freeze
+   * - Base core area
+     - 53,880 um2
+     - pending, first placement at RTL freeze
+   * - Base utilization
+     - 57.5%
+     - pending, first placement at RTL freeze
+
+The macros take 51% of the base core and 53% of the revised core. The revised outline's aspect is 1.52:1. No
+region of the floorplan starts above about 70%, which allows 6 points of spread over the revised average.
+
+Macro placement
+---------------
+
+Macros take half the core, and the context macros are 84 um tall. Rows of macros along the two long edges, with
+their pin channels, would leave too little height for the datapath, so part of the memory sits in interior
+groups with logic on their pin sides. Long buses cross macros on M5 to M7, which the fakeram views leave free.
+The arrangement comes from a floorplan study at the first synthesis, with a table of regions, their cells and
+their utilization, judged by the first placement's congestion map and picture. It keeps these rules.
+
+* The input registers and the guard generator sit against the west pins with no macro between them.
+* The context and resume macros sit as address-matched banks within one register stage of wire of the tag
+  lookup.
+* The expansion buffer sits by the egress logic and the east pins, and the metadata buffers between the
+  finishing unit and their north pins.
+* Macros are placed R0 or MY, in back-to-back pairs where both pin sides face logic, and are found by query in
+  the floorplan script.
+* No macro lies in the eastern 5% of the base die or within 5 um of the revised east edge, which keeps every
+  macro west of 0.95 W - 5 um (273.9 um at the planning size).
+
+Keep-out
+--------
+
+The process and thermal monitor of the level above needs a 12 x 12 um keep-out, centred a third of the base
+die's width from the west edge and at mid-height, at (97.9, 91.8) um for the planning outline. Its absolute
+coordinates are fixed from the base outline and used unchanged in the revised one, where it sits 35% of the
+width from the west. It gets a hard placement blockage and routing blockages on M1 to M4, and no power shape
+below M5 enters it. It lies across the path from the guard generator to the accumulators, so the floorplan keeps
+logic rows open on both sides of it.
+
+Pins
+----
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 10 40 10 16 24
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+     - Placement
+   * - west
+     - ingress data (``in_*``)
+     - 533
+     - M4 and M6
+     - Most of the edge.
+   * - east
+     - egress data (``out_*``)
+     - 534
+     - M4 and M6
+     - Move with the edge in the revised outline, keeping order and spacing.
+   * - north
+     - command, status, metadata in and out (``cmd_*``, ``sts_*``, ``mdi_*``, ``mdo_*``)
+     - 334
+     - M5 and M7
+     - West of 0.95 W.
+   * - south
+     - register port, clocks, resets, test (``reg_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``,
+       ``scan_*``, ``test_mode``)
+     - 121
+     - M5 and M7
+     - In a window where their wires reach logic without long runs over SRAMs, west of 0.95 W.
+
+Adjacent pins alternate between the two layers of their edge. The west pins over most of 183.5 um give one pin
+about every 0.69 um on each layer, some 14 M4 tracks or 11 M6 tracks apart. West, north and south pins keep their
+coordinates in the revised outline.
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along the rows, straps on M5 and M6, with the M5 straps crossing the macros'
+M4 supply stripes, straps on M7, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. No power
+shape below M5 enters the keep-out. Signals route on M1 to M7.
+
+IR drop
+-------
+
+Static IR drop is held to 3% of the supply on each rail at this level. The drop of the chip's grid above adds to
+it, so the chip's limit is shared between the two levels and this level's share is the 3%. The analysis feeds
+each rail at points on the M9 straps at the pitch of the chip's grid, not along whole straps. Each macro counts
+1.5 mW, and the cells take their power from the activity of the sustained workload run.
