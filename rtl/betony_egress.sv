@@ -1,0 +1,303 @@
+module betony_egress (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          test_mode,
+  input  logic [1:0]    beat_valid,
+  input  logic [1023:0] beat_data,
+  input  logic [21:0]   beat_tag,
+  input  logic [1:0]    beat_first,
+  input  logic [1:0]    beat_last,
+  input  logic [11:0]   beat_end,
+  input  logic [1:0]    beat_error,
+  output logic          out_valid,
+  input  logic          out_ready,
+  output logic [511:0]  out_data,
+  output logic [10:0]   out_tag,
+  output logic          out_first,
+  output logic          out_last,
+  output logic [5:0]    out_end,
+  output logic          out_error,
+  output logic [7:0]    occupancy,
+  output logic          empty
+);
+
+  // a beat is {tag, first, last, end, error, data}
+  localparam int SIDE = 20;
+  localparam int BEAT = SIDE + 512;
+
+  logic [BEAT-1:0] beat [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_beat
+    assign beat[i] = {beat_tag[11*i +: 11], beat_first[i], beat_last[i], beat_end[6*i +: 6],
+                      beat_error[i], beat_data[512*i +: 512]};
+  end
+
+  logic [1:0] beat_count;
+
+  assign beat_count = 2'(beat_valid[0]) + 2'(beat_valid[1]);
+
+  // state
+  logic            skid_valid;
+  logic [BEAT-1:0] skid_beat;
+  logic            read_valid;
+  logic [BEAT-1:0] read_beat;
+  logic [BEAT-1:0] out_beat;
+  logic [7:0]      allocated;
+  logic [7:0]      unread;
+  logic [6:0]      write_entry;
+  logic [6:0]      read_entry;
+  logic            read_issued;
+  logic [6:0]      issued_entry;
+
+  // output registers and skid register, filled in order from the bypass or the read register
+  logic       pop;
+  logic       stay;
+  logic [1:0] room;
+  logic       path_empty;
+  logic [1:0] bypass_count;
+  logic       read_move;
+  logic [1:0] arrive_count;
+  logic       out_load;
+  logic       skid_load;
+  logic       out_valid_next;
+  logic       skid_valid_next;
+
+  assign pop = out_valid && out_ready;
+  assign stay = out_valid && !pop;
+  assign room = 2'd2 - 2'(stay) - 2'(skid_valid);
+  assign path_empty = allocated == 8'd0;
+  assign bypass_count = !path_empty ? 2'd0 : (beat_count < room ? beat_count : room);
+  assign read_move = read_valid && room != 2'd0;
+  assign arrive_count = read_move ? 2'd1 : bypass_count;
+  assign out_load = !stay && (skid_valid || arrive_count != 2'd0);
+  assign skid_load = stay || skid_valid ? arrive_count != 2'd0 : arrive_count == 2'd2;
+  assign out_valid_next = stay || skid_valid || arrive_count != 2'd0;
+  assign skid_valid_next = 3'(stay) + 3'(skid_valid) + 3'(arrive_count) >= 3'd2;
+
+  logic [BEAT-1:0] first_arrival;
+
+  assign first_arrival = read_move ? read_beat : beat[0];
+
+  logic out_clk;
+  logic skid_clk;
+
+  betony_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  betony_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_beat <= skid_valid ? skid_beat : first_arrival;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= stay || skid_valid ? first_arrival : beat[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  assign {out_tag, out_first, out_last, out_end, out_error, out_data} = out_beat;
+
+  // beat 0 takes entry write_entry and beat 1 the next one, in alternate banks. Side fields and
+  // bank write registers are loaded whether or not the beat bypasses, so that out_ready reaches
+  // only pointers and flags; an entry left behind by a bypassed beat 0 is skipped.
+  logic       first_buffered;
+  logic       second_buffered;
+  logic [1:0] sram_count;
+  logic       skip_entry;
+  logic [6:0] second_entry;
+
+  assign first_buffered = beat_valid[0] && bypass_count == 2'd0;
+  assign second_buffered = beat_valid[1] && bypass_count != 2'd2;
+  assign sram_count = 2'(first_buffered) + 2'(second_buffered);
+  assign skip_entry = !first_buffered && second_buffered;
+  assign second_entry = write_entry + 7'd1;
+
+  // side fields of the buffered beats
+  logic [SIDE-1:0] side_entry [128];
+
+  for (genvar e = 0; e < 128; e++) begin : g_side
+    logic            write_here;
+    logic            gated_clk;
+    logic [SIDE-1:0] side;
+
+    assign write_here = (beat_valid[0] && write_entry == e) || (beat_valid[1] && second_entry == e);
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_here),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      side <= (write_entry[0] == e[0]) ? beat[0][BEAT-1:512] : beat[1][BEAT-1:512];
+    end
+
+    assign side_entry[e] = side;
+  end
+
+  // bank write registers, the flop buffer that lets a read and a write meet on one bank
+  logic [1:0]    write_pending;
+  logic [1:0]    read_bank;
+  logic [1:0]    write_bank;
+  logic [1:0]    bank_load;
+  logic [1:0]    bank_new;
+  logic [5:0]    pending_row [2];
+  logic [6:0]    pending_entry [2];
+  logic [511:0]  pending_data [2];
+  logic [11:0]   bank_address;
+  logic [1023:0] bank_write_data;
+  logic [1023:0] bank_read_data;
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic         gated_clk;
+    logic [6:0]   entry;
+    logic [511:0] data;
+
+    // beat 0 lands in the bank of write_entry, beat 1 in the other
+    assign bank_load[b] = (beat_valid[0] && write_entry[0] == b) || (beat_valid[1] && write_entry[0] != b);
+    assign bank_new[b] = write_entry[0] == b ? first_buffered : second_buffered;
+    assign write_bank[b] = write_pending[b] && !read_bank[b];
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_load[b]),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry <= write_entry[0] == b ? write_entry : second_entry;
+      data <= write_entry[0] == b ? beat_data[511:0] : beat_data[1023:512];
+    end
+
+    assign pending_entry[b] = entry;
+    assign pending_data[b] = data;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pending[b] <= 1'b0;
+      end else begin
+        write_pending[b] <= (write_pending[b] && !write_bank[b]) || bank_new[b];
+      end
+    end
+
+    assign pending_row[b] = pending_entry[b][6:1];
+    assign bank_address[6*b +: 6] = read_bank[b] ? read_entry[6:1] : pending_row[b];
+    assign bank_write_data[512*b +: 512] = pending_data[b];
+  end
+
+  // reads: the next unread entry once it is in its bank, with a place kept for it among the
+  // output, skid and read registers. A read yields to a pending write of its bank, so that the
+  // write register is always free for the next beat and no late beat_valid reaches the banks.
+  logic       read_possible;
+  logic       read_conflict;
+  logic       read_go;
+  logic       read_room;
+  logic [2:0] occupied;
+
+  assign read_possible = unread != 8'd0
+                      && !(write_pending[read_entry[0]] && pending_entry[read_entry[0]] == read_entry);
+  assign read_conflict = write_pending[read_entry[0]];
+  // out_ready comes late from the east pins, so it enters the read decision last
+  assign occupied = 3'(out_valid) + 3'(skid_valid) + 3'(read_valid) + 3'(read_issued);
+  assign read_room = occupied <= 3'd2 || (out_valid && occupied == 3'd3 && out_ready);
+  assign read_go = read_possible && read_room && !read_conflict;
+  assign read_bank[0] = read_go && !read_entry[0];
+  assign read_bank[1] = read_go && read_entry[0];
+
+  betony_expansion u_expansion (
+    .clk             (clk),
+    .bank_enable     (read_bank | write_bank),
+    .bank_write      (write_bank),
+    .bank_address    (bank_address),
+    .bank_write_data (bank_write_data),
+    .bank_read_data  (bank_read_data)
+  );
+
+  // read register, loaded straight from the bank that was read
+  logic read_clk;
+
+  betony_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_beat <= {side_entry[issued_entry], issued_entry[0] ? bank_read_data[1023:512] : bank_read_data[511:0]};
+  end
+
+  // occupancy counts the output and skid registers as full while the expansion path holds beats,
+  // because beats that arrive then must all go into the memory, which has 128 entries
+  logic [7:0] allocated_next;
+  logic [7:0] occupancy_next;
+
+  assign allocated_next = allocated + 8'(sram_count) - 8'(read_move);
+  assign occupancy_next = allocated_next == 8'd0 ? 8'(out_valid_next) + 8'(skid_valid_next) : allocated_next + 8'd2;
+
+  // pointers and counts
+  always_ff @(posedge clk) begin
+    issued_entry <= read_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_issued <= 1'b0;
+      read_valid <= 1'b0;
+      allocated <= '0;
+      unread <= '0;
+      write_entry <= '0;
+      read_entry <= '0;
+      occupancy <= '0;
+      empty <= 1'b1;
+    end else begin
+      read_issued <= read_go;
+      read_valid <= read_issued || (read_valid && !read_move);
+      allocated <= allocated_next;
+      unread <= unread + 8'(sram_count) - 8'(read_go);
+      if (skip_entry) begin
+        write_entry <= write_entry + 7'd2;
+        read_entry <= write_entry + 7'd1;
+      end else begin
+        write_entry <= write_entry + 7'(sram_count);
+        read_entry <= read_entry + 7'(read_go);
+      end
+      occupancy <= occupancy_next;
+      empty <= allocated_next == 8'd0 && !skid_valid_next;
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    assert (reset !== 1'b0 || beat_valid != 2'b10)
+      else $error("egress: beat 1 pushed without beat 0");
+    assert (reset !== 1'b0 || 9'(allocated) + 9'(sram_count) <= 9'd128)
+      else $error("egress: expansion buffer overflow");
+  end
+
+endmodule

@@ -1,0 +1,286 @@
+module betony_mdi_buffer (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_mode,
+  input  logic         mdi_valid,
+  output logic         mdi_ready,
+  input  logic [63:0]  mdi_data,
+  input  logic [10:0]  mdi_tag,
+  output logic [511:0] head_words,
+  output logic [87:0]  head_tags,
+  output logic [5:0]   count,
+  input  logic [3:0]   pop_count
+);
+
+  // words travel as {tag, data}
+  localparam int WORD = 75;
+
+  // port registers, reloaded every cycle
+  logic            pin_valid;
+  logic [WORD-1:0] pin_word;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= mdi_valid && mdi_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_word <= {mdi_tag, mdi_data};
+  end
+
+  // state
+  logic [4:0]      head;
+  logic [4:0]      tail;
+  logic [2:0]      landing_count;
+  logic [1:0]      landing_head;
+  logic [1:0]      landing_tail;
+  logic [WORD-1:0] landing_word [4];
+  logic [8:0]      ram_count;
+  logic [7:0]      ram_write_pointer;
+  logic [7:0]      ram_read_pointer;
+  logic            read_issued;
+  logic            refill_valid;
+  logic [WORD-1:0] refill_word;
+  logic [1:0]      in_flight;
+
+  assign in_flight = 2'(read_issued) + 2'(refill_valid);
+
+  // one word enters the flop queue per cycle, the oldest waiting one
+  logic            room;
+  logic            ram_idle;
+  logic            write_refill;
+  logic            write_landing;
+  logic            write_pin;
+  logic            queue_write;
+  logic [WORD-1:0] queue_word;
+  logic [WORD-1:0] landing_first;
+  logic            ram_read;
+  logic            ram_write;
+
+  assign landing_first = landing_word[landing_head];
+  assign room = count != 6'd32 || pop_count != 4'd0;
+  assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
+  assign write_refill = refill_valid;
+  assign write_landing = ram_idle && landing_count != 3'd0 && room && !ram_write;
+  assign write_pin = ram_idle && landing_count == 3'd0 && pin_valid && room;
+  assign queue_write = write_refill || write_landing || write_pin;
+
+  // the choice of word rests on flops alone; the late pop_count only enables the write
+  always_comb begin
+    if (refill_valid) begin
+      queue_word = refill_word;
+    end else if (landing_count != 3'd0) begin
+      queue_word = landing_first;
+    end else begin
+      queue_word = pin_word;
+    end
+  end
+
+  // overflow memory; a refill read is issued whenever room for it is reserved in the flop queue,
+  // and a write only while the queue is full. Writing whenever the memory was not reading would
+  // keep words going through it at half rate for as long as the port stays busy.
+  // Neither depends on pop_count, so the late pop never reaches the memory pins.
+  logic        queue_full;
+  logic        spill;
+  logic [63:0] ram_read_data;
+
+  assign queue_full = 7'(count) + 7'(in_flight) >= 7'd32;
+  assign ram_read = ram_count != 9'd0 && !queue_full;
+  assign spill = queue_full && (!ram_idle || landing_count >= 3'd2);
+  assign ram_write = landing_count != 3'd0 && spill && ram_count != 9'd256;
+
+  betony_sram_256x64 u_ram (
+    .clk        (clk),
+    .enable     (ram_read || ram_write),
+    .write      (ram_write),
+    .address    (ram_write ? ram_write_pointer : ram_read_pointer),
+    .write_data (landing_first[63:0]),
+    .read_data  (ram_read_data)
+  );
+
+  // tags of the words in the overflow memory
+  logic [10:0] ram_tags [256];
+  logic [10:0] issued_tags [16];
+  logic [3:0]  issued_group;
+
+  for (genvar i = 0; i < 256; i++) begin : g_ram_tag
+    logic        gated_clk;
+    logic [10:0] tag;
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ram_write && ram_write_pointer == i),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      tag <= landing_first[WORD-1:64];
+    end
+
+    assign ram_tags[i] = tag;
+  end
+
+  // refill pipeline, memory output registered first; the tag is chosen in two steps of 16,
+  // one in each cycle of the memory read
+  for (genvar g = 0; g < 16; g++) begin : g_issued_tag
+    always_ff @(posedge clk) begin
+      issued_tags[g] <= ram_tags[{4'(g), ram_read_pointer[3:0]}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_group <= ram_read_pointer[7:4];
+    refill_word <= {issued_tags[issued_group], ram_read_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_issued <= 1'b0;
+      refill_valid <= 1'b0;
+      ram_count <= '0;
+      ram_write_pointer <= '0;
+      ram_read_pointer <= '0;
+    end else begin
+      read_issued <= ram_read;
+      refill_valid <= read_issued;
+      ram_count <= ram_count + 9'(ram_write) - 9'(ram_read);
+      ram_write_pointer <= ram_write_pointer + 8'(ram_write);
+      ram_read_pointer <= ram_read_pointer + 8'(ram_read);
+    end
+  end
+
+  // landing queue between the port and the overflow memory
+  logic landing_push;
+  logic landing_pop;
+
+  assign landing_push = pin_valid && !write_pin;
+  assign landing_pop = write_landing || ram_write;
+
+  for (genvar i = 0; i < 4; i++) begin : g_landing
+    always_ff @(posedge clk) begin
+      if (landing_push && landing_tail == i) begin
+        landing_word[i] <= pin_word;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      landing_count <= '0;
+      landing_head <= '0;
+      landing_tail <= '0;
+    end else begin
+      landing_count <= landing_count + 3'(landing_push) - 3'(landing_pop);
+      landing_head <= landing_head + 2'(landing_pop);
+      landing_tail <= landing_tail + 2'(landing_push);
+    end
+  end
+
+  // ready stays low while the landing queue could not take every word already accepted
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mdi_ready <= 1'b0;
+    end else begin
+      mdi_ready <= 4'(landing_count) + 4'(pin_valid) + 4'(mdi_ready) < 4'd4;
+    end
+  end
+
+  // flop queue, eight banks of four rows; entry 8r+b is row r of bank b
+  logic [WORD-1:0] queue_entry [32];
+
+  for (genvar i = 0; i < 32; i++) begin : g_queue
+    logic            gated_clk;
+    logic [WORD-1:0] word;
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_write && tail == i),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= queue_word;
+    end
+
+    assign queue_entry[i] = word;
+  end
+
+  // one-hot selects for the head words, registered from the next head pointer so that the head
+  // words come through two AND-OR levels instead of a decoded 32-way choice
+  logic [4:0]      head_next;
+  logic [3:0]      row_select [8];
+  logic [7:0]      bank_select [8];
+  logic [WORD-1:0] bank_word [8];
+
+  assign head_next = head + 5'(pop_count);
+
+  for (genvar b = 0; b < 8; b++) begin : g_head_bank
+    logic [1:0] row_next;
+
+    assign row_next = head_next[4:3] + 2'(b < head_next[2:0]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        row_select[b] <= 4'b0001;
+      end else begin
+        row_select[b] <= 4'b0001 << row_next;
+      end
+    end
+
+    always_comb begin
+      bank_word[b] = '0;
+      for (int r = 0; r < 4; r++) begin
+        bank_word[b] = bank_word[b] | ({WORD{row_select[b][r]}} & queue_entry[8*r + b]);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_head_word
+    logic [WORD-1:0] word;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bank_select[j] <= 8'b1 << j;
+      end else begin
+        bank_select[j] <= 8'b1 << 3'(head_next[2:0] + 3'(j));
+      end
+    end
+
+    always_comb begin
+      word = '0;
+      for (int b = 0; b < 8; b++) begin
+        word = word | ({WORD{bank_select[j][b]}} & bank_word[b]);
+      end
+    end
+
+    assign head_words[64*j +: 64] = word[63:0];
+    assign head_tags[11*j +: 11] = word[WORD-1:64];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      head <= head_next;
+      tail <= tail + 5'(queue_write);
+      count <= count + 6'(queue_write) - 6'(pop_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (reset !== 1'b0 || (pop_count <= 4'd8 && 6'(pop_count) <= count))
+      else $error("metadata in: pop of %0d words with %0d held", pop_count, count);
+    assert (reset !== 1'b0 || !(landing_push && !landing_pop && landing_count == 3'd4))
+      else $error("metadata in: landing queue overflow");
+  end
+
+endmodule

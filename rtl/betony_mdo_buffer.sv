@@ -1,0 +1,223 @@
+module betony_mdo_buffer (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_mode,
+  input  logic [3:0]   push_count,
+  input  logic [511:0] push_words,
+  input  logic [10:0]  push_tag,
+  output logic [5:0]   free_words,
+  output logic         mdo_valid,
+  input  logic         mdo_ready,
+  output logic [63:0]  mdo_data,
+  output logic [10:0]  mdo_tag
+);
+
+  // words travel as {tag, data}
+  localparam int WORD = 75;
+
+  // state
+  logic [4:0]      push_head;
+  logic [4:0]      push_tail;
+  logic [5:0]      push_held;
+  logic [2:0]      output_count;
+  logic [1:0]      output_head;
+  logic [1:0]      output_tail;
+  logic [WORD-1:0] output_word [4];
+  logic [8:0]      ram_count;
+  logic [7:0]      ram_write_pointer;
+  logic [7:0]      ram_read_pointer;
+  logic            read_issued;
+  logic            refill_valid;
+  logic [WORD-1:0] refill_word;
+  logic [1:0]      in_flight;
+  logic [WORD-1:0] push_first;
+
+  assign in_flight = 2'(read_issued) + 2'(refill_valid);
+
+  // push queue, eight banks of four rows so that eight words land through one rotation
+  logic [WORD-1:0] push_entry [32];
+
+  for (genvar b = 0; b < 8; b++) begin : g_push_bank
+    logic [2:0]      offset;
+    logic            write_bank;
+    logic [1:0]      row;
+    logic [WORD-1:0] word;
+
+    assign offset = 3'(b) - push_tail[2:0];
+    assign write_bank = 4'(offset) < push_count;
+    assign row = push_tail[4:3] + 2'(b < push_tail[2:0]);
+    assign word = {push_tag, push_words[64*offset +: 64]};
+
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      logic            gated_clk;
+      logic [WORD-1:0] data;
+
+      betony_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_bank && row == r),
+        .reset     (1'b0),
+        .test_mode (test_mode),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        data <= word;
+      end
+
+      assign push_entry[8*r + b] = data;
+    end
+  end
+
+  assign push_first = push_entry[push_head];
+
+  // the oldest pushed word goes straight to the output queue while the memory is idle. A refill
+  // read is issued whenever room for it is reserved in the output queue, and a write only while
+  // that queue is full, so that words stop going through the memory once the port drains it.
+  logic ram_idle;
+  logic output_full;
+  logic move_direct;
+  logic ram_read;
+  logic ram_write;
+  logic push_pop;
+
+  assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
+  assign output_full = 3'(output_count) + 3'(in_flight) >= 3'd4;
+  assign move_direct = ram_idle && push_held != 6'd0 && !output_full;
+  assign ram_read = ram_count != 9'd0 && !output_full;
+  assign ram_write = output_full && push_held != 6'd0 && ram_count != 9'd256;
+  assign push_pop = move_direct || ram_write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_head <= '0;
+      push_tail <= '0;
+      push_held <= '0;
+      free_words <= 6'd32;
+    end else begin
+      push_head <= push_head + 5'(push_pop);
+      push_tail <= push_tail + 5'(push_count);
+      push_held <= push_held + 6'(push_count) - 6'(push_pop);
+      free_words <= free_words - 6'(push_count) + 6'(push_pop);
+    end
+  end
+
+  // overflow memory; a refill read wins over a write, and is issued only with room reserved
+  logic [63:0] ram_read_data;
+
+  betony_sram_256x64 u_ram (
+    .clk        (clk),
+    .enable     (ram_read || ram_write),
+    .write      (ram_write),
+    .address    (ram_write ? ram_write_pointer : ram_read_pointer),
+    .write_data (push_first[63:0]),
+    .read_data  (ram_read_data)
+  );
+
+  logic [10:0] ram_tags [256];
+  logic [10:0] issued_tags [16];
+  logic [3:0]  issued_group;
+
+  for (genvar i = 0; i < 256; i++) begin : g_ram_tag
+    logic        gated_clk;
+    logic [10:0] tag;
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ram_write && ram_write_pointer == i),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      tag <= push_first[WORD-1:64];
+    end
+
+    assign ram_tags[i] = tag;
+  end
+
+  // refill pipeline, memory output registered first; the tag is chosen in two steps of 16,
+  // one in each cycle of the memory read
+  for (genvar g = 0; g < 16; g++) begin : g_issued_tag
+    always_ff @(posedge clk) begin
+      issued_tags[g] <= ram_tags[{4'(g), ram_read_pointer[3:0]}];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_group <= ram_read_pointer[7:4];
+    refill_word <= {issued_tags[issued_group], ram_read_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_issued <= 1'b0;
+      refill_valid <= 1'b0;
+      ram_count <= '0;
+      ram_write_pointer <= '0;
+      ram_read_pointer <= '0;
+    end else begin
+      read_issued <= ram_read;
+      refill_valid <= read_issued;
+      ram_count <= ram_count + 9'(ram_write) - 9'(ram_read);
+      ram_write_pointer <= ram_write_pointer + 8'(ram_write);
+      ram_read_pointer <= ram_read_pointer + 8'(ram_read);
+    end
+  end
+
+  // output queue ahead of the port registers
+  logic output_push;
+  logic output_pop;
+
+  assign output_push = move_direct || refill_valid;
+  assign output_pop = output_count != 3'd0 && (!mdo_valid || mdo_ready);
+
+  for (genvar i = 0; i < 4; i++) begin : g_output
+    always_ff @(posedge clk) begin
+      if (output_push && output_tail == i) begin
+        output_word[i] <= refill_valid ? refill_word : push_first;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_count <= '0;
+      output_head <= '0;
+      output_tail <= '0;
+    end else begin
+      output_count <= output_count + 3'(output_push) - 3'(output_pop);
+      output_head <= output_head + 2'(output_pop);
+      output_tail <= output_tail + 2'(output_push);
+    end
+  end
+
+  // port registers
+  logic port_clk;
+
+  betony_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (output_pop),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    {mdo_tag, mdo_data} <= output_word[output_head];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mdo_valid <= 1'b0;
+    end else if (!mdo_valid || mdo_ready) begin
+      mdo_valid <= output_count != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (reset !== 1'b0 || 7'(push_held) + 7'(push_count) - 7'(push_pop) <= 7'd32)
+      else $error("metadata out: push of %0d words with %0d free", push_count, free_words);
+  end
+
+endmodule
