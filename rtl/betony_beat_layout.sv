@@ -1,0 +1,150 @@
+module betony_beat_layout (
+  // beat and its stream's position
+  input  logic [12:0]  offset,
+  input  logic [6:0]   bytes,
+  input  logic         last,
+  input  logic [511:0] data,
+  input  logic [511:0] md_bytes,
+
+  // command and format
+  input  logic         pi_active,
+  input  logic [1:0]   operation,
+  input  logic         separate,
+  input  logic         guard64,
+  input  logic         sector4k,
+  input  logic [6:0]   meta_bytes,
+  input  logic [5:0]   md_offset,
+  input  logic [12:0]  sector_length,
+
+  // guard path
+  output logic [1:0]   tail_mode,
+  output logic [5:0]   start_byte,
+  output logic         end_valid,
+  output logic [6:0]   end_byte,
+  output logic         fold_valid,
+  output logic [127:0] pi_bytes,
+  output logic [15:0]  pi_mask,
+  output logic         pi_last,
+
+  // back end
+  output logic         remove_valid,
+  output logic [6:0]   remove_start,
+  output logic [6:0]   remove_end,
+  output logic         insert_valid,
+  output logic [6:0]   insert_at,
+  output logic         sector_end_valid,
+  output logic [6:0]   sector_end_at,
+  output logic         hold,
+  output logic         length_error,
+  output logic         completes,
+  output logic [12:0]  partial_bytes,
+  output logic [6:0]   out_bytes
+);
+
+  logic               generate_pi;
+  logic               check_pi;
+  logic               strip_pi;
+  logic [4:0]         pi_size;
+  logic [12:0]        sector_bytes;
+  logic [12:0]        covered_end;
+  logic [13:0]        beat_end;
+  logic signed [14:0] beat_bytes;
+  logic signed [14:0] pi_start;
+  logic signed [14:0] pi_stop;
+  logic signed [14:0] sector_stop;
+  logic signed [14:0] output_stop;
+  logic               pi_last_in_metadata;
+  logic               partial;
+  logic               starts_at_zero;
+  logic               next_starts;
+  logic [6:0]         removed;
+  logic [1023:0]      doubled;
+  logic [127:0]       rotated;
+
+  assign generate_pi = pi_active && operation == 2'd1;
+  assign check_pi = pi_active && operation[1];
+  assign strip_pi = pi_active && operation == 2'd3;
+  assign pi_size = guard64 ? 5'd16 : 5'd8;
+  assign sector_bytes = sector4k ? 13'd4096 : 13'd512;
+
+  // positions relative to byte 0 of the beat
+  assign covered_end = separate ? sector_bytes : sector_bytes + 13'(md_offset);
+  assign beat_end = 14'(offset) + 14'(bytes);
+  assign beat_bytes = 15'(bytes);
+  assign pi_start = 15'(covered_end) - 15'(offset);
+  assign pi_stop = pi_start + 15'(pi_size);
+  assign sector_stop = 15'(sector_length) - 15'(offset);
+  assign pi_last_in_metadata = strip_pi && !separate && 7'(md_offset) + 7'(pi_size) == meta_bytes;
+  assign output_stop = pi_last_in_metadata ? pi_start : sector_stop;
+
+  assign completes = beat_end >= 14'(sector_length);
+  assign partial = last && !completes;
+  assign length_error = last && beat_end != 14'(sector_length);
+  assign partial_bytes = !last ? 13'd0 : completes ? 13'(beat_end - 14'(sector_length)) : 13'(beat_end);
+
+  // covered segments, at most one ends and one starts in a beat
+  assign starts_at_zero = offset == 13'd0;
+  assign next_starts = completes && sector_stop < beat_bytes;
+  assign start_byte = starts_at_zero ? 6'd0 : 6'(sector_stop);
+  assign end_valid = pi_active && pi_start >= 15'sd1 && pi_start <= beat_bytes && !partial;
+  assign end_byte = 7'(pi_start);
+
+  always_comb begin
+    if (pi_active && (starts_at_zero || next_starts)) begin
+      tail_mode = 2'd2;
+    end else if (pi_active && pi_start > 15'sd64) begin
+      tail_mode = 2'd1;
+    end else begin
+      tail_mode = 2'd0;
+    end
+  end
+
+  assign fold_valid = separate && end_valid && md_offset != 6'd0;
+
+  // received PI, from the beat or from the sector's metadata
+  assign doubled = {data, data};
+  assign rotated = 128'(doubled >> {pi_start[5:0], 3'd0});
+
+  for (genvar j = 0; j < 16; j++) begin : g_pi_byte
+    logic signed [14:0] position;
+    logic [5:0]         md_index;
+
+    assign position = pi_start + 15'(j);
+    assign md_index = md_offset + 6'(j);
+    assign pi_bytes[8*j +: 8] = separate ? md_bytes[8*md_index +: 8] : rotated[8*j +: 8];
+    assign pi_mask[j] = separate ? check_pi && end_valid && j < 32'(pi_size)
+                                 : check_pi && j < 32'(pi_size) && position >= 15'sd0 && position < beat_bytes;
+  end
+
+  always_comb begin
+    if (separate || generate_pi) begin
+      pi_last = end_valid;
+    end else begin
+      pi_last = check_pi && pi_stop >= 15'sd1 && pi_stop <= beat_bytes && !partial;
+    end
+  end
+
+  // edits of the byte stream
+  assign remove_valid = strip_pi && !separate && pi_start < beat_bytes && pi_stop > 15'sd0 && !partial;
+  assign remove_start = pi_start < 15'sd0 ? 7'd0 : 7'(pi_start);
+  assign remove_end = pi_stop > beat_bytes ? bytes : 7'(pi_stop);
+  assign removed = remove_valid ? remove_end - remove_start : 7'd0;
+  assign insert_valid = generate_pi && !separate && end_valid;
+  assign insert_at = 7'(pi_start);
+
+  // output sector end, counted after the edit
+  assign sector_end_valid = output_stop >= 15'sd1 && output_stop <= beat_bytes && !partial;
+
+  always_comb begin
+    sector_end_at = 7'(output_stop);
+    if (insert_valid) begin
+      sector_end_at = 7'(output_stop) + 7'(pi_size);
+    end else if (!pi_last_in_metadata) begin
+      sector_end_at = 7'(output_stop) - removed;
+    end
+  end
+
+  assign hold = pi_last_in_metadata && sector_end_valid && pi_stop > beat_bytes;
+  assign out_bytes = bytes + (insert_valid ? 7'(pi_size) : 7'd0) - removed;
+
+endmodule

@@ -1,0 +1,171 @@
+module betony_stream_table #(
+  parameter int STREAMS = 8
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+
+  // lookup of the beat at stage 2
+  input  logic [10:0]             lookup_tag,
+  input  logic [STREAMS-1:0]      exclude,
+  output logic [STREAMS-1:0]      match,
+  output logic [STREAMS-1:0]      free_pick,
+  output logic                    free_any,
+  output logic [STREAMS-1:0]      victim_pick,
+  output logic                    victim_any,
+  output logic [STREAMS-1:0]      fresh,
+  output logic [STREAMS-1:0]      restored,
+  output logic [11*STREAMS-1:0]   tags,
+
+  // updates
+  input  logic                    assign_valid,
+  input  logic [STREAMS-1:0]      assign_stream,
+  input  logic [10:0]             assign_tag,
+  input  logic                    assign_fresh,
+  input  logic                    assign_restored,
+  input  logic                    assign_closing,
+  input  logic                    advance_valid,
+  input  logic [STREAMS-1:0]      advance_stream,
+  input  logic                    advance_last,
+  input  logic [STREAMS-1:0]      context_loaded,
+  input  logic [STREAMS-1:0]      drop,
+  input  logic [STREAMS-1:0]      release_stream,
+
+  // occupancy of stage 3, and held outputs at the back end
+  input  logic [STREAMS-1:0]      stage3_stream,
+  input  logic [STREAMS-1:0]      held
+);
+
+  localparam int LATER_STAGES = 8;
+
+  logic [STREAMS-1:0] valid;
+  logic [STREAMS-1:0] closing;
+  logic [STREAMS-1:0] in_pipeline;
+  logic [STREAMS-1:0] candidate;
+  logic [STREAMS-1:0] used;
+  logic [STREAMS-1:0] older [STREAMS];
+  logic [STREAMS-1:0] stage_stream [LATER_STAGES];
+
+  // tag match, a closing stream belongs to a command that has ended
+  for (genvar s = 0; s < STREAMS; s++) begin : g_match
+    assign match[s] = valid[s] && !closing[s] && !exclude[s] && tags[11*s +: 11] == lookup_tag;
+  end
+
+  // lowest free stream, the stream being evicted counts as free
+  always_comb begin
+    free_pick = '0;
+    for (int s = STREAMS - 1; s >= 0; s--) begin
+      if (!valid[s] || exclude[s]) begin
+        free_pick = '0;
+        free_pick[s] = 1'b1;
+      end
+    end
+  end
+
+  assign free_any = |free_pick;
+
+  // beats of each stream in stages 3 to 11
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int k = 0; k < LATER_STAGES; k++) begin
+        stage_stream[k] <= '0;
+      end
+    end else begin
+      stage_stream[0] <= stage3_stream;
+      for (int k = 1; k < LATER_STAGES; k++) begin
+        stage_stream[k] <= stage_stream[k-1];
+      end
+    end
+  end
+
+  always_comb begin
+    in_pipeline = stage3_stream;
+    for (int k = 0; k < LATER_STAGES; k++) begin
+      in_pipeline = in_pipeline | stage_stream[k];
+    end
+  end
+
+  // victim, the least recently used stream with nothing in flight
+  assign candidate = valid & ~closing & ~fresh & ~in_pipeline & ~held & ~exclude;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_victim
+    logic [STREAMS-1:0] beaten;
+
+    for (genvar t = 0; t < STREAMS; t++) begin : g_pair
+      if (s == t) begin : g_self
+        assign beaten[t] = 1'b1;
+      end else begin : g_other
+        assign beaten[t] = !candidate[t] || older[s][t];
+      end
+    end
+
+    assign victim_pick[s] = candidate[s] && &beaten;
+  end
+
+  assign victim_any = |candidate;
+
+  // use order, older[s][t] is set while stream s was used before stream t
+  assign used = (assign_valid ? assign_stream : '0) | (advance_valid ? advance_stream : '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int t = 0; t < STREAMS; t++) begin
+          older[s][t] <= s < t;
+        end
+      end
+    end else if (|used) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int t = 0; t < STREAMS; t++) begin
+          if (used[s]) begin
+            older[s][t] <= 1'b0;
+          end else if (used[t]) begin
+            older[s][t] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // stream state
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    logic assign_here;
+    logic advance_here;
+
+    assign assign_here = assign_valid && assign_stream[s];
+    assign advance_here = advance_valid && advance_stream[s];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid[s] <= 1'b0;
+        closing[s] <= 1'b0;
+        fresh[s] <= 1'b0;
+        restored[s] <= 1'b0;
+      end else if (assign_here) begin
+        valid[s] <= 1'b1;
+        closing[s] <= assign_closing;
+        fresh[s] <= assign_fresh;
+        restored[s] <= assign_restored;
+      end else begin
+        if (release_stream[s] || drop[s]) begin
+          valid[s] <= 1'b0;
+          closing[s] <= 1'b0;
+        end else if (advance_here && advance_last) begin
+          closing[s] <= 1'b1;
+        end
+        if (context_loaded[s]) begin
+          fresh[s] <= 1'b0;
+        end
+        if (advance_here) begin
+          restored[s] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (assign_here) begin
+        tags[11*s +: 11] <= assign_tag;
+      end
+    end
+  end
+
+endmodule
