@@ -1,0 +1,317 @@
+module betony_guard_finish
+  import betony_crc_pkg::*;
+#(
+  parameter int STREAMS = 8
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         test_mode,
+  input  logic                         s7_valid,
+  input  logic [$clog2(STREAMS)-1:0]   s7_stream,
+  input  beat_info_t                   s7_info,
+  input  logic [63:0]                  s7_field,
+  input  logic [63:0]                  s7_value,
+  input  logic [63:0]                  s7_fold_crc,
+  input  logic [$clog2(STREAMS)-1:0]   save_stream,
+  output logic                         s10_valid,
+  output logic [$clog2(STREAMS)-1:0]   s10_stream,
+  output logic [127:0]                 s10_pi,
+  output logic                         s10_result_valid,
+  output logic [2:0]                   s10_error,
+  output logic                         save_phase,
+  output logic [63:0]                  save_pi_state
+);
+
+  localparam int SW = $clog2(STREAMS);
+  localparam matrix64_t ADVANCE64 = crc64_power(64);
+  localparam matrix16_t ADVANCE16 = crc16_power(64);
+  localparam logic [3:0] FLAGS_START = 4'h8;
+
+  logic                    stage8_clk;
+  logic                    stage9_clk;
+  logic                    stage10_clk;
+  logic                    s8_valid;
+  logic [SW-1:0]           s8_stream;
+  beat_info_t              s8_info;
+  logic [63:0]             s8_field;
+  logic [63:0]             s8_value;
+  logic                    s9_valid;
+  logic [SW-1:0]           s9_stream;
+  beat_info_t              s9_info;
+  logic [63:0]             s9_field;
+  logic [63:0]             s9_value;
+  logic [63:0]             s9_offset;
+  logic [63:0]             offset_next;
+  logic [63:0]             fold_advance;
+  logic [63:0]             folded;
+  logic [3:0][63:0]        step_in64;
+  logic [3:0][15:0]        step_in16;
+  logic [3:0][63:0]        step_out64;
+  logic [3:0][15:0]        step_out16;
+  logic [3:0][1:0]         step_digit;
+  logic [3:0][63:0]        step_offset;
+  logic [63:0]             stage8_next;
+  logic [63:0]             stage9_next;
+  logic [STREAMS-1:0]      phase;
+  logic [63:0]             pi_state [STREAMS];
+  logic [STREAMS-1:0]      s8_restore_select;
+  logic [STREAMS-1:0]      s9_beat_select;
+  logic [STREAMS-1:0]      s9_write_select;
+  logic [63:0]             received_guard;
+  logic [63:0]             final64;
+  logic [15:0]             final16;
+  logic [63:0]             image64;
+  logic [63:0]             present64;
+  logic [15:0]             present16;
+  logic                    fresh_mismatch;
+  logic [63:0]             guard_image;
+  logic [63:0]             prior;
+  logic                    prior_phase;
+  logic [63:0]             expected;
+  logic [7:0]              held_mismatch;
+  logic                    guard_mismatch;
+  logic                    first;
+  logic [3:0]              prior_flags;
+  logic [2:0]              tag_mismatch;
+  logic                    escape;
+  logic [2:0]              error_clean;
+  logic [2:0]              error_dirty;
+  logic                    work;
+  logic                    complete;
+  logic                    held;
+  logic [7:0]              flags_clean;
+  logic [7:0]              flags_dirty;
+  logic [63:0]             state_clean;
+  logic [63:0]             state_dirty;
+  logic [63:0]             state_next;
+  logic [2:0]              error_next;
+  logic [127:0]            pi_next;
+
+  // stage 8: fold
+  assign fold_advance = s7_info.guard64 ? multiply64(ADVANCE64, s7_value) : {48'h0, multiply16(ADVANCE16, s7_value[15:0])};
+  assign folded = s7_info.fold ? fold_advance ^ s7_fold_crc : s7_value;
+
+  // removal of x^(8*shift), one shift bit at stage 8, three at stage 9 and two at stage 10
+  // The single-bit step of stage 9 is the sparsest product and comes last, so that its select fans out
+  // beside the products. The two polynomials stay apart up to each stage register, so that the guard
+  // select ends the path.
+  assign step_in64[0] = folded;
+  assign step_in64[1] = s8_value;
+  assign step_in64[2] = step_out64[1];
+  assign step_in64[3] = s9_value;
+  assign step_in16[0] = folded[15:0];
+  assign step_in16[1] = s8_value[15:0];
+  assign step_in16[2] = step_out16[1];
+  assign step_in16[3] = s9_value[15:0];
+  assign step_digit[0] = {1'b0, s7_info.shift[1]};
+  assign step_digit[1] = s8_info.shift[3:2];
+  assign step_digit[2] = {1'b0, s8_info.shift[0]};
+  assign step_digit[3] = s9_info.shift[5:4];
+  assign step_offset[0] = 64'h0;
+  assign step_offset[1] = 64'h0;
+  assign step_offset[2] = 64'h0;
+  assign step_offset[3] = s9_offset;
+
+  for (genvar step = 0; step < 4; step++) begin : removal
+    localparam int UNIT = step == 0 ? 2 : (step == 1 ? 4 : (step == 2 ? 1 : 16));
+    localparam matrix64_t ONE64 = crc64_power(-UNIT);
+    localparam matrix64_t TWO64 = crc64_power(-2 * UNIT);
+    localparam matrix64_t THREE64 = crc64_power(-3 * UNIT);
+    localparam matrix16_t ONE16 = crc16_power(-UNIT);
+    localparam matrix16_t TWO16 = crc16_power(-2 * UNIT);
+    localparam matrix16_t THREE16 = crc16_power(-3 * UNIT);
+
+    logic [63:0] removed64;
+    logic [15:0] removed16;
+
+    always_comb begin
+      case (step_digit[step])
+        2'd1: removed64 = multiply64(ONE64, step_in64[step]) ^ step_offset[step];
+        2'd2: removed64 = multiply64(TWO64, step_in64[step]) ^ step_offset[step];
+        2'd3: removed64 = multiply64(THREE64, step_in64[step]) ^ step_offset[step];
+        default: removed64 = step_in64[step] ^ step_offset[step];
+      endcase
+      case (step_digit[step])
+        2'd1: removed16 = multiply16(ONE16, step_in16[step]) ^ step_offset[step][15:0];
+        2'd2: removed16 = multiply16(TWO16, step_in16[step]) ^ step_offset[step][15:0];
+        2'd3: removed16 = multiply16(THREE16, step_in16[step]) ^ step_offset[step][15:0];
+        default: removed16 = step_in16[step] ^ step_offset[step][15:0];
+      endcase
+    end
+
+    assign step_out64[step] = removed64;
+    assign step_out16[step] = removed16;
+  end
+
+  // crc-16 in bits 15:0, the bits above pass unchanged
+  assign stage8_next = s7_info.guard64 ? step_out64[0] : {folded[63:16], step_out16[0]};
+  assign stage9_next = s8_info.guard64 ? step_out64[2] : {s8_value[63:16], step_out16[2]};
+
+  // stage registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s8_valid <= 1'b0;
+      s9_valid <= 1'b0;
+      s10_valid <= 1'b0;
+      s10_result_valid <= 1'b0;
+      s10_error <= 3'b000;
+    end else begin
+      s8_valid <= s7_valid;
+      s9_valid <= s8_valid;
+      s10_valid <= s9_valid;
+      s10_result_valid <= work & (complete | held);
+      s10_error <= work ? error_next : 3'b000;
+    end
+  end
+
+  // stream selects, decoded a stage early for the clock gates
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s8_restore_select <= '0;
+      s9_beat_select <= '0;
+      s9_write_select <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        s8_restore_select[s] <= s7_valid & s7_info.active & s7_info.restore & (s7_stream == SW'(s));
+        s9_beat_select[s] <= s8_valid & s8_info.active & (s8_stream == SW'(s));
+        s9_write_select[s] <= s8_valid & s8_info.active & s8_info.check & (s8_info.finish | s8_info.pi_present) & (s8_stream == SW'(s));
+      end
+    end
+  end
+
+  betony_clock_gate u_stage8_gate (.clk, .enable(s7_valid), .reset, .test_mode, .gated_clk(stage8_clk));
+  betony_clock_gate u_stage9_gate (.clk, .enable(s8_valid), .reset, .test_mode, .gated_clk(stage9_clk));
+  betony_clock_gate u_stage10_gate (.clk, .enable(s9_valid), .reset, .test_mode, .gated_clk(stage10_clk));
+
+  always_ff @(posedge stage8_clk) begin
+    s8_stream <= s7_stream;
+    s8_info <= s7_info;
+    s8_field <= s7_field;
+    s8_value <= stage8_next;
+  end
+
+  always_ff @(posedge stage9_clk) begin
+    s9_stream <= s8_stream;
+    s9_info <= s8_info;
+    s9_field <= s8_field;
+    s9_value <= stage9_next;
+    s9_offset <= offset_next;
+  end
+
+  // stage 9: received guard in crc register order, with the final xor
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      received_guard[56 - 8 * j +: 8] = s8_field[8 * j +: 8];
+    end
+    if (!s8_info.guard64) begin
+      received_guard[15:0] = {s8_field[7:0], s8_field[15:8]};
+    end
+  end
+
+  assign offset_next = received_guard ^ (s8_info.guard64 ? CRC64_INIT : 64'h0);
+
+  // stage 10: the offset enters the last shift, so its output is the difference to the received guard
+  assign final64 = step_out64[3] ^ s9_offset ^ CRC64_INIT;
+  assign final16 = step_out16[3] ^ s9_offset[15:0];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      image64[8 * j +: 8] = final64[56 - 8 * j +: 8];
+      present64[56 - 8 * j +: 8] = {8{s9_info.guard_present[j]}};
+    end
+  end
+
+  assign present16 = {{8{s9_info.guard_present[0]}}, {8{s9_info.guard_present[1]}}};
+  assign fresh_mismatch = s9_info.guard64 ? |(step_out64[3] & present64) : |(step_out16[3] & present16);
+  assign guard_image = s9_info.guard64 ? image64 : {48'h0, final16[7:0], final16[15:8]};
+
+  // stream state read through the select that also enables its update
+  always_comb begin
+    prior = 64'h0;
+    prior_phase = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      prior = prior | (pi_state[s] & {64{s9_beat_select[s]}});
+      prior_phase = prior_phase | (phase[s] & s9_beat_select[s]);
+    end
+  end
+
+  assign expected = s9_info.finish ? guard_image : prior;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      held_mismatch[j] = prior[8 * j +: 8] != s9_field[8 * j +: 8];
+    end
+  end
+
+  assign guard_mismatch = s9_info.finish ? fresh_mismatch : |(s9_info.guard_present & held_mismatch);
+
+  // flags and errors for both outcomes of the guard compare, which arrives last
+  assign first = s9_info.guard_present[0];
+  assign prior_flags = first ? FLAGS_START : prior[3:0];
+  assign escape = prior_flags[3] & s9_info.app_escape;
+  assign tag_mismatch = {prior_flags[2], prior_flags[1] | s9_info.app_mismatch, prior_flags[0] | s9_info.ref_mismatch};
+  assign error_clean = tag_mismatch & s9_info.check_enable & {3{~escape}};
+  assign error_dirty = (tag_mismatch | 3'b100) & s9_info.check_enable & {3{~escape}};
+
+  assign work = s9_valid & s9_info.active;
+  assign complete = s9_info.check & s9_info.pi_last;
+  assign held = s9_info.check & prior_phase & ~s9_info.finish & ~s9_info.start & ~first & prior[4];
+
+  assign flags_clean = complete ? {4'h1, 1'b0, error_clean} : {4'h0, escape, tag_mismatch};
+  assign flags_dirty = complete ? {4'h1, 1'b0, error_dirty} : {4'h0, escape, tag_mismatch | 3'b100};
+  assign state_clean = {expected[63:8], s9_info.pi_present ? flags_clean : expected[7:0]};
+  assign state_dirty = {expected[63:8], s9_info.pi_present ? flags_dirty : expected[7:0]};
+  assign state_next = guard_mismatch ? state_dirty : state_clean;
+  assign error_next = complete ? (guard_mismatch ? error_dirty : error_clean) : (held ? prior[2:0] : 3'b000);
+
+  // generated pi, bytes 8 to 15 only used by the 16-byte pi
+  assign pi_next[63:0] = s9_info.guard64 ? guard_image : {s9_field[23:16], s9_field[31:24], s9_field[39:32], s9_field[47:40], s9_field[7:0], s9_field[15:8], guard_image[15:0]};
+  assign pi_next[127:64] = {s9_field[23:16], s9_field[31:24], s9_field[39:32], s9_field[47:40], s9_field[55:48], s9_field[63:56], s9_field[7:0], s9_field[15:8]};
+
+  always_ff @(posedge stage10_clk) begin
+    s10_stream <= s9_stream;
+    s10_pi <= pi_next;
+  end
+
+  // Pi state, one word per stream, with byte j of the word against pi byte j. Bytes 7 to 1 hold the
+  // expected guard bytes 7 to 1 (8-byte pi: byte 1 only, bytes 7 to 2 zero). Byte 0 holds expected
+  // guard byte 0 until the first pi byte has been received, then the flags:
+  //   bit 0  reference tag mismatch, or its final error once complete
+  //   bit 1  application tag mismatch, or its final error once complete
+  //   bit 2  guard mismatch, or its final error once complete
+  //   bit 3  every application tag byte so far was 0xff (zero once complete)
+  //   bit 4  complete, the last pi byte has been checked
+  //   bits 7 to 5 zero
+  // A beat that carries pi byte 0 reads byte 0 as a guard byte, any other beat reads the flags.
+  // A restore at stage 9 belongs to a later beat than the one at stage 10, so it wins.
+  for (genvar s = 0; s < STREAMS; s++) begin : stream
+    logic        state_clk;
+    logic        stream_phase;
+    logic [63:0] stream_state;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        stream_phase <= 1'b0;
+      end else if (s8_restore_select[s]) begin
+        stream_phase <= s8_info.restore_phase;
+      end else if (s9_beat_select[s] & s9_info.start) begin
+        stream_phase <= 1'b0;
+      end else if (s9_beat_select[s] & s9_info.finish) begin
+        stream_phase <= 1'b1;
+      end
+    end
+
+    betony_clock_gate u_state_gate (.clk, .enable(s8_restore_select[s] | s9_write_select[s]), .reset, .test_mode, .gated_clk(state_clk));
+
+    always_ff @(posedge state_clk) begin
+      stream_state <= s8_restore_select[s] ? s8_value : state_next;
+    end
+
+    assign phase[s] = stream_phase;
+    assign pi_state[s] = stream_state;
+  end
+
+  assign save_phase = phase[save_stream];
+  assign save_pi_state = pi_state[save_stream];
+
+endmodule

@@ -1,0 +1,297 @@
+module betony_guard_path
+  import betony_crc_pkg::*;
+#(
+  parameter int STREAMS = 8
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         test_mode,
+  input  logic                         s3_valid,
+  input  logic [$clog2(STREAMS)-1:0]   s3_stream,
+  input  logic [511:0]                 s3_data,
+  input  logic                         s3_guard64,
+  input  logic                         s3_check,
+  input  logic                         s3_pi_active,
+  input  logic [1:0]                   s3_tail_mode,
+  input  logic [5:0]                   s3_start_byte,
+  input  logic                         s3_end_valid,
+  input  logic [6:0]                   s3_end_byte,
+  input  logic                         s3_fold_valid,
+  input  logic [5:0]                   s3_fold_len,
+  input  logic [511:0]                 s3_fold_bytes,
+  input  logic [127:0]                 s3_pi_bytes,
+  input  logic [15:0]                  s3_pi_mask,
+  input  logic                         s3_pi_last,
+  input  logic [15:0]                  s3_app_tag,
+  input  logic [15:0]                  s3_app_mask,
+  input  logic [47:0]                  s3_ref_expected,
+  input  logic [2:0]                   s3_check_enable,
+  input  logic                         s3_restore_valid,
+  input  logic [63:0]                  s3_restore_value,
+  input  logic                         s3_restore_phase,
+  input  logic [$clog2(STREAMS)-1:0]   save_stream,
+  output logic                         s10_valid,
+  output logic [$clog2(STREAMS)-1:0]   s10_stream,
+  output logic [127:0]                 s10_pi,
+  output logic                         s10_result_valid,
+  output logic [2:0]                   s10_error,
+  output logic [63:0]                  save_value
+);
+
+  localparam int SW = $clog2(STREAMS);
+  localparam seed_table_t SEED64 = crc64_seed_table();
+
+  logic                    stage4_clk;
+  logic                    stage5_clk;
+  logic                    stage6_clk;
+  logic                    stage7_clk;
+  logic [63:0]             head_mask;
+  logic [63:0]             tail_mask;
+  logic [63:0]             data_mask;
+  logic [63:0]             fold_mask;
+  logic                    head_enable;
+  logic                    tail_enable;
+  logic [5:0]              end_offset;
+  logic [1:0]              app_present;
+  logic [1:0][7:0]         app_received;
+  logic [1:0]              app_byte_mismatch;
+  logic [1:0]              app_byte_escape;
+  logic [5:0][7:0]         ref_received;
+  logic [5:0]              ref_present;
+  logic [5:0]              ref_byte_mismatch;
+  beat_info_t              info;
+  logic                    s4_valid;
+  logic [SW-1:0]           s4_stream;
+  beat_info_t              s4_info;
+  logic [63:0]             s4_field;
+  logic [63:0]             s4_restore_value;
+  logic                    s5_valid;
+  logic [SW-1:0]           s5_stream;
+  beat_info_t              s5_info;
+  logic [63:0]             s5_field;
+  logic [63:0]             s5_restore_value;
+  logic                    s6_valid;
+  logic [SW-1:0]           s6_stream;
+  beat_info_t              s6_info;
+  logic [63:0]             s6_field;
+  logic [63:0]             s6_restore_value;
+  logic [STREAMS-1:0]      s5_restore_select;
+  logic [STREAMS-1:0]      s6_update_select;
+  logic [63:0]             head_crc;
+  logic [63:0]             tail_crc;
+  logic [63:0]             seed_value;
+  logic [63:0]             stream_state [STREAMS];
+  logic [63:0]             advance64 [STREAMS];
+  logic [15:0]             advance16 [STREAMS];
+  logic [63:0]             advance;
+  logic                    s7_valid;
+  logic [SW-1:0]           s7_stream;
+  beat_info_t              s7_info;
+  logic [63:0]             s7_field;
+  logic [63:0]             s7_value;
+  logic [63:0]             s7_fold_crc;
+  logic                    save_phase;
+  logic [63:0]             save_pi_state;
+
+  // stage 4: byte masks, bit i set for byte i below the limit
+  function automatic logic [63:0] bytes_below(logic [6:0] limit);
+    logic [7:0]  group_above;
+    logic [7:0]  group_equal;
+    logic [7:0]  low_above;
+    logic [63:0] result;
+    for (int g = 0; g < 8; g++) begin
+      group_above[g] = limit[5:3] > 3'(g);
+      group_equal[g] = limit[5:3] == 3'(g);
+      low_above[g] = limit[2:0] > 3'(g);
+    end
+    for (int i = 0; i < 64; i++) begin
+      result[i] = limit[6] | group_above[i / 8] | (group_equal[i / 8] & low_above[i % 8]);
+    end
+    return result;
+  endfunction
+
+  assign head_mask = bytes_below(s3_end_byte);
+  assign tail_mask = s3_tail_mode[1] ? ~bytes_below({1'b0, s3_start_byte}) : 64'hffff_ffff_ffff_ffff;
+  assign data_mask = s3_fold_valid ? 64'h0 : tail_mask;
+  assign fold_mask = s3_fold_valid ? bytes_below({1'b0, s3_fold_len}) : 64'h0;
+  assign head_enable = s3_valid & s3_pi_active & s3_end_valid;
+  assign tail_enable = s3_valid & s3_pi_active & (s3_fold_valid | (|s3_tail_mode));
+  assign end_offset = s3_fold_valid ? s3_fold_len : s3_end_byte[5:0];
+
+  // stage 4: tag bytes of the received pi, compared ahead of the guard
+  assign app_present = s3_guard64 ? {s3_pi_mask[8], s3_pi_mask[9]} : {s3_pi_mask[2], s3_pi_mask[3]};
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      app_received[j] = s3_guard64 ? s3_pi_bytes[8 * (9 - j) +: 8] : s3_pi_bytes[8 * (3 - j) +: 8];
+      app_byte_mismatch[j] = app_present[j] & (|((app_received[j] ^ s3_app_tag[8 * j +: 8]) & s3_app_mask[8 * j +: 8]));
+      app_byte_escape[j] = !app_present[j] || app_received[j] == 8'hff;
+    end
+    for (int j = 0; j < 6; j++) begin
+      ref_received[j] = s3_guard64 ? s3_pi_bytes[8 * (15 - j) +: 8] : s3_pi_bytes[8 * (7 - j) +: 8];
+      ref_present[j] = s3_guard64 ? s3_pi_mask[15 - j] : (j < 4) && s3_pi_mask[7 - j];
+      ref_byte_mismatch[j] = ref_present[j] & (ref_received[j] != s3_ref_expected[8 * j +: 8]);
+    end
+  end
+
+  always_comb begin
+    info.active = s3_pi_active;
+    info.check = s3_check;
+    info.guard64 = s3_guard64;
+    info.update = |s3_tail_mode;
+    info.start = s3_tail_mode[1];
+    info.start_byte = s3_start_byte;
+    info.finish = s3_end_valid;
+    info.fold = s3_fold_valid;
+    info.shift = s3_end_valid ? 6'd0 - end_offset : 6'd0;
+    info.guard_present = s3_guard64 ? s3_pi_mask[7:0] : {6'h0, s3_pi_mask[1:0]};
+    info.pi_present = |s3_pi_mask;
+    info.pi_last = s3_pi_last;
+    info.app_mismatch = |app_byte_mismatch;
+    info.app_escape = &app_byte_escape;
+    info.ref_mismatch = |ref_byte_mismatch;
+    info.check_enable = s3_check_enable;
+    info.restore = s3_restore_valid;
+    info.restore_phase = s3_restore_phase;
+  end
+
+  // head and tail trees, stages 4 to 6
+  betony_guard_tree u_head_tree (
+    .clk,
+    .reset,
+    .test_mode,
+    .enable(head_enable),
+    .data(s3_data),
+    .byte_mask(head_mask),
+    .other_data(512'h0),
+    .other_mask(64'h0),
+    .guard64(s3_guard64),
+    .crc(head_crc)
+  );
+
+  betony_guard_tree u_tail_tree (
+    .clk,
+    .reset,
+    .test_mode,
+    .enable(tail_enable),
+    .data(s3_data),
+    .byte_mask(data_mask),
+    .other_data(s3_fold_bytes),
+    .other_mask(fold_mask),
+    .guard64(s3_guard64),
+    .crc(tail_crc)
+  );
+
+  // stage registers 4 to 6
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
+    end
+  end
+
+  // accumulator selects, decoded a stage early for the clock gates
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s5_restore_select <= '0;
+      s6_update_select <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        s5_restore_select[s] <= s4_valid & s4_info.active & s4_info.restore & ~s4_info.restore_phase & (s4_stream == SW'(s));
+        s6_update_select[s] <= s5_valid & s5_info.active & s5_info.update & (s5_stream == SW'(s));
+      end
+    end
+  end
+
+  betony_clock_gate u_stage4_gate (.clk, .enable(s3_valid), .reset, .test_mode, .gated_clk(stage4_clk));
+  betony_clock_gate u_stage5_gate (.clk, .enable(s4_valid), .reset, .test_mode, .gated_clk(stage5_clk));
+  betony_clock_gate u_stage6_gate (.clk, .enable(s5_valid), .reset, .test_mode, .gated_clk(stage6_clk));
+  betony_clock_gate u_stage7_gate (.clk, .enable(s6_valid), .reset, .test_mode, .gated_clk(stage7_clk));
+
+  // check carries the received guard bytes, generate the tags to insert
+  always_ff @(posedge stage4_clk) begin
+    s4_stream <= s3_stream;
+    s4_info <= info;
+    s4_field <= s3_check ? s3_pi_bytes[63:0] : {s3_ref_expected, s3_app_tag};
+    s4_restore_value <= s3_restore_value;
+  end
+
+  always_ff @(posedge stage5_clk) begin
+    s5_stream <= s4_stream;
+    s5_info <= s4_info;
+    s5_field <= s4_field;
+    s5_restore_value <= s4_restore_value;
+  end
+
+  always_ff @(posedge stage6_clk) begin
+    s6_stream <= s5_stream;
+    s6_info <= s5_info;
+    s6_field <= s5_field;
+    s6_restore_value <= s5_restore_value;
+  end
+
+  // stage 7: stream accumulators
+  // A running guard is restored at the end of stage 6, so that its beat finds it in the accumulator.
+  // An older beat of the same stream at stage 7 in that cycle loses its write, which nothing reads.
+  assign seed_value = s6_info.guard64 ? SEED64[s6_info.start_byte] : 64'h0;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : stream
+    betony_guard_accumulator u_accumulator (
+      .clk,
+      .reset,
+      .test_mode,
+      .update(s6_update_select[s]),
+      .seed(s6_info.start),
+      .guard64(s6_info.guard64),
+      .seed_value,
+      .beat_crc(tail_crc),
+      .restore(s5_restore_select[s]),
+      .restore_value(s5_restore_value),
+      .state(stream_state[s]),
+      .advance64(advance64[s]),
+      .advance16(advance16[s])
+    );
+  end
+
+  // a restored pi state rides in the value register to stage 9, where it is loaded
+  assign advance = s6_info.guard64 ? advance64[s6_stream] : {48'h0, advance16[s6_stream]};
+
+  always_ff @(posedge stage7_clk) begin
+    s7_stream <= s6_stream;
+    s7_info <= s6_info;
+    s7_field <= s6_field;
+    s7_value <= (s6_info.restore & s6_info.restore_phase) ? s6_restore_value : advance ^ head_crc;
+    s7_fold_crc <= tail_crc;
+  end
+
+  // stages 8 to 10
+  betony_guard_finish #(.STREAMS(STREAMS)) u_finish (
+    .clk,
+    .reset,
+    .test_mode,
+    .s7_valid,
+    .s7_stream,
+    .s7_info,
+    .s7_field,
+    .s7_value,
+    .s7_fold_crc,
+    .save_stream,
+    .s10_valid,
+    .s10_stream,
+    .s10_pi,
+    .s10_result_valid,
+    .s10_error,
+    .save_phase,
+    .save_pi_state
+  );
+
+  assign save_value = save_phase ? save_pi_state : stream_state[save_stream];
+
+endmodule
