@@ -74,8 +74,20 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=formats",
+      "+test=errors",
+      "+test=eviction +seed=1",
+      "+test=protocol",
+      "+test=stalls",
+      "+test=registers",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_reg +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=workload +seed=2",
+      "+test=eviction +seed=2"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/betony_pi_model.sv",
