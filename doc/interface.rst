@@ -274,7 +274,10 @@ beat when it ends inside a sector. In the separate layout a sector's last byte i
 
 Latency is counted from the transfer of the input beat that carries an output byte (or, for a stripped sector's
 last output beat that waits for its PI, the input beat that completes the PI) to the transfer of the output beat
-that carries it. With ``out_ready`` held at 1, every output beat leaves at most 12 cycles after its input beat. A
+that carries it. In the separate layout the count starts at the later of that transfer and the transfer of the
+last ``mdi`` word that the beat's sector needs, since the block holds a sector's last data beat until then. With
+``out_ready``, ``sts_ready`` and ``mdo_ready`` held at 1, every output beat leaves at most 12 cycles after its
+input beat. A
 beat leaves after 11 cycles when nothing is ahead of it in the expansion buffer, and the second output beat made
 from one input beat (an inserted PI, or a held beat released) leaves after 12. Ingress leaves a gap in the input
 wherever a following beat would otherwise have to wait more, and after ``out_ready`` has been low it leaves gaps
@@ -441,6 +444,6 @@ the output of its register ANDed with the inverse of its domain's synchronized r
 which that reset acts, and no transfer is taken into logic that is being reset. The synchronized core reset acts
 from the second or third ``clk`` edge after ``rst_n`` falls until the second or third edge after it rises. The
 readies rise within 8 ``clk`` cycles after that. A register access in progress when either synchronized reset acts
-is abandoned with ``reg_ack`` low, and a write may or may not have taken effect (every register write is
-idempotent, so the master repeats it). If ``reg_req`` is still high when both resets have ended, it is served as a
+is abandoned with ``reg_ack`` low, and a write may or may not have taken effect, so the master repeats it. Every
+write but ``ERROR_CLEAR`` is idempotent; a repeated clear also drops errors logged between the two. If ``reg_req`` is still high when both resets have ended, it is served as a
 new request. Contexts in SRAM keep their contents through a reset.
