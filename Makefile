@@ -1,0 +1,156 @@
+DESIGN := betony_pi
+OUTLINE ?= base
+LEVEL := $(DESIGN)$(if $(filter revised,$(OUTLINE)),_revised)
+BUILD := build/$(LEVEL)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+# both outlines are laid out from the one netlist of the base level
+SYNTH_BUILD := build/$(DESIGN)
+THREADS ?= 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# sources
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STREAMS ?=
+RTL_PARAMETERS := $(if $(STREAMS),STREAMS=$(STREAMS))
+SDC_FUNC := constraints/$(DESIGN).func.sdc
+SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+
+# libraries: slow corner, LVT and RVT, SRAM views last
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+cell_libs = $(foreach vt,$(1),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+LIB_SLOW := $(strip $(call cell_libs,LVT RVT,SS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+LIB_FAST := $(strip $(call cell_libs,LVT RVT,FF) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+
+export PLATFORM_DIR OUTLINE LIB_SLOW LIB_FAST SDC_FUNC
+export BUILD_DIR := $(BUILD)
+export NETLIST := $(SYNTH_BUILD)/synth.v
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all flow synth floorplan pdn scan place cts route early check-floorplan \
+	check-floorplan-fails image versions clean FORCE
+
+all: flow
+flow: route image
+synth: $(SYNTH_BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan_stitch.odb
+place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+image: $(BUILD)/placed.png
+
+# Each stage keeps a stamp: the hash of its input files, of its sections of flow/settings.tcl and
+# of its make variables. The stamp is rewritten only when that hash changes, so a stage is redone
+# when the content of its inputs changes, whatever their dates.
+stamp = mkdir -p $(dir $@) $(dir $@)../logs $(dir $@)../reports && { sha256sum $(2) && \
+	for section in $(3); do sed -n "/^\# $${section}\$$/,/^\$$/p" flow/settings.tcl; done && \
+	echo '$(4)'; } | sha256sum > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+LAYOUT_SCRIPTS := flow/load.tcl flow/constraints.tcl $(SDC_FUNC)
+run_stage = echo "layout stage $(1)" && $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+
+# synthesis
+$(SYNTH_BUILD)/stamps/synth.sha: FORCE
+	@$(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,,$(RTL_PARAMETERS) $(LIB_SLOW))
+$(SYNTH_BUILD)/synth.v: $(SYNTH_BUILD)/stamps/synth.sha
+	@echo "synthesis of $(DESIGN) $(RTL_PARAMETERS)"
+	@$(SYNTHESIZE) > $(SYNTH_BUILD)/logs/synth.log 2>&1 || { tail -30 $(SYNTH_BUILD)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_BUILD)/logs/synth.log || true
+
+# floorplan: outline, keep-out, macros, taps and pins
+$(STAMPS)/floorplan.sha: FORCE | $(SYNTH_BUILD)/synth.v
+	@$(call stamp,floorplan,$(SYNTH_BUILD)/synth.v $(LAYOUT_SCRIPTS) flow/floorplan.tcl,'design and kit' floorplan,$(OUTLINE) $(LIB_SLOW))
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	@$(call run_stage,floorplan)
+
+# power grid
+$(STAMPS)/pdn.sha: FORCE | $(BUILD)/floorplan.odb
+	@$(call stamp,pdn,$(BUILD)/floorplan.odb $(LAYOUT_SCRIPTS) flow/pdn.tcl,'design and kit' 'power grid',)
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.sha
+	@$(call run_stage,pdn)
+
+# scan flops in place of plain ones, then global placement, then chains by location
+$(STAMPS)/scan_swap.sha: FORCE | $(BUILD)/pdn.odb
+	@$(call stamp,scan_swap,$(BUILD)/pdn.odb $(LAYOUT_SCRIPTS) flow/scan_swap.tcl,'design and kit' scan,)
+$(BUILD)/scan_swap.odb: $(STAMPS)/scan_swap.sha
+	@$(call run_stage,scan_swap)
+
+$(STAMPS)/global_place.sha: FORCE | $(BUILD)/scan_swap.odb
+	@$(call stamp,global_place,$(BUILD)/scan_swap.odb $(LAYOUT_SCRIPTS) flow/global_place.tcl,'design and kit' placement,)
+$(BUILD)/global_place.odb: $(STAMPS)/global_place.sha
+	@$(call run_stage,global_place)
+
+$(STAMPS)/scan_stitch.sha: FORCE | $(BUILD)/global_place.odb
+	@$(call stamp,scan_stitch,$(BUILD)/global_place.odb $(LAYOUT_SCRIPTS) flow/scan_stitch.tcl,'design and kit' scan,)
+$(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	@$(call run_stage,scan_stitch)
+
+# detailed placement with repair; placed.def is the input of the early sign-off run
+$(STAMPS)/detail_place.sha: FORCE | $(BUILD)/scan_stitch.odb
+	@$(call stamp,detail_place,$(BUILD)/scan_stitch.odb $(LAYOUT_SCRIPTS) flow/detail_place.tcl,'design and kit' placement,)
+$(BUILD)/placed.odb: $(STAMPS)/detail_place.sha
+	@$(call run_stage,detail_place)
+	@cat $(BUILD)/reports/placed_summary.rpt
+
+# clock tree, with hold repair at the fast corner
+$(STAMPS)/cts.sha: FORCE | $(BUILD)/placed.odb
+	@$(call stamp,cts,$(BUILD)/placed.odb $(LAYOUT_SCRIPTS) flow/cts.tcl,'design and kit' placement 'clock tree',$(LIB_FAST))
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	@$(call run_stage,cts)
+	@cat $(BUILD)/reports/cts_summary.rpt
+
+# global and detailed routing, signals on M2 to M7
+$(STAMPS)/route.sha: FORCE | $(BUILD)/cts.odb
+	@$(call stamp,route,$(BUILD)/cts.odb $(LAYOUT_SCRIPTS) flow/route.tcl,'design and kit' placement 'clock tree' routing,$(LIB_FAST))
+$(BUILD)/routed.odb: $(STAMPS)/route.sha
+	@$(call run_stage,route)
+	@cat $(BUILD)/reports/route_summary.rpt
+
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/placed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+
+# checks
+early: $(BUILD)/placed.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+check-floorplan: $(BUILD)/placed.odb
+	CHECK_DEF=$(BUILD)/scan_swap.def CHECK_UTILIZATION=1 \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_utilization.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|NOTE)" $(LOGS)/check_utilization.log; \
+	CHECK_DEF=$(BUILD)/placed.def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+		|| status=1; grep -E "^(PASS|FAIL|NOTE|floorplan)" $(LOGS)/check_floorplan.log; exit $$status
+
+# the check must fail on a floorplan that breaks its rules, built from the placed one
+check-floorplan-fails: $(BUILD)/placed.odb
+	mkdir -p $(BUILD)/cases
+	CASE_IN=$(BUILD)/placed.def CASE_OUT=$(BUILD)/cases/broken.def \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/broken_floorplan.tcl > $(LOGS)/broken_floorplan.log 2>&1
+	if CHECK_DEF=$(BUILD)/cases/broken.def \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_broken.log 2>&1; then \
+		echo "the floorplan check passed a broken floorplan"; exit 1; \
+	else grep FAIL $(LOGS)/check_broken.log; echo "the floorplan check failed the broken floorplan, as it must"; fi
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

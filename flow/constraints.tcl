@@ -1,0 +1,7 @@
+# functional constraints, as the flow times them
+read_sdc $func_sdc
+# the flow times scan_en as a free input, so that shift paths get hold repair and scan_en gets
+# a buffer tree; sign-off holds it by case analysis in each mode. Its setup belongs to the shift
+# mode's 10 ns, not to the core period, so the flow leaves it untimed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]

@@ -1,0 +1,34 @@
+set start cts
+set corners {slow fast}
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db $build_dir/routed.odb
+write_def $build_dir/final.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set reports $build_dir/reports
+report_checks -path_delay max -group_path_count 20 -corner slow > $reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -corner fast > $reports/route_hold.rpt
+report_worst_slack -max > $reports/route_summary.rpt
+report_worst_slack -min >> $reports/route_summary.rpt
+report_tns >> $reports/route_summary.rpt
+report_design_area >> $reports/route_summary.rpt
+puts [exec cat $reports/route_summary.rpt]

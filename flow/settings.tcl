@@ -1,0 +1,86 @@
+# design and kit
+set design_top betony_pi
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set slow_libs $::env(LIB_SLOW)
+set fast_libs [expr {[info exists ::env(LIB_FAST)] ? $::env(LIB_FAST) : {}}]
+set func_sdc $::env(SDC_FUNC)
+set site asap7sc7p5t
+# no scan twin for DFFHQx4, scan flops and clock gates only where placed on purpose, and the
+# kit's fractional sizes, which crowd the pins
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
+
+# floorplan
+# the revised outline removes the eastern share of the die width and keeps everything west of its
+# new edge where it is. Until RTL freeze the base core is sized from the netlist, so that the
+# revised outline starts at its target utilization; at freeze the width and height that the
+# floorplan prints are written here in place of auto.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set base_core_width auto
+set core_height auto
+set aspect_ratio 1.6
+set revised_utilization 0.64
+set core_margin 2.16
+set revised_cut 0.05
+set macro_east_clearance 5.0
+set macro_halo 1.08
+# channels between the pin sides of macros: resume pairs, the two context columns, and the
+# contexts against the expansion buffer, whose 512 data pins a side need the widest
+set macro_channel 5.4
+set context_channel 10.8
+set expansion_channel 16.2
+set keepout_size 12.0
+set utilization_range {base {0.55 0.61} revised {0.61 0.67}}
+set west_pin_layers {M4 M6}
+set east_pin_layers {M4 M6}
+set north_pin_layers {M5 M7}
+set south_pin_layers {M5 M7}
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+# M8 and M9 straps of 1 um and wider need 1 um to their neighbour
+set strap_m8 {width 1.6 spacing 1.04 pitch 21.6 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.04 pitch 21.6 offset 2.0}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+# chain 15 holds every reg_clk flop, so no chain crosses between the clocks
+set scan_chains 16
+set register_chain 15
+set asynchronous_ports {rst_n reg_rst_n}
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+
+# placement
+set place_density 0.62
+set setup_margin 10
+
+# clock tree
+set hold_margin 10
+
+# routing
+# M1 carries the cells' pins, so signals are routed from M2 up
+set signal_layers M2-M7
+set clock_layers M4-M7
+set fillers {}
+foreach vt {L R} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
