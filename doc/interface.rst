@@ -302,8 +302,9 @@ word are ignored on ``mdi`` and zero on ``mdo``. ``mdi_tag`` must equal the sect
 the sector, is logged as a protocol error and sets the protocol bit of the command's status.
 
 The block holds a sector's last data beat at ingress until all of that sector's metadata words are in the incoming
-buffer. The incoming buffer takes up to 288 words (32 in flops, 256 in SRAM) ahead of their data. Metadata that is
-at most 32 words ahead of its data keeps the full rate. ``mdo`` carries each output sector's words, in the order
+buffer. The incoming buffer takes up to 272 words (16 in flops, 256 in SRAM) ahead of their data, fewer when the
+words in SRAM span more than 32 runs of equal tags. Metadata that is at most 16 words ahead of its data keeps the
+full rate. ``mdo`` carries each output sector's words, in the order
 of those sectors' last output beats, with ``mdo_tag`` set to the command's tag. The order between ``mdo`` words and
 ``out`` beats is free. A stall on ``mdo`` stops ingress before the outgoing buffer can overflow, so nothing is lost.
 

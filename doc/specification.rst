@@ -303,16 +303,20 @@ are in the incoming buffer.
 Separate metadata
 -----------------
 
-Each metadata buffer holds 32 words in flops and 256 in its SRAM macro. The flop queue carries metadata that
-moves in step with its data at up to 8 words per cycle. The macro holds only what overflows the flops, and
-alternates between a write cycle and a read cycle, so it delivers half a word per cycle. Metadata more than 32
-words ahead of its data passes through the macro, and a format that needs more than half a word per cycle runs
-below full rate until the lead is back within the flops.
+Each metadata buffer holds 16 words in flops and 256 in its SRAM macro. The flop queue carries metadata that
+moves in step with its data, taking or giving up to 8 words per cycle on the core side. The macro holds only what
+overflows the flops. A refill read goes whenever the flop queue has room and a write only while the queue is
+full, so the macro is never read and written in one cycle. Metadata more than 16 words ahead of its data passes
+through the macro, and a format that needs close to a word per cycle then runs below full rate until the lead is
+back within the flops. The tags of the words in the macro are kept as runs, a tag and a word count for each run
+of words with the same tag, in a queue of 32 runs, because the 64-bit macro has no room for them. When the words
+in the macro would span more than 32 runs, the incoming buffer lowers ``mdi_ready`` and the outgoing one keeps
+words in its flop queue.
 
 Metadata arrives in whole sectors, in the order of the sectors' last data beats across all commands, as Betony-PI
 interface, Data beats, rule 3, requires. The words at the head of the incoming buffer therefore always belong to
 the next sector whose last data beat will arrive. That beat waits at ingress for them, and the source sends them
-without waiting for any data transfer, so a lag never deadlocks. Metadata may lead by up to 288 words. Beyond that
+without waiting for any data transfer, so a lag never deadlocks. Metadata may lead by up to 272 words, fewer when the leading words carry more than 32 runs of tags. Beyond that
 ``mdi_ready`` falls, and the data that the waiting metadata belongs to must still be sent, so the source must not
 hold data back until later metadata has been accepted. Each incoming word is kept with its tag until its sector's
 last data beat takes it, and each outgoing word with its command's tag.

@@ -32,8 +32,8 @@ module betony_mdi_buffer (
   end
 
   // state
-  logic [4:0]      head;
-  logic [4:0]      tail;
+  logic [3:0]      head;
+  logic [3:0]      tail;
   logic [2:0]      landing_count;
   logic [1:0]      landing_head;
   logic [1:0]      landing_tail;
@@ -61,7 +61,7 @@ module betony_mdi_buffer (
   logic            ram_write;
 
   assign landing_first = landing_word[landing_head];
-  assign room = count != 6'd32 || pop_count != 4'd0;
+  assign room = count != 6'd16 || pop_count != 4'd0;
   assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
   assign write_refill = refill_valid;
   assign write_landing = ram_idle && landing_count != 3'd0 && room && !ram_write;
@@ -85,12 +85,13 @@ module betony_mdi_buffer (
   // Neither depends on pop_count, so the late pop never reaches the memory pins.
   logic        queue_full;
   logic        spill;
+  logic        run_room;
   logic [63:0] ram_read_data;
 
-  assign queue_full = 7'(count) + 7'(in_flight) >= 7'd32;
+  assign queue_full = 6'(count) + 6'(in_flight) >= 6'd16;
   assign ram_read = ram_count != 9'd0 && !queue_full;
   assign spill = queue_full && (!ram_idle || landing_count >= 3'd2);
-  assign ram_write = landing_count != 3'd0 && spill && ram_count != 9'd256;
+  assign ram_write = landing_count != 3'd0 && spill && ram_count != 9'd256 && run_room;
 
   betony_sram_256x64 u_ram (
     .clk        (clk),
@@ -101,41 +102,111 @@ module betony_mdi_buffer (
     .read_data  (ram_read_data)
   );
 
-  // tags of the words in the overflow memory
-  logic [10:0] ram_tags [256];
-  logic [10:0] issued_tags [16];
-  logic [3:0]  issued_group;
+  // tags of the words in the overflow memory, one entry for each run of equal tags, with the
+  // run's words still in the memory less one. Reads and writes never meet in one cycle, so the
+  // newest and the oldest run share one update.
+  // A word that finds every run taken waits in the landing queue and ready falls.
+  logic [10:0] run_tag [32];
+  logic [7:0]  run_left [32];
+  logic [4:0]  run_head;
+  logic [4:0]  run_tail;
+  logic [4:0]  run_last;
+  logic [5:0]  run_count;
+  logic [10:0] last_tag;
+  logic        run_extend;
+  logic        run_push;
+  logic        run_pop;
+  logic [7:0]  head_left;
+  logic [7:0]  last_left;
+  logic [7:0]  left_next;
+  logic [10:0] issued_tag;
 
-  for (genvar i = 0; i < 256; i++) begin : g_ram_tag
-    logic        gated_clk;
+  assign run_last = run_tail - 5'd1;
+  assign head_left = run_left[run_head];
+  assign run_extend = run_count != 6'd0 && last_tag == landing_first[WORD-1:64];
+  assign run_room = run_extend || run_count != 6'd32;
+  assign run_push = ram_write && !run_extend;
+  assign run_pop = ram_read && head_left == 8'd0;
+  assign left_next = !ram_write ? head_left - 8'd1 : run_extend ? last_left + 8'd1 : 8'd0;
+
+  for (genvar i = 0; i < 32; i++) begin : g_run
+    logic        tag_clk;
+    logic        left_clk;
     logic [10:0] tag;
+    logic [7:0]  left;
 
-    betony_clock_gate u_gate (
+    betony_clock_gate u_tag_gate (
       .clk       (clk),
-      .enable    (ram_write && ram_write_pointer == i),
+      .enable    (run_push && run_tail == i),
       .reset     (1'b0),
       .test_mode (test_mode),
-      .gated_clk (gated_clk)
+      .gated_clk (tag_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
+    betony_clock_gate u_left_gate (
+      .clk       (clk),
+      .enable    ((ram_write && (run_extend ? run_last : run_tail) == i) || (ram_read && run_head == i)),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (left_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
       tag <= landing_first[WORD-1:64];
     end
 
-    assign ram_tags[i] = tag;
+    always_ff @(posedge left_clk) begin
+      left <= left_next;
+    end
+
+    assign run_tag[i] = tag;
+    assign run_left[i] = left;
   end
 
-  // refill pipeline, memory output registered first; the tag is chosen in two steps of 16,
-  // one in each cycle of the memory read
-  for (genvar g = 0; g < 16; g++) begin : g_issued_tag
-    always_ff @(posedge clk) begin
-      issued_tags[g] <= ram_tags[{4'(g), ram_read_pointer[3:0]}];
-    end
+  // newest run, kept apart so that a write needs no choice among the runs
+  logic last_tag_clk;
+  logic last_left_clk;
+
+  betony_clock_gate u_last_tag_gate (
+    .clk       (clk),
+    .enable    (run_push),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (last_tag_clk)
+  );
+
+  betony_clock_gate u_last_left_gate (
+    .clk       (clk),
+    .enable    (ram_write || (ram_read && run_head == run_last)),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (last_left_clk)
+  );
+
+  always_ff @(posedge last_tag_clk) begin
+    last_tag <= landing_first[WORD-1:64];
+  end
+
+  always_ff @(posedge last_left_clk) begin
+    last_left <= left_next;
   end
 
   always_ff @(posedge clk) begin
-    issued_group <= ram_read_pointer[7:4];
-    refill_word <= {issued_tags[issued_group], ram_read_data};
+    if (reset) begin
+      run_head <= '0;
+      run_tail <= '0;
+      run_count <= '0;
+    end else begin
+      run_head <= run_head + 5'(run_pop);
+      run_tail <= run_tail + 5'(run_push);
+      run_count <= run_count + 6'(run_push) - 6'(run_pop);
+    end
+  end
+
+  // refill pipeline, memory output registered first
+  always_ff @(posedge clk) begin
+    issued_tag <= run_tag[run_head];
+    refill_word <= {issued_tag, ram_read_data};
   end
 
   always_ff @(posedge clk) begin
@@ -162,11 +233,22 @@ module betony_mdi_buffer (
   assign landing_pop = write_landing || ram_write;
 
   for (genvar i = 0; i < 4; i++) begin : g_landing
-    always_ff @(posedge clk) begin
-      if (landing_push && landing_tail == i) begin
-        landing_word[i] <= pin_word;
-      end
+    logic            gated_clk;
+    logic [WORD-1:0] word;
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (landing_push && landing_tail == i),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= pin_word;
     end
+
+    assign landing_word[i] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -190,10 +272,10 @@ module betony_mdi_buffer (
     end
   end
 
-  // flop queue, eight banks of four rows; entry 8r+b is row r of bank b
-  logic [WORD-1:0] queue_entry [32];
+  // flop queue, eight banks of two rows; entry 8r+b is row r of bank b
+  logic [WORD-1:0] queue_entry [16];
 
-  for (genvar i = 0; i < 32; i++) begin : g_queue
+  for (genvar i = 0; i < 16; i++) begin : g_queue
     logic            gated_clk;
     logic [WORD-1:0] word;
 
@@ -213,33 +295,29 @@ module betony_mdi_buffer (
   end
 
   // one-hot selects for the head words, registered from the next head pointer so that the head
-  // words come through two AND-OR levels instead of a decoded 32-way choice
-  logic [4:0]      head_next;
-  logic [3:0]      row_select [8];
+  // words come through two AND-OR levels instead of a decoded 16-way choice
+  logic [3:0]      head_next;
+  logic [1:0]      row_select [8];
   logic [7:0]      bank_select [8];
   logic [WORD-1:0] bank_word [8];
 
-  assign head_next = head + 5'(pop_count);
+  assign head_next = head + 4'(pop_count);
 
   for (genvar b = 0; b < 8; b++) begin : g_head_bank
-    logic [1:0] row_next;
+    logic row_next;
 
-    assign row_next = head_next[4:3] + 2'(b < head_next[2:0]);
+    assign row_next = head_next[3] ^ (b < head_next[2:0]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        row_select[b] <= 4'b0001;
+        row_select[b] <= 2'b01;
       end else begin
-        row_select[b] <= 4'b0001 << row_next;
+        row_select[b] <= {row_next, !row_next};
       end
     end
 
-    always_comb begin
-      bank_word[b] = '0;
-      for (int r = 0; r < 4; r++) begin
-        bank_word[b] = bank_word[b] | ({WORD{row_select[b][r]}} & queue_entry[8*r + b]);
-      end
-    end
+    assign bank_word[b] = ({WORD{row_select[b][0]}} & queue_entry[b])
+                        | ({WORD{row_select[b][1]}} & queue_entry[8 + b]);
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_head_word
@@ -271,7 +349,7 @@ module betony_mdi_buffer (
       count <= '0;
     end else begin
       head <= head_next;
-      tail <= tail + 5'(queue_write);
+      tail <= tail + 4'(queue_write);
       count <= count + 6'(queue_write) - 6'(pop_count);
     end
   end

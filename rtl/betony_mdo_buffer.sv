@@ -16,8 +16,8 @@ module betony_mdo_buffer (
   localparam int WORD = 75;
 
   // state
-  logic [4:0]      push_head;
-  logic [4:0]      push_tail;
+  logic [3:0]      push_head;
+  logic [3:0]      push_tail;
   logic [5:0]      push_held;
   logic [2:0]      output_count;
   logic [1:0]      output_head;
@@ -34,21 +34,21 @@ module betony_mdo_buffer (
 
   assign in_flight = 2'(read_issued) + 2'(refill_valid);
 
-  // push queue, eight banks of four rows so that eight words land through one rotation
-  logic [WORD-1:0] push_entry [32];
+  // push queue, eight banks of two rows so that eight words land through one rotation
+  logic [WORD-1:0] push_entry [16];
 
   for (genvar b = 0; b < 8; b++) begin : g_push_bank
     logic [2:0]      offset;
     logic            write_bank;
-    logic [1:0]      row;
+    logic            row;
     logic [WORD-1:0] word;
 
     assign offset = 3'(b) - push_tail[2:0];
     assign write_bank = 4'(offset) < push_count;
-    assign row = push_tail[4:3] + 2'(b < push_tail[2:0]);
+    assign row = push_tail[3] ^ (b < push_tail[2:0]);
     assign word = {push_tag, push_words[64*offset +: 64]};
 
-    for (genvar r = 0; r < 4; r++) begin : g_row
+    for (genvar r = 0; r < 2; r++) begin : g_row
       logic            gated_clk;
       logic [WORD-1:0] data;
 
@@ -79,24 +79,24 @@ module betony_mdo_buffer (
   logic ram_read;
   logic ram_write;
   logic push_pop;
+  logic run_room;
 
+  assign push_held = 6'd16 - free_words;
   assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
   assign output_full = 3'(output_count) + 3'(in_flight) >= 3'd4;
   assign move_direct = ram_idle && push_held != 6'd0 && !output_full;
   assign ram_read = ram_count != 9'd0 && !output_full;
-  assign ram_write = output_full && push_held != 6'd0 && ram_count != 9'd256;
+  assign ram_write = output_full && push_held != 6'd0 && ram_count != 9'd256 && run_room;
   assign push_pop = move_direct || ram_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       push_head <= '0;
       push_tail <= '0;
-      push_held <= '0;
-      free_words <= 6'd32;
+      free_words <= 6'd16;
     end else begin
-      push_head <= push_head + 5'(push_pop);
-      push_tail <= push_tail + 5'(push_count);
-      push_held <= push_held + 6'(push_count) - 6'(push_pop);
+      push_head <= push_head + 4'(push_pop);
+      push_tail <= push_tail + 4'(push_count);
       free_words <= free_words - 6'(push_count) + 6'(push_pop);
     end
   end
@@ -113,40 +113,111 @@ module betony_mdo_buffer (
     .read_data  (ram_read_data)
   );
 
-  logic [10:0] ram_tags [256];
-  logic [10:0] issued_tags [16];
-  logic [3:0]  issued_group;
+  // tags of the words in the overflow memory, one entry for each run of equal tags, with the
+  // run's words still in the memory less one. Reads and writes never meet in one cycle, so the
+  // newest and the oldest run share one update.
+  // A word that finds every run taken waits in the push queue, so free_words stays exact.
+  logic [10:0] run_tag [32];
+  logic [7:0]  run_left [32];
+  logic [4:0]  run_head;
+  logic [4:0]  run_tail;
+  logic [4:0]  run_last;
+  logic [5:0]  run_count;
+  logic [10:0] last_tag;
+  logic        run_extend;
+  logic        run_push;
+  logic        run_pop;
+  logic [7:0]  head_left;
+  logic [7:0]  last_left;
+  logic [7:0]  left_next;
+  logic [10:0] issued_tag;
 
-  for (genvar i = 0; i < 256; i++) begin : g_ram_tag
-    logic        gated_clk;
+  assign run_last = run_tail - 5'd1;
+  assign head_left = run_left[run_head];
+  assign run_extend = run_count != 6'd0 && last_tag == push_first[WORD-1:64];
+  assign run_room = run_extend || run_count != 6'd32;
+  assign run_push = ram_write && !run_extend;
+  assign run_pop = ram_read && head_left == 8'd0;
+  assign left_next = !ram_write ? head_left - 8'd1 : run_extend ? last_left + 8'd1 : 8'd0;
+
+  for (genvar i = 0; i < 32; i++) begin : g_run
+    logic        tag_clk;
+    logic        left_clk;
     logic [10:0] tag;
+    logic [7:0]  left;
 
-    betony_clock_gate u_gate (
+    betony_clock_gate u_tag_gate (
       .clk       (clk),
-      .enable    (ram_write && ram_write_pointer == i),
+      .enable    (run_push && run_tail == i),
       .reset     (1'b0),
       .test_mode (test_mode),
-      .gated_clk (gated_clk)
+      .gated_clk (tag_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
+    betony_clock_gate u_left_gate (
+      .clk       (clk),
+      .enable    ((ram_write && (run_extend ? run_last : run_tail) == i) || (ram_read && run_head == i)),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (left_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
       tag <= push_first[WORD-1:64];
     end
 
-    assign ram_tags[i] = tag;
+    always_ff @(posedge left_clk) begin
+      left <= left_next;
+    end
+
+    assign run_tag[i] = tag;
+    assign run_left[i] = left;
   end
 
-  // refill pipeline, memory output registered first; the tag is chosen in two steps of 16,
-  // one in each cycle of the memory read
-  for (genvar g = 0; g < 16; g++) begin : g_issued_tag
-    always_ff @(posedge clk) begin
-      issued_tags[g] <= ram_tags[{4'(g), ram_read_pointer[3:0]}];
-    end
+  // newest run, kept apart so that a write needs no choice among the runs
+  logic last_tag_clk;
+  logic last_left_clk;
+
+  betony_clock_gate u_last_tag_gate (
+    .clk       (clk),
+    .enable    (run_push),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (last_tag_clk)
+  );
+
+  betony_clock_gate u_last_left_gate (
+    .clk       (clk),
+    .enable    (ram_write || (ram_read && run_head == run_last)),
+    .reset     (1'b0),
+    .test_mode (test_mode),
+    .gated_clk (last_left_clk)
+  );
+
+  always_ff @(posedge last_tag_clk) begin
+    last_tag <= push_first[WORD-1:64];
+  end
+
+  always_ff @(posedge last_left_clk) begin
+    last_left <= left_next;
   end
 
   always_ff @(posedge clk) begin
-    issued_group <= ram_read_pointer[7:4];
-    refill_word <= {issued_tags[issued_group], ram_read_data};
+    if (reset) begin
+      run_head <= '0;
+      run_tail <= '0;
+      run_count <= '0;
+    end else begin
+      run_head <= run_head + 5'(run_pop);
+      run_tail <= run_tail + 5'(run_push);
+      run_count <= run_count + 6'(run_push) - 6'(run_pop);
+    end
+  end
+
+  // refill pipeline, memory output registered first
+  always_ff @(posedge clk) begin
+    issued_tag <= run_tag[run_head];
+    refill_word <= {issued_tag, ram_read_data};
   end
 
   always_ff @(posedge clk) begin
@@ -173,11 +244,22 @@ module betony_mdo_buffer (
   assign output_pop = output_count != 3'd0 && (!mdo_valid || mdo_ready);
 
   for (genvar i = 0; i < 4; i++) begin : g_output
-    always_ff @(posedge clk) begin
-      if (output_push && output_tail == i) begin
-        output_word[i] <= refill_valid ? refill_word : push_first;
-      end
+    logic            gated_clk;
+    logic [WORD-1:0] word;
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (output_push && output_tail == i),
+      .reset     (1'b0),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      word <= refill_valid ? refill_word : push_first;
     end
+
+    assign output_word[i] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -216,7 +298,7 @@ module betony_mdo_buffer (
   end
 
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || 7'(push_held) + 7'(push_count) - 7'(push_pop) <= 7'd32)
+    assert (reset !== 1'b0 || 7'(push_held) + 7'(push_count) - 7'(push_pop) <= 7'd16)
       else $error("metadata out: push of %0d words with %0d free", push_count, free_words);
   end
 

@@ -21,11 +21,9 @@ module betony_regs (
 
   localparam logic [31:0] IDENTITY = 32'h4250_4901;
 
-  // register port pins
-  logic        request_pin;
-  logic        write_pin;
-  logic [13:0] address_pin;
-  logic [31:0] write_data_pin;
+  // register port pins; the access itself is taken from the pins one cycle later, when it is
+  // known to start, since the master keeps it stable until it sees the acknowledge
+  logic request_pin;
 
   always_ff @(posedge reg_clk) begin
     if (reg_handshake_reset) begin
@@ -33,12 +31,6 @@ module betony_regs (
     end else begin
       request_pin <= reg_req;
     end
-  end
-
-  always_ff @(posedge reg_clk) begin
-    write_pin <= reg_write;
-    address_pin <= reg_addr[15:2];
-    write_data_pin <= reg_wdata;
   end
 
   // request towards the core, with the access held stable until the core answers
@@ -59,9 +51,9 @@ module betony_regs (
 
   always_ff @(posedge reg_clk) begin
     if (start) begin
-      hold_write <= write_pin;
-      hold_address <= address_pin;
-      hold_write_data <= write_data_pin;
+      hold_write <= reg_write;
+      hold_address <= reg_addr[15:2];
+      hold_write_data <= reg_wdata;
     end
   end
 
