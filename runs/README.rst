@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the slow corner (SS) for setup and the
+fast corner (FF) for hold, with the constraints of the ``func`` mode. Overflow is the global router's before
+detailed routing. Area is the standard-cell area from the placed database. Runs 1 to 5 used the RTL as it was
+being integrated, before the testbench passed, so their netlists differ from one another; the RTL state of each
+is named in its record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 10 14 10 12 10 8 8 12
+
+   * - Run
+     - RTL, STREAMS
+     - Cells
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core (um)
+   * - 1
+     - integration snapshot, 8 and 4
+     - 157,722 / 146,369
+     - synthesis
+     - -579 / -590 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 2
+     - same, 4
+     - 146,369
+     - global placement, failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 293 x 183
+   * - 3
+     - same, 4
+     - 162,097 placed
+     - detailed routing, 105 violations
+     - -464 (after tree)
+     - -711.8 (placed)
+     - +0.8
+     - 749
+     - 105
+     - 356 x 222
+   * - 4
+     - same, 4
+     - 
+     - routed
+     - -466
+     - 
+     - -0.87
+     - 374
+     - 0
+     - 356 x 222
+   * - 5
+     - commit a0042c4 plus leaf-unit edits, 8
+     - 157,722 synthesized, 175,077 placed
+     - routed
+     - -456.7
+     - -1,256.7
+     - +1.56
+     - 1,112
+     - 0
+     - 352.5 x 220.3
+
+Records
+-------
+
+- ``001-first-synthesis.rst``: run 1
+- ``002-first-placement.rst``: runs 2 to 5
