@@ -72,6 +72,7 @@ package betony_pi_bench;
     bit may_evict;
     int residues;
     int flagged;
+    int md_done_cycle[];
 
     function new(int tag, logic [31:0] format_value, logic [127:0] context_word);
       super.new(tag, format_value, context_word);
@@ -91,6 +92,8 @@ package betony_pi_bench;
       beats = (in_stream.size() + 63) / 64;
       in_beat_cycle = new[beats];
       foreach (in_beat_cycle[i]) in_beat_cycle[i] = -1;
+      md_done_cycle = new[full_sectors];
+      foreach (md_done_cycle[i]) md_done_cycle[i] = -1;
     endfunction
 
     function int beat_length(int beat);
@@ -377,6 +380,10 @@ module betony_pi_tb;
   int mdo_low_until = 0;
   int mdo_low_percent = 0;
   int last_out_low = -1000000;
+  int out_stall_start = -1;
+  int out_recover_until = -1000000;
+  int last_sts_low = -1000000;
+  int last_mdo_low = -1000000;
 
   // figures
   int in_beats = 0;
@@ -388,6 +395,14 @@ module betony_pi_tb;
   int latency_max = 0;
   int latency_phase_max = 0;
   int latency_count = 0;
+  int latency_unjudged_max = 0;
+  int latency_phase_unjudged_max = 0;
+  int latency_unjudged_count = 0;
+  int latency_over = 0;
+  string latency_first_over = "";
+  bit latency_verdict = 0;
+  bit latency_printed = 0;
+  int latency_min = 1000000;
   int residue_beats = 0;
   int flagged_beats = 0;
   int rule2_holds = 0;
@@ -413,9 +428,23 @@ module betony_pi_tb;
 
   // failure and helpers
 
+  function automatic void print_latency();
+    if (latency_printed) return;
+    latency_printed = 1;
+    $display("FIGURE latency_min_cycles %0d", latency_count > 0 ? latency_min : 0);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    $display("FIGURE latency_judged_beats %0d", latency_count);
+    $display("FIGURE latency_over_limit_beats %0d", latency_over);
+    $display("FIGURE latency_unjudged_max_cycles %0d", latency_unjudged_max);
+    $display("FIGURE latency_unjudged_beats %0d", latency_unjudged_count);
+  endfunction
+
   function automatic void fail(string reason);
     if (failed) return;
     failed = 1;
+    print_latency();
+    if (latency_over > 0 && !latency_verdict)
+      $display("BENCH FAIL %0d beats over the latency limit, the first: %s", latency_over, latency_first_over);
     $display("BENCH FAIL %s (test %s, %0.3f ns, cycle %0d)", reason, test_name, $realtime, cycle);
     $finish;
   endfunction
@@ -1213,7 +1242,10 @@ module betony_pi_tb;
     end
     md.sent++;
     md_words_sent++;
-    if (md.sent == md.words) void'(md_queue.pop_front());
+    if (md.sent == md.words) begin
+      md.command.md_done_cycle[md.sector] = cycle;
+      void'(md_queue.pop_front());
+    end
   endfunction
 
   function automatic void out_transfer();
@@ -1225,6 +1257,8 @@ module betony_pi_tb;
     bit error_expected;
     int dependency;
     int entry;
+    int start;
+    int sector;
     int latency;
     int tag;
     tag = int'(out_tag);
@@ -1300,14 +1334,39 @@ module betony_pi_tb;
       entry = command.in_beat_cycle[dependency / 64];
       if (entry < 0) fail($sformatf("tag %0d: output byte %0d left before input byte %0d entered", tag,
                                     position + count - 1, dependency));
-      else if (entry > last_out_low) begin
-        latency = cycle - entry;
-        latency_count++;
-        if (latency > latency_max) latency_max = latency;
-        if (latency > latency_phase_max) latency_phase_max = latency;
-        if (latency > LATENCY_LIMIT)
-          fail($sformatf("tag %0d command %0d: latency %0d cycles for output bytes %0d..%0d (input beat %0d)", tag,
-                         command.id, latency, position, position + count - 1, dependency / 64));
+      else begin
+        start = entry;
+        sector = command.sector_ending_in_beat(dependency / 64);
+        if (sector >= 0 && command.md_in_words() > 0) begin
+          if (command.md_done_cycle[sector] < 0)
+            fail($sformatf("tag %0d command %0d: output bytes %0d..%0d left before the metadata of sector %0d", tag,
+                           command.id, position, position + count - 1, sector));
+          else if (command.md_done_cycle[sector] > start) start = command.md_done_cycle[sector];
+        end
+        latency = cycle - start;
+
+        // judged only if every egress ready stayed high over the beat's life
+        if (entry > out_recover_until && entry > last_sts_low && entry > last_mdo_low) begin
+          latency_count++;
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+          if (latency > latency_phase_max) latency_phase_max = latency;
+          if (latency > LATENCY_LIMIT) begin
+            latency_over++;
+            if (latency_over == 1) begin
+              string basis;
+              basis = (start > entry) ? $sformatf("metadata of sector %0d", sector) : "its transfer";
+              latency_first_over = $sformatf("tag %0d command %0d: latency %0d cycles for output bytes %0d..%0d, counted from input beat %0d by %s, at %0.3f ns, cycle %0d",
+                                             tag, command.id, latency, position, position + count - 1,
+                                             dependency / 64, basis, $realtime, cycle);
+            end
+          end
+        end
+        else begin
+          latency_unjudged_count++;
+          if (latency > latency_unjudged_max) latency_unjudged_max = latency;
+          if (latency > latency_phase_unjudged_max) latency_phase_unjudged_max = latency;
+        end
       end
     end
 
@@ -1372,7 +1431,27 @@ module betony_pi_tb;
       fail($sformatf("status %s, expected %s", describe_status(sts_data), describe_status(expected)));
   endfunction
 
+  // after an out_ready stall the block leaves input gaps until its expansion buffer is empty, which the bench
+  // cannot see, so the limit applies again only to input beats taken more than twice the stall plus 24 cycles
+  // after out_ready returned
+  function automatic void track_readies();
+    if (!out_ready) begin
+      if (out_stall_start < 0) out_stall_start = cycle;
+      last_out_low = cycle;
+    end
+    else if (out_stall_start >= 0) begin
+      if (cycle + 2 * (cycle - out_stall_start) + 24 > out_recover_until)
+        out_recover_until = cycle + 2 * (cycle - out_stall_start) + 24;
+      out_stall_start = -1;
+    end
+    if (!sts_ready) last_sts_low = cycle;
+    if (!mdo_ready) last_mdo_low = cycle;
+  endfunction
+
   always @(negedge rst_n) core_fall_pending = 1'b1;
+
+  // a design assertion ends the run without the bench's verdict, so the figures are printed here
+  final print_latency();
 
   always @(posedge clk) begin
     bit transfers;
@@ -1427,6 +1506,7 @@ module betony_pi_tb;
                            in_ready_seen, cmd_ready_seen, mdi_ready_seen));
         end
       end
+      track_readies();
       if (transfers) begin
         if (in_valid && in_ready && in_current != null) in_transfer();
         if (cmd_valid && cmd_ready && setup_current != null) setup_transfer();
@@ -1438,7 +1518,6 @@ module betony_pi_tb;
           last_progress = cycle;
       end
       else last_progress = cycle;
-      if (!out_ready) last_out_low = cycle;
       if (scan_out != 16'h0000) fail("scan_out is not zero in functional operation");
       if (cycle - last_progress > 20000 && !idle()) fail($sformatf("no progress for 20000 cycles: %s", pending_text()));
       if (cycle > watchdog_cycles) fail($sformatf("watchdog at %0d cycles: %s", watchdog_cycles, pending_text()));
@@ -1772,7 +1851,6 @@ module betony_pi_tb;
       gate_released = 1;
       wait_idle("workload");
       print_figures();
-      $display("FIGURE latency_max_cycles %0d", latency_max);
       log_check("workload");
     endtask
 
@@ -1872,8 +1950,10 @@ module betony_pi_tb;
       policy.round_robin = 1;
       schedule(list, policy);
       latency_phase_max = 0;
+      latency_phase_unjudged_max = 0;
       wait_idle("interleaved strip");
-      $display("interleaved strip with errors: latency at most %0d cycles", latency_phase_max);
+      $display("interleaved strip with errors: latency at most %0d cycles, %0d where not judged", latency_phase_max,
+               latency_phase_unjudged_max);
       log_check("interleaved strip");
 
       // length errors on every operation and layout
@@ -2189,8 +2269,10 @@ module betony_pi_tb;
       policy.window = streams;
       schedule(list, policy);
       latency_phase_max = 0;
+      latency_phase_unjudged_max = 0;
       wait_idle("before stalls");
-      $display("stalls: latency before any stall at most %0d cycles", latency_phase_max);
+      $display("stalls: latency before any stall at most %0d cycles, %0d where not judged", latency_phase_max,
+               latency_phase_unjudged_max);
 
       // one out_ready stall of each length, then steady traffic
       foreach (lengths[l]) begin
@@ -2204,9 +2286,10 @@ module betony_pi_tb;
         out_low_until = cycle + lengths[l];
         wait_cycles(lengths[l] + 1);
         latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
         wait_idle($sformatf("stall of %0d", lengths[l]));
-        $display("stalls: after an out_ready stall of %0d cycles, latency at most %0d cycles", lengths[l],
-                 latency_phase_max);
+        $display("stalls: after an out_ready stall of %0d cycles, latency at most %0d cycles, %0d where not judged",
+                 lengths[l], latency_phase_max, latency_phase_unjudged_max);
       end
 
       // long stalls on each egress port
@@ -2227,9 +2310,10 @@ module betony_pi_tb;
           default: mdo_low_until = cycle + 1500;
         endcase
         latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
         wait_idle($sformatf("long stall on port %0d", port));
-        $display("stalls: a long stall of ready on egress port %0d (out, sts, mdo), latency at most %0d cycles", port,
-                 latency_phase_max);
+        $display("stalls: a long stall of ready on egress port %0d (out, sts, mdo), latency at most %0d cycles, %0d where not judged",
+                 port, latency_phase_max, latency_phase_unjudged_max);
       end
 
       // metadata far ahead of its data, then late
@@ -2245,9 +2329,12 @@ module betony_pi_tb;
         policy.max_gap = 10;
         schedule(list, policy);
         latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
         wait_idle(mode == 0 ? "early metadata" : "late metadata");
-        if (mode == 0) $display("stalls: early metadata, latency at most %0d cycles", latency_phase_max);
-        else $display("stalls: late metadata, latency at most %0d cycles", latency_phase_max);
+        if (mode == 0) $display("stalls: early metadata, latency at most %0d cycles, %0d where not judged", latency_phase_max,
+                                latency_phase_unjudged_max);
+        else $display("stalls: late metadata, latency at most %0d cycles, %0d where not judged", latency_phase_max,
+                      latency_phase_unjudged_max);
       end
       md_mode = 1;
       md_delay_max = 0;
@@ -2576,7 +2663,15 @@ module betony_pi_tb;
     $display("run %s: %0d input beats, %0d output beats, %0d flagged, %0d residue beats, latency at most %0d cycles over %0d beats",
              test_name, in_beats, out_beats, flagged_beats, residue_beats, latency_max, latency_count);
     $display("FIGURE cycles %0d", cycle);
-    if (!failed) $display("BENCH PASS");
+    if (latency_over > 0) begin
+      latency_verdict = 1;
+      fail($sformatf("%0d beats over the latency limit of %0d cycles, the first: %s", latency_over, LATENCY_LIMIT,
+                     latency_first_over));
+    end
+    if (!failed) begin
+      print_latency();
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
