@@ -280,8 +280,10 @@ last ``mdi`` word that the beat's sector needs, since the block holds a sector's
 input beat. A
 beat leaves after 11 cycles when nothing is ahead of it in the expansion buffer, and the second output beat made
 from one input beat (an inserted PI, or a held beat released) leaves after 12. Ingress leaves a gap in the input
-wherever a following beat would otherwise have to wait more, and after ``out_ready`` has been low it leaves gaps
-until the expansion buffer is empty, so that the limit holds again.
+wherever a following beat would otherwise have to wait more. After ``out_ready``, ``sts_ready`` or ``mdo_ready``
+has been low, it leaves gaps until the buffers behind them have drained, and the limit holds again for beats
+transferred after that. A beat transferred behind a sector's last data beat that waits for its metadata counts
+from that metadata too, since ingress keeps beats in order.
 
 Streams and eviction
 --------------------
