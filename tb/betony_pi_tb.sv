@@ -57,6 +57,14 @@ package betony_pi_bench;
     endfunction
   endclass
 
+  typedef class bench_command;
+
+  // sectors held for metadata ahead of an input beat
+  class md_barrier;
+    bench_command commands[$];
+    int sectors[$];
+  endclass
+
   class bench_command extends command_model;
     int id;
     setup_item setup;
@@ -73,6 +81,7 @@ package betony_pi_bench;
     int residues;
     int flagged;
     int md_done_cycle[];
+    md_barrier in_beat_barrier[];
 
     function new(int tag, logic [31:0] format_value, logic [127:0] context_word);
       super.new(tag, format_value, context_word);
@@ -94,6 +103,7 @@ package betony_pi_bench;
       foreach (in_beat_cycle[i]) in_beat_cycle[i] = -1;
       md_done_cycle = new[full_sectors];
       foreach (md_done_cycle[i]) md_done_cycle[i] = -1;
+      in_beat_barrier = new[beats];
     endfunction
 
     function int beat_length(int beat);
@@ -380,10 +390,15 @@ module betony_pi_tb;
   int mdo_low_until = 0;
   int mdo_low_percent = 0;
   int last_out_low = -1000000;
-  int out_stall_start = -1;
-  int out_recover_until = -1000000;
   int last_sts_low = -1000000;
   int last_mdo_low = -1000000;
+  int stall_start[3] = '{-1, -1, -1};
+  int recover_until = -1000000;
+
+  // separate-layout sectors whose last data beat is in and whose metadata is not
+  bench_command md_waiting_commands[$];
+  int md_waiting_sectors[$];
+  int latency_ahead_of_metadata = 0;
 
   // figures
   int in_beats = 0;
@@ -437,6 +452,7 @@ module betony_pi_tb;
     $display("FIGURE latency_over_limit_beats %0d", latency_over);
     $display("FIGURE latency_unjudged_max_cycles %0d", latency_unjudged_max);
     $display("FIGURE latency_unjudged_beats %0d", latency_unjudged_count);
+    $display("FIGURE latency_beats_ahead_of_held_metadata %0d", latency_ahead_of_metadata);
   endfunction
 
   function automatic void fail(string reason);
@@ -1107,6 +1123,8 @@ module betony_pi_tb;
     md_send_expect.delete();
     md_words_sent = 0;
     md_words_consumed = 0;
+    md_waiting_commands.delete();
+    md_waiting_sectors.delete();
     for (int t = 0; t < 2048; t++) begin
       out_expect[t].delete();
       mdo_expect[t].delete();
@@ -1203,6 +1221,25 @@ module betony_pi_tb;
       md_words_consumed += command.md_in_words();
     end
 
+    // sectors held for metadata ahead of this beat
+    for (int i = md_waiting_sectors.size() - 1; i >= 0; i--) begin
+      if (md_waiting_commands[i].md_done_cycle[md_waiting_sectors[i]] >= 0) begin
+        md_waiting_commands.delete(i);
+        md_waiting_sectors.delete(i);
+      end
+    end
+    if (md_waiting_sectors.size() > 0) begin
+      md_barrier barrier;
+      barrier = new();
+      barrier.commands = md_waiting_commands;
+      barrier.sectors = md_waiting_sectors;
+      command.in_beat_barrier[item.beat] = barrier;
+    end
+    if (sector >= 0 && command.md_in_words() > 0 && command.md_done_cycle[sector] < 0) begin
+      md_waiting_commands.push_back(command);
+      md_waiting_sectors.push_back(sector);
+    end
+
     if (item.beat == command.beats - 1) begin
       tag_open[command.tag] = 1'b0;
       foreach (open_list[i]) begin
@@ -1261,6 +1298,9 @@ module betony_pi_tb;
     int sector;
     int latency;
     int tag;
+    int held;
+    string basis;
+    md_barrier barrier;
     tag = int'(out_tag);
     out_beats++;
     if (out_first_cycle < 0) out_first_cycle = cycle;
@@ -1336,17 +1376,34 @@ module betony_pi_tb;
                                     position + count - 1, dependency));
       else begin
         start = entry;
+        basis = "its transfer";
         sector = command.sector_ending_in_beat(dependency / 64);
         if (sector >= 0 && command.md_in_words() > 0) begin
           if (command.md_done_cycle[sector] < 0)
             fail($sformatf("tag %0d command %0d: output bytes %0d..%0d left before the metadata of sector %0d", tag,
                            command.id, position, position + count - 1, sector));
-          else if (command.md_done_cycle[sector] > start) start = command.md_done_cycle[sector];
+          else if (command.md_done_cycle[sector] > start) begin
+            start = command.md_done_cycle[sector];
+            basis = $sformatf("the metadata of its sector %0d", sector);
+          end
+        end
+        barrier = command.in_beat_barrier[dependency / 64];
+        if (barrier != null) begin
+          foreach (barrier.commands[i]) begin
+            held = barrier.commands[i].md_done_cycle[barrier.sectors[i]];
+            // a beat that passed a sector still held for metadata has no start under this rule, so it is counted
+            if (held < 0) latency_ahead_of_metadata++;
+            else if (held > start) begin
+              start = held;
+              basis = $sformatf("the metadata of sector %0d of tag %0d held ahead of it", barrier.sectors[i],
+                                barrier.commands[i].tag);
+            end
+          end
         end
         latency = cycle - start;
 
         // judged only if every egress ready stayed high over the beat's life
-        if (entry > out_recover_until && entry > last_sts_low && entry > last_mdo_low) begin
+        if (entry > recover_until && entry > last_out_low && entry > last_sts_low && entry > last_mdo_low) begin
           latency_count++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
@@ -1354,8 +1411,6 @@ module betony_pi_tb;
           if (latency > LATENCY_LIMIT) begin
             latency_over++;
             if (latency_over == 1) begin
-              string basis;
-              basis = (start > entry) ? $sformatf("metadata of sector %0d", sector) : "its transfer";
               latency_first_over = $sformatf("tag %0d command %0d: latency %0d cycles for output bytes %0d..%0d, counted from input beat %0d by %s, at %0.3f ns, cycle %0d",
                                              tag, command.id, latency, position, position + count - 1,
                                              dependency / 64, basis, $realtime, cycle);
@@ -1431,19 +1486,23 @@ module betony_pi_tb;
       fail($sformatf("status %s, expected %s", describe_status(sts_data), describe_status(expected)));
   endfunction
 
-  // after an out_ready stall the block leaves input gaps until its expansion buffer is empty, which the bench
-  // cannot see, so the limit applies again only to input beats taken more than twice the stall plus 24 cycles
-  // after out_ready returned
+  // after a stall on out_ready, sts_ready or mdo_ready the block leaves input gaps until the buffers behind it
+  // have drained, which the bench cannot see, so the limit applies again only to input beats taken more than
+  // twice the stall plus 24 cycles after that ready returned
   function automatic void track_readies();
-    if (!out_ready) begin
-      if (out_stall_start < 0) out_stall_start = cycle;
-      last_out_low = cycle;
+    bit ready[3];
+    ready = '{out_ready, sts_ready, mdo_ready};
+    for (int port = 0; port < 3; port++) begin
+      if (!ready[port]) begin
+        if (stall_start[port] < 0) stall_start[port] = cycle;
+      end
+      else if (stall_start[port] >= 0) begin
+        if (cycle + 2 * (cycle - stall_start[port]) + 24 > recover_until)
+          recover_until = cycle + 2 * (cycle - stall_start[port]) + 24;
+        stall_start[port] = -1;
+      end
     end
-    else if (out_stall_start >= 0) begin
-      if (cycle + 2 * (cycle - out_stall_start) + 24 > out_recover_until)
-        out_recover_until = cycle + 2 * (cycle - out_stall_start) + 24;
-      out_stall_start = -1;
-    end
+    if (!out_ready) last_out_low = cycle;
     if (!sts_ready) last_sts_low = cycle;
     if (!mdo_ready) last_mdo_low = cycle;
   endfunction
