@@ -22,7 +22,11 @@ read_rtl -top $env(SYNTH_TOP) {*}$parameters $env(SYNTH_FILES)
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# While one path misses the clock by far, a balanced build aims every path at what that one
+# reaches. The speed goal frees the period and builds the rest as fast as it can, with SLVT
+# among the libraries where it pays; the stages guide the equivalence checker.
+file delete -force $env(SYNTH_STAGES)
+synthesize -goal speed -effort 3 -stages $env(SYNTH_STAGES)
 
 report_results > $env(SYNTH_REPORTS)/synth_results.txt
 report_cell_usage -flat > $env(SYNTH_REPORTS)/synth_cells.txt

@@ -8,7 +8,7 @@ EQUIVALENCE_TOOL := eqcheck
 
 # synthesis: tools/synth.tcl reads its inputs from these variables
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*
-SYNTH_EFFORT ?= medium
+SYNTH_STAGES := $(SYNTH_BUILD)/stages
 
 define SYNTHESIZE
 THREADS=$(THREADS) \
@@ -19,14 +19,29 @@ SYNTH_LIBS="$(LIB_SLOW)" \
 SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 SYNTH_SDC=$(SDC_FUNC) \
 SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
-SYNTH_EFFORT=$(SYNTH_EFFORT) \
+SYNTH_STAGES=$(SYNTH_STAGES) \
 SYNTH_REPORTS=$(SYNTH_BUILD)/reports \
 SYNTH_NETLIST=$(SYNTH_BUILD)/synth.v \
 $(SYNTHESIS_TOOL) tools/synth.tcl
 endef
 
-# layout: one session for each stage script under flow/
-LAYOUT = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+# equivalence: tools/equivalence.sh proves the routed netlist against a reference of the RTL
+define PROVE_EQUIVALENCE
+THREADS=$(THREADS) \
+EQUIVALENCE_DIR=$(BUILD)/equivalence \
+EQUIVALENCE_TOP=$(DESIGN) \
+EQUIVALENCE_RTL="$(RTL_FILES)" \
+EQUIVALENCE_LIBS="$(LIB_SLOW)" \
+EQUIVALENCE_NETLIST=$(BUILD)/routed.v \
+EQUIVALENCE_STAGES=$(SYNTH_STAGES) \
+EQUIVALENCE_BUDGET=1800 \
+bash tools/equivalence.sh
+endef
+
+# layout: one session for each stage script under flow/. laypnr's extraction refuses a layout with
+# shorts; it is told to keep the result, so that the timing of a layout with router violations
+# left is still judged, beside the violations themselves.
+LAYOUT = EXTRACT_OPTIONS=-allow_connection_faults $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
 TOOL_VERSIONS = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL); do \
 	command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
