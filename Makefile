@@ -14,13 +14,15 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # sources
+DOCUMENTS := $(wildcard doc/*.rst) README.rst tools/README.rst
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STREAMS ?=
 RTL_PARAMETERS := $(if $(STREAMS),STREAMS=$(STREAMS))
 SDC_FUNC := constraints/$(DESIGN).func.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc
 
-# libraries: slow corner, LVT and RVT, SRAM views last
+# libraries: slow and fast corners, each threshold flavour that synthesis may use, SRAM views last
+THRESHOLDS ?= LVT RVT SLVT
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
 cell_libs = $(foreach vt,$(1),\
@@ -29,8 +31,8 @@ cell_libs = $(foreach vt,$(1),\
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
-LIB_SLOW := $(strip $(call cell_libs,LVT RVT,SS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
-LIB_FAST := $(strip $(call cell_libs,LVT RVT,FF) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+LIB_SLOW := $(strip $(call cell_libs,$(THRESHOLDS),SS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+LIB_FAST := $(strip $(call cell_libs,$(THRESHOLDS),FF) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
 
 export PLATFORM_DIR OUTLINE LIB_SLOW LIB_FAST SDC_FUNC
 export BUILD_DIR := $(BUILD)
@@ -39,11 +41,12 @@ export NETLIST := $(SYNTH_BUILD)/synth.v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all flow synth floorplan pdn scan place cts route early check-floorplan \
-	check-floorplan-fails image versions clean FORCE
+.PHONY: all flow synth floorplan pdn scan place cts route final early check-floorplan \
+	check-floorplan-fails flow-gate flow-gate-fails equivalence docs bench-signoff image \
+	versions ci clean FORCE
 
 all: flow
-flow: route image
+flow: final image
 synth: $(SYNTH_BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
@@ -51,6 +54,7 @@ scan: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+final: $(BUILD)/routed.v
 image: $(BUILD)/placed.png
 
 # Each stage keeps a stamp: the hash of its input files, of its sections of flow/settings.tcl and
@@ -119,15 +123,53 @@ $(STAMPS)/route.sha: FORCE | $(BUILD)/cts.odb
 	@$(call stamp,route,$(BUILD)/cts.odb $(LAYOUT_SCRIPTS) flow/route.tcl,'design and kit' placement 'clock tree' routing,$(LIB_FAST))
 $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	@$(call run_stage,route)
-	@cat $(BUILD)/reports/route_summary.rpt
+	@cat $(BUILD)/reports/route.summary
+
+# extracted timing, the routed netlist and the figures that the flow gate reads
+$(STAMPS)/final.sha: FORCE | $(BUILD)/routed.odb
+	@$(call stamp,final,$(BUILD)/routed.odb $(LAYOUT_SCRIPTS) flow/final.tcl,'design and kit',$(LIB_FAST))
+$(BUILD)/routed.v: $(STAMPS)/final.sha
+	@$(call run_stage,final)
+	@cat $(BUILD)/reports/route_summary.rpt $(BUILD)/reports/final.summary
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/placed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1
 
 # checks
+docs: $(DOCUMENTS)
+	mkdir -p build/docs
+	for document in $^; do \
+		$(PYTHON) -m docutils --halt=warning $$document build/docs/$$(echo $$document | tr / _ | sed 's/rst$$/html/') \
+			|| { echo "$$document does not render"; exit 1; }; \
+	done
+
+# the runs that fail are listed in tb/pending. With --only the best verdict is PARTIAL, which
+# passes here when the line names no failed check, as PASS and OPEN do
+bench-signoff:
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench -j $(THREADS) \
+		> build/signoff/bench.log 2>&1; status=$$?; cat build/signoff/bench.log; \
+	verdict=$$(grep "^SIGNOFF " build/signoff/bench.log | tail -1); \
+	[ $$status -eq 0 ] && echo "$$verdict" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" \
+		&& ! echo "$$verdict" | grep -q "failed:"
+
 early: $(BUILD)/placed.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early-$(LEVEL) -j $(THREADS)
+
+# the flow gate reads the figures that the route and final stages wrote, and fails on each miss
+# that signoff/pending does not list
+flow-gate:
+	$(PYTHON) scripts/flow_gate.py --pending signoff/pending $(BUILD)/reports/route.summary $(BUILD)/reports/final.summary
+
+flow-gate-fails:
+	if $(PYTHON) scripts/flow_gate.py --pending tests/cases/flow_gate/pending \
+		tests/cases/flow_gate/route.summary tests/cases/flow_gate/final.summary; then \
+		echo "the flow gate passed a failing layout"; exit 1; \
+	else echo "the flow gate failed the failing layout, as it must"; fi
+
+equivalence:
+	@$(PROVE_EQUIVALENCE)
 
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(BUILD)/scan_swap.def CHECK_UTILIZATION=1 \
@@ -149,6 +191,9 @@ check-floorplan-fails: $(BUILD)/placed.odb
 
 versions:
 	@$(TOOL_VERSIONS)
+
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

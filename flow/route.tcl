@@ -15,7 +15,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1]
+    -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $router_iterations
 filler_placement $fillers
 global_connect
 check_placement
@@ -23,12 +23,6 @@ check_placement
 write_db $build_dir/routed.odb
 write_def $build_dir/final.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set reports $build_dir/reports
-report_checks -path_delay max -group_path_count 20 -corner slow > $reports/route_setup.rpt
-report_checks -path_delay min -group_path_count 20 -corner fast > $reports/route_hold.rpt
-report_worst_slack -max > $reports/route_summary.rpt
-report_worst_slack -min >> $reports/route_summary.rpt
-report_tns >> $reports/route_summary.rpt
-report_design_area >> $reports/route_summary.rpt
-puts [exec cat $reports/route_summary.rpt]
+set summary [open $build_dir/reports/route.summary w]
+puts $summary "router_violations [drt::detailed_route_num_drvs]"
+close $summary

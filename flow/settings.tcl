@@ -5,7 +5,8 @@ set build_dir $::env(BUILD_DIR)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256}
 set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
 set slow_libs $::env(LIB_SLOW)
@@ -65,6 +66,9 @@ set scan_flop_map {
     DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
     DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
     DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 
 # placement
@@ -78,8 +82,11 @@ set hold_margin 10
 # M1 carries the cells' pins, so signals are routed from M2 up
 set signal_layers M2-M7
 set clock_layers M4-M7
+# the router's iterations are bounded so that the flow keeps to the time of a landing; a
+# violation left at the end stands in signoff/pending with its count
+set router_iterations 24
 set fillers {}
-foreach vt {L R} {
+foreach vt {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fillers ${cell}_ASAP7_75t_$vt
     }

@@ -32,6 +32,7 @@ step lock signoff lock
 step function make bench-signoff
 step flow make flow
 step flow-gate make flow-gate
+step flow-gate-bad-input make flow-gate-fails
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
 step equivalence make equivalence
