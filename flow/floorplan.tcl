@@ -122,73 +122,85 @@ proc macro_height {role} {
     expr {[$master getHeight] / double($::dbu)}
 }
 
-# a back-to-back pair: the west macro keeps its pins on the west edge, the east one is mirrored
+proc on_site {x} {
+    expr {round($x / $::site_width) * $::site_width}
+}
+
+# a back-to-back pair around the line x: the west macro keeps its pins on the west edge and the
+# east one is mirrored, so both pin edges face logic
 proc place_pair {west east x y} {
-    set x [expr {round($x / $::site_width) * $::site_width}]
-    place_macro -macro_name [[dict get $::banks $west] getName] -location [list $x $y] -orientation R0
-    set x_east [expr {$x + [macro_width $west]}]
-    place_macro -macro_name [[dict get $::banks $east] getName] -location [list $x_east $y] -orientation MY
-    expr {$x_east + [macro_width $east]}
+    set x [on_site $x]
+    place_macro -macro_name [[dict get $::banks $west] getName] \
+        -location [list [expr {$x - [macro_width $west]}] $y] -orientation R0
+    place_macro -macro_name [[dict get $::banks $east] getName] -location [list $x $y] -orientation MY
 }
 
-# no macro east of this line, in either outline
-set macro_east_limit [expr {$revised_die_width - $macro_east_clearance}]
-
-# expansion buffer: two banks of two in the south-east, pins towards egress on both sides
-set expansion_width [expr {[macro_width expansion0] + [macro_width expansion1]}]
-set expansion_height [macro_height expansion0]
-set expansion_left [expr {floor(($macro_east_limit - $expansion_width) / $site_width) * $site_width}]
-set expansion_bottom [expr {ceil($core_bottom / $macro_row_grid) * $macro_row_grid}]
-set expansion_upper [expr {ceil(($expansion_bottom + $expansion_height) / $macro_row_grid) * $macro_row_grid}]
-place_pair expansion0 expansion1 $expansion_left $expansion_bottom
-place_pair expansion2 expansion3 $expansion_left $expansion_upper
-
-# metadata buffers under their north pins, east of the finishing logic
-set metadata_width [expr {[macro_width metadata_in] + [macro_width metadata_out]}]
-set metadata_left [expr {floor(($macro_east_limit - $metadata_width) / $site_width) * $site_width}]
-set metadata_bottom [expr {floor(($core_top - [macro_height metadata_in]) / $macro_row_grid) * $macro_row_grid}]
-place_pair metadata_in metadata_out $metadata_left $metadata_bottom
-
-# contexts: two columns of back-to-back pairs, two high, west of the expansion buffer and clear
-# of the keep-out; the strip under them is the south pin window
-set context_width [expr {[macro_width context0] + [macro_width context1]}]
+set macro_bottom [expr {ceil($core_bottom / $macro_row_grid) * $macro_row_grid}]
 set context_height [macro_height context0]
-set context_right [expr {$expansion_left - $expansion_channel}]
-set context_left [expr {$context_right - 2 * $context_width - $context_channel}]
-set context_top_row [expr {floor(($core_top - $context_height) / $macro_row_grid) * $macro_row_grid}]
-set context_bottom_row [expr {floor(($context_top_row - $context_height) / $macro_row_grid) * $macro_row_grid}]
-set x $context_left
-foreach {north_west north_east south_west south_east} {
-    context0 context1 context4 context5
-    context2 context3 context6 context7
-} {
-    place_pair $north_west $north_east $x $context_top_row
-    set x [expr {[place_pair $south_west $south_east $x $context_bottom_row] + $context_channel}]
+set context_pair [expr {2 * [macro_width context0]}]
+
+# no macro east of this line, in either outline. The expansion buffer stays a strip of rows short
+# of the revised core edge, so that its east pins face egress logic in that outline too.
+set macro_east_limit [expr {$revised_die_width - $macro_east_clearance}]
+set expansion_width [expr {[macro_width expansion0] + [macro_width expansion1]}]
+set expansion_east [expr {min($macro_east_limit, $revised_die_width - $core_margin - $egress_strip)}]
+set expansion_line [expr {$expansion_east - $expansion_width / 2}]
+
+# expansion buffer: two pairs stacked in the south-east, by the east pins
+set expansion_height [macro_height expansion0]
+set expansion_upper [expr {ceil(($macro_bottom + $expansion_height) / $macro_row_grid) * $macro_row_grid}]
+place_pair expansion0 expansion1 $expansion_line $macro_bottom
+place_pair expansion2 expansion3 $expansion_line $expansion_upper
+set expansion_west [expr {$expansion_line - $expansion_width / 2}]
+
+# contexts and wide resume macros: one column for each pair of banks, contexts on the north edge
+# and resume state on the south edge, with the tag lookup in the band between them. The band
+# stays open from the west datapath to egress, because a column of macros across it starved
+# the crossing wires of horizontal tracks.
+set bank_rows_east [expr {$expansion_west - $expansion_channel}]
+set bank_rows_west [expr {$bank_rows_east - 4 * $context_pair - 3 * $bank_channel}]
+set context_row [expr {floor(($core_top - $context_height) / $macro_row_grid) * $macro_row_grid}]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set west [expr {2 * $pair}]
+    set east [expr {$west + 1}]
+    set line [expr {$bank_rows_west + $context_pair / 2 + $pair * ($context_pair + $bank_channel)}]
+    place_pair context$west context$east $line $context_row
+    place_pair resume_wide$west resume_wide$east $line $macro_bottom
 }
 
-# resume state in the west corners, banks 0 to 3 north and 4 to 7 south, above and below the
-# band that holds the input registers, the guard generator and the keep-out
-set resume_height [macro_height resume_wide0]
-set resume_north [expr {floor(($core_top - $resume_height) / $macro_row_grid) * $macro_row_grid}]
-set resume_south [expr {ceil($core_bottom / $macro_row_grid) * $macro_row_grid}]
-foreach {row first} [list $resume_north 0 $resume_south 4] {
-    set x [expr {$core_left + $macro_channel}]
-    foreach {west east} {0 1 2 3} {
-        set west [expr {$first + $west}]
-        set east [expr {$first + $east}]
-        set x [expr {[place_pair resume_wide$west resume_wide$east $x $row] + $macro_channel}]
-        set x [expr {[place_pair resume_narrow$west resume_narrow$east $x $row] + $macro_channel}]
-    }
-    if {$x > $context_left} {
-        error "the resume row ends at $x um, past the contexts at $context_left um"
-    }
+# narrow resume macros: two stacks west of the columns, banks 0 to 3 north and 4 to 7 south
+set narrow_height [macro_height resume_narrow0]
+set narrow_line [expr {$bank_rows_west - $narrow_channel - [macro_width resume_narrow0]}]
+set narrow_top [expr {floor(($core_top - $narrow_height) / $macro_row_grid) * $macro_row_grid}]
+set narrow_below_top [expr {floor(($narrow_top - $narrow_height) / $macro_row_grid) * $macro_row_grid}]
+set narrow_upper [expr {ceil(($macro_bottom + $narrow_height) / $macro_row_grid) * $macro_row_grid}]
+place_pair resume_narrow0 resume_narrow1 $narrow_line $narrow_top
+place_pair resume_narrow2 resume_narrow3 $narrow_line $narrow_below_top
+place_pair resume_narrow4 resume_narrow5 $narrow_line $macro_bottom
+place_pair resume_narrow6 resume_narrow7 $narrow_line $narrow_upper
+
+# the input registers and the north and south pin windows need the strip west of the stacks;
+# a narrower outline needs another arrangement
+set macros_west [expr {$narrow_line - [macro_width resume_narrow0]}]
+if {$macros_west < $core_left + $west_strip} {
+    error "the macros reach [format %.1f $macros_west] um, within $west_strip um of the west core edge"
 }
-set resume_band_bottom [expr {$resume_south + $resume_height}]
-set resume_band_top $resume_north
+set band_bottom [expr {$macro_bottom + [macro_height resume_wide0]}]
+set band_top $context_row
+
+# metadata buffers: north edge, under their pins and north of the finishing logic
+set metadata_width [expr {[macro_width metadata_in] + [macro_width metadata_out]}]
+set metadata_line [expr {$bank_rows_east + $metadata_channel + $metadata_width / 2}]
+set metadata_bottom [expr {floor(($core_top - [macro_height metadata_in]) / $macro_row_grid) * $macro_row_grid}]
+place_pair metadata_in metadata_out $metadata_line $metadata_bottom
+set metadata_east [expr {$metadata_line + $metadata_width / 2}]
 
 foreach role [dict keys $banks] {
     [dict get $banks $role] setPlacementStatus FIRM
 }
+
+puts [format "floorplan: bank rows %.1f to %.1f um, band %.1f to %.1f um, expansion %.1f to %.1f um" \
+    $bank_rows_west $bank_rows_east $band_bottom $band_top $expansion_west $expansion_east]
 
 # rows, taps and endcaps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -245,17 +257,19 @@ set south_pins [concat [bits scan_in 8] scan_en test_mode rst_n clk reg_clk reg_
     reg_req reg_ack reg_write [bits reg_addr 16] [bits reg_wdata 32] [bits reg_rdata 32] \
     [lrange [bits scan_in 16] 0 7] [lrange [bits scan_out 16] 0 7]]
 
-# west: the band between the resume rows, where the input registers sit
-place_edge $west_pins west $west_pin_layers \
-    [expr {$resume_band_bottom + $macro_channel}] [expr {$resume_band_top - $macro_channel}] 0
-# east: the whole edge, with the same spacing in both outlines
-place_edge $east_pins east $east_pin_layers [expr {$core_bottom + 4}] [expr {$core_top - 4}] $die_width
-# north: commands over the ingress, status and metadata over the channel beside their buffers
-place_edge $command_pins north $north_pin_layers [expr {$core_left + 20}] [expr {$context_left - 10}] $die_height
-place_edge $status_pins north $north_pin_layers [expr {$context_right + $expansion_channel}] \
-    [expr {$metadata_left - 2}] $die_height
-# south: the window under the contexts
-place_edge $south_pins south $south_pin_layers [expr {$context_left + 2}] [expr {$context_right - 2}] 0
+# west and east: the whole edge, the east with the same spacing in both outlines
+place_edge $west_pins west $west_pin_layers [expr {$core_bottom + $pin_edge_margin}] [expr {$core_top - $pin_edge_margin}] 0
+place_edge $east_pins east $east_pin_layers [expr {$core_bottom + $pin_edge_margin}] [expr {$core_top - $pin_edge_margin}] $die_width
+# north: commands west of the macros, status and metadata over the metadata buffers and the
+# channel west of them, clear of the eastern share
+set east_share_edge [expr {$base_die_width * (1 - $revised_cut)}]
+place_edge $command_pins north $north_pin_layers [expr {$core_left + $pin_edge_margin}] \
+    [expr {$macros_west - $pin_edge_margin}] $die_height
+place_edge $status_pins north $north_pin_layers [expr {$bank_rows_east + $pin_edge_margin}] \
+    [expr {min($east_share_edge - $pin_edge_margin, $metadata_east + $metadata_channel)}] $die_height
+# south: the window west of the macros, where the register port sits
+place_edge $south_pins south $south_pin_layers [expr {$core_left + $pin_edge_margin}] \
+    [expr {$macros_west - $pin_edge_margin}] 0
 
 # anything left unplaced is an error
 foreach bterm [$block getBTerms] {

@@ -31,11 +31,16 @@ set core_margin 2.16
 set revised_cut 0.05
 set macro_east_clearance 5.0
 set macro_halo 1.08
-# channels between the pin sides of macros: resume pairs, the two context columns, and the
-# contexts against the expansion buffer, whose 512 data pins a side need the widest
-set macro_channel 5.4
-set context_channel 10.8
-set expansion_channel 16.2
+# channels between facing pin edges of macros
+set bank_channel 10.8
+set expansion_channel 10.8
+set metadata_channel 10.8
+set narrow_channel 10.8
+# rows kept free of macros along the west core edge and east of the expansion buffer in the
+# revised outline
+set west_strip 20.0
+set egress_strip 10.8
+set pin_edge_margin 4.0
 set keepout_size 12.0
 set utilization_range {base {0.55 0.61} revised {0.61 0.67}}
 set west_pin_layers {M4 M6}
