@@ -1,6 +1,6 @@
 module betony_context_decode (
   input  logic [116:0] row,
-  input  logic [175:0] formats,
+  input  logic [10:0]  entry,
 
   output logic [3:0]   format_index,
   output logic         sector4k,
@@ -20,7 +20,6 @@ module betony_context_decode (
   output logic [47:0]  seed
 );
 
-  logic [10:0] entry;
   logic        pi_enabled;
   logic [4:0]  pi_size;
   logic [5:0]  field_width;
@@ -37,8 +36,7 @@ module betony_context_decode (
   assign storage_width = row[110:105];
   assign md_offset = row[116:111];
 
-  // format entry
-  assign entry = formats[11*format_index +: 11];
+  // format entry, looked up when the row was read
   assign sector4k = entry[0];
   assign meta_bytes = entry[7:1];
   assign separate = entry[8];

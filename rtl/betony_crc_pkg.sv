@@ -11,16 +11,13 @@ package betony_crc_pkg;
   localparam logic [63:0] CRC64_INIT = 64'hffff_ffff_ffff_ffff;
   localparam logic [15:0] CRC16_POLY = 16'h8bb7;
 
-  // beat state carried from stage 4 to stage 10
+  // beat state carried from stage 7 to stage 10
   typedef struct packed {
     logic       active;
     logic       check;
     logic       guard64;
-    logic       update;
     logic       start;
-    logic [5:0] start_byte;
     logic       finish;
-    logic       fold;
     logic [5:0] shift;
     logic [7:0] guard_present;
     logic       pi_present;
@@ -31,6 +28,14 @@ package betony_crc_pkg;
     logic [2:0] check_enable;
     logic       restore;
     logic       restore_phase;
+  } finish_info_t;
+
+  // beat state carried from stage 4 to stage 6
+  typedef struct packed {
+    finish_info_t late;
+    logic         update;
+    logic [5:0]   start_byte;
+    logic         fold;
   } beat_info_t;
 
   // one zero bit, forward or backward

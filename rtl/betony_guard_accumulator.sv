@@ -1,42 +1,89 @@
 module betony_guard_accumulator
   import betony_crc_pkg::*;
-(
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        test_mode,
-  input  logic        update,
-  input  logic        seed,
-  input  logic        guard64,
-  input  logic [63:0] seed_value,
-  input  logic [63:0] beat_crc,
-  input  logic        restore,
-  input  logic [63:0] restore_value,
-  output logic [63:0] state,
-  output logic [63:0] advance64,
-  output logic [15:0] advance16
+#(
+  parameter int STREAMS = 8
+) (
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         test_mode,
+  input  logic                         read_valid,
+  input  logic [$clog2(STREAMS)-1:0]   read_stream,
+  input  logic                         read_bypass,
+  input  logic                         read_seed,
+  input  logic                         read_guard64,
+  input  logic                         read_restore,
+  input  logic [63:0]                  restore_value,
+  input  logic [STREAMS-1:0]           update_select,
+  input  logic                         fold,
+  input  logic [63:0]                  beat_crc,
+  input  logic [63:0]                  head_crc,
+  input  logic [$clog2(STREAMS)-1:0]   save_stream,
+  output logic [63:0]                  value,
+  output logic [63:0]                  read_state,
+  output logic [63:0]                  save_state
 );
 
   localparam matrix64_t ADVANCE64 = crc64_power(64);
   localparam matrix16_t ADVANCE16 = crc16_power(64);
+  localparam matrix64_t FOLD64 = crc64_power(128);
+  localparam matrix16_t FOLD16 = crc16_power(128);
 
-  logic        state_clk;
-  logic [63:0] advance;
-  logic [63:0] base;
-  logic [63:0] state_next;
+  logic         read_clk;
+  logic [63:0]  stored [STREAMS];
+  logic [63:0]  state;
+  logic         seed;
+  logic         guard64;
+  logic [63:0]  advance64;
+  logic [15:0]  advance16;
+  logic [63:0]  folded64;
+  logic [15:0]  folded16;
+  logic [63:0]  advance;
+  logic [63:0]  folded;
+  logic [63:0]  state_next;
 
-  // crc-16 lives in bits 15:0
+  // Only the beat at stage 7 advances a state, so one x^512 product serves every stream. The
+  // stream's state is read a stage early, and where the beat ahead writes that stream in the same
+  // cycle its new state is taken instead. A restoring beat takes its restored value over both.
+  // The selects are known a cycle ahead of their data.
+  always_ff @(posedge read_clk) begin
+    state <= (restore_value & {64{read_restore}})
+           | (state_next & {64{read_bypass & ~read_restore}})
+           | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
+    seed <= read_seed;
+    guard64 <= read_guard64;
+  end
+
+  betony_clock_gate u_read_gate (.clk, .enable(read_valid), .reset, .test_mode, .gated_clk(read_clk));
+
+  // stage 7: crc-16 lives in bits 15:0
   assign advance64 = multiply64(ADVANCE64, state);
   assign advance16 = multiply16(ADVANCE16, state[15:0]);
+  assign folded64 = multiply64(FOLD64, state);
+  assign folded16 = multiply16(FOLD16, state[15:0]);
   assign advance = guard64 ? advance64 : {48'h0, advance16};
-  assign base = seed ? seed_value : advance;
+  assign folded = guard64 ? folded64 : {48'h0, folded16};
 
-  // a restore comes from a later beat than any update in the same cycle, so it wins
-  assign state_next = restore ? restore_value : base ^ beat_crc;
+  // the seed of a segment that starts in the beat is already in the beat's crc
+  assign state_next = (advance & {64{~seed}}) ^ beat_crc;
 
-  betony_clock_gate u_state_gate (.clk, .enable(update | restore), .reset, .test_mode, .gated_clk(state_clk));
+  // the segment's guard before the finishing shift; a fold beat takes one more beat of zeros
+  assign value = (fold ? folded : advance) ^ head_crc;
 
-  always_ff @(posedge state_clk) begin
-    state <= state_next;
+  // stream states
+  for (genvar s = 0; s < STREAMS; s++) begin : stream
+    logic        state_clk;
+    logic [63:0] stream_state;
+
+    betony_clock_gate u_state_gate (.clk, .enable(update_select[s]), .reset, .test_mode, .gated_clk(state_clk));
+
+    always_ff @(posedge state_clk) begin
+      stream_state <= state_next;
+    end
+
+    assign stored[s] = stream_state;
   end
+
+  assign read_state = state;
+  assign save_state = stored[save_stream];
 
 endmodule

@@ -8,10 +8,9 @@ module betony_guard_finish
   input  logic                         test_mode,
   input  logic                         s7_valid,
   input  logic [$clog2(STREAMS)-1:0]   s7_stream,
-  input  beat_info_t                   s7_info,
+  input  finish_info_t                 s7_info,
   input  logic [63:0]                  s7_field,
   input  logic [63:0]                  s7_value,
-  input  logic [63:0]                  s7_fold_crc,
   input  logic [$clog2(STREAMS)-1:0]   save_stream,
   output logic                         s10_valid,
   output logic [$clog2(STREAMS)-1:0]   s10_stream,
@@ -23,8 +22,6 @@ module betony_guard_finish
 );
 
   localparam int SW = $clog2(STREAMS);
-  localparam matrix64_t ADVANCE64 = crc64_power(64);
-  localparam matrix16_t ADVANCE16 = crc16_power(64);
   localparam logic [3:0] FLAGS_START = 4'h8;
 
   logic                    stage8_clk;
@@ -32,24 +29,23 @@ module betony_guard_finish
   logic                    stage10_clk;
   logic                    s8_valid;
   logic [SW-1:0]           s8_stream;
-  beat_info_t              s8_info;
+  finish_info_t            s8_info;
   logic [63:0]             s8_field;
   logic [63:0]             s8_value;
   logic                    s9_valid;
   logic [SW-1:0]           s9_stream;
-  beat_info_t              s9_info;
+  finish_info_t            s9_info;
   logic [63:0]             s9_field;
   logic [63:0]             s9_value;
-  logic [63:0]             s9_offset;
-  logic [63:0]             offset_next;
-  logic [63:0]             fold_advance;
-  logic [63:0]             folded;
-  logic [3:0][63:0]        step_in64;
-  logic [3:0][15:0]        step_in16;
-  logic [3:0][63:0]        step_out64;
-  logic [3:0][15:0]        step_out16;
-  logic [3:0][1:0]         step_digit;
-  logic [3:0][63:0]        step_offset;
+  logic [2:0][63:0]        step_in64;
+  logic [2:0][15:0]        step_in16;
+  logic [2:0][63:0]        step_out64;
+  logic [2:0][15:0]        step_out16;
+  logic [2:0][1:0]         step_digit;
+  logic [2:0][63:0]        step_offset64;
+  logic [2:0][15:0]        step_offset16;
+  logic [63:0]             offset64;
+  logic [15:0]             offset16;
   logic [63:0]             stage8_next;
   logic [63:0]             stage9_next;
   logic [STREAMS-1:0]      phase;
@@ -57,7 +53,6 @@ module betony_guard_finish
   logic [STREAMS-1:0]      s8_restore_select;
   logic [STREAMS-1:0]      s9_beat_select;
   logic [STREAMS-1:0]      s9_write_select;
-  logic [63:0]             received_guard;
   logic [63:0]             final64;
   logic [15:0]             final16;
   logic [63:0]             image64;
@@ -87,33 +82,35 @@ module betony_guard_finish
   logic [2:0]              error_next;
   logic [127:0]            pi_next;
 
-  // stage 8: fold
-  assign fold_advance = s7_info.guard64 ? multiply64(ADVANCE64, s7_value) : {48'h0, multiply16(ADVANCE16, s7_value[15:0])};
-  assign folded = s7_info.fold ? fold_advance ^ s7_fold_crc : s7_value;
+  // received guard in crc register order with the final xor, straight from the field bits
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      offset64[56 - 8 * j +: 8] = ~s9_field[8 * j +: 8];
+    end
+  end
 
-  // removal of x^(8*shift), one shift bit at stage 8, three at stage 9 and two at stage 10
-  // The single-bit step of stage 9 is the sparsest product and comes last, so that its select fans out
-  // beside the products. The two polynomials stay apart up to each stage register, so that the guard
-  // select ends the path.
-  assign step_in64[0] = folded;
+  assign offset16 = {s9_field[7:0], s9_field[15:8]};
+
+  // removal of x^(8*shift), two shift bits in each of stages 8, 9 and 10
+  // The two polynomials stay apart up to each stage register, so that the guard select ends the path.
+  assign step_in64[0] = s7_value;
   assign step_in64[1] = s8_value;
-  assign step_in64[2] = step_out64[1];
-  assign step_in64[3] = s9_value;
-  assign step_in16[0] = folded[15:0];
+  assign step_in64[2] = s9_value;
+  assign step_in16[0] = s7_value[15:0];
   assign step_in16[1] = s8_value[15:0];
-  assign step_in16[2] = step_out16[1];
-  assign step_in16[3] = s9_value[15:0];
-  assign step_digit[0] = {1'b0, s7_info.shift[1]};
+  assign step_in16[2] = s9_value[15:0];
+  assign step_digit[0] = s7_info.shift[1:0];
   assign step_digit[1] = s8_info.shift[3:2];
-  assign step_digit[2] = {1'b0, s8_info.shift[0]};
-  assign step_digit[3] = s9_info.shift[5:4];
-  assign step_offset[0] = 64'h0;
-  assign step_offset[1] = 64'h0;
-  assign step_offset[2] = 64'h0;
-  assign step_offset[3] = s9_offset;
+  assign step_digit[2] = s9_info.shift[5:4];
+  assign step_offset64[0] = 64'h0;
+  assign step_offset64[1] = 64'h0;
+  assign step_offset64[2] = offset64;
+  assign step_offset16[0] = 16'h0;
+  assign step_offset16[1] = 16'h0;
+  assign step_offset16[2] = offset16;
 
-  for (genvar step = 0; step < 4; step++) begin : removal
-    localparam int UNIT = step == 0 ? 2 : (step == 1 ? 4 : (step == 2 ? 1 : 16));
+  for (genvar step = 0; step < 3; step++) begin : removal
+    localparam int UNIT = step == 0 ? 1 : (step == 1 ? 4 : 16);
     localparam matrix64_t ONE64 = crc64_power(-UNIT);
     localparam matrix64_t TWO64 = crc64_power(-2 * UNIT);
     localparam matrix64_t THREE64 = crc64_power(-3 * UNIT);
@@ -121,31 +118,34 @@ module betony_guard_finish
     localparam matrix16_t TWO16 = crc16_power(-2 * UNIT);
     localparam matrix16_t THREE16 = crc16_power(-3 * UNIT);
 
-    logic [63:0] removed64;
-    logic [15:0] removed16;
+    logic [3:0][63:0] candidate64;
+    logic [3:0][15:0] candidate16;
 
-    always_comb begin
-      case (step_digit[step])
-        2'd1: removed64 = multiply64(ONE64, step_in64[step]) ^ step_offset[step];
-        2'd2: removed64 = multiply64(TWO64, step_in64[step]) ^ step_offset[step];
-        2'd3: removed64 = multiply64(THREE64, step_in64[step]) ^ step_offset[step];
-        default: removed64 = step_in64[step] ^ step_offset[step];
-      endcase
-      case (step_digit[step])
-        2'd1: removed16 = multiply16(ONE16, step_in16[step]) ^ step_offset[step][15:0];
-        2'd2: removed16 = multiply16(TWO16, step_in16[step]) ^ step_offset[step][15:0];
-        2'd3: removed16 = multiply16(THREE16, step_in16[step]) ^ step_offset[step][15:0];
-        default: removed16 = step_in16[step] ^ step_offset[step][15:0];
-      endcase
-    end
+    assign candidate64[0] = step_in64[step] ^ step_offset64[step];
+    assign candidate64[1] = multiply64(ONE64, step_in64[step]) ^ step_offset64[step];
+    assign candidate64[2] = multiply64(TWO64, step_in64[step]) ^ step_offset64[step];
+    assign candidate64[3] = multiply64(THREE64, step_in64[step]) ^ step_offset64[step];
+    assign candidate16[0] = step_in16[step] ^ step_offset16[step];
+    assign candidate16[1] = multiply16(ONE16, step_in16[step]) ^ step_offset16[step];
+    assign candidate16[2] = multiply16(TWO16, step_in16[step]) ^ step_offset16[step];
+    assign candidate16[3] = multiply16(THREE16, step_in16[step]) ^ step_offset16[step];
 
-    assign step_out64[step] = removed64;
-    assign step_out16[step] = removed16;
+    assign step_out64[step] = candidate64[step_digit[step]];
+    assign step_out16[step] = candidate16[step_digit[step]];
   end
 
-  // crc-16 in bits 15:0, the bits above pass unchanged
-  assign stage8_next = s7_info.guard64 ? step_out64[0] : {folded[63:16], step_out16[0]};
-  assign stage9_next = s8_info.guard64 ? step_out64[2] : {s8_value[63:16], step_out16[2]};
+  // the last step's compare is made for each digit before the select, which then picks one bit
+  logic [3:0] mismatch64;
+  logic [3:0] mismatch16;
+
+  for (genvar d = 0; d < 4; d++) begin : compare
+    assign mismatch64[d] = |(removal[2].candidate64[d] & present64);
+    assign mismatch16[d] = |(removal[2].candidate16[d] & present16);
+  end
+
+  // crc-16 in bits 15:0, the bits above are not used
+  assign stage8_next = s7_info.guard64 ? step_out64[0] : {48'h0, step_out16[0]};
+  assign stage9_next = s8_info.guard64 ? step_out64[1] : {48'h0, step_out16[1]};
 
   // stage registers
   always_ff @(posedge clk) begin
@@ -195,24 +195,11 @@ module betony_guard_finish
     s9_info <= s8_info;
     s9_field <= s8_field;
     s9_value <= stage9_next;
-    s9_offset <= offset_next;
   end
-
-  // stage 9: received guard in crc register order, with the final xor
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      received_guard[56 - 8 * j +: 8] = s8_field[8 * j +: 8];
-    end
-    if (!s8_info.guard64) begin
-      received_guard[15:0] = {s8_field[7:0], s8_field[15:8]};
-    end
-  end
-
-  assign offset_next = received_guard ^ (s8_info.guard64 ? CRC64_INIT : 64'h0);
 
   // stage 10: the offset enters the last shift, so its output is the difference to the received guard
-  assign final64 = step_out64[3] ^ s9_offset ^ CRC64_INIT;
-  assign final16 = step_out16[3] ^ s9_offset[15:0];
+  assign final64 = step_out64[2] ^ offset64 ^ CRC64_INIT;
+  assign final16 = step_out16[2] ^ offset16;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -222,7 +209,7 @@ module betony_guard_finish
   end
 
   assign present16 = {{8{s9_info.guard_present[0]}}, {8{s9_info.guard_present[1]}}};
-  assign fresh_mismatch = s9_info.guard64 ? |(step_out64[3] & present64) : |(step_out16[3] & present16);
+  assign fresh_mismatch = s9_info.guard64 ? mismatch64[s9_info.shift[5:4]] : mismatch16[s9_info.shift[5:4]];
   assign guard_image = s9_info.guard64 ? image64 : {48'h0, final16[7:0], final16[15:8]};
 
   // stream state read through the select that also enables its update
@@ -255,7 +242,8 @@ module betony_guard_finish
 
   assign work = s9_valid & s9_info.active;
   assign complete = s9_info.check & s9_info.pi_last;
-  assign held = s9_info.check & prior_phase & ~s9_info.finish & ~s9_info.start & ~first & prior[4];
+  // a beat that starts the next segment may still end the sector's output, so it reports the result too
+  assign held = s9_info.check & prior_phase & ~s9_info.finish & ~first & prior[4];
 
   assign flags_clean = complete ? {4'h1, 1'b0, error_clean} : {4'h0, escape, tag_mismatch};
   assign flags_dirty = complete ? {4'h1, 1'b0, error_dirty} : {4'h0, escape, tag_mismatch | 3'b100};
@@ -301,7 +289,8 @@ module betony_guard_finish
       end
     end
 
-    betony_clock_gate u_state_gate (.clk, .enable(s8_restore_select[s] | s9_write_select[s]), .reset, .test_mode, .gated_clk(state_clk));
+    betony_clock_gate u_state_gate (.clk, .enable((s8_restore_select[s] & s8_info.restore_phase) | s9_write_select[s]),
+                                    .reset, .test_mode, .gated_clk(state_clk));
 
     always_ff @(posedge state_clk) begin
       stream_state <= s8_restore_select[s] ? s8_value : state_next;

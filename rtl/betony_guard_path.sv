@@ -40,11 +40,15 @@ module betony_guard_path
 
   localparam int SW = $clog2(STREAMS);
   localparam seed_table_t SEED64 = crc64_seed_table();
+  localparam matrix64_t ADVANCE64 = crc64_power(64);
+  localparam matrix16_t ADVANCE16 = crc16_power(64);
 
   logic                    stage4_clk;
   logic                    stage5_clk;
   logic                    stage6_clk;
   logic                    stage7_clk;
+  logic                    head_clk;
+  logic                    tail_clk;
   logic [63:0]             head_mask;
   logic [63:0]             tail_mask;
   logic [63:0]             data_mask;
@@ -72,24 +76,26 @@ module betony_guard_path
   logic [63:0]             s5_restore_value;
   logic                    s6_valid;
   logic [SW-1:0]           s6_stream;
-  beat_info_t              s6_info;
+  finish_info_t            s6_info;
+  logic                    s6_fold;
   logic [63:0]             s6_field;
-  logic [63:0]             s6_restore_value;
-  logic [STREAMS-1:0]      s5_restore_select;
   logic [STREAMS-1:0]      s6_update_select;
+  logic                    head_valid;
+  logic                    tail_valid;
+  logic [63:0]             head_sum;
+  logic [63:0]             tail_sum;
+  logic [63:0]             head_folded;
   logic [63:0]             head_crc;
   logic [63:0]             tail_crc;
   logic [63:0]             seed_value;
-  logic [63:0]             stream_state [STREAMS];
-  logic [63:0]             advance64 [STREAMS];
-  logic [15:0]             advance16 [STREAMS];
-  logic [63:0]             advance;
+  logic [63:0]             value;
+  logic [63:0]             read_state;
+  logic [63:0]             save_state;
   logic                    s7_valid;
   logic [SW-1:0]           s7_stream;
-  beat_info_t              s7_info;
+  finish_info_t            s7_info;
   logic [63:0]             s7_field;
   logic [63:0]             s7_value;
-  logic [63:0]             s7_fold_crc;
   logic                    save_phase;
   logic [63:0]             save_pi_state;
 
@@ -135,24 +141,24 @@ module betony_guard_path
   end
 
   always_comb begin
-    info.active = s3_pi_active;
-    info.check = s3_check;
-    info.guard64 = s3_guard64;
+    info.late.active = s3_pi_active;
+    info.late.check = s3_check;
+    info.late.guard64 = s3_guard64;
+    info.late.start = s3_tail_mode[1];
+    info.late.finish = s3_end_valid;
+    info.late.shift = s3_end_valid ? 6'd0 - end_offset : 6'd0;
+    info.late.guard_present = s3_guard64 ? s3_pi_mask[7:0] : {6'h0, s3_pi_mask[1:0]};
+    info.late.pi_present = |s3_pi_mask;
+    info.late.pi_last = s3_pi_last;
+    info.late.app_mismatch = |app_byte_mismatch;
+    info.late.app_escape = &app_byte_escape;
+    info.late.ref_mismatch = |ref_byte_mismatch;
+    info.late.check_enable = s3_check_enable;
+    info.late.restore = s3_pi_active & s3_restore_valid;
+    info.late.restore_phase = s3_restore_phase;
     info.update = |s3_tail_mode;
-    info.start = s3_tail_mode[1];
     info.start_byte = s3_start_byte;
-    info.finish = s3_end_valid;
     info.fold = s3_fold_valid;
-    info.shift = s3_end_valid ? 6'd0 - end_offset : 6'd0;
-    info.guard_present = s3_guard64 ? s3_pi_mask[7:0] : {6'h0, s3_pi_mask[1:0]};
-    info.pi_present = |s3_pi_mask;
-    info.pi_last = s3_pi_last;
-    info.app_mismatch = |app_byte_mismatch;
-    info.app_escape = &app_byte_escape;
-    info.ref_mismatch = |ref_byte_mismatch;
-    info.check_enable = s3_check_enable;
-    info.restore = s3_restore_valid;
-    info.restore_phase = s3_restore_phase;
   end
 
   // head and tail trees, stages 4 to 6
@@ -166,7 +172,8 @@ module betony_guard_path
     .other_data(512'h0),
     .other_mask(64'h0),
     .guard64(s3_guard64),
-    .crc(head_crc)
+    .crc_valid(head_valid),
+    .crc(head_sum)
   );
 
   betony_guard_tree u_tail_tree (
@@ -179,10 +186,30 @@ module betony_guard_path
     .other_data(s3_fold_bytes),
     .other_mask(fold_mask),
     .guard64(s3_guard64),
-    .crc(tail_crc)
+    .crc_valid(tail_valid),
+    .crc(tail_sum)
   );
 
-  // stage registers 4 to 6
+  // stage 6: a fold beat carries the data part over the metadata window here, H2 = H * x^512 +
+  // crc(window), with the state's share added at stage 7
+  assign head_folded = s5_info.late.guard64 ? multiply64(ADVANCE64, head_sum) ^ tail_sum
+                                            : {48'h0, multiply16(ADVANCE16, head_sum[15:0]) ^ tail_sum[15:0]};
+
+  betony_clock_gate u_head_gate (.clk, .enable(head_valid), .reset, .test_mode, .gated_clk(head_clk));
+  betony_clock_gate u_tail_gate (.clk, .enable(tail_valid), .reset, .test_mode, .gated_clk(tail_clk));
+
+  always_ff @(posedge head_clk) begin
+    head_crc <= s5_info.fold ? head_folded : head_sum;
+  end
+
+  // a segment that starts in the beat takes its seed here, so that the loop needs no select for it
+  assign seed_value = s5_info.late.guard64 ? SEED64[s5_info.start_byte] : 64'h0;
+
+  always_ff @(posedge tail_clk) begin
+    tail_crc <= s5_info.late.start ? seed_value ^ tail_sum : tail_sum;
+  end
+
+  // stage registers 4 to 7
   always_ff @(posedge clk) begin
     if (reset) begin
       s4_valid <= 1'b0;
@@ -200,12 +227,10 @@ module betony_guard_path
   // accumulator selects, decoded a stage early for the clock gates
   always_ff @(posedge clk) begin
     if (reset) begin
-      s5_restore_select <= '0;
       s6_update_select <= '0;
     end else begin
       for (int s = 0; s < STREAMS; s++) begin
-        s5_restore_select[s] <= s4_valid & s4_info.active & s4_info.restore & ~s4_info.restore_phase & (s4_stream == SW'(s));
-        s6_update_select[s] <= s5_valid & s5_info.active & s5_info.update & (s5_stream == SW'(s));
+        s6_update_select[s] <= s5_valid & s5_info.late.active & s5_info.update & (s5_stream == SW'(s));
       end
     end
   end
@@ -232,46 +257,43 @@ module betony_guard_path
 
   always_ff @(posedge stage6_clk) begin
     s6_stream <= s5_stream;
-    s6_info <= s5_info;
+    s6_info <= s5_info.late;
+    s6_fold <= s5_info.fold;
     s6_field <= s5_field;
-    s6_restore_value <= s5_restore_value;
   end
 
   // stage 7: stream accumulators
-  // A running guard is restored at the end of stage 6, so that its beat finds it in the accumulator.
-  // An older beat of the same stream at stage 7 in that cycle loses its write, which nothing reads.
-  assign seed_value = s6_info.guard64 ? SEED64[s6_info.start_byte] : 64'h0;
-
-  for (genvar s = 0; s < STREAMS; s++) begin : stream
-    betony_guard_accumulator u_accumulator (
-      .clk,
-      .reset,
-      .test_mode,
-      .update(s6_update_select[s]),
-      .seed(s6_info.start),
-      .guard64(s6_info.guard64),
-      .seed_value,
-      .beat_crc(tail_crc),
-      .restore(s5_restore_select[s]),
-      .restore_value(s5_restore_value),
-      .state(stream_state[s]),
-      .advance64(advance64[s]),
-      .advance16(advance16[s])
-    );
-  end
-
-  // a restored pi state rides in the value register to stage 9, where it is loaded
-  assign advance = s6_info.guard64 ? advance64[s6_stream] : {48'h0, advance16[s6_stream]};
+  // A restored state is taken by its own beat as it enters stage 7, after every older beat of the
+  // stream has passed the accumulator, so a stream may carry beats of two commands.
+  betony_guard_accumulator #(.STREAMS(STREAMS)) u_accumulator (
+    .clk,
+    .reset,
+    .test_mode,
+    .read_valid(s5_valid),
+    .read_stream(s5_stream),
+    .read_bypass(s6_update_select[s5_stream]),
+    .read_seed(s5_info.late.start),
+    .read_guard64(s5_info.late.guard64),
+    .read_restore(s5_info.late.restore),
+    .restore_value(s5_restore_value),
+    .update_select(s6_update_select),
+    .fold(s6_fold),
+    .beat_crc(tail_crc),
+    .head_crc,
+    .save_stream,
+    .value,
+    .read_state,
+    .save_state
+  );
 
   always_ff @(posedge stage7_clk) begin
     s7_stream <= s6_stream;
     s7_info <= s6_info;
     s7_field <= s6_field;
-    s7_value <= (s6_info.restore & s6_info.restore_phase) ? s6_restore_value : advance ^ head_crc;
-    s7_fold_crc <= tail_crc;
+    s7_value <= (s6_info.restore & s6_info.restore_phase) ? read_state : value;
   end
 
-  // stages 8 to 10
+  // stages 8 to 10; a restored pi state rides in the value registers to stage 9, where it is loaded
   betony_guard_finish #(.STREAMS(STREAMS)) u_finish (
     .clk,
     .reset,
@@ -281,7 +303,6 @@ module betony_guard_path
     .s7_info,
     .s7_field,
     .s7_value,
-    .s7_fold_crc,
     .save_stream,
     .s10_valid,
     .s10_stream,
@@ -292,6 +313,6 @@ module betony_guard_path
     .save_pi_state
   );
 
-  assign save_value = save_phase ? save_pi_state : stream_state[save_stream];
+  assign save_value = save_phase ? save_pi_state : save_state;
 
 endmodule

@@ -34,6 +34,7 @@ module betony_ingress #(
 
   // room behind stage 11
   input  logic [7:0]           egress_occupancy,
+  input  logic                 egress_empty,
   input  logic                 out_valid,
   input  logic                 out_ready,
   input  logic [5:0]           mdo_free,
@@ -41,8 +42,8 @@ module betony_ingress #(
 
   // back end and guard path
   input  logic [2:0]           save_errors,
+  input  logic                 save_protocol,
   input  logic [STREAMS-1:0]   stream_held,
-  input  logic [STREAMS-1:0]   stream_release,
   input  logic [63:0]          save_value,
   output logic [SW-1:0]        save_stream,
 
@@ -78,6 +79,7 @@ module betony_ingress #(
   output logic [63:0]          s3_restore_value,
   output logic                 s3_restore_phase,
   output logic [2:0]           s3_restore_errors,
+  output logic                 s3_restore_protocol,
   output logic                 s3_remove_valid,
   output logic [6:0]           s3_remove_start,
   output logic [6:0]           s3_remove_end,
@@ -143,12 +145,15 @@ module betony_ingress #(
   logic         skid_last;
   logic [6:0]   skid_bytes;
   logic         in_transfer;
+  logic         next_valid;
+  logic [10:0]  next_tag;
   logic         s1_take;
   logic         s1_free;
   logic         s1_load;
   logic         skid_load;
   logic         skid_valid_next;
   logic [6:0]   pin_bytes;
+  logic         hold_input;
   logic         s1_clk;
   logic         skid_clk;
 
@@ -156,8 +161,10 @@ module betony_ingress #(
   assign in_ready = in_ready_flop && !reset;
   assign cmd_ready = cmd_ready_flop && !reset;
   assign in_transfer = in_valid && in_ready;
+  assign next_valid = skid_valid || in_transfer;
+  assign next_tag = skid_valid ? skid_tag : in_tag;
   assign s1_free = !s1_valid || s1_take;
-  assign s1_load = s1_free && (skid_valid || in_transfer);
+  assign s1_load = s1_free && next_valid;
   assign skid_load = in_transfer && (skid_valid || !s1_free);
   assign skid_valid_next = skid_load || (skid_valid && !s1_free);
   assign pin_bytes = (in_last && in_end != 6'd0) ? {1'b0, in_end} : 7'd64;
@@ -170,7 +177,7 @@ module betony_ingress #(
     end else begin
       s1_valid <= s1_load || (s1_valid && !s1_take);
       skid_valid <= skid_valid_next;
-      in_ready_flop <= !skid_valid_next;
+      in_ready_flop <= !skid_valid_next && !hold_input;
     end
   end
 
@@ -184,7 +191,7 @@ module betony_ingress #(
 
   always_ff @(posedge s1_clk) begin
     s1_data <= skid_valid ? skid_data : in_data;
-    s1_tag <= skid_valid ? skid_tag : in_tag;
+    s1_tag <= next_tag;
     s1_first <= skid_valid ? skid_first : in_first;
     s1_last <= skid_valid ? skid_last : in_last;
     s1_bytes <= skid_valid ? skid_bytes : pin_bytes;
@@ -199,6 +206,7 @@ module betony_ingress #(
   );
 
   always_ff @(posedge skid_clk) begin
+    skid_rows_wanted <= pin_rows_wanted;
     skid_data <= in_data;
     skid_tag <= in_tag;
     skid_first <= in_first;
@@ -216,32 +224,58 @@ module betony_ingress #(
   logic [10:0]  write_tag;
   logic [116:0] write_row;
   logic         status_room;
+  logic         command_clk;
+  logic         write_clk;
+  logic         write_defer;
+  logic         write_deferred;
+  logic         context_store;
+  logic         read_blocked;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       command_valid <= 1'b0;
       context_write <= 1'b0;
+      write_deferred <= 1'b0;
+      setup_refuse <= 1'b0;
+      cmd_ready_flop <= 1'b0;
+    end else if (write_defer) begin
+      command_valid <= command_valid || (cmd_valid && cmd_ready);
+      write_deferred <= 1'b1;
       setup_refuse <= 1'b0;
       cmd_ready_flop <= 1'b0;
     end else begin
       command_valid <= cmd_valid && cmd_ready;
       context_write <= command_valid && !setup_refused;
+      write_deferred <= 1'b0;
       setup_refuse <= command_valid && setup_refused;
-      cmd_ready_flop <= status_room;
+      // a read that lost its bank is repeated next cycle and may hold the write back, so the port pauses
+      cmd_ready_flop <= status_room && !read_blocked;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      command_data <= cmd_data;
-    end
+  betony_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (cmd_valid && cmd_ready),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_data <= cmd_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (command_valid) begin
-      write_tag <= command_data[127:117];
-      write_row <= command_data[116:0];
-    end
+  betony_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (command_valid && !write_defer),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_tag <= command_data[127:117];
+    write_row <= command_data[116:0];
   end
 
   // a first beat that came in no later than the setup is taken first
@@ -252,28 +286,62 @@ module betony_ingress #(
   assign setup_status_valid = setup_refuse;
   assign setup_status_tag = write_tag;
 
-  // context and resume memories, read for every beat at stage 2
-  logic         context_conflict;
-  logic         context_read;
-  logic [127:0] context_row;
+  // context and resume rows are read for the beat on its way into stage 1, and registered at the end of its
+  // first cycle there; a beat whose read lost its bank to a write reads again from stage 1
   logic         evict;
   logic [SW-1:0] evict_index;
   logic [STREAMS-1:0] evict_stream;
   logic [10:0]  evict_tag;
-  logic         resume_read;
-  logic [95:0]  resume_row;
   logic [95:0]  resume_write_row;
+  logic [7:0]   context_busy;
+  logic [7:0]   resume_busy;
+  logic         reread;
+  logic [10:0]  read_tag;
+  logic         context_read;
+  logic         resume_read;
+  logic [127:0] context_data;
+  logic [95:0]  resume_data;
+  logic         row_capture;
+  logic         capture_context_ok;
+  logic         capture_resume_ok;
+  logic         rows_context_valid;
+  logic         rows_resume_valid;
+  logic [116:0] context_row;
+  logic [95:0]  resume_row;
+  logic         row_clk;
+  logic         s1_needs_rows;
+  logic         s1_rows_wanted;
+  logic         skid_rows_wanted;
+  logic         pin_rows_wanted;
 
-  assign context_conflict = context_write && write_tag[10:8] == s1_tag[10:8];
-  assign context_read = s1_valid && !context_conflict;
-  assign resume_read = s1_valid && !evict;
+  for (genvar k = 0; k < 8; k++) begin : g_busy_bank
+    assign context_busy[k] = context_store && write_tag[10:8] == 3'(k);
+    assign resume_busy[k] = evict && evict_tag[10:8] == 3'(k);
+  end
+
+  logic context_held;
+  logic resume_held;
+
+  assign context_held = rows_context_valid || (row_capture && capture_context_ok);
+  assign resume_held = rows_resume_valid || (row_capture && capture_resume_ok);
+  // a beat in stage 1 that has no rows reads again, from flops only; rows read for a beat that left with
+  // the same edge are marked as not held by the next one
+  assign reread = s1_valid && s1_rows_wanted && !(context_held && resume_held);
+
+  // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
+  assign write_defer = context_write && !write_deferred && reread && write_tag[10:8] == s1_tag[10:8];
+  assign context_store = context_write && !write_defer;
+  assign read_blocked = (reread || next_valid) && context_busy[read_tag[10:8]];
+  assign read_tag = reread ? s1_tag : next_tag;
+  assign context_read = (reread || next_valid) && !context_busy[read_tag[10:8]];
+  assign resume_read = (reread || next_valid) && !resume_busy[read_tag[10:8]];
 
   betony_context_memory u_context (
     .clk          (clk),
     .read_enable  (context_read),
-    .read_tag     (s1_tag),
-    .read_data    (context_row),
-    .write_enable (context_write),
+    .read_tag     (read_tag),
+    .read_data    (context_data),
+    .write_enable (context_store),
     .write_tag    (write_tag),
     .write_data   ({11'd0, write_row})
   );
@@ -281,20 +349,59 @@ module betony_ingress #(
   betony_resume_memory u_resume (
     .clk          (clk),
     .read_enable  (resume_read),
-    .read_tag     (s1_tag),
-    .read_data    (resume_row),
+    .read_tag     (read_tag),
+    .read_data    (resume_data),
     .write_enable (evict),
     .write_tag    (evict_tag),
     .write_data   (resume_write_row)
   );
 
-  // context fields of the row read in the previous cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_capture <= 1'b0;
+      s1_rows_wanted <= 1'b0;
+      capture_context_ok <= 1'b0;
+      capture_resume_ok <= 1'b0;
+      rows_context_valid <= 1'b0;
+      rows_resume_valid <= 1'b0;
+    end else begin
+      s1_rows_wanted <= s1_load ? (skid_valid ? skid_rows_wanted : pin_rows_wanted) : s1_needs_rows;
+      row_capture <= reread || s1_load;
+      capture_context_ok <= context_read && !(reread && s1_load);
+      capture_resume_ok <= resume_read && !(reread && s1_load);
+      if (s1_load) begin
+        rows_context_valid <= 1'b0;
+        rows_resume_valid <= 1'b0;
+      end else if (row_capture) begin
+        rows_context_valid <= capture_context_ok;
+        rows_resume_valid <= capture_resume_ok;
+      end
+    end
+  end
+
+  betony_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (row_capture),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    context_row <= context_data[116:0];
+    resume_row <= resume_data;
+  end
+
+  // context fields of the registered row, with its format entry
   context_t    fetched;
   logic [47:0] fetched_seed;
+  logic [10:0] fetched_entry;
+
+  assign fetched_entry = formats[11*context_row[104:101] +: 11];
 
   betony_context_decode u_decode (
-    .row           (context_row[116:0]),
-    .formats       (formats),
+    .row           (context_row),
+    .entry         (fetched_entry),
     .format_index  (fetched.format_index),
     .sector4k      (fetched.sector4k),
     .meta_bytes    (fetched.meta_bytes),
@@ -317,53 +424,55 @@ module betony_ingress #(
   logic [STREAMS-1:0]    match;
   logic [STREAMS-1:0]    free_pick;
   logic                  free_any;
+  logic                  free_two;
   logic [STREAMS-1:0]    victim_pick;
   logic                  victim_any;
+  logic [STREAMS-1:0]    stream_valid;
   logic [STREAMS-1:0]    stream_fresh;
-  logic [STREAMS-1:0]    stream_restored;
   logic [11*STREAMS-1:0] stream_tags;
+  logic [STREAMS-1:0]    exclude;
   logic                  assign_valid;
-  logic [STREAMS-1:0]    assign_stream;
-  logic                  assign_fresh;
-  logic                  assign_restored;
   logic                  advance_valid;
   logic [STREAMS-1:0]    context_loaded;
   logic [STREAMS-1:0]    stage3_stream;
   logic                  beat_open;
   logic                  open_write;
   logic                  open_value;
-  logic                  capture;
-  logic [STREAMS-1:0]    capture_stream;
+  logic                  take_hit;
+  logic                  take_new;
+  logic                  take_restore;
+
+  assign exclude = evict ? evict_stream : '0;
 
   betony_stream_table #(
     .STREAMS (STREAMS)
   ) u_streams (
-    .clk             (clk),
-    .reset           (reset),
-    .lookup_tag      (s1_tag),
-    .exclude         (evict ? evict_stream : '0),
-    .match           (match),
-    .free_pick       (free_pick),
-    .free_any        (free_any),
-    .victim_pick     (victim_pick),
-    .victim_any      (victim_any),
-    .fresh           (stream_fresh),
-    .restored        (stream_restored),
-    .tags            (stream_tags),
-    .assign_valid    (assign_valid),
-    .assign_stream   (assign_stream),
-    .assign_tag      (s1_tag),
-    .assign_fresh    (assign_fresh),
-    .assign_restored (assign_restored),
-    .assign_closing  (s1_last && !capture),
-    .advance_valid   (advance_valid),
-    .advance_stream  (match),
-    .advance_last    (s1_last),
-    .context_loaded  (context_loaded),
-    .drop            (evict ? evict_stream : '0),
-    .release_stream  (stream_release),
-    .stage3_stream   (stage3_stream),
-    .held            (stream_held)
+    .clk            (clk),
+    .reset          (reset),
+    .test_mode      (test_mode),
+    .lookup_tag     (s1_tag),
+    .exclude        (exclude),
+    .match          (match),
+    .free_pick      (free_pick),
+    .free_any       (free_any),
+    .free_two       (free_two),
+    .victim_pick    (victim_pick),
+    .victim_any     (victim_any),
+    .valid          (stream_valid),
+    .fresh          (stream_fresh),
+    .tags           (stream_tags),
+    .assign_valid   (assign_valid),
+    .assign_stream  (free_pick),
+    .assign_tag     (s1_tag),
+    .assign_open    (!s1_last),
+    .assign_fresh   (take_new),
+    .advance_valid  (advance_valid),
+    .advance_stream (match),
+    .advance_last   (s1_last),
+    .context_loaded (context_loaded),
+    .drop           (exclude),
+    .stage3_stream  (stage3_stream),
+    .held           (stream_held)
   );
 
   betony_command_state u_commands (
@@ -402,86 +511,109 @@ module betony_ingress #(
   logic [3:0]   hit_words_in;
   logic [3:0]   hit_words_out;
   logic         hit_md;
-  logic         hit_restored;
-  logic         gap_hold;
   logic         egress_room;
   logic         status_ok;
-  logic         mdo_ok;
+  logic [6:0]   mdo_space;
   logic         status_need;
   logic         blocked;
   logic         protocol_error;
-  logic         take_hit;
-  logic         take_new;
+  logic         context_ready;
+  logic         rows_ready;
+  logic         restore_hazard;
   logic         start_evict;
-  logic         start_restore;
   logic         slot_valid;
   logic [1:0]   slot_kind;
   logic [STREAMS-1:0] slot_stream;
+  logic         s2_valid;
+  logic         s2_restore;
+  logic [STREAMS-1:0] s2_stream;
 
   always_comb begin
     hit_offset = '0;
     hit_words_in = '0;
     hit_words_out = '0;
     hit_md = 1'b0;
-    hit_restored = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       if (match[s]) begin
         hit_offset = hit_offset | stream_offset[s];
         hit_words_in = hit_words_in | stream_context[s].md_words_in;
         hit_words_out = hit_words_out | stream_context[s].md_words_out;
         hit_md = hit_md | md_beat[s];
-        hit_restored = hit_restored | stream_restored[s];
       end
     end
   end
 
+  // a restored beat's position comes from its resume row; in the separate layout the offset there is a
+  // multiple of 64, so its bit 0 carries the command's metadata-tag protocol error
+  logic [12:0] restore_offset;
+  logic        restore_protocol;
+  logic        restore_md;
+  logic [12:0] restore_ahead;
+  logic [3:0]  beat_words_in;
+  logic [3:0]  beat_words_out;
+  logic        beat_md;
+
+  assign restore_offset = {resume_row[76:65], resume_row[64] && !fetched.separate};
+  assign restore_protocol = resume_row[64] && fetched.separate;
+  assign restore_ahead = restore_offset + 13'd64;
+  assign restore_md = fetched.separate && restore_ahead == fetched.sector_length;
+  assign beat_md = hit ? hit_md : restore_md;
+  assign beat_words_in = hit ? hit_words_in : fetched.md_words_in;
+  assign beat_words_out = hit ? hit_words_out : fetched.md_words_out;
+
   assign hit = |match;
+  assign s1_needs_rows = !hit && (s1_first != beat_open);
   assign status_need = s1_last || protocol_error;
-  assign blocked = !s1_valid || capture || gap_hold || !egress_room || (status_need && !status_ok);
+  assign blocked = !s1_valid || !egress_room || (status_need && !status_ok);
   assign protocol_error = hit ? s1_first : (s1_first == beat_open);
+  assign context_ready = context_held;
+  assign rows_ready = rows_context_valid && rows_resume_valid;
+
+  // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
+  assign restore_hazard = s2_valid && s2_restore && |(s2_stream & match);
 
   // a sector's last data beat waits for its metadata and for room behind it
-  assign take_hit = hit && !s1_first && !blocked
-                    && !(hit_md && s1_bytes == 7'd64 && (6'(hit_words_in) > mdi_count || !mdo_ok));
-  assign take_new = !hit && s1_first && !beat_open && !blocked && !context_conflict && free_any;
-  assign start_evict = !hit && !blocked && !evict && !context_conflict && !free_any && victim_any
-                       && s1_first != beat_open;
-  assign start_restore = !hit && !s1_first && beat_open && !blocked && !evict && !context_conflict
-                         && (free_any || victim_any);
+  logic md_wait;
 
-  assign s1_take = (protocol_error && !blocked) || take_hit || take_new;
+  assign md_wait = beat_md && s1_bytes == 7'd64 && (6'(beat_words_in) > mdi_count || 7'(beat_words_out) > mdo_space);
+  assign take_hit = hit && !s1_first && !blocked && !restore_hazard && !md_wait;
+  assign take_new = !hit && s1_first && !beat_open && !blocked && context_ready && free_any;
+  assign take_restore = !hit && !s1_first && beat_open && !blocked && rows_ready && free_any && !md_wait;
+  assign start_evict = !hit && !blocked && !evict && !free_any && victim_any && s1_first != beat_open;
+
+  assign s1_take = (protocol_error && !blocked) || take_hit || take_new || take_restore;
   assign advance_valid = take_hit;
-  assign assign_valid = take_new || capture;
-  assign assign_stream = capture ? capture_stream : free_pick;
-  assign assign_fresh = !capture;
-  assign assign_restored = capture;
-  assign open_write = take_new ? !s1_last : (take_hit && s1_last);
+  assign assign_valid = take_new || take_restore;
+  assign open_write = take_new ? !s1_last : ((take_hit || take_restore) && s1_last);
   assign open_value = take_new;
 
   assign slot_valid = s1_take || start_evict;
   assign slot_kind = start_evict ? 2'd1 : (protocol_error ? 2'd2 : 2'd0);
-  assign slot_stream = start_evict ? victim_pick : (take_new ? free_pick : match);
+  assign slot_stream = start_evict ? victim_pick : ((take_new || take_restore) ? free_pick : match);
 
-  assign mdi_pop_count = (take_hit && hit_md && s1_bytes == 7'd64) ? hit_words_in : 4'd0;
+  assign mdi_pop_count = ((take_hit || take_restore) && beat_md && s1_bytes == 7'd64) ? beat_words_in : 4'd0;
 
-  // eviction takes the next cycle, and a restore captures the rows read in this one
+  // eviction takes the next cycle
+  logic evict_clk;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       evict <= 1'b0;
-      capture <= 1'b0;
     end else begin
       evict <= start_evict;
-      capture <= start_restore;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_evict) begin
-      evict_stream <= victim_pick;
-    end
-    if (start_restore) begin
-      capture_stream <= free_any ? free_pick : victim_pick;
-    end
+  betony_clock_gate u_evict_gate (
+    .clk       (clk),
+    .enable    (start_evict),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (evict_clk)
+  );
+
+  always_ff @(posedge evict_clk) begin
+    evict_stream <= victim_pick;
   end
 
   always_comb begin
@@ -503,6 +635,7 @@ module betony_ingress #(
       if (evict_stream[s]) begin
         resume_write_row[92:77] = resume_write_row[92:77] | stream_progress[s].sectors_done;
         resume_write_row[76:64] = resume_write_row[76:64] | stream_offset[s];
+        resume_write_row[64] = resume_write_row[64] | (stream_context[s].separate && save_protocol);
       end
     end
   end
@@ -523,21 +656,28 @@ module betony_ingress #(
   assign restore_reference = (fetched_seed & ~low_mask(fetched.count_width))
                              | (restore_count & low_mask(fetched.count_width));
 
-  // restored guard field, consumed by the beat that follows the capture
+  // the restored guard field goes down with the restored beat
   logic [63:0] restore_guard;
   logic [2:0]  restore_errors;
+  logic        restore_protocol_held;
+  logic        restore_clk;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      restore_guard <= resume_row[63:0];
-      restore_errors <= resume_row[95:93];
-    end
+  betony_clock_gate u_restore_gate (
+    .clk       (clk),
+    .enable    (take_restore),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (restore_clk)
+  );
+
+  always_ff @(posedge restore_clk) begin
+    restore_guard <= resume_row[63:0];
+    restore_errors <= resume_row[95:93];
+    restore_protocol_held <= restore_protocol;
   end
 
   // stage 2 registers
-  logic          s2_valid;
   logic [1:0]    s2_kind;
-  logic [STREAMS-1:0] s2_stream;
   logic [10:0]   s2_tag;
   logic          s2_first;
   logic          s2_last;
@@ -545,7 +685,6 @@ module betony_ingress #(
   logic [511:0]  s2_data;
   logic [12:0]   s2_offset;
   logic          s2_fresh;
-  logic          s2_restore;
   logic          s2_md_taken;
   logic [3:0]    s2_md_count;
   logic [511:0]  s2_md_words;
@@ -577,9 +716,9 @@ module betony_ingress #(
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_bytes <= s1_bytes;
-    s2_offset <= take_new ? 13'd0 : hit_offset;
+    s2_offset <= take_restore ? restore_offset : (take_new ? 13'd0 : hit_offset);
     s2_fresh <= take_new;
-    s2_restore <= take_hit && hit_restored;
+    s2_restore <= take_restore;
     s2_md_taken <= mdi_pop_count != 4'd0;
     s2_md_count <= mdi_pop_count;
   end
@@ -633,7 +772,7 @@ module betony_ingress #(
     end
   end
 
-  // a command's first beat takes its context from the memory read at stage 2
+  // a command's first beat takes its context from the row registered at stage 2
   assign beat_context = s2_fresh ? fetched : held_context;
 
   always_comb begin
@@ -767,11 +906,16 @@ module betony_ingress #(
   logic        held_beat;
   logic [1:0]  out_beats;
   progress_t   progress_next;
+  logic [12:0] restored_ahead;
+  logic [12:0] restored_next;
 
   assign reference_next = (held_progress.reference_field & ~low_mask(held_context.count_width))
                           | ((held_progress.reference_field + 48'd1) & low_mask(held_context.count_width));
   assign out_total = 8'(beat_progress.residue) + 8'(out_bytes);
   assign held_beat = hold && 7'(beat_progress.residue) + sector_end_at == 7'd64;
+  assign restored_ahead = s2_offset + 13'd64;
+  assign restored_next = restored_ahead >= held_context.sector_length
+                         ? restored_ahead - held_context.sector_length : restored_ahead;
 
   always_comb begin
     progress_next.sectors_done = beat_progress.sectors_done + 16'(completes);
@@ -796,42 +940,70 @@ module betony_ingress #(
     end
   end
 
-  // per-stream updates, a capture wins over the stage-3 write of a flushed victim
+  // per-stream updates; a restore writes the context and progress at stage 2, which wins over the stage-3
+  // write of the flushed victim, and a stage-2 offset write wins over a restored beat's stage-3 fix-up
   assign context_loaded = (data_slot && s2_fresh) ? s2_stream : '0;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic capture_here;
+    logic context_here;
     logic progress_here;
-    logic offset_here;
+    logic offset_take;
+    logic offset_fix;
+    logic context_clk;
+    logic progress_clk;
+    logic offset_clk;
 
-    assign capture_here = capture && capture_stream[s];
-    assign progress_here = (data_slot || flush_slot) && s2_stream[s];
-    assign offset_here = (take_hit && match[s]) || (take_new && free_pick[s]);
+    assign capture_here = take_restore && free_pick[s];
+    assign context_here = capture_here || context_loaded[s];
+    assign progress_here = capture_here || ((data_slot || flush_slot) && s2_stream[s]);
+    assign offset_take = (take_hit && match[s]) || (take_new && free_pick[s]);
+    assign offset_fix = data_slot && s2_restore && s2_stream[s];
 
-    always_ff @(posedge clk) begin
-      if (capture_here) begin
-        stream_context[s] <= fetched;
-      end else if (context_loaded[s]) begin
-        stream_context[s] <= fetched;
-      end
+    betony_clock_gate u_context_gate (
+      .clk       (clk),
+      .enable    (context_here),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      stream_context[s] <= fetched;
     end
 
-    always_ff @(posedge clk) begin
+    betony_clock_gate u_progress_gate (
+      .clk       (clk),
+      .enable    (progress_here),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (progress_clk)
+    );
+
+    always_ff @(posedge progress_clk) begin
       if (capture_here) begin
         stream_progress[s].sectors_done <= resume_row[92:77];
         stream_progress[s].reference_field <= restore_reference;
         stream_progress[s].residue <= 6'd0;
         stream_progress[s].release_pending <= 1'b0;
-      end else if (progress_here) begin
+      end else begin
         stream_progress[s] <= progress_next;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (capture_here) begin
-        stream_offset[s] <= resume_row[76:64];
-      end else if (offset_here) begin
+    betony_clock_gate u_offset_gate (
+      .clk       (clk),
+      .enable    (offset_take || offset_fix),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (offset_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
+      if (offset_take) begin
         stream_offset[s] <= take_new ? 13'd64 : offset_next[s];
+      end else begin
+        stream_offset[s] <= restored_next;
       end
     end
   end
@@ -892,11 +1064,12 @@ module betony_ingress #(
     s3_app_mask <= beat_context.app_mask;
     s3_ref_expected <= beat_progress.reference_field;
     s3_check_enable <= beat_context.check_enable;
-    s3_restore_valid <= s2_restore;
+    s3_restore_valid <= data_slot && s2_restore;
     s3_restore_value <= restore_guard;
     s3_restore_phase <= !held_context.separate
                         && s2_offset >= (held_context.sector4k ? 13'd4096 : 13'd512) + 13'(held_context.md_offset);
     s3_restore_errors <= restore_errors;
+    s3_restore_protocol <= restore_protocol_held;
     s3_remove_valid <= data_slot && remove_valid;
     s3_remove_start <= remove_start;
     s3_remove_end <= remove_end;
@@ -985,7 +1158,7 @@ module betony_ingress #(
   logic [3:0]  slot_words;
 
   assign slot_status = s1_take && (s1_last || protocol_error);
-  assign slot_words = (take_hit && hit_md && s1_bytes == 7'd64) ? hit_words_out : 4'd0;
+  assign slot_words = ((take_hit || take_restore) && beat_md && s1_bytes == 7'd64) ? beat_words_out : 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1019,7 +1192,7 @@ module betony_ingress #(
       words_ahead <= '0;
       egress_room <= 1'b0;
       status_ok <= 1'b0;
-      mdo_ok <= 1'b0;
+      mdo_space <= '0;
       status_room <= 1'b0;
     end else begin
       slots_ahead <= slots_next;
@@ -1030,49 +1203,67 @@ module betony_ingress #(
       // two setups may be refused while a status-making beat is admitted
       status_ok <= 6'(status_free) >= 6'(status_next) + 6'd4;
       status_room <= 6'(status_free) >= 6'(status_next) + 6'd4;
-      mdo_ok <= 7'(mdo_free) >= words_next + 7'd8;
+      // the buffer counts a push one cycle after the slot leaves stage 11, so that slot's words stay claimed
+      mdo_space <= 7'(mdo_free) >= words_next + 7'(later_words[LATER_STAGES-1])
+                   ? 7'(mdo_free) - words_next - 7'(later_words[LATER_STAGES-1]) : 7'd0;
     end
   end
 
-  // gaps, one for every output beat beyond one per slot and for every cycle that egress stalled
+  // ingress waits that are known while the beat is still on the pins; the ready falls for the next cycle,
+  // so that no later beat queues behind the waiting one
+  logic [STREAMS-1:0] pin_match;
+  logic               pin_hit;
+  logic               pin_restore;
+  logic               pin_new_wait;
+  logic               pin_conflict;
+  logic               pin_wait;
+  logic               s1_restore_wait;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_pin_match
+    assign pin_match[s] = stream_valid[s] && !exclude[s] && stream_tags[11*s +: 11] == in_tag;
+  end
+
+  assign pin_hit = |pin_match || (s1_valid && s1_tag == in_tag);
+  assign pin_restore = !in_first && !pin_hit;
+  assign pin_rows_wanted = in_first || !pin_hit;
+  assign pin_new_wait = in_first && !(free_two || (free_any && !(s1_valid && s1_needs_rows)));
+  assign pin_conflict = (in_first || pin_restore)
+                        && ((context_write && write_tag[10:8] == in_tag[10:8])
+                            || (evict && evict_tag[10:8] == in_tag[10:8]));
+  assign pin_wait = in_transfer && !skid_valid && (pin_restore || pin_new_wait || pin_conflict);
+  assign s1_restore_wait = s1_valid && !hit && !s1_first && beat_open && !take_restore;
+
+  // gaps, one for every output beat beyond one per slot, and after an egress stall until egress is empty
+  logic       extra_beat;
+  logic       extra_seen;
   logic [5:0] owed;
-  logic [5:0] owed_after_slot;
-  logic [5:0] owed_after_gap;
-  logic       stalled;
+  logic [5:0] owed_next;
+  logic       input_gap;
+  logic       drain;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stalled <= 1'b0;
-    end else begin
-      stalled <= out_valid && !out_ready;
-    end
-  end
+  assign extra_beat = out_beats == 2'd2;
+  assign input_gap = !in_transfer && !skid_valid;
 
   always_comb begin
-    owed_after_slot = owed;
-    if (s2_valid) begin
-      if (out_beats != 2'd0) begin
-        owed_after_slot = owed + 6'(out_beats) - 6'd1;
-      end else if (owed != 6'd0) begin
-        owed_after_slot = owed - 6'd1;
-      end
-    end
-    owed_after_gap = owed_after_slot;
-    if (!slot_valid && owed_after_slot != 6'd0) begin
-      owed_after_gap = owed_after_slot - 6'd1;
+    owed_next = owed + 6'(extra_seen);
+    if (input_gap && owed_next != 6'd0) begin
+      owed_next = owed_next - 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      extra_seen <= 1'b0;
       owed <= '0;
-    end else if (owed_after_gap != 6'd63) begin
-      owed <= owed_after_gap + 6'(stalled);
+      drain <= 1'b0;
     end else begin
-      owed <= owed_after_gap;
+      extra_seen <= extra_beat;
+      owed <= owed_next;
+      drain <= (out_valid && !out_ready) || (drain && !egress_empty);
     end
   end
 
-  assign gap_hold = owed != 6'd0;
+  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain
+                      || (out_valid && !out_ready);
 
 endmodule

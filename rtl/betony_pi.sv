@@ -140,6 +140,7 @@ module betony_pi #(
   logic [63:0]          s3_restore_value;
   logic                 s3_restore_phase;
   logic [2:0]           s3_restore_errors;
+  logic                 s3_restore_protocol;
   logic                 s3_remove_valid;
   logic [6:0]           s3_remove_start;
   logic [6:0]           s3_remove_end;
@@ -164,8 +165,8 @@ module betony_pi #(
   logic [SW-1:0]        save_stream;
   logic [63:0]          save_value;
   logic [2:0]           save_errors;
+  logic                 save_protocol;
   logic [STREAMS-1:0]   stream_held;
-  logic [STREAMS-1:0]   stream_release;
   logic                 setup_status_valid;
   logic [10:0]          setup_status_tag;
 
@@ -196,6 +197,7 @@ module betony_pi #(
 
   // queues and registers
   logic [7:0]           egress_occupancy;
+  logic                 egress_empty;
   logic [5:0]           mdi_count;
   logic [511:0]         mdi_head_words;
   logic [87:0]          mdi_head_tags;
@@ -231,13 +233,14 @@ module betony_pi #(
     .mdi_head_tags       (mdi_head_tags),
     .mdi_pop_count       (mdi_pop_count),
     .egress_occupancy    (egress_occupancy),
+    .egress_empty        (egress_empty),
     .out_valid           (out_valid),
     .out_ready           (out_ready),
     .mdo_free            (mdo_free),
     .status_free         (status_free),
     .save_errors         (save_errors),
+    .save_protocol       (save_protocol),
     .stream_held         (stream_held),
-    .stream_release      (stream_release),
     .save_value          (save_value),
     .save_stream         (save_stream),
     .s3_valid            (s3_valid),
@@ -271,6 +274,7 @@ module betony_pi #(
     .s3_restore_value    (s3_restore_value),
     .s3_restore_phase    (s3_restore_phase),
     .s3_restore_errors   (s3_restore_errors),
+    .s3_restore_protocol (s3_restore_protocol),
     .s3_remove_valid     (s3_remove_valid),
     .s3_remove_start     (s3_remove_start),
     .s3_remove_end       (s3_remove_end),
@@ -369,6 +373,7 @@ module betony_pi #(
     .s3_partial_bytes    (s3_partial_bytes),
     .s3_restore_valid    (s3_restore_valid),
     .s3_restore_errors   (s3_restore_errors),
+    .s3_restore_protocol (s3_restore_protocol),
     .s10_valid           (s10_valid),
     .s10_stream          (s10_stream),
     .s10_pi              (s10_pi),
@@ -376,8 +381,9 @@ module betony_pi #(
     .s10_error           (s10_error),
     .save_stream         (save_stream),
     .save_errors         (save_errors),
+    .save_protocol       (save_protocol),
     .stream_held         (stream_held),
-    .stream_release      (stream_release),
+    .stream_release      (),
     .setup_status_valid  (setup_status_valid),
     .setup_status_tag    (setup_status_tag),
     .beat_valid          (beat_valid),
@@ -419,7 +425,7 @@ module betony_pi #(
     .out_end    (out_end),
     .out_error  (out_error),
     .occupancy  (egress_occupancy),
-    .empty      ()
+    .empty      (egress_empty)
   );
 
   // separate metadata

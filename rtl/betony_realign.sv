@@ -37,6 +37,7 @@ module betony_realign #(
     input  logic [12:0]                  s3_partial_bytes,
     input  logic                         s3_restore_valid,
     input  logic [2:0]                   s3_restore_errors,
+    input  logic                         s3_restore_protocol,
 
     // guard path at stage 10
     input  logic                         s10_valid,
@@ -48,6 +49,7 @@ module betony_realign #(
     // front end
     input  logic [$clog2(STREAMS)-1:0]   save_stream,
     output logic [2:0]                   save_errors,
+    output logic                         save_protocol,
     output logic [STREAMS-1:0]           stream_held,
     output logic [STREAMS-1:0]           stream_release,
     input  logic                         setup_status_valid,
@@ -115,6 +117,7 @@ module betony_realign #(
         logic [12:0]   partial_bytes;
         logic          restore_valid;
         logic [2:0]    restore_errors;
+        logic          restore_protocol;
     } carry_t;
 
     typedef struct packed {
@@ -146,6 +149,7 @@ module betony_realign #(
         logic [12:0]   partial_bytes;
         logic          restore_valid;
         logic [2:0]    restore_errors;
+        logic          restore_protocol;
     } prepare_t;
 
     typedef struct packed {
@@ -170,7 +174,8 @@ module betony_realign #(
         logic [6:0]         insert_at;
         logic               insert_wide;
         logic               md_valid;
-        logic [3:0]         md_rotate;
+        logic [5:0]         md_offset;
+        logic               md_wide;
         logic               end_first;
         logic               end_second;
         logic               end_residue;
@@ -186,6 +191,7 @@ module betony_realign #(
         logic [12:0]        partial_bytes;
         logic               restore_valid;
         logic [2:0]         restore_errors;
+        logic               restore_protocol;
     } decide_t;
 
     typedef struct packed {
@@ -215,6 +221,8 @@ module betony_realign #(
         logic [15:0]        sector_index;
         logic               length_error;
         logic               md_valid;
+        logic [5:0]         md_offset;
+        logic               md_wide;
         logic               md_tag_error;
         logic [3:0]         md_words;
         logic [1:0]         op;
@@ -222,6 +230,7 @@ module betony_realign #(
         logic [12:0]        partial_bytes;
         logic               restore_valid;
         logic [2:0]         restore_errors;
+        logic               restore_protocol;
     } place_t;
 
     // stages 4 to 7: carry
@@ -265,6 +274,7 @@ module betony_realign #(
     assign entry.partial_bytes = s3_partial_bytes;
     assign entry.restore_valid = s3_restore_valid;
     assign entry.restore_errors = s3_restore_errors;
+    assign entry.restore_protocol = s3_restore_protocol;
 
     betony_descriptor_pipe #(
         .DEPTH        (4),
@@ -336,6 +346,7 @@ module betony_realign #(
         prepare_next.partial_bytes = carry.partial_bytes;
         prepare_next.restore_valid = carry.restore_valid;
         prepare_next.restore_errors = carry.restore_errors;
+        prepare_next.restore_protocol = carry.restore_protocol;
     end
 
     logic         prepare_valid;
@@ -397,7 +408,6 @@ module betony_realign #(
 
     logic [639:0] edited;
     logic [511:0] md_bytes;
-    logic [63:0]  md_pi_bytes;
     logic [3:0]   md_words;
 
     betony_realign_edit u_edit (
@@ -417,7 +427,6 @@ module betony_realign #(
         .guard64   (prepare.guard64),
         .offset    (prepare.md_offset),
         .bytes_out (md_bytes),
-        .pi_bytes  (md_pi_bytes),
         .word_count(md_words)
     );
 
@@ -506,7 +515,8 @@ module betony_realign #(
         decide_next.insert_at = prepare.insert_at;
         decide_next.insert_wide = prepare.insert_wide;
         decide_next.md_valid = decide_data && prepare.md_valid;
-        decide_next.md_rotate = prepare.md_offset[3:0];
+        decide_next.md_offset = prepare.md_offset;
+        decide_next.md_wide = prepare.guard64;
         decide_next.end_first = decide_data && prepare.end_valid && !prepare.hold && end_leaves && !end_position[6];
         decide_next.end_second = decide_data && prepare.end_valid && !prepare.hold && end_leaves && end_position[6];
         decide_next.end_residue = decide_data && prepare.end_valid && !prepare.hold && !end_leaves;
@@ -522,6 +532,7 @@ module betony_realign #(
         decide_next.partial_bytes = prepare.partial_bytes;
         decide_next.restore_valid = prepare.restore_valid;
         decide_next.restore_errors = prepare.restore_errors;
+        decide_next.restore_protocol = prepare.restore_protocol;
     end
 
     // residue length and held beat, as the next beat of the stream finds them
@@ -545,7 +556,6 @@ module betony_realign #(
     decide_t      decide;
     logic [639:0] decide_edited;
     logic [511:0] decide_md_bytes;
-    logic [63:0]  decide_md_pi_bytes;
     logic         decide_control_clk;
     logic         decide_data_clk;
     logic         decide_meta_clk;
@@ -591,7 +601,6 @@ module betony_realign #(
 
     always_ff @(posedge decide_meta_clk) begin
         decide_md_bytes <= md_bytes;
-        decide_md_pi_bytes <= md_pi_bytes;
     end
 
     // stage 10: place the edited beat behind its stream's residue
@@ -663,7 +672,7 @@ module betony_realign #(
             place_next.keep[j] = 6'(j) < decide.length;
         end
         place_next.pi_bytes = decide.insert_valid ? pi_span[127:0] : 128'd0;
-        pi_rotate = decide.md_valid ? decide.md_rotate : pi_start[3:0];
+        pi_rotate = decide.md_valid ? decide.md_offset[3:0] : pi_start[3:0];
         place_next.rotate_low = 4'b0001 << pi_rotate[1:0];
         place_next.rotate_high = 4'b0001 << pi_rotate[3:2];
         place_next.end_first = decide.end_first;
@@ -675,6 +684,8 @@ module betony_realign #(
         place_next.sector_index = decide.sector_index;
         place_next.length_error = decide.length_error;
         place_next.md_valid = decide.md_valid;
+        place_next.md_offset = decide.md_offset;
+        place_next.md_wide = decide.md_wide;
         place_next.md_tag_error = decide.md_tag_error;
         place_next.md_words = decide.md_words;
         place_next.op = decide.op;
@@ -682,16 +693,14 @@ module betony_realign #(
         place_next.partial_bytes = decide.partial_bytes;
         place_next.restore_valid = decide.restore_valid;
         place_next.restore_errors = decide.restore_errors;
+        place_next.restore_protocol = decide.restore_protocol;
     end
 
     logic          place_valid;
     place_t        place;
     logic [1023:0] place_window;
-    logic [511:0]  place_md_bytes;
-    logic [63:0]   place_md_pi_bytes;
     logic          place_control_clk;
     logic          place_window_clk;
-    logic          place_meta_clk;
 
     always_ff @(posedge clk) begin
         if (reset)
@@ -721,21 +730,11 @@ module betony_realign #(
         .gated_clk(place_window_clk)
     );
 
+    // A beat with separate metadata has no residue and no insert, so the upper half of its window is
+    // empty and carries the outgoing metadata bytes instead.
     always_ff @(posedge place_window_clk) begin
-        place_window <= shifted;
-    end
-
-    betony_clock_gate u_place_meta_gate (
-        .clk      (clk),
-        .enable   (decide_valid & decide.md_valid),
-        .reset    (reset),
-        .test_mode(test_mode),
-        .gated_clk(place_meta_clk)
-    );
-
-    always_ff @(posedge place_meta_clk) begin
-        place_md_bytes <= decide_md_bytes;
-        place_md_pi_bytes <= decide_md_pi_bytes;
+        place_window[511:0] <= shifted[511:0];
+        place_window[1023:512] <= shifted[1023:512] | (decide_md_bytes & {512{decide.md_valid}});
     end
 
     // stage 11: merge, flags, status and log
@@ -807,6 +806,17 @@ module betony_realign #(
         end
     end
 
+    // generate inserts the pi into the outgoing metadata at its offset
+    // a byte below the offset wraps to 64 or more, above the pi size
+    logic [63:0] md_pi_bytes;
+
+    for (genvar i = 0; i < 64; i++) begin : md_pi
+        logic [6:0] distance;
+
+        assign distance = 7'(i) - {1'b0, place.md_offset};
+        assign md_pi_bytes[i] = (place.op == 2'd1) && (distance < (place.md_wide ? 7'd16 : 7'd8));
+    end
+
     betony_realign_merge #(
         .STREAMS(STREAMS)
     ) u_merge (
@@ -818,8 +828,8 @@ module betony_realign #(
         .rotate_low        (place.rotate_low),
         .rotate_high       (place.rotate_high),
         .pi_bytes          (place.pi_bytes),
-        .metadata          (place_md_bytes),
-        .metadata_pi_bytes (place_md_pi_bytes),
+        .metadata          (place_window[1023:512]),
+        .metadata_pi_bytes (md_pi_bytes),
         .release_held      (place.release_held),
         .residue_from_first(place.residue_from_first),
         .first_beat        (first_beat),
@@ -843,7 +853,8 @@ module betony_realign #(
     assign checked_errors = (place.checked && s10_result_valid) ? s10_error : 3'd0;
     assign end_kind = {place.md_valid & place.md_tag_error, checked_errors};
     assign end_fails = |end_kind;
-    assign result_errors = s10_result_valid ? s10_error : 3'd0;
+    // a command's first beat ends no sector, and the guard path may still report the stream's last command there
+    assign result_errors = (s10_result_valid && !(place.data && place.first)) ? s10_error : 3'd0;
     assign result_fails = |result_errors;
 
     // a sector end already in the residue leaves with the residue's first byte
@@ -891,8 +902,10 @@ module betony_realign #(
             else if (place.restore_valid)
                 errors_next = place.restore_errors;
             errors_next = errors_next | result_errors;
-            if (place.first || place.restore_valid)
+            if (place.first)
                 protocol_next = 1'b0;
+            else if (place.restore_valid)
+                protocol_next = place.restore_protocol;
             protocol_next = protocol_next | (place.md_valid & place.md_tag_error);
             if (place.end_residue || place.hold_slot || place.hold_pending) begin
                 record_write = 1'b1;
@@ -941,9 +954,12 @@ module betony_realign #(
 
     always_comb begin
         save_errors = 3'd0;
+        save_protocol = 1'b0;
         for (int s = 0; s < STREAMS; s++) begin
-            if (save_stream == SW'(s))
+            if (save_stream == SW'(s)) begin
                 save_errors = stream_errors[s];
+                save_protocol = stream_protocol[s];
+            end
         end
     end
 
@@ -1042,6 +1058,8 @@ module betony_realign #(
     end
 
     // contract checks
+    assert property (@(posedge clk) disable iff (reset)
+        !(decide_valid && decide.md_valid) || ((decide.length == 6'd0) && !decide.insert_valid));
     assert property (@(posedge clk) disable iff (reset)
         !(prepare_valid && decide_data) || (total <= 8'd128));
     assert property (@(posedge clk) disable iff (reset)

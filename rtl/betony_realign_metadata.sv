@@ -5,7 +5,6 @@ module betony_realign_metadata (
     input  logic         guard64,
     input  logic [5:0]   offset,
     output logic [511:0] bytes_out,
-    output logic [63:0]  pi_bytes,
     output logic [3:0]   word_count
 );
 
@@ -37,7 +36,6 @@ module betony_realign_metadata (
         assign high_bytes[i] = (7'(i) >= move_from) && (7'(i) < in_bytes);
         assign low_part[8*i +: 8] = low_bytes[i] ? bytes_in[8*i +: 8] : 8'd0;
         assign high_part[8*i +: 8] = high_bytes[i] ? bytes_in[8*i +: 8] : 8'd0;
-        assign pi_bytes[i] = insert && (7'(i) >= keep_below) && (7'(i) < keep_below + pi_size);
     end
 
     always_comb begin

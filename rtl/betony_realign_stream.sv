@@ -30,6 +30,8 @@ module betony_realign_stream (
 );
 
     logic residue_clk;
+    logic state_clk;
+    logic record_clk;
 
     // residue bytes, or the held beat while held is set. A stripped sector's held beat is the last
     // full beat of its input beat and leaves no residue behind, so one register serves as both.
@@ -41,12 +43,22 @@ module betony_realign_stream (
         .gated_clk(residue_clk)
     );
 
+    // the command's tag is kept for a flush
     always_ff @(posedge residue_clk) begin
         residue <= residue_next;
+        tag <= tag_next;
     end
 
     // output state and error summary
-    always_ff @(posedge clk) begin
+    betony_clock_gate u_state_gate (
+        .clk      (clk),
+        .enable   (update),
+        .reset    (reset),
+        .test_mode(test_mode),
+        .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
         if (reset) begin
             held <= 1'b0;
             pending <= 1'b0;
@@ -54,7 +66,7 @@ module betony_realign_stream (
             first_pending <= 1'b0;
             errors <= 3'd0;
             protocol <= 1'b0;
-        end else if (update) begin
+        end else begin
             held <= held_next;
             pending <= pending_next;
             flagged <= flagged_next;
@@ -64,15 +76,18 @@ module betony_realign_stream (
         end
     end
 
-    // sector of the failing or waiting sector end, and the command's tag for a flush
-    always_ff @(posedge clk) begin
-        if (record_write) begin
-            record_sector <= record_sector_next;
-            record_kind <= record_kind_next;
-        end
-        if (residue_write) begin
-            tag <= tag_next;
-        end
+    // sector of the failing or waiting sector end
+    betony_clock_gate u_record_gate (
+        .clk      (clk),
+        .enable   (record_write),
+        .reset    (reset),
+        .test_mode(test_mode),
+        .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+        record_sector <= record_sector_next;
+        record_kind <= record_kind_next;
     end
 
 endmodule

@@ -3,6 +3,7 @@ module betony_stream_table #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    test_mode,
 
   // lookup of the beat at stage 2
   input  logic [10:0]             lookup_tag,
@@ -10,25 +11,24 @@ module betony_stream_table #(
   output logic [STREAMS-1:0]      match,
   output logic [STREAMS-1:0]      free_pick,
   output logic                    free_any,
+  output logic                    free_two,
   output logic [STREAMS-1:0]      victim_pick,
   output logic                    victim_any,
+  output logic [STREAMS-1:0]      valid,
   output logic [STREAMS-1:0]      fresh,
-  output logic [STREAMS-1:0]      restored,
   output logic [11*STREAMS-1:0]   tags,
 
   // updates
   input  logic                    assign_valid,
   input  logic [STREAMS-1:0]      assign_stream,
   input  logic [10:0]             assign_tag,
+  input  logic                    assign_open,
   input  logic                    assign_fresh,
-  input  logic                    assign_restored,
-  input  logic                    assign_closing,
   input  logic                    advance_valid,
   input  logic [STREAMS-1:0]      advance_stream,
   input  logic                    advance_last,
   input  logic [STREAMS-1:0]      context_loaded,
   input  logic [STREAMS-1:0]      drop,
-  input  logic [STREAMS-1:0]      release_stream,
 
   // occupancy of stage 3, and held outputs at the back end
   input  logic [STREAMS-1:0]      stage3_stream,
@@ -37,31 +37,35 @@ module betony_stream_table #(
 
   localparam int LATER_STAGES = 8;
 
-  logic [STREAMS-1:0] valid;
-  logic [STREAMS-1:0] closing;
   logic [STREAMS-1:0] in_pipeline;
   logic [STREAMS-1:0] candidate;
   logic [STREAMS-1:0] used;
   logic [STREAMS-1:0] older [STREAMS];
   logic [STREAMS-1:0] stage_stream [LATER_STAGES];
+  logic [STREAMS-1:0] free;
+  logic [STREAMS-1:0] second_pick;
 
-  // tag match, a closing stream belongs to a command that has ended
+  // tag match
   for (genvar s = 0; s < STREAMS; s++) begin : g_match
-    assign match[s] = valid[s] && !closing[s] && !exclude[s] && tags[11*s +: 11] == lookup_tag;
+    assign match[s] = valid[s] && !exclude[s] && tags[11*s +: 11] == lookup_tag;
   end
 
-  // lowest free stream, the stream being evicted counts as free
+  // a stream is free once its command's last beat has left stage 2, and the stream being evicted counts as free
+  assign free = ~valid | exclude;
+
   always_comb begin
     free_pick = '0;
     for (int s = STREAMS - 1; s >= 0; s--) begin
-      if (!valid[s] || exclude[s]) begin
+      if (free[s]) begin
         free_pick = '0;
         free_pick[s] = 1'b1;
       end
     end
   end
 
-  assign free_any = |free_pick;
+  assign free_any = |free;
+  assign second_pick = free & ~free_pick;
+  assign free_two = |second_pick;
 
   // beats of each stream in stages 3 to 11
   always_ff @(posedge clk) begin
@@ -85,7 +89,7 @@ module betony_stream_table #(
   end
 
   // victim, the least recently used stream with nothing in flight
-  assign candidate = valid & ~closing & ~fresh & ~in_pipeline & ~held & ~exclude;
+  assign candidate = valid & ~fresh & ~in_pipeline & ~held & ~exclude;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_victim
     logic [STREAMS-1:0] beaten;
@@ -104,16 +108,26 @@ module betony_stream_table #(
   assign victim_any = |candidate;
 
   // use order, older[s][t] is set while stream s was used before stream t
+  logic order_clk;
+
   assign used = (assign_valid ? assign_stream : '0) | (advance_valid ? advance_stream : '0);
 
-  always_ff @(posedge clk) begin
+  betony_clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (|used),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .gated_clk (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     if (reset) begin
       for (int s = 0; s < STREAMS; s++) begin
         for (int t = 0; t < STREAMS; t++) begin
           older[s][t] <= s < t;
         end
       end
-    end else if (|used) begin
+    end else begin
       for (int s = 0; s < STREAMS; s++) begin
         for (int t = 0; t < STREAMS; t++) begin
           if (used[s]) begin
@@ -130,6 +144,7 @@ module betony_stream_table #(
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic assign_here;
     logic advance_here;
+    logic tag_clk;
 
     assign assign_here = assign_valid && assign_stream[s];
     assign advance_here = advance_valid && advance_stream[s];
@@ -137,34 +152,30 @@ module betony_stream_table #(
     always_ff @(posedge clk) begin
       if (reset) begin
         valid[s] <= 1'b0;
-        closing[s] <= 1'b0;
         fresh[s] <= 1'b0;
-        restored[s] <= 1'b0;
       end else if (assign_here) begin
-        valid[s] <= 1'b1;
-        closing[s] <= assign_closing;
+        valid[s] <= assign_open;
         fresh[s] <= assign_fresh;
-        restored[s] <= assign_restored;
       end else begin
-        if (release_stream[s] || drop[s]) begin
+        if (drop[s] || (advance_here && advance_last)) begin
           valid[s] <= 1'b0;
-          closing[s] <= 1'b0;
-        end else if (advance_here && advance_last) begin
-          closing[s] <= 1'b1;
         end
         if (context_loaded[s]) begin
           fresh[s] <= 1'b0;
         end
-        if (advance_here) begin
-          restored[s] <= 1'b0;
-        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (assign_here) begin
-        tags[11*s +: 11] <= assign_tag;
-      end
+    betony_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (assign_here),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tags[11*s +: 11] <= assign_tag;
     end
   end
 
