@@ -636,14 +636,28 @@ synthesized cells in one level, so a first synthesis above that allows ``STREAMS
      - Cell area (um2)
      - Mean cell (um2)
      - SLVT share
-   * - First synthesis
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+   * - Run 1, first synthesis
+     - 8
+     - 157,722
+     - 25,328
+     - 0.161
+     - 0%
+   * - Run 1, first synthesis
+     - 4
+     - 146,369
+     - 23,252
+     - 0.159
+     - 0%
 
-The row is filled from the first synthesis run.
+The cell area is the synthesized area less the 27,291 um2 of SRAM. The design is about twice the estimate, and
+``STREAMS`` moves it by only about 2,800 cells a stream, because most registers sit outside the streams: the
+descriptor and metadata carried from stage 3 to stage 11, the residues, the input and stage registers, the
+command state, the metadata buffers and the expansion buffer's side fields. Each register costs about 2.5 cells
+here, since the ASAP7 scan flops have only an inverted output. The planned figures above are therefore low,
+and the measured ones stand in their place. Area work that keeps the function (run-length tags for the
+metadata overflow, 16-word flop queues, one x^512 product shared by the streams, clock gates in place of enable
+multiplexers) brought a later synthesis to about 141,900 cells at ``STREAMS`` = 8. ``STREAMS`` stays at 8 until
+the size work settles, since 2 would save only about 17,000 cells.
 
 Floorplan
 =========
