@@ -71,9 +71,20 @@ is named in its record.
      - 1,112
      - 0
      - 352.5 x 220.3
+   * - 6
+     - commit 8afb221, 8
+     - 139,817 synthesized, 186,275 routed
+     - routed and extracted
+     - -236.8
+     - -382.5
+     - -3.1
+     - 
+     - 0
+     - 336.0 x 210.0
 
 Records
 -------
 
 - ``001-first-synthesis.rst``: run 1
 - ``002-first-placement.rst``: runs 2 to 5
+- ``003-bank-columns.rst``: run 6
