@@ -144,7 +144,7 @@ docs: $(DOCUMENTS)
 			|| { echo "$$document does not render"; exit 1; }; \
 	done
 
-# the runs that fail are listed in tb/pending. With --only the best verdict is PARTIAL, which
+# the runs that fail are listed in signoff/pending. With --only the best verdict is PARTIAL, which
 # passes here when the line names no failed check, as PASS and OPEN do
 bench-signoff:
 	mkdir -p build/signoff
