@@ -43,7 +43,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all flow synth floorplan pdn scan place cts route final early check-floorplan \
 	check-floorplan-fails flow-gate flow-gate-fails equivalence docs bench-signoff image \
-	versions ci clean FORCE
+	versions ci layout-script clean FORCE
 
 all: flow
 flow: final image
@@ -194,6 +194,10 @@ versions:
 
 ci:
 	bash scripts/ci.sh
+
+# a layout script of one's own with the flow's environment, for analysis: make layout-script SCRIPT=x.tcl
+layout-script:
+	$(LAYOUT) $(SCRIPT)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,5 +1,5 @@
 module betony_pi #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
