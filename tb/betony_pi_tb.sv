@@ -320,6 +320,8 @@ module betony_pi_tb;
   localparam int SETUP_LEAD = 4;
   localparam int TAG_REUSE_MARGIN = 16;
   localparam int DRAIN_CYCLES = 24;
+  localparam int MD_BUFFER_WORDS = 272;
+  localparam int MDO_CREDIT_WORDS = 8 * 12;
 
   // bench tolerances for matching the first-error log against the ports
   localparam int LOG_SLACK = 8;
@@ -356,6 +358,8 @@ module betony_pi_tb;
   int md_delay_max = 0;
   int md_words_sent = 0;
   int md_words_consumed = 0;
+  int mdo_words_committed = 0;
+  int mdo_words_out = 0;
   int md_order_expect[$];
   int md_send_expect[$];
 
@@ -421,6 +425,8 @@ module betony_pi_tb;
   int residue_beats = 0;
   int flagged_beats = 0;
   int rule2_holds = 0;
+  bit count_waits = 0;
+  int in_waits = 0;
 
   // resets
   bit core_fall_pending = 0;
@@ -1123,6 +1129,8 @@ module betony_pi_tb;
     md_send_expect.delete();
     md_words_sent = 0;
     md_words_consumed = 0;
+    mdo_words_committed = 0;
+    mdo_words_out = 0;
     md_waiting_commands.delete();
     md_waiting_sectors.delete();
     for (int t = 0; t < 2048; t++) begin
@@ -1220,6 +1228,7 @@ module betony_pi_tb;
       else void'(md_order_expect.pop_front());
       md_words_consumed += command.md_in_words();
     end
+    if (sector >= 0) mdo_words_committed += command.mdo_count[sector];
 
     // sectors held for metadata ahead of this beat
     for (int i = md_waiting_sectors.size() - 1; i >= 0; i--) begin
@@ -1454,6 +1463,7 @@ module betony_pi_tb;
       command.mdo_sector_next++;
     end
     command.mdo_word++;
+    mdo_words_out++;
     if (command.mdo_word == command.mdo_words.size()) begin
       void'(mdo_expect[tag].pop_front());
       mdo_pending--;
@@ -1539,11 +1549,11 @@ module betony_pi_tb;
           end
         end
         else begin
-          // the first two edges after the release are still inside the synchronizer
+          // the first two edges after the release are still inside the synchronizer, which test_mode bypasses
           core_rise_edges++;
           if (in_ready || cmd_ready || mdi_ready) fail("ready high before the synchronized release of rst_n");
           if (out_valid || sts_valid || mdo_valid) fail("valid high before the synchronized release of rst_n");
-          if (core_rise_edges == 2) begin
+          if (core_rise_edges == (test_mode ? 1 : 2)) begin
             in_core_reset = 1'b0;
             ready_watch = 1'b1;
             ready_watch_edges = 0;
@@ -1566,6 +1576,7 @@ module betony_pi_tb;
         end
       end
       track_readies();
+      if (count_waits && in_valid && !in_ready && in_current != null) in_waits++;
       if (transfers) begin
         if (in_valid && in_ready && in_current != null) in_transfer();
         if (cmd_valid && cmd_ready && setup_current != null) setup_transfer();
@@ -1907,9 +1918,19 @@ module betony_pi_tb;
       wait_cycles(8);
       reset_port_figures();
       latency_max = 0;
+      in_waits = 0;
+      count_waits = 1;
       gate_released = 1;
       wait_idle("workload");
+      count_waits = 0;
       print_figures();
+
+      // a beat waits at ingress for a gap owed to an extra output beat, or for a stream to drain before a
+      // command starts, within 10 cycles
+      $display("workload: a beat waited at ingress in %0d cycles, %0d allowed", in_waits, extra + 10 * count);
+      if (in_waits > extra + 10 * count)
+        fail($sformatf("workload: a beat waited at ingress in %0d cycles, more than %0d gaps for extra output beats and 10 cycles for each of %0d commands",
+                       in_waits, extra, count));
       log_check("workload");
     endtask
 
@@ -1917,6 +1938,7 @@ module betony_pi_tb;
     task run_formats();
       bench_command list[$];
       policy_t policy;
+      int sweep[3] = '{2, 11, 12};
       int offsets[4] = '{-1, -2, -3, -4};
       for (int k = 0; k < 16; k++) begin
         for (int operation = 0; operation < 4; operation++) begin
@@ -1943,6 +1965,23 @@ module betony_pi_tb;
       policy.window = streams;
       schedule(list, policy);
       wait_idle("formats");
+
+      // the pi at every offset of 64 bytes of metadata, with a 512 + 64 separate format in place of format 12
+      program_format(12, format_encode(512, 64, 1, 0, 1));
+      foreach (sweep[f]) begin
+        format_t format;
+        format = format_decode(format_table[sweep[f]]);
+        list.delete();
+        for (int offset = 0; offset <= format.metadata_bytes - format.pi_bytes; offset++) begin
+          for (int operation = OP_GENERATE; operation <= OP_STRIP; operation++)
+            list.push_back(make_command(sweep[f], operation, offset, 1, 0, 20));
+        end
+        policy = default_policy();
+        policy.window = streams;
+        policy.stick_percent = 50;
+        schedule(list, policy);
+        wait_idle($sformatf("every offset of format %0d", sweep[f]));
+      end
       log_check("formats");
     endtask
 
@@ -2143,6 +2182,48 @@ module betony_pi_tb;
       foreach (fillers[i]) emit_beats(fillers[i], fillers[i].beats, 0);
       fillers.delete();
       wait_idle("split pi");
+
+      // one row in every bank of the context and resume memories, so that a save or a restore in the wrong bank
+      // lands on a live row
+      for (int round = 0; round < 3; round++) begin
+        int row;
+        row = rng.below(256);
+        for (int tries = 0; tries < 256; tries++) begin
+          bit taken;
+          taken = 0;
+          for (int k = 0; k < 8; k++) taken |= tag_reserved[256 * k + row];
+          if (!taken) break;
+          row = (row + 1) % 256;
+        end
+        list.delete();
+        for (int k = 0; k < 8; k++) begin
+          bench_command command;
+          context_t fields;
+          int tag;
+          int format_index;
+          tag = 256 * ((k + 3 * round) % 8) + row;
+          if (tag_reserved[tag]) fail($sformatf("bench: tag %0d of the shared row is taken", tag));
+          tag_reserved[tag] = 1'b1;
+          format_index = pick(formats);
+          fields = random_context(tag, format_index, pick_operation(1, 3, 3, 2), -3);
+          command = make_command_context(tag, format_index, context_encode(fields), default_sectors(format_index) + 2,
+                                         0, 30);
+          command.setup = new();
+          command.setup.word = command.context_word;
+          command.setup.tag = tag;
+          list.push_back(command);
+        end
+        policy = default_policy();
+        policy.window = 8;
+        policy.round_robin = round == 0;
+        policy.pause_percent = 10;
+        policy.pause_length = 20;
+        residues_before = residue_beats;
+        schedule(list, policy);
+        wait_idle($sformatf("shared row %0d", row));
+        $display("eviction: eight commands on row %0d of every bank, %0d residue beats", row,
+                 residue_beats - residues_before);
+      end
 
       // the source holds one more command while every stream waits for a pi
       holds_before = rule2_holds;
@@ -2375,6 +2456,47 @@ module betony_pi_tb;
                  port, latency_phase_max, latency_phase_unjudged_max);
       end
 
+      // the incoming buffer takes its full lead while the data waits, with the words in four runs of tags
+      list.delete();
+      for (int i = 0; i < 4; i++) list.push_back(make_command(2, pick_operation(1, 0, 1, 1), -3, 10, 0, 0));
+      md_mode = 0;
+      policy = default_policy();
+      policy.window = 1;
+      policy.gate = gate_released + 1;
+      schedule(list, policy);
+      begin
+        int start_words;
+        int waited;
+        start_words = md_words_sent;
+        waited = 0;
+        for (int k = 0; k < 3000 && waited < 100 && md_queue.size() > 0 && !failed; k++) begin
+          @(posedge clk);
+          waited = (mdi_valid && !mdi_ready) ? waited + 1 : 0;
+        end
+        $display("stalls: %0d metadata words taken ahead of their data", md_words_sent - start_words);
+        if (md_words_sent - start_words < MD_BUFFER_WORDS)
+          fail($sformatf("mdi_ready low after %0d words ahead of their data, in 4 runs of tags",
+                         md_words_sent - start_words));
+      end
+      gate_released++;
+      wait_idle("metadata lead");
+      md_mode = 1;
+
+      // the outgoing buffer fills during a long mdo stall before the credit stops ingress
+      list.delete();
+      for (int i = 0; i < 40; i++) list.push_back(make_command(2, pick_operation(1, 1, 1, 0), -3, 2, 0, 0));
+      policy = default_policy();
+      policy.window = streams;
+      schedule(list, policy);
+      mdo_low_until = cycle + 1500;
+      wait_cycles(1400);
+      $display("stalls: %0d outgoing metadata words held during a long mdo stall, input waiting %0d",
+               mdo_words_committed - mdo_words_out, in_queue.size());
+      if (in_queue.size() > 0 && mdo_words_committed - mdo_words_out < MD_BUFFER_WORDS - MDO_CREDIT_WORDS)
+        fail($sformatf("ingress stopped with %0d outgoing metadata words held during an mdo stall",
+                       mdo_words_committed - mdo_words_out));
+      wait_idle("outgoing metadata capacity");
+
       // metadata far ahead of its data, then late
       for (int mode = 0; mode < 2; mode++) begin
         list.delete();
@@ -2541,6 +2663,43 @@ module betony_pi_tb;
       end
     endtask
 
+    // test_mode bypasses the synchronizers, so the reset gates every ready and valid before the next edge
+    task reset_bypassed(bit reg_side);
+      bench_command list[$];
+      policy_t policy;
+
+      // the function with every clock gate held open is not specified, so the block is idle in test_mode
+      wait_idle("before a reset in test_mode");
+      test_mode = 1'b1;
+      wait_cycles(8);
+      if (!(in_ready && cmd_ready && mdi_ready))
+        fail($sformatf("ready low while idle in test_mode (in %0d cmd %0d mdi %0d)", in_ready, cmd_ready, mdi_ready));
+      #(0.001 * rng.range(1, 677));
+      rst_n = 1'b0;
+      if (reg_side) reg_rst_n = 1'b0;
+      core_resets++;
+      #(0.05);
+      if (in_ready || cmd_ready || mdi_ready)
+        fail($sformatf("ready high after rst_n fell in test_mode (in %0d cmd %0d mdi %0d)", in_ready, cmd_ready, mdi_ready));
+      #(RESET_MINIMUM_NS);
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      wait_core_ready();
+      test_mode = 1'b0;
+      $display("resets: a core reset in test_mode, released at cycle %0d", cycle);
+      wait_cycles(4);
+      program_formats();
+
+      // traffic after it, with the gates back under their enables
+      list.delete();
+      for (int i = 0; i < 2 * streams; i++) list.push_back(make_command(pick_of(0, 2, 3, 10), pick_operation(1, 1, 1, 1),
+                                                                        -3, rng.range(1, 3), 0, 20));
+      policy = default_policy();
+      policy.window = streams;
+      schedule(list, policy);
+      wait_idle("traffic after a reset in test_mode");
+    endtask
+
     // resets in mid-traffic and in each cycle of a register transfer
     task run_resets(bit core, bit reg_side);
       bench_command list[$];
@@ -2623,6 +2782,7 @@ module betony_pi_tb;
         wait_idle($sformatf("reset step %0d", step));
         if (core) log_check($sformatf("log after reset step %0d", step));
       end
+      if (core) reset_bypassed(reg_side);
       log_check("resets");
       $display("resets: %0d steps, %0d core resets, each %0.1f ns", steps, core_resets, RESET_MINIMUM_NS);
     endtask
