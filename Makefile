@@ -41,7 +41,7 @@ export NETLIST := $(SYNTH_BUILD)/synth.v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all flow synth floorplan pdn scan place cts route final early check-floorplan \
+.PHONY: all flow synth floorplan pdn scan place cts route eco final early check-floorplan \
 	check-floorplan-fails flow-gate flow-gate-fails equivalence docs bench-signoff image \
 	versions ci layout-script clean FORCE
 
@@ -54,6 +54,7 @@ scan: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/routed.v
 image: $(BUILD)/placed.png
 
@@ -125,9 +126,16 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	@$(call run_stage,route)
 	@cat $(BUILD)/reports/route.summary
 
+# repair of hold and setup on the extracted layout, and routing of what it changed
+$(STAMPS)/eco.sha: FORCE | $(BUILD)/routed.odb
+	@$(call stamp,eco,$(BUILD)/routed.odb $(LAYOUT_SCRIPTS) flow/eco.tcl,'design and kit' routing 'repair on the extracted layout',$(LIB_FAST))
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	@$(call run_stage,eco)
+	@cat $(BUILD)/reports/eco.summary
+
 # extracted timing, the routed netlist and the figures that the flow gate reads
-$(STAMPS)/final.sha: FORCE | $(BUILD)/routed.odb
-	@$(call stamp,final,$(BUILD)/routed.odb $(LAYOUT_SCRIPTS) flow/final.tcl,'design and kit',$(LIB_FAST))
+$(STAMPS)/final.sha: FORCE | $(BUILD)/eco.odb
+	@$(call stamp,final,$(BUILD)/eco.odb $(LAYOUT_SCRIPTS) flow/final.tcl,'design and kit',$(LIB_FAST))
 $(BUILD)/routed.v: $(STAMPS)/final.sha
 	@$(call run_stage,final)
 	@cat $(BUILD)/reports/route_summary.rpt $(BUILD)/reports/final.summary
@@ -160,7 +168,7 @@ early: $(BUILD)/placed.odb
 # the flow gate reads the figures that the route and final stages wrote, and fails on each miss
 # that signoff/pending does not list
 flow-gate:
-	$(PYTHON) scripts/flow_gate.py --pending signoff/pending $(BUILD)/reports/route.summary $(BUILD)/reports/final.summary
+	$(PYTHON) scripts/flow_gate.py --pending signoff/pending $(BUILD)/reports/eco.summary $(BUILD)/reports/final.summary
 
 flow-gate-fails:
 	if $(PYTHON) scripts/flow_gate.py --pending tests/cases/flow_gate/pending \

@@ -232,8 +232,8 @@ Stream state
 
 A stream holds one command in flight: its context fields, sector offset, sectors done, reference-tag counter,
 guard state, error summary, an output residue of up to 63 bytes, a hold slot of one beat and a pending
-sector-end flag. ``STREAMS`` sets the number of streams. It is planned as 8, with a range of 2 to 12, and is set
-at the first synthesis (see Size).
+sector-end flag. ``STREAMS`` sets the number of streams. It was planned as 8, with a range of 2 to 12, and is set
+to 2 from the measured size (see Size).
 
 The guard state of a stream is a 64-bit field with two meanings. While the sector's covered bytes are open it
 holds the running guard. After they end it holds the PI comparison state, which keeps the results of the PI
@@ -650,14 +650,16 @@ synthesized cells in one level, so a first synthesis above that allows ``STREAMS
      - 0%
 
 The cell area is the synthesized area less the 27,291 um2 of SRAM. The design is about twice the estimate, and
-``STREAMS`` moves it by only about 2,800 cells a stream, because most registers sit outside the streams: the
+``STREAMS`` moves it by only about 2,600 cells a stream, because most registers sit outside the streams: the
 descriptor and metadata carried from stage 3 to stage 11, the residues, the input and stage registers, the
 command state, the metadata buffers and the expansion buffer's side fields. Each register costs about 2.5 cells
 here, since the ASAP7 scan flops have only an inverted output. The planned figures above are therefore low,
 and the measured ones stand in their place. Area work that keeps the function (run-length tags for the
 metadata overflow, 16-word flop queues, one x^512 product shared by the streams, clock gates in place of enable
-multiplexers) brought a later synthesis to about 141,900 cells at ``STREAMS`` = 8. ``STREAMS`` stays at 8 until
-the size work settles, since 2 would save only about 17,000 cells.
+multiplexers) brought synthesis to 145,969 cells at ``STREAMS`` = 8 (run 7). Because
+every setting stays far above 80,000 cells and above the 110,000 that one level of sign-off fits, ``STREAMS`` is
+set to 2, the setting nearest the estimate: 130,373 cells, 30,605 of them registers (run 8). The sustained
+workload keeps 0.996 beats per cycle with two streams, since its commands then take turns on the streams.
 
 Floorplan
 =========

@@ -1,4 +1,4 @@
-set start routed
+set start eco
 set corners {slow fast}
 set ::clock_tree_built 1
 

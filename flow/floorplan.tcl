@@ -146,10 +146,13 @@ set expansion_width [expr {[macro_width expansion0] + [macro_width expansion1]}]
 set expansion_east [expr {min($macro_east_limit, $revised_die_width - $core_margin - $egress_strip)}]
 set expansion_line [expr {$expansion_east - $expansion_width / 2}]
 
-# expansion buffer: two pairs stacked in the south-east, by the east pins
+# expansion buffer: two pairs in the south-east, by the east pins. Each pair has over a thousand
+# pins on its two long edges, so open rows lie below and between the pairs, where horizontal
+# wires reach the pin edges from the egress logic.
 set expansion_height [macro_height expansion0]
-set expansion_upper [expr {ceil(($macro_bottom + $expansion_height) / $macro_row_grid) * $macro_row_grid}]
-place_pair expansion0 expansion1 $expansion_line $macro_bottom
+set expansion_lower [expr {ceil(($macro_bottom + $expansion_lift) / $macro_row_grid) * $macro_row_grid}]
+set expansion_upper [expr {ceil(($expansion_lower + $expansion_height + $expansion_gap) / $macro_row_grid) * $macro_row_grid}]
+place_pair expansion0 expansion1 $expansion_line $expansion_lower
 place_pair expansion2 expansion3 $expansion_line $expansion_upper
 set expansion_west [expr {$expansion_line - $expansion_width / 2}]
 

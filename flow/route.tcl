@@ -21,7 +21,6 @@ global_connect
 check_placement
 
 write_db $build_dir/routed.odb
-write_def $build_dir/final.def
 
 set summary [open $build_dir/reports/route.summary w]
 puts $summary "router_violations [drt::detailed_route_num_drvs]"

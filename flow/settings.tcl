@@ -33,7 +33,9 @@ set macro_east_clearance 5.0
 set macro_halo 1.08
 # channels between facing pin edges of macros
 set bank_channel 10.8
-set expansion_channel 10.8
+set expansion_channel 16.2
+set expansion_lift 16.2
+set expansion_gap 10.8
 set metadata_channel 10.8
 set narrow_channel 10.8
 # rows kept free of macros along the west core edge and east of the expansion buffer in the
@@ -81,7 +83,7 @@ set place_density 0.62
 set setup_margin 10
 
 # clock tree
-set hold_margin 10
+set hold_margin 0
 
 # routing
 # M1 carries the cells' pins, so signals are routed from M2 up
@@ -96,3 +98,7 @@ foreach vt {L R SL} {
         lappend fillers ${cell}_ASAP7_75t_$vt
     }
 }
+
+# repair on the extracted layout
+set eco_hold_margin 0
+set eco_buffer_percent 5
