@@ -81,6 +81,36 @@ is named in its record.
      - 
      - 0
      - 336.0 x 210.0
+   * - 7
+     - commit 8654790, 8
+     - 145,969 synthesized, 186,275 routed
+     - routed and extracted
+     - -236.8
+     - -382.5
+     - -3.1
+     - 
+     - 0
+     - 336.0 x 210.0
+   * - 8
+     - commit 8357174, 2
+     - 130,373 synthesized, 169,878 routed
+     - routed and extracted
+     - -212.3
+     - -247.8
+     - -2.0
+     - 963
+     - 156
+     - 326.0 x 203.8
+   * - 9
+     - commit 7f09c65, 2
+     - 130,373 synthesized, 168,112 routed
+     - repaired on the extracted layout
+     - -255.5
+     - -332.8
+     - -0.1
+     - 347
+     - 52
+     - 326.0 x 203.8
 
 Records
 -------
@@ -88,3 +118,4 @@ Records
 - ``001-first-synthesis.rst``: run 1
 - ``002-first-placement.rst``: runs 2 to 5
 - ``003-bank-columns.rst``: run 6
+- ``004-two-streams.rst``: runs 7 to 9
