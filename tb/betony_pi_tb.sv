@@ -427,6 +427,8 @@ module betony_pi_tb;
   int rule2_holds = 0;
   bit count_waits = 0;
   int in_waits = 0;
+  int in_wait_run = 0;
+  int out_run = 0;
 
   // resets
   bit core_fall_pending = 0;
@@ -1166,6 +1168,28 @@ module betony_pi_tb;
     end
   endfunction
 
+  // output beats whose every byte depends only on input already transferred
+  function automatic int complete_beats();
+    int count;
+    count = 0;
+    for (int t = 0; t < 2048; t++) begin
+      foreach (out_expect[t][i]) begin
+        bench_command command;
+        int position;
+        command = out_expect[t][i];
+        position = command.out_position;
+        while (position < command.out_stream.size()) begin
+          int last;
+          last = (position + 64 < command.out_stream.size()) ? position + 63 : command.out_stream.size() - 1;
+          if (command.in_beat_cycle[command.out_dependency(last) / 64] < 0) break;
+          count++;
+          position = last + 1;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   function automatic bit command_awaits(bench_command command);
     return command.awaits_pi(command.transferred * 64);
   endfunction
@@ -1577,6 +1601,8 @@ module betony_pi_tb;
       end
       track_readies();
       if (count_waits && in_valid && !in_ready && in_current != null) in_waits++;
+      in_wait_run = (in_valid && !in_ready && in_current != null) ? in_wait_run + 1 : 0;
+      out_run = (out_valid && out_ready) ? out_run + 1 : 0;
       if (transfers) begin
         if (in_valid && in_ready && in_current != null) in_transfer();
         if (cmd_valid && cmd_ready && setup_current != null) setup_transfer();
@@ -2225,6 +2251,35 @@ module betony_pi_tb;
                  residue_beats - residues_before);
       end
 
+      // the victim is the least recently used stream, so each command of a full set is left the oldest in turn;
+      // 9 or 10 beats of 512 + 8 with a pi inserted leave 8 bytes of residue
+      for (int oldest = 0; oldest < streams; oldest++) begin
+        bench_command group[$];
+        bench_command newcomer;
+        int gate;
+        gate = gate_released + 1;
+        for (int i = 0; i < streams; i++) begin
+          group.push_back(make_command(0, OP_GENERATE, 0, 4, 0, 0));
+          emit_beats(group[i], 9, 0);
+        end
+        queue_gap(20);
+        for (int i = 0; i < streams; i++) if (i != oldest) emit_beats(group[i], 1, 0);
+        queue_gap(20);
+        newcomer = make_command(0, OP_GENERATE, 0, 2, 0, 0);
+        emit_beats(newcomer, 1, 0);
+        foreach (group[i]) emit_beats(group[i], group[i].beats, gate);
+        emit_beats(newcomer, newcomer.beats, gate);
+        while (newcomer.transferred == 0 && !failed) @(posedge clk);
+        wait_cycles(40);
+        foreach (group[i]) begin
+          if (group[i].residues != ((i == oldest) ? 1 : 0))
+            fail($sformatf("eviction: command %0d started %0d of %0d has %0d residue beats, but command %0d was the least recently used",
+                           group[i].id, i, streams, group[i].residues, group[oldest].id));
+        end
+        gate_released = gate;
+        wait_idle("least recently used");
+      end
+
       // the source holds one more command while every stream waits for a pi
       holds_before = rule2_holds;
       list.delete();
@@ -2451,6 +2506,26 @@ module betony_pi_tb;
         endcase
         latency_phase_max = 0;
         latency_phase_unjudged_max = 0;
+
+        // every output beat whose input is in has been buffered, and they leave one a cycle
+        if (port == 0) begin
+          int blocked;
+          int run;
+          int buffered;
+          wait_cycles(1499);
+          blocked = in_wait_run;
+          buffered = complete_beats();
+          run = 0;
+          for (int k = 0; k < 200 && !failed; k++) begin
+            @(posedge clk);
+            if (out_run > run) run = out_run;
+            if (out_run == 0 && k > 1) break;
+          end
+          $display("stalls: %0d beats left back to back after a long out_ready stall, %0d were complete", run, buffered);
+          if (blocked >= 100 && run < buffered)
+            fail($sformatf("%0d beats left back to back after a long out_ready stall, but %0d were complete", run,
+                           buffered));
+        end
         wait_idle($sformatf("long stall on port %0d", port));
         $display("stalls: a long stall of ready on egress port %0d (out, sts, mdo), latency at most %0d cycles, %0d where not judged",
                  port, latency_phase_max, latency_phase_unjudged_max);
@@ -2533,6 +2608,17 @@ module betony_pi_tb;
       out_low_percent = 0;
       sts_low_percent = 0;
       mdo_low_percent = 0;
+
+      // inserted pi on short sectors puts two beats into the expansion buffer in one cycle, at every entry
+      list.delete();
+      for (int i = 0; i < 60; i++) list.push_back(make_command(pick_of(0, 1, 13, 11), OP_GENERATE, -3, rng.range(4, 10),
+                                                               0, 0));
+      out_low_percent = 35;
+      policy = default_policy();
+      policy.window = streams;
+      schedule(list, policy);
+      wait_idle("random out_ready with inserted pi");
+      out_low_percent = 0;
       log_check("stalls");
     endtask
 
