@@ -38,6 +38,12 @@ EQUIVALENCE_BUDGET=1800 \
 bash tools/equivalence.sh
 endef
 
+# simulation: $(1) is the bench's top module and $(2) a file of its sources and plusargs. Every run
+# is four-state from unknown, with the cells' specify blocks left out. The reset check drops the
+# RTL's own assertions, which fail on the unknown state before the reset acts.
+simulate = $(SIMULATION_TOOL) sim --threads $(THREADS) -nospecify --top $(1) -f $(2)
+simulate_without_assertions = $(SIMULATION_TOOL) sim --threads $(THREADS) -nospecify --no-assert --top $(1) -f $(2)
+
 # layout: one session for each stage script under flow/. laypnr's extraction refuses a layout with
 # shorts; it is told to keep the result, so that the timing of a layout with router violations
 # left is still judged, beside the violations themselves.
