@@ -42,7 +42,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all flow synth floorplan pdn scan place cts route final early check-floorplan \
-	check-floorplan-fails flow-gate flow-gate-fails equivalence docs bench-signoff image \
+	check-floorplan-fails check-scan check-scan-fails check-reset check-reset-fails \
+	flow-gate flow-gate-fails equivalence docs bench-signoff image \
 	versions ci layout-script clean FORCE
 
 all: flow
@@ -188,6 +189,58 @@ check-floorplan-fails: $(BUILD)/placed.odb
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_broken.log 2>&1; then \
 		echo "the floorplan check passed a broken floorplan"; exit 1; \
 	else grep FAIL $(LOGS)/check_broken.log; echo "the floorplan check failed the broken floorplan, as it must"; fi
+
+# scan shift through every chain of the routed netlist, with the kit's cell models
+CHECKS := $(BUILD)/checks
+CELL_MODELS := build/sim/asap7_cells.v
+MACRO_MODELS := $(foreach macro,$(MACROS),macros/$(macro).sv)
+
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+scan_shift = $(PYTHON) scripts/scan_shift.py prepare --netlist $(1) --chains $(2) --cells $(CELL_MODELS) \
+	--macros $(MACRO_MODELS) --bench scripts/scan_shift_bench.sv --out $(3) && \
+	{ $(call simulate,scan_shift_bench,$(3)/bench.f) > $(3)/simulation.log 2>&1; \
+	$(PYTHON) scripts/scan_shift.py judge --netlist $(1) --chains $(2) --log $(3)/simulation.log --status $$?; }
+
+check-scan: $(CELL_MODELS)
+	@$(call scan_shift,$(BUILD)/routed.v,$(BUILD)/scan_chains.txt,$(CHECKS)/scan_shift)
+
+check-scan-fails: $(CELL_MODELS)
+	$(PYTHON) tests/cases/broken_scan.py --netlist $(BUILD)/routed.v --chains $(BUILD)/scan_chains.txt --out $(BUILD)/cases
+	@$(call scan_shift,$(BUILD)/cases/broken_scan.v,$(BUILD)/cases/broken_scan_chains.txt,$(CHECKS)/scan_shift_broken) \
+		> $(BUILD)/cases/check_scan.log 2>&1; grep FAIL $(BUILD)/cases/check_scan.log; \
+	if [ $$(grep -cE "^FAIL scan_(chain_(3|9|12)|flops):" $(BUILD)/cases/check_scan.log) -eq 4 ]; then \
+		echo "the scan check failed the broken chains, as it must"; \
+	else echo "the scan check missed a broken chain"; exit 1; fi
+
+# four-state reset from an unknown start: both resets held for the specification's minimum length,
+# then every control output judged for the time below
+RESET_NS := 20
+RESET_OBSERVE_NS := 200
+
+reset_unknowns = $(PYTHON) scripts/reset_unknowns.py prepare --name $(1) --sources $(2) --cells $(CELL_MODELS) \
+	--macros $(MACRO_MODELS) --bench scripts/reset_bench.sv --reset-ns $(RESET_NS) --observe-ns $(RESET_OBSERVE_NS) \
+	--out $(CHECKS)/reset_$(1) && \
+	{ $(call simulate_without_assertions,reset_bench,$(CHECKS)/reset_$(1)/bench.f) > $(CHECKS)/reset_$(1)/simulation.log 2>&1; \
+	$(PYTHON) scripts/reset_unknowns.py judge --name $(1) --reset-ns $(RESET_NS) --log $(CHECKS)/reset_$(1)/simulation.log --status $$?; }
+
+check-reset: $(CELL_MODELS)
+	@status=0; \
+	$(call reset_unknowns,rtl,$(RTL_FILES)) || status=1; \
+	$(call reset_unknowns,synthesized,$(SYNTH_BUILD)/synth.v) || status=1; \
+	$(call reset_unknowns,routed,$(BUILD)/routed.v) || status=1; \
+	exit $$status
+
+# the status queue's free count without its reset must leave sts_valid unknown
+check-reset-fails: $(CELL_MODELS)
+	mkdir -p $(BUILD)/cases
+	patch -s -o - rtl/betony_status_queue.sv tests/cases/unreset_status_count.patch > $(BUILD)/cases/betony_status_queue.sv
+	@$(call reset_unknowns,broken,$(patsubst rtl/betony_status_queue.sv,$(BUILD)/cases/betony_status_queue.sv,$(RTL_FILES))) \
+		> $(BUILD)/cases/check_reset.log 2>&1; grep FAIL $(BUILD)/cases/check_reset.log; \
+	if grep -q "^FAIL reset_broken_sts_valid:" $(BUILD)/cases/check_reset.log; then \
+		echo "the reset check failed the unreset status count, as it must"; \
+	else echo "the reset check passed an unreset status count"; exit 1; fi
 
 versions:
 	@$(TOOL_VERSIONS)
