@@ -42,7 +42,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all flow synth floorplan pdn scan place cts route final early check-floorplan \
-	check-floorplan-fails check-scan check-scan-fails check-reset check-reset-fails \
+	check-floorplan-fails check-routed check-routed-fails check-clocks check-clocks-fails \
+	check-scan check-scan-fails check-reset check-reset-fails \
 	flow-gate flow-gate-fails equivalence docs bench-signoff image \
 	versions ci layout-script clean FORCE
 
@@ -189,6 +190,42 @@ check-floorplan-fails: $(BUILD)/placed.odb
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_broken.log 2>&1; then \
 		echo "the floorplan check passed a broken floorplan"; exit 1; \
 	else grep FAIL $(LOGS)/check_broken.log; echo "the floorplan check failed the broken floorplan, as it must"; fi
+
+# the floorplan's rules held again on the routed layout, with its wires and threshold flavours
+check-routed:
+	mkdir -p $(LOGS)
+	CHECK_DEF=$(BUILD)/final.def CHECK_ROUTED=1 \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_routed.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|NOTE|floorplan)" $(LOGS)/check_routed.log || tail -5 $(LOGS)/check_routed.log; \
+		exit $$status
+
+check-routed-fails:
+	mkdir -p $(BUILD)/cases $(LOGS)
+	CASE_IN=$(BUILD)/final.def CASE_OUT=$(BUILD)/cases/broken_routing.def \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/broken_routing.tcl > $(LOGS)/broken_routing.log 2>&1
+	CHECK_DEF=$(BUILD)/cases/broken_routing.def CHECK_ROUTED=1 \
+		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_routed_broken.log 2>&1; \
+		grep FAIL $(LOGS)/check_routed_broken.log; \
+	if [ $$(grep -cE "^FAIL (keepout_wires|routing_layers|slvt_share):" $(LOGS)/check_routed_broken.log) -eq 3 ]; then \
+		echo "the routed check failed the broken routing, as it must"; \
+	else echo "the routed check missed a broken rule"; exit 1; fi
+
+# insertion delay and skew of both clocks at every register and macro, on the extracted layout
+check-clocks:
+	mkdir -p $(LOGS)
+	$(LAYOUT) scripts/clock_skew.tcl > $(LOGS)/check_clocks.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL|NOTE|clock skew)" $(LOGS)/check_clocks.log || tail -5 $(LOGS)/check_clocks.log; \
+		exit $$status
+
+check-clocks-fails:
+	mkdir -p $(BUILD)/cases $(LOGS)
+	CASE_IN=$(BUILD)/routed.odb CASE_OUT=$(BUILD)/cases/broken_clock.odb \
+		$(LAYOUT) tests/cases/broken_clock.tcl > $(LOGS)/broken_clock.log 2>&1
+	CHECK_START=cases/broken_clock $(LAYOUT) scripts/clock_skew.tcl > $(LOGS)/check_clocks_broken.log 2>&1; \
+		grep FAIL $(LOGS)/check_clocks_broken.log; \
+	if grep -q "^FAIL clock_sinks:.* 2 reached by no clock" $(LOGS)/check_clocks_broken.log; then \
+		echo "the clock check failed the unclocked flop and macro, as it must"; \
+	else echo "the clock check missed an unclocked sink"; exit 1; fi
 
 # scan shift through every chain of the routed netlist, with the kit's cell models
 CHECKS := $(BUILD)/checks

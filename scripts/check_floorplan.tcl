@@ -413,22 +413,91 @@ foreach range [list $signal_layers $clock_layers] {
         }
     }
 }
-# wires of signal nets in the DEF, which the router writes as ROUTED and NEW segments
+# wires of signal nets in the DEF, which the router writes as ROUTED and NEW segments, vias and
+# patches. On the routed design every wire and via on M1 to M4 is also held out of the keep-out,
+# widened by the widest of those wires, since the DEF gives centre lines.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+set margin [tcl::mathfunc::max {*}[lmap layer {M1 M2 M3 M4} { [$tech findLayer $layer] getWidth }]]
+set shapes 0
 set high_wires 0
+set via_names {}
+set keepout_wires 0
+set keepout_nets {}
+set net ""
 set def [open $::env(CHECK_DEF)]
 set in_nets 0
 while {[gets $def line] >= 0} {
     if {[regexp {^NETS } $line]} { set in_nets 1 }
     if {[regexp {^END NETS} $line]} { set in_nets 0 }
-    if {$in_nets && [regexp {(ROUTED|NEW) (M8|M9|Pad)\M} $line]} {
+    if {!$in_nets} continue
+    regexp {^\s*- (\S+)} $line -> net
+    if {![regexp {(?:ROUTED|NEW) (\S+) (.*)$} $line -> layer rest]} continue
+    incr shapes
+    if {$layer in {M8 M9 Pad}} {
         incr high_wires
+    }
+    if {[regexp {\)\s+(\w+)\s*;?\s*$} $rest -> via]} {
+        dict set via_names $via 1
+    }
+    if {!$routed || $layer ni {M1 M2 M3 M4}} continue
+    if {[regexp {\( (\S+) (\S+)[^)]*\) RECT \( (\S+) (\S+) (\S+) (\S+) \)} $rest -> x y left bottom right top]} {
+        set box [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+    } else {
+        set xs {}
+        set ys {}
+        foreach {- point_x point_y} [regexp -all -inline {\( (\S+) (\S+)} $rest] {
+            if {$point_x ne "*"} { set x $point_x }
+            if {$point_y ne "*"} { set y $point_y }
+            lappend xs $x
+            lappend ys $y
+        }
+        set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    }
+    lassign $box x1 y1 x2 y2
+    if {$x1 < $keepout_right && $x2 > $keepout_left && $y1 < $keepout_top && $y2 > $keepout_bottom} {
+        incr keepout_wires
+        dict set keepout_nets $net 1
     }
 }
 close $def
 if {$high_wires} {
     lappend layer_faults "$high_wires signal shapes above M7"
 }
+# the layers of each via that the nets use, which the DEF line does not give
+foreach name [dict keys $via_names] {
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} {
+        set via [$block findVia $name]
+    }
+    if {$via eq "NULL"} {
+        lappend layer_faults "via $name is in neither the technology nor the design"
+    } elseif {[[$via getTopLayer] getName] ni $allowed || [[$via getBottomLayer] getName] ni $allowed} {
+        lappend layer_faults "via $name reaches [[$via getTopLayer] getName]"
+    }
+}
 result [expr {![llength $layer_faults]}] routing_layers "signals on $signal_layers, clocks on $clock_layers: [expr {[llength $layer_faults] ? $layer_faults : "within M1 to M7"}]"
+
+if {$routed} {
+    result [expr {$shapes > 0 && $keepout_wires == 0}] keepout_wires \
+        "$keepout_wires of $shapes signal wires and vias on M1 to M4 inside it[expr {$keepout_wires ? ", nets: [lrange [dict keys $keepout_nets] 0 4]" : ""}]"
+
+    # threshold flavours of the standard cells; taps, fillers and decaps are not counted
+    set slvt_share_limit 0.35
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        incr cells
+        if {[string match *_SL $master]} {
+            incr slvt
+        }
+    }
+    set share [expr {$cells ? double($slvt) / $cells : 1.0}]
+    result [expr {$cells > 0 && $share <= $slvt_share_limit}] slvt_share \
+        "[format %.1f [expr {100 * $share}]]% of $cells cells are SLVT, at most [format %.0f [expr {100 * $slvt_share_limit}]]%"
+}
 
 if {$failures} {
     puts "floorplan check: $failures rules failed"

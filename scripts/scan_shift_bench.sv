@@ -75,7 +75,6 @@ module scan_shift_bench;
     .scan_out(scan_out)
   );
 
-  // a pseudo-random sequence for each chain, from a 31-bit LFSR with its own seed
   int length [CHAINS];
   int compared;
   int edges;
@@ -109,6 +108,8 @@ module scan_shift_bench;
       longest = length[chain] > longest ? length[chain] : longest;
     end
     edges = longest + compared;
+
+    // a pseudo-random sequence for each chain, from a 31-bit LFSR with its own seed
     for (int chain = 0; chain < CHAINS; chain++) begin
       pattern[chain] = new[edges];
       state = 31'h1234567 + 31'(chain) * 31'h9E3779B;
@@ -152,6 +153,7 @@ module scan_shift_bench;
       end
     end
 
+    // every flop of the chain list, read back by name
     `include "scan_flops.svh"
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("SCAN chain %0d length %0d first_known %0d compared %0d mismatches %0d unknown %0d flops_wrong %0d",
