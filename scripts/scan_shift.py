@@ -14,6 +14,20 @@ def fail(message):
     sys.exit(1)
 
 
+def read_settings(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read the settings: {error}")
+    values = {}
+    for name in ("scan_chains", "register_chain"):
+        match = re.search(rf"^set {name} (\d+)$", text, re.M)
+        if not match:
+            fail(f"{path} does not set {name}")
+        values[name] = int(match[1])
+    return values["scan_chains"], values["register_chain"]
+
+
 def read_chains(path, count, register_chain):
     chains = defaultdict(list)
     clocks = defaultdict(set)
@@ -43,7 +57,7 @@ def reference(flop):
 
 
 def prepare(arguments):
-    chains = read_chains(arguments.chains, arguments.count, arguments.register_chain)
+    chains = read_chains(arguments.chains, *read_settings(arguments.settings))
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     # every flop is read back after the shift, so the list's order is checked flop by flop
@@ -68,7 +82,8 @@ def prepare(arguments):
 
 
 def judge(arguments):
-    chains = read_chains(arguments.chains, arguments.count, arguments.register_chain)
+    count, register_chain = read_settings(arguments.settings)
+    chains = read_chains(arguments.chains, count, register_chain)
     try:
         netlist = Path(arguments.netlist).read_text()
     except OSError as error:
@@ -89,7 +104,7 @@ def judge(arguments):
             done = True
 
     failures = 0
-    for chain in range(arguments.count):
+    for chain in range(count):
         length = len(chains[chain])
         if chain not in results:
             print(f"FAIL scan_chain_{chain}: no result from the simulation")
@@ -108,7 +123,7 @@ def judge(arguments):
         passed = not faults and compared > 0
         detail = ", ".join(faults) if faults else f"{compared} bits out in order, every flop in its place"
         print(f"{'PASS' if passed else 'FAIL'} scan_chain_{chain}: {length} flops on "
-              f"{'reg_clk' if chain == arguments.register_chain else 'clk'}, {detail}")
+              f"{'reg_clk' if chain == register_chain else 'clk'}, {detail}")
         failures += not passed
     # a scan flop on no chain shifts nothing, so the netlist's scan flops are held to the list
     in_netlist = set(re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s", netlist, re.M))
@@ -132,8 +147,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("step", choices=["prepare", "judge"])
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--count", type=int, default=16)
-    parser.add_argument("--register-chain", type=int, default=15)
+    parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--netlist")
     parser.add_argument("--cells")
     parser.add_argument("--macros", nargs="*", default=[])
