@@ -41,7 +41,7 @@ export NETLIST := $(SYNTH_BUILD)/synth.v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all flow synth floorplan pdn scan place cts route final early check-floorplan \
+.PHONY: all flow synth floorplan pdn scan place cts route eco final early check-floorplan \
 	check-floorplan-fails check-routed check-routed-fails check-clocks check-clocks-fails \
 	check-scan check-scan-fails check-reset check-reset-fails \
 	flow-gate flow-gate-fails equivalence docs bench-signoff image \
@@ -56,6 +56,7 @@ scan: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/routed.v
 image: $(BUILD)/placed.png
 
@@ -127,9 +128,16 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	@$(call run_stage,route)
 	@cat $(BUILD)/reports/route.summary
 
+# repair of hold and setup on the extracted layout, and routing of what it changed
+$(STAMPS)/eco.sha: FORCE | $(BUILD)/routed.odb
+	@$(call stamp,eco,$(BUILD)/routed.odb $(LAYOUT_SCRIPTS) flow/eco.tcl,'design and kit' routing 'repair on the extracted layout',$(LIB_FAST))
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	@$(call run_stage,eco)
+	@cat $(BUILD)/reports/eco.summary
+
 # extracted timing, the routed netlist and the figures that the flow gate reads
-$(STAMPS)/final.sha: FORCE | $(BUILD)/routed.odb
-	@$(call stamp,final,$(BUILD)/routed.odb $(LAYOUT_SCRIPTS) flow/final.tcl,'design and kit',$(LIB_FAST))
+$(STAMPS)/final.sha: FORCE | $(BUILD)/eco.odb
+	@$(call stamp,final,$(BUILD)/eco.odb $(LAYOUT_SCRIPTS) flow/final.tcl,'design and kit',$(LIB_FAST))
 $(BUILD)/routed.v: $(STAMPS)/final.sha
 	@$(call run_stage,final)
 	@cat $(BUILD)/reports/route_summary.rpt $(BUILD)/reports/final.summary
@@ -162,7 +170,7 @@ early: $(BUILD)/placed.odb
 # the flow gate reads the figures that the route and final stages wrote, and fails on each miss
 # that signoff/pending does not list
 flow-gate:
-	$(PYTHON) scripts/flow_gate.py --pending signoff/pending $(BUILD)/reports/route.summary $(BUILD)/reports/final.summary
+	$(PYTHON) scripts/flow_gate.py --pending signoff/pending $(BUILD)/reports/eco.summary $(BUILD)/reports/final.summary
 
 flow-gate-fails:
 	if $(PYTHON) scripts/flow_gate.py --pending tests/cases/flow_gate/pending \
@@ -219,7 +227,7 @@ check-clocks:
 
 check-clocks-fails:
 	mkdir -p $(BUILD)/cases $(LOGS)
-	CASE_IN=$(BUILD)/routed.odb CASE_OUT=$(BUILD)/cases/broken_clock.odb \
+	CASE_IN=$(BUILD)/eco.odb CASE_OUT=$(BUILD)/cases/broken_clock.odb \
 		$(LAYOUT) tests/cases/broken_clock.tcl > $(LOGS)/broken_clock.log 2>&1
 	CHECK_START=cases/broken_clock $(LAYOUT) scripts/clock_skew.tcl > $(LOGS)/check_clocks_broken.log 2>&1; \
 		grep FAIL $(LOGS)/check_clocks_broken.log; \

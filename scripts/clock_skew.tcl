@@ -1,4 +1,5 @@
-set start [expr {[info exists ::env(CHECK_START)] ? $::env(CHECK_START) : "routed"}]
+# the database that the final stage times and extracts
+set start [expr {[info exists ::env(CHECK_START)] ? $::env(CHECK_START) : "eco"}]
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/load.tcl
