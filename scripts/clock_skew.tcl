@@ -43,7 +43,8 @@ foreach pin $sinks {
     }
 }
 result [expr {[llength $sinks] > 0 && ![llength $unclocked]}] clock_sinks \
-    "[llength $sinks] register and macro clock pins ($macros macros), [llength $unclocked] reached by no clock: [lrange $unclocked 0 4]"
+    "[llength $sinks] register and macro clock pins ($macros macros), [expr {[llength $unclocked]
+        ? "[llength $unclocked] reached by no clock: [lrange $unclocked 0 4]" : "each reached by a clock"}]"
 
 # the specification's clocking section sets no limit on skew or insertion delay, so the figures
 # are reported beside the sinks that set them
