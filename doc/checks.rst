@@ -24,7 +24,7 @@ builds a broken input from the real one and must see the check fail on it.
      - RTL, synthesized and routed netlists
      - No control output is unknown after both resets are held for their minimum length from an unknown start.
    * - ``check-clocks``
-     - routed database, extracted parasitics
+     - final database, extracted parasitics
      - Every register and macro clock pin is reached by ``clk`` or ``reg_clk``. The insertion delay and skew
        of each clock at each corner are reported.
    * - ``check-routed``
@@ -45,11 +45,12 @@ the project's macro models. The simulator runs four-state and without the cells'
 left to sign-off's ``shift`` mode.
 
 Each chain gets its own pseudo-random sequence. The flops start unknown, so the first known bit at
-``scan_out`` shows the chain's real length, which must equal its count in the chain list. The next 128 bits
+``scan_out`` shows the chain's real length, which must equal its count in the chain list that scan stitching
+writes. The next 128 bits
 must match the sequence, inverted once for each flop because every scan flop drives only QN. After the last
 shift the testbench reads each flop listed in the chain list and compares it with the bit that must have
 reached it, so the list is checked flop by flop against the netlist. Finally every scan flop in the netlist
-must be on the list.
+must be on the list. The list and the netlist must therefore come from the same run of the flow.
 
 The broken input skips one flop of chain 3, ties the scan input of a flop in chain 9 low and leaves the last
 flop of chain 12 off the list. The check must fail chains 3, 9 and 12 and the list.
@@ -94,9 +95,9 @@ The broken input removes the reset of the status queue's free count. The check m
 Clock skew and insertion delay
 ==============================
 
-The clock check loads the routed database as the final stage does, reads the extracted parasitics and
-propagates both clocks at the slow and fast corners. The variation derates of the constraints are taken off,
-so the figures are nominal arrivals. It takes the rising arrival at the clock pin of every edge-triggered
+The clock check loads the database that the final stage times, in the same way, reads the parasitics that
+the final stage extracted and propagates both clocks at the slow and fast corners. The variation derates of
+the constraints are taken off, so the figures are nominal arrivals. It takes the rising arrival at the clock pin of every edge-triggered
 register and SRAM. The clock gates are not sinks.
 
 The specification's clocking section sets no limit on skew or insertion delay. Port budgets count from the
