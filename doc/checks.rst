@@ -104,7 +104,7 @@ The specification's clocking section sets no limit on skew or insertion delay. P
 mean arrival of each clock, and sign-off checks the port registers against it. The check therefore fails only
 on a sink that no clock reaches, and reports the figures.
 
-.. list-table:: Clock figures of the routed layout of 169,878 cells (ps)
+.. list-table:: Clock figures of the routed layout of 168,112 cells (ps)
    :header-rows: 1
    :widths: 14 10 10 14 10 12 15 15
 
@@ -119,38 +119,39 @@ on a sink that no clock reaches, and reports the figures.
    * - ``clk``
      - SS
      - 30,568
-     - 242.4 to 382.0
-     - 353.8
-     - 139.7
-     - 332.1 to 382.0
-     - 242.4 to 307.9
+     - 276.9 to 417.0
+     - 390.9
+     - 140.1
+     - 367.9 to 417.0
+     - 276.9 to 360.9
    * - ``clk``
      - FF
      - 30,568
-     - 159.4 to 244.9
-     - 223.6
-     - 85.5
-     - 211.1 to 244.9
-     - 159.4 to 203.8
+     - 177.9 to 266.7
+     - 246.3
+     - 88.8
+     - 227.0 to 266.7
+     - 177.9 to 230.4
    * - ``reg_clk``
      - SS
      - 67
-     - 63.1 to 64.6
-     - 63.7
-     - 1.5
-     - 63.1 to 64.6
+     - 72.2 to 73.6
+     - 73.0
+     - 1.4
+     - 72.2 to 73.6
      -
    * - ``reg_clk``
      - FF
      - 67
-     - 39.0 to 40.8
-     - 40.0
-     - 1.8
-     - 39.0 to 40.8
+     - 45.9 to 47.9
+     - 47.1
+     - 2.0
+     - 45.9 to 47.9
      -
 
 The SRAMs are clocked earlier than the flops, so most of the skew of ``clk`` lies between the two groups. The
-flops alone spread over 50 ps at SS and 34 ps at FF.
+flops alone spread over 49 ps at SS and 40 ps at FF. ``make check-clocks`` prints the figures of the current
+layout.
 
 The broken input disconnects the clock pins of one flop and one SRAM, and the check must find both unclocked.
 
