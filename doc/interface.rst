@@ -120,7 +120,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
-     - Scan chains. In the RTL ``scan_out`` is 0. Once the chains are stitched each ``scan_out`` is its chain's last flop, so in functional operation it changes with that flop and carries no meaning.
+     - Scan chains, meaningful in scan shift only. In functional operation ``scan_out`` is undefined: once the chains are stitched each output follows its chain's last flop.
 
 Command setup
 -------------

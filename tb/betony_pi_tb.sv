@@ -1614,7 +1614,6 @@ module betony_pi_tb;
           last_progress = cycle;
       end
       else last_progress = cycle;
-      if (scan_out != 16'h0000) fail("scan_out is not zero in functional operation");
       if (cycle - last_progress > 20000 && !idle()) fail($sformatf("no progress for 20000 cycles: %s", pending_text()));
       if (cycle > watchdog_cycles) fail($sformatf("watchdog at %0d cycles: %s", watchdog_cycles, pending_text()));
     end
