@@ -35,6 +35,14 @@ step flow-gate make flow-gate
 step flow-gate-bad-input make flow-gate-fails
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
+step routed make check-routed
+step routed-bad-input make check-routed-fails
+step clocks make check-clocks
+step clocks-bad-input make check-clocks-fails
+step scan make check-scan
+step scan-bad-input make check-scan-fails
+step reset make check-reset
+step reset-bad-input make check-reset-fails
 step equivalence make equivalence
 step early make early
 
