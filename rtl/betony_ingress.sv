@@ -336,10 +336,22 @@ module betony_ingress #(
   assign context_read = (reread || next_valid) && !context_busy[read_tag[10:8]];
   assign resume_read = (reread || next_valid) && !resume_busy[read_tag[10:8]];
 
+  // the memories read whenever a beat may arrive, and the flags above tell which reads are kept; the
+  // tag from the pins is used only where neither a reread nor the skid register supplies it
+  logic         read_any;
+  logic         read_pin;
+  logic [10:0]  held_tag;
+
+  assign read_any = reread || skid_valid || in_ready_flop;
+  assign read_pin = !reread && !skid_valid;
+  assign held_tag = reread ? s1_tag : skid_tag;
+
   betony_context_memory u_context (
     .clk          (clk),
-    .read_enable  (context_read),
-    .read_tag     (read_tag),
+    .read_enable  (read_any),
+    .read_pin     (read_pin),
+    .pin_tag      (in_tag),
+    .held_tag     (held_tag),
     .read_data    (context_data),
     .write_enable (context_store),
     .write_tag    (write_tag),
@@ -348,8 +360,10 @@ module betony_ingress #(
 
   betony_resume_memory u_resume (
     .clk          (clk),
-    .read_enable  (resume_read),
-    .read_tag     (read_tag),
+    .read_enable  (read_any),
+    .read_pin     (read_pin),
+    .pin_tag      (in_tag),
+    .held_tag     (held_tag),
     .read_data    (resume_data),
     .write_enable (evict),
     .write_tag    (evict_tag),

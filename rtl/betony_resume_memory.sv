@@ -1,7 +1,9 @@
 module betony_resume_memory (
   input  logic        clk,
   input  logic        read_enable,
-  input  logic [10:0] read_tag,
+  input  logic        read_pin,
+  input  logic [10:0] pin_tag,
+  input  logic [10:0] held_tag,
   output logic [95:0] read_data,
   input  logic        write_enable,
   input  logic [10:0] write_tag,
@@ -10,16 +12,18 @@ module betony_resume_memory (
 
   logic [95:0] bank_data [8];
   logic [2:0]  read_bank;
+  logic [10:0] read_tag;
 
+  assign read_tag = read_pin ? pin_tag : held_tag;
+
+  // every bank that is not written reads, so that the tag from the pins reaches only the address mux
   for (genvar k = 0; k < 8; k++) begin : g_bank
-    logic       read_here;
     logic       write_here;
     logic       enable;
     logic [7:0] address;
 
-    assign read_here = read_enable && read_tag[10:8] == k;
     assign write_here = write_enable && write_tag[10:8] == k;
-    assign enable = read_here || write_here;
+    assign enable = read_enable || write_here;
     assign address = write_here ? write_tag[7:0] : read_tag[7:0];
 
     betony_sram_256x64 u_ram_low (
@@ -49,11 +53,5 @@ module betony_resume_memory (
   end
 
   assign read_data = bank_data[read_bank];
-
-  // the caller serializes a read and a write of one bank
-  always_ff @(posedge clk) begin
-    assert ((read_enable && write_enable && read_tag[10:8] == write_tag[10:8]) !== 1'b1)
-      else $error("resume memory: bank %0d read and written in one cycle", read_tag[10:8]);
-  end
 
 endmodule
