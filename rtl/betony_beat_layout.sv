@@ -5,6 +5,8 @@ module betony_beat_layout (
   input  logic         last,
   input  logic [511:0] data,
   input  logic [511:0] md_bytes,
+  input  logic [95:0]  pi_select,
+  input  logic         pi_metadata,
 
   // command and format
   input  logic         pi_active,
@@ -58,8 +60,7 @@ module betony_beat_layout (
   logic               starts_at_zero;
   logic               next_starts;
   logic [6:0]         removed;
-  logic [1023:0]      doubled;
-  logic [127:0]       rotated;
+  logic [511:0]       pi_source;
 
   assign generate_pi = pi_active && operation == 2'd1;
   assign check_pi = pi_active && operation[1];
@@ -101,17 +102,14 @@ module betony_beat_layout (
 
   assign fold_valid = separate && end_valid && md_offset != 6'd0;
 
-  // received PI, from the beat or from the sector's metadata
-  assign doubled = {data, data};
-  assign rotated = 128'(doubled >> {pi_start[5:0], 3'd0});
+  // received PI, from the beat or from the sector's metadata, at byte positions chosen a stage earlier
+  assign pi_source = pi_metadata ? md_bytes : data;
 
   for (genvar j = 0; j < 16; j++) begin : g_pi_byte
     logic signed [14:0] position;
-    logic [5:0]         md_index;
 
     assign position = pi_start + 15'(j);
-    assign md_index = md_offset + 6'(j);
-    assign pi_bytes[8*j +: 8] = separate ? md_bytes[8*md_index +: 8] : rotated[8*j +: 8];
+    assign pi_bytes[8*j +: 8] = pi_source[8*pi_select[6*j +: 6] +: 8];
     assign pi_mask[j] = separate ? check_pi && end_valid && j < 32'(pi_size)
                                  : check_pi && j < 32'(pi_size) && position >= 15'sd0 && position < beat_bytes;
   end

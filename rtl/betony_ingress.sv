@@ -139,7 +139,6 @@ module betony_ingress #(
   logic         s1_last;
   logic [6:0]   s1_bytes;
   logic         skid_valid;
-  logic [511:0] skid_data;
   logic [10:0]  skid_tag;
   logic         skid_first;
   logic         skid_last;
@@ -154,8 +153,6 @@ module betony_ingress #(
   logic         skid_valid_next;
   logic [6:0]   pin_bytes;
   logic         hold_input;
-  logic         s1_clk;
-  logic         skid_clk;
 
   // the readies drop with the synchronized reset itself, a cycle before the flops clear
   assign in_ready = in_ready_flop && !reset;
@@ -181,37 +178,58 @@ module betony_ingress #(
     end
   end
 
-  betony_clock_gate u_s1_gate (
-    .clk       (clk),
-    .enable    (s1_load),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (s1_clk)
-  );
+  // the data of the beats in stage 1 and in the skid register sits in two entries written in turn, so that
+  // the wide registers are enabled from the registered ready alone and never wait for the stage-2 decision
+  logic         entry_write;
+  logic         entry_read;
+  logic [511:0] entry_data [2];
 
-  always_ff @(posedge s1_clk) begin
-    s1_data <= skid_valid ? skid_data : in_data;
-    s1_tag <= next_tag;
-    s1_first <= skid_valid ? skid_first : in_first;
-    s1_last <= skid_valid ? skid_last : in_last;
-    s1_bytes <= skid_valid ? skid_bytes : pin_bytes;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_write <= 1'b0;
+      entry_read <= 1'b0;
+    end else begin
+      entry_write <= entry_write ^ in_transfer;
+      entry_read <= entry_read ^ s1_take;
+    end
   end
 
-  betony_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (skid_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clk;
 
-  always_ff @(posedge skid_clk) begin
-    skid_rows_wanted <= pin_rows_wanted;
-    skid_data <= in_data;
-    skid_tag <= in_tag;
-    skid_first <= in_first;
-    skid_last <= in_last;
-    skid_bytes <= pin_bytes;
+    // with the ready high the skid register is empty, so the entry written next holds no beat
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_ready_flop && entry_write == 1'(k)),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[k] <= in_data;
+    end
+  end
+
+  assign s1_data = entry_read ? entry_data[1] : entry_data[0];
+
+  always_ff @(posedge clk) begin
+    if (s1_load) begin
+      s1_tag <= next_tag;
+      s1_first <= skid_valid ? skid_first : in_first;
+      s1_last <= skid_valid ? skid_last : in_last;
+      s1_bytes <= skid_valid ? skid_bytes : pin_bytes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_rows_wanted <= pin_rows_wanted;
+      skid_tag <= in_tag;
+      skid_first <= in_first;
+      skid_last <= in_last;
+      skid_bytes <= pin_bytes;
+    end
   end
 
   // command port, registered at the pins, checked, then written
@@ -542,17 +560,32 @@ module betony_ingress #(
   logic         s2_restore;
   logic [STREAMS-1:0] s2_stream;
 
+  // the received PI's first byte is byte (base + j) mod 64 of the beat, or of the metadata in the separate
+  // layout; a stream's first beat loads its context one cycle late for its second beat, which holds no PI
+  logic [5:0] stream_pi_base [STREAMS];
+  logic [5:0] hit_pi_base;
+  logic       hit_separate;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_pi_base
+    assign stream_pi_base[s] = stream_context[s].md_offset
+                               - (stream_context[s].separate ? 6'd0 : stream_offset[s][5:0]);
+  end
+
   always_comb begin
     hit_offset = '0;
     hit_words_in = '0;
     hit_words_out = '0;
     hit_md = 1'b0;
+    hit_pi_base = '0;
+    hit_separate = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       if (match[s]) begin
         hit_offset = hit_offset | stream_offset[s];
         hit_words_in = hit_words_in | stream_context[s].md_words_in;
         hit_words_out = hit_words_out | stream_context[s].md_words_out;
         hit_md = hit_md | md_beat[s];
+        hit_pi_base = hit_pi_base | stream_pi_base[s];
+        hit_separate = hit_separate | stream_context[s].separate;
       end
     end
   end
@@ -571,6 +604,10 @@ module betony_ingress #(
   assign restore_protocol = resume_row[64] && fetched.separate;
   assign restore_ahead = restore_offset + 13'd64;
   assign restore_md = fetched.separate && restore_ahead == fetched.sector_length;
+
+  logic [5:0] restore_pi_base;
+
+  assign restore_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : restore_offset[5:0]);
   assign beat_md = hit ? hit_md : restore_md;
   assign beat_words_in = hit ? hit_words_in : fetched.md_words_in;
   assign beat_words_out = hit ? hit_words_out : fetched.md_words_out;
@@ -676,9 +713,11 @@ module betony_ingress #(
   logic        restore_protocol_held;
   logic        restore_clk;
 
+  // the restore registers and the stage-2 registers load on enables that rest on flops, supersets of the
+  // decision; their contents are used only with a beat that was taken
   betony_clock_gate u_restore_gate (
     .clk       (clk),
-    .enable    (take_restore),
+    .enable    (rows_ready),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (restore_clk)
@@ -698,6 +737,8 @@ module betony_ingress #(
   logic [6:0]    s2_bytes;
   logic [511:0]  s2_data;
   logic [12:0]   s2_offset;
+  logic [95:0]   s2_pi_select;
+  logic          s2_pi_metadata;
   logic          s2_fresh;
   logic          s2_md_taken;
   logic [3:0]    s2_md_count;
@@ -717,7 +758,7 @@ module betony_ingress #(
 
   betony_clock_gate u_s2_gate (
     .clk       (clk),
-    .enable    (slot_valid),
+    .enable    (s1_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (s2_clk)
@@ -731,6 +772,10 @@ module betony_ingress #(
     s2_last <= s1_last;
     s2_bytes <= s1_bytes;
     s2_offset <= take_restore ? restore_offset : (take_new ? 13'd0 : hit_offset);
+    for (int j = 0; j < 16; j++) begin
+      s2_pi_select[6*j +: 6] <= (take_restore ? restore_pi_base : hit_pi_base) + 6'(j);
+    end
+    s2_pi_metadata <= take_restore ? fetched.separate : hit_separate;
     s2_fresh <= take_new;
     s2_restore <= take_restore;
     s2_md_taken <= mdi_pop_count != 4'd0;
@@ -739,7 +784,7 @@ module betony_ingress #(
 
   betony_clock_gate u_s2_data_gate (
     .clk       (clk),
-    .enable    (s1_take),
+    .enable    (s1_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (s2_data_clk)
@@ -751,7 +796,7 @@ module betony_ingress #(
 
   betony_clock_gate u_s2_md_gate (
     .clk       (clk),
-    .enable    (mdi_pop_count != 4'd0),
+    .enable    (s1_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (s2_md_clk)
@@ -840,6 +885,8 @@ module betony_ingress #(
     .last             (s2_last),
     .data             (s2_data),
     .md_bytes         (s2_md_words),
+    .pi_select        (s2_pi_select),
+    .pi_metadata      (s2_pi_metadata),
     .pi_active        (held_context.pi_active),
     .operation        (held_context.operation),
     .separate         (held_context.separate),
