@@ -30,7 +30,8 @@ module betony_ingress #(
   input  logic [5:0]           mdi_count,
   input  logic [511:0]         mdi_head_words,
   input  logic [87:0]          mdi_head_tags,
-  output logic [3:0]           mdi_pop_count,
+  output logic                 mdi_pop,
+  output logic [3:0]           mdi_pop_words,
 
   // room behind stage 11
   input  logic [7:0]           egress_occupancy,
@@ -642,7 +643,12 @@ module betony_ingress #(
   assign slot_kind = start_evict ? 2'd1 : (protocol_error ? 2'd2 : 2'd0);
   assign slot_stream = start_evict ? victim_pick : ((take_new || take_restore) ? free_pick : match);
 
-  assign mdi_pop_count = ((take_hit || take_restore) && beat_md && s1_bytes == 7'd64) ? beat_words_in : 4'd0;
+  // the buffer forms its next pointers from the word count and takes the late pop as a final choice
+  logic [3:0] mdi_pop_count;
+
+  assign mdi_pop = (take_hit || take_restore) && beat_md && s1_bytes == 7'd64;
+  assign mdi_pop_words = beat_words_in;
+  assign mdi_pop_count = mdi_pop ? beat_words_in : 4'd0;
 
   // eviction takes the next cycle
   logic evict_clk;

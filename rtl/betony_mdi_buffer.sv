@@ -9,7 +9,8 @@ module betony_mdi_buffer (
   output logic [511:0] head_words,
   output logic [87:0]  head_tags,
   output logic [5:0]   count,
-  input  logic [3:0]   pop_count
+  input  logic         pop,
+  input  logic [3:0]   pop_words
 );
 
   // words travel as {tag, data}
@@ -61,14 +62,15 @@ module betony_mdi_buffer (
   logic            ram_write;
 
   assign landing_first = landing_word[landing_head];
-  assign room = count != 6'd16 || pop_count != 4'd0;
+  // a full queue takes its next word a cycle after a pop, so that the late pop reaches no gate
+  assign room = count != 6'd16;
   assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
   assign write_refill = refill_valid;
   assign write_landing = ram_idle && landing_count != 3'd0 && room && !ram_write;
   assign write_pin = ram_idle && landing_count == 3'd0 && pin_valid && room;
   assign queue_write = write_refill || write_landing || write_pin;
 
-  // the choice of word rests on flops alone; the late pop_count only enables the write
+  // the choice of word rests on flops alone
   always_comb begin
     if (refill_valid) begin
       queue_word = refill_word;
@@ -82,7 +84,7 @@ module betony_mdi_buffer (
   // overflow memory; a refill read is issued whenever room for it is reserved in the flop queue,
   // and a write only while the queue is full. Writing whenever the memory was not reading would
   // keep words going through it at half rate for as long as the port stays busy.
-  // Neither depends on pop_count, so the late pop never reaches the memory pins.
+  // Neither depends on the pop, so the late pop never reaches the memory pins.
   logic        queue_full;
   logic        spill;
   logic        run_room;
@@ -295,24 +297,35 @@ module betony_mdi_buffer (
   end
 
   // one-hot selects for the head words, registered from the next head pointer so that the head
-  // words come through two AND-OR levels instead of a decoded 16-way choice
+  // words come through two AND-OR levels instead of a decoded 16-way choice; both candidates are
+  // formed from the word count, and the late pop only chooses between them
+  logic [3:0]      head_popped;
   logic [3:0]      head_next;
   logic [1:0]      row_select [8];
   logic [7:0]      bank_select [8];
   logic [WORD-1:0] bank_word [8];
+  logic [5:0]      count_kept;
+  logic [5:0]      count_popped;
 
-  assign head_next = head + 4'(pop_count);
+  assign head_popped = head + pop_words;
+  assign head_next = pop ? head_popped : head;
+  assign count_kept = count + 6'(queue_write);
+  assign count_popped = count_kept - 6'(pop_words);
 
   for (genvar b = 0; b < 8; b++) begin : g_head_bank
-    logic row_next;
+    logic row_kept;
+    logic row_popped;
 
-    assign row_next = head_next[3] ^ (b < head_next[2:0]);
+    assign row_kept = head[3] ^ (b < head[2:0]);
+    assign row_popped = head_popped[3] ^ (b < head_popped[2:0]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         row_select[b] <= 2'b01;
+      end else if (pop) begin
+        row_select[b] <= {row_popped, !row_popped};
       end else begin
-        row_select[b] <= {row_next, !row_next};
+        row_select[b] <= {row_kept, !row_kept};
       end
     end
 
@@ -326,8 +339,10 @@ module betony_mdi_buffer (
     always_ff @(posedge clk) begin
       if (reset) begin
         bank_select[j] <= 8'b1 << j;
+      end else if (pop) begin
+        bank_select[j] <= 8'b1 << 3'(head_popped[2:0] + 3'(j));
       end else begin
-        bank_select[j] <= 8'b1 << 3'(head_next[2:0] + 3'(j));
+        bank_select[j] <= 8'b1 << 3'(head[2:0] + 3'(j));
       end
     end
 
@@ -350,13 +365,13 @@ module betony_mdi_buffer (
     end else begin
       head <= head_next;
       tail <= tail + 4'(queue_write);
-      count <= count + 6'(queue_write) - 6'(pop_count);
+      count <= pop ? count_popped : count_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || (pop_count <= 4'd8 && 6'(pop_count) <= count))
-      else $error("metadata in: pop of %0d words with %0d held", pop_count, count);
+    assert (reset !== 1'b0 || !pop || (pop_words <= 4'd8 && 6'(pop_words) <= count))
+      else $error("metadata in: pop of %0d words with %0d held", pop_words, count);
     assert (reset !== 1'b0 || !(landing_push && !landing_pop && landing_count == 3'd4))
       else $error("metadata in: landing queue overflow");
   end

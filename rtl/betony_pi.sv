@@ -201,7 +201,8 @@ module betony_pi #(
   logic [5:0]           mdi_count;
   logic [511:0]         mdi_head_words;
   logic [87:0]          mdi_head_tags;
-  logic [3:0]           mdi_pop_count;
+  logic                 mdi_pop;
+  logic [3:0]           mdi_pop_words;
   logic [5:0]           mdo_free;
   logic [4:0]           status_free;
   logic [175:0]         formats;
@@ -231,7 +232,8 @@ module betony_pi #(
     .mdi_count           (mdi_count),
     .mdi_head_words      (mdi_head_words),
     .mdi_head_tags       (mdi_head_tags),
-    .mdi_pop_count       (mdi_pop_count),
+    .mdi_pop             (mdi_pop),
+    .mdi_pop_words       (mdi_pop_words),
     .egress_occupancy    (egress_occupancy),
     .egress_empty        (egress_empty),
     .out_valid           (out_valid),
@@ -440,7 +442,8 @@ module betony_pi #(
     .head_words (mdi_head_words),
     .head_tags  (mdi_head_tags),
     .count      (mdi_count),
-    .pop_count  (mdi_pop_count)
+    .pop        (mdi_pop),
+    .pop_words  (mdi_pop_words)
   );
 
   betony_mdo_buffer u_mdo_buffer (
