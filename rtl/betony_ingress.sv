@@ -1218,14 +1218,11 @@ module betony_ingress #(
   logic [3:0]  slots_ahead;
   logic [4:0]  status_ahead;
   logic [6:0]  words_ahead;
-  logic [3:0]  slots_next;
-  logic [4:0]  status_next;
-  logic [6:0]  words_next;
   logic        slot_status;
   logic [3:0]  slot_words;
 
   assign slot_status = s1_take && (s1_last || protocol_error);
-  assign slot_words = ((take_hit || take_restore) && beat_md && s1_bytes == 7'd64) ? beat_words_out : 4'd0;
+  assign slot_words = mdi_pop ? beat_words_out : 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1248,9 +1245,36 @@ module betony_ingress #(
     end
   end
 
-  assign slots_next = slots_ahead + 4'(slot_valid) - 4'(later_slot[LATER_STAGES-1]);
-  assign status_next = status_ahead + 5'(slot_status) - 5'(later_status[LATER_STAGES-1]);
-  assign words_next = words_ahead + 7'(slot_words) - 7'(later_words[LATER_STAGES-1]);
+  // every count and flag is formed for both outcomes of this cycle's decision, which only chooses at the end
+  logic [3:0] slots_kept;
+  logic [4:0] status_kept;
+  logic [6:0] words_kept;
+  logic [6:0] claimed_kept;
+  logic [6:0] claimed_taken;
+  logic       room_kept;
+  logic       room_taken;
+  logic       status_ok_kept;
+  logic       status_ok_taken;
+  logic [6:0] space_kept;
+  logic [6:0] space_taken;
+
+  assign slots_kept = slots_ahead - 4'(later_slot[LATER_STAGES-1]);
+  assign status_kept = status_ahead - 5'(later_status[LATER_STAGES-1]);
+  assign words_kept = words_ahead - 7'(later_words[LATER_STAGES-1]);
+
+  // three output beats at most for each slot, counted for one more slot than in flight
+  assign room_kept = 9'(egress_occupancy) + 9'd3 * 9'(slots_kept + 4'd2) <= 9'(EGRESS_BEATS);
+  assign room_taken = 9'(egress_occupancy) + 9'd3 * 9'(slots_kept + 4'd3) <= 9'(EGRESS_BEATS);
+
+  // two setups may be refused while a status-making beat is admitted
+  assign status_ok_kept = 6'(status_free) >= 6'(status_kept) + 6'd4;
+  assign status_ok_taken = 6'(status_free) >= 6'(status_kept) + 6'd5;
+
+  // the buffer counts a push one cycle after the slot leaves stage 11, so that slot's words stay claimed
+  assign claimed_kept = words_kept + 7'(later_words[LATER_STAGES-1]);
+  assign claimed_taken = claimed_kept + 7'(beat_words_out);
+  assign space_kept = 7'(mdo_free) >= claimed_kept ? 7'(mdo_free) - claimed_kept : 7'd0;
+  assign space_taken = 7'(mdo_free) >= claimed_taken ? 7'(mdo_free) - claimed_taken : 7'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1262,17 +1286,13 @@ module betony_ingress #(
       mdo_space <= '0;
       status_room <= 1'b0;
     end else begin
-      slots_ahead <= slots_next;
-      status_ahead <= status_next;
-      words_ahead <= words_next;
-      // three output beats at most for each slot, counted for one more slot than in flight
-      egress_room <= 9'(egress_occupancy) + 9'd3 * 9'(slots_next + 4'd2) <= 9'(EGRESS_BEATS);
-      // two setups may be refused while a status-making beat is admitted
-      status_ok <= 6'(status_free) >= 6'(status_next) + 6'd4;
-      status_room <= 6'(status_free) >= 6'(status_next) + 6'd4;
-      // the buffer counts a push one cycle after the slot leaves stage 11, so that slot's words stay claimed
-      mdo_space <= 7'(mdo_free) >= words_next + 7'(later_words[LATER_STAGES-1])
-                   ? 7'(mdo_free) - words_next - 7'(later_words[LATER_STAGES-1]) : 7'd0;
+      slots_ahead <= slot_valid ? slots_kept + 4'd1 : slots_kept;
+      status_ahead <= slot_status ? status_kept + 5'd1 : status_kept;
+      words_ahead <= mdi_pop ? words_kept + 7'(beat_words_out) : words_kept;
+      egress_room <= slot_valid ? room_taken : room_kept;
+      status_ok <= slot_status ? status_ok_taken : status_ok_kept;
+      status_room <= slot_status ? status_ok_taken : status_ok_kept;
+      mdo_space <= mdi_pop ? space_taken : space_kept;
     end
   end
 

@@ -296,13 +296,10 @@ module betony_mdi_buffer (
     assign queue_entry[i] = word;
   end
 
-  // one-hot selects for the head words, registered from the next head pointer so that the head
-  // words come through two AND-OR levels instead of a decoded 16-way choice; both candidates are
-  // formed from the word count, and the late pop only chooses between them
+  // head words, chosen from the head pointer; the next pointer is formed from the word count, and
+  // the late pop only chooses between the two candidates
   logic [3:0]      head_popped;
   logic [3:0]      head_next;
-  logic [1:0]      row_select [8];
-  logic [7:0]      bank_select [8];
   logic [WORD-1:0] bank_word [8];
   logic [5:0]      count_kept;
   logic [5:0]      count_popped;
@@ -313,46 +310,16 @@ module betony_mdi_buffer (
   assign count_popped = count_kept - 6'(pop_words);
 
   for (genvar b = 0; b < 8; b++) begin : g_head_bank
-    logic row_kept;
-    logic row_popped;
+    logic row;
 
-    assign row_kept = head[3] ^ (b < head[2:0]);
-    assign row_popped = head_popped[3] ^ (b < head_popped[2:0]);
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        row_select[b] <= 2'b01;
-      end else if (pop) begin
-        row_select[b] <= {row_popped, !row_popped};
-      end else begin
-        row_select[b] <= {row_kept, !row_kept};
-      end
-    end
-
-    assign bank_word[b] = ({WORD{row_select[b][0]}} & queue_entry[b])
-                        | ({WORD{row_select[b][1]}} & queue_entry[8 + b]);
+    assign row = head[3] ^ (b < head[2:0]);
+    assign bank_word[b] = row ? queue_entry[8 + b] : queue_entry[b];
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_head_word
     logic [WORD-1:0] word;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        bank_select[j] <= 8'b1 << j;
-      end else if (pop) begin
-        bank_select[j] <= 8'b1 << 3'(head_popped[2:0] + 3'(j));
-      end else begin
-        bank_select[j] <= 8'b1 << 3'(head[2:0] + 3'(j));
-      end
-    end
-
-    always_comb begin
-      word = '0;
-      for (int b = 0; b < 8; b++) begin
-        word = word | ({WORD{bank_select[j][b]}} & bank_word[b]);
-      end
-    end
-
+    assign word = bank_word[3'(head[2:0] + 3'(j))];
     assign head_words[64*j +: 64] = word[63:0];
     assign head_tags[11*j +: 11] = word[WORD-1:64];
   end
