@@ -313,16 +313,17 @@ module betony_ingress #(
   logic [10:0]  evict_tag;
   logic [95:0]  resume_write_row;
   logic [7:0]   context_busy;
-  logic [7:0]   resume_busy;
   logic         reread;
-  logic [10:0]  read_tag;
-  logic         context_read;
-  logic         resume_read;
   logic [127:0] context_data;
   logic [95:0]  resume_data;
   logic         row_capture;
   logic         capture_context_ok;
   logic         capture_resume_ok;
+  logic         read_kept;
+  logic         store_seen;
+  logic         evict_seen;
+  logic [2:0]   store_bank;
+  logic [2:0]   evict_bank;
   logic         rows_context_valid;
   logic         rows_resume_valid;
   logic [116:0] context_row;
@@ -335,7 +336,6 @@ module betony_ingress #(
 
   for (genvar k = 0; k < 8; k++) begin : g_busy_bank
     assign context_busy[k] = context_store && write_tag[10:8] == 3'(k);
-    assign resume_busy[k] = evict && evict_tag[10:8] == 3'(k);
   end
 
   logic context_held;
@@ -350,10 +350,9 @@ module betony_ingress #(
   // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
   assign write_defer = context_write && !write_deferred && reread && write_tag[10:8] == s1_tag[10:8];
   assign context_store = context_write && !write_defer;
-  assign read_blocked = (reread || next_valid) && context_busy[read_tag[10:8]];
-  assign read_tag = reread ? s1_tag : next_tag;
-  assign context_read = (reread || next_valid) && !context_busy[read_tag[10:8]];
-  assign resume_read = (reread || next_valid) && !resume_busy[read_tag[10:8]];
+  // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
+  assign read_blocked = reread ? context_busy[s1_tag[10:8]]
+                               : (skid_valid ? context_busy[skid_tag[10:8]] : next_valid && context_store);
 
   // the memories read whenever a beat may arrive, and the flags above tell which reads are kept; the
   // tag from the pins is used only where neither a reread nor the skid register supplies it
@@ -393,15 +392,17 @@ module betony_ingress #(
     if (reset) begin
       row_capture <= 1'b0;
       s1_rows_wanted <= 1'b0;
-      capture_context_ok <= 1'b0;
-      capture_resume_ok <= 1'b0;
+      read_kept <= 1'b0;
+      store_seen <= 1'b0;
+      evict_seen <= 1'b0;
       rows_context_valid <= 1'b0;
       rows_resume_valid <= 1'b0;
     end else begin
       s1_rows_wanted <= s1_load ? (skid_valid ? skid_rows_wanted : pin_rows_wanted) : s1_needs_rows;
       row_capture <= reread || s1_load;
-      capture_context_ok <= context_read && !(reread && s1_load);
-      capture_resume_ok <= resume_read && !(reread && s1_load);
+      read_kept <= (reread || next_valid) && !(reread && s1_load);
+      store_seen <= context_store;
+      evict_seen <= evict;
       if (s1_load) begin
         rows_context_valid <= 1'b0;
         rows_resume_valid <= 1'b0;
@@ -411,6 +412,15 @@ module betony_ingress #(
       end
     end
   end
+
+  // the banks written in the cycle of a read; a kept read was for the tag now in stage 1
+  always_ff @(posedge clk) begin
+    store_bank <= write_tag[10:8];
+    evict_bank <= evict_tag[10:8];
+  end
+
+  assign capture_context_ok = read_kept && !(store_seen && store_bank == s1_tag[10:8]);
+  assign capture_resume_ok = read_kept && !(evict_seen && evict_bank == s1_tag[10:8]);
 
   betony_clock_gate u_row_gate (
     .clk       (clk),
@@ -534,8 +544,9 @@ module betony_ingress #(
     assign ahead = stream_offset[s] + 13'd64;
     assign offset_next[s] = (!stream_fresh[s] && ahead >= stream_context[s].sector_length)
                             ? ahead - stream_context[s].sector_length : ahead;
+    // in the separate layout a sector's data is 512 or 4,096 bytes
     assign md_beat[s] = !stream_fresh[s] && stream_context[s].separate
-                        && ahead == stream_context[s].sector_length;
+                        && stream_offset[s] == (stream_context[s].sector4k ? 13'd4032 : 13'd448);
   end
 
   // stage 2 decision
@@ -596,15 +607,13 @@ module betony_ingress #(
   logic [12:0] restore_offset;
   logic        restore_protocol;
   logic        restore_md;
-  logic [12:0] restore_ahead;
   logic [3:0]  beat_words_in;
   logic [3:0]  beat_words_out;
   logic        beat_md;
 
   assign restore_offset = {resume_row[76:65], resume_row[64] && !fetched.separate};
   assign restore_protocol = resume_row[64] && fetched.separate;
-  assign restore_ahead = restore_offset + 13'd64;
-  assign restore_md = fetched.separate && restore_ahead == fetched.sector_length;
+  assign restore_md = fetched.separate && resume_row[76:65] == (fetched.sector4k ? 12'd2016 : 12'd224);
 
   logic [5:0] restore_pi_base;
 
@@ -1327,6 +1336,7 @@ module betony_ingress #(
   logic [5:0] owed_next;
   logic       input_gap;
   logic       drain;
+  logic       stall_seen;
 
   assign extra_beat = out_beats == 2'd2;
   assign input_gap = !in_transfer && !skid_valid;
@@ -1343,14 +1353,16 @@ module betony_ingress #(
       extra_seen <= 1'b0;
       owed <= '0;
       drain <= 1'b0;
+      stall_seen <= 1'b0;
     end else begin
       extra_seen <= extra_beat;
       owed <= owed_next;
-      drain <= (out_valid && !out_ready) || (drain && !egress_empty);
+      stall_seen <= out_valid && !out_ready;
+      drain <= stall_seen || (drain && !egress_empty);
     end
   end
 
-  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain
-                      || (out_valid && !out_ready);
+  // an output stall closes the input from the cycle after it is registered, which the egress credit allows
+  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain || stall_seen;
 
 endmodule
