@@ -1,15 +1,19 @@
 module betony_command_state (
-  input  logic        clk,
-  input  logic        reset,
+  input  logic         clk,
+  input  logic         reset,
 
-  input  logic [10:0] beat_tag,
-  output logic        beat_open,
-  input  logic [10:0] setup_tag,
-  output logic        setup_open,
+  input  logic [10:0]  beat_tag,
+  input  logic [127:0] beat_high,
+  input  logic [15:0]  beat_low,
+  output logic         beat_open,
+  input  logic [10:0]  setup_tag,
+  input  logic [127:0] setup_high,
+  input  logic [15:0]  setup_low,
+  output logic         setup_open,
 
-  input  logic        write,
-  input  logic [10:0] write_tag,
-  input  logic        write_open
+  input  logic         write,
+  input  logic [10:0]  write_tag,
+  input  logic         write_open
 );
 
   logic [2047:0] open_flags;
@@ -39,8 +43,17 @@ module betony_command_state (
     end
   end
 
-  // read ports
-  assign beat_open = (pending && pending_tag == beat_tag) ? pending_open : open_flags[beat_tag];
-  assign setup_open = (pending && pending_tag == setup_tag) ? pending_open : open_flags[setup_tag];
+  // read ports, with the tags decoded into a group of sixteen flags and a flag within the group
+  function automatic logic lookup(input logic [2047:0] flags, input logic [127:0] high, input logic [15:0] low);
+    logic found;
+    found = 1'b0;
+    for (int g = 0; g < 128; g++) begin
+      found = found | (high[g] && |(flags[16*g +: 16] & low));
+    end
+    return found;
+  endfunction
+
+  assign beat_open = (pending && pending_tag == beat_tag) ? pending_open : lookup(open_flags, beat_high, beat_low);
+  assign setup_open = (pending && pending_tag == setup_tag) ? pending_open : lookup(open_flags, setup_high, setup_low);
 
 endmodule

@@ -142,8 +142,6 @@ module betony_ingress #(
   logic         skid_valid;
   logic [10:0]  skid_tag;
   logic         skid_first;
-  logic         skid_last;
-  logic [6:0]   skid_bytes;
   logic         in_transfer;
   logic         next_valid;
   logic [10:0]  next_tag;
@@ -179,11 +177,23 @@ module betony_ingress #(
     end
   end
 
-  // the data of the beats in stage 1 and in the skid register sits in two entries written in turn, so that
-  // the wide registers are enabled from the registered ready alone and never wait for the stage-2 decision
+  // the beats in stage 1 and in the skid register sit in two entries written in turn, so that their registers
+  // are enabled from the registered ready alone and never wait for the stage-2 decision; the tag is kept
+  // decoded as well, for the lookup of the command state
   logic         entry_write;
   logic         entry_read;
   logic [511:0] entry_data [2];
+  logic [10:0]  entry_tag [2];
+  logic         entry_first [2];
+  logic         entry_last [2];
+  logic [6:0]   entry_bytes [2];
+  logic         entry_rows_wanted [2];
+  logic [127:0] entry_high [2];
+  logic [15:0]  entry_low [2];
+  logic [127:0] s1_high;
+  logic [15:0]  s1_low;
+  logic         s1_new;
+  logic         needs_rows_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -209,33 +219,44 @@ module betony_ingress #(
 
     always_ff @(posedge entry_clk) begin
       entry_data[k] <= in_data;
+      entry_tag[k] <= in_tag;
+      entry_first[k] <= in_first;
+      entry_last[k] <= in_last;
+      entry_bytes[k] <= pin_bytes;
+      entry_rows_wanted[k] <= pin_rows_wanted;
+      entry_high[k] <= 128'd1 << in_tag[10:4];
+      entry_low[k] <= 16'd1 << in_tag[3:0];
     end
   end
 
   assign s1_data = entry_read ? entry_data[1] : entry_data[0];
+  assign s1_tag = entry_read ? entry_tag[1] : entry_tag[0];
+  assign s1_first = entry_read ? entry_first[1] : entry_first[0];
+  assign s1_last = entry_read ? entry_last[1] : entry_last[0];
+  assign s1_bytes = entry_read ? entry_bytes[1] : entry_bytes[0];
+  assign s1_high = entry_read ? entry_high[1] : entry_high[0];
+  assign s1_low = entry_read ? entry_low[1] : entry_low[0];
+  assign skid_tag = entry_read ? entry_tag[0] : entry_tag[1];
+  assign skid_first = entry_read ? entry_first[0] : entry_first[1];
 
+  // a beat asks for rows as it arrives, and afterwards as the lookup of its last cycle found
   always_ff @(posedge clk) begin
-    if (s1_load) begin
-      s1_tag <= next_tag;
-      s1_first <= skid_valid ? skid_first : in_first;
-      s1_last <= skid_valid ? skid_last : in_last;
-      s1_bytes <= skid_valid ? skid_bytes : pin_bytes;
+    if (reset) begin
+      s1_new <= 1'b0;
+      needs_rows_held <= 1'b0;
+    end else begin
+      s1_new <= s1_load;
+      needs_rows_held <= s1_needs_rows;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_rows_wanted <= pin_rows_wanted;
-      skid_tag <= in_tag;
-      skid_first <= in_first;
-      skid_last <= in_last;
-      skid_bytes <= pin_bytes;
-    end
-  end
+  assign s1_rows_wanted = s1_new ? (entry_read ? entry_rows_wanted[1] : entry_rows_wanted[0]) : needs_rows_held;
 
   // command port, registered at the pins, checked, then written
   logic         command_valid;
   logic [127:0] command_data;
+  logic [127:0] command_high;
+  logic [15:0]  command_low;
   logic         setup_open;
   logic         setup_refused;
   logic         context_write;
@@ -282,6 +303,8 @@ module betony_ingress #(
 
   always_ff @(posedge command_clk) begin
     command_data <= cmd_data;
+    command_high <= 128'd1 << cmd_data[127:121];
+    command_low <= 16'd1 << cmd_data[120:117];
   end
 
   betony_clock_gate u_write_gate (
@@ -331,7 +354,6 @@ module betony_ingress #(
   logic         row_clk;
   logic         s1_needs_rows;
   logic         s1_rows_wanted;
-  logic         skid_rows_wanted;
   logic         pin_rows_wanted;
 
   for (genvar k = 0; k < 8; k++) begin : g_busy_bank
@@ -391,14 +413,12 @@ module betony_ingress #(
   always_ff @(posedge clk) begin
     if (reset) begin
       row_capture <= 1'b0;
-      s1_rows_wanted <= 1'b0;
       read_kept <= 1'b0;
       store_seen <= 1'b0;
       evict_seen <= 1'b0;
       rows_context_valid <= 1'b0;
       rows_resume_valid <= 1'b0;
     end else begin
-      s1_rows_wanted <= s1_load ? (skid_valid ? skid_rows_wanted : pin_rows_wanted) : s1_needs_rows;
       row_capture <= reread || s1_load;
       read_kept <= (reread || next_valid) && !(reread && s1_load);
       store_seen <= context_store;
@@ -522,8 +542,12 @@ module betony_ingress #(
     .clk        (clk),
     .reset      (reset),
     .beat_tag   (s1_tag),
+    .beat_high  (s1_high),
+    .beat_low   (s1_low),
     .beat_open  (beat_open),
     .setup_tag  (command_data[127:117]),
+    .setup_high (command_high),
+    .setup_low  (command_low),
     .setup_open (setup_open),
     .write      (open_write),
     .write_tag  (s1_tag),
