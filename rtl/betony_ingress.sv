@@ -219,13 +219,20 @@ module betony_ingress #(
 
     always_ff @(posedge entry_clk) begin
       entry_data[k] <= in_data;
-      entry_tag[k] <= in_tag;
-      entry_first[k] <= in_first;
-      entry_last[k] <= in_last;
-      entry_bytes[k] <= pin_bytes;
-      entry_rows_wanted[k] <= pin_rows_wanted;
-      entry_high[k] <= 128'd1 << in_tag[10:4];
-      entry_low[k] <= 16'd1 << in_tag[3:0];
+    end
+
+    // the fields that the decision reads stay on the ungated clock, which arrives earlier than a large
+    // gated group's
+    always_ff @(posedge clk) begin
+      if (in_ready_flop && entry_write == 1'(k)) begin
+        entry_tag[k] <= in_tag;
+        entry_first[k] <= in_first;
+        entry_last[k] <= in_last;
+        entry_bytes[k] <= pin_bytes;
+        entry_rows_wanted[k] <= pin_rows_wanted;
+        entry_high[k] <= 128'd1 << in_tag[10:4];
+        entry_low[k] <= 16'd1 << in_tag[3:0];
+      end
     end
   end
 
@@ -351,7 +358,6 @@ module betony_ingress #(
   logic         rows_resume_valid;
   logic [116:0] context_row;
   logic [95:0]  resume_row;
-  logic         row_clk;
   logic         s1_needs_rows;
   logic         s1_rows_wanted;
   logic         pin_rows_wanted;
@@ -442,17 +448,11 @@ module betony_ingress #(
   assign capture_context_ok = read_kept && !(store_seen && store_bank == s1_tag[10:8]);
   assign capture_resume_ok = read_kept && !(evict_seen && evict_bank == s1_tag[10:8]);
 
-  betony_clock_gate u_row_gate (
-    .clk       (clk),
-    .enable    (row_capture),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    context_row <= context_data[116:0];
-    resume_row <= resume_data;
+  always_ff @(posedge clk) begin
+    if (row_capture) begin
+      context_row <= context_data[116:0];
+      resume_row <= resume_data;
+    end
   end
 
   // context fields of the registered row, with its format entry
@@ -783,7 +783,6 @@ module betony_ingress #(
   logic [3:0]    s2_md_count;
   logic [511:0]  s2_md_words;
   logic [87:0]   s2_md_tags;
-  logic          s2_clk;
   logic          s2_data_clk;
   logic          s2_md_clk;
 
@@ -795,15 +794,8 @@ module betony_ingress #(
     end
   end
 
-  betony_clock_gate u_s2_gate (
-    .clk       (clk),
-    .enable    (s1_valid),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (s2_clk)
-  );
-
-  always_ff @(posedge s2_clk) begin
+  // the stage-2 registers load every cycle on the ungated clock; they are read only with a slot in stage 2
+  always_ff @(posedge clk) begin
     s2_kind <= slot_kind;
     s2_stream <= slot_stream;
     s2_tag <= s1_tag;
@@ -1050,9 +1042,6 @@ module betony_ingress #(
     logic progress_here;
     logic offset_take;
     logic offset_fix;
-    logic context_clk;
-    logic progress_clk;
-    logic offset_clk;
 
     assign capture_here = take_restore && free_pick[s];
     assign context_here = capture_here || context_loaded[s];
@@ -1060,49 +1049,28 @@ module betony_ingress #(
     assign offset_take = (take_hit && match[s]) || (take_new && free_pick[s]);
     assign offset_fix = data_slot && s2_restore && s2_stream[s];
 
-    betony_clock_gate u_context_gate (
-      .clk       (clk),
-      .enable    (context_here),
-      .reset     (reset),
-      .test_mode (test_mode),
-      .gated_clk (context_clk)
-    );
-
-    always_ff @(posedge context_clk) begin
-      stream_context[s] <= fetched;
+    // the stream registers take their late enables as flop enables, on the ungated clock
+    always_ff @(posedge clk) begin
+      if (context_here) begin
+        stream_context[s] <= fetched;
+      end
     end
 
-    betony_clock_gate u_progress_gate (
-      .clk       (clk),
-      .enable    (progress_here),
-      .reset     (reset),
-      .test_mode (test_mode),
-      .gated_clk (progress_clk)
-    );
-
-    always_ff @(posedge progress_clk) begin
+    always_ff @(posedge clk) begin
       if (capture_here) begin
         stream_progress[s].sectors_done <= resume_row[92:77];
         stream_progress[s].reference_field <= restore_reference;
         stream_progress[s].residue <= 6'd0;
         stream_progress[s].release_pending <= 1'b0;
-      end else begin
+      end else if (progress_here) begin
         stream_progress[s] <= progress_next;
       end
     end
 
-    betony_clock_gate u_offset_gate (
-      .clk       (clk),
-      .enable    (offset_take || offset_fix),
-      .reset     (reset),
-      .test_mode (test_mode),
-      .gated_clk (offset_clk)
-    );
-
-    always_ff @(posedge offset_clk) begin
+    always_ff @(posedge clk) begin
       if (offset_take) begin
         stream_offset[s] <= take_new ? 13'd64 : offset_next[s];
-      end else begin
+      end else if (offset_fix) begin
         stream_offset[s] <= restored_next;
       end
     end
