@@ -1,6 +1,8 @@
 module betony_beat_layout (
   // beat and its stream's position
   input  logic [12:0]  offset,
+  input  logic signed [14:0] pi_start,
+  input  logic signed [14:0] sector_stop,
   input  logic [6:0]   bytes,
   input  logic         last,
   input  logic [511:0] data,
@@ -13,10 +15,8 @@ module betony_beat_layout (
   input  logic [1:0]   operation,
   input  logic         separate,
   input  logic         guard64,
-  input  logic         sector4k,
   input  logic [6:0]   meta_bytes,
   input  logic [5:0]   md_offset,
-  input  logic [12:0]  sector_length,
 
   // guard path
   output logic [1:0]   tail_mode,
@@ -47,13 +47,9 @@ module betony_beat_layout (
   logic               check_pi;
   logic               strip_pi;
   logic [4:0]         pi_size;
-  logic [12:0]        sector_bytes;
-  logic [12:0]        covered_end;
   logic [13:0]        beat_end;
   logic signed [14:0] beat_bytes;
-  logic signed [14:0] pi_start;
   logic signed [14:0] pi_stop;
-  logic signed [14:0] sector_stop;
   logic signed [14:0] output_stop;
   logic               pi_last_in_metadata;
   logic               partial;
@@ -66,22 +62,18 @@ module betony_beat_layout (
   assign check_pi = pi_active && operation[1];
   assign strip_pi = pi_active && operation == 2'd3;
   assign pi_size = guard64 ? 5'd16 : 5'd8;
-  assign sector_bytes = sector4k ? 13'd4096 : 13'd512;
 
-  // positions relative to byte 0 of the beat
-  assign covered_end = separate ? sector_bytes : sector_bytes + 13'(md_offset);
+  // positions relative to byte 0 of the beat; the PI start and the sector's stop come from stage 2
   assign beat_end = 14'(offset) + 14'(bytes);
   assign beat_bytes = 15'(bytes);
-  assign pi_start = 15'(covered_end) - 15'(offset);
   assign pi_stop = pi_start + 15'(pi_size);
-  assign sector_stop = 15'(sector_length) - 15'(offset);
   assign pi_last_in_metadata = strip_pi && !separate && 7'(md_offset) + 7'(pi_size) == meta_bytes;
   assign output_stop = pi_last_in_metadata ? pi_start : sector_stop;
 
-  assign completes = beat_end >= 14'(sector_length);
+  assign completes = beat_bytes >= sector_stop;
   assign partial = last && !completes;
-  assign length_error = last && beat_end != 14'(sector_length);
-  assign partial_bytes = !last ? 13'd0 : completes ? 13'(beat_end - 14'(sector_length)) : 13'(beat_end);
+  assign length_error = last && beat_bytes != sector_stop;
+  assign partial_bytes = !last ? 13'd0 : completes ? 13'(beat_bytes - sector_stop) : 13'(beat_end);
 
   // covered segments, at most one ends and one starts in a beat
   assign starts_at_zero = offset == 13'd0;

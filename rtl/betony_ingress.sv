@@ -607,6 +607,50 @@ module betony_ingress #(
                                - (stream_context[s].separate ? 6'd0 : stream_offset[s][5:0]);
   end
 
+  // the next beat's PI start and sector stop, relative to its byte 0; while a stream's context is being
+  // loaded its beat is the command's second, far from any sector end, and a large stop stands for both
+  logic signed [14:0] stream_pi_start [STREAMS];
+  logic signed [14:0] stream_sector_stop [STREAMS];
+  logic signed [14:0] hit_pi_start;
+  logic signed [14:0] hit_sector_stop;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_position
+    logic [12:0] covered_end;
+
+    assign covered_end = (stream_context[s].sector4k ? 13'd4096 : 13'd512)
+                         + (stream_context[s].separate ? 13'd0 : 13'(stream_context[s].md_offset));
+    assign stream_pi_start[s] = stream_fresh[s] ? 15'sd4095 : 15'(covered_end) - 15'(stream_offset[s]);
+    assign stream_sector_stop[s] = stream_fresh[s] ? 15'sd4095
+                                                   : 15'(stream_context[s].sector_length) - 15'(stream_offset[s]);
+  end
+
+  always_comb begin
+    hit_pi_start = '0;
+    hit_sector_stop = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (match[s]) begin
+        hit_pi_start = hit_pi_start | stream_pi_start[s];
+        hit_sector_stop = hit_sector_stop | stream_sector_stop[s];
+      end
+    end
+  end
+
+  // the context that stage 3 reads: a hit's stream context, or the registered row for a restore and for the
+  // second beat of a command whose stream loads its context in this cycle
+  context_t hit_context;
+  logic     context_from_row;
+
+  assign context_from_row = !hit || |(match & stream_fresh);
+
+  always_comb begin
+    hit_context = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (match[s]) begin
+        hit_context = hit_context | stream_context[s];
+      end
+    end
+  end
+
   always_comb begin
     hit_offset = '0;
     hit_words_in = '0;
@@ -642,6 +686,15 @@ module betony_ingress #(
   logic [5:0] restore_pi_base;
 
   assign restore_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : restore_offset[5:0]);
+
+  logic [12:0]        restore_covered_end;
+  logic signed [14:0] restore_pi_start;
+  logic signed [14:0] restore_sector_stop;
+
+  assign restore_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
+                               + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+  assign restore_pi_start = 15'(restore_covered_end) - 15'(restore_offset);
+  assign restore_sector_stop = 15'(fetched.sector_length) - 15'(restore_offset);
   assign beat_md = hit ? hit_md : restore_md;
   assign beat_words_in = hit ? hit_words_in : fetched.md_words_in;
   assign beat_words_out = hit ? hit_words_out : fetched.md_words_out;
@@ -777,6 +830,9 @@ module betony_ingress #(
   logic [511:0]  s2_data;
   logic [12:0]   s2_offset;
   logic [95:0]   s2_pi_select;
+  context_t      held_context;
+  logic signed [14:0] s2_pi_start;
+  logic signed [14:0] s2_sector_stop;
   logic          s2_pi_metadata;
   logic          s2_fresh;
   logic          s2_md_taken;
@@ -807,6 +863,9 @@ module betony_ingress #(
       s2_pi_select[6*j +: 6] <= (take_restore ? restore_pi_base : hit_pi_base) + 6'(j);
     end
     s2_pi_metadata <= take_restore ? fetched.separate : hit_separate;
+    s2_pi_start <= take_restore ? restore_pi_start : hit_pi_start;
+    held_context <= context_from_row ? fetched : hit_context;
+    s2_sector_stop <= take_restore ? restore_sector_stop : hit_sector_stop;
     s2_fresh <= take_new;
     s2_restore <= take_restore;
     s2_md_taken <= mdi_pop_count != 4'd0;
@@ -842,7 +901,6 @@ module betony_ingress #(
 
   // stage 3, the beat's command, position and progress
   context_t    beat_context;
-  context_t    held_context;
   progress_t   beat_progress;
   progress_t   held_progress;
   logic        data_slot;
@@ -852,11 +910,9 @@ module betony_ingress #(
   assign flush_slot = s2_valid && s2_kind == 2'd1;
 
   always_comb begin
-    held_context = '0;
     held_progress = '0;
     for (int s = 0; s < STREAMS; s++) begin
       if (s2_stream[s]) begin
-        held_context = held_context | stream_context[s];
         held_progress = held_progress | stream_progress[s];
       end
     end
@@ -912,6 +968,8 @@ module betony_ingress #(
   // the stream's context is loaded at the end of its first beat, so the layout works from flops
   betony_beat_layout u_layout (
     .offset           (s2_offset),
+    .pi_start         (s2_pi_start),
+    .sector_stop      (s2_sector_stop),
     .bytes            (s2_bytes),
     .last             (s2_last),
     .data             (s2_data),
@@ -922,10 +980,8 @@ module betony_ingress #(
     .operation        (held_context.operation),
     .separate         (held_context.separate),
     .guard64          (held_context.guard64),
-    .sector4k         (held_context.sector4k),
     .meta_bytes       (held_context.meta_bytes),
     .md_offset        (held_context.md_offset),
-    .sector_length    (held_context.sector_length),
     .tail_mode        (layout_tail_mode),
     .start_byte       (start_byte),
     .end_valid        (layout_end_valid),

@@ -66,7 +66,8 @@ module betony_mdi_buffer (
   assign room = count != 6'd16;
   assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
   assign write_refill = refill_valid;
-  assign write_landing = ram_idle && landing_count != 3'd0 && room && !ram_write;
+  // with the memory idle and room in the queue the queue is not full, so no write to the memory competes
+  assign write_landing = ram_idle && landing_count != 3'd0 && room;
   assign write_pin = ram_idle && landing_count == 3'd0 && pin_valid && room;
   assign queue_write = write_refill || write_landing || write_pin;
 
