@@ -8,7 +8,7 @@ module betony_mdi_buffer (
   input  logic [10:0]  mdi_tag,
   output logic [511:0] head_words,
   output logic [87:0]  head_tags,
-  output logic [5:0]   count,
+  output logic [5:0]   available,
   input  logic         pop,
   input  logic [3:0]   pop_words
 );
@@ -34,6 +34,8 @@ module betony_mdi_buffer (
 
   // state
   logic [3:0]      head;
+  logic [5:0]      count;
+  logic [5:0]      count_plus_one;
   logic [3:0]      tail;
   logic [2:0]      landing_count;
   logic [1:0]      landing_head;
@@ -297,18 +299,16 @@ module betony_mdi_buffer (
     assign queue_entry[i] = word;
   end
 
-  // head words, chosen from the head pointer; the next pointer is formed from the word count, and
-  // the late pop only chooses between the two candidates
+  // head words, chosen from the head pointer; the next pointer and count are formed from the word
+  // count, and the late pop only chooses between the candidates
   logic [3:0]      head_popped;
   logic [3:0]      head_next;
   logic [WORD-1:0] bank_word [8];
-  logic [5:0]      count_kept;
   logic [5:0]      count_popped;
 
   assign head_popped = head + pop_words;
   assign head_next = pop ? head_popped : head;
-  assign count_kept = count + 6'(queue_write);
-  assign count_popped = count_kept - 6'(pop_words);
+  assign count_popped = count - 6'(pop_words);
 
   for (genvar b = 0; b < 8; b++) begin : g_head_bank
     logic row;
@@ -317,10 +317,11 @@ module betony_mdi_buffer (
     assign bank_word[b] = row ? queue_entry[8 + b] : queue_entry[b];
   end
 
+  // a word that enters the queue in this cycle may be taken in it, after the words held
   for (genvar j = 0; j < 8; j++) begin : g_head_word
     logic [WORD-1:0] word;
 
-    assign word = bank_word[3'(head[2:0] + 3'(j))];
+    assign word = (write_pin && count == 6'(j)) ? pin_word : bank_word[3'(head[2:0] + 3'(j))];
     assign head_words[64*j +: 64] = word[63:0];
     assign head_tags[11*j +: 11] = word[WORD-1:64];
   end
@@ -330,16 +331,25 @@ module betony_mdi_buffer (
       head <= '0;
       tail <= '0;
       count <= '0;
+      count_plus_one <= 6'd1;
     end else begin
       head <= head_next;
       tail <= tail + 4'(queue_write);
-      count <= pop ? count_popped : count_kept;
+      if (pop) begin
+        count <= queue_write ? count_popped + 6'd1 : count_popped;
+        count_plus_one <= queue_write ? count_popped + 6'd2 : count_popped + 6'd1;
+      end else begin
+        count <= queue_write ? count + 6'd1 : count;
+        count_plus_one <= queue_write ? count + 6'd2 : count + 6'd1;
+      end
     end
   end
 
+  assign available = write_pin ? count_plus_one : count;
+
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || !pop || (pop_words <= 4'd8 && 6'(pop_words) <= count))
-      else $error("metadata in: pop of %0d words with %0d held", pop_words, count);
+    assert (reset !== 1'b0 || !pop || (pop_words <= 4'd8 && 6'(pop_words) <= available))
+      else $error("metadata in: pop of %0d words with %0d available", pop_words, available);
     assert (reset !== 1'b0 || !(landing_push && !landing_pop && landing_count == 3'd4))
       else $error("metadata in: landing queue overflow");
   end

@@ -441,7 +441,7 @@ module betony_pi #(
     .mdi_tag    (mdi_tag),
     .head_words (mdi_head_words),
     .head_tags  (mdi_head_tags),
-    .count      (mdi_count),
+    .available  (mdi_count),
     .pop        (mdi_pop),
     .pop_words  (mdi_pop_words)
   );
