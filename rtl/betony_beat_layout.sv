@@ -47,7 +47,7 @@ module betony_beat_layout (
   logic               check_pi;
   logic               strip_pi;
   logic [4:0]         pi_size;
-  logic [13:0]        beat_end;
+  logic [12:0]        beat_end;
   logic signed [14:0] beat_bytes;
   logic signed [14:0] pi_stop;
   logic signed [14:0] output_stop;
@@ -64,7 +64,7 @@ module betony_beat_layout (
   assign pi_size = guard64 ? 5'd16 : 5'd8;
 
   // positions relative to byte 0 of the beat; the PI start and the sector's stop come from stage 2
-  assign beat_end = 14'(offset) + 14'(bytes);
+  assign beat_end = offset + 13'(bytes);
   assign beat_bytes = 15'(bytes);
   assign pi_stop = pi_start + 15'(pi_size);
   assign pi_last_in_metadata = strip_pi && !separate && 7'(md_offset) + 7'(pi_size) == meta_bytes;
@@ -73,7 +73,7 @@ module betony_beat_layout (
   assign completes = beat_bytes >= sector_stop;
   assign partial = last && !completes;
   assign length_error = last && beat_bytes != sector_stop;
-  assign partial_bytes = !last ? 13'd0 : completes ? 13'(beat_bytes - sector_stop) : 13'(beat_end);
+  assign partial_bytes = !last ? 13'd0 : completes ? 13'(beat_bytes - sector_stop) : beat_end;
 
   // covered segments, at most one ends and one starts in a beat
   assign starts_at_zero = offset == 13'd0;

@@ -2,9 +2,10 @@ module betony_command_state (
   input  logic         clk,
   input  logic         reset,
 
-  input  logic [10:0]  beat_tag,
-  input  logic [127:0] beat_high,
-  input  logic [15:0]  beat_low,
+  input  logic [21:0]  beat_tags,
+  input  logic [255:0] beat_high,
+  input  logic [31:0]  beat_low,
+  input  logic         beat_select,
   output logic         beat_open,
   input  logic [10:0]  setup_tag,
   input  logic [127:0] setup_high,
@@ -53,7 +54,15 @@ module betony_command_state (
     return found;
   endfunction
 
-  assign beat_open = (pending && pending_tag == beat_tag) ? pending_open : lookup(open_flags, beat_high, beat_low);
+  // a beat's lookup runs for both stage-1 entries, and the entry select comes last
+  logic [1:0] entry_open;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    assign entry_open[k] = (pending && pending_tag == beat_tags[11*k +: 11])
+                           ? pending_open : lookup(open_flags, beat_high[128*k +: 128], beat_low[16*k +: 16]);
+  end
+
+  assign beat_open = entry_open[beat_select];
   assign setup_open = (pending && pending_tag == setup_tag) ? pending_open : lookup(open_flags, setup_high, setup_low);
 
 endmodule

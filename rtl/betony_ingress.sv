@@ -144,7 +144,6 @@ module betony_ingress #(
   logic         skid_first;
   logic         in_transfer;
   logic         next_valid;
-  logic [10:0]  next_tag;
   logic         s1_take;
   logic         s1_free;
   logic         s1_load;
@@ -158,7 +157,6 @@ module betony_ingress #(
   assign cmd_ready = cmd_ready_flop && !reset;
   assign in_transfer = in_valid && in_ready;
   assign next_valid = skid_valid || in_transfer;
-  assign next_tag = skid_valid ? skid_tag : in_tag;
   assign s1_free = !s1_valid || s1_take;
   assign s1_load = s1_free && next_valid;
   assign skid_load = in_transfer && (skid_valid || !s1_free);
@@ -190,8 +188,6 @@ module betony_ingress #(
   logic         entry_rows_wanted [2];
   logic [127:0] entry_high [2];
   logic [15:0]  entry_low [2];
-  logic [127:0] s1_high;
-  logic [15:0]  s1_low;
   logic         s1_new;
   logic         needs_rows_held;
 
@@ -241,8 +237,6 @@ module betony_ingress #(
   assign s1_first = entry_read ? entry_first[1] : entry_first[0];
   assign s1_last = entry_read ? entry_last[1] : entry_last[0];
   assign s1_bytes = entry_read ? entry_bytes[1] : entry_bytes[0];
-  assign s1_high = entry_read ? entry_high[1] : entry_high[0];
-  assign s1_low = entry_read ? entry_low[1] : entry_low[0];
   assign skid_tag = entry_read ? entry_tag[0] : entry_tag[1];
   assign skid_first = entry_read ? entry_first[0] : entry_first[1];
 
@@ -513,7 +507,8 @@ module betony_ingress #(
     .clk            (clk),
     .reset          (reset),
     .test_mode      (test_mode),
-    .lookup_tag     (s1_tag),
+    .lookup_tags    ({entry_tag[1], entry_tag[0]}),
+    .lookup_select  (entry_read),
     .exclude        (exclude),
     .match          (match),
     .free_pick      (free_pick),
@@ -539,19 +534,20 @@ module betony_ingress #(
   );
 
   betony_command_state u_commands (
-    .clk        (clk),
-    .reset      (reset),
-    .beat_tag   (s1_tag),
-    .beat_high  (s1_high),
-    .beat_low   (s1_low),
-    .beat_open  (beat_open),
-    .setup_tag  (command_data[127:117]),
-    .setup_high (command_high),
-    .setup_low  (command_low),
-    .setup_open (setup_open),
-    .write      (open_write),
-    .write_tag  (s1_tag),
-    .write_open (open_value)
+    .clk         (clk),
+    .reset       (reset),
+    .beat_tags   ({entry_tag[1], entry_tag[0]}),
+    .beat_high   ({entry_high[1], entry_high[0]}),
+    .beat_low    ({entry_low[1], entry_low[0]}),
+    .beat_select (entry_read),
+    .beat_open   (beat_open),
+    .setup_tag   (command_data[127:117]),
+    .setup_high  (command_high),
+    .setup_low   (command_low),
+    .setup_open  (setup_open),
+    .write       (open_write),
+    .write_tag   (s1_tag),
+    .write_open  (open_value)
   );
 
   // per-stream state, the offset advances at stage 2 and the progress at stage 3

@@ -6,7 +6,8 @@ module betony_stream_table #(
   input  logic                    test_mode,
 
   // lookup of the beat at stage 2
-  input  logic [10:0]             lookup_tag,
+  input  logic [21:0]             lookup_tags,
+  input  logic                    lookup_select,
   input  logic [STREAMS-1:0]      exclude,
   output logic [STREAMS-1:0]      match,
   output logic [STREAMS-1:0]      free_pick,
@@ -45,9 +46,13 @@ module betony_stream_table #(
   logic [STREAMS-1:0] free;
   logic [STREAMS-1:0] second_pick;
 
-  // tag match
+  // tag match, for both candidate tags at once; the late select chooses the result
   for (genvar s = 0; s < STREAMS; s++) begin : g_match
-    assign match[s] = valid[s] && !exclude[s] && tags[11*s +: 11] == lookup_tag;
+    logic [1:0] equal;
+
+    assign equal[0] = tags[11*s +: 11] == lookup_tags[10:0];
+    assign equal[1] = tags[11*s +: 11] == lookup_tags[21:11];
+    assign match[s] = valid[s] && !exclude[s] && equal[lookup_select];
   end
 
   // a stream is free once its command's last beat has left stage 2, and the stream being evicted counts as free
