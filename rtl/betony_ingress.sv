@@ -30,7 +30,8 @@ module betony_ingress #(
   input  logic [5:0]           mdi_count,
   input  logic [511:0]         mdi_head_words,
   input  logic [87:0]          mdi_head_tags,
-  output logic [3:0]           mdi_pop_count,
+  output logic                 mdi_pop,
+  output logic [3:0]           mdi_pop_words,
 
   // room behind stage 11
   input  logic [7:0]           egress_occupancy,
@@ -139,14 +140,10 @@ module betony_ingress #(
   logic         s1_last;
   logic [6:0]   s1_bytes;
   logic         skid_valid;
-  logic [511:0] skid_data;
   logic [10:0]  skid_tag;
   logic         skid_first;
-  logic         skid_last;
-  logic [6:0]   skid_bytes;
   logic         in_transfer;
   logic         next_valid;
-  logic [10:0]  next_tag;
   logic         s1_take;
   logic         s1_free;
   logic         s1_load;
@@ -154,15 +151,12 @@ module betony_ingress #(
   logic         skid_valid_next;
   logic [6:0]   pin_bytes;
   logic         hold_input;
-  logic         s1_clk;
-  logic         skid_clk;
 
   // the readies drop with the synchronized reset itself, a cycle before the flops clear
   assign in_ready = in_ready_flop && !reset;
   assign cmd_ready = cmd_ready_flop && !reset;
   assign in_transfer = in_valid && in_ready;
   assign next_valid = skid_valid || in_transfer;
-  assign next_tag = skid_valid ? skid_tag : in_tag;
   assign s1_free = !s1_valid || s1_take;
   assign s1_load = s1_free && next_valid;
   assign skid_load = in_transfer && (skid_valid || !s1_free);
@@ -181,42 +175,89 @@ module betony_ingress #(
     end
   end
 
-  betony_clock_gate u_s1_gate (
-    .clk       (clk),
-    .enable    (s1_load),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (s1_clk)
-  );
+  // the beats in stage 1 and in the skid register sit in two entries written in turn, so that their registers
+  // are enabled from the registered ready alone and never wait for the stage-2 decision; the tag is kept
+  // decoded as well, for the lookup of the command state
+  logic         entry_write;
+  logic         entry_read;
+  logic [511:0] entry_data [2];
+  logic [10:0]  entry_tag [2];
+  logic         entry_first [2];
+  logic         entry_last [2];
+  logic [6:0]   entry_bytes [2];
+  logic         entry_rows_wanted [2];
+  logic [127:0] entry_high [2];
+  logic [15:0]  entry_low [2];
+  logic         s1_new;
+  logic         needs_rows_held;
 
-  always_ff @(posedge s1_clk) begin
-    s1_data <= skid_valid ? skid_data : in_data;
-    s1_tag <= next_tag;
-    s1_first <= skid_valid ? skid_first : in_first;
-    s1_last <= skid_valid ? skid_last : in_last;
-    s1_bytes <= skid_valid ? skid_bytes : pin_bytes;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_write <= 1'b0;
+      entry_read <= 1'b0;
+    end else begin
+      entry_write <= entry_write ^ in_transfer;
+      entry_read <= entry_read ^ s1_take;
+    end
   end
 
-  betony_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (skid_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clk;
 
-  always_ff @(posedge skid_clk) begin
-    skid_rows_wanted <= pin_rows_wanted;
-    skid_data <= in_data;
-    skid_tag <= in_tag;
-    skid_first <= in_first;
-    skid_last <= in_last;
-    skid_bytes <= pin_bytes;
+    // with the ready high the skid register is empty, so the entry written next holds no beat
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_ready_flop && entry_write == 1'(k)),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[k] <= in_data;
+    end
+
+    // the fields that the decision reads stay on the ungated clock, which arrives earlier than a large
+    // gated group's
+    always_ff @(posedge clk) begin
+      if (in_ready_flop && entry_write == 1'(k)) begin
+        entry_tag[k] <= in_tag;
+        entry_first[k] <= in_first;
+        entry_last[k] <= in_last;
+        entry_bytes[k] <= pin_bytes;
+        entry_rows_wanted[k] <= pin_rows_wanted;
+        entry_high[k] <= 128'd1 << in_tag[10:4];
+        entry_low[k] <= 16'd1 << in_tag[3:0];
+      end
+    end
   end
+
+  assign s1_data = entry_read ? entry_data[1] : entry_data[0];
+  assign s1_tag = entry_read ? entry_tag[1] : entry_tag[0];
+  assign s1_first = entry_read ? entry_first[1] : entry_first[0];
+  assign s1_last = entry_read ? entry_last[1] : entry_last[0];
+  assign s1_bytes = entry_read ? entry_bytes[1] : entry_bytes[0];
+  assign skid_tag = entry_read ? entry_tag[0] : entry_tag[1];
+  assign skid_first = entry_read ? entry_first[0] : entry_first[1];
+
+  // a beat asks for rows as it arrives, and afterwards as the lookup of its last cycle found
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_new <= 1'b0;
+      needs_rows_held <= 1'b0;
+    end else begin
+      s1_new <= s1_load;
+      needs_rows_held <= s1_needs_rows;
+    end
+  end
+
+  assign s1_rows_wanted = s1_new ? (entry_read ? entry_rows_wanted[1] : entry_rows_wanted[0]) : needs_rows_held;
 
   // command port, registered at the pins, checked, then written
   logic         command_valid;
   logic [127:0] command_data;
+  logic [127:0] command_high;
+  logic [15:0]  command_low;
   logic         setup_open;
   logic         setup_refused;
   logic         context_write;
@@ -263,6 +304,8 @@ module betony_ingress #(
 
   always_ff @(posedge command_clk) begin
     command_data <= cmd_data;
+    command_high <= 128'd1 << cmd_data[127:121];
+    command_low <= 16'd1 << cmd_data[120:117];
   end
 
   betony_clock_gate u_write_gate (
@@ -294,29 +337,27 @@ module betony_ingress #(
   logic [10:0]  evict_tag;
   logic [95:0]  resume_write_row;
   logic [7:0]   context_busy;
-  logic [7:0]   resume_busy;
   logic         reread;
-  logic [10:0]  read_tag;
-  logic         context_read;
-  logic         resume_read;
   logic [127:0] context_data;
   logic [95:0]  resume_data;
   logic         row_capture;
   logic         capture_context_ok;
   logic         capture_resume_ok;
+  logic         read_kept;
+  logic         store_seen;
+  logic         evict_seen;
+  logic [2:0]   store_bank;
+  logic [2:0]   evict_bank;
   logic         rows_context_valid;
   logic         rows_resume_valid;
   logic [116:0] context_row;
   logic [95:0]  resume_row;
-  logic         row_clk;
   logic         s1_needs_rows;
   logic         s1_rows_wanted;
-  logic         skid_rows_wanted;
   logic         pin_rows_wanted;
 
   for (genvar k = 0; k < 8; k++) begin : g_busy_bank
     assign context_busy[k] = context_store && write_tag[10:8] == 3'(k);
-    assign resume_busy[k] = evict && evict_tag[10:8] == 3'(k);
   end
 
   logic context_held;
@@ -331,15 +372,26 @@ module betony_ingress #(
   // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
   assign write_defer = context_write && !write_deferred && reread && write_tag[10:8] == s1_tag[10:8];
   assign context_store = context_write && !write_defer;
-  assign read_blocked = (reread || next_valid) && context_busy[read_tag[10:8]];
-  assign read_tag = reread ? s1_tag : next_tag;
-  assign context_read = (reread || next_valid) && !context_busy[read_tag[10:8]];
-  assign resume_read = (reread || next_valid) && !resume_busy[read_tag[10:8]];
+  // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
+  assign read_blocked = reread ? context_busy[s1_tag[10:8]]
+                               : (skid_valid ? context_busy[skid_tag[10:8]] : next_valid && context_store);
+
+  // the memories read whenever a beat may arrive, and the flags above tell which reads are kept; the
+  // tag from the pins is used only where neither a reread nor the skid register supplies it
+  logic         read_any;
+  logic         read_pin;
+  logic [10:0]  held_tag;
+
+  assign read_any = reread || skid_valid || in_ready_flop;
+  assign read_pin = !reread && !skid_valid;
+  assign held_tag = reread ? s1_tag : skid_tag;
 
   betony_context_memory u_context (
     .clk          (clk),
-    .read_enable  (context_read),
-    .read_tag     (read_tag),
+    .read_enable  (read_any),
+    .read_pin     (read_pin),
+    .pin_tag      (in_tag),
+    .held_tag     (held_tag),
     .read_data    (context_data),
     .write_enable (context_store),
     .write_tag    (write_tag),
@@ -348,8 +400,10 @@ module betony_ingress #(
 
   betony_resume_memory u_resume (
     .clk          (clk),
-    .read_enable  (resume_read),
-    .read_tag     (read_tag),
+    .read_enable  (read_any),
+    .read_pin     (read_pin),
+    .pin_tag      (in_tag),
+    .held_tag     (held_tag),
     .read_data    (resume_data),
     .write_enable (evict),
     .write_tag    (evict_tag),
@@ -359,16 +413,16 @@ module betony_ingress #(
   always_ff @(posedge clk) begin
     if (reset) begin
       row_capture <= 1'b0;
-      s1_rows_wanted <= 1'b0;
-      capture_context_ok <= 1'b0;
-      capture_resume_ok <= 1'b0;
+      read_kept <= 1'b0;
+      store_seen <= 1'b0;
+      evict_seen <= 1'b0;
       rows_context_valid <= 1'b0;
       rows_resume_valid <= 1'b0;
     end else begin
-      s1_rows_wanted <= s1_load ? (skid_valid ? skid_rows_wanted : pin_rows_wanted) : s1_needs_rows;
       row_capture <= reread || s1_load;
-      capture_context_ok <= context_read && !(reread && s1_load);
-      capture_resume_ok <= resume_read && !(reread && s1_load);
+      read_kept <= (reread || next_valid) && !(reread && s1_load);
+      store_seen <= context_store;
+      evict_seen <= evict;
       if (s1_load) begin
         rows_context_valid <= 1'b0;
         rows_resume_valid <= 1'b0;
@@ -379,17 +433,20 @@ module betony_ingress #(
     end
   end
 
-  betony_clock_gate u_row_gate (
-    .clk       (clk),
-    .enable    (row_capture),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (row_clk)
-  );
+  // the banks written in the cycle of a read; a kept read was for the tag now in stage 1
+  always_ff @(posedge clk) begin
+    store_bank <= write_tag[10:8];
+    evict_bank <= evict_tag[10:8];
+  end
 
-  always_ff @(posedge row_clk) begin
-    context_row <= context_data[116:0];
-    resume_row <= resume_data;
+  assign capture_context_ok = read_kept && !(store_seen && store_bank == s1_tag[10:8]);
+  assign capture_resume_ok = read_kept && !(evict_seen && evict_bank == s1_tag[10:8]);
+
+  always_ff @(posedge clk) begin
+    if (row_capture) begin
+      context_row <= context_data[116:0];
+      resume_row <= resume_data;
+    end
   end
 
   // context fields of the registered row, with its format entry
@@ -450,7 +507,8 @@ module betony_ingress #(
     .clk            (clk),
     .reset          (reset),
     .test_mode      (test_mode),
-    .lookup_tag     (s1_tag),
+    .lookup_tags    ({entry_tag[1], entry_tag[0]}),
+    .lookup_select  (entry_read),
     .exclude        (exclude),
     .match          (match),
     .free_pick      (free_pick),
@@ -476,15 +534,20 @@ module betony_ingress #(
   );
 
   betony_command_state u_commands (
-    .clk        (clk),
-    .reset      (reset),
-    .beat_tag   (s1_tag),
-    .beat_open  (beat_open),
-    .setup_tag  (command_data[127:117]),
-    .setup_open (setup_open),
-    .write      (open_write),
-    .write_tag  (s1_tag),
-    .write_open (open_value)
+    .clk         (clk),
+    .reset       (reset),
+    .beat_tags   ({entry_tag[1], entry_tag[0]}),
+    .beat_high   ({entry_high[1], entry_high[0]}),
+    .beat_low    ({entry_low[1], entry_low[0]}),
+    .beat_select (entry_read),
+    .beat_open   (beat_open),
+    .setup_tag   (command_data[127:117]),
+    .setup_high  (command_high),
+    .setup_low   (command_low),
+    .setup_open  (setup_open),
+    .write       (open_write),
+    .write_tag   (s1_tag),
+    .write_open  (open_value)
   );
 
   // per-stream state, the offset advances at stage 2 and the progress at stage 3
@@ -501,8 +564,9 @@ module betony_ingress #(
     assign ahead = stream_offset[s] + 13'd64;
     assign offset_next[s] = (!stream_fresh[s] && ahead >= stream_context[s].sector_length)
                             ? ahead - stream_context[s].sector_length : ahead;
+    // in the separate layout a sector's data is 512 or 4,096 bytes
     assign md_beat[s] = !stream_fresh[s] && stream_context[s].separate
-                        && ahead == stream_context[s].sector_length;
+                        && stream_offset[s] == (stream_context[s].sector4k ? 13'd4032 : 13'd448);
   end
 
   // stage 2 decision
@@ -528,17 +592,76 @@ module betony_ingress #(
   logic         s2_restore;
   logic [STREAMS-1:0] s2_stream;
 
+  // the received PI's first byte is byte (base + j) mod 64 of the beat, or of the metadata in the separate
+  // layout; a stream's first beat loads its context one cycle late for its second beat, which holds no PI
+  logic [5:0] stream_pi_base [STREAMS];
+  logic [5:0] hit_pi_base;
+  logic       hit_separate;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_pi_base
+    assign stream_pi_base[s] = stream_context[s].md_offset
+                               - (stream_context[s].separate ? 6'd0 : stream_offset[s][5:0]);
+  end
+
+  // the next beat's PI start and sector stop, relative to its byte 0; while a stream's context is being
+  // loaded its beat is the command's second, far from any sector end, and a large stop stands for both
+  logic signed [14:0] stream_pi_start [STREAMS];
+  logic signed [14:0] stream_sector_stop [STREAMS];
+  logic signed [14:0] hit_pi_start;
+  logic signed [14:0] hit_sector_stop;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_position
+    logic [12:0] covered_end;
+
+    assign covered_end = (stream_context[s].sector4k ? 13'd4096 : 13'd512)
+                         + (stream_context[s].separate ? 13'd0 : 13'(stream_context[s].md_offset));
+    assign stream_pi_start[s] = stream_fresh[s] ? 15'sd4095 : 15'(covered_end) - 15'(stream_offset[s]);
+    assign stream_sector_stop[s] = stream_fresh[s] ? 15'sd4095
+                                                   : 15'(stream_context[s].sector_length) - 15'(stream_offset[s]);
+  end
+
+  always_comb begin
+    hit_pi_start = '0;
+    hit_sector_stop = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (match[s]) begin
+        hit_pi_start = hit_pi_start | stream_pi_start[s];
+        hit_sector_stop = hit_sector_stop | stream_sector_stop[s];
+      end
+    end
+  end
+
+  // the context that stage 3 reads: a hit's stream context, or the registered row for a restore and for the
+  // second beat of a command whose stream loads its context in this cycle
+  context_t hit_context;
+  logic     context_from_row;
+
+  assign context_from_row = !hit || |(match & stream_fresh);
+
+  always_comb begin
+    hit_context = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (match[s]) begin
+        hit_context = hit_context | stream_context[s];
+      end
+    end
+  end
+
   always_comb begin
     hit_offset = '0;
     hit_words_in = '0;
     hit_words_out = '0;
     hit_md = 1'b0;
+    hit_pi_base = '0;
+    hit_separate = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       if (match[s]) begin
         hit_offset = hit_offset | stream_offset[s];
         hit_words_in = hit_words_in | stream_context[s].md_words_in;
         hit_words_out = hit_words_out | stream_context[s].md_words_out;
         hit_md = hit_md | md_beat[s];
+        hit_pi_base = hit_pi_base | stream_pi_base[s];
+        hit_separate = hit_separate | stream_context[s].separate;
       end
     end
   end
@@ -548,15 +671,26 @@ module betony_ingress #(
   logic [12:0] restore_offset;
   logic        restore_protocol;
   logic        restore_md;
-  logic [12:0] restore_ahead;
   logic [3:0]  beat_words_in;
   logic [3:0]  beat_words_out;
   logic        beat_md;
 
   assign restore_offset = {resume_row[76:65], resume_row[64] && !fetched.separate};
   assign restore_protocol = resume_row[64] && fetched.separate;
-  assign restore_ahead = restore_offset + 13'd64;
-  assign restore_md = fetched.separate && restore_ahead == fetched.sector_length;
+  assign restore_md = fetched.separate && resume_row[76:65] == (fetched.sector4k ? 12'd2016 : 12'd224);
+
+  logic [5:0] restore_pi_base;
+
+  assign restore_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : restore_offset[5:0]);
+
+  logic [12:0]        restore_covered_end;
+  logic signed [14:0] restore_pi_start;
+  logic signed [14:0] restore_sector_stop;
+
+  assign restore_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
+                               + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+  assign restore_pi_start = 15'(restore_covered_end) - 15'(restore_offset);
+  assign restore_sector_stop = 15'(fetched.sector_length) - 15'(restore_offset);
   assign beat_md = hit ? hit_md : restore_md;
   assign beat_words_in = hit ? hit_words_in : fetched.md_words_in;
   assign beat_words_out = hit ? hit_words_out : fetched.md_words_out;
@@ -591,7 +725,12 @@ module betony_ingress #(
   assign slot_kind = start_evict ? 2'd1 : (protocol_error ? 2'd2 : 2'd0);
   assign slot_stream = start_evict ? victim_pick : ((take_new || take_restore) ? free_pick : match);
 
-  assign mdi_pop_count = ((take_hit || take_restore) && beat_md && s1_bytes == 7'd64) ? beat_words_in : 4'd0;
+  // the buffer forms its next pointers from the word count and takes the late pop as a final choice
+  logic [3:0] mdi_pop_count;
+
+  assign mdi_pop = (take_hit || take_restore) && beat_md && s1_bytes == 7'd64;
+  assign mdi_pop_words = beat_words_in;
+  assign mdi_pop_count = mdi_pop ? beat_words_in : 4'd0;
 
   // eviction takes the next cycle
   logic evict_clk;
@@ -662,9 +801,11 @@ module betony_ingress #(
   logic        restore_protocol_held;
   logic        restore_clk;
 
+  // the restore registers and the stage-2 registers load on enables that rest on flops, supersets of the
+  // decision; their contents are used only with a beat that was taken
   betony_clock_gate u_restore_gate (
     .clk       (clk),
-    .enable    (take_restore),
+    .enable    (rows_ready),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (restore_clk)
@@ -684,12 +825,16 @@ module betony_ingress #(
   logic [6:0]    s2_bytes;
   logic [511:0]  s2_data;
   logic [12:0]   s2_offset;
+  logic [95:0]   s2_pi_select;
+  context_t      held_context;
+  logic signed [14:0] s2_pi_start;
+  logic signed [14:0] s2_sector_stop;
+  logic          s2_pi_metadata;
   logic          s2_fresh;
   logic          s2_md_taken;
   logic [3:0]    s2_md_count;
   logic [511:0]  s2_md_words;
   logic [87:0]   s2_md_tags;
-  logic          s2_clk;
   logic          s2_data_clk;
   logic          s2_md_clk;
 
@@ -701,15 +846,8 @@ module betony_ingress #(
     end
   end
 
-  betony_clock_gate u_s2_gate (
-    .clk       (clk),
-    .enable    (slot_valid),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (s2_clk)
-  );
-
-  always_ff @(posedge s2_clk) begin
+  // the stage-2 registers load every cycle on the ungated clock; they are read only with a slot in stage 2
+  always_ff @(posedge clk) begin
     s2_kind <= slot_kind;
     s2_stream <= slot_stream;
     s2_tag <= s1_tag;
@@ -717,6 +855,13 @@ module betony_ingress #(
     s2_last <= s1_last;
     s2_bytes <= s1_bytes;
     s2_offset <= take_restore ? restore_offset : (take_new ? 13'd0 : hit_offset);
+    for (int j = 0; j < 16; j++) begin
+      s2_pi_select[6*j +: 6] <= (take_restore ? restore_pi_base : hit_pi_base) + 6'(j);
+    end
+    s2_pi_metadata <= take_restore ? fetched.separate : hit_separate;
+    s2_pi_start <= take_restore ? restore_pi_start : hit_pi_start;
+    held_context <= context_from_row ? fetched : hit_context;
+    s2_sector_stop <= take_restore ? restore_sector_stop : hit_sector_stop;
     s2_fresh <= take_new;
     s2_restore <= take_restore;
     s2_md_taken <= mdi_pop_count != 4'd0;
@@ -725,7 +870,7 @@ module betony_ingress #(
 
   betony_clock_gate u_s2_data_gate (
     .clk       (clk),
-    .enable    (s1_take),
+    .enable    (s1_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (s2_data_clk)
@@ -737,7 +882,7 @@ module betony_ingress #(
 
   betony_clock_gate u_s2_md_gate (
     .clk       (clk),
-    .enable    (mdi_pop_count != 4'd0),
+    .enable    (s1_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (s2_md_clk)
@@ -752,7 +897,6 @@ module betony_ingress #(
 
   // stage 3, the beat's command, position and progress
   context_t    beat_context;
-  context_t    held_context;
   progress_t   beat_progress;
   progress_t   held_progress;
   logic        data_slot;
@@ -762,11 +906,9 @@ module betony_ingress #(
   assign flush_slot = s2_valid && s2_kind == 2'd1;
 
   always_comb begin
-    held_context = '0;
     held_progress = '0;
     for (int s = 0; s < STREAMS; s++) begin
       if (s2_stream[s]) begin
-        held_context = held_context | stream_context[s];
         held_progress = held_progress | stream_progress[s];
       end
     end
@@ -822,18 +964,20 @@ module betony_ingress #(
   // the stream's context is loaded at the end of its first beat, so the layout works from flops
   betony_beat_layout u_layout (
     .offset           (s2_offset),
+    .pi_start         (s2_pi_start),
+    .sector_stop      (s2_sector_stop),
     .bytes            (s2_bytes),
     .last             (s2_last),
     .data             (s2_data),
     .md_bytes         (s2_md_words),
+    .pi_select        (s2_pi_select),
+    .pi_metadata      (s2_pi_metadata),
     .pi_active        (held_context.pi_active),
     .operation        (held_context.operation),
     .separate         (held_context.separate),
     .guard64          (held_context.guard64),
-    .sector4k         (held_context.sector4k),
     .meta_bytes       (held_context.meta_bytes),
     .md_offset        (held_context.md_offset),
-    .sector_length    (held_context.sector_length),
     .tail_mode        (layout_tail_mode),
     .start_byte       (start_byte),
     .end_valid        (layout_end_valid),
@@ -950,9 +1094,6 @@ module betony_ingress #(
     logic progress_here;
     logic offset_take;
     logic offset_fix;
-    logic context_clk;
-    logic progress_clk;
-    logic offset_clk;
 
     assign capture_here = take_restore && free_pick[s];
     assign context_here = capture_here || context_loaded[s];
@@ -960,49 +1101,28 @@ module betony_ingress #(
     assign offset_take = (take_hit && match[s]) || (take_new && free_pick[s]);
     assign offset_fix = data_slot && s2_restore && s2_stream[s];
 
-    betony_clock_gate u_context_gate (
-      .clk       (clk),
-      .enable    (context_here),
-      .reset     (reset),
-      .test_mode (test_mode),
-      .gated_clk (context_clk)
-    );
-
-    always_ff @(posedge context_clk) begin
-      stream_context[s] <= fetched;
+    // the stream registers take their late enables as flop enables, on the ungated clock
+    always_ff @(posedge clk) begin
+      if (context_here) begin
+        stream_context[s] <= fetched;
+      end
     end
 
-    betony_clock_gate u_progress_gate (
-      .clk       (clk),
-      .enable    (progress_here),
-      .reset     (reset),
-      .test_mode (test_mode),
-      .gated_clk (progress_clk)
-    );
-
-    always_ff @(posedge progress_clk) begin
+    always_ff @(posedge clk) begin
       if (capture_here) begin
         stream_progress[s].sectors_done <= resume_row[92:77];
         stream_progress[s].reference_field <= restore_reference;
         stream_progress[s].residue <= 6'd0;
         stream_progress[s].release_pending <= 1'b0;
-      end else begin
+      end else if (progress_here) begin
         stream_progress[s] <= progress_next;
       end
     end
 
-    betony_clock_gate u_offset_gate (
-      .clk       (clk),
-      .enable    (offset_take || offset_fix),
-      .reset     (reset),
-      .test_mode (test_mode),
-      .gated_clk (offset_clk)
-    );
-
-    always_ff @(posedge offset_clk) begin
+    always_ff @(posedge clk) begin
       if (offset_take) begin
         stream_offset[s] <= take_new ? 13'd64 : offset_next[s];
-      end else begin
+      end else if (offset_fix) begin
         stream_offset[s] <= restored_next;
       end
     end
@@ -1151,14 +1271,11 @@ module betony_ingress #(
   logic [3:0]  slots_ahead;
   logic [4:0]  status_ahead;
   logic [6:0]  words_ahead;
-  logic [3:0]  slots_next;
-  logic [4:0]  status_next;
-  logic [6:0]  words_next;
   logic        slot_status;
   logic [3:0]  slot_words;
 
   assign slot_status = s1_take && (s1_last || protocol_error);
-  assign slot_words = ((take_hit || take_restore) && beat_md && s1_bytes == 7'd64) ? beat_words_out : 4'd0;
+  assign slot_words = mdi_pop ? beat_words_out : 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1181,9 +1298,36 @@ module betony_ingress #(
     end
   end
 
-  assign slots_next = slots_ahead + 4'(slot_valid) - 4'(later_slot[LATER_STAGES-1]);
-  assign status_next = status_ahead + 5'(slot_status) - 5'(later_status[LATER_STAGES-1]);
-  assign words_next = words_ahead + 7'(slot_words) - 7'(later_words[LATER_STAGES-1]);
+  // every count and flag is formed for both outcomes of this cycle's decision, which only chooses at the end
+  logic [3:0] slots_kept;
+  logic [4:0] status_kept;
+  logic [6:0] words_kept;
+  logic [6:0] claimed_kept;
+  logic [6:0] claimed_taken;
+  logic       room_kept;
+  logic       room_taken;
+  logic       status_ok_kept;
+  logic       status_ok_taken;
+  logic [6:0] space_kept;
+  logic [6:0] space_taken;
+
+  assign slots_kept = slots_ahead - 4'(later_slot[LATER_STAGES-1]);
+  assign status_kept = status_ahead - 5'(later_status[LATER_STAGES-1]);
+  assign words_kept = words_ahead - 7'(later_words[LATER_STAGES-1]);
+
+  // three output beats at most for each slot, counted for one more slot than in flight
+  assign room_kept = 9'(egress_occupancy) + 9'd3 * 9'(slots_kept + 4'd2) <= 9'(EGRESS_BEATS);
+  assign room_taken = 9'(egress_occupancy) + 9'd3 * 9'(slots_kept + 4'd3) <= 9'(EGRESS_BEATS);
+
+  // two setups may be refused while a status-making beat is admitted
+  assign status_ok_kept = 6'(status_free) >= 6'(status_kept) + 6'd4;
+  assign status_ok_taken = 6'(status_free) >= 6'(status_kept) + 6'd5;
+
+  // the buffer counts a push one cycle after the slot leaves stage 11, so that slot's words stay claimed
+  assign claimed_kept = words_kept + 7'(later_words[LATER_STAGES-1]);
+  assign claimed_taken = claimed_kept + 7'(beat_words_out);
+  assign space_kept = 7'(mdo_free) >= claimed_kept ? 7'(mdo_free) - claimed_kept : 7'd0;
+  assign space_taken = 7'(mdo_free) >= claimed_taken ? 7'(mdo_free) - claimed_taken : 7'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1195,17 +1339,13 @@ module betony_ingress #(
       mdo_space <= '0;
       status_room <= 1'b0;
     end else begin
-      slots_ahead <= slots_next;
-      status_ahead <= status_next;
-      words_ahead <= words_next;
-      // three output beats at most for each slot, counted for one more slot than in flight
-      egress_room <= 9'(egress_occupancy) + 9'd3 * 9'(slots_next + 4'd2) <= 9'(EGRESS_BEATS);
-      // two setups may be refused while a status-making beat is admitted
-      status_ok <= 6'(status_free) >= 6'(status_next) + 6'd4;
-      status_room <= 6'(status_free) >= 6'(status_next) + 6'd4;
-      // the buffer counts a push one cycle after the slot leaves stage 11, so that slot's words stay claimed
-      mdo_space <= 7'(mdo_free) >= words_next + 7'(later_words[LATER_STAGES-1])
-                   ? 7'(mdo_free) - words_next - 7'(later_words[LATER_STAGES-1]) : 7'd0;
+      slots_ahead <= slot_valid ? slots_kept + 4'd1 : slots_kept;
+      status_ahead <= slot_status ? status_kept + 5'd1 : status_kept;
+      words_ahead <= mdi_pop ? words_kept + 7'(beat_words_out) : words_kept;
+      egress_room <= slot_valid ? room_taken : room_kept;
+      status_ok <= slot_status ? status_ok_taken : status_ok_kept;
+      status_room <= slot_status ? status_ok_taken : status_ok_kept;
+      mdo_space <= mdi_pop ? space_taken : space_kept;
     end
   end
 
@@ -1240,6 +1380,7 @@ module betony_ingress #(
   logic [5:0] owed_next;
   logic       input_gap;
   logic       drain;
+  logic       stall_seen;
 
   assign extra_beat = out_beats == 2'd2;
   assign input_gap = !in_transfer && !skid_valid;
@@ -1256,14 +1397,16 @@ module betony_ingress #(
       extra_seen <= 1'b0;
       owed <= '0;
       drain <= 1'b0;
+      stall_seen <= 1'b0;
     end else begin
       extra_seen <= extra_beat;
       owed <= owed_next;
-      drain <= (out_valid && !out_ready) || (drain && !egress_empty);
+      stall_seen <= out_valid && !out_ready;
+      drain <= stall_seen || (drain && !egress_empty);
     end
   end
 
-  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain
-                      || (out_valid && !out_ready);
+  // an output stall closes the input from the cycle after it is registered, which the egress credit allows
+  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain || stall_seen;
 
 endmodule
