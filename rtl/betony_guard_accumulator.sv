@@ -12,14 +12,14 @@ module betony_guard_accumulator
   input  logic                         read_seed,
   input  logic                         read_guard64,
   input  logic                         read_restore,
+  input  logic                         read_restore_pi,
+  input  logic                         read_fold,
   input  logic [63:0]                  restore_value,
   input  logic [STREAMS-1:0]           update_select,
-  input  logic                         fold,
   input  logic [63:0]                  beat_crc,
   input  logic [63:0]                  head_crc,
   input  logic [$clog2(STREAMS)-1:0]   save_stream,
   output logic [63:0]                  value,
-  output logic [63:0]                  read_state,
   output logic [63:0]                  save_state
 );
 
@@ -31,26 +31,47 @@ module betony_guard_accumulator
   logic         read_clk;
   logic [63:0]  stored [STREAMS];
   logic [63:0]  state;
+  logic [63:0]  fold_state;
   logic         seed;
   logic         guard64;
+  logic         fold;
+  logic         pick_state;
+  logic         pick_advance64;
+  logic         pick_advance16;
+  logic         pick_fold64;
+  logic         pick_fold16;
   logic [63:0]  advance64;
   logic [15:0]  advance16;
   logic [63:0]  folded64;
   logic [15:0]  folded16;
   logic [63:0]  advance;
-  logic [63:0]  folded;
+  logic [63:0]  selected;
+  logic [63:0]  head_advance64;
+  logic [15:0]  head_advance16;
+  logic [63:0]  head_advance;
+  logic [63:0]  head_term;
   logic [63:0]  state_next;
 
   // Only the beat at stage 7 advances a state, so one x^512 product serves every stream. The
   // stream's state is read a stage early, and where the beat ahead writes that stream in the same
   // cycle its new state is taken instead. A restoring beat takes its restored value over both.
-  // The selects are known a cycle ahead of their data.
+  // The selects are known a cycle ahead of their data. The state is registered twice, one copy
+  // for the loop and one for the fold product, to halve the load on each bit.
   always_ff @(posedge read_clk) begin
     state <= (restore_value & {64{read_restore}})
            | (state_next & {64{read_bypass & ~read_restore}})
            | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
+    fold_state <= (restore_value & {64{read_restore}})
+                | (state_next & {64{read_bypass & ~read_restore}})
+                | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
     seed <= read_seed;
     guard64 <= read_guard64;
+    fold <= read_fold;
+    pick_state <= read_restore_pi;
+    pick_advance64 <= !read_restore_pi && !read_fold && read_guard64;
+    pick_advance16 <= !read_restore_pi && !read_fold && !read_guard64;
+    pick_fold64 <= !read_restore_pi && read_fold && read_guard64;
+    pick_fold16 <= !read_restore_pi && read_fold && !read_guard64;
   end
 
   betony_clock_gate u_read_gate (.clk, .enable(read_valid), .reset, .test_mode, .gated_clk(read_clk));
@@ -58,16 +79,27 @@ module betony_guard_accumulator
   // stage 7: crc-16 lives in bits 15:0
   assign advance64 = multiply64(ADVANCE64, state);
   assign advance16 = multiply16(ADVANCE16, state[15:0]);
-  assign folded64 = multiply64(FOLD64, state);
-  assign folded16 = multiply16(FOLD16, state[15:0]);
+  assign folded64 = multiply64(FOLD64, fold_state);
+  assign folded16 = multiply16(FOLD16, fold_state[15:0]);
   assign advance = guard64 ? advance64 : {48'h0, advance16};
-  assign folded = guard64 ? folded64 : {48'h0, folded16};
 
   // the seed of a segment that starts in the beat is already in the beat's crc
   assign state_next = (advance & {64{~seed}}) ^ beat_crc;
 
-  // the segment's guard before the finishing shift; a fold beat takes one more beat of zeros
-  assign value = (fold ? folded : advance) ^ head_crc;
+  // the segment's guard before the finishing shift. A fold beat's data part takes one more beat
+  // of zeros, H2 = (S * x^512 + crc(B)) * x^512 + crc(window), with the window's crc in beat_crc.
+  assign head_advance64 = multiply64(ADVANCE64, head_crc);
+  assign head_advance16 = multiply16(ADVANCE16, head_crc[15:0]);
+  assign head_advance = guard64 ? head_advance64 : {48'h0, head_advance16};
+  assign head_term = pick_state ? 64'h0 : (fold ? head_advance ^ beat_crc : head_crc);
+
+  // a restored pi state passes unchanged; the selects are one-hot flops
+  assign selected = (folded64 & {64{pick_fold64}})
+                | ({48'h0, folded16} & {64{pick_fold16}})
+                | (advance64 & {64{pick_advance64}})
+                | ({48'h0, advance16} & {64{pick_advance16}})
+                | (state & {64{pick_state}});
+  assign value = selected ^ head_term;
 
   // stream states
   for (genvar s = 0; s < STREAMS; s++) begin : stream
@@ -83,7 +115,6 @@ module betony_guard_accumulator
     assign stored[s] = stream_state;
   end
 
-  assign read_state = state;
   assign save_state = stored[save_stream];
 
 endmodule

@@ -40,8 +40,6 @@ module betony_guard_path
 
   localparam int SW = $clog2(STREAMS);
   localparam seed_table_t SEED64 = crc64_seed_table();
-  localparam matrix64_t ADVANCE64 = crc64_power(64);
-  localparam matrix16_t ADVANCE16 = crc16_power(64);
 
   logic                    stage4_clk;
   logic                    stage5_clk;
@@ -74,22 +72,25 @@ module betony_guard_path
   beat_info_t              s5_info;
   logic [63:0]             s5_field;
   logic [63:0]             s5_restore_value;
+  logic [63:0]             s5_seed;
   logic                    s6_valid;
   logic [SW-1:0]           s6_stream;
   finish_info_t            s6_info;
-  logic                    s6_fold;
   logic [63:0]             s6_field;
   logic [STREAMS-1:0]      s6_update_select;
   logic                    head_valid;
   logic                    tail_valid;
-  logic [63:0]             head_sum;
+  logic                    head_guard64;
+  logic                    tail_guard64;
+  logic [63:0]             head_sum64;
+  logic [15:0]             head_sum16;
+  logic [63:0]             tail_sum64;
+  logic [15:0]             tail_sum16;
   logic [63:0]             tail_sum;
-  logic [63:0]             head_folded;
   logic [63:0]             head_crc;
   logic [63:0]             tail_crc;
   logic [63:0]             seed_value;
   logic [63:0]             value;
-  logic [63:0]             read_state;
   logic [63:0]             save_state;
   logic                    s7_valid;
   logic [SW-1:0]           s7_stream;
@@ -173,7 +174,9 @@ module betony_guard_path
     .other_mask(64'h0),
     .guard64(s3_guard64),
     .crc_valid(head_valid),
-    .crc(head_sum)
+    .crc_guard64(head_guard64),
+    .crc64(head_sum64),
+    .crc16(head_sum16)
   );
 
   betony_guard_tree u_tail_tree (
@@ -187,26 +190,27 @@ module betony_guard_path
     .other_mask(fold_mask),
     .guard64(s3_guard64),
     .crc_valid(tail_valid),
-    .crc(tail_sum)
+    .crc_guard64(tail_guard64),
+    .crc64(tail_sum64),
+    .crc16(tail_sum16)
   );
-
-  // stage 6: a fold beat carries the data part over the metadata window here, H2 = H * x^512 +
-  // crc(window), with the state's share added at stage 7
-  assign head_folded = s5_info.late.guard64 ? multiply64(ADVANCE64, head_sum) ^ tail_sum
-                                            : {48'h0, multiply16(ADVANCE16, head_sum[15:0]) ^ tail_sum[15:0]};
 
   betony_clock_gate u_head_gate (.clk, .enable(head_valid), .reset, .test_mode, .gated_clk(head_clk));
   betony_clock_gate u_tail_gate (.clk, .enable(tail_valid), .reset, .test_mode, .gated_clk(tail_clk));
 
+  // stage 6: the command's polynomial; a fold beat carries its data part over the metadata window
+  // at stage 7, where its x^512 product runs beside the state's
   always_ff @(posedge head_clk) begin
-    head_crc <= s5_info.fold ? head_folded : head_sum;
+    head_crc <= head_guard64 ? head_sum64 : {48'h0, head_sum16};
   end
 
-  // a segment that starts in the beat takes its seed here, so that the loop needs no select for it
-  assign seed_value = s5_info.late.guard64 ? SEED64[s5_info.start_byte] : 64'h0;
+  // a segment that starts in the beat takes its seed here, so that the loop needs no select for it;
+  // the seed is looked up a stage ahead
+  assign seed_value = (s4_info.late.start & s4_info.late.guard64) ? SEED64[s4_info.start_byte] : 64'h0;
+  assign tail_sum = tail_guard64 ? tail_sum64 : {48'h0, tail_sum16};
 
   always_ff @(posedge tail_clk) begin
-    tail_crc <= s5_info.late.start ? seed_value ^ tail_sum : tail_sum;
+    tail_crc <= s5_seed ^ tail_sum;
   end
 
   // stage registers 4 to 7
@@ -253,12 +257,12 @@ module betony_guard_path
     s5_info <= s4_info;
     s5_field <= s4_field;
     s5_restore_value <= s4_restore_value;
+    s5_seed <= seed_value;
   end
 
   always_ff @(posedge stage6_clk) begin
     s6_stream <= s5_stream;
     s6_info <= s5_info.late;
-    s6_fold <= s5_info.fold;
     s6_field <= s5_field;
   end
 
@@ -275,14 +279,14 @@ module betony_guard_path
     .read_seed(s5_info.late.start),
     .read_guard64(s5_info.late.guard64),
     .read_restore(s5_info.late.restore),
+    .read_restore_pi(s5_info.late.restore & s5_info.late.restore_phase),
+    .read_fold(s5_info.fold),
     .restore_value(s5_restore_value),
     .update_select(s6_update_select),
-    .fold(s6_fold),
     .beat_crc(tail_crc),
     .head_crc,
     .save_stream,
     .value,
-    .read_state,
     .save_state
   );
 
@@ -290,7 +294,7 @@ module betony_guard_path
     s7_stream <= s6_stream;
     s7_info <= s6_info;
     s7_field <= s6_field;
-    s7_value <= (s6_info.restore & s6_info.restore_phase) ? read_state : value;
+    s7_value <= value;
   end
 
   // stages 8 to 10; a restored pi state rides in the value registers to stage 9, where it is loaded

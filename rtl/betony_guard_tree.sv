@@ -11,7 +11,9 @@ module betony_guard_tree
   input  logic [63:0]  other_mask,
   input  logic         guard64,
   output logic         crc_valid,
-  output logic [63:0]  crc
+  output logic         crc_guard64,
+  output logic [63:0]  crc64,
+  output logic [15:0]  crc16
 );
 
   localparam beat_matrix64_t BEAT64 = crc64_beat();
@@ -19,12 +21,15 @@ module betony_guard_tree
 
   logic                 masked_valid;
   logic                 masked_clk;
-  logic                 half_clk;
+  logic                 part_clk;
   logic [511:0]         masked_next;
-  logic [511:0]         masked;
+  logic [511:0]         masked_low;
+  logic [511:0]         masked_high;
   logic                 masked_guard64;
-  logic [1:0][63:0]     half_next;
-  logic [1:0][63:0]     half;
+  logic [3:0][63:0]     part64_next;
+  logic [3:0][15:0]     part16_next;
+  logic [3:0][63:0]     part64;
+  logic [3:0][15:0]     part16;
 
   // stage valids
   always_ff @(posedge clk) begin
@@ -38,7 +43,7 @@ module betony_guard_tree
   end
 
   betony_clock_gate u_masked_gate (.clk, .enable, .reset, .test_mode, .gated_clk(masked_clk));
-  betony_clock_gate u_half_gate (.clk, .enable(masked_valid), .reset, .test_mode, .gated_clk(half_clk));
+  betony_clock_gate u_part_gate (.clk, .enable(masked_valid), .reset, .test_mode, .gated_clk(part_clk));
 
   // stage 4: byte masks
   always_comb begin
@@ -47,30 +52,41 @@ module betony_guard_tree
     end
   end
 
+  // Each masked bit feeds about forty parity trees, so it is registered twice: one copy for the
+  // low half of the crc-64 bits and the crc-16 bits, one for the high half of the crc-64 bits.
   always_ff @(posedge masked_clk) begin
-    masked <= masked_next;
+    masked_low <= masked_next;
+    masked_high <= masked_next;
     masked_guard64 <= guard64;
   end
 
-  // stage 5: one partial crc per half beat, in the command's polynomial
+  // stage 5: partial crcs of each quarter beat in both polynomials, the choice left to stage 6
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 64; i++) begin
-        half_next[h][i] = masked_guard64 & (^(masked[256 * h +: 256] & BEAT64[i][256 * h +: 256]));
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < 32; i++) begin
+        part64_next[q][i] = ^(masked_low[128 * q +: 128] & BEAT64[i][128 * q +: 128]);
+        part64_next[q][32 + i] = ^(masked_high[128 * q +: 128] & BEAT64[32 + i][128 * q +: 128]);
       end
-      if (!masked_guard64) begin
-        for (int i = 0; i < 16; i++) begin
-          half_next[h][i] = ^(masked[256 * h +: 256] & BEAT16[i][256 * h +: 256]);
-        end
+      for (int i = 0; i < 16; i++) begin
+        part16_next[q][i] = ^(masked_low[128 * q +: 128] & BEAT16[i][128 * q +: 128]);
       end
     end
   end
 
-  always_ff @(posedge half_clk) begin
-    half <= half_next;
+  always_ff @(posedge part_clk) begin
+    part64 <= part64_next;
+    part16 <= part16_next;
+    crc_guard64 <= masked_guard64;
   end
 
-  // stage 6: halves combined, registered by the user
-  assign crc = half[0] ^ half[1];
+  // stage 6: quarters combined, registered by the user
+  always_comb begin
+    crc64 = '0;
+    crc16 = '0;
+    for (int q = 0; q < 4; q++) begin
+      crc64 = crc64 ^ part64[q];
+      crc16 = crc16 ^ part16[q];
+    end
+  end
 
 endmodule
