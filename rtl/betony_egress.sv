@@ -37,8 +37,9 @@ module betony_egress (
   assign beat_count = 2'(beat_valid[0]) + 2'(beat_valid[1]);
 
   // state
-  logic            skid_valid;
+  logic [2:0]      queue_valid;
   logic [BEAT-1:0] skid_beat;
+  logic [BEAT-1:0] spare_beat;
   logic            read_valid;
   logic [BEAT-1:0] read_beat;
   logic [BEAT-1:0] out_beat;
@@ -49,69 +50,79 @@ module betony_egress (
   logic            read_issued;
   logic [6:0]      issued_entry;
 
-  // output registers and skid register, filled in order from the bypass or the read register
+  // Output queue of three registers: the output registers, the skid register and a spare one.
+  // Its room is counted as if nothing left in this cycle, so that out_ready reaches only the
+  // queue's data selects and valid flags, never a clock gate, a pointer or the memory.
   logic       pop;
-  logic       stay;
+  logic [1:0] queued;
   logic [1:0] room;
   logic       path_empty;
   logic [1:0] bypass_count;
   logic       read_move;
   logic [1:0] arrive_count;
-  logic       out_load;
-  logic       skid_load;
-  logic       out_valid_next;
-  logic       skid_valid_next;
+  logic [2:0] filled;
+  logic [1:0] queued_next;
+  logic [2:0] queue_valid_next;
 
+  assign out_valid = queue_valid[0];
   assign pop = out_valid && out_ready;
-  assign stay = out_valid && !pop;
-  assign room = 2'd2 - 2'(stay) - 2'(skid_valid);
+  assign queued = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(queue_valid[2]);
+  assign room = 2'd3 - queued;
   assign path_empty = allocated == 8'd0;
   assign bypass_count = !path_empty ? 2'd0 : (beat_count < room ? beat_count : room);
   assign read_move = read_valid && room != 2'd0;
   assign arrive_count = read_move ? 2'd1 : bypass_count;
-  assign out_load = !stay && (skid_valid || arrive_count != 2'd0);
-  assign skid_load = stay || skid_valid ? arrive_count != 2'd0 : arrive_count == 2'd2;
-  assign out_valid_next = stay || skid_valid || arrive_count != 2'd0;
-  assign skid_valid_next = 3'(stay) + 3'(skid_valid) + 3'(arrive_count) >= 3'd2;
+  assign filled = 3'(queued) + 3'(arrive_count);
+  assign queued_next = 2'(filled - 3'(pop));
 
-  logic [BEAT-1:0] first_arrival;
-
-  assign first_arrival = read_move ? read_beat : beat[0];
-
-  logic out_clk;
-  logic skid_clk;
-
-  betony_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_load),
-    .reset     (1'b0),
-    .test_mode (test_mode),
-    .gated_clk (out_clk)
-  );
-
-  betony_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .reset     (1'b0),
-    .test_mode (test_mode),
-    .gated_clk (skid_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_beat <= skid_valid ? skid_beat : first_arrival;
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      queue_valid_next[k] = queued_next > 2'(k);
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= stay || skid_valid ? first_arrival : beat[1];
+  // arrivals in order, from the read register or straight from the beats
+  logic [BEAT-1:0] first_arrival;
+  logic [BEAT-1:0] second_arrival;
+
+  assign first_arrival = read_move ? read_beat : beat[0];
+  assign second_arrival = beat[1];
+
+  // each register's next beat for both outcomes of out_ready
+  logic [BEAT-1:0] out_stay;
+  logic [BEAT-1:0] out_shift;
+  logic [BEAT-1:0] skid_stay;
+  logic [BEAT-1:0] skid_shift;
+  logic [BEAT-1:0] spare_stay;
+  logic [BEAT-1:0] spare_shift;
+
+  assign out_stay = queue_valid[0] ? out_beat : first_arrival;
+  assign out_shift = queue_valid[1] ? skid_beat : first_arrival;
+  assign skid_stay = queue_valid[1] ? skid_beat : (queue_valid[0] ? first_arrival : second_arrival);
+  assign skid_shift = queue_valid[2] ? spare_beat : (queue_valid[1] ? first_arrival : second_arrival);
+  assign spare_stay = queue_valid[2] ? spare_beat : (queue_valid[1] ? first_arrival : second_arrival);
+  assign spare_shift = queue_valid[2] ? first_arrival : second_arrival;
+
+  // The queue registers take their next beat in every cycle, without a clock gate, so that the
+  // late arrivals from stage 11 and out_ready end at data selects; a register beyond the queue's
+  // new count holds nothing that is read.
+  always_ff @(posedge clk) begin
+    out_beat <= pop ? out_shift : out_stay;
+  end
+
+  always_ff @(posedge clk) begin
+    skid_beat <= pop ? skid_shift : skid_stay;
+  end
+
+  always_ff @(posedge clk) begin
+    spare_beat <= pop ? spare_shift : spare_stay;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      queue_valid <= 3'b000;
     end else begin
-      out_valid <= out_valid_next;
-      skid_valid <= skid_valid_next;
+      queue_valid <= queue_valid_next;
     end
   end
 
@@ -221,9 +232,9 @@ module betony_egress (
   assign read_possible = unread != 8'd0
                       && !(write_pending[read_entry[0]] && pending_entry[read_entry[0]] == read_entry);
   assign read_conflict = write_pending[read_entry[0]];
-  // out_ready comes late from the east pins, so it enters the read decision last
-  assign occupied = 3'(out_valid) + 3'(skid_valid) + 3'(read_valid) + 3'(read_issued);
-  assign read_room = occupied <= 3'd2 || (out_valid && occupied == 3'd3 && out_ready);
+  // the queue and the read register are four places, so a read needs one of them free
+  assign occupied = 3'(queued) + 3'(read_valid) + 3'(read_issued);
+  assign read_room = occupied <= 3'd3;
   assign read_go = read_possible && read_room && !read_conflict;
   assign read_bank[0] = read_go && !read_entry[0];
   assign read_bank[1] = read_go && read_entry[0];
@@ -258,7 +269,7 @@ module betony_egress (
   logic [7:0] occupancy_next;
 
   assign allocated_next = allocated + 8'(sram_count) - 8'(read_move);
-  assign occupancy_next = allocated_next == 8'd0 ? 8'(out_valid_next) + 8'(skid_valid_next) : allocated_next + 8'd2;
+  assign occupancy_next = allocated_next == 8'd0 ? 8'(queued_next) : allocated_next + 8'd2;
 
   // pointers and counts
   always_ff @(posedge clk) begin
@@ -288,7 +299,7 @@ module betony_egress (
         read_entry <= read_entry + 7'(read_go);
       end
       occupancy <= occupancy_next;
-      empty <= allocated_next == 8'd0 && !skid_valid_next;
+      empty <= allocated_next == 8'd0 && queued_next <= 2'd1;
     end
   end
 
