@@ -14,10 +14,11 @@ module betony_mdo_buffer (
 
   // words travel as {tag, data}
   localparam int WORD = 75;
+  localparam int QUEUE = 32;
 
   // state
-  logic [3:0]      push_head;
-  logic [3:0]      push_tail;
+  logic [4:0]      push_head;
+  logic [4:0]      push_tail;
   logic [5:0]      push_held;
   logic [2:0]      output_count;
   logic [1:0]      output_head;
@@ -34,23 +35,35 @@ module betony_mdo_buffer (
 
   assign in_flight = 2'(read_issued) + 2'(refill_valid);
 
-  // push queue, eight banks of two rows so that eight words land through one rotation
-  logic [WORD-1:0] push_entry [16];
+  // Push queue, eight banks of four rows so that eight words land through one rotation. It holds
+  // 32 words, enough for the sectors in the pipeline and the one behind them at the port's rate.
+  // Each word notes whether it has the tag of the word pushed before it, which is all that the
+  // run tags ask of the oldest word.
+  logic [WORD-1:0] push_entry [QUEUE];
+  logic [QUEUE-1:0] push_same;
+  logic [10:0]     pushed_tag;
+  logic            pushed_any;
+  logic            push_follows;
+
+  assign push_follows = pushed_any && pushed_tag == push_tag;
 
   for (genvar b = 0; b < 8; b++) begin : g_push_bank
     logic [2:0]      offset;
     logic            write_bank;
-    logic            row;
+    logic [1:0]      row;
     logic [WORD-1:0] word;
+    logic            same;
 
     assign offset = 3'(b) - push_tail[2:0];
     assign write_bank = 4'(offset) < push_count;
-    assign row = push_tail[3] ^ (b < push_tail[2:0]);
+    assign row = push_tail[4:3] + 2'(b < push_tail[2:0]);
     assign word = {push_tag, push_words[64*offset +: 64]};
+    assign same = offset != 3'd0 || push_follows;
 
-    for (genvar r = 0; r < 2; r++) begin : g_row
+    for (genvar r = 0; r < 4; r++) begin : g_row
       logic            gated_clk;
       logic [WORD-1:0] data;
+      logic            data_same;
 
       betony_clock_gate u_gate (
         .clk       (clk),
@@ -62,9 +75,25 @@ module betony_mdo_buffer (
 
       always_ff @(posedge gated_clk) begin
         data <= word;
+        data_same <= same;
       end
 
       assign push_entry[8*r + b] = data;
+      assign push_same[8*r + b] = data_same;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pushed_any <= 1'b0;
+    end else if (push_count != 4'd0) begin
+      pushed_any <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_count != 4'd0) begin
+      pushed_tag <= push_tag;
     end
   end
 
@@ -81,7 +110,6 @@ module betony_mdo_buffer (
   logic push_pop;
   logic run_room;
 
-  assign push_held = 6'd16 - free_words;
   assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
   assign output_full = 3'(output_count) + 3'(in_flight) >= 3'd4;
   assign move_direct = ram_idle && push_held != 6'd0 && !output_full;
@@ -93,10 +121,12 @@ module betony_mdo_buffer (
     if (reset) begin
       push_head <= '0;
       push_tail <= '0;
-      free_words <= 6'd16;
+      push_held <= '0;
+      free_words <= 6'(QUEUE);
     end else begin
-      push_head <= push_head + 4'(push_pop);
-      push_tail <= push_tail + 4'(push_count);
+      push_head <= push_head + 5'(push_pop);
+      push_tail <= push_tail + 5'(push_count);
+      push_held <= push_held + 6'(push_count) - 6'(push_pop);
       free_words <= free_words - 6'(push_count) + 6'(push_pop);
     end
   end
@@ -123,7 +153,6 @@ module betony_mdo_buffer (
   logic [4:0]  run_tail;
   logic [4:0]  run_last;
   logic [5:0]  run_count;
-  logic [10:0] last_tag;
   logic        run_extend;
   logic        run_push;
   logic        run_pop;
@@ -134,7 +163,7 @@ module betony_mdo_buffer (
 
   assign run_last = run_tail - 5'd1;
   assign head_left = run_left[run_head];
-  assign run_extend = run_count != 6'd0 && last_tag == push_first[WORD-1:64];
+  assign run_extend = run_count != 6'd0 && push_same[push_head];
   assign run_room = run_extend || run_count != 6'd32;
   assign run_push = ram_write && !run_extend;
   assign run_pop = ram_read && head_left == 8'd0;
@@ -174,17 +203,8 @@ module betony_mdo_buffer (
     assign run_left[i] = left;
   end
 
-  // newest run, kept apart so that a write needs no choice among the runs
-  logic last_tag_clk;
+  // newest run's count, kept apart so that a write needs no choice among the runs
   logic last_left_clk;
-
-  betony_clock_gate u_last_tag_gate (
-    .clk       (clk),
-    .enable    (run_push),
-    .reset     (1'b0),
-    .test_mode (test_mode),
-    .gated_clk (last_tag_clk)
-  );
 
   betony_clock_gate u_last_left_gate (
     .clk       (clk),
@@ -193,10 +213,6 @@ module betony_mdo_buffer (
     .test_mode (test_mode),
     .gated_clk (last_left_clk)
   );
-
-  always_ff @(posedge last_tag_clk) begin
-    last_tag <= push_first[WORD-1:64];
-  end
 
   always_ff @(posedge last_left_clk) begin
     last_left <= left_next;
@@ -298,7 +314,7 @@ module betony_mdo_buffer (
   end
 
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || 7'(push_held) + 7'(push_count) - 7'(push_pop) <= 7'd16)
+    assert (reset !== 1'b0 || 7'(push_held) + 7'(push_count) - 7'(push_pop) <= 7'(QUEUE))
       else $error("metadata out: push of %0d words with %0d free", push_count, free_words);
   end
 
