@@ -27,9 +27,11 @@ module betony_egress (
 
   logic [BEAT-1:0] beat [2];
 
+  // the flags of a beat that is not valid are zero, so that the output flags are known whenever
+  // out_valid is low
   for (genvar i = 0; i < 2; i++) begin : g_beat
-    assign beat[i] = {beat_tag[11*i +: 11], beat_first[i], beat_last[i], beat_end[6*i +: 6],
-                      beat_error[i], beat_data[512*i +: 512]};
+    assign beat[i] = {beat_tag[11*i +: 11], beat_first[i] & beat_valid[i], beat_last[i] & beat_valid[i],
+                      beat_end[6*i +: 6], beat_error[i] & beat_valid[i], beat_data[512*i +: 512]};
   end
 
   logic [1:0] beat_count;
@@ -37,96 +39,122 @@ module betony_egress (
   assign beat_count = 2'(beat_valid[0]) + 2'(beat_valid[1]);
 
   // state
-  logic [2:0]      queue_valid;
-  logic [BEAT-1:0] skid_beat;
-  logic [BEAT-1:0] spare_beat;
-  logic            read_valid;
-  logic [BEAT-1:0] read_beat;
-  logic [BEAT-1:0] out_beat;
-  logic [7:0]      allocated;
-  logic [7:0]      unread;
-  logic [6:0]      write_entry;
-  logic [6:0]      read_entry;
-  logic            read_issued;
-  logic [6:0]      issued_entry;
+  localparam int PLACES = 4;
 
-  // Output queue of three registers: the output registers, the skid register and a spare one.
-  // Its room is counted as if nothing left in this cycle, so that out_ready reaches only the
-  // queue's data selects and valid flags, never a clock gate, a pointer or the memory.
+  logic [PLACES-1:0] queue_valid;
+  logic [BEAT-1:0]   queue_beat [PLACES];
+  logic              read_valid;
+  logic [BEAT-1:0]   read_beat;
+  logic [7:0]        allocated;
+  logic [7:0]        unread;
+  logic [6:0]        write_entry;
+  logic [6:0]        read_entry;
+  logic              read_issued;
+  logic [6:0]        issued_entry;
+
+  // Output queue of four registers, the output registers at its head. Its room is counted as if
+  // nothing left in this cycle, so that out_ready reaches only the queue's data selects and valid
+  // flags, never a clock gate, a pointer or the memory. Four places let two close beats that each
+  // make two output beats pass without going through the memory.
   logic       pop;
-  logic [1:0] queued;
-  logic [1:0] room;
+  logic [2:0] queued;
+  logic [2:0] room;
   logic       path_empty;
   logic [1:0] bypass_count;
   logic       read_move;
   logic [1:0] arrive_count;
   logic [2:0] filled;
-  logic [1:0] queued_next;
-  logic [2:0] queue_valid_next;
+  logic [2:0] queued_next;
+  logic [PLACES-1:0] queue_valid_next;
 
   assign out_valid = queue_valid[0];
   assign pop = out_valid && out_ready;
-  assign queued = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(queue_valid[2]);
-  assign room = 2'd3 - queued;
+  assign queued = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3]);
+  assign room = 3'(PLACES) - queued;
   assign path_empty = allocated == 8'd0;
-  assign bypass_count = !path_empty ? 2'd0 : (beat_count < room ? beat_count : room);
-  assign read_move = read_valid && room != 2'd0;
+  assign bypass_count = !path_empty ? 2'd0 : (3'(beat_count) < room ? beat_count : 2'(room));
+  assign read_move = read_valid && room != 3'd0;
   assign arrive_count = read_move ? 2'd1 : bypass_count;
-  assign filled = 3'(queued) + 3'(arrive_count);
-  assign queued_next = 2'(filled - 3'(pop));
+  assign filled = queued + 3'(arrive_count);
+  assign queued_next = filled - 3'(pop);
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      queue_valid_next[k] = queued_next > 2'(k);
+    for (int k = 0; k < PLACES; k++) begin
+      queue_valid_next[k] = queued_next > 3'(k);
     end
   end
 
-  // arrivals in order, from the read register or straight from the beats
-  logic [BEAT-1:0] first_arrival;
-  logic [BEAT-1:0] second_arrival;
+  // Each register's next beat for both outcomes of out_ready, as one-hot choices among the queue,
+  // the read register and the two incoming beats, so that a beat from stage 11 passes two levels
+  // ahead of the out_ready select. The first arrival is the read register's beat when one moves,
+  // else beat 0.
+  logic [PLACES:0] count_is;
 
-  assign first_arrival = read_move ? read_beat : beat[0];
-  assign second_arrival = beat[1];
+  always_comb begin
+    for (int n = 0; n <= PLACES; n++) begin
+      count_is[n] = queued == 3'(n);
+    end
+  end
 
-  // each register's next beat for both outcomes of out_ready
-  logic [BEAT-1:0] out_stay;
-  logic [BEAT-1:0] out_shift;
-  logic [BEAT-1:0] skid_stay;
-  logic [BEAT-1:0] skid_shift;
-  logic [BEAT-1:0] spare_stay;
-  logic [BEAT-1:0] spare_shift;
-
-  assign out_stay = queue_valid[0] ? out_beat : first_arrival;
-  assign out_shift = queue_valid[1] ? skid_beat : first_arrival;
-  assign skid_stay = queue_valid[1] ? skid_beat : (queue_valid[0] ? first_arrival : second_arrival);
-  assign skid_shift = queue_valid[2] ? spare_beat : (queue_valid[1] ? first_arrival : second_arrival);
-  assign spare_stay = queue_valid[2] ? spare_beat : (queue_valid[1] ? first_arrival : second_arrival);
-  assign spare_shift = queue_valid[2] ? first_arrival : second_arrival;
+  function automatic logic [BEAT-1:0] choose(logic [BEAT-1:0] held_beat, logic from_queue, logic from_arrival,
+                                             logic from_second);
+    return (held_beat & {BEAT{from_queue}})
+         | (read_beat & {BEAT{from_arrival && read_move}})
+         | (beat[0] & {BEAT{from_arrival && !read_move}})
+         | (beat[1] & {BEAT{from_second}});
+  endfunction
 
   // The queue registers take their next beat in every cycle, without a clock gate, so that the
   // late arrivals from stage 11 and out_ready end at data selects; a register beyond the queue's
   // new count holds nothing that is read.
-  always_ff @(posedge clk) begin
-    out_beat <= pop ? out_shift : out_stay;
-  end
+  localparam int FLAG_FIRST = 520;
+  localparam int FLAG_LAST = 519;
+  localparam int FLAG_ERROR = 512;
 
-  always_ff @(posedge clk) begin
-    skid_beat <= pop ? skid_shift : skid_stay;
-  end
+  for (genvar k = 0; k < PLACES; k++) begin : g_queue
+    logic [BEAT-1:0] stay;
+    logic [BEAT-1:0] shift;
+    logic [BEAT-1:0] beat_next;
 
-  always_ff @(posedge clk) begin
-    spare_beat <= pop ? spare_shift : spare_stay;
+    if (k + 1 < PLACES) begin : g_behind
+      assign shift = choose(queue_beat[k + 1], queue_valid[k + 1], count_is[k + 1], count_is[k]);
+    end else begin : g_last
+      assign shift = choose(queue_beat[k], 1'b0, count_is[k + 1], count_is[k]);
+    end
+
+    if (k > 0) begin : g_second
+      assign stay = choose(queue_beat[k], queue_valid[k], count_is[k], count_is[k - 1]);
+    end else begin : g_head
+      assign stay = choose(queue_beat[k], queue_valid[k], count_is[k], 1'b0);
+    end
+
+    assign beat_next = pop ? shift : stay;
+
+    if (k == 0) begin : g_output
+      always_ff @(posedge clk) begin
+        queue_beat[k] <= beat_next;
+        if (reset) begin
+          queue_beat[k][FLAG_FIRST] <= 1'b0;
+          queue_beat[k][FLAG_LAST] <= 1'b0;
+          queue_beat[k][FLAG_ERROR] <= 1'b0;
+        end
+      end
+    end else begin : g_held
+      always_ff @(posedge clk) begin
+        queue_beat[k] <= beat_next;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_valid <= 3'b000;
+      queue_valid <= '0;
     end else begin
       queue_valid <= queue_valid_next;
     end
   end
 
-  assign {out_tag, out_first, out_last, out_end, out_error, out_data} = out_beat;
+  assign {out_tag, out_first, out_last, out_end, out_error, out_data} = queue_beat[0];
 
   // beat 0 takes entry write_entry and beat 1 the next one, in alternate banks. Side fields and
   // bank write registers are loaded whether or not the beat bypasses, so that out_ready reaches
@@ -232,9 +260,9 @@ module betony_egress (
   assign read_possible = unread != 8'd0
                       && !(write_pending[read_entry[0]] && pending_entry[read_entry[0]] == read_entry);
   assign read_conflict = write_pending[read_entry[0]];
-  // the queue and the read register are four places, so a read needs one of them free
-  assign occupied = 3'(queued) + 3'(read_valid) + 3'(read_issued);
-  assign read_room = occupied <= 3'd3;
+  // the queue and the read register are five places, so a read needs one of them free
+  assign occupied = queued + 3'(read_valid) + 3'(read_issued);
+  assign read_room = occupied <= 3'(PLACES);
   assign read_go = read_possible && read_room && !read_conflict;
   assign read_bank[0] = read_go && !read_entry[0];
   assign read_bank[1] = read_go && read_entry[0];
@@ -265,11 +293,42 @@ module betony_egress (
 
   // occupancy counts the output and skid registers as full while the expansion path holds beats,
   // because beats that arrive then must all go into the memory, which has 128 entries
+  // The counts take the beats written in this cycle last: their sums for zero, one and two
+  // beats are formed from the registered terms and chosen by the late write count.
+  logic [7:0] allocated_base;
   logic [7:0] allocated_next;
+  logic       allocated_empty;
   logic [7:0] occupancy_next;
+  logic [7:0] unread_base;
+  logic [7:0] unread_next;
 
-  assign allocated_next = allocated + 8'(sram_count) - 8'(read_move);
-  assign occupancy_next = allocated_next == 8'd0 ? 8'(queued_next) : allocated_next + 8'd2;
+  assign allocated_base = allocated - 8'(read_move);
+  assign unread_base = unread - 8'(read_go);
+
+  always_comb begin
+    case (sram_count)
+      2'd0: begin
+        allocated_next = allocated_base;
+        unread_next = unread_base;
+        occupancy_next = allocated_base + 8'd2;
+      end
+      2'd1: begin
+        allocated_next = allocated_base + 8'd1;
+        unread_next = unread_base + 8'd1;
+        occupancy_next = allocated_base + 8'd3;
+      end
+      default: begin
+        allocated_next = allocated_base + 8'd2;
+        unread_next = unread_base + 8'd2;
+        occupancy_next = allocated_base + 8'd4;
+      end
+    endcase
+    if (allocated_empty) begin
+      occupancy_next = 8'(queued_next);
+    end
+  end
+
+  assign allocated_empty = allocated_base == 8'd0 && sram_count == 2'd0;
 
   // pointers and counts
   always_ff @(posedge clk) begin
@@ -290,7 +349,7 @@ module betony_egress (
       read_issued <= read_go;
       read_valid <= read_issued || (read_valid && !read_move);
       allocated <= allocated_next;
-      unread <= unread + 8'(sram_count) - 8'(read_go);
+      unread <= unread_next;
       if (skip_entry) begin
         write_entry <= write_entry + 7'd2;
         read_entry <= write_entry + 7'd1;
@@ -299,7 +358,7 @@ module betony_egress (
         read_entry <= read_entry + 7'(read_go);
       end
       occupancy <= occupancy_next;
-      empty <= allocated_next == 8'd0 && queued_next <= 2'd1;
+      empty <= allocated_empty && queued_next <= 3'd1;
     end
   end
 
