@@ -117,6 +117,19 @@ module betony_mdo_buffer (
   assign ram_write = output_full && push_held != 6'd0 && ram_count != 9'd256 && run_room;
   assign push_pop = move_direct || ram_write;
 
+  // the pop decision comes last, so the counts are prepared for both of its outcomes
+  logic [4:0] head_step;
+  logic [5:0] held_stay;
+  logic [5:0] held_pop;
+  logic [5:0] free_stay;
+  logic [5:0] free_pop;
+
+  assign head_step = push_head + 5'd1;
+  assign held_stay = push_held + 6'(push_count);
+  assign held_pop = held_stay - 6'd1;
+  assign free_stay = free_words - 6'(push_count);
+  assign free_pop = free_stay + 6'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       push_head <= '0;
@@ -124,10 +137,10 @@ module betony_mdo_buffer (
       push_held <= '0;
       free_words <= 6'(QUEUE);
     end else begin
-      push_head <= push_head + 5'(push_pop);
+      push_head <= push_pop ? head_step : push_head;
       push_tail <= push_tail + 5'(push_count);
-      push_held <= push_held + 6'(push_count) - 6'(push_pop);
-      free_words <= free_words - 6'(push_count) + 6'(push_pop);
+      push_held <= push_pop ? held_pop : held_stay;
+      free_words <= push_pop ? free_pop : free_stay;
     end
   end
 
@@ -230,6 +243,15 @@ module betony_mdo_buffer (
     end
   end
 
+  // a read and a write never meet in one cycle
+  logic [8:0] ram_count_up;
+  logic [8:0] ram_count_down;
+  logic [7:0] ram_write_step;
+
+  assign ram_count_up = ram_count + 9'd1;
+  assign ram_count_down = ram_count - 9'd1;
+  assign ram_write_step = ram_write_pointer + 8'd1;
+
   // refill pipeline, memory output registered first
   always_ff @(posedge clk) begin
     issued_tag <= run_tag[run_head];
@@ -246,8 +268,8 @@ module betony_mdo_buffer (
     end else begin
       read_issued <= ram_read;
       refill_valid <= read_issued;
-      ram_count <= ram_count + 9'(ram_write) - 9'(ram_read);
-      ram_write_pointer <= ram_write_pointer + 8'(ram_write);
+      ram_count <= ram_write ? ram_count_up : (ram_read ? ram_count_down : ram_count);
+      ram_write_pointer <= ram_write ? ram_write_step : ram_write_pointer;
       ram_read_pointer <= ram_read_pointer + 8'(ram_read);
     end
   end

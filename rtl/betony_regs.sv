@@ -166,14 +166,20 @@ module betony_regs (
   logic [15:0] log_held_sector;
   logic [15:0] log_count;
   logic [1:0]  event_count;
-  logic [16:0] count_sum;
+  logic [15:0] count_after [4];
   logic [10:0] first_tag;
   logic [4:0]  first_kind;
   logic [15:0] first_sector;
 
   assign log_clear = write_access && select_clear;
   assign event_count = 2'(log_valid[0]) + 2'(log_valid[1]) + 2'(log_valid[2]);
-  assign count_sum = 17'(log_count) + 17'(event_count);
+
+  // the saturating sums for each number of events are formed ahead of the late event valids
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      count_after[k] = log_count > 16'hffff - 16'(k) ? 16'hffff : log_count + 16'(k);
+    end
+  end
 
   always_comb begin
     if (log_valid[0]) begin
@@ -213,10 +219,8 @@ module betony_regs (
       end
       if (log_clear) begin
         log_count <= 16'(event_count);
-      end else if (count_sum[16]) begin
-        log_count <= 16'hffff;
       end else begin
-        log_count <= count_sum[15:0];
+        log_count <= count_after[event_count];
       end
     end
   end

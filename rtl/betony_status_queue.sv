@@ -14,10 +14,12 @@ module betony_status_queue (
   logic [3:0]  head;
   logic [3:0]  tail;
   logic [1:0]  push_total;
+  logic        occupied;
   logic        load_output;
 
+  // sts_ready comes late from the pins, so it only picks between results prepared for both outcomes
   assign push_total = 2'(push_valid[0]) + 2'(push_valid[1]);
-  assign load_output = free_count != 5'd16 && (!sts_valid || sts_ready);
+  assign load_output = occupied && (!sts_valid || sts_ready);
 
   // entries, written at the tail and the one after it
   logic [47:0] even_data;
@@ -49,44 +51,61 @@ module betony_status_queue (
     assign entries[i] = data;
   end
 
-  // pointers and free space
+  // Pointers and free space. The free count takes a word that left for the port one cycle late,
+  // so that sts_ready does not reach it; it is low by at most one word for that cycle.
+  logic [4:0] held;
+  logic [4:0] held_stay;
+  logic [4:0] held_take;
+  logic [3:0] head_take;
+  logic       loaded;
+
+  assign held_stay = held + 5'(push_total);
+  assign held_take = held_stay - 5'd1;
+  assign head_take = head + 4'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
+      held <= '0;
+      loaded <= 1'b0;
       free_count <= 5'd16;
+      occupied <= 1'b0;
     end else begin
-      head <= head + 4'(load_output);
+      head <= load_output ? head_take : head;
       tail <= tail + 4'(push_total);
-      free_count <= free_count - 5'(push_total) + 5'(load_output);
+      held <= load_output ? held_take : held_stay;
+      loaded <= load_output;
+      free_count <= free_count - 5'(push_total) + 5'(loaded);
+      occupied <= load_output ? held_take != 5'd0 : held_stay != 5'd0;
     end
   end
 
-  // port registers
+  // port registers, clocked while the queue holds a word and loaded when the port is free
   logic output_clk;
 
   betony_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (load_output),
+    .enable    (occupied),
     .reset     (1'b0),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    sts_data <= entries[head];
+    sts_data <= load_output ? entries[head] : sts_data;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       sts_valid <= 1'b0;
     end else if (!sts_valid || sts_ready) begin
-      sts_valid <= free_count != 5'd16;
+      sts_valid <= occupied;
     end
   end
 
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || 5'(push_total) <= free_count + 5'(load_output))
+    assert (reset !== 1'b0 || 5'(push_total) <= free_count + 5'(loaded) + 5'(load_output))
       else $error("status queue: push into a full queue");
   end
 
