@@ -34,12 +34,15 @@ module betony_guard_accumulator
   logic [63:0]  fold_state;
   logic         seed;
   logic         guard64;
-  logic         fold;
   logic         pick_state;
   logic         pick_advance64;
   logic         pick_advance16;
   logic         pick_fold64;
   logic         pick_fold16;
+  logic         pick_head;
+  logic         pick_head_fold64;
+  logic         pick_head_fold16;
+  logic         pick_window;
   logic [63:0]  advance64;
   logic [15:0]  advance16;
   logic [63:0]  folded64;
@@ -48,8 +51,8 @@ module betony_guard_accumulator
   logic [63:0]  selected;
   logic [63:0]  head_advance64;
   logic [15:0]  head_advance16;
-  logic [63:0]  head_advance;
   logic [63:0]  head_term;
+  logic [63:0]  window_term;
   logic [63:0]  state_next;
 
   // Only the beat at stage 7 advances a state, so one x^512 product serves every stream. The
@@ -66,12 +69,15 @@ module betony_guard_accumulator
                 | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
     seed <= read_seed;
     guard64 <= read_guard64;
-    fold <= read_fold;
     pick_state <= read_restore_pi;
     pick_advance64 <= !read_restore_pi && !read_fold && read_guard64;
     pick_advance16 <= !read_restore_pi && !read_fold && !read_guard64;
     pick_fold64 <= !read_restore_pi && read_fold && read_guard64;
     pick_fold16 <= !read_restore_pi && read_fold && !read_guard64;
+    pick_head <= !read_restore_pi && !read_fold;
+    pick_head_fold64 <= !read_restore_pi && read_fold && read_guard64;
+    pick_head_fold16 <= !read_restore_pi && read_fold && !read_guard64;
+    pick_window <= !read_restore_pi && read_fold;
   end
 
   betony_clock_gate u_read_gate (.clk, .enable(read_valid), .reset, .test_mode, .gated_clk(read_clk));
@@ -90,8 +96,10 @@ module betony_guard_accumulator
   // of zeros, H2 = (S * x^512 + crc(B)) * x^512 + crc(window), with the window's crc in beat_crc.
   assign head_advance64 = multiply64(ADVANCE64, head_crc);
   assign head_advance16 = multiply16(ADVANCE16, head_crc[15:0]);
-  assign head_advance = guard64 ? head_advance64 : {48'h0, head_advance16};
-  assign head_term = pick_state ? 64'h0 : (fold ? head_advance ^ beat_crc : head_crc);
+  assign head_term = (head_crc & {64{pick_head}})
+                   | (head_advance64 & {64{pick_head_fold64}})
+                   | ({48'h0, head_advance16} & {64{pick_head_fold16}});
+  assign window_term = beat_crc & {64{pick_window}};
 
   // a restored pi state passes unchanged; the selects are one-hot flops
   assign selected = (folded64 & {64{pick_fold64}})
@@ -99,7 +107,7 @@ module betony_guard_accumulator
                 | (advance64 & {64{pick_advance64}})
                 | ({48'h0, advance16} & {64{pick_advance16}})
                 | (state & {64{pick_state}});
-  assign value = selected ^ head_term;
+  assign value = selected ^ head_term ^ window_term;
 
   // stream states
   for (genvar s = 0; s < STREAMS; s++) begin : stream

@@ -58,7 +58,6 @@ module betony_guard_finish
   logic [63:0]             image64;
   logic [63:0]             present64;
   logic [15:0]             present16;
-  logic                    fresh_mismatch;
   logic [63:0]             guard_image;
   logic [63:0]             prior;
   logic                    prior_phase;
@@ -81,6 +80,12 @@ module betony_guard_finish
   logic [63:0]             state_next;
   logic [2:0]              error_next;
   logic [127:0]            pi_next;
+  logic [3:0]              s9_pick64;
+  logic [3:0]              s9_pick16;
+  logic                    s9_pick_prior;
+  logic [3:0][63:0]        image64_candidate;
+  logic [3:0][15:0]        image16_candidate;
+  logic                    held_guard_mismatch;
 
   // received guard in crc register order with the final xor, straight from the field bits
   always_comb begin
@@ -118,17 +123,24 @@ module betony_guard_finish
     localparam matrix16_t TWO16 = crc16_power(-2 * UNIT);
     localparam matrix16_t THREE16 = crc16_power(-3 * UNIT);
 
+    logic [3:0][63:0] product64;
+    logic [3:0][15:0] product16;
     logic [3:0][63:0] candidate64;
     logic [3:0][15:0] candidate16;
 
-    assign candidate64[0] = step_in64[step] ^ step_offset64[step];
-    assign candidate64[1] = multiply64(ONE64, step_in64[step]) ^ step_offset64[step];
-    assign candidate64[2] = multiply64(TWO64, step_in64[step]) ^ step_offset64[step];
-    assign candidate64[3] = multiply64(THREE64, step_in64[step]) ^ step_offset64[step];
-    assign candidate16[0] = step_in16[step] ^ step_offset16[step];
-    assign candidate16[1] = multiply16(ONE16, step_in16[step]) ^ step_offset16[step];
-    assign candidate16[2] = multiply16(TWO16, step_in16[step]) ^ step_offset16[step];
-    assign candidate16[3] = multiply16(THREE16, step_in16[step]) ^ step_offset16[step];
+    assign product64[0] = step_in64[step];
+    assign product64[1] = multiply64(ONE64, step_in64[step]);
+    assign product64[2] = multiply64(TWO64, step_in64[step]);
+    assign product64[3] = multiply64(THREE64, step_in64[step]);
+    assign product16[0] = step_in16[step];
+    assign product16[1] = multiply16(ONE16, step_in16[step]);
+    assign product16[2] = multiply16(TWO16, step_in16[step]);
+    assign product16[3] = multiply16(THREE16, step_in16[step]);
+
+    for (genvar d = 0; d < 4; d++) begin : offset
+      assign candidate64[d] = product64[d] ^ step_offset64[step];
+      assign candidate16[d] = product16[d] ^ step_offset16[step];
+    end
 
     assign step_out64[step] = candidate64[step_digit[step]];
     assign step_out16[step] = candidate16[step_digit[step]];
@@ -190,11 +202,17 @@ module betony_guard_finish
     s8_value <= stage8_next;
   end
 
+  // stage 10's choice among the last step's digits, the polynomials and the held state, one-hot
   always_ff @(posedge stage9_clk) begin
     s9_stream <= s8_stream;
     s9_info <= s8_info;
     s9_field <= s8_field;
     s9_value <= stage9_next;
+    for (int d = 0; d < 4; d++) begin
+      s9_pick64[d] <= s8_info.finish && s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
+      s9_pick16[d] <= s8_info.finish && !s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
+    end
+    s9_pick_prior <= !s8_info.finish;
   end
 
   // stage 10: the offset enters the last shift, so its output is the difference to the received guard
@@ -209,7 +227,6 @@ module betony_guard_finish
   end
 
   assign present16 = {{8{s9_info.guard_present[0]}}, {8{s9_info.guard_present[1]}}};
-  assign fresh_mismatch = s9_info.guard64 ? mismatch64[s9_info.shift[5:4]] : mismatch16[s9_info.shift[5:4]];
   assign guard_image = s9_info.guard64 ? image64 : {48'h0, final16[7:0], final16[15:8]};
 
   // stream state read through the select that also enables its update
@@ -222,7 +239,27 @@ module betony_guard_finish
     end
   end
 
-  assign expected = s9_info.finish ? guard_image : prior;
+  // the expected guard for each digit, taken from the products since the offset cancels
+  for (genvar d = 0; d < 4; d++) begin : image
+    logic [63:0] final_product64;
+    logic [15:0] final_product16;
+
+    assign final_product64 = removal[2].product64[d] ^ CRC64_INIT;
+    assign final_product16 = removal[2].product16[d];
+
+    for (genvar j = 0; j < 8; j++) begin : byte_order
+      assign image64_candidate[d][8 * j +: 8] = final_product64[56 - 8 * j +: 8];
+    end
+
+    assign image16_candidate[d] = {final_product16[7:0], final_product16[15:8]};
+  end
+
+  always_comb begin
+    expected = prior & {64{s9_pick_prior}};
+    for (int d = 0; d < 4; d++) begin
+      expected = expected | (image64_candidate[d] & {64{s9_pick64[d]}}) | ({48'h0, image16_candidate[d]} & {64{s9_pick16[d]}});
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -230,7 +267,8 @@ module betony_guard_finish
     end
   end
 
-  assign guard_mismatch = s9_info.finish ? fresh_mismatch : |(s9_info.guard_present & held_mismatch);
+  assign held_guard_mismatch = |(s9_info.guard_present & held_mismatch);
+  assign guard_mismatch = |(mismatch64 & s9_pick64) | |(mismatch16 & s9_pick16) | (held_guard_mismatch & s9_pick_prior);
 
   // flags and errors for both outcomes of the guard compare, which arrives last
   assign first = s9_info.guard_present[0];
