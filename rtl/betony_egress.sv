@@ -64,7 +64,6 @@ module betony_egress (
   logic       read_move;
   logic [1:0] arrive_count;
   logic [2:0] filled;
-  logic [2:0] queued_next;
   logic [PLACES-1:0] queue_valid_next;
 
   assign out_valid = queue_valid[0];
@@ -76,11 +75,11 @@ module betony_egress (
   assign read_move = read_valid && room != 3'd0;
   assign arrive_count = read_move ? 2'd1 : bypass_count;
   assign filled = queued + 3'(arrive_count);
-  assign queued_next = filled - 3'(pop);
 
+  // out_ready picks between the flags prepared for a beat leaving and for none
   always_comb begin
     for (int k = 0; k < PLACES; k++) begin
-      queue_valid_next[k] = queued_next > 3'(k);
+      queue_valid_next[k] = pop ? filled > 3'(k + 1) : filled > 3'(k);
     end
   end
 
@@ -324,7 +323,7 @@ module betony_egress (
       end
     endcase
     if (allocated_empty) begin
-      occupancy_next = 8'(queued_next);
+      occupancy_next = pop ? 8'(filled) - 8'd1 : 8'(filled);
     end
   end
 
@@ -358,7 +357,7 @@ module betony_egress (
         read_entry <= read_entry + 7'(read_go);
       end
       occupancy <= occupancy_next;
-      empty <= allocated_empty && queued_next <= 3'd1;
+      empty <= allocated_empty && (pop ? filled <= 3'd2 : filled <= 3'd1);
     end
   end
 
