@@ -303,8 +303,10 @@ are in the incoming buffer.
 Separate metadata
 -----------------
 
-Each metadata buffer holds 16 words in flops and 256 in its SRAM macro. The flop queue carries metadata that
-moves in step with its data, taking or giving up to 8 words per cycle on the core side. The macro holds only what
+Each metadata buffer holds words in flops (16 in the incoming buffer, 32 in the outgoing one) and 256 in its SRAM
+macro. The flop queue carries metadata that moves in step with its data, taking or giving up to 8 words per cycle
+on the core side. The outgoing queue is the deeper one because a 4,096-byte sector with 64 bytes of metadata
+pushes 8 words at once while ``mdo`` drains one a cycle. The macro holds only what
 overflows the flops. A refill read goes whenever the flop queue has room and a write only while the queue is
 full, so the macro is never read and written in one cycle. Metadata more than 16 words ahead of its data passes
 through the macro, and a format that needs close to a word per cycle then runs below full rate until the lead is
@@ -391,10 +393,11 @@ Access
 
 No macro is accessed twice in one cycle.
 
-* A context macro is written by a setup and read by a first beat or a restore. At most one beat is in stage 2 in
-  any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
+* A context macro is written by a setup and read whenever a beat may arrive and no setup writes it, so that the
+  tag from the pins reaches only the address multiplexer. The read of the bank that a first beat or a restore
+  needs is used and the others are discarded. At most one beat is in stage 2 in any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
   beat waits one cycle at ingress.
-* A resume macro is written by an eviction and read by a restore. An eviction takes a cycle of its own, so the
+* A resume macro is written by an eviction and read, like the contexts, whenever a beat may arrive and no eviction writes it; the read is used by a restore. An eviction takes a cycle of its own, so the
   two never meet.
 * A metadata macro alternates between write and read cycles. The flop queues take the traffic that moves at
   full rate.
