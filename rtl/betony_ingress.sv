@@ -27,7 +27,9 @@ module betony_ingress #(
   output logic [15:0]          format_busy,
 
   // incoming metadata buffer
-  input  logic [5:0]           mdi_count,
+  input  logic [5:0]           mdi_queued,
+  input  logic [5:0]           mdi_queued_plus_one,
+  input  logic                 mdi_entering,
   input  logic [511:0]         mdi_head_words,
   input  logic [87:0]          mdi_head_tags,
   output logic                 mdi_pop,
@@ -477,6 +479,43 @@ module betony_ingress #(
     .seed          (fetched_seed)
   );
 
+  // metadata words of a restored beat, from a table of the format entries one cycle behind the registers;
+  // a restored command's format is in use, and the registers refuse a write to a format in use
+  logic [3:0] format_in [16];
+  logic [3:0] format_out [16];
+
+  for (genvar k = 0; k < 16; k++) begin : g_format
+    logic [6:0] meta;
+    logic [6:0] pi_size;
+    logic [6:0] meta_less;
+    logic       fits;
+    logic [6:0] limit;
+    logic [3:0] words_full;
+    logic [3:0] words_less;
+    logic       pi_here;
+
+    assign meta = formats[11*k + 1 +: 7];
+    assign pi_size = formats[11*k + 9] ? 7'd16 : 7'd8;
+    assign meta_less = meta - pi_size;
+
+    always_ff @(posedge clk) begin
+      fits <= formats[11*k + 10] && meta >= pi_size;
+      limit <= meta_less;
+      words_full <= formats[11*k + 8] ? 4'((meta + 7'd7) >> 3) : 4'd0;
+      words_less <= formats[11*k + 8] ? 4'((meta_less + 7'd7) >> 3) : 4'd0;
+    end
+
+    assign pi_here = context_row[97:96] != 2'd0 && fits && 7'(context_row[116:111]) <= limit;
+    assign format_in[k] = (pi_here && context_row[97:96] == 2'd1) ? words_less : words_full;
+    assign format_out[k] = (pi_here && context_row[97:96] == 2'd3) ? words_less : words_full;
+  end
+
+  logic [3:0] restore_words_in;
+  logic [3:0] restore_words_out;
+
+  assign restore_words_in = format_in[context_row[104:101]];
+  assign restore_words_out = format_out[context_row[104:101]];
+
   // streams and command state
   logic [STREAMS-1:0]    match;
   logic [STREAMS-1:0]    free_pick;
@@ -692,8 +731,8 @@ module betony_ingress #(
   assign restore_pi_start = 15'(restore_covered_end) - 15'(restore_offset);
   assign restore_sector_stop = 15'(fetched.sector_length) - 15'(restore_offset);
   assign beat_md = hit ? hit_md : restore_md;
-  assign beat_words_in = hit ? hit_words_in : fetched.md_words_in;
-  assign beat_words_out = hit ? hit_words_out : fetched.md_words_out;
+  assign beat_words_in = hit ? hit_words_in : restore_words_in;
+  assign beat_words_out = hit ? hit_words_out : restore_words_out;
 
   assign hit = |match;
   assign s1_needs_rows = !hit && (s1_first != beat_open);
@@ -706,10 +745,28 @@ module betony_ingress #(
   // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
   assign restore_hazard = s2_valid && s2_restore && |(s2_stream & match);
 
-  // a sector's last data beat waits for its metadata and for room behind it
-  logic md_wait;
+  // a sector's last data beat waits for its metadata and for room behind it; each stream compares its own
+  // word counts, and the word entering the incoming buffer chooses between two compares
+  logic [STREAMS-1:0] stream_md_wait;
+  logic               restore_md_wait;
+  logic               md_wait;
 
-  assign md_wait = beat_md && s1_bytes == 7'd64 && (6'(beat_words_in) > mdi_count || 7'(beat_words_out) > mdo_space);
+  for (genvar s = 0; s < STREAMS; s++) begin : g_md_wait
+    logic in_short;
+    logic out_short;
+
+    assign in_short = mdi_entering ? 6'(stream_context[s].md_words_in) > mdi_queued_plus_one
+                                   : 6'(stream_context[s].md_words_in) > mdi_queued;
+    assign out_short = 7'(stream_context[s].md_words_out) > mdo_space;
+    assign stream_md_wait[s] = md_beat[s] && (in_short || out_short);
+  end
+
+  logic restore_in_short;
+
+  assign restore_in_short = mdi_entering ? 6'(restore_words_in) > mdi_queued_plus_one
+                                         : 6'(restore_words_in) > mdi_queued;
+  assign restore_md_wait = restore_md && (restore_in_short || 7'(restore_words_out) > mdo_space);
+  assign md_wait = s1_bytes == 7'd64 && (hit ? |(match & stream_md_wait) : restore_md_wait);
   assign take_hit = hit && !s1_first && !blocked && !restore_hazard && !md_wait;
   assign take_new = !hit && s1_first && !beat_open && !blocked && context_ready && free_any;
   assign take_restore = !hit && !s1_first && beat_open && !blocked && rows_ready && free_any && !md_wait;

@@ -8,7 +8,9 @@ module betony_mdi_buffer (
   input  logic [10:0]  mdi_tag,
   output logic [511:0] head_words,
   output logic [87:0]  head_tags,
-  output logic [5:0]   available,
+  output logic [5:0]   queued,
+  output logic [5:0]   queued_plus_one,
+  output logic         entering,
   input  logic         pop,
   input  logic [3:0]   pop_words
 );
@@ -345,7 +347,14 @@ module betony_mdi_buffer (
     end
   end
 
+  // the words that a pop may take are the queued ones and the one entering, given apart so that the
+  // credit compares run beside the entering choice
+  logic [5:0] available;
+
   assign available = write_pin ? count_plus_one : count;
+  assign queued = count;
+  assign queued_plus_one = count_plus_one;
+  assign entering = write_pin;
 
   always_ff @(posedge clk) begin
     assert (reset !== 1'b0 || !pop || (pop_words <= 4'd8 && 6'(pop_words) <= available))

@@ -198,7 +198,9 @@ module betony_pi #(
   // queues and registers
   logic [7:0]           egress_occupancy;
   logic                 egress_empty;
-  logic [5:0]           mdi_count;
+  logic [5:0]           mdi_queued;
+  logic [5:0]           mdi_queued_plus_one;
+  logic                 mdi_entering;
   logic [511:0]         mdi_head_words;
   logic [87:0]          mdi_head_tags;
   logic                 mdi_pop;
@@ -229,7 +231,9 @@ module betony_pi #(
     .setup_status_tag    (setup_status_tag),
     .formats             (formats),
     .format_busy         (format_busy),
-    .mdi_count           (mdi_count),
+    .mdi_queued          (mdi_queued),
+    .mdi_queued_plus_one (mdi_queued_plus_one),
+    .mdi_entering        (mdi_entering),
     .mdi_head_words      (mdi_head_words),
     .mdi_head_tags       (mdi_head_tags),
     .mdi_pop             (mdi_pop),
@@ -432,18 +436,20 @@ module betony_pi #(
 
   // separate metadata
   betony_mdi_buffer u_mdi_buffer (
-    .clk        (clk),
-    .reset      (core_reset),
-    .test_mode  (test_mode),
-    .mdi_valid  (mdi_valid),
-    .mdi_ready  (mdi_ready_flop),
-    .mdi_data   (mdi_data),
-    .mdi_tag    (mdi_tag),
-    .head_words (mdi_head_words),
-    .head_tags  (mdi_head_tags),
-    .available  (mdi_count),
-    .pop        (mdi_pop),
-    .pop_words  (mdi_pop_words)
+    .clk             (clk),
+    .reset           (core_reset),
+    .test_mode       (test_mode),
+    .mdi_valid       (mdi_valid),
+    .mdi_ready       (mdi_ready_flop),
+    .mdi_data        (mdi_data),
+    .mdi_tag         (mdi_tag),
+    .head_words      (mdi_head_words),
+    .head_tags       (mdi_head_tags),
+    .queued          (mdi_queued),
+    .queued_plus_one (mdi_queued_plus_one),
+    .entering        (mdi_entering),
+    .pop             (mdi_pop),
+    .pop_words       (mdi_pop_words)
   );
 
   betony_mdo_buffer u_mdo_buffer (
