@@ -874,6 +874,16 @@ module betony_ingress #(
     restore_protocol_held <= restore_protocol;
   end
 
+  // the PI byte selects of both sources are formed ahead of the late choice; a new command's first beat
+  // has no match, so its offset and base are zero
+  logic [5:0] hit_pi_select [16];
+  logic [5:0] restore_pi_select [16];
+
+  for (genvar j = 0; j < 16; j++) begin : g_pi_select
+    assign hit_pi_select[j] = hit_pi_base + 6'(j);
+    assign restore_pi_select[j] = restore_pi_base + 6'(j);
+  end
+
   // stage 2 registers
   logic [1:0]    s2_kind;
   logic [10:0]   s2_tag;
@@ -911,9 +921,9 @@ module betony_ingress #(
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_bytes <= s1_bytes;
-    s2_offset <= take_restore ? restore_offset : (take_new ? 13'd0 : hit_offset);
+    s2_offset <= take_restore ? restore_offset : hit_offset;
     for (int j = 0; j < 16; j++) begin
-      s2_pi_select[6*j +: 6] <= (take_restore ? restore_pi_base : hit_pi_base) + 6'(j);
+      s2_pi_select[6*j +: 6] <= take_restore ? restore_pi_select[j] : hit_pi_select[j];
     end
     s2_pi_metadata <= take_restore ? fetched.separate : hit_separate;
     s2_pi_start <= take_restore ? restore_pi_start : hit_pi_start;
@@ -1178,7 +1188,7 @@ module betony_ingress #(
 
     always_ff @(posedge clk) begin
       if (offset_take) begin
-        stream_offset[s] <= take_new ? 13'd64 : offset_next[s];
+        stream_offset[s] <= s1_first ? 13'd64 : offset_next[s];
       end else if (offset_fix) begin
         stream_offset[s] <= restored_next;
       end

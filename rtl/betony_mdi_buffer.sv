@@ -306,11 +306,17 @@ module betony_mdi_buffer (
   logic [3:0]      head_popped;
   logic [3:0]      head_next;
   logic [WORD-1:0] bank_word [8];
+  logic [5:0]      count_kept;
+  logic [5:0]      count_kept_plus_one;
   logic [5:0]      count_popped;
+  logic [5:0]      count_popped_plus_one;
 
   assign head_popped = head + pop_words;
   assign head_next = pop ? head_popped : head;
-  assign count_popped = count - 6'(pop_words);
+  assign count_kept = queue_write ? count_plus_one : count;
+  assign count_kept_plus_one = queue_write ? count_plus_one + 6'd1 : count_plus_one;
+  assign count_popped = count_kept - 6'(pop_words);
+  assign count_popped_plus_one = count_kept_plus_one - 6'(pop_words);
 
   for (genvar b = 0; b < 8; b++) begin : g_head_bank
     logic row;
@@ -337,13 +343,8 @@ module betony_mdi_buffer (
     end else begin
       head <= head_next;
       tail <= tail + 4'(queue_write);
-      if (pop) begin
-        count <= queue_write ? count_popped + 6'd1 : count_popped;
-        count_plus_one <= queue_write ? count_popped + 6'd2 : count_popped + 6'd1;
-      end else begin
-        count <= queue_write ? count + 6'd1 : count;
-        count_plus_one <= queue_write ? count + 6'd2 : count + 6'd1;
-      end
+      count <= pop ? count_popped : count_kept;
+      count_plus_one <= pop ? count_popped_plus_one : count_kept_plus_one;
     end
   end
 
