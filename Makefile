@@ -41,11 +41,11 @@ export NETLIST := $(SYNTH_BUILD)/synth.v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all flow synth floorplan pdn scan place cts route final early check-floorplan \
+.PHONY: all flow synth floorplan pdn scan place cts route final gds views early check-floorplan \
 	check-floorplan-fails flow-gate flow-gate-fails equivalence docs bench-signoff image \
 	versions ci layout-script clean FORCE
 
-all: flow
+all: flow gds views
 flow: final image
 synth: $(SYNTH_BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -55,6 +55,8 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 final: $(BUILD)/routed.v
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(DESIGN).lef
 image: $(BUILD)/placed.png
 
 # Each stage keeps a stamp: the hash of its input files, of its sections of flow/settings.tcl and
@@ -131,6 +133,39 @@ $(STAMPS)/final.sha: FORCE | $(BUILD)/routed.odb
 $(BUILD)/routed.v: $(STAMPS)/final.sha
 	@$(call run_stage,final)
 	@cat $(BUILD)/reports/route_summary.rpt $(BUILD)/reports/final.summary
+
+# GDS: the routed DEF merged with the cell libraries' layouts. The kit ships the fakeram macros as
+# abstracts only, so they stay empty cells, which sign-off takes as their LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(STAMPS)/gds.sha: FORCE | $(BUILD)/routed.odb
+	@$(call stamp,gds,$(BUILD)/final.def flow/gds.py $(LAYOUT_TECHNOLOGY) $(LAYOUT_LEFS) $(CELL_GDS),,$(MACROS))
+$(BUILD)/final.gds: $(STAMPS)/gds.sha
+	@echo "GDS merge"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/final.def --top $(DESIGN) --technology $(LAYOUT_TECHNOLOGY) \
+		--lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --no-layout $(MACROS) --out $@ > $(LOGS)/gds.log 2>&1 \
+		|| { tail -30 $(LOGS)/gds.log; exit 1; }
+	@grep -E "^(no layout|wrote)" $(LOGS)/gds.log
+
+# hand-off views from the routed database: abstract, netlist, pin order, a timing model for each
+# corner, the extracted parasitics and the constraints of each mode
+VIEWS := $(BUILD)/views
+$(STAMPS)/views.sha: FORCE | $(BUILD)/routed.v
+	@$(call stamp,views,$(BUILD)/routed.odb $(BUILD)/routed.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT),'design and kit',$(LIB_SLOW) $(LIB_FAST))
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	@for view in abstract slow fast; do \
+		echo "views: $$view"; \
+		VIEW=$$view $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 || { tail -30 $(LOGS)/views_$$view.log; exit 1; }; \
+	done
+	@cp $(BUILD)/routed.v $(VIEWS)/$(DESIGN).v
+	@cp $(BUILD)/routed.spef $(VIEWS)/$(DESIGN).spef
+	@cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/placed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -1,5 +1,6 @@
 include = "signoff/betony_pi.limits.toml"
 design = "design.json"
+patience = 3
 
 [[mode]]
 name = "func"
@@ -28,6 +29,61 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_to_core"]
+reason = "the register port's request, taken into clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_to_reg"]
+reason = "the core's acknowledge, taken back into reg_clk through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write", "u_regs.hold_address", "u_regs.hold_write_data"]
+reason = "the access is loaded before the request rises and held until the acknowledge returns, and the core uses it only while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_result"]
+reason = "the core loads the read data once, before it raises the acknowledge, and reg_clk takes it into reg_rdata only when the synchronized acknowledge answers the request"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-flop synchronizers in clk and in reg_clk"
+
+# the shift mode needs no entry of its own: with scan_en at 1 every flop takes its chain, and
+# sign-off searches no crossing there
+
+[power]
+workload = "test=workload,seed=1"
+# feed points at the chip's bumps, each rail on a 50 um square grid, VDD from (25, 25) um and VSS
+# from (50, 50) um, so that the two rails' bumps alternate. The specification gives no bump pitch
+# yet, so 50 um is assumed. Each bump lands on the nearest M9 strap of its rail, since the straps
+# repeat every 21.6 um and need not lie under it.
+sources.VDD = [
+    ["M9", 28.400, 25.000], ["M9", 28.400, 75.000], ["M9", 28.400, 125.000], ["M9", 28.400, 175.000],
+    ["M9", 71.600, 25.000], ["M9", 71.600, 75.000], ["M9", 71.600, 125.000], ["M9", 71.600, 175.000],
+    ["M9", 114.800, 25.000], ["M9", 114.800, 75.000], ["M9", 114.800, 125.000], ["M9", 114.800, 175.000],
+    ["M9", 179.600, 25.000], ["M9", 179.600, 75.000], ["M9", 179.600, 125.000], ["M9", 179.600, 175.000],
+    ["M9", 222.800, 25.000], ["M9", 222.800, 75.000], ["M9", 222.800, 125.000], ["M9", 222.800, 175.000],
+    ["M9", 266.000, 25.000], ["M9", 266.000, 75.000], ["M9", 266.000, 125.000], ["M9", 266.000, 175.000],
+    ["M9", 309.200, 25.000], ["M9", 309.200, 75.000], ["M9", 309.200, 125.000], ["M9", 309.200, 175.000],
+]
+sources.VSS = [
+    ["M9", 47.360, 50.000], ["M9", 47.360, 100.000], ["M9", 47.360, 150.000], ["M9", 47.360, 200.000],
+    ["M9", 90.560, 50.000], ["M9", 90.560, 100.000], ["M9", 90.560, 150.000], ["M9", 90.560, 200.000],
+    ["M9", 155.360, 50.000], ["M9", 155.360, 100.000], ["M9", 155.360, 150.000], ["M9", 155.360, 200.000],
+    ["M9", 198.560, 50.000], ["M9", 198.560, 100.000], ["M9", 198.560, 150.000], ["M9", 198.560, 200.000],
+    ["M9", 241.760, 50.000], ["M9", 241.760, 100.000], ["M9", 241.760, 150.000], ["M9", 241.760, 200.000],
+    ["M9", 306.560, 50.000], ["M9", 306.560, 100.000], ["M9", 306.560, 150.000], ["M9", 306.560, 200.000],
+]
 
 [files]
 synth = "build/betony_pi/synth.v"
