@@ -23,11 +23,55 @@ set block [ord::get_db_block]
 
 # abstract and pin order
 if {$view eq "abstract"} {
-    write_abstract_lef $views_dir/$design_top.lef
+    set units [$block getDbUnitsPerMicron]
+    write_abstract_lef $views_dir/$design_top.lef.full
+
+    # the abstract's merged obstructions close the keep-out on M1 to M4, which the block leaves
+    # open to the chip, so each obstruction there is cut around the routing blockages
+    set keepouts {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        lappend keepouts [list [[$box getTechLayer] getName] \
+            {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]]
+    }
+    set full [open $views_dir/$design_top.lef.full]
+    set abstract [open $views_dir/$design_top.lef w]
+    set layer ""
+    while {[gets $full line] >= 0} {
+        if {[regexp {^\s+LAYER (\S+) ;} $line -> layer] || ![regexp {^(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x1 y1 x2 y2]} {
+            puts $abstract $line
+            continue
+        }
+        set pieces [list [list $x1 $y1 $x2 $y2]]
+        foreach keepout $keepouts {
+            lassign $keepout keepout_layer kx1 ky1 kx2 ky2
+            if {$keepout_layer ne $layer} continue
+            set cut {}
+            foreach piece $pieces {
+                lassign $piece px1 py1 px2 py2
+                if {$px2 <= $kx1 || $px1 >= $kx2 || $py2 <= $ky1 || $py1 >= $ky2} {
+                    lappend cut $piece
+                    continue
+                }
+                if {$px1 < $kx1} { lappend cut [list $px1 $py1 $kx1 $py2] }
+                if {$px2 > $kx2} { lappend cut [list $kx2 $py1 $px2 $py2] }
+                set cx1 [expr {max($px1, $kx1)}]
+                set cx2 [expr {min($px2, $kx2)}]
+                if {$py1 < $ky1} { lappend cut [list $cx1 $py1 $cx2 $ky1] }
+                if {$py2 > $ky2} { lappend cut [list $cx1 $ky2 $cx2 $py2] }
+            }
+            set pieces $cut
+        }
+        foreach piece $pieces {
+            puts $abstract [format "%sRECT  %s %s %s %s ;" $indent {*}[lmap value $piece { format %.3f $value }]]
+        }
+    }
+    close $full
+    close $abstract
+    file delete $views_dir/$design_top.lef.full
 
     set die [$block getDieArea]
     set pins {}
-    set units [$block getDbUnitsPerMicron]
     foreach port [$block getBTerms] {
         if {[$port getSigType] in {POWER GROUND}} continue
         foreach pin [$port getBPins] {
