@@ -45,7 +45,7 @@ include tools/tools.mk
 	check-floorplan-fails check-routed check-routed-fails check-clocks check-clocks-fails \
 	check-scan check-scan-fails check-reset check-reset-fails \
 	flow-gate flow-gate-fails equivalence docs bench-signoff image \
-	versions ci layout-script clean FORCE
+	versions ci layout-script signoff clean FORCE
 
 all: flow gds views
 flow: final image
@@ -198,6 +198,15 @@ bench-signoff:
 	verdict=$$(grep "^SIGNOFF " build/signoff/bench.log | tail -1); \
 	[ $$status -eq 0 ] && echo "$$verdict" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" \
 		&& ! echo "$$verdict" | grep -q "failed:"
+
+# the whole sign-off: every stage to GDS and the views, the sign-off command on both modes, then the
+# project's own checks of what the command does not measure. It runs outside CI and takes hours.
+OWN_CHECKS := check-floorplan check-floorplan-fails check-routed check-routed-fails check-clocks \
+	check-clocks-fails check-scan check-scan-fails check-reset check-reset-fails flow-gate
+signoff: flow gds views
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(LEVEL) -j $(THREADS) \
+		> build/signoff/$(LEVEL).log 2>&1; status=$$?; tail -60 build/signoff/$(LEVEL).log; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 early: $(BUILD)/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early-$(LEVEL) -j $(THREADS)

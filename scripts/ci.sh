@@ -31,6 +31,7 @@ step docs make docs
 step lock signoff lock
 step function make bench-signoff
 step flow make flow
+step gds make gds views
 step flow-gate make flow-gate
 step flow-gate-bad-input make flow-gate-fails
 step floorplan make check-floorplan
