@@ -204,6 +204,7 @@ bench-signoff:
 OWN_CHECKS := check-floorplan check-floorplan-fails check-routed check-routed-fails check-clocks \
 	check-clocks-fails check-scan check-scan-fails check-reset check-reset-fails flow-gate
 signoff: flow gds views
+	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(LEVEL) -j $(THREADS) \
 		> build/signoff/$(LEVEL).log 2>&1; status=$$?; tail -60 build/signoff/$(LEVEL).log; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
