@@ -111,6 +111,26 @@ is named in its record.
      - 347
      - 52
      - 326.0 x 203.8
+   * - 10
+     - commit b196d91, 2
+     - 140,163 synthesized, 186,681 routed
+     - repaired on the extracted layout
+     - -145.3
+     - -177.7
+     - +1.1
+     - 
+     - 0
+     - 335.9 x 210.0
+   * - 11
+     - run 10 with SRAM clocks on the register tree
+     - 140,163 synthesized, 186,338 routed
+     - repaired on the extracted layout
+     - -163.1
+     - -173.3
+     - +0.4
+     - 
+     - 0
+     - 335.9 x 210.0
 
 Records
 -------
@@ -119,3 +139,4 @@ Records
 - ``002-first-placement.rst``: runs 2 to 5
 - ``003-bank-columns.rst``: run 6
 - ``004-two-streams.rst``: runs 7 to 9
+- ``005-pipeline-timing.rst``: runs 10 and 11
