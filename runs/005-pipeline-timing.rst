@@ -1,5 +1,5 @@
 Runs 10 and 11: front-end and back-end timing work, SRAM clocks on the register tree
-===================================================================================
+====================================================================================
 
 Run 10 is the flow on commit b196d91, which holds the front end's and the back end's timing and latency changes.
 The testbench passes ten of its twelve runs, and the two eviction runs miss only the latency limit.
