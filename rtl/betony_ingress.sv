@@ -1401,20 +1401,47 @@ module betony_ingress #(
       slots_ahead <= '0;
       status_ahead <= '0;
       words_ahead <= '0;
-      egress_room <= 1'b0;
-      status_ok <= 1'b0;
-      mdo_space <= '0;
       status_room <= 1'b0;
     end else begin
       slots_ahead <= slot_valid ? slots_kept + 4'd1 : slots_kept;
       status_ahead <= slot_status ? status_kept + 5'd1 : status_kept;
       words_ahead <= mdi_pop ? words_kept + 7'(beat_words_out) : words_kept;
-      egress_room <= slot_valid ? room_taken : room_kept;
-      status_ok <= slot_status ? status_ok_taken : status_ok_kept;
       status_room <= slot_status ? status_ok_taken : status_ok_kept;
-      mdo_space <= mdi_pop ? space_taken : space_kept;
     end
   end
+
+  // the flags for both outcomes are registered, and the registered decision chooses between them
+  logic       room_kept_held;
+  logic       room_taken_held;
+  logic       status_ok_kept_held;
+  logic       status_ok_taken_held;
+  logic [6:0] space_kept_held;
+  logic [6:0] space_taken_held;
+  logic       md_popped;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room_kept_held <= 1'b0;
+      room_taken_held <= 1'b0;
+      status_ok_kept_held <= 1'b0;
+      status_ok_taken_held <= 1'b0;
+      space_kept_held <= '0;
+      space_taken_held <= '0;
+      md_popped <= 1'b0;
+    end else begin
+      room_kept_held <= room_kept;
+      room_taken_held <= room_taken;
+      status_ok_kept_held <= status_ok_kept;
+      status_ok_taken_held <= status_ok_taken;
+      space_kept_held <= space_kept;
+      space_taken_held <= space_taken;
+      md_popped <= mdi_pop;
+    end
+  end
+
+  assign egress_room = s2_valid ? room_taken_held : room_kept_held;
+  assign status_ok = s2_status ? status_ok_taken_held : status_ok_kept_held;
+  assign mdo_space = md_popped ? space_taken_held : space_kept_held;
 
   // ingress waits that are known while the beat is still on the pins; the ready falls for the next cycle,
   // so that no later beat queues behind the waiting one
