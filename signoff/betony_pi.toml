@@ -30,6 +30,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = [
+    "reg_addr[0]", "reg_addr[1]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+    "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+    "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+    "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+    "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "registers are 32-bit words, so the byte address bits are not decoded, and no register holds more than 11 bits of write data (the format entries)"
+
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
