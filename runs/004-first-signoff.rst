@@ -9,10 +9,11 @@ sign-off takes each one as a black box drawn as its LEF pins.
 
 .. code-block:: text
 
-   signoff run signoff/betony_pi.toml -j 2
-   cells          169,878 after layout, SLVT 13.8%
-   core           330.3 x 208.2 um (die)
+   signoff run signoff/betony_pi.toml -j 2          2 h 29 min, SIGNOFF FAIL
+   cells          130,343 synthesized, 169,878 placed, utilization 80.1%
+   die            330.3 x 208.2 um
    flow           setup WNS -212.3 ps  TNS -247.8 ns  hold -2.0 ps  router violations 156
+   clock          latency 348 ps, skew 52 ps, port skew 30 ps
 
 Results
 -------
@@ -24,7 +25,8 @@ Results
    * - Check
      - Verdict
      - Figure and cause
-   * - size, placement, grid, crossings, equiv, macros, parasitics, corners
+   * - size, placement, grid, crossings, equiv, macros, parasitics, corners, clocks, sdc, constrained,
+       exceptions
      - pass
      - 5,195 crossings in ``func``, all under the five listed entries: the register port's request and
        acknowledge synchronizers, its held access and read data (qualified), and the four reset synchronizers.
@@ -38,8 +40,14 @@ Results
      - 56 shorts, the router's own (below). The GDS matches the database in every cell, wire and via.
    * - routing
      - fail
-     - 156 markers in 24 rules, 74 of them shorts, every one at x 222 to 237 um and y 80 to 144 um, on the pin
-       side of the expansion buffer's banks 2 and 3.
+     - 178 markers in 23 rules (the flow's router counted 156, 74 of them shorts), every one at x 222 to 237 um
+       and y 80 to 144 um, on the pin side of the expansion buffer's banks 2 and 3. The trace finds 71 shorts
+       there and no open.
+   * - drc
+     - fail
+     - 12 markers in 5 rules that stock blocks do not break (M4.S.2, M5.S.2, M6.S.2, V4.S.1-2-3, V5.S.1-2-3),
+       all in the same place as the router's. The deck ran on 143 of the 714 windows, and 134,396 markers fell
+       in the 14 rules that stock blocks break too.
    * - slack
      - fail
      - Setup -207.3 ps at SS in ``func`` (3,433 of 64,742 endpoints, TNS -214.6 ns), output setup -32.8 ps,
@@ -56,7 +64,16 @@ Results
      - fail, error
      - Eleven of twelve runs fail on latency over 12 cycles, on the RTL and both netlists. Only
        ``test=registers`` passes. Coverage and mutants need a passing bench and so did not run. On the final
-       netlist every run also fails on ``scan_out``.
+       netlist every run, ``test=registers`` included, also fails on ``scan_out``.
+   * - goals
+     - error
+     - No ``bench_beats_per_cycle``, since the workload run fails before it is judged.
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row yet. It is written with ``--record`` once a layout is worth keeping.
+   * - lock, frozen, antenna, rebuilt, levels, faults
+     - n/a
+     - The run was made from a working copy with no locked folder beside it, so lock compared nothing.
    * - rtl
      - error
      - The check's RTL reader leaves ``stream_context``, ``stream_progress`` and ``stream_offset`` of the
