@@ -34,7 +34,7 @@ Results
    * - structure
      - fail
      - 23 unread inputs: ``reg_addr[1:0]`` and ``reg_wdata[31:11]``. The register port decodes whole words and
-       no register holds more than 11 bits. Now listed under ``[[allow]]`` with that reason.
+       no register holds more than 11 bits. Now listed under ``[[allow]]`` with that reason, and the check passes.
    * - lvs
      - fail
      - 56 shorts, the router's own (below). The GDS matches the database in every cell, wire and via.
