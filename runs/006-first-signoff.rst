@@ -1,8 +1,8 @@
-Run 7: first full sign-off
-==========================
+First full sign-off, on run 8's layout
+======================================
 
-Run 7 is the first run of every sign-off check, on the routed layout of commit 8357174 (STREAMS = 2) in both
-modes, ``func`` and ``shift``, at SS, TT and FF. The layout is the flow's routed database as ``make flow``
+The first full sign-off run is the first run of every sign-off check, on run 8's routed layout (commit 8357174,
+STREAMS = 2) in both modes, ``func`` and ``shift``, at SS, TT and FF. The layout is the flow's routed database as ``make flow``
 left it, with its DEF, and the GDS from ``make gds``, which merges the routed DEF with the kit's standard-cell
 layouts. The kit ships the fakeram macros as LEF and Liberty only, so the GDS holds them as empty cells, and
 sign-off takes each one as a black box drawn as its LEF pins.
