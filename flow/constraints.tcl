@@ -5,3 +5,8 @@ read_sdc $func_sdc
 # mode's 10 ns, not to the core period, so the flow leaves it untimed.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# test_mode holds every clock gate open in scan shift and is constant in each mode, so sign-off
+# holds it by case analysis. The flow leaves it free and untimed, so that repair buffers its net
+# to the clock gates' test inputs, which case analysis would hide from it.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
