@@ -8,8 +8,9 @@ module betony_mdi_buffer (
   input  logic [10:0]  mdi_tag,
   output logic [511:0] head_words,
   output logic [87:0]  head_tags,
-  output logic [5:0]   count,
-  input  logic [3:0]   pop_count
+  output logic [5:0]   available,
+  input  logic         pop,
+  input  logic [3:0]   pop_words
 );
 
   // words travel as {tag, data}
@@ -33,6 +34,8 @@ module betony_mdi_buffer (
 
   // state
   logic [3:0]      head;
+  logic [5:0]      count;
+  logic [5:0]      count_plus_one;
   logic [3:0]      tail;
   logic [2:0]      landing_count;
   logic [1:0]      landing_head;
@@ -61,14 +64,16 @@ module betony_mdi_buffer (
   logic            ram_write;
 
   assign landing_first = landing_word[landing_head];
-  assign room = count != 6'd16 || pop_count != 4'd0;
+  // a full queue takes its next word a cycle after a pop, so that the late pop reaches no gate
+  assign room = count != 6'd16;
   assign ram_idle = ram_count == 9'd0 && !read_issued && !refill_valid;
   assign write_refill = refill_valid;
-  assign write_landing = ram_idle && landing_count != 3'd0 && room && !ram_write;
+  // with the memory idle and room in the queue the queue is not full, so no write to the memory competes
+  assign write_landing = ram_idle && landing_count != 3'd0 && room;
   assign write_pin = ram_idle && landing_count == 3'd0 && pin_valid && room;
   assign queue_write = write_refill || write_landing || write_pin;
 
-  // the choice of word rests on flops alone; the late pop_count only enables the write
+  // the choice of word rests on flops alone
   always_comb begin
     if (refill_valid) begin
       queue_word = refill_word;
@@ -82,7 +87,7 @@ module betony_mdi_buffer (
   // overflow memory; a refill read is issued whenever room for it is reserved in the flop queue,
   // and a write only while the queue is full. Writing whenever the memory was not reading would
   // keep words going through it at half rate for as long as the port stays busy.
-  // Neither depends on pop_count, so the late pop never reaches the memory pins.
+  // Neither depends on the pop, so the late pop never reaches the memory pins.
   logic        queue_full;
   logic        spill;
   logic        run_room;
@@ -294,50 +299,29 @@ module betony_mdi_buffer (
     assign queue_entry[i] = word;
   end
 
-  // one-hot selects for the head words, registered from the next head pointer so that the head
-  // words come through two AND-OR levels instead of a decoded 16-way choice
+  // head words, chosen from the head pointer; the next pointer and count are formed from the word
+  // count, and the late pop only chooses between the candidates
+  logic [3:0]      head_popped;
   logic [3:0]      head_next;
-  logic [1:0]      row_select [8];
-  logic [7:0]      bank_select [8];
   logic [WORD-1:0] bank_word [8];
+  logic [5:0]      count_popped;
 
-  assign head_next = head + 4'(pop_count);
+  assign head_popped = head + pop_words;
+  assign head_next = pop ? head_popped : head;
+  assign count_popped = count - 6'(pop_words);
 
   for (genvar b = 0; b < 8; b++) begin : g_head_bank
-    logic row_next;
+    logic row;
 
-    assign row_next = head_next[3] ^ (b < head_next[2:0]);
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        row_select[b] <= 2'b01;
-      end else begin
-        row_select[b] <= {row_next, !row_next};
-      end
-    end
-
-    assign bank_word[b] = ({WORD{row_select[b][0]}} & queue_entry[b])
-                        | ({WORD{row_select[b][1]}} & queue_entry[8 + b]);
+    assign row = head[3] ^ (b < head[2:0]);
+    assign bank_word[b] = row ? queue_entry[8 + b] : queue_entry[b];
   end
 
+  // a word that enters the queue in this cycle may be taken in it, after the words held
   for (genvar j = 0; j < 8; j++) begin : g_head_word
     logic [WORD-1:0] word;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        bank_select[j] <= 8'b1 << j;
-      end else begin
-        bank_select[j] <= 8'b1 << 3'(head_next[2:0] + 3'(j));
-      end
-    end
-
-    always_comb begin
-      word = '0;
-      for (int b = 0; b < 8; b++) begin
-        word = word | ({WORD{bank_select[j][b]}} & bank_word[b]);
-      end
-    end
-
+    assign word = (write_pin && count == 6'(j)) ? pin_word : bank_word[3'(head[2:0] + 3'(j))];
     assign head_words[64*j +: 64] = word[63:0];
     assign head_tags[11*j +: 11] = word[WORD-1:64];
   end
@@ -347,16 +331,25 @@ module betony_mdi_buffer (
       head <= '0;
       tail <= '0;
       count <= '0;
+      count_plus_one <= 6'd1;
     end else begin
       head <= head_next;
       tail <= tail + 4'(queue_write);
-      count <= count + 6'(queue_write) - 6'(pop_count);
+      if (pop) begin
+        count <= queue_write ? count_popped + 6'd1 : count_popped;
+        count_plus_one <= queue_write ? count_popped + 6'd2 : count_popped + 6'd1;
+      end else begin
+        count <= queue_write ? count + 6'd1 : count;
+        count_plus_one <= queue_write ? count + 6'd2 : count + 6'd1;
+      end
     end
   end
 
+  assign available = write_pin ? count_plus_one : count;
+
   always_ff @(posedge clk) begin
-    assert (reset !== 1'b0 || (pop_count <= 4'd8 && 6'(pop_count) <= count))
-      else $error("metadata in: pop of %0d words with %0d held", pop_count, count);
+    assert (reset !== 1'b0 || !pop || (pop_words <= 4'd8 && 6'(pop_words) <= available))
+      else $error("metadata in: pop of %0d words with %0d available", pop_words, available);
     assert (reset !== 1'b0 || !(landing_push && !landing_pop && landing_count == 3'd4))
       else $error("metadata in: landing queue overflow");
   end
