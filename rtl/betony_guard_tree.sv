@@ -23,13 +23,12 @@ module betony_guard_tree
   logic                 masked_clk;
   logic                 part_clk;
   logic [511:0]         masked_next;
-  logic [511:0]         masked_low;
-  logic [511:0]         masked_high;
+  logic [2:0][511:0]    masked;
   logic                 masked_guard64;
-  logic [3:0][63:0]     part64_next;
-  logic [3:0][15:0]     part16_next;
-  logic [3:0][63:0]     part64;
-  logic [3:0][15:0]     part16;
+  logic [7:0][63:0]     part64_next;
+  logic [7:0][15:0]     part16_next;
+  logic [7:0][63:0]     part64;
+  logic [7:0][15:0]     part16;
 
   // stage valids
   always_ff @(posedge clk) begin
@@ -52,23 +51,24 @@ module betony_guard_tree
     end
   end
 
-  // Each masked bit feeds about forty parity trees, so it is registered twice: one copy for the
-  // low half of the crc-64 bits and the crc-16 bits, one for the high half of the crc-64 bits.
+  // Each masked bit feeds about forty parity trees, so it is registered three times, each copy
+  // serving about a third of the 80 crc bits: crc-64 bits 0 to 26, bits 27 to 53, and bits 54 to
+  // 63 with the crc-16 bits.
   always_ff @(posedge masked_clk) begin
-    masked_low <= masked_next;
-    masked_high <= masked_next;
+    masked[0] <= masked_next;
+    masked[1] <= masked_next;
+    masked[2] <= masked_next;
     masked_guard64 <= guard64;
   end
 
-  // stage 5: partial crcs of each quarter beat in both polynomials, the choice left to stage 6
+  // stage 5: partial crcs of each eighth beat in both polynomials, the choice left to stage 6
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      for (int i = 0; i < 32; i++) begin
-        part64_next[q][i] = ^(masked_low[128 * q +: 128] & BEAT64[i][128 * q +: 128]);
-        part64_next[q][32 + i] = ^(masked_high[128 * q +: 128] & BEAT64[32 + i][128 * q +: 128]);
+    for (int e = 0; e < 8; e++) begin
+      for (int i = 0; i < 64; i++) begin
+        part64_next[e][i] = ^(masked[i / 27][64 * e +: 64] & BEAT64[i][64 * e +: 64]);
       end
       for (int i = 0; i < 16; i++) begin
-        part16_next[q][i] = ^(masked_low[128 * q +: 128] & BEAT16[i][128 * q +: 128]);
+        part16_next[e][i] = ^(masked[2][64 * e +: 64] & BEAT16[i][64 * e +: 64]);
       end
     end
   end
@@ -79,13 +79,13 @@ module betony_guard_tree
     crc_guard64 <= masked_guard64;
   end
 
-  // stage 6: quarters combined, registered by the user
+  // stage 6: eighths combined, registered by the user
   always_comb begin
     crc64 = '0;
     crc16 = '0;
-    for (int q = 0; q < 4; q++) begin
-      crc64 = crc64 ^ part64[q];
-      crc16 = crc16 ^ part16[q];
+    for (int e = 0; e < 8; e++) begin
+      crc64 = crc64 ^ part64[e];
+      crc16 = crc16 ^ part16[e];
     end
   end
 
