@@ -72,7 +72,7 @@ module betony_egress (
   assign room = 3'(PLACES) - queued;
   assign path_empty = allocated == 8'd0;
   assign bypass_count = !path_empty ? 2'd0 : (3'(beat_count) < room ? beat_count : 2'(room));
-  assign read_move = read_valid && room != 3'd0;
+  assign read_move = read_valid && !queue_valid[PLACES - 1];
   assign arrive_count = read_move ? 2'd1 : bypass_count;
   assign filled = queued + 3'(arrive_count);
 
@@ -89,11 +89,18 @@ module betony_egress (
   // else beat 0.
   logic [PLACES:0] count_is;
 
+  // The valid flags fill from the head, so each count is read from two neighbouring flags
+  // instead of from the sum, which takes the sum off the selects of every queue bit.
   always_comb begin
-    for (int n = 0; n <= PLACES; n++) begin
-      count_is[n] = queued == 3'(n);
+    count_is[0] = !queue_valid[0];
+    for (int n = 1; n < PLACES; n++) begin
+      count_is[n] = queue_valid[n - 1] && !queue_valid[n];
     end
+    count_is[PLACES] = queue_valid[PLACES - 1];
   end
+
+  assert property (@(posedge clk) disable iff (reset)
+    (queue_valid & (queue_valid + 4'd1)) == 4'd0);
 
   function automatic logic [BEAT-1:0] choose(logic [BEAT-1:0] held_beat, logic from_queue, logic from_arrival,
                                              logic from_second);

@@ -32,6 +32,7 @@ module betony_guard_accumulator
   logic [63:0]  stored [STREAMS];
   logic [63:0]  state;
   logic [63:0]  fold_state;
+  logic [63:0]  fold_state_high;
   logic         seed;
   logic         guard64;
   logic         pick_state;
@@ -46,6 +47,7 @@ module betony_guard_accumulator
   logic [63:0]  advance64;
   logic [15:0]  advance16;
   logic [63:0]  folded64;
+  logic [63:0]  folded64_high;
   logic [15:0]  folded16;
   logic [63:0]  advance;
   logic [63:0]  selected;
@@ -58,8 +60,8 @@ module betony_guard_accumulator
   // Only the beat at stage 7 advances a state, so one x^512 product serves every stream. The
   // stream's state is read a stage early, and where the beat ahead writes that stream in the same
   // cycle its new state is taken instead. A restoring beat takes its restored value over both.
-  // The selects are known a cycle ahead of their data. The state is registered twice, one copy
-  // for the loop and one for the fold product, to halve the load on each bit.
+  // The selects are known a cycle ahead of their data. The state is registered three times, one
+  // copy for the loop and two for the fold product, to cut the load on each bit.
   always_ff @(posedge read_clk) begin
     state <= (restore_value & {64{read_restore}})
            | (state_next & {64{read_bypass & ~read_restore}})
@@ -67,6 +69,9 @@ module betony_guard_accumulator
     fold_state <= (restore_value & {64{read_restore}})
                 | (state_next & {64{read_bypass & ~read_restore}})
                 | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
+    fold_state_high <= (restore_value & {64{read_restore}})
+                     | (state_next & {64{read_bypass & ~read_restore}})
+                     | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
     seed <= read_seed;
     guard64 <= read_guard64;
     pick_state <= read_restore_pi;
@@ -86,6 +91,7 @@ module betony_guard_accumulator
   assign advance64 = multiply64(ADVANCE64, state);
   assign advance16 = multiply16(ADVANCE16, state[15:0]);
   assign folded64 = multiply64(FOLD64, fold_state);
+  assign folded64_high = multiply64(FOLD64, fold_state_high);
   assign folded16 = multiply16(FOLD16, fold_state[15:0]);
   assign advance = guard64 ? advance64 : {48'h0, advance16};
 
@@ -102,7 +108,7 @@ module betony_guard_accumulator
   assign window_term = beat_crc & {64{pick_window}};
 
   // a restored pi state passes unchanged; the selects are one-hot flops
-  assign selected = (folded64 & {64{pick_fold64}})
+  assign selected = ({folded64_high[63:32], folded64[31:0]} & {64{pick_fold64}})
                 | ({48'h0, folded16} & {64{pick_fold16}})
                 | (advance64 & {64{pick_advance64}})
                 | ({48'h0, advance16} & {64{pick_advance16}})

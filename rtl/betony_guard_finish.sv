@@ -31,17 +31,17 @@ module betony_guard_finish
   logic [SW-1:0]           s8_stream;
   finish_info_t            s8_info;
   logic [63:0]             s8_field;
-  logic [63:0]             s8_value;
+  logic [2:0][63:0]        s8_value;
   logic                    s9_valid;
   logic [SW-1:0]           s9_stream;
   finish_info_t            s9_info;
   logic [63:0]             s9_field;
-  logic [63:0]             s9_value;
-  logic [2:0][63:0]        step_in64;
-  logic [2:0][15:0]        step_in16;
-  logic [2:0][63:0]        step_out64;
-  logic [2:0][15:0]        step_out16;
-  logic [2:0][1:0]         step_digit;
+  logic [2:0][63:0]        s9_value;
+  logic [2:0][2:0][63:0]   step_in64;
+  logic [2:0][2:0][15:0]   step_in16;
+  logic [1:0][63:0]        step_out64;
+  logic [1:0][15:0]        step_out16;
+  logic [1:0][1:0]         step_digit;
   logic [2:0][63:0]        step_offset64;
   logic [2:0][15:0]        step_offset16;
   logic [63:0]             offset64;
@@ -53,12 +53,11 @@ module betony_guard_finish
   logic [STREAMS-1:0]      s8_restore_select;
   logic [STREAMS-1:0]      s9_beat_select;
   logic [STREAMS-1:0]      s9_write_select;
-  logic [63:0]             final64;
-  logic [15:0]             final16;
-  logic [63:0]             image64;
   logic [63:0]             present64;
   logic [15:0]             present16;
   logic [63:0]             guard_image;
+  logic [3:0]              s9_digit64;
+  logic [3:0]              s9_digit16;
   logic [63:0]             prior;
   logic                    prior_phase;
   logic [63:0]             expected;
@@ -98,15 +97,18 @@ module betony_guard_finish
 
   // removal of x^(8*shift), two shift bits in each of stages 8, 9 and 10
   // The two polynomials stay apart up to each stage register, so that the guard select ends the path.
-  assign step_in64[0] = s7_value;
-  assign step_in64[1] = s8_value;
-  assign step_in64[2] = s9_value;
-  assign step_in16[0] = s7_value[15:0];
-  assign step_in16[1] = s8_value[15:0];
-  assign step_in16[2] = s9_value[15:0];
+  // The stage 8 and 9 values are registered three times, one copy for each power product, as each
+  // bit feeds about a hundred parity trees.
+  for (genvar c = 0; c < 3; c++) begin : step_copy
+    assign step_in64[0][c] = s7_value;
+    assign step_in64[1][c] = s8_value[c];
+    assign step_in64[2][c] = s9_value[c];
+    assign step_in16[0][c] = s7_value[15:0];
+    assign step_in16[1][c] = s8_value[c][15:0];
+    assign step_in16[2][c] = s9_value[c][15:0];
+  end
   assign step_digit[0] = s7_info.shift[1:0];
   assign step_digit[1] = s8_info.shift[3:2];
-  assign step_digit[2] = s9_info.shift[5:4];
   assign step_offset64[0] = 64'h0;
   assign step_offset64[1] = 64'h0;
   assign step_offset64[2] = offset64;
@@ -128,22 +130,24 @@ module betony_guard_finish
     logic [3:0][63:0] candidate64;
     logic [3:0][15:0] candidate16;
 
-    assign product64[0] = step_in64[step];
-    assign product64[1] = multiply64(ONE64, step_in64[step]);
-    assign product64[2] = multiply64(TWO64, step_in64[step]);
-    assign product64[3] = multiply64(THREE64, step_in64[step]);
-    assign product16[0] = step_in16[step];
-    assign product16[1] = multiply16(ONE16, step_in16[step]);
-    assign product16[2] = multiply16(TWO16, step_in16[step]);
-    assign product16[3] = multiply16(THREE16, step_in16[step]);
+    assign product64[0] = step_in64[step][0];
+    assign product64[1] = multiply64(ONE64, step_in64[step][0]);
+    assign product64[2] = multiply64(TWO64, step_in64[step][1]);
+    assign product64[3] = multiply64(THREE64, step_in64[step][2]);
+    assign product16[0] = step_in16[step][0];
+    assign product16[1] = multiply16(ONE16, step_in16[step][0]);
+    assign product16[2] = multiply16(TWO16, step_in16[step][1]);
+    assign product16[3] = multiply16(THREE16, step_in16[step][2]);
 
     for (genvar d = 0; d < 4; d++) begin : offset
       assign candidate64[d] = product64[d] ^ step_offset64[step];
       assign candidate16[d] = product16[d] ^ step_offset16[step];
     end
 
-    assign step_out64[step] = candidate64[step_digit[step]];
-    assign step_out16[step] = candidate16[step_digit[step]];
+    if (step < 2) begin : select
+      assign step_out64[step] = candidate64[step_digit[step]];
+      assign step_out16[step] = candidate16[step_digit[step]];
+    end
   end
 
   // the last step's compare is made for each digit before the select, which then picks one bit
@@ -199,7 +203,9 @@ module betony_guard_finish
     s8_stream <= s7_stream;
     s8_info <= s7_info;
     s8_field <= s7_field;
-    s8_value <= stage8_next;
+    s8_value[0] <= stage8_next;
+    s8_value[1] <= stage8_next;
+    s8_value[2] <= stage8_next;
   end
 
   // stage 10's choice among the last step's digits, the polynomials and the held state, one-hot
@@ -207,27 +213,28 @@ module betony_guard_finish
     s9_stream <= s8_stream;
     s9_info <= s8_info;
     s9_field <= s8_field;
-    s9_value <= stage9_next;
+    s9_value[0] <= stage9_next;
+    s9_value[1] <= stage9_next;
+    s9_value[2] <= stage9_next;
     for (int d = 0; d < 4; d++) begin
       s9_pick64[d] <= s8_info.finish && s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
       s9_pick16[d] <= s8_info.finish && !s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
     end
     s9_pick_prior <= !s8_info.finish;
+    for (int d = 0; d < 4; d++) begin
+      s9_digit64[d] <= s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
+      s9_digit16[d] <= !s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
+    end
   end
 
   // stage 10: the offset enters the last shift, so its output is the difference to the received guard
-  assign final64 = step_out64[2] ^ offset64 ^ CRC64_INIT;
-  assign final16 = step_out16[2] ^ offset16;
-
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      image64[8 * j +: 8] = final64[56 - 8 * j +: 8];
       present64[56 - 8 * j +: 8] = {8{s9_info.guard_present[j]}};
     end
   end
 
   assign present16 = {{8{s9_info.guard_present[0]}}, {8{s9_info.guard_present[1]}}};
-  assign guard_image = s9_info.guard64 ? image64 : {48'h0, final16[7:0], final16[15:8]};
 
   // stream state read through the select that also enables its update
   always_comb begin
@@ -290,8 +297,17 @@ module betony_guard_finish
   assign state_next = guard_mismatch ? state_dirty : state_clean;
   assign error_next = complete ? (guard_mismatch ? error_dirty : error_clean) : (held ? prior[2:0] : 3'b000);
 
-  // generated pi, bytes 8 to 15 only used by the 16-byte pi
-  assign pi_next[63:0] = s9_info.guard64 ? guard_image : {s9_field[23:16], s9_field[31:24], s9_field[39:32], s9_field[47:40], s9_field[7:0], s9_field[15:8], guard_image[15:0]};
+  // Generated pi, bytes 8 to 15 only used by the 16-byte pi. The generated guard is the expected
+  // image of the digit in the shift, picked by one-hot flops in place of the last step's select.
+  always_comb begin
+    guard_image = '0;
+    for (int d = 0; d < 4; d++) begin
+      guard_image = guard_image | (image64_candidate[d] & {64{s9_digit64[d]}}) | ({48'h0, image16_candidate[d]} & {64{s9_digit16[d]}});
+    end
+  end
+
+  assign pi_next[63:16] = guard_image[63:16] | ({s9_field[23:16], s9_field[31:24], s9_field[39:32], s9_field[47:40], s9_field[7:0], s9_field[15:8]} & {48{!s9_info.guard64}});
+  assign pi_next[15:0] = guard_image[15:0];
   assign pi_next[127:64] = {s9_field[23:16], s9_field[31:24], s9_field[39:32], s9_field[47:40], s9_field[55:48], s9_field[63:56], s9_field[7:0], s9_field[15:8]};
 
   always_ff @(posedge stage10_clk) begin
@@ -331,7 +347,7 @@ module betony_guard_finish
                                     .reset, .test_mode, .gated_clk(state_clk));
 
     always_ff @(posedge state_clk) begin
-      stream_state <= s8_restore_select[s] ? s8_value : state_next;
+      stream_state <= s8_restore_select[s] ? s8_value[0] : state_next;
     end
 
     assign phase[s] = stream_phase;
