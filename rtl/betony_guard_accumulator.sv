@@ -17,6 +17,8 @@ module betony_guard_accumulator
   input  logic [63:0]                  restore_value,
   input  logic [STREAMS-1:0]           update_select,
   input  logic [63:0]                  beat_crc,
+  input  logic                         head_load,
+  input  logic [63:0]                  head_next,
   input  logic [63:0]                  head_crc,
   input  logic [$clog2(STREAMS)-1:0]   save_stream,
   output logic [63:0]                  value,
@@ -30,58 +32,56 @@ module betony_guard_accumulator
 
   logic         read_clk;
   logic [63:0]  stored [STREAMS];
+  logic [63:0]  read_state;
+  logic [63:0]  read_head;
+  logic         read_advance;
   logic [63:0]  state;
-  logic [63:0]  fold_state;
-  logic [63:0]  fold_state_high;
   logic         seed;
   logic         guard64;
-  logic         pick_state;
-  logic         pick_advance64;
-  logic         pick_advance16;
-  logic         pick_fold64;
-  logic         pick_fold16;
-  logic         pick_head;
-  logic         pick_head_fold64;
-  logic         pick_head_fold16;
+  logic [63:0]  fold64;
+  logic [63:0]  fold64_high;
+  logic [15:0]  fold16;
+  logic         pick_advance;
+  logic [63:0]  restored_pi;
+  logic [63:0]  head_plain;
+  logic [63:0]  head_fold64;
+  logic [15:0]  head_fold16;
   logic         pick_window;
   logic [63:0]  advance64;
   logic [15:0]  advance16;
+  logic [63:0]  advance;
+  logic [63:0]  state_next;
   logic [63:0]  folded64;
   logic [63:0]  folded64_high;
   logic [15:0]  folded16;
-  logic [63:0]  advance;
-  logic [63:0]  selected;
   logic [63:0]  head_advance64;
   logic [15:0]  head_advance16;
-  logic [63:0]  head_term;
-  logic [63:0]  window_term;
-  logic [63:0]  state_next;
 
   // Only the beat at stage 7 advances a state, so one x^512 product serves every stream. The
   // stream's state is read a stage early, and where the beat ahead writes that stream in the same
   // cycle its new state is taken instead. A restoring beat takes its restored value over both.
-  // The selects are known a cycle ahead of their data. The state is registered three times, one
-  // copy for the loop and two for the fold product, to cut the load on each bit.
+  assign read_state = (restore_value & {64{read_restore}})
+                    | (state_next & {64{read_bypass & ~read_restore}})
+                    | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
+  assign read_head = head_load ? head_next : head_crc;
+  assign read_advance = !read_restore_pi && !read_fold;
+
+  // The state and the head's crc are registered once more for each product of the value, each
+  // copy zero unless its product is the one chosen, so that the value is a plain sum of products
+  // with no select after them. The fold product of the state has two copies, one for each half.
+  // The advance product is shared with the loop and keeps its select.
   always_ff @(posedge read_clk) begin
-    state <= (restore_value & {64{read_restore}})
-           | (state_next & {64{read_bypass & ~read_restore}})
-           | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
-    fold_state <= (restore_value & {64{read_restore}})
-                | (state_next & {64{read_bypass & ~read_restore}})
-                | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
-    fold_state_high <= (restore_value & {64{read_restore}})
-                     | (state_next & {64{read_bypass & ~read_restore}})
-                     | (stored[read_stream] & {64{~read_bypass & ~read_restore}});
+    state <= read_state;
     seed <= read_seed;
     guard64 <= read_guard64;
-    pick_state <= read_restore_pi;
-    pick_advance64 <= !read_restore_pi && !read_fold && read_guard64;
-    pick_advance16 <= !read_restore_pi && !read_fold && !read_guard64;
-    pick_fold64 <= !read_restore_pi && read_fold && read_guard64;
-    pick_fold16 <= !read_restore_pi && read_fold && !read_guard64;
-    pick_head <= !read_restore_pi && !read_fold;
-    pick_head_fold64 <= !read_restore_pi && read_fold && read_guard64;
-    pick_head_fold16 <= !read_restore_pi && read_fold && !read_guard64;
+    fold64 <= read_state & {64{!read_restore_pi && read_fold && read_guard64}};
+    fold64_high <= read_state & {64{!read_restore_pi && read_fold && read_guard64}};
+    fold16 <= read_state[15:0] & {16{!read_restore_pi && read_fold && !read_guard64}};
+    pick_advance <= read_advance;
+    restored_pi <= read_state & {64{read_restore_pi}};
+    head_plain <= read_head & {64{read_advance}};
+    head_fold64 <= read_head & {64{!read_restore_pi && read_fold && read_guard64}};
+    head_fold16 <= read_head[15:0] & {16{!read_restore_pi && read_fold && !read_guard64}};
     pick_window <= !read_restore_pi && read_fold;
   end
 
@@ -90,30 +90,28 @@ module betony_guard_accumulator
   // stage 7: crc-16 lives in bits 15:0
   assign advance64 = multiply64(ADVANCE64, state);
   assign advance16 = multiply16(ADVANCE16, state[15:0]);
-  assign folded64 = multiply64(FOLD64, fold_state);
-  assign folded64_high = multiply64(FOLD64, fold_state_high);
-  assign folded16 = multiply16(FOLD16, fold_state[15:0]);
   assign advance = guard64 ? advance64 : {48'h0, advance16};
 
   // the seed of a segment that starts in the beat is already in the beat's crc
   assign state_next = (advance & {64{~seed}}) ^ beat_crc;
 
-  // the segment's guard before the finishing shift. A fold beat's data part takes one more beat
+  // The segment's guard before the finishing shift. A fold beat's data part takes one more beat
   // of zeros, H2 = (S * x^512 + crc(B)) * x^512 + crc(window), with the window's crc in beat_crc.
-  assign head_advance64 = multiply64(ADVANCE64, head_crc);
-  assign head_advance16 = multiply16(ADVANCE16, head_crc[15:0]);
-  assign head_term = (head_crc & {64{pick_head}})
-                   | (head_advance64 & {64{pick_head_fold64}})
-                   | ({48'h0, head_advance16} & {64{pick_head_fold16}});
-  assign window_term = beat_crc & {64{pick_window}};
+  // A restored pi state passes unchanged.
+  assign folded64 = multiply64(FOLD64, fold64);
+  assign folded64_high = multiply64(FOLD64, fold64_high);
+  assign folded16 = multiply16(FOLD16, fold16);
+  assign head_advance64 = multiply64(ADVANCE64, head_fold64);
+  assign head_advance16 = multiply16(ADVANCE16, head_fold16);
 
-  // a restored pi state passes unchanged; the selects are one-hot flops
-  assign selected = ({folded64_high[63:32], folded64[31:0]} & {64{pick_fold64}})
-                | ({48'h0, folded16} & {64{pick_fold16}})
-                | (advance64 & {64{pick_advance64}})
-                | ({48'h0, advance16} & {64{pick_advance16}})
-                | (state & {64{pick_state}});
-  assign value = selected ^ head_term ^ window_term;
+  assign value = {folded64_high[63:32], folded64[31:0]}
+               ^ {48'h0, folded16}
+               ^ (advance & {64{pick_advance}})
+               ^ restored_pi
+               ^ head_plain
+               ^ head_advance64
+               ^ {48'h0, head_advance16}
+               ^ (beat_crc & {64{pick_window}});
 
   // stream states
   for (genvar s = 0; s < STREAMS; s++) begin : stream

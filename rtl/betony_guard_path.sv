@@ -87,6 +87,7 @@ module betony_guard_path
   logic [63:0]             tail_sum64;
   logic [15:0]             tail_sum16;
   logic [63:0]             tail_sum;
+  logic [63:0]             head_next;
   logic [63:0]             head_crc;
   logic [63:0]             tail_crc;
   logic [63:0]             seed_value;
@@ -200,8 +201,10 @@ module betony_guard_path
 
   // stage 6: the command's polynomial; a fold beat carries its data part over the metadata window
   // at stage 7, where its x^512 product runs beside the state's
+  assign head_next = head_guard64 ? head_sum64 : {48'h0, head_sum16};
+
   always_ff @(posedge head_clk) begin
-    head_crc <= head_guard64 ? head_sum64 : {48'h0, head_sum16};
+    head_crc <= head_next;
   end
 
   // a segment that starts in the beat takes its seed here, so that the loop needs no select for it;
@@ -284,6 +287,8 @@ module betony_guard_path
     .restore_value(s5_restore_value),
     .update_select(s6_update_select),
     .beat_crc(tail_crc),
+    .head_load(head_valid),
+    .head_next,
     .head_crc,
     .save_stream,
     .value,
