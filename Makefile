@@ -41,13 +41,13 @@ export NETLIST := $(SYNTH_BUILD)/synth.v
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all flow synth floorplan pdn scan place cts route eco final early check-floorplan \
+.PHONY: all flow synth floorplan pdn scan place cts route eco final gds views early check-floorplan \
 	check-floorplan-fails check-routed check-routed-fails check-clocks check-clocks-fails \
 	check-scan check-scan-fails check-reset check-reset-fails \
 	flow-gate flow-gate-fails equivalence docs bench-signoff image \
-	versions ci layout-script clean FORCE
+	versions ci layout-script signoff clean FORCE
 
-all: flow
+all: flow gds views
 flow: final image
 synth: $(SYNTH_BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -58,6 +58,8 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/routed.v
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(DESIGN).lef
 image: $(BUILD)/placed.png
 
 # Each stage keeps a stamp: the hash of its input files, of its sections of flow/settings.tcl and
@@ -142,6 +144,39 @@ $(BUILD)/routed.v: $(STAMPS)/final.sha
 	@$(call run_stage,final)
 	@cat $(BUILD)/reports/route_summary.rpt $(BUILD)/reports/final.summary
 
+# GDS: the routed DEF merged with the cell libraries' layouts. The kit ships the fakeram macros as
+# abstracts only, so they stay empty cells, which sign-off takes as their LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(STAMPS)/gds.sha: FORCE | $(BUILD)/eco.odb
+	@$(call stamp,gds,$(BUILD)/final.def flow/gds.py $(LAYOUT_TECHNOLOGY) $(LAYOUT_LEFS) $(CELL_GDS),,$(MACROS))
+$(BUILD)/final.gds: $(STAMPS)/gds.sha
+	@echo "GDS merge"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/final.def --top $(DESIGN) --technology $(LAYOUT_TECHNOLOGY) \
+		--lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --no-layout $(MACROS) --out $@ > $(LOGS)/gds.log 2>&1 \
+		|| { tail -30 $(LOGS)/gds.log; exit 1; }
+	@grep -E "^(no layout|wrote)" $(LOGS)/gds.log
+
+# hand-off views from the routed database: abstract, netlist, pin order, a timing model for each
+# corner, the extracted parasitics and the constraints of each mode
+VIEWS := $(BUILD)/views
+$(STAMPS)/views.sha: FORCE | $(BUILD)/routed.v
+	@$(call stamp,views,$(BUILD)/eco.odb $(BUILD)/routed.spef flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT),'design and kit',$(LIB_SLOW) $(LIB_FAST))
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	@for view in abstract slow fast; do \
+		echo "views: $$view"; \
+		VIEW=$$view $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 || { tail -30 $(LOGS)/views_$$view.log; exit 1; }; \
+	done
+	@cp $(BUILD)/routed.v $(VIEWS)/$(DESIGN).v
+	@cp $(BUILD)/routed.spef $(VIEWS)/$(DESIGN).spef
+	@cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/placed.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1
@@ -163,6 +198,16 @@ bench-signoff:
 	verdict=$$(grep "^SIGNOFF " build/signoff/bench.log | tail -1); \
 	[ $$status -eq 0 ] && echo "$$verdict" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" \
 		&& ! echo "$$verdict" | grep -q "failed:"
+
+# the whole sign-off: every stage to GDS and the views, the sign-off command on both modes, then the
+# project's own checks of what the command does not measure. It runs outside CI and takes hours.
+OWN_CHECKS := check-floorplan check-floorplan-fails check-routed check-routed-fails check-clocks \
+	check-clocks-fails check-scan check-scan-fails check-reset check-reset-fails flow-gate
+signoff: flow gds views
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(LEVEL) -j $(THREADS) \
+		> build/signoff/$(LEVEL).log 2>&1; status=$$?; tail -60 build/signoff/$(LEVEL).log; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 early: $(BUILD)/placed.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/early-$(LEVEL) -j $(THREADS)
