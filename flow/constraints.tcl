@@ -6,7 +6,7 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 # test_mode holds every clock gate open in scan shift and is constant in each mode, so sign-off
-# holds it by case analysis. The flow leaves it free and untimed, so that repair buffers its net
-# to the clock gates' test inputs, which case analysis would hide from it.
+# holds it by case analysis. The flow leaves it free, with hold timed and setup not, so that repair
+# buffers its net to the clock gates' test inputs, which case analysis would hide from it.
 unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports test_mode]
+set_false_path -setup -from [get_ports test_mode]
