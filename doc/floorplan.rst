@@ -56,13 +56,14 @@ the CRC results cross the band on M2, M4 and M6, and cross the macros on M6 wher
 Sizes and margins
 =================
 
-The macros cover 27,291.6 um2 (Betony-PI specification, Floorplan). The outline sizes itself from the netlist
-until RTL freeze, following the outline rule of the specification. The cell and tap area with scan flops,
-divided by the revised outline's 64%, plus the macros and the keep-out, gives the revised core. The base die is
-wider by the eastern 5% of its width. The figures below are those of the first layout of the full netlist (136,621
-cells, ``STREAMS`` = 8).
+The macros cover 27,291.6 um2 (Betony-PI specification, Floorplan). The outline was sized from the netlist
+until RTL freeze, following the outline rule of the specification: the cell and tap area with scan flops,
+divided by the revised outline's 64%, plus the macros and the keep-out, gives the revised core, and the base die
+is wider by the eastern 5% of its width at an aspect of 1.6:1. At freeze the sizing of run 13, on the frozen
+netlist (144,656 synthesized cells), was written into the flow's settings as a fixed core of 341.712 x
+213.570 um.
 
-.. list-table:: Outline
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
    :widths: 50 25 25
 
@@ -70,26 +71,33 @@ cells, ``STREAMS`` = 8).
      - Base
      - Revised
    * - Die (um)
-     - 340.470 x 214.380
-     - 323.406 x 214.380
+     - 346.032 x 217.890
+     - 328.698 x 217.890
+   * - Die area (um2)
+     - 75,397
+     - 71,620
+   * - Aspect
+     - 1.59
+     - 1.51
    * - Core margin (um)
      - 2.16
      - 2.16
    * - Cell and tap area with scan flops (um2)
-     - 25,108
-     - 25,097
+     - 26,534
+     - 26,534 less the taps of the cut
    * - Core less macros and keep-out (um2)
-     - 43,176
-     - 39,592
+     - 45,544
+     - 41,842
    * - Utilization, scan-swapped netlist
-     - 58.2%
-     - 63.4%
+     - 58.3% (measured)
+     - 63.4% (computed from the base)
 
-The revised outline lands at 63.4% rather than 64% because the outline is sized from an estimate of the tap
-count made before the taps exist.
+The revised outline lands at 63.4% rather than 64% because the sizing estimates the tap count before the taps
+exist. The base figures are those that ``make check-floorplan`` measured on run 13; the revised figure is the
+base's cell and tap area over the revised core, since the revised layout has not been built yet.
 
 The keep-out is 12 x 12 um with its centre at a third of the base die's width and at mid-height, which is
-(113.49, 107.19) um. Its box, (107.49, 101.19) to (119.49, 113.19) um, is fixed from the base outline and used
+(115.34, 108.95) um. Its box, (109.34, 102.95) to (121.34, 114.95) um, is fixed from the base outline and used
 unchanged in the revised one.
 
 .. list-table:: Margins and channels
@@ -112,15 +120,19 @@ unchanged in the revised one.
    * - band between the rows
      - 83.2
      - the core height less a context macro, a wide resume macro and the halos
+   * - channel west of the expansion buffer
+     - 16.2
+     - bank 7's east pin edge faces the expansion buffer's west edge of 1,046 pins; at 10.8 um detailed routing
+       left 156 violations there (run 8)
+   * - rows under and between the expansion pairs
+     - 16.2 and 10.8
+     - horizontal wires reach the expansion pin edges from below and between the pairs (run 9)
    * - expansion buffer to the revised core edge
      - 10.8
      - its east pins face egress rows in the revised outline too, and the base has 27.9 um
    * - macro east limit
-     - 318.41
-     - the revised die width less 5 um; the easternmost macro ends at 310.4 um
-   * - macro-free strip on the west
-     - 37.3
-     - input registers for the north and south ends of the west edge, and the command and south pin windows
+     - 323.70
+     - the revised die width less 5 um
 
 .. list-table:: Pin windows
    :header-rows: 1

@@ -721,8 +721,10 @@ outline starts at 64% utilization, and the base outline is wider by that strip.
 With A the cell and tap area, the revised core area is ``A / 0.64 + 27,291.6 + 144`` um2, the last term being the
 keep-out. For a base die W wide and H high with W = 1.6 H and a core margin m on every side, the revised core is
 ``(0.95 W - 2m)(H - 2m)``. The planning figures below take A as 80,000 cells of 0.19 um2 on average, with m = 0.
-Each micrometre of core margin adds about 1.7 um to H. The final outline is computed the same way from the cell
-and tap area of the first placement and the floorplan script's core margin.
+Each micrometre of core margin adds about 1.7 um to H. The final outline was computed the same way at RTL freeze
+(commit d4bc0da) from the cell and tap area of the frozen netlist with scan flops and a core margin of 2.16 um,
+and is fixed from then on. The revised outline then starts at 63.4%, short of 64% because the sizing estimates
+the taps before they exist.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -733,28 +735,28 @@ and tap area of the first placement and the floorplan script's core margin.
      - Final
    * - Cell and tap area A
      - 15,200 um2
-     - pending, first placement at RTL freeze
+     - 26,534 um2 (run 13)
    * - Revised core area
      - 51,186 um2
-     - pending, first placement at RTL freeze
+     - 69,277 um2 (41,842 um2 less macros and keep-out)
    * - Die height H
      - 183.5 um
-     - pending, first placement at RTL freeze
+     - 217.89 um
    * - Base die width W
      - 293.6 um
-     - pending, first placement at RTL freeze
+     - 346.03 um
    * - Revised die width 0.95 W
      - 278.9 um
-     - pending, first placement at RTL freeze
+     - 328.70 um
    * - Removed strip 0.05 W
      - 14.7 um
-     - pending, first placement at RTL freeze
+     - 17.33 um
    * - Base core area
      - 53,880 um2
-     - pending, first placement at RTL freeze
+     - 72,979 um2
    * - Base utilization
      - 57.5%
-     - pending, first placement at RTL freeze
+     - 58.3%
 
 The macros take 51% of the base core and 53% of the revised core. The revised outline's aspect is 1.52:1. No
 region of the floorplan starts above about 70%, which allows 6 points of spread over the revised average.
@@ -840,3 +842,10 @@ Static IR drop is held to 3% of the supply on each rail at this level. The drop 
 it, so the chip's limit is shared between the two levels and this level's share is the 3%. The analysis feeds
 each rail at points on the M9 straps at the pitch of the chip's grid, not along whole straps. Each macro counts
 1.5 mW, and the cells take their power from the activity of the sustained workload run.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d4bc0da, with ``STREAMS`` = 2, and the outline is fixed from its netlist (see
+Outline). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded
+with that reason in ``runs/``. Both outlines are laid out from this netlist.

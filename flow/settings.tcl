@@ -19,12 +19,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*}
 
 # floorplan
 # the revised outline removes the eastern share of the die width and keeps everything west of its
-# new edge where it is. Until RTL freeze the base core is sized from the netlist, so that the
-# revised outline starts at its target utilization; at freeze the width and height that the
-# floorplan prints are written here in place of auto.
+# new edge where it is. The base core was sized from the frozen netlist so that the revised outline
+# starts at its target utilization (auto sizing, run 13), and is fixed here since RTL freeze.
 set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
-set base_core_width auto
-set core_height auto
+set base_core_width 341.712
+set core_height 213.57
 set aspect_ratio 1.6
 set revised_utilization 0.64
 set core_margin 2.16

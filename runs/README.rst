@@ -131,6 +131,26 @@ is named in its record.
      - 
      - 0
      - 335.9 x 210.0
+   * - 12
+     - commit d4bc0da less the last constraint change, 2
+     - 144,656 synthesized, 196,051 routed
+     - repaired on the extracted layout
+     - -180.2
+     - -244.8
+     - +0.9
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 13
+     - commit d4bc0da, 2 (RTL freeze)
+     - 144,656 synthesized, 196,176 routed
+     - repaired on the extracted layout
+     - -174.1
+     - -206.0
+     - +1.5
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -140,3 +160,5 @@ Records
 - ``003-bank-columns.rst``: run 6
 - ``004-two-streams.rst``: runs 7 to 9
 - ``005-pipeline-timing.rst``: runs 10 and 11
+- ``006-first-signoff.rst``: the first full sign-off run, on run 8's layout
+- ``007-rtl-freeze.rst``: runs 12 and 13, RTL freeze
