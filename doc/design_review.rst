@@ -114,3 +114,16 @@ pipeline stages were specified. A test named ``+test=NAME`` is a run of the top-
      - serious
      - A normal beat takes 11 cycles.
      - Latency checks in ``+test=formats`` and ``+test=stalls``
+   * - R20. With every stream holding a command whose beats are still in the pipeline, a new command's first
+       beat is already taken into stage 1, since ``in_ready`` is registered, and waits there up to 10 cycles
+       for a stream to drain. Its output then leaves up to 23 cycles after its input transfer.
+     - serious
+     - None yet. Refusing the beat needs ``in_ready`` to fall before the tag is seen, and an earlier eviction
+       needs a victim with no beat in the pipeline. The miss is listed.
+     - Latency checks in ``+test=eviction`` (both seeds fail them)
+   * - R21. The tree builder clocks clock gates and SRAMs 90 to 150 ps ahead of the registers, so gate enables
+       and SRAM inputs lose that much of the period after the tree.
+     - serious
+     - Enables from flops and flop enables in place of late gates, SRAM addresses through one multiplexer
+       from the pins; SRAM clocks on the register tree were tried and not kept (run 11).
+     - Runs 10 to 13
