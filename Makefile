@@ -322,13 +322,14 @@ check-reset: $(CELL_MODELS)
 	$(call reset_unknowns,routed,$(BUILD)/routed.v) || status=1; \
 	exit $$status
 
-# the status queue's free count without its reset must leave sts_valid unknown
+# the status queue's free count without its reset must leave a control output unknown (cmd_ready,
+# through the front end's status credit)
 check-reset-fails: $(CELL_MODELS)
 	mkdir -p $(BUILD)/cases
 	patch -s -o - rtl/betony_status_queue.sv tests/cases/unreset_status_count.patch > $(BUILD)/cases/betony_status_queue.sv
 	@$(call reset_unknowns,broken,$(patsubst rtl/betony_status_queue.sv,$(BUILD)/cases/betony_status_queue.sv,$(RTL_FILES))) \
 		> $(BUILD)/cases/check_reset.log 2>&1; grep FAIL $(BUILD)/cases/check_reset.log; \
-	if grep -q "^FAIL reset_broken_sts_valid:" $(BUILD)/cases/check_reset.log; then \
+	if grep -q "^FAIL reset_broken_cmd_ready:" $(BUILD)/cases/check_reset.log; then \
 		echo "the reset check failed the unreset status count, as it must"; \
 	else echo "the reset check passed an unreset status count"; exit 1; fi
 

@@ -90,7 +90,7 @@ can hide an unknown that the netlists keep, and so both netlists are run as well
 ``out_first``, ``out_last`` and ``out_error`` stay unknown after reset in all three, until the first beat
 leaves. They come from the output beat register, which has no reset. This is a listed miss of the check.
 
-The broken input removes the reset of the status queue's free count. The check must then fail ``sts_valid``.
+The broken input removes the reset of the status queue's free count. The check must then fail ``cmd_ready``, which depends on the count through the front end's status credit.
 
 Clock skew and insertion delay
 ==============================
