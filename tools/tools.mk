@@ -47,7 +47,8 @@ simulate_without_assertions = $(SIMULATION_TOOL) sim --threads $(THREADS) -nospe
 # layout: one session for each stage script under flow/. laypnr's extraction refuses a layout with
 # shorts; it is told to keep the result, so that the timing of a layout with router violations
 # left is still judged, beside the violations themselves.
-LAYOUT = EXTRACT_OPTIONS=-allow_connection_faults $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOK_FILES := tools/layout_hooks.tcl
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl EXTRACT_OPTIONS=-allow_connection_faults $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
 TOOL_VERSIONS = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL); do \
 	command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
