@@ -125,5 +125,7 @@ pipeline stages were specified. A test named ``+test=NAME`` is a run of the top-
        and SRAM inputs lose that much of the period after the tree.
      - serious
      - Enables from flops and flop enables in place of late gates, SRAM addresses through one multiplexer
-       from the pins; SRAM clocks on the register tree were tried and not kept (run 11).
-     - Runs 10 to 13
+       from the pins; SRAM clocks on the register tree were tried and not kept (run 11). From run 14 the tree
+       is built from SLVT buffers with its skew bounded to 60 ps, and from run 15 buffers at the SRAM clock
+       pins delay each SRAM's edge while that raises the worse of its input and read-data slacks.
+     - Runs 10 to 15

@@ -537,6 +537,16 @@ pass through two-flop synchronizers, and address, write data and read data stay 
 handshake qualifies them. Each crossing is therefore bounded by one ``clk`` period, and its hold is not timed.
 The reset pins are bounded the same way up to their synchronizers.
 
+Clock tree
+----------
+
+The tree of ``clk`` is built from SLVT buffers, with the skew between registers bounded to 60 ps, a bound that
+includes the builder's reserve for legalizing and routing. A clock gate is clocked ahead of its registers by its
+own delay and that of its branch, so its enable comes from a register. The builder clocks the SRAMs about 60 ps
+ahead of the registers' mean, where their inputs miss and their read data have time in hand. Up to four buffers
+at each SRAM's clock pin therefore delay its edge, one at a time while that raises the worse of its input and
+read-data slacks.
+
 Port budgets
 ------------
 

@@ -30,3 +30,9 @@ if {$start eq "netlist"} {
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 source flow/constraints.tcl
+
+# options of the layout tool's own, which stay with the tools
+set tree_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}

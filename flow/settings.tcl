@@ -83,6 +83,14 @@ set setup_margin 10
 
 # clock tree
 set hold_margin 0
+# SLVT buffers give the tree about 430 ps of insertion where the library's default RVT picks gave
+# about 620, and the derates on its branches scale with it
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# delay buffers at SRAM clock pins
+set sram_clock_delay_cell BUFx2_ASAP7_75t_SL
+set sram_clock_delay_limit 4
 
 # routing
 # M1 carries the cells' pins, so signals are routed from M2 up
@@ -99,5 +107,7 @@ foreach vt {L R SL} {
 }
 
 # repair on the extracted layout
-set eco_hold_margin 0
+# the repair times the extraction taken before its own rerouting, which moved an SRAM input's hold
+# by a few tenths of a ps (-0.12 ps at the final extraction of run 15), so it keeps 3 ps in hand
+set eco_hold_margin 3
 set eco_buffer_percent 5
