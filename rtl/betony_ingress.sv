@@ -182,7 +182,6 @@ module betony_ingress #(
   // decoded as well, for the lookup of the command state
   logic         entry_write;
   logic         entry_read;
-  logic [511:0] entry_data [2];
   logic [10:0]  entry_tag [2];
   logic         entry_first [2];
   logic         entry_last [2];
@@ -204,7 +203,8 @@ module betony_ingress #(
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [511:0] data;
 
     // with the ready high the skid register is empty, so the entry written next holds no beat
     betony_clock_gate u_gate (
@@ -216,7 +216,7 @@ module betony_ingress #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data[k] <= in_data;
+      data <= in_data;
     end
 
     // the fields that the decision reads stay on the ungated clock, which arrives earlier than a large
@@ -234,7 +234,7 @@ module betony_ingress #(
     end
   end
 
-  assign s1_data = entry_read ? entry_data[1] : entry_data[0];
+  assign s1_data = entry_read ? g_entry[1].data : g_entry[0].data;
   assign s1_tag = entry_read ? entry_tag[1] : entry_tag[0];
   assign s1_first = entry_read ? entry_first[1] : entry_first[0];
   assign s1_last = entry_read ? entry_last[1] : entry_last[0];
