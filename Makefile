@@ -203,9 +203,11 @@ bench-signoff:
 # project's own checks of what the command does not measure. It runs outside CI and takes hours.
 OWN_CHECKS := check-floorplan check-floorplan-fails check-routed check-routed-fails check-clocks \
 	check-clocks-fails check-scan check-scan-fails check-reset check-reset-fails flow-gate
+# two jobs keep a whole run of this size within about 10 GB
+SIGNOFF_JOBS ?= 2
 signoff: flow gds views
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(LEVEL) -j $(THREADS) \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(LEVEL) -j $(SIGNOFF_JOBS) \
 		> build/signoff/$(LEVEL).log 2>&1; status=$$?; tail -60 build/signoff/$(LEVEL).log; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 

@@ -840,7 +840,9 @@ IR drop
 
 Static IR drop is held to 3% of the supply on each rail at this level. The drop of the chip's grid above adds to
 it, so the chip's limit is shared between the two levels and this level's share is the 3%. The analysis feeds
-each rail at points on the M9 straps at the pitch of the chip's grid, not along whole straps. Each macro counts
+each rail at points on the M9 straps at the pitch of the chip's grid, not along whole straps. The chip's grid is
+taken to run straps of each rail every 50 um across the block, VDD and VSS 25 um apart, each joined to every M9
+strap of its rail that it crosses. That pitch is an assumption until the chip gives its own. Each macro counts
 1.5 mW, and the cells take their power from the activity of the sustained workload run.
 
 RTL freeze

@@ -74,26 +74,44 @@ reason = "both resets assert asynchronously and are released through two-flop sy
 
 [power]
 workload = "test=workload,seed=1"
-# feed points at the chip's bumps, each rail on a 50 um square grid, VDD from (25, 25) um and VSS
-# from (50, 50) um, so that the two rails' bumps alternate. The specification gives no bump pitch
-# yet, so 50 um is assumed. Each bump lands on the nearest M9 strap of its rail, since the straps
-# repeat every 21.6 um and need not lie under it.
+# the chip's grid above is assumed to run straps of each rail every 50 um across the block, VDD and
+# VSS 25 um apart, and to join every M9 strap of its rail that it crosses; the specification gives
+# no pitch for it. The points below are printed by scripts/power_sources.py from the base layout.
 sources.VDD = [
+    ["M9", 6.800, 25.000], ["M9", 6.800, 75.000], ["M9", 6.800, 125.000], ["M9", 6.800, 175.000],
     ["M9", 28.400, 25.000], ["M9", 28.400, 75.000], ["M9", 28.400, 125.000], ["M9", 28.400, 175.000],
+    ["M9", 50.000, 25.000], ["M9", 50.000, 75.000], ["M9", 50.000, 125.000], ["M9", 50.000, 175.000],
     ["M9", 71.600, 25.000], ["M9", 71.600, 75.000], ["M9", 71.600, 125.000], ["M9", 71.600, 175.000],
+    ["M9", 93.200, 25.000], ["M9", 93.200, 75.000], ["M9", 93.200, 125.000], ["M9", 93.200, 175.000],
     ["M9", 114.800, 25.000], ["M9", 114.800, 75.000], ["M9", 114.800, 125.000], ["M9", 114.800, 175.000],
+    ["M9", 136.400, 25.000], ["M9", 136.400, 75.000], ["M9", 136.400, 125.000], ["M9", 136.400, 175.000],
+    ["M9", 158.000, 25.000], ["M9", 158.000, 75.000], ["M9", 158.000, 125.000], ["M9", 158.000, 175.000],
     ["M9", 179.600, 25.000], ["M9", 179.600, 75.000], ["M9", 179.600, 125.000], ["M9", 179.600, 175.000],
+    ["M9", 201.200, 25.000], ["M9", 201.200, 75.000], ["M9", 201.200, 125.000], ["M9", 201.200, 175.000],
     ["M9", 222.800, 25.000], ["M9", 222.800, 75.000], ["M9", 222.800, 125.000], ["M9", 222.800, 175.000],
+    ["M9", 244.400, 25.000], ["M9", 244.400, 75.000], ["M9", 244.400, 125.000], ["M9", 244.400, 175.000],
     ["M9", 266.000, 25.000], ["M9", 266.000, 75.000], ["M9", 266.000, 125.000], ["M9", 266.000, 175.000],
+    ["M9", 287.600, 25.000], ["M9", 287.600, 75.000], ["M9", 287.600, 125.000], ["M9", 287.600, 175.000],
     ["M9", 309.200, 25.000], ["M9", 309.200, 75.000], ["M9", 309.200, 125.000], ["M9", 309.200, 175.000],
+    ["M9", 330.800, 25.000], ["M9", 330.800, 75.000], ["M9", 330.800, 125.000], ["M9", 330.800, 175.000],
 ]
 sources.VSS = [
+    ["M9", 4.160, 50.000], ["M9", 4.160, 100.000], ["M9", 4.160, 150.000], ["M9", 4.160, 200.000],
+    ["M9", 25.760, 50.000], ["M9", 25.760, 100.000], ["M9", 25.760, 150.000], ["M9", 25.760, 200.000],
     ["M9", 47.360, 50.000], ["M9", 47.360, 100.000], ["M9", 47.360, 150.000], ["M9", 47.360, 200.000],
+    ["M9", 68.960, 50.000], ["M9", 68.960, 100.000], ["M9", 68.960, 150.000], ["M9", 68.960, 200.000],
     ["M9", 90.560, 50.000], ["M9", 90.560, 100.000], ["M9", 90.560, 150.000], ["M9", 90.560, 200.000],
+    ["M9", 112.160, 50.000], ["M9", 112.160, 100.000], ["M9", 112.160, 150.000], ["M9", 112.160, 200.000],
+    ["M9", 133.760, 50.000], ["M9", 133.760, 100.000], ["M9", 133.760, 150.000], ["M9", 133.760, 200.000],
     ["M9", 155.360, 50.000], ["M9", 155.360, 100.000], ["M9", 155.360, 150.000], ["M9", 155.360, 200.000],
+    ["M9", 176.960, 50.000], ["M9", 176.960, 100.000], ["M9", 176.960, 150.000], ["M9", 176.960, 200.000],
     ["M9", 198.560, 50.000], ["M9", 198.560, 100.000], ["M9", 198.560, 150.000], ["M9", 198.560, 200.000],
+    ["M9", 220.160, 50.000], ["M9", 220.160, 100.000], ["M9", 220.160, 150.000], ["M9", 220.160, 200.000],
     ["M9", 241.760, 50.000], ["M9", 241.760, 100.000], ["M9", 241.760, 150.000], ["M9", 241.760, 200.000],
+    ["M9", 263.360, 50.000], ["M9", 263.360, 100.000], ["M9", 263.360, 150.000], ["M9", 263.360, 200.000],
+    ["M9", 284.960, 50.000], ["M9", 284.960, 100.000], ["M9", 284.960, 150.000], ["M9", 284.960, 200.000],
     ["M9", 306.560, 50.000], ["M9", 306.560, 100.000], ["M9", 306.560, 150.000], ["M9", 306.560, 200.000],
+    ["M9", 328.160, 50.000], ["M9", 328.160, 100.000], ["M9", 328.160, 150.000], ["M9", 328.160, 200.000],
 ]
 
 [files]
