@@ -860,4 +860,6 @@ RTL freeze
 
 The RTL is frozen at commit d4bc0da, with ``STREAMS`` = 2, and the outline is fixed from its netlist (see
 Outline). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded
-with that reason in ``runs/``. Both outlines are laid out from this netlist.
+with that reason in ``runs/``. Both outlines are laid out from this netlist. One change has been made since, at
+commit 2235977: the two stage-1 entries are written as one register per entry, which sign-off's RTL reader could
+not map as an array under two gated clocks. It changes no logic (``runs/008-clock-tree.rst``).

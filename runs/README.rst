@@ -151,6 +151,36 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 14
+     - commit d4bc0da, 2; high repair effort, SLVT tree with a 60 ps skew bound
+     - 144,656 synthesized, 186,124 routed
+     - repaired on the extracted layout
+     - -20.4
+     - -1.34
+     - +6.0
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 15
+     - commit 2235977, 2; SRAM clocks delayed
+     - 144,656 synthesized, 192,008 routed
+     - repaired on the extracted layout
+     - -17.6
+     - -0.25
+     - -0.1
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 16
+     - commit 2235977, 2; 3 ps hold margin in the last repair
+     - 144,656 synthesized, 192,092 routed
+     - repaired on the extracted layout
+     - -25.4
+     - -0.39
+     - +1.4
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -162,3 +192,4 @@ Records
 - ``005-pipeline-timing.rst``: runs 10 and 11
 - ``006-first-signoff.rst``: the first full sign-off run, on run 8's layout
 - ``007-rtl-freeze.rst``: runs 12 and 13, RTL freeze
+- ``008-clock-tree.rst``: runs 14 to 16, repair effort, the clock tree and the SRAM clocks
