@@ -193,3 +193,4 @@ Records
 - ``006-first-signoff.rst``: the first full sign-off run, on run 8's layout
 - ``007-rtl-freeze.rst``: runs 12 and 13, RTL freeze
 - ``008-clock-tree.rst``: runs 14 to 16, repair effort, the clock tree and the SRAM clocks
+- ``009-signoff-run16.rst``: the full sign-off run on run 16's layout
