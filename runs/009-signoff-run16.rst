@@ -28,6 +28,7 @@ clean-clone CI run of commit 361c5c3, whose ``final.summary`` is identical. The 
    OPEN  ir           0 of 2 items passed
    OPEN  mutants      0 of 1 items passed
    FAIL  routing      5 of 7 items passed
+   OPEN  gatesim      18 of 24 items passed
 
 The failures of ``lvs``, ``power``, ``electrical``, ``routing`` and all but one of ``slack`` are pending rows from
 the first sign-off run (on run 8's layout) under which nothing fails any longer: the shorts, router markers,
@@ -67,10 +68,8 @@ cycles), so coverage and mutants cannot run: both need every run to pass.
 Checks the run had not ended
 ----------------------------
 
-The run had taken 3 h 30 min when this record was written, and had not ended ``drc`` (66 windows done),
-``gatesim``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record``.
-Their verdicts on this layout are therefore unknown, and the run has no SIGNOFF line. The run logs of ``gatesim``
-that had ended show a new miss. On both the synthesized and the final netlist, ``test=errors`` misses the latency
+The run was stopped after 3 h 35 min, so that this work could land, without ``drc`` (66 windows done), ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``levels``, ``goals``, ``faults`` and ``record``.
+Their verdicts on this layout are therefore unknown, and the run has no SIGNOFF line. ``gatesim`` shows a new miss. On both the synthesized and the final netlist, ``test=errors`` misses the latency
 limit by one beat (13 cycles) when the netlist starts from all ones or from the second random start state, and
 passes from the others, and the eviction runs' counts change with the start state (701 or 1,118 beats for seed 1).
 A register without a reset therefore steers the ingress's pacing. It has not been found, and it stands in
