@@ -36,6 +36,7 @@ module betony_regs (
   // request towards the core, with the access held stable until the core answers
   logic        request_to_core;
   logic        ack_from_core;
+  logic        reg_ack_flop;
   logic        start;
   logic        answered;
   logic        hold_write;
@@ -46,8 +47,11 @@ module betony_regs (
   logic        ack_to_reg;
   logic        access;
 
-  assign start = request_pin && !request_to_core && !reg_ack && !ack_from_core;
+  assign start = request_pin && !request_to_core && !reg_ack_flop && !ack_from_core;
   assign answered = request_to_core && ack_from_core;
+
+  // the acknowledge drops with the synchronized reset itself, a cycle before its flop clears
+  assign reg_ack = reg_ack_flop && !reg_handshake_reset;
 
   always_ff @(posedge reg_clk) begin
     if (start) begin
@@ -60,7 +64,7 @@ module betony_regs (
   always_ff @(posedge reg_clk) begin
     if (reg_handshake_reset) begin
       request_to_core <= 1'b0;
-      reg_ack <= 1'b0;
+      reg_ack_flop <= 1'b0;
     end else begin
       if (start) begin
         request_to_core <= 1'b1;
@@ -68,9 +72,9 @@ module betony_regs (
         request_to_core <= 1'b0;
       end
       if (answered) begin
-        reg_ack <= 1'b1;
+        reg_ack_flop <= 1'b1;
       end else if (!request_pin) begin
-        reg_ack <= 1'b0;
+        reg_ack_flop <= 1'b0;
       end
     end
   end
