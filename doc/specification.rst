@@ -842,8 +842,10 @@ Power grid
 ----------
 
 The grid has rails on M1 and M2 along the rows, straps on M5 and M6, with the M5 straps crossing the macros'
-M4 supply stripes, straps on M7, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. No power
-shape below M5 enters the keep-out. Signals route on M1 to M7.
+M4 supply stripes, straps on M7, and a mesh on M8 and M9 whose M9 straps are the block's supply pins. Signals
+route on M1 to M7, so the mesh takes most of M8 and M9: a VDD and a VSS strap of 1.6 um every 5.4 um on each
+layer. The SRAM grids keep a halo of 0.54 um, half that of the rows, so that the core's M5 straps cross the rail
+of the row beside each macro edge. No power shape below M5 enters the keep-out.
 
 IR drop
 -------

@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps across their M4 supply stripes
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
-    -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
+    -orient {R0 MY} -halo [lrepeat 4 $sram_grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_m5 width] \
     -spacing [dict get $strap_m5 spacing] -pitch [dict get $strap_m5 pitch] \
     -offset [dict get $strap_m5 offset]

@@ -54,9 +54,14 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
-# M8 and M9 straps of 1 um and wider need 1 um to their neighbour
-set strap_m8 {width 1.6 spacing 1.04 pitch 21.6 offset 2.0}
-set strap_m9 {width 1.6 spacing 1.04 pitch 21.6 offset 2.0}
+# M8 and M9 straps of 1 um and wider need 1 um to their neighbour. Signals stop at M7, so the two
+# top layers carry a dense mesh: at a 21.6 um pitch they left 4.9% of drop on VDD.
+set strap_m8 {width 1.6 spacing 1.04 pitch 5.4 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.04 pitch 5.4 offset 2.0}
+# the rows are cut at macro_halo from each SRAM. With the SRAM grid's halo as wide, the core straps
+# stopped on the last row's rail beside the macro and never reached it, so that rail had no via up
+# over the whole macro edge (up to 75 um); a narrower halo lets the straps cross it.
+set sram_grid_halo 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
