@@ -5,8 +5,9 @@ Betony-PI design review
 The plan of Betony-PI was reviewed before design work by working concrete cases through it: area and pins
 against the floorplan, budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row is a failing case that the review showed, with the fix that the design took and the test or
-run that covers it. R1 to R14 are the findings on the plan, and R15 to R19 were found when the ports and the
-pipeline stages were specified. A test named ``+test=NAME`` is a run of the top-level testbench.
+run that covers it. R1 to R14 are the findings on the plan, R15 to R19 were found when the ports and the
+pipeline stages were specified, and R20 on in tests and runs of the layout. A test named ``+test=NAME`` is a run
+of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,19 @@ pipeline stages were specified. A test named ``+test=NAME`` is a run of the top-
        is built from SLVT buffers with its skew bounded to 60 ps, and from run 15 buffers at the SRAM clock
        pins delay each SRAM's edge while that raises the worse of its input and read-data slacks.
      - Runs 10 to 15
+   * - R22. Two last beats two cycles apart each make two output beats (in the stimulus below, tag 57's beat
+       releases its held stripped beat, and tag 1980's follows). The gap that pays for the first extra beat is
+       taken only when stage 3 has seen it, four cycles after its transfer, because ingress does not decide
+       one cycle ahead from the streams that can make an extra beat. The second extra output beat then leaves
+       13 cycles after its transfer.
+     - serious
+     - None yet. The look-ahead that the specification (Latency) requires is missing from ingress, which
+       only counts owed gaps after the fact. The miss is listed.
+     - Gate-level ``+test=errors`` from a start state that sets the bench's clock to one, which shifts the
+       stimulus (``tb/README.rst``, Limits); the run from a zero start never reaches the case
+   * - R23. A start state with both halves of the register handshake set kept ``reg_ack`` high until the third
+       ``reg_clk`` edge after reset, since the output was the bare register.
+     - minor
+     - ``reg_ack`` is gated by the synchronized handshake reset, as the interface states (commit 9ae7e94).
+     - All runs from a random start with seed 4 (before the change each failed on an acknowledge with no
+       request)
