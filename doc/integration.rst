@@ -78,12 +78,12 @@ signals and power straps may cross the keep-out there.
 Power
 =====
 
-The block's supply pins are the M9 straps of its M8 and M9 mesh. The chip's grid connects to them at its own
-pitch, and the block's IR analysis feeds each rail at points on the M9 straps at that pitch (50 um for each rail
-is assumed until the chip gives its own). The block holds
-static IR drop to 3% of the supply on each rail, measured from those points. The drop of the chip's grid down to
-them adds to it, so the chip's own budget for its grid is its total less these 3%. The power assumptions of the
-analysis are given in Betony-PI specification, Floorplan, IR drop.
+The block's supply pins are the M9 straps of its M8 and M9 mesh, a VDD and a VSS strap of 1.6 um every 5.4 um.
+The chip's grid connects to them at its own pitch, and the block's IR analysis feeds each rail at points on the
+M9 straps at that pitch (50 um for each rail is assumed until the chip gives its own). The block holds static IR
+drop to 3% of the supply on each rail, measured from those points. The drop of the chip's grid down to them adds
+to it, so the chip's own budget for its grid is its total less these 3%. The power assumptions of the analysis
+are given in Betony-PI specification, Floorplan, IR drop.
 
 Scan
 ====

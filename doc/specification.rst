@@ -862,6 +862,9 @@ RTL freeze
 
 The RTL is frozen at commit d4bc0da, with ``STREAMS`` = 2, and the outline is fixed from its netlist (see
 Outline). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded
-with that reason in ``runs/``. Both outlines are laid out from this netlist. One change has been made since, at
-commit 2235977: the two stage-1 entries are written as one register per entry, which sign-off's RTL reader could
-not map as an array under two gated clocks. It changes no logic (``runs/008-clock-tree.rst``).
+with that reason in ``runs/``. Both outlines are laid out from the netlist of the RTL as it stands. Two changes
+have been made since. At commit 2235977 the two stage-1 entries are written as one register per entry, which
+sign-off's RTL reader could not map as an array under two gated clocks. It changes no logic
+(``runs/008-clock-tree.rst``). At commit 9ae7e94 ``reg_ack`` is gated by the synchronized handshake reset, as
+Resets states, because a start state with both halves of the handshake set had kept it high after reset (review
+case R23, ``runs/010-power-grid-and-eco.rst``).

@@ -181,6 +181,26 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 17
+     - commit 2235977, 2; M8 and M9 every 5.4 um, SRAM grid halo 0.54 um
+     - 144,656 synthesized, 194,981 routed
+     - repaired on the extracted layout
+     - -33.1
+     - -3.11
+     - +1.9
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 18
+     - commit 9ae7e94, 2; grid of run 17, routed repair
+     - 145,598 synthesized, 190,471 routed
+     - repaired on the extracted layout
+     - -15.5
+     - -0.20
+     - +2.2
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -194,3 +214,4 @@ Records
 - ``007-rtl-freeze.rst``: runs 12 and 13, RTL freeze
 - ``008-clock-tree.rst``: runs 14 to 16, repair effort, the clock tree and the SRAM clocks
 - ``009-signoff-run16.rst``: the full sign-off run on run 16's layout
+- ``010-power-grid-and-eco.rst``: runs 17 and 18, the power grid, the routed repair and the register acknowledge
