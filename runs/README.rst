@@ -215,3 +215,4 @@ Records
 - ``008-clock-tree.rst``: runs 14 to 16, repair effort, the clock tree and the SRAM clocks
 - ``009-signoff-run16.rst``: the full sign-off run on run 16's layout
 - ``010-power-grid-and-eco.rst``: runs 17 and 18, the power grid, the routed repair and the register acknowledge
+- ``011-signoff-run18.rst``: the full sign-off run on run 18's layout
