@@ -1,9 +1,10 @@
 Full sign-off run on run 18's layout
 ====================================
 
-``make signoff SIGNOFF_JOBS=6`` ran the whole sign-off in both modes at SS, TT and FF on run 18's routed base
-layout (commit 559740f, ``runs/010-power-grid-and-eco.rst``). A clean-clone CI run of commit 2b31d73, whose
-flow inputs are those of 559740f, built the same layout: its ``final.summary`` and ``final.def`` are identical.
+``make signoff SIGNOFF_JOBS=6`` ran the whole sign-off, in 3 h 43 min, in both modes at SS, TT and FF on run
+18's routed base layout (commit 559740f, ``runs/010-power-grid-and-eco.rst``). A clean-clone CI run of commit
+2b31d73, whose flow inputs are those of 559740f, built the same layout: its ``final.summary`` and ``final.def``
+are identical.
 
 .. code-block:: text
 
@@ -30,6 +31,13 @@ flow inputs are those of 559740f, built the same layout: its ``final.summary`` a
    FAIL  ir           2 of 3 items passed
    PASS  routing      5 of 5 items passed
    FAIL  drc          3 of 4 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  goals        1 of 1 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL betony_pi (not signed off): 21 passed; failed: ir, drc, slack; open: bench, coverage, mutants, gatesim, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What still fails
 ----------------
@@ -74,12 +82,10 @@ DRC ran on 154 of the die's 770 windows and found nothing that it judges. The ro
 ``drc`` in ``signoff/pending`` were left from run 16 and fail as stale ("nothing fails under the pending row");
 they were removed after the run.
 
-Checks the run had not ended
-----------------------------
+Timing audit, goal and verdict
+------------------------------
 
-When this was recorded, after 3 h 25 min, the timing audit that feeds ``clocks``, ``sdc``, ``constrained`` and
-``exceptions`` was still walking the ports for the second time in each mode (at SS, one thread each), and
-``levels``, ``goals``, ``faults`` and ``record`` had not been judged. Their verdicts on this layout are unknown,
-and the run has no SIGNOFF line yet. The early sign-off of the same flow in CI passed ``sdc``, ``constrained``
-and ``exceptions`` on the placed layout, and the workload run measured 0.9965 beats per cycle against the goal
-of 0.995.
+The clock, constraint and exception checks, which rest on a timing audit that walked every port twice in each
+mode (about 3 h 40 min on one thread), passed, and so did the goal of 0.995 beats per cycle (0.9965). ``ir``
+and ``drc`` failed only on their stale rows. The verdict is FAIL because the two hold misses at FF were not
+listed when the run started (they are now), and ``record`` stays open while no layout is kept as signed off.
