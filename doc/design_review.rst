@@ -119,9 +119,12 @@ of the top-level testbench.
        beat is already taken into stage 1, since ``in_ready`` is registered, and waits there up to 10 cycles
        for a stream to drain. Its output then leaves up to 23 cycles after its input transfer.
      - serious
-     - None yet. Refusing the beat needs ``in_ready`` to fall before the tag is seen, and an earlier eviction
-       needs a victim with no beat in the pipeline. The miss is listed.
-     - Latency checks in ``+test=eviction`` (both seeds fail them)
+     - Eviction in flight: a victim may have beats in the pipeline, and its state is saved as the flush passes
+       stages 7, 9 and 11, with the resume row written after stage 11. A restore that follows its eviction
+       before the write takes the saved state from the pending entry and the stages' registers. The waiting
+       beat now waits one cycle. Misses fell from 1,118 and 927 beats (up to 23 cycles) to 5 and 3 beats of
+       13 cycles, which are R24.
+     - Latency checks in ``+test=eviction`` (both seeds)
    * - R21. The tree builder clocks clock gates and SRAMs 90 to 150 ps ahead of the registers, so gate enables
        and SRAM inputs lose that much of the period after the tree.
      - serious
@@ -146,3 +149,10 @@ of the top-level testbench.
      - ``reg_ack`` is gated by the synchronized handshake reset, as the interface states (commit 9ae7e94).
      - All runs from a random start with seed 4 (before the change each failed on an acknowledge with no
        request)
+   * - R24. A restored beat waits one cycle in stage 1 for its context and resume rows, which are registered
+       before use, so it leaves 12 cycles after its transfer. When it is a command's last beat and makes two
+       output beats (an inserted PI after the flush emptied the residue), the second leaves after 13.
+     - serious
+     - None yet. The rows would have to be used within the cycle they are read, as the specification's
+       context-read budget allots, or the restored positions computed at stage 3. The miss is listed.
+     - Latency checks in ``+test=eviction`` (5 beats with seed 1, 3 with seed 2)

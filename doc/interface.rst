@@ -289,10 +289,11 @@ Streams and eviction
 --------------------
 
 The block keeps up to ``STREAMS`` commands in flight, one per stream. A beat of a command that has no stream takes a
-free one. When none is free, the least recently used stream whose command has no beat in the pipeline and no held
-output is evicted. Its running state is saved, any partial output beat (residue) leaves at once as a short beat with
-``out_end`` giving its byte count, and the command's next beat restores the state. Eviction holds ingress for one
-cycle. A command whose stream was evicted in the middle of a PI that is split across two beats keeps its partial
+free one. When none is free, the least recently used stream with no held output is evicted, even with beats of its
+command still in the pipeline. Its running state is saved once those beats have passed, any partial output beat
+(residue) leaves behind them as a short beat with ``out_end`` giving its byte count, and the command's next beat
+restores the state. Eviction holds ingress for one cycle, and the write of the saved state holds ``in_ready`` low
+for one cycle about ten cycles later. A command whose stream was evicted in the middle of a PI that is split across two beats keeps its partial
 PI comparison, so the result is the same as without eviction.
 
 Separate metadata
@@ -413,8 +414,9 @@ Where requests meet
      - The setup is written first, the beat waits one cycle at ingress. Neither is lost.
    * - Eviction of a command and a beat of that command in the next cycle
      - The beat waits for a stream and restores the state that the eviction saved.
-   * - Eviction and a restore in one bank of the resume memory
-     - Never in one cycle, because eviction takes a cycle of its own.
+   * - Resume row write and a read in one bank of the resume memory
+     - ``in_ready`` is low in the cycle of the write. A read for a beat already at ingress is repeated in the
+       next cycle.
    * - Format write while a command that uses the format is open, or while a first beat reads it
      - Refused, entry unchanged, ``STATUS[0]`` set. A command uses its format from its first beat to its last.
    * - Error logged in the cycle in which the log is read

@@ -253,15 +253,22 @@ Eviction
 --------
 
 When no stream is free, the victim is the least recently used stream, counted by the last beat that used it,
-among those whose command has no beat in the pipeline, no held beat and no pending sector end. Eviction takes
-one cycle, in which ingress holds the waiting beat. In that cycle the victim's resume row is written and a flush
-descriptor enters the pipeline, which sends the victim's residue out as a short beat with ``out_end`` giving its
-byte count. The waiting beat takes the stream in the next cycle.
+among those with no held beat and no pending sector end that will not get one from a beat still in the
+pipeline. The victim's command may have beats in the pipeline. A stream whose last beat ended its output sector
+before the PI was complete keeps a held beat or a pending sector end until its next beat, so it is not a victim,
+and neither is a stream whose stage-3 beat does so.
 
-If every stream has a beat in the pipeline, the waiting beat stays at ingress until one drains, within 10
-cycles. If every stream holds a stripped sector whose PI has not arrived, no stream can drain until beats of
-those commands arrive, and they cannot pass the waiting beat. Betony-PI interface, Data beats, rule 2, forbids
-the source to send such a beat, and the testbench asserts the rule.
+Eviction takes one cycle, in which a flush descriptor enters the pipeline behind the victim's last beat. The
+waiting beat takes the stream in the next cycle, so it waits at most one cycle, and no longer than a restore
+waits for its rows. The victim's sector offset and sectors done are final at eviction and are kept in one of
+eight pending entries. Its guard state is saved as the flush passes stage 7, its PI comparison state as it
+passes stage 9, and its error summary as it passes stage 11, each into the entry's registers. The resume row is
+written in the next cycle, for which ingress holds ``in_ready`` low, and the entry is then free. An entry is
+reused only once its row is written.
+
+If every stream holds a stripped sector whose PI has not arrived, no stream can be evicted until beats of those
+commands arrive, and they cannot pass the waiting beat. Betony-PI interface, Data beats, rule 2, forbids the
+source to send such a beat, and the testbench asserts the rule.
 
 Hold slot
 ---------
@@ -279,8 +286,16 @@ Restore
 The first beat after a restore loads the stream from the resume row before use. It restores the guard field,
 the sector offset, the sectors done and the error summary, and rebuilds the reference-tag counter. Whether the
 guard field holds a running guard or a PI comparison state follows from the sector offset, which shows whether
-the covered bytes have ended. The context fields are reloaded from the context row. A command evicted in one
-cycle can be restored in the next, and the restore then reads the row that the eviction has just written.
+the covered bytes have ended. The context fields are reloaded from the context row.
+
+A command whose resume row has not yet been written is restored from its pending entry. Its beat takes the
+sector offset and sectors done from the entry at stage 2, and the saved guard state, PI comparison state and
+error summary at stages 7, 9 and 11, where its flush has saved them at least three cycles earlier, since an
+eviction and a take lie between them. When the row is written, it is also written into the row held for a beat of
+that command in stage 1. A newer eviction of the same command takes over the lookup from an older entry.
+
+A restored beat waits one cycle in stage 1 for its rows, so it leaves 12 cycles after its transfer. A restored
+last beat that makes two output beats therefore leaves its second after 13 (review case R24).
 
 Flow control
 ============
@@ -397,8 +412,10 @@ No macro is accessed twice in one cycle.
   tag from the pins reaches only the address multiplexer. The read of the bank that a first beat or a restore
   needs is used and the others are discarded. At most one beat is in stage 2 in any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
   beat waits one cycle at ingress.
-* A resume macro is written by an eviction and read, like the contexts, whenever a beat may arrive and no eviction writes it; the read is used by a restore. An eviction takes a cycle of its own, so the
-  two never meet.
+* A resume macro is written when an eviction's flush has passed stage 11 and read, like the contexts, whenever
+  a beat may arrive and no row is written; the read is used by a restore. Ingress holds ``in_ready`` low in the
+  cycle of the write, so no read from the pins meets it. A read for a waiting beat that meets the write on one
+  bank is repeated.
 * A metadata macro alternates between write and read cycles. The flop queues take the traffic that moves at
   full rate.
 * The expansion buffer takes up to two writes and one read in a cycle. Two beats written together go to
@@ -867,4 +884,6 @@ have been made since. At commit 2235977 the two stage-1 entries are written as o
 sign-off's RTL reader could not map as an array under two gated clocks. It changes no logic
 (``runs/008-clock-tree.rst``). At commit 9ae7e94 ``reg_ack`` is gated by the synchronized handshake reset, as
 Resets states, because a start state with both halves of the handshake set had kept it high after reset (review
-case R23, ``runs/010-power-grid-and-eco.rst``).
+case R23, ``runs/010-power-grid-and-eco.rst``). The in-flight eviction (see Eviction) replaces the wait for a
+drained stream, because both eviction runs of the testbench failed the latency limit by up to 11 cycles (review
+case R20, ``runs/012-in-flight-eviction.rst``).

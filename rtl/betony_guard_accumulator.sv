@@ -20,7 +20,11 @@ module betony_guard_accumulator
   input  logic                         head_load,
   input  logic [63:0]                  head_next,
   input  logic [63:0]                  head_crc,
-  input  logic [$clog2(STREAMS)-1:0]   save_stream,
+  input  logic                         capture_valid,
+  input  logic [2:0]                   capture_id,
+  input  logic [2:0]                   forward_id,
+  output logic [63:0]                  forward_value,
+  input  logic [2:0]                   save_id,
   output logic [63:0]                  value,
   output logic [63:0]                  save_state
 );
@@ -127,6 +131,23 @@ module betony_guard_accumulator
     assign stored[s] = stream_state;
   end
 
-  assign save_state = stored[save_stream];
+  // states saved by evictions, read by a restore that follows its eviction closely and by the row write
+  logic [63:0] saved [8];
+
+  for (genvar k = 0; k < 8; k++) begin : saved_state
+    logic        saved_clk;
+    logic [63:0] saved_value;
+
+    betony_clock_gate u_saved_gate (.clk, .enable(capture_valid && capture_id == 3'(k)), .reset, .test_mode, .gated_clk(saved_clk));
+
+    always_ff @(posedge saved_clk) begin
+      saved_value <= read_state;
+    end
+
+    assign saved[k] = saved_value;
+  end
+
+  assign forward_value = saved[forward_id];
+  assign save_state = saved[save_id];
 
 endmodule

@@ -11,7 +11,10 @@ module betony_guard_finish
   input  finish_info_t                 s7_info,
   input  logic [63:0]                  s7_field,
   input  logic [63:0]                  s7_value,
-  input  logic [$clog2(STREAMS)-1:0]   save_stream,
+  input  logic                         s7_flush,
+  input  logic                         s7_forward,
+  input  logic [2:0]                   s7_evict_id,
+  input  logic [2:0]                   save_id,
   output logic                         s10_valid,
   output logic [$clog2(STREAMS)-1:0]   s10_stream,
   output logic [127:0]                 s10_pi,
@@ -51,6 +54,13 @@ module betony_guard_finish
   logic [STREAMS-1:0]      phase;
   logic [63:0]             pi_state [STREAMS];
   logic [STREAMS-1:0]      s8_restore_select;
+  logic                    s8_flush;
+  logic [2:0]              s8_evict_id;
+  logic                    s9_flush;
+  logic [2:0]              s9_evict_id;
+  logic [7:0]              saved_phase;
+  logic [63:0]             saved_pi [8];
+  logic                    forward_pi;
   logic [STREAMS-1:0]      s9_beat_select;
   logic [STREAMS-1:0]      s9_write_select;
   logic [63:0]             present64;
@@ -195,6 +205,9 @@ module betony_guard_finish
     end
   end
 
+  // a restore close behind its eviction takes the saved pi state in place of the row's
+  assign forward_pi = s7_forward && s7_info.restore && s7_info.restore_phase;
+
   betony_clock_gate u_stage8_gate (.clk, .enable(s7_valid), .reset, .test_mode, .gated_clk(stage8_clk));
   betony_clock_gate u_stage9_gate (.clk, .enable(s8_valid), .reset, .test_mode, .gated_clk(stage9_clk));
   betony_clock_gate u_stage10_gate (.clk, .enable(s9_valid), .reset, .test_mode, .gated_clk(stage10_clk));
@@ -203,14 +216,18 @@ module betony_guard_finish
     s8_stream <= s7_stream;
     s8_info <= s7_info;
     s8_field <= s7_field;
-    s8_value[0] <= stage8_next;
-    s8_value[1] <= stage8_next;
-    s8_value[2] <= stage8_next;
+    s8_value[0] <= forward_pi ? saved_pi[s7_evict_id] : stage8_next;
+    s8_value[1] <= forward_pi ? saved_pi[s7_evict_id] : stage8_next;
+    s8_value[2] <= forward_pi ? saved_pi[s7_evict_id] : stage8_next;
+    s8_flush <= s7_flush;
+    s8_evict_id <= s7_evict_id;
   end
 
   // stage 10's choice among the last step's digits, the polynomials and the held state, one-hot
   always_ff @(posedge stage9_clk) begin
     s9_stream <= s8_stream;
+    s9_flush <= s8_flush;
+    s9_evict_id <= s8_evict_id;
     s9_info <= s8_info;
     s9_field <= s8_field;
     s9_value[0] <= stage9_next;
@@ -354,7 +371,26 @@ module betony_guard_finish
     assign pi_state[s] = stream_state;
   end
 
-  assign save_phase = phase[save_stream];
-  assign save_pi_state = pi_state[save_stream];
+  // pi states saved by evictions, taken as the flush passes stage 9, where the stream's last beat ahead
+  // of it has already written its state
+  for (genvar k = 0; k < 8; k++) begin : saved_state
+    logic        saved_clk;
+    logic        saved_phase_value;
+    logic [63:0] saved_pi_value;
+
+    betony_clock_gate u_saved_gate (.clk, .enable(s9_valid && s9_flush && s9_evict_id == 3'(k)), .reset, .test_mode,
+                                    .gated_clk(saved_clk));
+
+    always_ff @(posedge saved_clk) begin
+      saved_phase_value <= phase[s9_stream];
+      saved_pi_value <= pi_state[s9_stream];
+    end
+
+    assign saved_phase[k] = saved_phase_value;
+    assign saved_pi[k] = saved_pi_value;
+  end
+
+  assign save_phase = saved_phase[save_id];
+  assign save_pi_state = saved_pi[save_id];
 
 endmodule

@@ -29,7 +29,10 @@ module betony_guard_path
   input  logic                         s3_restore_valid,
   input  logic [63:0]                  s3_restore_value,
   input  logic                         s3_restore_phase,
-  input  logic [$clog2(STREAMS)-1:0]   save_stream,
+  input  logic                         s3_flush,
+  input  logic                         s3_forward,
+  input  logic [2:0]                   s3_evict_id,
+  input  logic [2:0]                   save_id,
   output logic                         s10_valid,
   output logic [$clog2(STREAMS)-1:0]   s10_stream,
   output logic [127:0]                 s10_pi,
@@ -64,6 +67,11 @@ module betony_guard_path
   beat_info_t              info;
   logic                    s4_valid;
   logic [SW-1:0]           s4_stream;
+  logic [4:0]              s4_mark;
+  logic [4:0]              s5_mark;
+  logic [4:0]              s6_mark;
+  logic [4:0]              s7_mark;
+  logic [63:0]             forward_value;
   beat_info_t              s4_info;
   logic [63:0]             s4_field;
   logic [63:0]             s4_restore_value;
@@ -253,18 +261,21 @@ module betony_guard_path
     s4_info <= info;
     s4_field <= s3_check ? s3_pi_bytes[63:0] : {s3_ref_expected, s3_app_tag};
     s4_restore_value <= s3_restore_value;
+    s4_mark <= {s3_flush, s3_forward, s3_evict_id};
   end
 
   always_ff @(posedge stage5_clk) begin
     s5_stream <= s4_stream;
     s5_info <= s4_info;
     s5_field <= s4_field;
-    s5_restore_value <= s4_restore_value;
+    s5_restore_value <= s4_mark[3] ? forward_value : s4_restore_value;
+    s5_mark <= s4_mark;
     s5_seed <= seed_value;
   end
 
   always_ff @(posedge stage6_clk) begin
     s6_stream <= s5_stream;
+    s6_mark <= s5_mark;
     s6_info <= s5_info.late;
     s6_field <= s5_field;
   end
@@ -290,13 +301,18 @@ module betony_guard_path
     .head_load(head_valid),
     .head_next,
     .head_crc,
-    .save_stream,
+    .capture_valid(s5_valid & s5_mark[4]),
+    .capture_id(s5_mark[2:0]),
+    .forward_id(s4_mark[2:0]),
+    .forward_value,
+    .save_id,
     .value,
     .save_state
   );
 
   always_ff @(posedge stage7_clk) begin
     s7_stream <= s6_stream;
+    s7_mark <= s6_mark;
     s7_info <= s6_info;
     s7_field <= s6_field;
     s7_value <= value;
@@ -312,7 +328,10 @@ module betony_guard_path
     .s7_info,
     .s7_field,
     .s7_value,
-    .save_stream,
+    .s7_flush(s7_mark[4]),
+    .s7_forward(s7_mark[3]),
+    .s7_evict_id(s7_mark[2:0]),
+    .save_id,
     .s10_valid,
     .s10_stream,
     .s10_pi,

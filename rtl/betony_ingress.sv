@@ -48,11 +48,17 @@ module betony_ingress #(
   input  logic                 save_protocol,
   input  logic [STREAMS-1:0]   stream_held,
   input  logic [63:0]          save_value,
-  output logic [SW-1:0]        save_stream,
+  input  logic                 save_soon,
+  input  logic [2:0]           save_next_id,
+  input  logic                 save_valid,
+  input  logic [2:0]           save_id,
 
   // descriptor at stage 3
   output logic                 s3_valid,
   output logic [1:0]           s3_kind,
+  output logic                 s3_flush,
+  output logic                 s3_forward,
+  output logic [2:0]           s3_evict_id,
   output logic [SW-1:0]        s3_stream,
   output logic [10:0]          s3_tag,
   output logic                 s3_first,
@@ -334,9 +340,10 @@ module betony_ingress #(
   // context and resume rows are read for the beat on its way into stage 1, and registered at the end of its
   // first cycle there; a beat whose read lost its bank to a write reads again from stage 1
   logic         evict;
-  logic [SW-1:0] evict_index;
   logic [STREAMS-1:0] evict_stream;
+  logic [2:0]   evict_id;
   logic [10:0]  evict_tag;
+  logic [10:0]  save_tag;
   logic [95:0]  resume_write_row;
   logic [7:0]   context_busy;
   logic         reread;
@@ -347,9 +354,9 @@ module betony_ingress #(
   logic         capture_resume_ok;
   logic         read_kept;
   logic         store_seen;
-  logic         evict_seen;
+  logic         save_seen;
   logic [2:0]   store_bank;
-  logic [2:0]   evict_bank;
+  logic [2:0]   save_bank;
   logic         rows_context_valid;
   logic         rows_resume_valid;
   logic [116:0] context_row;
@@ -357,6 +364,8 @@ module betony_ingress #(
   logic         s1_needs_rows;
   logic         s1_rows_wanted;
   logic         pin_rows_wanted;
+  logic         save_through;
+  logic [2:0]   saved_id;
 
   for (genvar k = 0; k < 8; k++) begin : g_busy_bank
     assign context_busy[k] = context_store && write_tag[10:8] == 3'(k);
@@ -407,8 +416,8 @@ module betony_ingress #(
     .pin_tag      (in_tag),
     .held_tag     (held_tag),
     .read_data    (resume_data),
-    .write_enable (evict),
-    .write_tag    (evict_tag),
+    .write_enable (save_valid),
+    .write_tag    (save_tag),
     .write_data   (resume_write_row)
   );
 
@@ -417,14 +426,14 @@ module betony_ingress #(
       row_capture <= 1'b0;
       read_kept <= 1'b0;
       store_seen <= 1'b0;
-      evict_seen <= 1'b0;
+      save_seen <= 1'b0;
       rows_context_valid <= 1'b0;
       rows_resume_valid <= 1'b0;
     end else begin
       row_capture <= reread || s1_load;
       read_kept <= (reread || next_valid) && !(reread && s1_load);
       store_seen <= context_store;
-      evict_seen <= evict;
+      save_seen <= save_valid;
       if (s1_load) begin
         rows_context_valid <= 1'b0;
         rows_resume_valid <= 1'b0;
@@ -432,21 +441,34 @@ module betony_ingress #(
         rows_context_valid <= capture_context_ok;
         rows_resume_valid <= capture_resume_ok;
       end
+      if (save_through) begin
+        rows_resume_valid <= 1'b0;
+      end
     end
   end
 
   // the banks written in the cycle of a read; a kept read was for the tag now in stage 1
   always_ff @(posedge clk) begin
     store_bank <= write_tag[10:8];
-    evict_bank <= evict_tag[10:8];
+    save_bank <= save_tag[10:8];
+    saved_id <= save_id;
   end
 
   assign capture_context_ok = read_kept && !(store_seen && store_bank == s1_tag[10:8]);
-  assign capture_resume_ok = read_kept && !(evict_seen && evict_bank == s1_tag[10:8]);
+  assign capture_resume_ok = read_kept && !(save_seen && save_bank == s1_tag[10:8]);
+
+  // a pending entry serves its command for one cycle after its row is written, and a row held in stage 1
+  // for that command after then may have been read before the write, so it is read again
+  assign save_through = save_seen && s1_valid && s1_tag == save_tag;
 
   always_ff @(posedge clk) begin
     if (row_capture) begin
       context_row <= context_data[116:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_capture) begin
       resume_row <= resume_data;
     end
   end
@@ -537,6 +559,8 @@ module betony_ingress #(
   logic                  take_hit;
   logic                  take_new;
   logic                  take_restore;
+  logic [STREAMS-1:0]    stream_hold_open;
+  logic [STREAMS-1:0]    stage3_hold;
 
   assign exclude = evict ? evict_stream : '0;
 
@@ -569,6 +593,8 @@ module betony_ingress #(
     .context_loaded (context_loaded),
     .drop           (exclude),
     .stage3_stream  (stage3_stream),
+    .hold_open      (stream_hold_open),
+    .stage3_hold    (stage3_hold),
     .held           (stream_held)
   );
 
@@ -714,9 +740,40 @@ module betony_ingress #(
   logic [3:0]  beat_words_out;
   logic        beat_md;
 
-  assign restore_offset = {resume_row[76:65], resume_row[64] && !fetched.separate};
+  // evictions whose rows are not yet written; a restore of such a command takes the offset and sectors
+  // from here and the saved guard state and errors on its way down the pipeline
+  logic [7:0]  pending_valid;
+  logic [7:0]  pending_live;
+  logic [10:0] pending_tag [8];
+  logic [12:0] pending_offset [8];
+  logic [15:0] pending_sectors [8];
+  logic [7:0]  pending_separate;
+  logic [7:0]  pending_match;
+  logic        forward_hit;
+  logic [2:0]  forward_id;
+  logic [12:0] forward_offset;
+  logic [15:0] forward_sectors;
+  logic [15:0] restore_sectors;
+
+  always_comb begin
+    forward_id = '0;
+    forward_offset = '0;
+    forward_sectors = '0;
+    for (int k = 0; k < 8; k++) begin
+      pending_match[k] = pending_live[k] && pending_tag[k] == s1_tag;
+      if (pending_match[k]) begin
+        forward_id = forward_id | 3'(k);
+        forward_offset = forward_offset | pending_offset[k];
+        forward_sectors = forward_sectors | pending_sectors[k];
+      end
+    end
+  end
+
+  assign forward_hit = |pending_match;
+  assign restore_offset = forward_hit ? forward_offset : {resume_row[76:65], resume_row[64] && !fetched.separate};
+  assign restore_sectors = forward_hit ? forward_sectors : resume_row[92:77];
   assign restore_protocol = resume_row[64] && fetched.separate;
-  assign restore_md = fetched.separate && resume_row[76:65] == (fetched.sector4k ? 12'd2016 : 12'd224);
+  assign restore_md = fetched.separate && restore_offset[12:1] == (fetched.sector4k ? 12'd2016 : 12'd224);
 
   logic [5:0] restore_pi_base;
 
@@ -740,7 +797,7 @@ module betony_ingress #(
   assign blocked = !s1_valid || !egress_room || (status_need && !status_ok);
   assign protocol_error = hit ? s1_first : (s1_first == beat_open);
   assign context_ready = context_held;
-  assign rows_ready = rows_context_valid && rows_resume_valid;
+  assign rows_ready = rows_context_valid && (rows_resume_valid || forward_hit);
 
   // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
   assign restore_hazard = s2_valid && s2_restore && |(s2_stream & match);
@@ -770,7 +827,8 @@ module betony_ingress #(
   assign take_hit = hit && !s1_first && !blocked && !restore_hazard && !md_wait;
   assign take_new = !hit && s1_first && !beat_open && !blocked && context_ready && free_any;
   assign take_restore = !hit && !s1_first && beat_open && !blocked && rows_ready && free_any && !md_wait;
-  assign start_evict = !hit && !blocked && !evict && !free_any && victim_any && s1_first != beat_open;
+  assign start_evict = !hit && !blocked && !evict && !free_any && victim_any && s1_first != beat_open
+                       && !pending_valid[evict_next];
 
   assign s1_take = (protocol_error && !blocked) || take_hit || take_new || take_restore;
   assign advance_valid = take_hit;
@@ -790,13 +848,18 @@ module betony_ingress #(
   assign mdi_pop_count = mdi_pop ? beat_words_in : 4'd0;
 
   // eviction takes the next cycle
-  logic evict_clk;
+  logic       evict_clk;
+  logic [2:0] evict_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       evict <= 1'b0;
+      evict_next <= '0;
     end else begin
       evict <= start_evict;
+      if (start_evict) begin
+        evict_next <= evict_next + 3'd1;
+      end
     end
   end
 
@@ -810,30 +873,82 @@ module betony_ingress #(
 
   always_ff @(posedge evict_clk) begin
     evict_stream <= victim_pick;
+    evict_id <= evict_next;
   end
+
+  // the victim's position and sectors are final when it is evicted, since its beats have left stage 3;
+  // its guard state and errors are saved further down, as the flush passes the victim's last beat
+  logic [12:0] evict_offset;
+  logic [15:0] evict_sectors;
+  logic        evict_separate;
 
   always_comb begin
     evict_tag = '0;
-    evict_index = '0;
+    evict_offset = '0;
+    evict_sectors = '0;
+    evict_separate = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       if (evict_stream[s]) begin
         evict_tag = evict_tag | stream_tags[11*s +: 11];
-        evict_index = evict_index | SW'(s);
+        evict_offset = evict_offset | stream_offset[s];
+        evict_sectors = evict_sectors | stream_progress[s].sectors_done;
+        evict_separate = evict_separate | stream_context[s].separate;
       end
     end
   end
 
-  assign save_stream = evict_index;
-
-  always_comb begin
-    resume_write_row = {save_errors, 16'd0, 13'd0, save_value};
-    for (int s = 0; s < STREAMS; s++) begin
-      if (evict_stream[s]) begin
-        resume_write_row[92:77] = resume_write_row[92:77] | stream_progress[s].sectors_done;
-        resume_write_row[76:64] = resume_write_row[76:64] | stream_offset[s];
-        resume_write_row[64] = resume_write_row[64] | (stream_context[s].separate && save_protocol);
+  // an entry is held until its row is written; a newer eviction of the same command takes over the
+  // lookup, and an entry is reused only once written, since its saved state is still on its way
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= '0;
+      pending_live <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (evict && evict_id == 3'(k)) begin
+          pending_valid[k] <= 1'b1;
+          pending_live[k] <= 1'b1;
+        end else begin
+          if (save_seen && saved_id == 3'(k)) begin
+            pending_valid[k] <= 1'b0;
+            pending_live[k] <= 1'b0;
+          end
+          if (evict && pending_tag[k] == evict_tag) begin
+            pending_live[k] <= 1'b0;
+          end
+        end
       end
     end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (evict && evict_id == 3'(k)) begin
+        pending_tag[k] <= evict_tag;
+        pending_offset[k] <= evict_offset;
+        pending_sectors[k] <= evict_sectors;
+        pending_separate[k] <= evict_separate;
+      end
+    end
+  end
+
+  // the entry of the row written next cycle
+  logic [15:0] save_sectors;
+  logic [12:0] save_offset;
+  logic        save_separate;
+
+  always_ff @(posedge clk) begin
+    if (save_soon) begin
+      save_tag <= pending_tag[save_next_id];
+      save_sectors <= pending_sectors[save_next_id];
+      save_offset <= pending_offset[save_next_id];
+      save_separate <= pending_separate[save_next_id];
+    end
+  end
+
+  always_comb begin
+    resume_write_row = {save_errors, save_sectors, save_offset, save_value};
+    resume_write_row[64] = save_offset[0] || (save_separate && save_protocol);
   end
 
   // reference field of sector n, counted below the storage tag
@@ -848,7 +963,7 @@ module betony_ingress #(
   logic [47:0] restore_reference;
   logic [47:0] restore_count;
 
-  assign restore_count = fetched_seed + 48'(resume_row[92:77]);
+  assign restore_count = fetched_seed + 48'(restore_sectors);
   assign restore_reference = (fetched_seed & ~low_mask(fetched.count_width))
                              | (restore_count & low_mask(fetched.count_width));
 
@@ -898,6 +1013,8 @@ module betony_ingress #(
   logic signed [14:0] s2_sector_stop;
   logic          s2_pi_metadata;
   logic          s2_fresh;
+  logic          s2_forward;
+  logic [2:0]    s2_mark_id;
   logic          s2_md_taken;
   logic [3:0]    s2_md_count;
   logic [511:0]  s2_md_words;
@@ -931,6 +1048,8 @@ module betony_ingress #(
     s2_sector_stop <= take_restore ? restore_sector_stop : hit_sector_stop;
     s2_fresh <= take_new;
     s2_restore <= take_restore;
+    s2_forward <= take_restore && forward_hit;
+    s2_mark_id <= start_evict ? evict_next : forward_id;
     s2_md_taken <= mdi_pop_count != 4'd0;
     s2_md_count <= mdi_pop_count;
   end
@@ -1177,7 +1296,7 @@ module betony_ingress #(
 
     always_ff @(posedge clk) begin
       if (capture_here) begin
-        stream_progress[s].sectors_done <= resume_row[92:77];
+        stream_progress[s].sectors_done <= restore_sectors;
         stream_progress[s].reference_field <= restore_reference;
         stream_progress[s].residue <= 6'd0;
         stream_progress[s].release_pending <= 1'b0;
@@ -1194,6 +1313,22 @@ module betony_ingress #(
       end
     end
   end
+
+  // a stream whose last beat ended its output sector before the pi is complete keeps a held beat or a
+  // pending sector end until its next beat, so it cannot be evicted
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_hold_open <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (data_slot && s2_stream[s]) begin
+          stream_hold_open[s] <= hold;
+        end
+      end
+    end
+  end
+
+  assign stage3_hold = (data_slot && hold) ? s2_stream : '0;
 
   // stage 3 registers, the descriptor
   logic s3_clk;
@@ -1228,6 +1363,9 @@ module betony_ingress #(
 
   always_ff @(posedge s3_clk) begin
     s3_kind <= s2_kind;
+    s3_flush <= flush_slot;
+    s3_forward <= data_slot && s2_restore && s2_forward;
+    s3_evict_id <= s2_mark_id;
     s3_stream <= s2_index;
     s3_tag <= s2_tag;
     s3_first <= s2_first;
@@ -1463,7 +1601,7 @@ module betony_ingress #(
   assign pin_new_wait = in_first && !(free_two || (free_any && !(s1_valid && s1_needs_rows)));
   assign pin_conflict = (in_first || pin_restore)
                         && ((context_write && write_tag[10:8] == in_tag[10:8])
-                            || (evict && evict_tag[10:8] == in_tag[10:8]));
+                            || (save_valid && save_tag[10:8] == in_tag[10:8]));
   assign pin_wait = in_transfer && !skid_valid && (pin_restore || pin_new_wait || pin_conflict);
   assign s1_restore_wait = s1_valid && !hit && !s1_first && beat_open && !take_restore;
 
@@ -1501,6 +1639,7 @@ module betony_ingress #(
   end
 
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
-  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain || stall_seen;
+  // the cycle of a resume row write is kept free of reads from the pins
+  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain || stall_seen || save_soon;
 
 endmodule

@@ -162,7 +162,13 @@ module betony_pi #(
   logic [12:0]          s3_partial_bytes;
 
   // eviction
-  logic [SW-1:0]        save_stream;
+  logic                 save_soon;
+  logic [2:0]           save_next_id;
+  logic                 save_valid;
+  logic [2:0]           save_id;
+  logic                 s3_flush;
+  logic                 s3_forward;
+  logic [2:0]           s3_evict_id;
   logic [63:0]          save_value;
   logic [2:0]           save_errors;
   logic                 save_protocol;
@@ -248,9 +254,15 @@ module betony_pi #(
     .save_protocol       (save_protocol),
     .stream_held         (stream_held),
     .save_value          (save_value),
-    .save_stream         (save_stream),
+    .save_soon           (save_soon),
+    .save_next_id        (save_next_id),
+    .save_valid          (save_valid),
+    .save_id             (save_id),
     .s3_valid            (s3_valid),
     .s3_kind             (s3_kind),
+    .s3_flush            (s3_flush),
+    .s3_forward          (s3_forward),
+    .s3_evict_id         (s3_evict_id),
     .s3_stream           (s3_stream),
     .s3_tag              (s3_tag),
     .s3_first            (s3_first),
@@ -332,7 +344,10 @@ module betony_pi #(
     .s3_restore_valid (s3_restore_valid),
     .s3_restore_value (s3_restore_value),
     .s3_restore_phase (s3_restore_phase),
-    .save_stream      (save_stream),
+    .s3_flush         (s3_flush),
+    .s3_forward       (s3_forward),
+    .s3_evict_id      (s3_evict_id),
+    .save_id          (save_id),
     .s10_valid        (s10_valid),
     .s10_stream       (s10_stream),
     .s10_pi           (s10_pi),
@@ -380,12 +395,17 @@ module betony_pi #(
     .s3_restore_valid    (s3_restore_valid),
     .s3_restore_errors   (s3_restore_errors),
     .s3_restore_protocol (s3_restore_protocol),
+    .s3_forward          (s3_forward),
+    .s3_evict_id         (s3_evict_id),
     .s10_valid           (s10_valid),
     .s10_stream          (s10_stream),
     .s10_pi              (s10_pi),
     .s10_result_valid    (s10_result_valid),
     .s10_error           (s10_error),
-    .save_stream         (save_stream),
+    .save_soon           (save_soon),
+    .save_next_id        (save_next_id),
+    .save_valid          (save_valid),
+    .save_id             (save_id),
     .save_errors         (save_errors),
     .save_protocol       (save_protocol),
     .stream_held         (stream_held),

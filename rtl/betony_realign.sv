@@ -38,6 +38,8 @@ module betony_realign #(
     input  logic                         s3_restore_valid,
     input  logic [2:0]                   s3_restore_errors,
     input  logic                         s3_restore_protocol,
+    input  logic                         s3_forward,
+    input  logic [2:0]                   s3_evict_id,
 
     // guard path at stage 10
     input  logic                         s10_valid,
@@ -47,7 +49,10 @@ module betony_realign #(
     input  logic [2:0]                   s10_error,
 
     // front end
-    input  logic [$clog2(STREAMS)-1:0]   save_stream,
+    output logic                         save_soon,
+    output logic [2:0]                   save_next_id,
+    output logic                         save_valid,
+    output logic [2:0]                   save_id,
     output logic [2:0]                   save_errors,
     output logic                         save_protocol,
     output logic [STREAMS-1:0]           stream_held,
@@ -118,6 +123,8 @@ module betony_realign #(
         logic          restore_valid;
         logic [2:0]    restore_errors;
         logic          restore_protocol;
+        logic          restore_forward;
+        logic [2:0]    evict_id;
     } carry_t;
 
     typedef struct packed {
@@ -150,6 +157,8 @@ module betony_realign #(
         logic          restore_valid;
         logic [2:0]    restore_errors;
         logic          restore_protocol;
+        logic          restore_forward;
+        logic [2:0]    evict_id;
     } prepare_t;
 
     typedef struct packed {
@@ -192,6 +201,8 @@ module betony_realign #(
         logic               restore_valid;
         logic [2:0]         restore_errors;
         logic               restore_protocol;
+        logic               restore_forward;
+        logic [2:0]         evict_id;
     } decide_t;
 
     typedef struct packed {
@@ -231,7 +242,12 @@ module betony_realign #(
         logic               restore_valid;
         logic [2:0]         restore_errors;
         logic               restore_protocol;
+        logic               restore_forward;
+        logic [2:0]         evict_id;
     } place_t;
+
+    logic [2:0] saved_errors [8];
+    logic [7:0] saved_protocol;
 
     // stages 4 to 7: carry
 
@@ -275,6 +291,8 @@ module betony_realign #(
     assign entry.restore_valid = s3_restore_valid;
     assign entry.restore_errors = s3_restore_errors;
     assign entry.restore_protocol = s3_restore_protocol;
+    assign entry.restore_forward = s3_forward;
+    assign entry.evict_id = s3_evict_id;
 
     betony_descriptor_pipe #(
         .DEPTH        (4),
@@ -347,6 +365,8 @@ module betony_realign #(
         prepare_next.restore_valid = carry.restore_valid;
         prepare_next.restore_errors = carry.restore_errors;
         prepare_next.restore_protocol = carry.restore_protocol;
+        prepare_next.restore_forward = carry.restore_forward;
+        prepare_next.evict_id = carry.evict_id;
     end
 
     logic         prepare_valid;
@@ -533,6 +553,8 @@ module betony_realign #(
         decide_next.restore_valid = prepare.restore_valid;
         decide_next.restore_errors = prepare.restore_errors;
         decide_next.restore_protocol = prepare.restore_protocol;
+        decide_next.restore_forward = prepare.restore_forward;
+        decide_next.evict_id = prepare.evict_id;
     end
 
     // residue length and held beat, as the next beat of the stream finds them
@@ -692,8 +714,11 @@ module betony_realign #(
         place_next.sectors_after = decide.sectors_after;
         place_next.partial_bytes = decide.partial_bytes;
         place_next.restore_valid = decide.restore_valid;
-        place_next.restore_errors = decide.restore_errors;
-        place_next.restore_protocol = decide.restore_protocol;
+        place_next.restore_errors = decide.restore_forward ? saved_errors[decide.evict_id] : decide.restore_errors;
+        place_next.restore_protocol = decide.restore_forward ? saved_protocol[decide.evict_id]
+                                                             : decide.restore_protocol;
+        place_next.restore_forward = decide.restore_forward;
+        place_next.evict_id = decide.evict_id;
     end
 
     logic          place_valid;
@@ -952,16 +977,28 @@ module betony_realign #(
     assign stream_held = stream_held_beat | stream_pending;
     assign stream_release = select & {STREAMS{update_data & place.last}};
 
-    always_comb begin
-        save_errors = 3'd0;
-        save_protocol = 1'b0;
-        for (int s = 0; s < STREAMS; s++) begin
-            if (save_stream == SW'(s)) begin
-                save_errors = stream_errors[s];
-                save_protocol = stream_protocol[s];
-            end
+    // error summaries saved by evictions, as the flush passes the victim's last beat; the row is
+    // written in the next cycle
+    assign save_soon = place_valid && place.flush;
+    assign save_next_id = place.evict_id;
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            save_valid <= 1'b0;
+        else
+            save_valid <= save_soon;
+    end
+
+    always_ff @(posedge clk) begin
+        if (save_soon) begin
+            save_id <= place.evict_id;
+            saved_errors[place.evict_id] <= errors;
+            saved_protocol[place.evict_id] <= protocol;
         end
     end
+
+    assign save_errors = saved_errors[save_id];
+    assign save_protocol = saved_protocol[save_id];
 
     // outgoing metadata
     assign md_push_count = (update_data && place.md_valid) ? place.md_words : 4'd0;
