@@ -3,6 +3,11 @@
 # high effort adds rounds to setup repair and places new logic again
 set_effort high
 
+# The placement repair of run 18 stopped at -192 ps with half the free area unused, because at the
+# default price 1% of period was worth only 1.1% of area (RSZ-9933). Speed is priced higher here,
+# as the tool advises where the core has room, and the price is kept in the database.
+set_opt_config -area_per_period 10
+
 # without a bound the tree builder spends skew on timing, 126 ps between registers in a trial,
 # which cost more than it gained. The bound includes a reserve of 45 ps for legalizing and routing.
 set tree_options {-max_skew 60}
