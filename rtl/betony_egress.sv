@@ -42,7 +42,9 @@ module betony_egress (
   localparam int PLACES = 4;
 
   logic [PLACES-1:0] queue_valid;
-  logic [BEAT-1:0]   queue_beat [PLACES];
+  logic [BEAT-1:0]   output_beat;
+  logic [BEAT-1:0]   ring_beat [PLACES-1];
+  logic [1:0]        ring_head;
   logic              read_valid;
   logic [BEAT-1:0]   read_beat;
   logic [7:0]        allocated;
@@ -110,45 +112,62 @@ module betony_egress (
          | (beat[1] & {BEAT{from_second}});
   endfunction
 
-  // The queue registers take their next beat in every cycle, without a clock gate, so that the
-  // late arrivals from stage 11 and out_ready end at data selects; a register beyond the queue's
-  // new count holds nothing that is read.
+  // The output register holds place 0, and places 1 to 3 are a ring of three registers whose head
+  // holds place 1. A beat lands in the same ring register whether or not a beat leaves, and a pop
+  // only moves the head, so out_ready selects only the output register's next beat. Registers
+  // beyond the queue's new count hold nothing that is read.
   localparam int FLAG_FIRST = 520;
   localparam int FLAG_LAST = 519;
   localparam int FLAG_ERROR = 512;
 
-  for (genvar k = 0; k < PLACES; k++) begin : g_queue
-    logic [BEAT-1:0] stay;
-    logic [BEAT-1:0] shift;
+  logic [BEAT-1:0] output_shift;
+  logic [BEAT-1:0] output_stay;
+  logic [BEAT-1:0] output_next;
+
+  assign output_shift = choose(ring_beat[ring_head], queue_valid[1], count_is[1], count_is[0]);
+  assign output_stay = choose(output_beat, queue_valid[0], count_is[0], 1'b0);
+  assign output_next = pop ? output_shift : output_stay;
+
+  always_ff @(posedge clk) begin
+    output_beat <= output_next;
+    if (reset) begin
+      output_beat[FLAG_FIRST] <= 1'b0;
+      output_beat[FLAG_LAST] <= 1'b0;
+      output_beat[FLAG_ERROR] <= 1'b0;
+    end
+  end
+
+  for (genvar i = 0; i < PLACES - 1; i++) begin : g_ring
+    logic [1:0]      place;
+    logic            held;
+    logic            first_lands;
+    logic            second_lands;
     logic [BEAT-1:0] beat_next;
 
-    if (k + 1 < PLACES) begin : g_behind
-      assign shift = choose(queue_beat[k + 1], queue_valid[k + 1], count_is[k + 1], count_is[k]);
-    end else begin : g_last
-      assign shift = choose(queue_beat[k], 1'b0, count_is[k + 1], count_is[k]);
+    // place of this register in the queue, counted from the output register
+    always_comb begin
+      case (ring_head)
+        2'd0: place = 2'(i + 1);
+        2'd1: place = 2'((i + 2) % 3 + 1);
+        default: place = 2'((i + 1) % 3 + 1);
+      endcase
     end
 
-    if (k > 0) begin : g_second
-      assign stay = choose(queue_beat[k], queue_valid[k], count_is[k], count_is[k - 1]);
-    end else begin : g_head
-      assign stay = choose(queue_beat[k], queue_valid[k], count_is[k], 1'b0);
+    assign held = queue_valid[place];
+    assign first_lands = count_is[place];
+    assign second_lands = count_is[place - 2'd1];
+    assign beat_next = choose(ring_beat[i], held, first_lands, second_lands);
+
+    always_ff @(posedge clk) begin
+      ring_beat[i] <= beat_next;
     end
+  end
 
-    assign beat_next = pop ? shift : stay;
-
-    if (k == 0) begin : g_output
-      always_ff @(posedge clk) begin
-        queue_beat[k] <= beat_next;
-        if (reset) begin
-          queue_beat[k][FLAG_FIRST] <= 1'b0;
-          queue_beat[k][FLAG_LAST] <= 1'b0;
-          queue_beat[k][FLAG_ERROR] <= 1'b0;
-        end
-      end
-    end else begin : g_held
-      always_ff @(posedge clk) begin
-        queue_beat[k] <= beat_next;
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_head <= '0;
+    end else if (pop) begin
+      ring_head <= ring_head == 2'd2 ? 2'd0 : ring_head + 2'd1;
     end
   end
 
@@ -160,7 +179,7 @@ module betony_egress (
     end
   end
 
-  assign {out_tag, out_first, out_last, out_end, out_error, out_data} = queue_beat[0];
+  assign {out_tag, out_first, out_last, out_end, out_error, out_data} = output_beat;
 
   // beat 0 takes entry write_entry and beat 1 the next one, in alternate banks. Side fields and
   // bank write registers are loaded whether or not the beat bypasses, so that out_ready reaches

@@ -311,12 +311,25 @@ module betony_mdi_buffer (
   logic [5:0]      count_popped;
   logic [5:0]      count_popped_plus_one;
 
-  assign head_popped = head + pop_words;
   assign head_next = pop ? head_popped : head;
   assign count_kept = queue_write ? count_plus_one : count;
   assign count_kept_plus_one = queue_write ? count_plus_one + 6'd1 : count_plus_one;
-  assign count_popped = count_kept - 6'(pop_words);
-  assign count_popped_plus_one = count_kept_plus_one - 6'(pop_words);
+
+  // pop_words is as late as pop, so each result is formed for every word count and pop_words
+  // only selects among them
+  logic [3:0] head_after [16];
+  logic [5:0] count_after [16];
+  logic [5:0] count_after_plus_one [16];
+
+  for (genvar k = 0; k < 16; k++) begin : g_pop_words
+    assign head_after[k] = head + 4'(k);
+    assign count_after[k] = count_kept - 6'(k);
+    assign count_after_plus_one[k] = count_kept_plus_one - 6'(k);
+  end
+
+  assign head_popped = head_after[pop_words];
+  assign count_popped = count_after[pop_words];
+  assign count_popped_plus_one = count_after_plus_one[pop_words];
 
   for (genvar b = 0; b < 8; b++) begin : g_head_bank
     logic row;

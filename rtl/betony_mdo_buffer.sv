@@ -127,8 +127,18 @@ module betony_mdo_buffer (
   assign head_step = push_head + 5'd1;
   assign held_stay = push_held + 6'(push_count);
   assign held_pop = held_stay - 6'd1;
-  assign free_stay = free_words - 6'(push_count);
-  assign free_pop = free_stay + 6'd1;
+  // push_count comes late from stage 11, so the free count is formed for every count and the
+  // push count only selects among the results
+  logic [5:0] free_kept [16];
+  logic [5:0] free_popped [16];
+
+  for (genvar k = 0; k < 16; k++) begin : g_free
+    assign free_kept[k] = free_words - 6'(k);
+    assign free_popped[k] = free_words + 6'd1 - 6'(k);
+  end
+
+  assign free_stay = free_kept[push_count];
+  assign free_pop = free_popped[push_count];
 
   always_ff @(posedge clk) begin
     if (reset) begin
