@@ -862,9 +862,15 @@ RTL freeze
 
 The RTL is frozen at commit d4bc0da, with ``STREAMS`` = 2, and the outline is fixed from its netlist (see
 Outline). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded
-with that reason in ``runs/``. Both outlines are laid out from the netlist of the RTL as it stands. Two changes
+with that reason in ``runs/``. Both outlines are laid out from the netlist of the RTL as it stands. Three changes
 have been made since. At commit 2235977 the two stage-1 entries are written as one register per entry, which
 sign-off's RTL reader could not map as an array under two gated clocks. It changes no logic
 (``runs/008-clock-tree.rst``). At commit 9ae7e94 ``reg_ack`` is gated by the synchronized handshake reset, as
 Resets states, because a start state with both halves of the handshake set had kept it high after reset (review
 case R23, ``runs/010-power-grid-and-eco.rst``).
+At commit 769cad9 the egress output queue became the output register and a ring of three registers behind it,
+and the metadata buffers form their counts for every word count that can be pushed or popped. The placed timing
+report of run 18 showed ``out_ready`` missing setup at 1,191 queue bits by up to 100.9 ps, and the late word
+counts passing through adders into the buffers' counts at -115.8 ps. The ports see the same beats in the same
+cycles, and the twelve testbench runs of the RTL give the same figures as before (Runs, record of runs 19 and
+20).

@@ -201,6 +201,26 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 19
+     - commit 9ae7e94, 2; repair priced at 10% of area for 1% of period
+     - 145,598 synthesized, 177,585 placed
+     - placement
+     - -60.7
+     - -21.7
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 20
+     - commit 769cad9, 2; price of run 19
+     - 147,633 synthesized, 178,722 placed
+     - placement
+     - -41.6
+     - -6.75
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
 
 Records
 -------
@@ -216,3 +236,4 @@ Records
 - ``009-signoff-run16.rst``: the full sign-off run on run 16's layout
 - ``010-power-grid-and-eco.rst``: runs 17 and 18, the power grid, the routed repair and the register acknowledge
 - ``011-signoff-run18.rst``: the full sign-off run on run 18's layout
+- ``012-placed-timing.rst``: runs 19 and 20, placed timing, the repair's price and the egress queue
