@@ -2109,7 +2109,59 @@ module betony_pi_tb;
       schedule(list, policy);
       wait_idle("metadata tag mismatch");
       log_check("metadata tag mismatch");
+
+      // two last beats that each make two output beats, with none to three beats between them, so that the gap
+      // for the first extra beat has to be decided before the second is taken
+      for (int pair = 0; pair < 16; pair++) begin
+        bench_command leading;
+        bench_command trailing;
+        int between;
+        between = pair % 4;
+        leading = make_double_command(pair / 8, rng.chance(50));
+        trailing = make_double_command((pair / 4) % 2, rng.chance(50));
+        log_clear();
+        emit_double_pair(leading, trailing, between);
+        latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
+        wait_idle($sformatf("two extra beats %0d apart", between + 1));
+        $display("errors: last beats of tag %0d (%s) and tag %0d (%s), %0d beats between, taken %0d cycles apart, latency at most %0d cycles",
+                 leading.tag, double_kind(leading), trailing.tag, double_kind(trailing), between,
+                 trailing.in_beat_cycle[trailing.beats - 1] - leading.in_beat_cycle[leading.beats - 1],
+                 latency_phase_max);
+        log_check($sformatf("two extra beats %0d apart", between + 1));
+      end
     endtask
+
+    // last beat making two output beats
+    function bench_command make_double_command(int held, int wide);
+      int format_index;
+      format_t format;
+      format_index = wide ? 1 : 0;
+      format = format_decode(format_table[format_index]);
+      // the held beat leaves with the short beat of a partial sector, and the inserted pi meets a residue of 64 - P
+      if (held) return make_command(format_index, OP_STRIP, -2, 1, rng.range(1, 64 - format.pi_bytes), 50);
+      return make_command(format_index, OP_GENERATE, -2, 64 / format.pi_bytes, 0, 0);
+    endfunction
+
+    function string double_kind(bench_command command);
+      if (command.operation == OP_GENERATE) return "inserted pi";
+      return "held beat released";
+    endfunction
+
+    // interleaved bodies, then the two tails
+    function void emit_double_pair(bench_command leading, bench_command trailing, int between);
+      int leading_body;
+      int trailing_body;
+      leading_body = leading.beats - 1;
+      trailing_body = trailing.beats - 1 - between;
+      while (leading.scheduled < leading_body || trailing.scheduled < trailing_body) begin
+        if (leading.scheduled < leading_body
+            && leading_body - leading.scheduled >= trailing_body - trailing.scheduled) emit_beats(leading, 1, 0);
+        else emit_beats(trailing, 1, 0);
+      end
+      emit_beats(leading, 1, 0);
+      emit_beats(trailing, between + 1, 0);
+    endfunction
 
     // more commands than streams
     task run_eviction();
