@@ -2344,6 +2344,43 @@ module betony_pi_tb;
                rule2_holds - holds_before, streams);
       if (rule2_holds == holds_before) fail("bench: the held-command case did not arise");
       log_check("eviction");
+
+      // a stream with a held beat or a pending sector end is never the victim, even as the least recently used
+      for (int kind = 0; kind < 2; kind++) begin
+        bench_command waiting;
+        bench_command group[$];
+        bench_command newcomer;
+        int gate;
+        log_clear();
+        gate = gate_released + 1;
+
+        // 512 + 8 puts sector 0's pi at the start of beat 8, behind a complete output beat, and 512 + 13 with the
+        // pi last splits sector 4's pi at byte 57 of a beat, where the output beat is not yet complete
+        if (kind == 0) waiting = make_command(0, OP_STRIP, -2, 2, 0, 100);
+        else waiting = make_command(13, OP_STRIP, -2, 6, 0, 100);
+        emit_beats(waiting, (waiting.pi_start(kind == 0 ? 0 : 4) + 63) / 64, 0);
+        if (!waiting.awaits_pi(64 * waiting.scheduled)) fail("bench: the oldest command does not wait for its pi");
+        queue_gap(20);
+        for (int i = 0; i < streams - 1; i++) begin
+          group.push_back(make_command(0, OP_GENERATE, 0, 4, 0, 0));
+          emit_beats(group[i], 9, 0);
+        end
+        queue_gap(20);
+        newcomer = make_command(0, OP_GENERATE, 0, 2, 0, 0);
+        emit_beats(newcomer, 1, 0);
+        emit_beats(waiting, waiting.beats, gate);
+        foreach (group[i]) emit_beats(group[i], group[i].beats, gate);
+        emit_beats(newcomer, newcomer.beats, gate);
+        while (newcomer.transferred == 0 && !failed) @(posedge clk);
+        wait_cycles(40);
+        if (waiting.residues != 0 || group[0].residues != 1)
+          fail($sformatf("eviction: with command %0d %s and least recently used, command %0d has %0d residue beats and command %0d %0d, expected 0 and 1",
+                         waiting.id, kind == 0 ? "holding a beat" : "pending a sector end", waiting.id,
+                         waiting.residues, group[0].id, group[0].residues));
+        gate_released = gate;
+        wait_idle(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
+        log_check(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
+      end
     endtask
 
     // protocol errors and races on one tag
