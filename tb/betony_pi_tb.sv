@@ -2535,6 +2535,42 @@ module betony_pi_tb;
       schedule(list, policy);
       wait_idle("traffic after a core reset");
       log_check("traffic after a core reset");
+
+      // refused setups alone fill the status queue during a long sts_ready stall
+      begin
+        int gate;
+        int waited;
+        int longest;
+        log_clear();
+        command = make_command(3, OP_GENERATE, -1, 1, 0, 0);
+        emit_beats(command, 1, 0);
+        for (int i = 0; i < 40; i++) begin
+          refused = new();
+          refused.tag = command.tag;
+          refused.word = context_encode(random_context(command.tag, pick_of(0, 1, 2), pick_operation(1, 1, 1, 1), -3));
+          refused.refused = 1'b1;
+          queue_setup(refused);
+          refused.after = command.items[0];
+          refused.after_cycles = 6;
+        end
+        gate = gate_released + 1;
+        emit_beats(command, command.beats, gate);
+        sts_low_until = cycle + 1500;
+        waited = 0;
+        longest = 0;
+        for (int k = 0; k < 1500 && !failed; k++) begin
+          @(posedge clk);
+          waited = (cmd_valid && !cmd_ready) ? waited + 1 : 0;
+          if (waited > longest) longest = waited;
+        end
+        wait_setups_done();
+        gate_released = gate;
+        wait_idle("refused setups in a status stall");
+        $display("protocol: a refused setup waited at most %0d cycles at the command port during a status stall",
+                 longest);
+        if (longest < 100) fail("bench: refused setups did not fill the status queue during the status stall");
+        log_check("refused setups in a status stall");
+      end
     endtask
 
     // egress stalls, metadata lead and lag, latency before and after stalls
