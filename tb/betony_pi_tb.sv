@@ -2109,7 +2109,59 @@ module betony_pi_tb;
       schedule(list, policy);
       wait_idle("metadata tag mismatch");
       log_check("metadata tag mismatch");
+
+      // two last beats that each make two output beats, with none to three beats between them, so that the gap
+      // for the first extra beat has to be decided before the second is taken
+      for (int pair = 0; pair < 16; pair++) begin
+        bench_command leading;
+        bench_command trailing;
+        int between;
+        between = pair % 4;
+        leading = make_double_command(pair / 8, rng.chance(50));
+        trailing = make_double_command((pair / 4) % 2, rng.chance(50));
+        log_clear();
+        emit_double_pair(leading, trailing, between);
+        latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
+        wait_idle($sformatf("two extra beats %0d apart", between + 1));
+        $display("errors: last beats of tag %0d (%s) and tag %0d (%s), %0d beats between, taken %0d cycles apart, latency at most %0d cycles",
+                 leading.tag, double_kind(leading), trailing.tag, double_kind(trailing), between,
+                 trailing.in_beat_cycle[trailing.beats - 1] - leading.in_beat_cycle[leading.beats - 1],
+                 latency_phase_max);
+        log_check($sformatf("two extra beats %0d apart", between + 1));
+      end
     endtask
+
+    // last beat making two output beats
+    function bench_command make_double_command(int held, int wide);
+      int format_index;
+      format_t format;
+      format_index = wide ? 1 : 0;
+      format = format_decode(format_table[format_index]);
+      // the held beat leaves with the short beat of a partial sector, and the inserted pi meets a residue of 64 - P
+      if (held) return make_command(format_index, OP_STRIP, -2, 1, rng.range(1, 64 - format.pi_bytes), 50);
+      return make_command(format_index, OP_GENERATE, -2, 64 / format.pi_bytes, 0, 0);
+    endfunction
+
+    function string double_kind(bench_command command);
+      if (command.operation == OP_GENERATE) return "inserted pi";
+      return "held beat released";
+    endfunction
+
+    // interleaved bodies, then the two tails
+    function void emit_double_pair(bench_command leading, bench_command trailing, int between);
+      int leading_body;
+      int trailing_body;
+      leading_body = leading.beats - 1;
+      trailing_body = trailing.beats - 1 - between;
+      while (leading.scheduled < leading_body || trailing.scheduled < trailing_body) begin
+        if (leading.scheduled < leading_body
+            && leading_body - leading.scheduled >= trailing_body - trailing.scheduled) emit_beats(leading, 1, 0);
+        else emit_beats(trailing, 1, 0);
+      end
+      emit_beats(leading, 1, 0);
+      emit_beats(trailing, between + 1, 0);
+    endfunction
 
     // more commands than streams
     task run_eviction();
@@ -2292,6 +2344,43 @@ module betony_pi_tb;
                rule2_holds - holds_before, streams);
       if (rule2_holds == holds_before) fail("bench: the held-command case did not arise");
       log_check("eviction");
+
+      // a stream with a held beat or a pending sector end is never the victim, even as the least recently used
+      for (int kind = 0; kind < 2; kind++) begin
+        bench_command waiting;
+        bench_command group[$];
+        bench_command newcomer;
+        int gate;
+        log_clear();
+        gate = gate_released + 1;
+
+        // 512 + 8 puts sector 0's pi at the start of beat 8, behind a complete output beat, and 512 + 13 with the
+        // pi last splits sector 4's pi at byte 57 of a beat, where the output beat is not yet complete
+        if (kind == 0) waiting = make_command(0, OP_STRIP, -2, 2, 0, 100);
+        else waiting = make_command(13, OP_STRIP, -2, 6, 0, 100);
+        emit_beats(waiting, (waiting.pi_start(kind == 0 ? 0 : 4) + 63) / 64, 0);
+        if (!waiting.awaits_pi(64 * waiting.scheduled)) fail("bench: the oldest command does not wait for its pi");
+        queue_gap(20);
+        for (int i = 0; i < streams - 1; i++) begin
+          group.push_back(make_command(0, OP_GENERATE, 0, 4, 0, 0));
+          emit_beats(group[i], 9, 0);
+        end
+        queue_gap(20);
+        newcomer = make_command(0, OP_GENERATE, 0, 2, 0, 0);
+        emit_beats(newcomer, 1, 0);
+        emit_beats(waiting, waiting.beats, gate);
+        foreach (group[i]) emit_beats(group[i], group[i].beats, gate);
+        emit_beats(newcomer, newcomer.beats, gate);
+        while (newcomer.transferred == 0 && !failed) @(posedge clk);
+        wait_cycles(40);
+        if (waiting.residues != 0 || group[0].residues != 1)
+          fail($sformatf("eviction: with command %0d %s and least recently used, command %0d has %0d residue beats and command %0d %0d, expected 0 and 1",
+                         waiting.id, kind == 0 ? "holding a beat" : "pending a sector end", waiting.id,
+                         waiting.residues, group[0].id, group[0].residues));
+        gate_released = gate;
+        wait_idle(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
+        log_check(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
+      end
     endtask
 
     // protocol errors and races on one tag
@@ -2446,6 +2535,42 @@ module betony_pi_tb;
       schedule(list, policy);
       wait_idle("traffic after a core reset");
       log_check("traffic after a core reset");
+
+      // refused setups alone fill the status queue during a long sts_ready stall
+      begin
+        int gate;
+        int waited;
+        int longest;
+        log_clear();
+        command = make_command(3, OP_GENERATE, -1, 1, 0, 0);
+        emit_beats(command, 1, 0);
+        for (int i = 0; i < 40; i++) begin
+          refused = new();
+          refused.tag = command.tag;
+          refused.word = context_encode(random_context(command.tag, pick_of(0, 1, 2), pick_operation(1, 1, 1, 1), -3));
+          refused.refused = 1'b1;
+          queue_setup(refused);
+          refused.after = command.items[0];
+          refused.after_cycles = 6;
+        end
+        gate = gate_released + 1;
+        emit_beats(command, command.beats, gate);
+        sts_low_until = cycle + 1500;
+        waited = 0;
+        longest = 0;
+        for (int k = 0; k < 1500 && !failed; k++) begin
+          @(posedge clk);
+          waited = (cmd_valid && !cmd_ready) ? waited + 1 : 0;
+          if (waited > longest) longest = waited;
+        end
+        wait_setups_done();
+        gate_released = gate;
+        wait_idle("refused setups in a status stall");
+        $display("protocol: a refused setup waited at most %0d cycles at the command port during a status stall",
+                 longest);
+        if (longest < 100) fail("bench: refused setups did not fill the status queue during the status stall");
+        log_check("refused setups in a status stall");
+      end
     endtask
 
     // egress stalls, metadata lead and lag, latency before and after stalls
