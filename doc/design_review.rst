@@ -141,8 +141,8 @@ of the top-level testbench.
      - serious
      - None yet. The look-ahead that the specification (Latency) requires is missing from ingress, which
        only counts owed gaps after the fact. The miss is listed.
-     - Gate-level ``+test=errors`` from a start state that sets the bench's clock to one, which shifts the
-       stimulus (``tb/README.rst``, Limits); the run from a zero start never reaches the case
+     - The phase of close two-beat last beats in ``+test=errors`` (8 beats at 13 cycles), and gate-level
+       ``+test=errors`` from a start state that sets the bench's clock to one (``tb/README.rst``, Limits)
    * - R23. A start state with both halves of the register handshake set kept ``reg_ack`` high until the third
        ``reg_clk`` edge after reset, since the output was the bare register.
      - minor
@@ -156,3 +156,10 @@ of the top-level testbench.
      - None yet. The rows would have to be used within the cycle they are read, as the specification's
        context-read budget allots, or the restored positions computed at stage 3. The miss is listed.
      - Latency checks in ``+test=eviction`` (5 beats with seed 1, 3 with seed 2)
+   * - R25. Refused setups arriving one a cycle while ``sts_ready`` is low overflow the status queue. The
+       command port's ready keeps room for two refused setups in flight, but up to about five are accepted
+       before the queue's count shows them, so their status words are lost.
+     - serious
+     - None yet. The port's room must count every setup between its acceptance and its push. The miss is
+       listed.
+     - The refused-setup phase of ``+test=protocol`` (stops on the status queue's assertion)

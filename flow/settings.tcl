@@ -114,5 +114,5 @@ foreach vt {L R SL} {
 # repair on the extracted layout
 # the repair times the extraction taken before its own rerouting, which moved an SRAM input's hold
 # by a few tenths of a ps (-0.12 ps at the final extraction of run 15), so it keeps 3 ps in hand
-set eco_hold_margin 3
+set eco_hold_margin 6
 set eco_buffer_percent 5
