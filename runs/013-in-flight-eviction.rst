@@ -36,3 +36,41 @@ context-read budget of the specification, to remove it.
 Synthesis of the change alone gave 153,784 cells against 145,598 (the saved states, eight entries of 64 bits at
 two stages, and their selects), with the synthesis estimate of the clock missed by 98 ps at the egress output
 (run 18: 71 ps). The coverage and mutants checks still cannot run, since the eviction runs fail.
+
+Run 21 is the flow of the merged commit a2636e1 (this change with the placement changes of run 20 and a routed
+repair hold margin of 6 ps), as CI builds it at eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - placed
+     - -118.7
+     - -105.1
+     -
+   * - clock tree
+     - -98.0
+     - -73.2
+     - -0.03
+   * - routed, repaired, extracted
+     - -28.1
+     - -1.41
+     - +0.9
+
+The placed misses run from the stage-1 command state lookup (``entry_low``) through the stage-2 decision into
+the stream table's ``fresh`` and ``valid`` flags and the incoming metadata counts (-118.7 ps), where the
+pending-entry lookup now gates a restore, and from ``out_ready`` into the egress output registers (-109.8 ps),
+which run 20 placed at -18.5 ps. The routed repair ended at +0.9 ps of hold, short of its 6 ps margin, so the gap
+to sign-off's extraction that the margin was meant to cover is not closed. Run 21 had no full sign-off run.
+
+::
+
+    cells 200302
+    slvt_percent 21.71
+    setup_wns_ps -28.1
+    setup_tns_ps -1408.2
+    hold_wns_ps 0.9
+    router_violations 0

@@ -221,6 +221,16 @@ is named in its record.
      - 
      - 
      - 341.7 x 213.6
+   * - 21
+     - commit a2636e1, 2; runs 18 and 20 with the in-flight eviction
+     - 153,203 synthesized, 200,302 after layout
+     - routed, repaired, extracted
+     - -28.1 (placed -118.7)
+     - -1.41 (placed -105.1)
+     - +0.9
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -237,3 +247,4 @@ Records
 - ``010-power-grid-and-eco.rst``: runs 17 and 18, the power grid, the routed repair and the register acknowledge
 - ``011-signoff-run18.rst``: the full sign-off run on run 18's layout
 - ``012-placed-timing.rst``: runs 19 and 20, placed timing, the repair's price and the egress queue
+- ``013-in-flight-eviction.rst``: run 21, the in-flight eviction and the integration of runs 19 and 20
