@@ -160,6 +160,8 @@ of the top-level testbench.
        command port's ready keeps room for two refused setups in flight, but up to about five are accepted
        before the queue's count shows them, so their status words are lost.
      - serious
-     - None yet. The port's room must count every setup between its acceptance and its push. The miss is
-       listed.
-     - The refused-setup phase of ``+test=protocol`` (stops on the status queue's assertion)
+     - Ingress counts every accepted setup until the queue's free count includes its word, and the port's
+       ready keeps room for the setups and beats that its two-cycle-old counts cannot see (Flow control,
+       Credits).
+     - The refused-setup phase of ``+test=protocol`` (stopped on the status queue's assertion before the fix;
+       passes with all 40 setup status words)

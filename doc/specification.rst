@@ -309,8 +309,10 @@ pipeline has room for what it and all beats already in stages 1 to 11 can produc
 * The expansion buffer, with the output skid and output registers (130 beats), must have room for two beats for
   each of those beats, plus two for a flush.
 * The outgoing metadata buffer must have room for one sector's words (up to 8) for each of those beats.
-* The status queue must have room for one word for each of those beats. ``cmd_ready`` is low unless the status
-  queue can also take the word of a refused setup.
+* The status queue must have room for one word for each of those beats and for each setup accepted on the
+  command port whose word is not yet counted in the queue, and two more for setups that may still be accepted.
+  ``cmd_ready`` is low unless the queue also has room for the words of two more beats and the setup that the
+  port may accept next, since the port's ready is formed two cycles ahead from the same counts.
 
 In the separate layout a sector's last data beat also waits at ingress until all of the sector's metadata words
 are in the incoming buffer.
@@ -892,4 +894,6 @@ counts passing through adders into the buffers' counts at -115.8 ps. The ports s
 cycles, and the twelve testbench runs of the RTL give the same figures as before (Runs, record of runs 19 and
 20). The in-flight eviction (see Eviction) replaces the wait for a
 drained stream, because both eviction runs of the testbench failed the latency limit by up to 11 cycles (review
-case R20, ``runs/013-in-flight-eviction.rst``).
+case R20, ``runs/013-in-flight-eviction.rst``). The command port counts every accepted setup until its
+status word is counted in the status queue, because refused setups one a cycle during a long ``sts_ready``
+stall overflowed the queue (review case R25, the refused-setup phase of ``+test=protocol``).

@@ -1524,9 +1524,30 @@ module betony_ingress #(
   assign room_kept = 9'(egress_occupancy) + 9'd3 * 9'(slots_kept + 4'd2) <= 9'(EGRESS_BEATS);
   assign room_taken = 9'(egress_occupancy) + 9'd3 * 9'(slots_kept + 4'd3) <= 9'(EGRESS_BEATS);
 
-  // two setups may be refused while a status-making beat is admitted
-  assign status_ok_kept = 6'(status_free) >= 6'(status_kept) + 6'd4;
-  assign status_ok_taken = 6'(status_free) >= 6'(status_kept) + 6'd5;
+  // Status words owed but not yet in the queue's free count: beats ahead, setups since their acceptance.
+  // A beat keeps room for two setups accepted before it is counted, and a setup for the two setups and
+  // two beats that its registered ready cannot see.
+  logic [2:0] setups_unseen;
+  logic       command_decided;
+  logic [6:0] status_owed;
+  logic       command_ok_kept;
+  logic       command_ok_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      setups_unseen <= '0;
+      command_decided <= 1'b0;
+    end else begin
+      setups_unseen <= setups_unseen + 3'(cmd_valid && cmd_ready) - 3'(command_decided);
+      command_decided <= command_valid && !write_defer;
+    end
+  end
+
+  assign status_owed = 7'(status_kept) + 7'(setups_unseen);
+  assign status_ok_kept = 7'(status_free) >= status_owed + 7'd4;
+  assign status_ok_taken = 7'(status_free) >= status_owed + 7'd5;
+  assign command_ok_kept = 7'(status_free) >= status_owed + 7'd6;
+  assign command_ok_taken = 7'(status_free) >= status_owed + 7'd7;
 
   // the buffer counts a push one cycle after the slot leaves stage 11, so that slot's words stay claimed
   assign claimed_kept = words_kept + 7'(later_words[LATER_STAGES-1]);
@@ -1544,7 +1565,7 @@ module betony_ingress #(
       slots_ahead <= slot_valid ? slots_kept + 4'd1 : slots_kept;
       status_ahead <= slot_status ? status_kept + 5'd1 : status_kept;
       words_ahead <= mdi_pop ? words_kept + 7'(beat_words_out) : words_kept;
-      status_room <= slot_status ? status_ok_taken : status_ok_kept;
+      status_room <= slot_status ? command_ok_taken : command_ok_kept;
     end
   end
 
