@@ -114,26 +114,40 @@ module betony_egress (
 
   // The output register holds place 0, and places 1 to 3 are a ring of three registers whose head
   // holds place 1. A beat lands in the same ring register whether or not a beat leaves, and a pop
-  // only moves the head, so out_ready selects only the output register's next beat. Registers
+  // only moves the head, so out_ready reaches the output register only through its clock gates. Registers
   // beyond the queue's new count hold nothing that is read.
   localparam int FLAG_FIRST = 520;
   localparam int FLAG_LAST = 519;
   localparam int FLAG_ERROR = 512;
+  localparam logic [BEAT-1:0] FLAGS = (BEAT'(1) << FLAG_FIRST) | (BEAT'(1) << FLAG_LAST) | (BEAT'(1) << FLAG_ERROR);
+  localparam int GROUP = 28;
 
+  logic            output_load;
   logic [BEAT-1:0] output_shift;
   logic [BEAT-1:0] output_stay;
   logic [BEAT-1:0] output_next;
 
   assign output_shift = choose(ring_beat[ring_head], queue_valid[1], count_is[1], count_is[0]);
   assign output_stay = choose(output_beat, queue_valid[0], count_is[0], 1'b0);
-  assign output_next = pop ? output_shift : output_stay;
+  assign output_next = queue_valid[0] ? output_shift : output_stay;
 
-  always_ff @(posedge clk) begin
-    output_beat <= output_next;
-    if (reset) begin
-      output_beat[FLAG_FIRST] <= 1'b0;
-      output_beat[FLAG_LAST] <= 1'b0;
-      output_beat[FLAG_ERROR] <= 1'b0;
+  // The output register loads when it is empty or its beat leaves. out_ready drives only the enables of
+  // its clock gates, one for each group of bits, in place of a select at every bit.
+  assign output_load = !queue_valid[0] || out_ready;
+
+  for (genvar g = 0; g < BEAT / GROUP; g++) begin : g_output
+    logic gated_clk;
+
+    betony_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (output_load),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      output_beat[GROUP*g +: GROUP] <= output_next[GROUP*g +: GROUP] & ~(reset ? FLAGS[GROUP*g +: GROUP] : '0);
     end
   end
 
