@@ -6,10 +6,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed layout
-set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : {}}]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
-write_spef $build_dir/eco_start.spef
-read_spef $build_dir/eco_start.spef
+extract_routed $build_dir/eco_start.spef
 report_worst_slack -max
 report_worst_slack -min
 

@@ -167,10 +167,7 @@ puts $summary "slvt_percent [format %.2f [expr {100.0 * $slvt / $cells}]]"
 # timing on extracted parasitics: setup at the slow corner, hold at the fast one. The layout
 # tool's own extraction options come from the make include, and the extraction reaches the
 # timer only through a SPEF file.
-set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : {}}]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
-write_spef $build_dir/routed.spef
-read_spef $build_dir/routed.spef
+extract_routed $build_dir/routed.spef
 report_checks -path_delay max -group_path_count 20 -corner slow > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast > $reports/route_hold.rpt
 report_worst_slack -max > $reports/route_summary.rpt

@@ -36,3 +36,19 @@ set tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
+
+# Extraction of the routed layout into the timer, for each loaded corner. The technology LEF gives the cut
+# layers no resistance, so they take the kit's RC values (ohms) first, or every via would extract as a short.
+proc extract_routed {spef} {
+    global platform_dir corners
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : {}}]
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
