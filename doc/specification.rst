@@ -486,6 +486,8 @@ wrapper ``betony_clock_gate``. The groups are these.
 * The registers of a pipeline stage, enabled by the stage's valid.
 * The state of a stream, enabled by its update.
 * The output registers of a memory, enabled by its read.
+* The egress output register, in groups of 28 bits, enabled while it is empty or its beat leaves, so that
+  ``out_ready`` reaches it only through the gates' enables.
 
 Inside the wrapper the domain's synchronized reset is ORed into the enable, so gated flops see clock edges while
 the reset acts and take their synchronous reset. The gate's latch adds one cycle between a change of enable and
