@@ -1608,30 +1608,154 @@ module betony_ingress #(
   // gaps, one for every output beat beyond one per slot, and after an egress stall until egress is empty
   logic       extra_beat;
   logic       extra_seen;
+  logic       extra_paid;
   logic [5:0] owed;
+  logic [5:0] owed_seen;
   logic [5:0] owed_next;
   logic       input_gap;
+  logic       spare_gap;
   logic       drain;
   logic       stall_seen;
 
-  assign extra_beat = out_beats == 2'd2;
-  assign input_gap = !in_transfer && !skid_valid;
+  // extra-beat look-ahead
+  logic [STREAMS-1:0] pin_extra_stream;
+  logic               pin_behind;
+  logic               pin_extra;
+  logic               entry_extra [2];
+  logic               entry_paid [2];
+  logic               s1_extra;
+  logic               s1_paid;
+  logic               skid_extra;
+  logic               skid_paid;
+  logic               s2_extra;
+  logic               s2_paid;
+  logic               pay_s1;
+  logic               pay_s2;
+  logic               extra_pending;
 
-  always_comb begin
-    owed_next = owed + 6'(extra_seen);
-    if (input_gap && owed_next != 6'd0) begin
-      owed_next = owed_next - 6'd1;
+  assign pin_behind = s1_valid && s1_tag == in_tag;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_extra
+    logic               inserting;
+    logic               stripping;
+    logic               release_rule;
+    logic [6:0]         pi_size;
+    logic [6:0]         residue;
+    logic               residue_high;
+    logic [6:0]         last_room;
+    logic               release_near;
+    logic               last_extra;
+    logic               full_extra;
+    logic [2:0]         insert_near;
+    logic               insert_here;
+    logic               insert_after;
+
+    assign pi_size = stream_context[s].guard64 ? 7'd16 : 7'd8;
+    assign inserting = stream_context[s].pi_active && stream_context[s].operation == 2'd1
+                       && !stream_context[s].separate;
+    assign stripping = stream_context[s].pi_active && stream_context[s].operation == 2'd3
+                       && !stream_context[s].separate;
+    assign release_rule = stripping && 7'(stream_context[s].md_offset) + pi_size == stream_context[s].meta_bytes;
+    assign residue = 7'(stream_progress[s].residue);
+    assign residue_high = residue + pi_size >= 7'd64;
+
+    // insertion point in the beat at the stream's offset, and in the two after it
+    for (genvar k = 0; k < 3; k++) begin : g_near
+      assign insert_near[k] = inserting && stream_pi_start[s] >= 64 * k + 1 && stream_pi_start[s] <= 64 * k + 64;
+    end
+
+    // the flags follow the offset; a new command's first beats are far from any insertion point
+    always_ff @(posedge clk) begin
+      if (reset || (take_new && free_pick[s])) begin
+        insert_here <= 1'b0;
+        insert_after <= 1'b0;
+      end else if (take_hit && match[s]) begin
+        insert_here <= insert_near[1];
+        insert_after <= insert_near[2];
+      end else begin
+        insert_here <= insert_near[0];
+        insert_after <= insert_near[1];
+      end
+    end
+
+    // bytes that a last beat may carry without a second output beat; the residue may still lack a beat in
+    // flight, so an insertion counts in full and a small residue in strip may have wrapped
+    always_comb begin
+      if (inserting) begin
+        last_room = residue_high ? 7'd0 : 7'd64 - residue - pi_size;
+      end else if (stripping && residue < pi_size) begin
+        last_room = 7'd0;
+      end else begin
+        last_room = 7'd64 - residue;
+      end
+    end
+
+    assign release_near = release_rule
+                          && (stream_progress[s].release_pending || (s2_valid && s2_stream[s]) || pin_behind);
+    assign last_extra = stream_fresh[s] || pin_bytes > last_room || release_near;
+    assign full_extra = residue_high && (insert_here || (pin_behind && insert_after));
+    assign pin_extra_stream[s] = pin_match[s] && (in_last ? last_extra : full_extra);
+  end
+
+  // the ready is registered, so a beat that can make an extra output beat is marked on the pins and the next
+  // cycle is left without a transfer; a beat with no stream is a restore, whose residue is empty
+  assign pin_extra = in_transfer && !in_first && (|pin_extra_stream || (!(|pin_match) && in_last));
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (reset) begin
+        entry_extra[k] <= 1'b0;
+        entry_paid[k] <= 1'b0;
+      end else if (in_ready_flop && entry_write == 1'(k)) begin
+        entry_extra[k] <= pin_extra;
+        entry_paid[k] <= 1'b0;
+      end else if (pay_s1 && entry_read == 1'(k)) begin
+        entry_paid[k] <= 1'b1;
+      end
     end
   end
+
+  assign s1_extra = entry_read ? entry_extra[1] : entry_extra[0];
+  assign s1_paid = entry_read ? entry_paid[1] : entry_paid[0];
+  assign skid_extra = entry_read ? entry_extra[0] : entry_extra[1];
+  assign skid_paid = entry_read ? entry_paid[0] : entry_paid[1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s2_extra <= 1'b0;
+      s2_paid <= 1'b0;
+    end else begin
+      s2_extra <= s1_take && s1_extra;
+      s2_paid <= s1_paid || pay_s1;
+    end
+  end
+
+  assign extra_beat = out_beats == 2'd2;
+  assign input_gap = !in_transfer && !skid_valid;
+  assign owed_seen = owed + 6'(extra_seen && !extra_paid);
+  assign spare_gap = input_gap && owed_seen == 6'd0;
+  assign owed_next = owed_seen - 6'(input_gap && owed_seen != 6'd0);
+
+  // a gap that no counted extra beat owes pays the oldest marked beat, which then owes nothing at stage 3; a
+  // beat still waiting in stage 1 is paid only as it leaves, since a gap ahead of its slot frees no port slot
+  assign pay_s2 = spare_gap && data_slot && s2_extra && !s2_paid;
+  assign pay_s1 = spare_gap && !pay_s2 && s1_take && s1_extra && !s1_paid;
+
+  assign extra_pending = pin_extra
+                         || (s1_valid && s1_extra && !s1_paid && !pay_s1)
+                         || (skid_valid && skid_extra && !skid_paid)
+                         || (data_slot && s2_extra && !s2_paid && !pay_s2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       extra_seen <= 1'b0;
+      extra_paid <= 1'b0;
       owed <= '0;
       drain <= 1'b0;
       stall_seen <= 1'b0;
     end else begin
       extra_seen <= extra_beat;
+      extra_paid <= data_slot && s2_extra && (s2_paid || pay_s2);
       owed <= owed_next;
       stall_seen <= out_valid && !out_ready;
       drain <= stall_seen || (drain && !egress_empty);
@@ -1640,6 +1764,6 @@ module betony_ingress #(
 
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
   // the cycle of a resume row write is kept free of reads from the pins
-  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain || stall_seen || save_soon;
+  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || extra_pending || drain || stall_seen || save_soon;
 
 endmodule
