@@ -1643,7 +1643,11 @@ module betony_ingress #(
     logic [6:0]         residue;
     logic               residue_high;
     logic [6:0]         last_room;
-    logic               release_near;
+    logic               room_left;
+    logic               bytes_over;
+    logic               last_early;
+    logic               full_here;
+    logic               full_after;
     logic               last_extra;
     logic               full_extra;
     logic [2:0]         insert_near;
@@ -1690,10 +1694,16 @@ module betony_ingress #(
       end
     end
 
-    assign release_near = release_rule
-                          && (stream_progress[s].release_pending || (s2_valid && s2_stream[s]) || pin_behind);
-    assign last_extra = stream_fresh[s] || pin_bytes > last_room || release_near;
-    assign full_extra = residue_high && (insert_here || (pin_behind && insert_after));
+    // everything but the pins is settled first, since in_end, in_tag and in_last arrive late in the cycle;
+    // an end count of zero stands for 64 bytes
+    assign room_left = !last_room[6];
+    assign bytes_over = room_left && (in_end == 6'd0 || in_end > last_room[5:0]);
+    assign last_early = stream_fresh[s]
+                        || (release_rule && (stream_progress[s].release_pending || (s2_valid && s2_stream[s])));
+    assign full_here = residue_high && insert_here;
+    assign full_after = residue_high && insert_after;
+    assign last_extra = last_early || bytes_over || (pin_behind && release_rule);
+    assign full_extra = full_here || (pin_behind && full_after);
     assign pin_extra_stream[s] = pin_match[s] && (in_last ? last_extra : full_extra);
   end
 
