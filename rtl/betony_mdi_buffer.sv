@@ -60,7 +60,10 @@ module betony_mdi_buffer (
   logic            write_landing;
   logic            write_pin;
   logic            queue_write;
+  logic            queue_second;
+  logic            second_from_pin;
   logic [WORD-1:0] queue_word;
+  logic [WORD-1:0] second_word;
   logic [WORD-1:0] landing_first;
   logic            ram_read;
   logic            ram_write;
@@ -74,6 +77,12 @@ module betony_mdi_buffer (
   assign write_landing = ram_idle && landing_count != 3'd0 && room;
   assign write_pin = ram_idle && landing_count == 3'd0 && pin_valid && room;
   assign queue_write = write_refill || write_landing || write_pin;
+
+  // the landing queue drains two words a cycle, since with the port busy every cycle a single write would
+  // keep a word in it for good, and a sector's last data beat would then wait two cycles past its metadata
+  assign queue_second = write_landing && count <= 6'd14 && (landing_count != 3'd1 || pin_valid);
+  assign second_from_pin = queue_second && landing_count == 3'd1;
+  assign second_word = second_from_pin ? pin_word : landing_word[landing_head + 2'd1];
 
   // the choice of word rests on flops alone
   always_comb begin
@@ -233,11 +242,13 @@ module betony_mdi_buffer (
   end
 
   // landing queue between the port and the overflow memory
-  logic landing_push;
-  logic landing_pop;
+  logic       landing_push;
+  logic       landing_pop;
+  logic [1:0] landing_pops;
 
-  assign landing_push = pin_valid && !write_pin;
+  assign landing_push = pin_valid && !write_pin && !second_from_pin;
   assign landing_pop = write_landing || ram_write;
+  assign landing_pops = 2'(landing_pop) + 2'(queue_second && !second_from_pin);
 
   for (genvar i = 0; i < 4; i++) begin : g_landing
     logic            gated_clk;
@@ -264,8 +275,8 @@ module betony_mdi_buffer (
       landing_head <= '0;
       landing_tail <= '0;
     end else begin
-      landing_count <= landing_count + 3'(landing_push) - 3'(landing_pop);
-      landing_head <= landing_head + 2'(landing_pop);
+      landing_count <= landing_count + 3'(landing_push) - 3'(landing_pops);
+      landing_head <= landing_head + landing_pops;
       landing_tail <= landing_tail + 2'(landing_push);
     end
   end
@@ -284,18 +295,21 @@ module betony_mdi_buffer (
 
   for (genvar i = 0; i < 16; i++) begin : g_queue
     logic            gated_clk;
+    logic            second_here;
     logic [WORD-1:0] word;
+
+    assign second_here = queue_second && tail + 4'd1 == 4'(i);
 
     betony_clock_gate u_gate (
       .clk       (clk),
-      .enable    (queue_write && tail == i),
+      .enable    ((queue_write && tail == i) || second_here),
       .reset     (1'b0),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      word <= queue_word;
+      word <= second_here ? second_word : queue_word;
     end
 
     assign queue_entry[i] = word;
@@ -312,8 +326,9 @@ module betony_mdi_buffer (
   logic [5:0]      count_popped_plus_one;
 
   assign head_next = pop ? head_popped : head;
-  assign count_kept = queue_write ? count_plus_one : count;
-  assign count_kept_plus_one = queue_write ? count_plus_one + 6'd1 : count_plus_one;
+  assign count_kept = queue_second ? count + 6'd2 : (queue_write ? count_plus_one : count);
+  assign count_kept_plus_one = queue_second ? count_plus_one + 6'd2
+                               : (queue_write ? count_plus_one + 6'd1 : count_plus_one);
 
   // pop_words is as late as pop, so each result is formed for every word count and pop_words
   // only selects among them
@@ -342,7 +357,7 @@ module betony_mdi_buffer (
   for (genvar j = 0; j < 8; j++) begin : g_head_word
     logic [WORD-1:0] word;
 
-    assign word = (write_pin && count == 6'(j)) ? pin_word : bank_word[3'(head[2:0] + 3'(j))];
+    assign word = (queue_write && count == 6'(j)) ? queue_word : bank_word[3'(head[2:0] + 3'(j))];
     assign head_words[64*j +: 64] = word[63:0];
     assign head_tags[11*j +: 11] = word[WORD-1:64];
   end
@@ -355,7 +370,7 @@ module betony_mdi_buffer (
       count_plus_one <= 6'd1;
     end else begin
       head <= head_next;
-      tail <= tail + 4'(queue_write);
+      tail <= tail + 4'(queue_write) + 4'(queue_second);
       count <= pop ? count_popped : count_kept;
       count_plus_one <= pop ? count_popped_plus_one : count_kept_plus_one;
     end
@@ -365,15 +380,15 @@ module betony_mdi_buffer (
   // credit compares run beside the entering choice
   logic [5:0] available;
 
-  assign available = write_pin ? count_plus_one : count;
+  assign available = queue_write ? count_plus_one : count;
   assign queued = count;
   assign queued_plus_one = count_plus_one;
-  assign entering = write_pin;
+  assign entering = queue_write;
 
   always_ff @(posedge clk) begin
     assert (reset !== 1'b0 || !pop || (pop_words <= 4'd8 && 6'(pop_words) <= available))
       else $error("metadata in: pop of %0d words with %0d available", pop_words, available);
-    assert (reset !== 1'b0 || !(landing_push && !landing_pop && landing_count == 3'd4))
+    assert (reset !== 1'b0 || !(landing_push && landing_pops == 2'd0 && landing_count == 3'd4))
       else $error("metadata in: landing queue overflow");
   end
 
