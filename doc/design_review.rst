@@ -139,10 +139,12 @@ of the top-level testbench.
        one cycle ahead from the streams that can make an extra beat. The second extra output beat then leaves
        13 cycles after its transfer.
      - serious
-     - None yet. The look-ahead that the specification (Latency) requires is missing from ingress, which
-       only counts owed gaps after the fact. The miss is listed.
-     - The phase of close two-beat last beats in ``+test=errors`` (8 beats at 13 cycles), and gate-level
-       ``+test=errors`` from a start state that sets the bench's clock to one (``tb/README.rst``, Limits)
+     - Ingress marks a beat that can make an extra output beat while it is on the pins, from flags of each
+       stream that follow its offset, and leaves the next cycle without a transfer until a gap has paid for
+       it (specification, Latency; commits 60bb94e and 6502a2e).
+     - The phase of close two-beat last beats in ``+test=errors`` (8 beats at 13 cycles before, none after),
+       and gate-level ``+test=errors`` from a start state that sets the bench's clock to one (Betony-PI
+       testbench, Limits)
    * - R23. A start state with both halves of the register handshake set kept ``reg_ack`` high until the third
        ``reg_clk`` edge after reset, since the output was the bare register.
      - minor
@@ -163,3 +165,15 @@ of the top-level testbench.
      - None yet. The port's room must count every setup between its acceptance and its push. The miss is
        listed.
      - The refused-setup phase of ``+test=protocol`` (stops on the status queue's assertion)
+   * - R26. In the separate layout, once the macro or a full flop queue has sent incoming metadata words to the
+       landing queue, a word stays there for as long as ``mdi`` delivers a word every cycle, since the flop
+       queue takes one word a cycle. Ingress counted a word from the landing queue or the macro only in the
+       cycle after it entered the flop queue. A sector's last data beat whose metadata arrived with it then
+       waited two cycles in stage 1, and it and the beat behind it left 13 cycles after their transfers. The
+       look-ahead of R22 moved the stimulus of ``+test=formats`` onto the case.
+     - serious
+     - The incoming buffer offers ingress every word in the cycle in which it enters the flop queue, from the
+       port, the landing queue or the macro, and the landing queue enters two words a cycle while the flop
+       queue has room for both (specification, Latency; commit afab021).
+     - Latency checks in ``+test=formats`` (2 beats at 13 cycles before, none after) and with seeds 2 and 8
+       (2 and 4 beats before); seeds 1 to 8 pass

@@ -224,6 +224,40 @@ is outstanding. Ingress must therefore not accept a beat that can make two outpu
 beat has not yet been matched by a gap. Because ``in_ready`` is registered, this decision for a transfer has to
 be made one cycle before it, from the streams that can make an extra beat with their next beat.
 
+To that end, ingress marks a beat that can make an extra output beat while the beat is still on the pins, and
+lowers ``in_ready`` for the next cycle. Each stream keeps two registered flags that follow its offset and tell
+whether its PI insertion point falls in its next beat or in the one after. The beat's tag selects its stream, and
+a beat of the same command in stage 1 selects the second flag as well. A beat is marked in these cases.
+
+* A beat that is not a command's last holds its stream's insertion point while the stream's residue is at least
+  64 - P bytes, P being the PI size.
+* A last beat carries more bytes than the residue leaves room for in one output beat. In generate the room is
+  reduced by P. In strip it is zero while the residue is below P, because a beat still in flight that removes
+  PI bytes can make the residue wrap.
+* A last beat belongs to a strip command with the PI last in the metadata, and its stream holds a beat for
+  release, has a beat in stage 2, or its command has a beat in stage 1.
+* A last beat has no stream yet (a restore) or belongs to a stream whose context is still being loaded.
+
+A cycle without a transfer and with the skid register empty first serves the extra beats that stage 3 has
+already counted. Otherwise it pays for the oldest marked beat in flight, in the cycle in which that beat leaves
+stage 1 or in the next one. A gap while the beat still waits in stage 1 comes before its slot and frees no port
+slot after it, so it pays nothing. A paid beat owes nothing when stage 3 counts its output beats, and
+``in_ready`` stays low while a marked beat is unpaid. An extra beat that was not marked is counted at stage 3
+and gets its gap as soon as the input allows.
+
+In the separate layout the latency of a sector's last data beat counts from the later of its transfer and the
+transfer of the sector's last ``mdi`` word, and so does that of every beat behind it (Betony-PI interface,
+Egress). The beat waits in stage 1 until the words can be taken, so the incoming buffer offers ingress each word
+in the cycle in which the word enters the flop queue, whether it comes from the port register, the landing
+queue or a refill from the macro. The landing queue holds words that arrived while the macro was in use or the
+flop queue was full, and it enters the flop queue two words a cycle. With one word entering a cycle, a word left
+in it would stay there for as long as ``mdi`` delivers a word every cycle, and each sector's last data beat would
+then wait two cycles longer than its metadata requires. Once the landing queue is empty, a beat whose last
+word arrives on ``mdi`` in the cycle of its own transfer leaves stage 1 without waiting. While the landing queue
+drains, or while the words come back from the macro at one a cycle, the beat can wait one cycle more. It then
+leaves 12 cycles after its last word, and the empty slot that its wait leaves in the pipeline lets the beat
+behind it leave within 12 cycles of its own transfer.
+
 Streams
 =======
 
@@ -879,7 +913,7 @@ RTL freeze
 
 The RTL is frozen at commit d4bc0da, with ``STREAMS`` = 2, and the outline is fixed from its netlist (see
 Outline). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded
-with that reason in ``runs/``. Both outlines are laid out from the netlist of the RTL as it stands. Three changes
+with that reason in ``runs/``. Both outlines are laid out from the netlist of the RTL as it stands. These changes
 have been made since. At commit 2235977 the two stage-1 entries are written as one register per entry, which
 sign-off's RTL reader could not map as an array under two gated clocks. It changes no logic
 (``runs/008-clock-tree.rst``). At commit 9ae7e94 ``reg_ack`` is gated by the synchronized handshake reset, as
@@ -893,3 +927,9 @@ cycles, and the twelve testbench runs of the RTL give the same figures as before
 20). The in-flight eviction (see Eviction) replaces the wait for a
 drained stream, because both eviction runs of the testbench failed the latency limit by up to 11 cycles (review
 case R20, ``runs/013-in-flight-eviction.rst``).
+At commits 60bb94e and 6502a2e ingress marks a beat that can make an extra output beat while it is on the pins
+and leaves the next cycle without a transfer, as Latency describes, because two such beats taken two cycles apart
+had left the second extra beat 13 cycles after its transfer (review case R22). At commit afab021 the incoming
+metadata buffer offers ingress each word in the cycle in which it enters the flop queue and drains its landing
+queue two words a cycle, because a separate sector's last data beat had waited two cycles past its metadata and
+the beat behind it had left after 13 cycles (review case R26).
