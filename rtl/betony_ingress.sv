@@ -773,7 +773,8 @@ module betony_ingress #(
   assign restore_offset = forward_hit ? forward_offset : {resume_row[76:65], resume_row[64] && !fetched.separate};
   assign restore_sectors = forward_hit ? forward_sectors : resume_row[92:77];
   assign restore_protocol = resume_row[64] && fetched.separate;
-  assign restore_md = fetched.separate && restore_offset[12:1] == (fetched.sector4k ? 12'd2016 : 12'd224);
+  assign restore_md = rows_context_valid && fetched.separate
+                      && restore_offset[12:1] == (fetched.sector4k ? 12'd2016 : 12'd224);
 
   logic [5:0] restore_pi_base;
 
@@ -798,6 +799,36 @@ module betony_ingress #(
   assign protocol_error = hit ? s1_first : (s1_first == beat_open);
   assign context_ready = context_held;
   assign rows_ready = rows_context_valid && (rows_resume_valid || forward_hit);
+
+  // a restored beat is taken while its rows arrive, so that a restored last beat's second output beat still
+  // leaves within the limit; its context and positions are formed at stage 3 from the registered rows. It must
+  // not need metadata, which only the rows tell, and a forwarded one stays three cycles behind its flush, which
+  // saves the pi comparison state at stage 9 for the restore's stage 8
+  logic        restore_early;
+  logic        metadata_clear;
+  logic        evict_last;
+  logic        evict_metadata;
+  logic        restored_metadata;
+  logic        pin_evict;
+  logic        evict_ahead;
+  logic [11:0] evicted_open;
+
+  // evicted commands whose next beat is a sector's last data beat in the separate layout, by tag in four
+  // entries and by count beyond them
+  logic [3:0]  metadata_valid;
+  logic [10:0] metadata_tag [4];
+  logic [3:0]  metadata_match;
+  logic [3:0]  metadata_free;
+  logic [11:0] metadata_overflow;
+  logic        s2_metadata_match;
+
+  for (genvar k = 0; k < 4; k++) begin : g_metadata_match
+    assign metadata_match[k] = metadata_valid[k] && metadata_tag[k] == s1_tag;
+  end
+
+  assign metadata_clear = s1_bytes != 7'd64 || (metadata_overflow == 12'd0 && metadata_match == 4'd0);
+  assign restore_early = !rows_context_valid && row_capture && capture_context_ok
+                         && (capture_resume_ok || forward_hit) && !(forward_hit && evict_last) && metadata_clear;
 
   // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
   assign restore_hazard = s2_valid && s2_restore && |(s2_stream & match);
@@ -826,9 +857,10 @@ module betony_ingress #(
   assign md_wait = s1_bytes == 7'd64 && (hit ? |(match & stream_md_wait) : restore_md_wait);
   assign take_hit = hit && !s1_first && !blocked && !restore_hazard && !md_wait;
   assign take_new = !hit && s1_first && !beat_open && !blocked && context_ready && free_any;
-  assign take_restore = !hit && !s1_first && beat_open && !blocked && rows_ready && free_any && !md_wait;
-  assign start_evict = !hit && !blocked && !evict && !free_any && victim_any && s1_first != beat_open
-                       && !pending_valid[evict_next];
+  assign take_restore = !hit && !s1_first && beat_open && !blocked && (rows_ready || restore_early) && free_any
+                        && !md_wait;
+  assign start_evict = (!hit && !blocked && !evict && !free_any && victim_any && s1_first != beat_open
+                        && !pending_valid[evict_next]) || pin_evict;
 
   assign s1_take = (protocol_error && !blocked) || take_hit || take_new || take_restore;
   assign advance_valid = take_hit;
@@ -874,6 +906,49 @@ module betony_ingress #(
   always_ff @(posedge evict_clk) begin
     evict_stream <= victim_pick;
     evict_id <= evict_next;
+  end
+
+  // an entry is freed when its command's beat is taken, and a restore that needed metadata without an entry
+  // takes one off the count at stage 3
+  assign evict_metadata = |(evict_stream & md_beat);
+
+  always_comb begin
+    metadata_free = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (!metadata_valid[k]) begin
+        metadata_free = '0;
+        metadata_free[k] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evict_last <= 1'b0;
+      evicted_open <= '0;
+      metadata_valid <= '0;
+      metadata_overflow <= '0;
+    end else begin
+      evict_last <= evict;
+      evicted_open <= evicted_open + 12'(evict) - 12'(take_restore);
+      for (int k = 0; k < 4; k++) begin
+        if (evict && evict_metadata && metadata_free[k]) begin
+          metadata_valid[k] <= 1'b1;
+        end else if (take_restore && metadata_match[k]) begin
+          metadata_valid[k] <= 1'b0;
+        end
+      end
+      metadata_overflow <= metadata_overflow + 12'(evict && evict_metadata && metadata_free == 4'd0)
+                           - 12'(restored_metadata && !s2_metadata_match);
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_metadata_tag
+    always_ff @(posedge clk) begin
+      if (evict && evict_metadata && metadata_free[k]) begin
+        metadata_tag[k] <= evict_tag;
+      end
+    end
   end
 
   // the victim's position and sectors are final when it is evicted, since its beats have left stage 3;
@@ -1014,6 +1089,8 @@ module betony_ingress #(
   logic          s2_pi_metadata;
   logic          s2_fresh;
   logic          s2_forward;
+  logic          s2_early;
+  logic [15:0]   s2_sectors;
   logic [2:0]    s2_mark_id;
   logic          s2_md_taken;
   logic [3:0]    s2_md_count;
@@ -1049,6 +1126,9 @@ module betony_ingress #(
     s2_fresh <= take_new;
     s2_restore <= take_restore;
     s2_forward <= take_restore && forward_hit;
+    s2_early <= take_restore && !rows_context_valid;
+    s2_metadata_match <= |metadata_match;
+    s2_sectors <= forward_sectors;
     s2_mark_id <= start_evict ? evict_next : forward_id;
     s2_md_taken <= mdi_pop_count != 4'd0;
     s2_md_count <= mdi_pop_count;
@@ -1091,6 +1171,43 @@ module betony_ingress #(
   assign data_slot = s2_valid && s2_kind == 2'd0;
   assign flush_slot = s2_valid && s2_kind == 2'd1;
 
+  // a restore taken as its rows arrived forms its context and positions here from the registered rows; a
+  // forwarded one brought its offset and sectors from its pending entry
+  context_t           stage_context;
+  logic [12:0]        stage_offset;
+  logic [95:0]        stage_pi_select;
+  logic               stage_pi_metadata;
+  logic signed [14:0] stage_pi_start;
+  logic signed [14:0] stage_sector_stop;
+  logic [12:0]        early_offset;
+  logic [15:0]        early_sectors;
+  logic [47:0]        early_count;
+  logic [47:0]        early_reference;
+  logic [5:0]         early_pi_base;
+  logic [12:0]        early_covered_end;
+
+  assign early_offset = s2_forward ? s2_offset : {resume_row[76:65], resume_row[64] && !fetched.separate};
+  assign early_sectors = s2_forward ? s2_sectors : resume_row[92:77];
+  assign early_count = fetched_seed + 48'(early_sectors);
+  assign early_reference = (fetched_seed & ~low_mask(fetched.count_width))
+                           | (early_count & low_mask(fetched.count_width));
+  assign early_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : early_offset[5:0]);
+  assign early_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
+                             + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+
+  assign stage_context = s2_early ? fetched : held_context;
+  assign stage_offset = s2_early ? early_offset : s2_offset;
+  assign stage_pi_metadata = s2_early ? fetched.separate : s2_pi_metadata;
+  assign stage_pi_start = s2_early ? 15'(early_covered_end) - 15'(early_offset) : s2_pi_start;
+  assign stage_sector_stop = s2_early ? 15'(fetched.sector_length) - 15'(early_offset) : s2_sector_stop;
+
+  for (genvar j = 0; j < 16; j++) begin : g_stage_pi_select
+    assign stage_pi_select[6*j +: 6] = s2_early ? early_pi_base + 6'(j) : s2_pi_select[6*j +: 6];
+  end
+
+  assign restored_metadata = data_slot && s2_restore && stage_context.separate
+                             && stage_offset[12:1] == (stage_context.sector4k ? 12'd2016 : 12'd224);
+
   always_comb begin
     held_progress = '0;
     for (int s = 0; s < STREAMS; s++) begin
@@ -1101,10 +1218,14 @@ module betony_ingress #(
   end
 
   // a command's first beat takes its context from the row registered at stage 2
-  assign beat_context = s2_fresh ? fetched : held_context;
+  assign beat_context = s2_fresh ? fetched : stage_context;
 
   always_comb begin
     beat_progress = held_progress;
+    if (s2_early) begin
+      beat_progress.sectors_done = early_sectors;
+      beat_progress.reference_field = early_reference;
+    end
     if (s2_fresh) begin
       beat_progress.sectors_done = 16'd0;
       beat_progress.reference_field = fetched_seed;
@@ -1147,23 +1268,24 @@ module betony_ingress #(
   logic [12:0]  partial_bytes;
   logic [6:0]   out_bytes;
 
-  // the stream's context is loaded at the end of its first beat, so the layout works from flops
+  // the stream's context is loaded at the end of its first beat, so the layout works from flops except for
+  // a restore taken early
   betony_beat_layout u_layout (
-    .offset           (s2_offset),
-    .pi_start         (s2_pi_start),
-    .sector_stop      (s2_sector_stop),
+    .offset           (stage_offset),
+    .pi_start         (stage_pi_start),
+    .sector_stop      (stage_sector_stop),
     .bytes            (s2_bytes),
     .last             (s2_last),
     .data             (s2_data),
     .md_bytes         (s2_md_words),
-    .pi_select        (s2_pi_select),
-    .pi_metadata      (s2_pi_metadata),
-    .pi_active        (held_context.pi_active),
-    .operation        (held_context.operation),
-    .separate         (held_context.separate),
-    .guard64          (held_context.guard64),
-    .meta_bytes       (held_context.meta_bytes),
-    .md_offset        (held_context.md_offset),
+    .pi_select        (stage_pi_select),
+    .pi_metadata      (stage_pi_metadata),
+    .pi_active        (stage_context.pi_active),
+    .operation        (stage_context.operation),
+    .separate         (stage_context.separate),
+    .guard64          (stage_context.guard64),
+    .meta_bytes       (stage_context.meta_bytes),
+    .md_offset        (stage_context.md_offset),
     .tail_mode        (layout_tail_mode),
     .start_byte       (start_byte),
     .end_valid        (layout_end_valid),
@@ -1239,13 +1361,13 @@ module betony_ingress #(
   logic [12:0] restored_ahead;
   logic [12:0] restored_next;
 
-  assign reference_next = (held_progress.reference_field & ~low_mask(held_context.count_width))
-                          | ((held_progress.reference_field + 48'd1) & low_mask(held_context.count_width));
+  assign reference_next = (beat_progress.reference_field & ~low_mask(stage_context.count_width))
+                          | ((beat_progress.reference_field + 48'd1) & low_mask(stage_context.count_width));
   assign out_total = 8'(beat_progress.residue) + 8'(out_bytes);
   assign held_beat = hold && 7'(beat_progress.residue) + sector_end_at == 7'd64;
-  assign restored_ahead = s2_offset + 13'd64;
-  assign restored_next = restored_ahead >= held_context.sector_length
-                         ? restored_ahead - held_context.sector_length : restored_ahead;
+  assign restored_ahead = stage_offset + 13'd64;
+  assign restored_next = restored_ahead >= stage_context.sector_length
+                         ? restored_ahead - stage_context.sector_length : restored_ahead;
 
   always_comb begin
     progress_next.sectors_done = beat_progress.sectors_done + 16'(completes);
@@ -1274,6 +1396,12 @@ module betony_ingress #(
   // write of the flushed victim, and a stage-2 offset write wins over a restored beat's stage-3 fix-up
   assign context_loaded = (data_slot && s2_fresh) ? s2_stream : '0;
 
+  // a restore taken early writes its stream's context at stage 3, unless it was the command's last beat, whose
+  // stream may be taken at stage 2 in the same cycle
+  logic [STREAMS-1:0] early_loaded;
+
+  assign early_loaded = (data_slot && s2_early && !s2_last) ? s2_stream : '0;
+
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic capture_here;
     logic context_here;
@@ -1282,7 +1410,7 @@ module betony_ingress #(
     logic offset_fix;
 
     assign capture_here = take_restore && free_pick[s];
-    assign context_here = capture_here || context_loaded[s];
+    assign context_here = capture_here || context_loaded[s] || early_loaded[s];
     assign progress_here = capture_here || ((data_slot || flush_slot) && s2_stream[s]);
     assign offset_take = (take_hit && match[s]) || (take_new && free_pick[s]);
     assign offset_fix = data_slot && s2_restore && s2_stream[s];
@@ -1381,7 +1509,7 @@ module betony_ingress #(
     s3_end_valid <= data_slot && end_valid;
     s3_end_byte <= end_byte;
     s3_fold_valid <= data_slot && fold_valid;
-    s3_fold_len <= held_context.md_offset;
+    s3_fold_len <= stage_context.md_offset;
     s3_pi_bytes <= pi_bytes;
     s3_pi_mask <= data_slot ? pi_mask : 16'd0;
     s3_pi_last <= data_slot && pi_last;
@@ -1390,29 +1518,30 @@ module betony_ingress #(
     s3_ref_expected <= beat_progress.reference_field;
     s3_check_enable <= beat_context.check_enable;
     s3_restore_valid <= data_slot && s2_restore;
-    s3_restore_value <= restore_guard;
-    s3_restore_phase <= !held_context.separate
-                        && s2_offset >= (held_context.sector4k ? 13'd4096 : 13'd512) + 13'(held_context.md_offset);
-    s3_restore_errors <= restore_errors;
-    s3_restore_protocol <= restore_protocol_held;
+    s3_restore_value <= s2_early ? resume_row[63:0] : restore_guard;
+    s3_restore_phase <= !stage_context.separate
+                        && stage_offset >= (stage_context.sector4k ? 13'd4096 : 13'd512)
+                                           + 13'(stage_context.md_offset);
+    s3_restore_errors <= s2_early ? resume_row[95:93] : restore_errors;
+    s3_restore_protocol <= s2_early ? resume_row[64] && fetched.separate : restore_protocol_held;
     s3_remove_valid <= data_slot && remove_valid;
     s3_remove_start <= remove_start;
     s3_remove_end <= remove_end;
     s3_insert_valid <= data_slot && insert_valid;
     s3_insert_at <= insert_at;
-    s3_insert_size <= held_context.guard64 ? 5'd16 : 5'd8;
+    s3_insert_size <= stage_context.guard64 ? 5'd16 : 5'd8;
     s3_sector_end_valid <= data_slot && sector_end_valid;
     s3_sector_end_at <= sector_end_at;
     s3_sector_checked <= beat_context.pi_active && beat_context.operation[1];
     s3_hold <= data_slot && hold;
     s3_sector_index <= beat_progress.sectors_done;
     s3_length_error <= data_slot && length_error;
-    s3_md_valid <= data_slot && held_context.separate && completes && held_context.meta_bytes != 7'd0;
-    s3_md_in_bytes <= (held_context.pi_active && held_context.operation == 2'd1)
-                      ? held_context.meta_bytes - (held_context.guard64 ? 7'd16 : 7'd8)
-                      : held_context.meta_bytes;
+    s3_md_valid <= data_slot && stage_context.separate && completes && stage_context.meta_bytes != 7'd0;
+    s3_md_in_bytes <= (stage_context.pi_active && stage_context.operation == 2'd1)
+                      ? stage_context.meta_bytes - (stage_context.guard64 ? 7'd16 : 7'd8)
+                      : stage_context.meta_bytes;
     s3_md_tag_error <= data_slot && md_tag_error;
-    s3_md_offset <= held_context.md_offset;
+    s3_md_offset <= stage_context.md_offset;
     s3_sectors_after <= data_slot ? progress_next.sectors_done : 16'd0;
     s3_partial_bytes <= data_slot ? partial_bytes : 13'd0;
   end
@@ -1455,7 +1584,7 @@ module betony_ingress #(
       for (int k = 0; k < 16; k++) begin
         if (s2_fresh && !s2_last && fetched.format_index == 4'(k)) begin
           format_users[k] <= format_users[k] + 12'd1;
-        end else if (!s2_fresh && s2_last && held_context.format_index == 4'(k)) begin
+        end else if (!s2_fresh && s2_last && stage_context.format_index == 4'(k)) begin
           format_users[k] <= format_users[k] - 12'd1;
         end
       end
@@ -1605,6 +1734,14 @@ module betony_ingress #(
   assign pin_wait = in_transfer && !skid_valid && (pin_restore || pin_new_wait || pin_conflict);
   assign s1_restore_wait = s1_valid && !hit && !s1_first && beat_open && !take_restore;
 
+  // a restored last beat on the pins that will find no free stream starts the eviction in its transfer cycle
+  // while stage 1 is empty, so that it can take the stream in its first cycle there; while every stream is
+  // held and an evicted command is open, a transfer or a beat left waiting in stage 1 is followed by a cycle
+  // without a transfer, so that stage 1 is empty when such a beat arrives
+  assign pin_evict = in_transfer && pin_restore && !s1_valid && !evict && !free_any && victim_any
+                     && egress_room && !pending_valid[evict_next];
+  assign evict_ahead = (in_transfer || (s1_valid && !s1_take)) && !free_any && evicted_open != 12'd0;
+
   // gaps, one for every output beat beyond one per slot, and after an egress stall until egress is empty
   logic       extra_beat;
   logic       extra_seen;
@@ -1640,6 +1777,7 @@ module betony_ingress #(
 
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
   // the cycle of a resume row write is kept free of reads from the pins
-  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain || stall_seen || save_soon;
+  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || drain || stall_seen || save_soon
+                      || evict_ahead;
 
 endmodule
