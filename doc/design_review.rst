@@ -153,9 +153,16 @@ of the top-level testbench.
        before use, so it leaves 12 cycles after its transfer. When it is a command's last beat and makes two
        output beats (an inserted PI after the flush emptied the residue), the second leaves after 13.
      - serious
-     - None yet. The rows would have to be used within the cycle they are read, as the specification's
-       context-read budget allots, or the restored positions computed at stage 3. The miss is listed.
-     - Latency checks in ``+test=eviction`` (5 beats with seed 1, 3 with seed 2)
+     - A restored beat is taken in the cycle its rows arrive, and its context and positions are formed at
+       stage 3 from the registered rows. The beat also waited for its eviction in the same cycle, so a restore
+       on the pins that finds no free stream starts the eviction while stage 1 is empty, and while every
+       stream is held and an evicted command is open ingress leaves a cycle without a transfer after each
+       transfer or waiting beat. The miss is narrowed, not closed: a restore that may need metadata, a
+       forwarded restore in the cycle after an eviction, a read that lost its bank to a setup write and a
+       restore behind a beat that took the last free stream still wait one cycle (Betony-PI specification,
+       Restore). These cases are listed.
+     - Latency checks in ``+test=eviction`` (before the change 5 beats with seed 1 and 3 with seed 2, after it
+       none with seeds 1 to 6)
    * - R25. Refused setups arriving one a cycle while ``sts_ready`` is low overflow the status queue. The
        command port's ready keeps room for two refused setups in flight, but up to about five are accepted
        before the queue's count shows them, so their status words are lost.

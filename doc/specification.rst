@@ -196,7 +196,9 @@ The descriptor registered at stage 3 travels beside the guard path through stage
 registers and meets the guard results at stage 11.
 
 The context read must fit inside the latency. It is issued in stage 2 and the macro's read data arrive within
-stage 3, where the format lookup and the position logic use them before the stage-3 registers. The macro view
+stage 3, where the format lookup and the position logic use them before the stage-3 registers. The RTL issues
+the read one cycle earlier, from the tag on the pins, and registers the rows as they arrive. A first beat and a
+restored beat are decided without them, and their stage-3 logic works from the registered rows. The macro view
 gives 0.218 ns from clock to read data, 0.240 ns with the 10% derate on SRAM timing, which leaves about 0.42 ns
 of the 678 ps cycle, less setup uncertainty, for wire and logic. This figure rests on a typical-only SRAM view
 and is an estimate.
@@ -259,8 +261,9 @@ before the PI was complete keeps a held beat or a pending sector end until its n
 and neither is a stream whose stage-3 beat does so.
 
 Eviction takes one cycle, in which a flush descriptor enters the pipeline behind the victim's last beat. The
-waiting beat takes the stream in the next cycle, so it waits at most one cycle, and no longer than a restore
-waits for its rows. The victim's sector offset and sectors done are final at eviction and are kept in one of
+waiting beat takes the stream in the next cycle, so it waits at most one cycle. A restored beat that finds no
+free stream while it is still on the pins, with stage 1 empty, starts the eviction in its transfer cycle instead,
+and takes the stream in its first cycle in stage 1. The victim's sector offset and sectors done are final at eviction and are kept in one of
 eight pending entries. Its guard state is saved as the flush passes stage 7, its PI comparison state as it
 passes stage 9, and its error summary as it passes stage 11, each into the entry's registers. The resume row is
 written in the next cycle, for which ingress holds ``in_ready`` low, and the entry is then free. An entry is
@@ -294,8 +297,30 @@ error summary at stages 7, 9 and 11, where its flush has saved them at least thr
 eviction and a take lie between them. When the row is written, it is also written into the row held for a beat of
 that command in stage 1. A newer eviction of the same command takes over the lookup from an older entry.
 
-A restored beat waits one cycle in stage 1 for its rows, so it leaves 12 cycles after its transfer. A restored
-last beat that makes two output beats therefore leaves its second after 13 (review case R24).
+A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in
+stage 1 unless its read lost the bank to a write. Its context, offset, sectors done and PI positions are formed
+at stage 3 from the registered rows, or from its pending entry. It then waits in stage 1 only for an eviction
+that it could not start from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore
+still wait one cycle for their registered rows. The first is a full beat of a command that may need metadata.
+Ingress keeps the tags of up to four evicted commands whose next beat is a sector's last data beat in the
+separate layout, and a count of those beyond four, and whether such a beat must wait for its metadata is known
+only from its rows. The second is a forwarded restore in the cycle after an eviction, which stays three cycles
+behind its flush so that the PI comparison state saved at the flush's stage 9 is there for the restore's
+stage 8.
+
+While every stream holds a command and an evicted command is open, ingress leaves one cycle without a transfer
+after each transfer and after each cycle in which a beat waits in stage 1. Stage 1 is then empty when a restored
+beat arrives, so that the beat can start its eviction from the pins. With no evicted command open, as in the
+sustained workload, the rule leaves no gap.
+
+A restored last beat that makes two output beats leaves its second 12 cycles after its transfer when it is taken
+in its first cycle. It still leaves after 13 (review case R24) when it waits one cycle for one of these reasons.
+
+* It is a full beat while more than four evicted commands await a separate-layout sector end, or its own tag is
+  among the four.
+* It is a forwarded restore in the cycle after an eviction.
+* Its row read lost the bank to a setup write.
+* It arrived behind a beat in stage 1 with no free stream, which happens when that beat took the last free stream.
 
 Flow control
 ============
@@ -346,6 +371,10 @@ egress backpressure, beats have collected in the expansion buffer. When ``out_re
 leaves gaps until the buffer is empty, each gap letting one more beat leave than enter. The latency of beats
 accepted before the buffer is empty exceeds 11 cycles. Once it is empty, the latency limits of Betony-PI
 interface, Egress, hold again.
+
+While every stream holds a command and an evicted command is open, ingress also leaves a cycle without a
+transfer after each transfer, and after each cycle in which a beat waits in stage 1, so that a restored beat
+finds stage 1 empty (see Restore). Such traffic then runs at up to half a beat per cycle.
 
 Memories
 ========
@@ -892,4 +921,6 @@ counts passing through adders into the buffers' counts at -115.8 ps. The ports s
 cycles, and the twelve testbench runs of the RTL give the same figures as before (Runs, record of runs 19 and
 20). The in-flight eviction (see Eviction) replaces the wait for a
 drained stream, because both eviction runs of the testbench failed the latency limit by up to 11 cycles (review
-case R20, ``runs/013-in-flight-eviction.rst``).
+case R20, ``runs/013-in-flight-eviction.rst``). A restored beat is now taken as its rows arrive, with its
+positions formed at stage 3, and starts its eviction from the pins, because a restored last beat that made two
+output beats left its second after 13 cycles in both eviction runs (review case R24, 5 and 3 beats).
