@@ -160,7 +160,10 @@ of the top-level testbench.
        transfer or waiting beat. The miss is narrowed, not closed: a restore that may need metadata, a
        forwarded restore in the cycle after an eviction, a read that lost its bank to a setup write and a
        restore behind a beat that took the last free stream still wait one cycle (Betony-PI specification,
-       Restore). These cases are listed.
+       Restore). These cases are listed. The change costs timing: in static timing of the unrepaired
+       synthesized netlist without wires, the stage-3 layout endpoints (``s3_pi_bytes``, ``s3_sector_end_at``)
+       fall by up to 225 ps to -153 ps, and the stage-2 slot, stream state and ``in_ready`` endpoints by 100
+       to 190 ps, against the netlist of the integration commit. The miss in timing is open.
      - Latency checks in ``+test=eviction`` (before the change 5 beats with seed 1 and 3 with seed 2, after it
        none with seeds 1 to 6)
    * - R25. Refused setups arriving one a cycle while ``sts_ready`` is low overflow the status queue. The
