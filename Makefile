@@ -189,11 +189,11 @@ docs: $(DOCUMENTS)
 			|| { echo "$$document does not render"; exit 1; }; \
 	done
 
-# coverage runs from RTL freeze on. The runs that fail are listed in signoff/pending. With --only the best verdict is PARTIAL, which
+# coverage runs from RTL freeze on, and mutants once every run passes. The runs that fail are listed in signoff/pending. With --only the best verdict is PARTIAL, which
 # passes here when the line names no failed check, as PASS and OPEN do
 bench-signoff:
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out build/signoff/bench -j $(THREADS) \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS) \
 		> build/signoff/bench.log 2>&1; status=$$?; cat build/signoff/bench.log; \
 	verdict=$$(grep "^SIGNOFF " build/signoff/bench.log | tail -1); \
 	[ $$status -eq 0 ] && echo "$$verdict" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)" \
