@@ -85,32 +85,8 @@ module betony_egress (
     end
   end
 
-  // Each register's next beat for both outcomes of out_ready, as one-hot choices among the queue,
-  // the read register and the two incoming beats, so that a beat from stage 11 passes two levels
-  // ahead of the out_ready select. The first arrival is the read register's beat when one moves,
-  // else beat 0.
-  logic [PLACES:0] count_is;
-
-  // The valid flags fill from the head, so each count is read from two neighbouring flags
-  // instead of from the sum, which takes the sum off the selects of every queue bit.
-  always_comb begin
-    count_is[0] = !queue_valid[0];
-    for (int n = 1; n < PLACES; n++) begin
-      count_is[n] = queue_valid[n - 1] && !queue_valid[n];
-    end
-    count_is[PLACES] = queue_valid[PLACES - 1];
-  end
-
   assert property (@(posedge clk) disable iff (reset)
     (queue_valid & (queue_valid + 4'd1)) == 4'd0);
-
-  function automatic logic [BEAT-1:0] choose(logic [BEAT-1:0] held_beat, logic from_queue, logic from_arrival,
-                                             logic from_second);
-    return (held_beat & {BEAT{from_queue}})
-         | (read_beat & {BEAT{from_arrival && read_move}})
-         | (beat[0] & {BEAT{from_arrival && !read_move}})
-         | (beat[1] & {BEAT{from_second}});
-  endfunction
 
   // The output register holds place 0, and places 1 to 3 are a ring of three registers whose head
   // holds place 1. A beat lands in the same ring register whether or not a beat leaves, and a pop
@@ -123,13 +99,64 @@ module betony_egress (
   localparam int GROUP = 28;
 
   logic            output_load;
-  logic [BEAT-1:0] output_shift;
-  logic [BEAT-1:0] output_stay;
+  logic [BEAT-1:0] arrival;
   logic [BEAT-1:0] output_next;
 
-  assign output_shift = choose(ring_beat[ring_head], queue_valid[1], count_is[1], count_is[0]);
-  assign output_stay = choose(output_beat, queue_valid[0], count_is[0], 1'b0);
-  assign output_next = queue_valid[0] ? output_shift : output_stay;
+  // The selects of the ring and the output register for the next cycle, registered so that each leaves a
+  // flop. For each ring register: the first arrival lands, the second lands; then the output register takes
+  // ring register 0, 1 or 2, or the first arrival.
+  function automatic logic [1:0] place_of(logic [1:0] head, int i);
+    case (head)
+      2'd0: return 2'(i + 1);
+      2'd1: return 2'((i + 2) % 3 + 1);
+      default: return 2'((i + 1) % 3 + 1);
+    endcase
+  endfunction
+
+  function automatic logic [9:0] selects_for(logic [PLACES-1:0] valid, logic [1:0] head);
+    logic [PLACES:0] count;
+    logic [9:0]      result;
+    count[0] = !valid[0];
+    for (int n = 1; n < PLACES; n++) begin
+      count[n] = valid[n - 1] && !valid[n];
+    end
+    count[PLACES] = valid[PLACES - 1];
+    for (int i = 0; i < PLACES - 1; i++) begin
+      result[i] = count[place_of(head, i)];
+      result[3 + i] = count[place_of(head, i) - 2'd1];
+      result[6 + i] = valid[1] && head == 2'(i);
+    end
+    result[9] = !valid[1];
+    return result;
+  endfunction
+
+  // the register holds the selects relative to those of the empty queue, so that all zeros is the empty queue
+  localparam logic [9:0] EMPTY_SELECTS = 10'b10_0000_1000;
+
+  logic [1:0] ring_head_next;
+  logic [9:0] selects_held;
+  logic [9:0] selects;
+
+  assign ring_head_next = !pop ? ring_head : (ring_head == 2'd2 ? 2'd0 : ring_head + 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      selects_held <= '0;
+    end else begin
+      selects_held <= selects_for(queue_valid_next, ring_head_next) ^ EMPTY_SELECTS;
+    end
+  end
+
+  assign selects = selects_held ^ EMPTY_SELECTS;
+
+  assert property (@(posedge clk) disable iff (reset) selects == selects_for(queue_valid, ring_head));
+  assert property (@(posedge clk) EMPTY_SELECTS == selects_for('0, 2'd0));
+
+  assign arrival = read_move ? read_beat : beat[0];
+  assign output_next = (ring_beat[0] & {BEAT{selects[6]}})
+                     | (ring_beat[1] & {BEAT{selects[7]}})
+                     | (ring_beat[2] & {BEAT{selects[8]}})
+                     | (arrival & {BEAT{selects[9]}});
 
   // The output register loads when it is empty or its beat leaves. out_ready drives only the enables of
   // its clock gates, one for each group of bits, in place of a select at every bit.
@@ -151,29 +178,26 @@ module betony_egress (
     end
   end
 
+  // a ring register loads only when an arrival lands in it, and holds a queued beat otherwise
   for (genvar i = 0; i < PLACES - 1; i++) begin : g_ring
-    logic [1:0]      place;
-    logic            held;
-    logic            first_lands;
-    logic            second_lands;
-    logic [BEAT-1:0] beat_next;
+    logic [BEAT-1:0] landing;
 
-    // place of this register in the queue, counted from the output register
-    always_comb begin
-      case (ring_head)
-        2'd0: place = 2'(i + 1);
-        2'd1: place = 2'((i + 2) % 3 + 1);
-        default: place = 2'((i + 1) % 3 + 1);
-      endcase
-    end
+    assign landing = selects[3 + i] ? beat[1] : arrival;
 
-    assign held = queue_valid[place];
-    assign first_lands = count_is[place];
-    assign second_lands = count_is[place - 2'd1];
-    assign beat_next = choose(ring_beat[i], held, first_lands, second_lands);
+    for (genvar g = 0; g < BEAT / GROUP; g++) begin : g_group
+      logic gated_clk;
 
-    always_ff @(posedge clk) begin
-      ring_beat[i] <= beat_next;
+      betony_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (selects[i] || selects[3 + i]),
+        .reset     (1'b0),
+        .test_mode (test_mode),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        ring_beat[i][GROUP*g +: GROUP] <= landing[GROUP*g +: GROUP];
+      end
     end
   end
 
