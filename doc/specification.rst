@@ -553,6 +553,7 @@ wrapper ``betony_clock_gate``. The groups are these.
 * The output registers of a memory, enabled by its read.
 * The egress output register, in groups of 28 bits, enabled while it is empty or its beat leaves, so that
   ``out_ready`` reaches it only through the gates' enables.
+* The three egress ring registers, in groups of 28 bits, each enabled when a beat lands in it.
 
 Inside the wrapper the domain's synchronized reset is ORed into the enable, so gated flops see clock edges while
 the reset acts and take their synchronous reset. The gate's latch adds one cycle between a change of enable and
@@ -965,7 +966,10 @@ At commit 27ebe47 the command port counts every accepted setup until its status 
 queue, because refused setups one a cycle during a long ``sts_ready`` stall overflowed the queue (review case
 R25, the refused-setup phase of ``+test=protocol``). At commit 8c3f8a8 the egress output register loads through
 clock gates enabled by ``out_ready`` instead of a select at each bit, because run 21's placed timing report had
-``out_ready`` into that register at -109.8 ps; the testbench runs give the same figures.
+``out_ready`` into that register at -109.8 ps; the testbench runs give the same figures. At commit 316f93b the
+selects of the egress ring and output register are registered a cycle ahead, and each ring register loads
+through clock gates when a beat lands in it, because the placed timing of the next run had the queue flags into
+the ring registers at -115.9 ps behind a chain of 25 buffers; the testbench runs give the same figures.
 
 At commits 60bb94e and 6502a2e ingress marks a beat that can make an extra output beat while it is on the pins
 and leaves the next cycle without a transfer, as Latency describes, because two such beats taken two cycles apart
