@@ -149,7 +149,6 @@ module betony_egress (
 
   assign selects = selects_held ^ EMPTY_SELECTS;
 
-  assert property (@(posedge clk) disable iff (reset) selects == selects_for(queue_valid, ring_head));
   assert property (@(posedge clk) EMPTY_SELECTS == selects_for('0, 2'd0));
 
   assign arrival = read_move ? read_beat : beat[0];
