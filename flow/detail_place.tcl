@@ -3,6 +3,7 @@ source flow/load.tcl
 
 # port buffers, then slew, load and fanout, scan_en's tree among them
 buffer_ports
+keep_port_buffers
 estimate_parasitics -placement
 repair_design
 

@@ -14,6 +14,8 @@ set route_args [list -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_
     -top_routing_layer [lindex [split $signal_layers -] 1] -droute_end_iter $router_iterations]
 remove_fillers
 set rerouted {}
+
+keep_port_buffers
 if {[llength [info commands repair_routed_layout]]} {
     # the layout tool's own repair on the extracted layout, from the tool hooks
     repair_routed_layout $eco_hold_margin $route_args

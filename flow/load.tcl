@@ -52,3 +52,13 @@ proc extract_routed {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# The input ports keep their buffers: the repairs otherwise move loads onto a port's own net (run 21 left
+# in_tag[2], in_valid and sts_ready driving logic directly, which sign-off's electrical check fails).
+proc keep_port_buffers {} {
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] ni {clk reg_clk}} {
+            set_dont_touch [get_nets -of_objects $port]
+        }
+    }
+}
