@@ -189,3 +189,15 @@ of the top-level testbench.
        queue has room for both (specification, Latency; commit afab021).
      - Latency checks in ``+test=formats`` (2 beats at 13 cycles before, none after) and with seeds 2 and 8
        (2 and 4 beats before); seeds 1 to 8 pass
+   * - R27. The fixes of R22 and R24 lengthen paths that already missed the clock. An early restore forms its
+       context (format lookup and decode) and positions from the registered rows in front of the stage-3
+       layout, so the row registers reach the extra-beat count, the PI byte positions and the stream progress
+       through both; the pin look-ahead of R22 compares ``in_end`` and ``in_tag`` with every stream's state in
+       the cycle of the transfer, and ``in_tag`` now drives more logic beside the SRAM addresses.
+     - serious
+     - None yet. The early restore's context could be decoded from the SRAM row in the cycle of the read, or
+       its layout moved to a stage of its own with the restore paying one input gap; the look-ahead could
+       compare ``in_end`` against per-stream thresholds registered a cycle ahead. The miss is listed with
+       the flow's setup slack.
+     - Runs 23 and 25 (``runs/014-latency-fixes.rst``): placed -173.4 and -219.2 ps against -118.7 ps in
+       run 21, routed -150.7 ps against -28.1 ps
