@@ -2384,6 +2384,17 @@ module betony_pi_tb;
     endtask
 
     // protocol errors and races on one tag
+    function bench_command sweep_command(int tag);
+      bench_command command;
+      tag_reserved[tag] = 1'b1;
+      command = make_command_context(tag, 0, context_encode(random_context(tag, 0, OP_PASS, -3)), 0, 65 + rng.below(63), 0);
+      command.setup = new();
+      command.setup.word = command.context_word;
+      command.setup.tag = tag;
+      queue_setup(command.setup);
+      return command;
+    endfunction
+
     task run_protocol();
       bench_command list[$];
       bench_command command;
@@ -2392,6 +2403,61 @@ module betony_pi_tb;
       setup_item refused;
       ingress_item item;
       int tag;
+
+      // a setup for an open tag is refused on every tag, two commands at a time
+      begin
+        bench_command pair[2];
+        bench_command next_pair[2];
+        setup_item refusals[2];
+        ingress_item opened[2];
+        for (int k = 0; k < 2; k++) next_pair[k] = sweep_command(k);
+        for (int base = 0; base < 2048; base += 2) begin
+          pair = next_pair;
+          if (base + 2 < 2048) for (int k = 0; k < 2; k++) next_pair[k] = sweep_command(base + 2 + k);
+          for (int k = 0; k < 2; k++) opened[k] = emit_beat(pair[k], 0);
+          for (int k = 0; k < 2; k++) begin
+            refusals[k] = new();
+            refusals[k].tag = pair[k].tag;
+            refusals[k].word = context_encode(random_context(pair[k].tag, 1, OP_GENERATE, -1));
+            refusals[k].refused = 1'b1;
+            queue_setup(refusals[k]);
+            refusals[k].after = opened[k];
+            refusals[k].after_cycles = 5;
+          end
+          for (int k = 0; k < 2; k++) begin
+            item = emit_beat(pair[k], 0);
+            item.wait_setup = refusals[k];
+            item.wait_cycles = 1;
+          end
+        end
+        wait_idle("a setup on every open tag");
+      end
+
+      // a setup for a closed tag is accepted while a beat of that tag with no open command waits in the skid
+      // register behind a sector's last data beat that waits for its metadata
+      for (int i = 0; i < 4; i++) begin
+        setup_item accepted;
+        md_mode = 2;
+        if (i % 2 == 1) begin
+          tag = allocate_tag();
+          item = queue_raw(tag, 1'b0, 1'b1, 0);
+          tag_reserved[tag] = 1'b0;
+        end
+        command = make_command(10, OP_PASS, -3, 1, 0, 0);
+        emit_beats(command, command.beats, 0);
+        md_queue[$].delay = 20;
+        tag = allocate_tag();
+        item = queue_raw(tag, 1'b0, i < 2, 0);
+        accepted = new();
+        accepted.tag = tag;
+        accepted.word = context_encode(random_context(tag, 0, OP_PASS, -3));
+        queue_setup(accepted);
+        accepted.after = item;
+        accepted.after_cycles = 1 + i / 2;
+        tag_reserved[tag] = 1'b0;
+        wait_idle("a setup behind a beat with no open command");
+        md_mode = 1;
+      end
 
       // beats with no open command
       log_clear();
