@@ -199,5 +199,5 @@ of the top-level testbench.
        its layout moved to a stage of its own with the restore paying one input gap; the look-ahead could
        compare ``in_end`` against per-stream thresholds registered a cycle ahead. The miss is listed with
        the flow's setup slack.
-     - Runs 23 and 25 (``runs/014-latency-fixes.rst``): placed -173.4 and -219.2 ps against -118.7 ps in
-       run 21, routed -150.7 ps against -28.1 ps
+     - Runs 23 and 25 (``runs/014-latency-fixes.rst``): placed -173.4 and -227.8 ps against -118.7 ps in
+       run 21, routed -150.7 and -136.5 ps against -28.1 ps

@@ -33,8 +33,8 @@ Testbench
 The sign-off bench of the merged RTL (``signoff run --only lock,design,bench``, commit d008dff) passes all 16
 items: twelve runs, each ending BENCH PASS, with latency at most 12 cycles in every run. The workload runs give
 0.9965 and 0.9967 beats per cycle (0.9965 and 0.9970 before; the R22 gap costs seed 2 three beats in ten
-thousand). The eviction runs also pass with seeds 3 to 6 and ``+test=formats`` with seeds 1 to 8 (RTL bench,
-not sign-off figures).
+thousand). On the branches of the two fixes, before the merge, the eviction runs also passed with seeds 3 to 6
+and ``+test=formats`` with seeds 1 to 8 (RTL bench, not sign-off figures).
 
 Coverage and mutants
 --------------------
@@ -50,11 +50,22 @@ egress selects and the port-buffer flow change):
    PASS  control   70 % (at least 70), 14 of 20 caught
 
 The check failed then only on the pending rows for coverage and mutants, which are removed since. The lines
-not covered are the register unit's second log event in one cycle. The control draw passes at its bar with no
-margin, and eight survivors are left: an operation bit in the outgoing metadata PI bytes, two bits of the
+not covered are the register unit's second log event in one cycle. The control draw passed at its bar with no
+margin, and eight mutants survived: an operation bit in the outgoing metadata PI bytes, two bits of the
 setup-refusal lookup (tag 1646, and tags 528 to 543), the short-beat term of the metadata clear, the egress
 empty term of the post-stall drain, the status queue's occupied flag after a pop, the skid register's first
-flag and the extra-beat payment flag. They need better tests (listed in ``signoff/pending``).
+flag and the extra-beat payment flag.
+
+The protocol run then gained a sweep that opens commands on all 2,048 tags and sends a refused setup for each
+open one, and setups for a closed tag behind a beat held in the skid register (commit c544257). The same check
+on the merged commit bf7bbb4 catches 29 of 30 and 16 of 20, with coverage unchanged (99.766% of 1,709 lines,
+99.873% of 789 branches). Five mutants survive. Three change nothing that the interface defines: the metadata
+byte that the operation bit reaches lies beyond any stripped sector's metadata, the drain term only shortens
+the gap after an output stall without a beat over 12 cycles, and the occupied flag only drops ``sts_valid``
+for a cycle between waiting status words, for which the interface gives no rate. The metadata-clear term
+would delay a short restored last beat to 12 cycles, which the limit allows. The payment flag would show as a
+13-cycle beat only when a marked beat follows a gap owed to an unmarked extra beat, a stimulus the testbench
+does not yet build. The testbench README lists them under Limits.
 
 Flow
 ----
@@ -92,3 +103,28 @@ sign-off's electrical check failed on run 21.
      - -219.2 ps / -109.0 ns
      - stopped
      -
+   * - 25
+     - 9caf0f1 (run 24 with the port buffers held; CI at eight threads)
+     - 8
+     - -227.8 ps / -108.2 ns
+     - -162.8 ps
+     - -136.5 ps / -66.4 ns, +2.9 ps
+
+Run 24 was stopped at the tree stage: its sign-off bench failed on an egress assertion that compared the
+registered selects with the queue state, which fires from a random start before the first reset; the check was
+dropped (commit d008dff) and the flow was superseded by run 25.
+
+Run 25 is the CI flow of the landed RTL: 149,403 cells synthesized and 195,613 after layout, 18.9% SLVT, no
+router violation, no unconstrained endpoint, every input port behind its buffer in the final database. Its
+timing is much worse than run 21's (-28.1 ps routed, -118.7 ps placed). The worst paths are new:
+
+.. code-block:: text
+
+   -136.47  u_ingress.context_row[101] -> u_ingress.extra_seen      (early restore: format lookup, decode, layout)
+   -130.69  in_tag[6] -> u_ingress.s2_mark_id[1]                    (extra-beat look-ahead on the pins)
+   -130.67  in_tag[6] -> u_ingress.u_resume.g_bank[0].u_ram_high    (SRAM address behind hold buffers)
+   -128.72  in_tag[3] -> u_ingress.entry_extra[1]                   (extra-beat look-ahead on the pins)
+
+The early restore of R24 puts the registered row's format lookup and decode in front of the stage-3 layout, and
+the look-ahead of R22 compares ``in_tag`` and ``in_end`` with every stream's state in the transfer cycle, which
+also loads ``in_tag`` beside the SRAM addresses. This is review case R27, open; it decides the next RTL work.

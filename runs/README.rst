@@ -231,6 +231,46 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 22
+     - commit 5e8c602, 2; egress output gates, extraction (R25 and later not in)
+     - 151,461 synthesized
+     - placement
+     - -178.4
+     - -86.1
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 23
+     - commit 472da3c, 2; latency fixes R22, R24, R25, R26
+     - 151,144 synthesized, 201,131 after layout
+     - routed, repaired, extracted
+     - -150.7 (placed -173.4)
+     - -71.3 (placed -76.1)
+     - +2.0
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 24
+     - commit 07e8201, 2; run 23 with the egress selects
+     - 
+     - placement (stopped at the tree)
+     - -219.2
+     - -109.0
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 25
+     - commit 9caf0f1, 2; run 24 with the port buffers held (CI)
+     - 149,403 synthesized, 195,613 after layout
+     - routed, repaired, extracted
+     - -136.5 (placed -227.8)
+     - -66.4 (placed -108.2)
+     - +2.9
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -248,3 +288,5 @@ Records
 - ``011-signoff-run18.rst``: the full sign-off run on run 18's layout
 - ``012-placed-timing.rst``: runs 19 and 20, placed timing, the repair's price and the egress queue
 - ``013-in-flight-eviction.rst``: run 21, the in-flight eviction and the integration of runs 19 and 20
+- ``014-latency-fixes.rst``: runs 22 to 25, the latency fixes, coverage and mutants, and their timing cost
+- ``015-signoff-run21.rst``: the full sign-off run on run 21's layout
