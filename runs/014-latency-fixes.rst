@@ -128,3 +128,17 @@ timing is much worse than run 21's (-28.1 ps routed, -118.7 ps placed). The wors
 The early restore of R24 puts the registered row's format lookup and decode in front of the stage-3 layout, and
 the look-ahead of R22 compares ``in_tag`` and ``in_end`` with every stream's state in the transfer cycle, which
 also loads ``in_tag`` beside the SRAM addresses. This is review case R27, open; it decides the next RTL work.
+
+Sign-off's slack and electrical checks on run 25's layout (``signoff run --only electrical,slack``, in the CI
+build of 9caf0f1) agree with the flow within about 1 ps: setup at SS -135.5 ps (1,497 of 81,960 endpoints,
+TNS -61.8 ns; the flow read -136.5 ps) and at TT -11.2 ps (11 endpoints), hold met in both modes at every
+corner (+2.8 ps at FF; the flow read +2.9 ps), and every input port behind its buffer:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   fail setup/func/SS: -0.13545 ns (at least 0), in_tag[2] to
+        u_ingress.u_resume.g_bank[1].u_ram_high.u_macro/addr_in[2]; 1497 of 81960 endpoints miss, by 61.82 ns in all
+   fail setup/func/TT: -0.011207 ns (at least 0), in_tag[2] to
+        u_ingress.u_resume.g_bank[1].u_ram_high.u_macro/addr_in[2]; 11 of 81960 endpoints miss, by 0.07112 ns in all
+   figures: period_ns=0.678 setup_slack_ns=-0.13545 hold_slack_ns=0.002837
