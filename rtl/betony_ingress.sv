@@ -24,6 +24,9 @@ module betony_ingress #(
 
   // format table
   input  logic [175:0]         formats,
+  input  logic                 format_update,
+  input  logic [3:0]           format_update_index,
+  input  logic [10:0]          format_update_entry,
   output logic [15:0]          format_busy,
 
   // incoming metadata buffer
@@ -473,70 +476,78 @@ module betony_ingress #(
     end
   end
 
-  // context fields of the registered row, with its format entry
+  // context fields of the registered row, with its format entry. They are decoded in the cycle before,
+  // from the row being captured or held and from the table as it stands after this edge's write, so that
+  // they always equal the decode of context_row and its current entry without the lookup on their path.
   context_t    fetched;
   logic [47:0] fetched_seed;
-  logic [10:0] fetched_entry;
+  logic [116:0] row_next;
+  logic [3:0]  row_next_format;
+  logic [10:0] table_entry;
+  logic        entry_written;
+  context_t    table_context;
+  context_t    written_context;
+  logic [47:0] table_seed;
+  logic [47:0] written_seed;
 
-  assign fetched_entry = formats[11*context_row[104:101] +: 11];
+  assign row_next = row_capture ? context_data[116:0] : context_row;
+  assign row_next_format = row_next[104:101];
+  assign table_entry = reset ? 11'd0 : formats[11*row_next_format +: 11];
+  assign entry_written = format_update && format_update_index == row_next_format;
 
   betony_context_decode u_decode (
-    .row           (context_row),
-    .entry         (fetched_entry),
-    .format_index  (fetched.format_index),
-    .sector4k      (fetched.sector4k),
-    .meta_bytes    (fetched.meta_bytes),
-    .separate      (fetched.separate),
-    .guard64       (fetched.guard64),
-    .pi_active     (fetched.pi_active),
-    .operation     (fetched.operation),
-    .app_tag       (fetched.app_tag),
-    .app_mask      (fetched.app_mask),
-    .check_enable  (fetched.check_enable),
-    .count_width   (fetched.count_width),
-    .md_offset     (fetched.md_offset),
-    .sector_length (fetched.sector_length),
-    .md_words_in   (fetched.md_words_in),
-    .md_words_out  (fetched.md_words_out),
-    .seed          (fetched_seed)
+    .row           (row_next),
+    .entry         (table_entry),
+    .format_index  (table_context.format_index),
+    .sector4k      (table_context.sector4k),
+    .meta_bytes    (table_context.meta_bytes),
+    .separate      (table_context.separate),
+    .guard64       (table_context.guard64),
+    .pi_active     (table_context.pi_active),
+    .operation     (table_context.operation),
+    .app_tag       (table_context.app_tag),
+    .app_mask      (table_context.app_mask),
+    .check_enable  (table_context.check_enable),
+    .count_width   (table_context.count_width),
+    .md_offset     (table_context.md_offset),
+    .sector_length (table_context.sector_length),
+    .md_words_in   (table_context.md_words_in),
+    .md_words_out  (table_context.md_words_out),
+    .seed          (table_seed)
   );
 
-  // metadata words of a restored beat, from a table of the format entries one cycle behind the registers;
-  // a restored command's format is in use, and the registers refuse a write to a format in use
-  logic [3:0] format_in [16];
-  logic [3:0] format_out [16];
+  betony_context_decode u_decode_written (
+    .row           (row_next),
+    .entry         (format_update_entry),
+    .format_index  (written_context.format_index),
+    .sector4k      (written_context.sector4k),
+    .meta_bytes    (written_context.meta_bytes),
+    .separate      (written_context.separate),
+    .guard64       (written_context.guard64),
+    .pi_active     (written_context.pi_active),
+    .operation     (written_context.operation),
+    .app_tag       (written_context.app_tag),
+    .app_mask      (written_context.app_mask),
+    .check_enable  (written_context.check_enable),
+    .count_width   (written_context.count_width),
+    .md_offset     (written_context.md_offset),
+    .sector_length (written_context.sector_length),
+    .md_words_in   (written_context.md_words_in),
+    .md_words_out  (written_context.md_words_out),
+    .seed          (written_seed)
+  );
 
-  for (genvar k = 0; k < 16; k++) begin : g_format
-    logic [6:0] meta;
-    logic [6:0] pi_size;
-    logic [6:0] meta_less;
-    logic       fits;
-    logic [6:0] limit;
-    logic [3:0] words_full;
-    logic [3:0] words_less;
-    logic       pi_here;
-
-    assign meta = formats[11*k + 1 +: 7];
-    assign pi_size = formats[11*k + 9] ? 7'd16 : 7'd8;
-    assign meta_less = meta - pi_size;
-
-    always_ff @(posedge clk) begin
-      fits <= formats[11*k + 10] && meta >= pi_size;
-      limit <= meta_less;
-      words_full <= formats[11*k + 8] ? 4'((meta + 7'd7) >> 3) : 4'd0;
-      words_less <= formats[11*k + 8] ? 4'((meta_less + 7'd7) >> 3) : 4'd0;
-    end
-
-    assign pi_here = context_row[97:96] != 2'd0 && fits && 7'(context_row[116:111]) <= limit;
-    assign format_in[k] = (pi_here && context_row[97:96] == 2'd1) ? words_less : words_full;
-    assign format_out[k] = (pi_here && context_row[97:96] == 2'd3) ? words_less : words_full;
+  always_ff @(posedge clk) begin
+    fetched <= entry_written ? written_context : table_context;
+    fetched_seed <= entry_written ? written_seed : table_seed;
   end
 
+  // metadata words of a restored beat
   logic [3:0] restore_words_in;
   logic [3:0] restore_words_out;
 
-  assign restore_words_in = format_in[context_row[104:101]];
-  assign restore_words_out = format_out[context_row[104:101]];
+  assign restore_words_in = fetched.md_words_in;
+  assign restore_words_out = fetched.md_words_out;
 
   // streams and command state
   logic [STREAMS-1:0]    match;

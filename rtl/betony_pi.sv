@@ -214,6 +214,9 @@ module betony_pi #(
   logic [5:0]           mdo_free;
   logic [4:0]           status_free;
   logic [175:0]         formats;
+  logic                 format_update;
+  logic [3:0]           format_update_index;
+  logic [10:0]          format_update_entry;
   logic [15:0]          format_busy;
 
   // stages 1 to 3
@@ -236,6 +239,9 @@ module betony_pi #(
     .setup_status_valid  (setup_status_valid),
     .setup_status_tag    (setup_status_tag),
     .formats             (formats),
+    .format_update       (format_update),
+    .format_update_index (format_update_index),
+    .format_update_entry (format_update_entry),
     .format_busy         (format_busy),
     .mdi_queued          (mdi_queued),
     .mdi_queued_plus_one (mdi_queued_plus_one),
@@ -513,6 +519,9 @@ module betony_pi #(
     .core_reset          (core_reset),
     .clk_handshake_reset (core_reset || reg_reset_in_clk),
     .formats             (formats),
+    .format_update       (format_update),
+    .format_update_index (format_update_index),
+    .format_update_entry (format_update_entry),
     .format_busy         (format_busy),
     .log_valid           (log_valid),
     .log_tag             (log_tag),

@@ -11,6 +11,9 @@ module betony_regs (
   input  logic         core_reset,
   input  logic         clk_handshake_reset,
   output logic [175:0] formats,
+  output logic         format_update,
+  output logic [3:0]   format_update_index,
+  output logic [10:0]  format_update_entry,
   input  logic [15:0]  format_busy,
   input  logic [2:0]   log_valid,
   input  logic [32:0]  log_tag,
@@ -148,6 +151,11 @@ module betony_regs (
   for (genvar k = 0; k < 16; k++) begin : g_format
     assign formats[k*11 +: 11] = format_table[k];
   end
+
+  // the write taken at the next edge, for copies of an entry that are registered beside the table
+  assign format_update = !core_reset && format_write && !format_busy_refused && !format_size_refused;
+  assign format_update_index = format_index;
+  assign format_update_entry = hold_write_data[10:0];
 
   // status, sticky until written with ones
   logic [1:0] status;
