@@ -199,8 +199,8 @@ The context read must fit inside the latency. It is issued in stage 2 and the ma
 stage 3, where the format lookup and the position logic use them before the stage-3 registers. The RTL issues
 the read one cycle earlier, from the tag on the pins, and registers the rows as they arrive. A first beat and a
 restored beat are decided without them, and their stage-3 logic works from the registered rows. The context
-row's format lookup and decode happen in the cycle the row is captured, so that the registered row is held
-already decoded; a format write accepted at the same edge is forwarded into that decode. The macro view
+row's format entry is looked up in the cycle the row is captured and registered beside it; a format write
+accepted at the same edge is forwarded into that register, so it always holds the row's current entry. The macro view
 gives 0.218 ns from clock to read data, 0.240 ns with the 10% derate on SRAM timing, which leaves about 0.42 ns
 of the 678 ps cycle, less setup uncertainty, for wire and logic. This figure rests on a typical-only SRAM view
 and is an estimate.

@@ -476,71 +476,46 @@ module betony_ingress #(
     end
   end
 
-  // context fields of the registered row, with its format entry. They are decoded in the cycle before,
-  // from the row being captured or held and from the table as it stands after this edge's write, so that
-  // they always equal the decode of context_row and its current entry without the lookup on their path.
+  // context fields of the registered row, with its format entry. The entry is looked up in the cycle the row
+  // is captured or held, from the table as it stands after this edge's write, so that it always equals the
+  // current entry of context_row's format without the lookup on the row's paths.
   context_t    fetched;
   logic [47:0] fetched_seed;
-  logic [116:0] row_next;
+  logic [10:0] fetched_entry;
   logic [3:0]  row_next_format;
-  logic [10:0] table_entry;
-  logic        entry_written;
-  context_t    table_context;
-  context_t    written_context;
-  logic [47:0] table_seed;
-  logic [47:0] written_seed;
 
-  assign row_next = row_capture ? context_data[116:0] : context_row;
-  assign row_next_format = row_next[104:101];
-  assign table_entry = reset ? 11'd0 : formats[11*row_next_format +: 11];
-  assign entry_written = format_update && format_update_index == row_next_format;
-
-  betony_context_decode u_decode (
-    .row           (row_next),
-    .entry         (table_entry),
-    .format_index  (table_context.format_index),
-    .sector4k      (table_context.sector4k),
-    .meta_bytes    (table_context.meta_bytes),
-    .separate      (table_context.separate),
-    .guard64       (table_context.guard64),
-    .pi_active     (table_context.pi_active),
-    .operation     (table_context.operation),
-    .app_tag       (table_context.app_tag),
-    .app_mask      (table_context.app_mask),
-    .check_enable  (table_context.check_enable),
-    .count_width   (table_context.count_width),
-    .md_offset     (table_context.md_offset),
-    .sector_length (table_context.sector_length),
-    .md_words_in   (table_context.md_words_in),
-    .md_words_out  (table_context.md_words_out),
-    .seed          (table_seed)
-  );
-
-  betony_context_decode u_decode_written (
-    .row           (row_next),
-    .entry         (format_update_entry),
-    .format_index  (written_context.format_index),
-    .sector4k      (written_context.sector4k),
-    .meta_bytes    (written_context.meta_bytes),
-    .separate      (written_context.separate),
-    .guard64       (written_context.guard64),
-    .pi_active     (written_context.pi_active),
-    .operation     (written_context.operation),
-    .app_tag       (written_context.app_tag),
-    .app_mask      (written_context.app_mask),
-    .check_enable  (written_context.check_enable),
-    .count_width   (written_context.count_width),
-    .md_offset     (written_context.md_offset),
-    .sector_length (written_context.sector_length),
-    .md_words_in   (written_context.md_words_in),
-    .md_words_out  (written_context.md_words_out),
-    .seed          (written_seed)
-  );
+  assign row_next_format = row_capture ? context_data[104:101] : context_row[104:101];
 
   always_ff @(posedge clk) begin
-    fetched <= entry_written ? written_context : table_context;
-    fetched_seed <= entry_written ? written_seed : table_seed;
+    if (reset) begin
+      fetched_entry <= '0;
+    end else if (format_update && format_update_index == row_next_format) begin
+      fetched_entry <= format_update_entry;
+    end else begin
+      fetched_entry <= formats[11*row_next_format +: 11];
+    end
   end
+
+  betony_context_decode u_decode (
+    .row           (context_row),
+    .entry         (fetched_entry),
+    .format_index  (fetched.format_index),
+    .sector4k      (fetched.sector4k),
+    .meta_bytes    (fetched.meta_bytes),
+    .separate      (fetched.separate),
+    .guard64       (fetched.guard64),
+    .pi_active     (fetched.pi_active),
+    .operation     (fetched.operation),
+    .app_tag       (fetched.app_tag),
+    .app_mask      (fetched.app_mask),
+    .check_enable  (fetched.check_enable),
+    .count_width   (fetched.count_width),
+    .md_offset     (fetched.md_offset),
+    .sector_length (fetched.sector_length),
+    .md_words_in   (fetched.md_words_in),
+    .md_words_out  (fetched.md_words_out),
+    .seed          (fetched_seed)
+  );
 
   // metadata words of a restored beat
   logic [3:0] restore_words_in;
