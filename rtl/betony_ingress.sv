@@ -483,17 +483,19 @@ module betony_ingress #(
   logic [47:0] fetched_seed;
   logic [10:0] fetched_entry;
   logic [3:0]  row_next_format;
+  logic [10:0] entry_next [16];
 
   assign row_next_format = row_capture ? context_data[104:101] : context_row[104:101];
 
+  // each entry as it stands after this edge, so that the late row selects only among finished values
+  for (genvar k = 0; k < 16; k++) begin : g_entry_next
+    assign entry_next[k] = reset ? 11'd0
+                         : (format_update && format_update_index == 4'(k)) ? format_update_entry
+                         : formats[11*k +: 11];
+  end
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      fetched_entry <= '0;
-    end else if (format_update && format_update_index == row_next_format) begin
-      fetched_entry <= format_update_entry;
-    end else begin
-      fetched_entry <= formats[11*row_next_format +: 11];
-    end
+    fetched_entry <= entry_next[row_next_format];
   end
 
   betony_context_decode u_decode (
