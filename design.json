@@ -29,6 +29,7 @@
     "rtl/betony_realign.sv",
     "rtl/betony_command_state.sv",
     "rtl/betony_stream_table.sv",
+    "rtl/betony_format_terms.sv",
     "rtl/betony_context_decode.sv",
     "rtl/betony_beat_layout.sv",
     "rtl/betony_ingress.sv",

@@ -1,6 +1,12 @@
 module betony_context_decode (
   input  logic [116:0] row,
   input  logic [10:0]  entry,
+  input  logic         fits,
+  input  logic [6:0]   limit,
+  input  logic [3:0]   words_full,
+  input  logic [3:0]   words_less,
+  input  logic [12:0]  length_full,
+  input  logic [12:0]  length_less,
 
   output logic [3:0]   format_index,
   output logic         sector4k,
@@ -20,12 +26,10 @@ module betony_context_decode (
   output logic [47:0]  seed
 );
 
-  logic        pi_enabled;
-  logic [4:0]  pi_size;
   logic [5:0]  field_width;
   logic [5:0]  storage_width;
-  logic [6:0]  md_in;
-  logic [6:0]  md_out;
+  logic        inserting;
+  logic        stripping;
 
   // context fields
   assign operation = row[97:96];
@@ -36,34 +40,21 @@ module betony_context_decode (
   assign storage_width = row[110:105];
   assign md_offset = row[116:111];
 
-  // format entry, looked up when the row was read
+  // format entry, with its terms formed when the row was read
   assign sector4k = entry[0];
   assign meta_bytes = entry[7:1];
   assign separate = entry[8];
   assign guard64 = entry[9];
-  assign pi_enabled = entry[10];
-  assign pi_size = guard64 ? 5'd16 : 5'd8;
 
   // PI is processed only where it fits the metadata
-  assign pi_active = operation != 2'd0 && pi_enabled && meta_bytes >= 7'(pi_size)
-                     && 7'(md_offset) + 7'(pi_size) <= meta_bytes;
+  assign pi_active = operation != 2'd0 && fits && 7'(md_offset) <= limit;
+  assign inserting = pi_active && operation == 2'd1;
+  assign stripping = pi_active && operation == 2'd3;
 
-  // input bytes of one sector
-  always_comb begin
-    if (separate) begin
-      sector_length = sector4k ? 13'd4096 : 13'd512;
-    end else if (pi_active && operation == 2'd1) begin
-      sector_length = (sector4k ? 13'd4096 : 13'd512) + 13'(meta_bytes) - 13'(pi_size);
-    end else begin
-      sector_length = (sector4k ? 13'd4096 : 13'd512) + 13'(meta_bytes);
-    end
-  end
-
-  // separate metadata words in and out of one sector
-  assign md_in = (pi_active && operation == 2'd1) ? meta_bytes - 7'(pi_size) : meta_bytes;
-  assign md_out = (pi_active && operation == 2'd3) ? meta_bytes - 7'(pi_size) : meta_bytes;
-  assign md_words_in = separate ? 4'((md_in + 7'd7) >> 3) : 4'd0;
-  assign md_words_out = separate ? 4'((md_out + 7'd7) >> 3) : 4'd0;
+  // input bytes of one sector, and separate metadata words in and out of one
+  assign sector_length = inserting ? length_less : length_full;
+  assign md_words_in = inserting ? words_less : words_full;
+  assign md_words_out = stripping ? words_less : words_full;
 
   // reference field, the low bits below the storage tag count sectors
   assign field_width = guard64 ? 6'd48 : 6'd32;

@@ -476,31 +476,86 @@ module betony_ingress #(
     end
   end
 
-  // context fields of the registered row, with its format entry. The entry is looked up in the cycle the row
-  // is captured or held, from the table as it stands after this edge's write, so that it always equals the
-  // current entry of context_row's format without the lookup on the row's paths.
-  context_t    fetched;
-  logic [47:0] fetched_seed;
-  logic [10:0] fetched_entry;
-  logic [3:0]  row_next_format;
-  logic [10:0] entry_next [16];
+  // context fields of the registered row, with its format entry. The entry and its terms are selected in the
+  // cycle the row is captured or held, from the table as it stands after this edge's write, so that they always
+  // belong to context_row's format without the lookup and its arithmetic on the row's paths.
+  typedef struct packed {
+    logic [10:0] entry;
+    logic        fits;
+    logic [6:0]  limit;
+    logic [3:0]  words_full;
+    logic [3:0]  words_less;
+    logic [12:0] length_full;
+    logic [12:0] length_less;
+  } format_terms_t;
+
+  context_t      fetched;
+  logic [47:0]   fetched_seed;
+  format_terms_t fetched_terms;
+  logic [3:0]    row_next_format;
+  format_terms_t terms_next [16];
+  format_terms_t written_terms;
+  format_terms_t cleared_terms;
 
   assign row_next_format = row_capture ? context_data[104:101] : context_row[104:101];
 
+  betony_format_terms u_written_terms (
+    .entry       (format_update_entry),
+    .fits        (written_terms.fits),
+    .limit       (written_terms.limit),
+    .words_full  (written_terms.words_full),
+    .words_less  (written_terms.words_less),
+    .length_full (written_terms.length_full),
+    .length_less (written_terms.length_less)
+  );
+
+  assign written_terms.entry = format_update_entry;
+
+  betony_format_terms u_cleared_terms (
+    .entry       (11'd0),
+    .fits        (cleared_terms.fits),
+    .limit       (cleared_terms.limit),
+    .words_full  (cleared_terms.words_full),
+    .words_less  (cleared_terms.words_less),
+    .length_full (cleared_terms.length_full),
+    .length_less (cleared_terms.length_less)
+  );
+
+  assign cleared_terms.entry = 11'd0;
+
   // each entry as it stands after this edge, so that the late row selects only among finished values
-  for (genvar k = 0; k < 16; k++) begin : g_entry_next
-    assign entry_next[k] = reset ? 11'd0
-                         : (format_update && format_update_index == 4'(k)) ? format_update_entry
-                         : formats[11*k +: 11];
+  for (genvar k = 0; k < 16; k++) begin : g_terms_next
+    format_terms_t table_terms;
+
+    betony_format_terms u_terms (
+      .entry       (formats[11*k +: 11]),
+      .fits        (table_terms.fits),
+      .limit       (table_terms.limit),
+      .words_full  (table_terms.words_full),
+      .words_less  (table_terms.words_less),
+      .length_full (table_terms.length_full),
+      .length_less (table_terms.length_less)
+    );
+
+    assign table_terms.entry = formats[11*k +: 11];
+    assign terms_next[k] = reset ? cleared_terms
+                         : (format_update && format_update_index == 4'(k)) ? written_terms
+                         : table_terms;
   end
 
   always_ff @(posedge clk) begin
-    fetched_entry <= entry_next[row_next_format];
+    fetched_terms <= terms_next[row_next_format];
   end
 
   betony_context_decode u_decode (
     .row           (context_row),
-    .entry         (fetched_entry),
+    .entry         (fetched_terms.entry),
+    .fits          (fetched_terms.fits),
+    .limit         (fetched_terms.limit),
+    .words_full    (fetched_terms.words_full),
+    .words_less    (fetched_terms.words_less),
+    .length_full   (fetched_terms.length_full),
+    .length_less   (fetched_terms.length_less),
     .format_index  (fetched.format_index),
     .sector4k      (fetched.sector4k),
     .meta_bytes    (fetched.meta_bytes),
