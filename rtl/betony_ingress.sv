@@ -622,13 +622,54 @@ module betony_ingress #(
   logic [STREAMS-1:0] md_beat;
   logic [12:0] offset_next [STREAMS];
 
+  // Sums and differences on the stream position are written in parallel prefix form, since
+  // synthesis maps a plain + or - to a ripple of full adders.
+  function automatic logic [15:0] prefix_sum(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] carry_generate;
+    logic [15:0] carry_propagate;
+    logic [15:0] carry;
+
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    carry_generate = generate_bits;
+    carry_propagate = propagate_bits;
+    for (int distance = 1; distance < 16; distance = distance * 2) begin
+      for (int i = 15; i >= distance; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - distance]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - distance];
+      end
+    end
+    carry[0] = carry_in;
+    for (int i = 1; i < 16; i++) begin
+      carry[i] = carry_generate[i - 1] | (carry_propagate[i - 1] & carry_in);
+    end
+    return propagate_bits ^ carry;
+  endfunction
+
+  // bit 15 is set where a < b for operands below 2^15
+  function automatic logic [15:0] prefix_difference(input logic [15:0] a, input logic [15:0] b);
+    return prefix_sum(a, ~b, 1'b1);
+  endfunction
+
   for (genvar s = 0; s < STREAMS; s++) begin : g_offset
     logic [12:0] ahead;
+    logic [15:0] past_end;
 
     // every beat but a command's last carries 64 bytes, so the next offset does not wait for the lookup
-    assign ahead = stream_offset[s] + 13'd64;
-    assign offset_next[s] = (!stream_fresh[s] && ahead >= stream_context[s].sector_length)
-                            ? ahead - stream_context[s].sector_length : ahead;
+    assign ahead[5:0] = stream_offset[s][5:0];
+    for (genvar i = 0; i < 7; i++) begin : g_ahead
+      if (i == 0) begin : g_first
+        assign ahead[6] = ~stream_offset[s][6];
+      end else begin : g_next
+        assign ahead[6 + i] = stream_offset[s][6 + i] ^ (&stream_offset[s][6 +: i]);
+      end
+    end
+
+    // one subtraction gives both the sector end compare and the wrapped offset
+    assign past_end = prefix_difference(16'(ahead), 16'(stream_context[s].sector_length));
+    assign offset_next[s] = (!stream_fresh[s] && !past_end[15]) ? past_end[12:0] : ahead;
     // in the separate layout a sector's data is 512 or 4,096 bytes
     assign md_beat[s] = !stream_fresh[s] && stream_context[s].separate
                         && stream_offset[s] == (stream_context[s].sector4k ? 13'd4032 : 13'd448);
@@ -664,8 +705,8 @@ module betony_ingress #(
   logic       hit_separate;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_pi_base
-    assign stream_pi_base[s] = stream_context[s].md_offset
-                               - (stream_context[s].separate ? 6'd0 : stream_offset[s][5:0]);
+    assign stream_pi_base[s] = 6'(prefix_difference(16'(stream_context[s].md_offset),
+                                                    16'(stream_context[s].separate ? 6'd0 : stream_offset[s][5:0])));
   end
 
   // the next beat's PI start and sector stop, relative to its byte 0; while a stream's context is being
@@ -676,13 +717,24 @@ module betony_ingress #(
   logic signed [14:0] hit_sector_stop;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_position
-    logic [12:0] covered_end;
+    logic [15:0] start_low;
+    logic [8:0]  start_high;
+    logic [8:0]  start_high_up;
 
-    assign covered_end = (stream_context[s].sector4k ? 13'd4096 : 13'd512)
-                         + (stream_context[s].separate ? 13'd0 : 13'(stream_context[s].md_offset));
-    assign stream_pi_start[s] = stream_fresh[s] ? 15'sd4095 : 15'(covered_end) - 15'(stream_offset[s]);
+    // The data size is a multiple of 64 and the metadata offset lies below 64, so the pi start splits
+    // into the offsets' difference in the beat and 8 or 64 less the offset's beat count less the borrow.
+    // The upper part is formed for both borrows from registers alone and picked by the borrow.
+    assign start_low = prefix_difference(16'(stream_context[s].separate ? 6'd0 : stream_context[s].md_offset),
+                                         16'(stream_offset[s][5:0]));
+    assign start_high = 9'(prefix_sum(16'({2'b11, ~stream_offset[s][12:6]}),
+                                      stream_context[s].sector4k ? 16'd64 : 16'd8, 1'b0));
+    assign start_high_up = 9'(prefix_sum(16'({2'b11, ~stream_offset[s][12:6]}),
+                                         stream_context[s].sector4k ? 16'd64 : 16'd8, 1'b1));
+    assign stream_pi_start[s] = stream_fresh[s] ? 15'sd4095
+                                                : {start_low[15] ? start_high : start_high_up, start_low[5:0]};
     assign stream_sector_stop[s] = stream_fresh[s] ? 15'sd4095
-                                                   : 15'(stream_context[s].sector_length) - 15'(stream_offset[s]);
+                                                   : 15'(prefix_difference(16'(stream_context[s].sector_length),
+                                                                           16'(stream_offset[s])));
   end
 
   always_comb begin
@@ -1070,7 +1122,7 @@ module betony_ingress #(
   logic [5:0] restore_pi_select [16];
 
   for (genvar j = 0; j < 16; j++) begin : g_pi_select
-    assign hit_pi_select[j] = hit_pi_base + 6'(j);
+    assign hit_pi_select[j] = 6'(prefix_sum(16'(hit_pi_base), 16'(j), 1'b0));
     assign restore_pi_select[j] = restore_pi_base + 6'(j);
   end
 
@@ -1821,9 +1873,23 @@ module betony_ingress #(
     assign residue = 7'(stream_progress[s].residue);
     assign residue_high = residue + pi_size >= 7'd64;
 
-    // insertion point in the beat at the stream's offset, and in the two after it
+    // Insertion point in the beat at the stream's offset, and in the two after it. With 64 * base data
+    // bytes, the pi starts 64 * (base - high - 1 + below) + 1 to 64 * (base - high + below) bytes past
+    // the offset, high being the offset's beat count and below set where the pi's metadata offset lies
+    // above the offset's byte in its beat, so each flag compares the beat count alone.
+    logic [6:0] offset_high;
+    logic       pi_below;
+    logic [3:0] start_beat;
+
+    assign offset_high = stream_offset[s][12:6];
+    assign pi_below = prefix_difference(16'(stream_offset[s][5:0]), 16'(stream_context[s].md_offset))[15];
+
+    for (genvar m = 0; m < 4; m++) begin : g_start
+      assign start_beat[m] = offset_high == (stream_context[s].sector4k ? 7'(64 - m) : 7'(8 - m));
+    end
+
     for (genvar k = 0; k < 3; k++) begin : g_near
-      assign insert_near[k] = inserting && stream_pi_start[s] >= 64 * k + 1 && stream_pi_start[s] <= 64 * k + 64;
+      assign insert_near[k] = inserting && !stream_fresh[s] && (pi_below ? start_beat[k] : start_beat[k + 1]);
     end
 
     // the flags follow the offset; a new command's first beats are far from any insertion point
