@@ -108,14 +108,14 @@ module betony_guard_accumulator
   assign head_advance64 = multiply64(ADVANCE64, head_fold64);
   assign head_advance16 = multiply16(ADVANCE16, head_fold16);
 
-  assign value = {folded64_high[63:32], folded64[31:0]}
-               ^ {48'h0, folded16}
-               ^ (advance & {64{pick_advance}})
-               ^ restored_pi
-               ^ head_plain
-               ^ head_advance64
-               ^ {48'h0, head_advance16}
-               ^ (beat_crc & {64{pick_window}});
+  // sum grouped by arrival, the advance product last as it comes through its select
+  logic [63:0] fold_sum;
+  logic [63:0] short_sum;
+
+  assign fold_sum = {folded64_high[63:32], folded64[31:0]} ^ head_advance64;
+  assign short_sum = ({48'h0, folded16} ^ {48'h0, head_advance16})
+                   ^ ((restored_pi ^ head_plain) ^ (beat_crc & {64{pick_window}}));
+  assign value = (fold_sum ^ short_sum) ^ (advance & {64{pick_advance}});
 
   // stream states
   for (genvar s = 0; s < STREAMS; s++) begin : stream
