@@ -44,14 +44,15 @@ module betony_command_state (
     end
   end
 
-  // read ports, with the tags decoded into a group of sixteen flags and a flag within the group
+  // read ports, with the tags decoded into a group of sixteen flags and a flag within the group; the group
+  // selects first, so that each low flag drives one gate and not one in every group
   function automatic logic lookup(input logic [2047:0] flags, input logic [127:0] high, input logic [15:0] low);
-    logic found;
-    found = 1'b0;
+    logic [15:0] column;
+    column = '0;
     for (int g = 0; g < 128; g++) begin
-      found = found | (high[g] && |(flags[16*g +: 16] & low));
+      column = column | (high[g] ? flags[16*g +: 16] : 16'd0);
     end
-    return found;
+    return |(column & low);
   endfunction
 
   // a beat's lookup runs for both stage-1 entries, and the entry select comes last

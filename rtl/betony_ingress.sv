@@ -329,15 +329,23 @@ module betony_ingress #(
     write_row <= command_data[116:0];
   end
 
-  // a first beat that came in no later than the setup is taken first
+  // a first beat that came in no later than the setup is taken first; both entries compare, and the entry
+  // pointer chooses last
+  logic [1:0] setup_behind;
+
+  for (genvar k = 0; k < 2; k++) begin : g_setup_behind
+    assign setup_behind[k] = entry_first[k] && entry_tag[k] == command_data[127:117];
+  end
+
   assign setup_refused = setup_open
-                         || (s1_valid && s1_first && s1_tag == command_data[127:117])
-                         || (skid_valid && skid_first && skid_tag == command_data[127:117]);
+                         || (s1_valid && (entry_read ? setup_behind[1] : setup_behind[0]))
+                         || (skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]));
 
   assign setup_status_valid = setup_refuse;
   assign setup_status_tag = write_tag;
 
   // context and resume rows are read for the beat on its way into stage 1, and registered at the end of its
+  logic [7:0]   context_busy;
   // first cycle there; a beat whose read lost its bank to a write reads again from stage 1
   logic         evict;
   logic [STREAMS-1:0] evict_stream;
@@ -345,25 +353,24 @@ module betony_ingress #(
   logic [10:0]  evict_tag;
   logic [10:0]  save_tag;
   logic [95:0]  resume_write_row;
-  logic [7:0]   context_busy;
   logic         reread;
   logic [127:0] context_data;
+  logic [2:0]   store_bank;
+  logic [2:0]   save_bank;
   logic [95:0]  resume_data;
   logic         row_capture;
   logic         capture_context_ok;
   logic         capture_resume_ok;
   logic         read_kept;
   logic         store_seen;
+  logic         pin_rows_wanted;
   logic         save_seen;
-  logic [2:0]   store_bank;
-  logic [2:0]   save_bank;
   logic         rows_context_valid;
   logic         rows_resume_valid;
   logic [116:0] context_row;
   logic [95:0]  resume_row;
   logic         s1_needs_rows;
   logic         s1_rows_wanted;
-  logic         pin_rows_wanted;
   logic         save_through;
   logic [2:0]   saved_id;
 
@@ -741,6 +748,7 @@ module betony_ingress #(
   logic        beat_md;
 
   // evictions whose rows are not yet written; a restore of such a command takes the offset and sectors
+  logic [7:0]  pending_match;
   // from here and the saved guard state and errors on its way down the pipeline
   logic [7:0]  pending_valid;
   logic [7:0]  pending_live;
@@ -748,7 +756,6 @@ module betony_ingress #(
   logic [12:0] pending_offset [8];
   logic [15:0] pending_sectors [8];
   logic [7:0]  pending_separate;
-  logic [7:0]  pending_match;
   logic        forward_hit;
   logic [2:0]  forward_id;
   logic [12:0] forward_offset;
@@ -1784,14 +1791,14 @@ module betony_ingress #(
   logic               s1_extra;
   logic               s1_paid;
   logic               skid_extra;
+  assign pin_behind = s1_valid && s1_tag == in_tag;
+
   logic               skid_paid;
   logic               s2_extra;
   logic               s2_paid;
   logic               pay_s1;
   logic               pay_s2;
   logic               extra_pending;
-
-  assign pin_behind = s1_valid && s1_tag == in_tag;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_extra
     logic               inserting;
