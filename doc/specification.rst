@@ -474,8 +474,9 @@ Access
 No macro is accessed twice in one cycle.
 
 * A context macro is written by a setup and read whenever a beat may arrive and no setup writes it, so that the
-  tag from the pins reaches only the address multiplexer. The read of the bank that a first beat or a restore
-  needs is used and the others are discarded. At most one beat is in stage 2 in any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
+  tag from the pins reaches only the address multiplexer. Each bank has a multiplexer of its own, whose select
+  and other input are formed from registers, so the tag meets one multiplexer in front of each macro. The read
+  of the bank that a first beat or a restore needs is used and the others are discarded. At most one beat is in stage 2 in any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
   beat waits one cycle at ingress.
 * A resume macro is written when an eviction's flush has passed stage 11 and read, like the contexts, whenever
   a beat may arrive and no row is written; the read is used by a restore. Ingress holds ``in_ready`` low in the
