@@ -240,6 +240,11 @@ a beat of the same command in stage 1 selects the second flag as well. A beat is
   release, has a beat in stage 2, or its command has a beat in stage 1.
 * A last beat has no stream yet (a restore) or belongs to a stream whose context is still being loaded.
 
+The input delay leaves the pins time for little more than the tag and end-count compares. These compares, with
+those of the other waits decided on the pins, are registered together with the stream flags that they are
+judged with. The mark and the wait that lowers ``in_ready`` are formed from those registers in the next cycle,
+between them and the port.
+
 A cycle without a transfer and with the skid register empty first serves the extra beats that stage 3 has
 already counted. Otherwise it pays for the oldest marked beat in flight, in the cycle in which that beat leaves
 stage 1 or in the next one. A gap while the beat still waits in stage 1 comes before its slot and frees no port
@@ -681,6 +686,9 @@ pin and that skew. The share below is the period less the external delay and the
      - ``reg_clk``
      - 340 ps
      - 4.64 ns
+
+``in_ready`` has a few gates between its registers and the pin. The waits found on the pins are registered as
+compares and joined to the ready after the edge (see Latency), inside the west share of 353 ps.
 
 In ``shift`` every port has 3.0 ns each way against the 10 ns clock, which leaves the block 6.98 ns.
 

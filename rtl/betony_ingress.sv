@@ -140,6 +140,8 @@ module betony_ingress #(
 
   // stage 1, input registers with a skid register behind the registered ready
   logic         in_ready_flop;
+  logic         pin_hold;
+  logic         in_open;
   logic         cmd_ready_flop;
   logic         s1_valid;
   logic [511:0] s1_data;
@@ -147,9 +149,9 @@ module betony_ingress #(
   logic         s1_first;
   logic         s1_last;
   logic [6:0]   s1_bytes;
+  logic         skid_first;
   logic         skid_valid;
   logic [10:0]  skid_tag;
-  logic         skid_first;
   logic         in_transfer;
   logic         next_valid;
   logic         s1_take;
@@ -160,8 +162,10 @@ module betony_ingress #(
   logic [6:0]   pin_bytes;
   logic         hold_input;
 
-  // the readies drop with the synchronized reset itself, a cycle before the flops clear
-  assign in_ready = in_ready_flop && !reset;
+  // the readies drop with the synchronized reset itself, a cycle before the flops clear; the waits found on
+  // the pins are registered as compares and joined to the ready after the edge
+  assign in_open = in_ready_flop && !pin_hold;
+  assign in_ready = in_open && !reset;
   assign cmd_ready = cmd_ready_flop && !reset;
   assign in_transfer = in_valid && in_ready;
   assign next_valid = skid_valid || in_transfer;
@@ -215,7 +219,7 @@ module betony_ingress #(
     // with the ready high the skid register is empty, so the entry written next holds no beat
     betony_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_ready_flop && entry_write == 1'(k)),
+      .enable    (in_open && entry_write == 1'(k)),
       .reset     (reset),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -228,12 +232,11 @@ module betony_ingress #(
     // the fields that the decision reads stay on the ungated clock, which arrives earlier than a large
     // gated group's
     always_ff @(posedge clk) begin
-      if (in_ready_flop && entry_write == 1'(k)) begin
+      if (in_open && entry_write == 1'(k)) begin
         entry_tag[k] <= in_tag;
         entry_first[k] <= in_first;
         entry_last[k] <= in_last;
         entry_bytes[k] <= pin_bytes;
-        entry_rows_wanted[k] <= pin_rows_wanted;
         entry_high[k] <= 128'd1 << in_tag[10:4];
         entry_low[k] <= 16'd1 << in_tag[3:0];
       end
@@ -342,28 +345,27 @@ module betony_ingress #(
                          || (skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]));
 
   assign setup_status_valid = setup_refuse;
+  logic [7:0]   context_busy;
   assign setup_status_tag = write_tag;
 
   // context and resume rows are read for the beat on its way into stage 1, and registered at the end of its
-  logic [7:0]   context_busy;
   // first cycle there; a beat whose read lost its bank to a write reads again from stage 1
   logic         evict;
   logic [STREAMS-1:0] evict_stream;
   logic [2:0]   evict_id;
   logic [10:0]  evict_tag;
   logic [10:0]  save_tag;
+  logic [2:0]   store_bank;
+  logic [2:0]   save_bank;
   logic [95:0]  resume_write_row;
   logic         reread;
   logic [127:0] context_data;
-  logic [2:0]   store_bank;
-  logic [2:0]   save_bank;
   logic [95:0]  resume_data;
   logic         row_capture;
   logic         capture_context_ok;
   logic         capture_resume_ok;
   logic         read_kept;
   logic         store_seen;
-  logic         pin_rows_wanted;
   logic         save_seen;
   logic         rows_context_valid;
   logic         rows_resume_valid;
@@ -400,7 +402,7 @@ module betony_ingress #(
   logic         read_pin;
   logic [10:0]  held_tag;
 
-  assign read_any = reread || skid_valid || in_ready_flop;
+  assign read_any = reread || skid_valid || in_open;
   assign read_pin = !reread && !skid_valid;
   assign held_tag = reread ? s1_tag : skid_tag;
 
@@ -746,9 +748,9 @@ module betony_ingress #(
   logic [3:0]  beat_words_in;
   logic [3:0]  beat_words_out;
   logic        beat_md;
+  logic [7:0]  pending_match;
 
   // evictions whose rows are not yet written; a restore of such a command takes the offset and sectors
-  logic [7:0]  pending_match;
   // from here and the saved guard state and errors on its way down the pipeline
   logic [7:0]  pending_valid;
   logic [7:0]  pending_live;
@@ -1739,34 +1741,67 @@ module betony_ingress #(
   assign mdo_space = md_popped ? space_taken_held : space_kept_held;
 
   // ingress waits that are known while the beat is still on the pins; the ready falls for the next cycle,
-  // so that no later beat queues behind the waiting one
+  // so that no later beat queues behind the waiting one. The input delay leaves the pins time for the tag and
+  // end compares only, so these are registered with the state they need, and the waits are formed from them
+  // after the edge, in front of the ready.
   logic [STREAMS-1:0] pin_match;
-  logic               pin_hit;
-  logic               pin_restore;
-  logic               pin_new_wait;
+  logic               pin_behind;
   logic               pin_conflict;
-  logic               pin_wait;
+  logic               new_wait;
   logic               s1_restore_wait;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_pin_match
     assign pin_match[s] = stream_valid[s] && !exclude[s] && stream_tags[11*s +: 11] == in_tag;
   end
 
-  assign pin_hit = |pin_match || (s1_valid && s1_tag == in_tag);
-  assign pin_restore = !in_first && !pin_hit;
-  assign pin_rows_wanted = in_first || !pin_hit;
-  assign pin_new_wait = in_first && !(free_two || (free_any && !(s1_valid && s1_needs_rows)));
-  assign pin_conflict = (in_first || pin_restore)
-                        && ((context_write && write_tag[10:8] == in_tag[10:8])
-                            || (save_valid && save_tag[10:8] == in_tag[10:8]));
-  assign pin_wait = in_transfer && !skid_valid && (pin_restore || pin_new_wait || pin_conflict);
+  assign pin_behind = s1_valid && s1_tag == in_tag;
+  assign pin_conflict = (context_write && write_tag[10:8] == in_tag[10:8])
+                        || (save_valid && save_tag[10:8] == in_tag[10:8]);
+  assign new_wait = !(free_two || (free_any && !(s1_valid && s1_needs_rows)));
   assign s1_restore_wait = s1_valid && !hit && !s1_first && beat_open && !take_restore;
+
+  // the last cycle's transfer, its compares and the state they are judged with
+  logic               ahead_transfer;
+  logic               ahead_first;
+  logic               ahead_last;
+  logic [STREAMS-1:0] ahead_match;
+  logic               ahead_behind;
+  logic               ahead_conflict;
+  logic               ahead_skid;
+  logic               ahead_new_wait;
+  logic               ahead_restore;
+  logic               ahead_rows_wanted;
+  logic               ahead_wait;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_transfer <= 1'b0;
+    end else begin
+      ahead_transfer <= in_transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_first <= in_first;
+    ahead_last <= in_last;
+    ahead_match <= pin_match;
+    ahead_behind <= pin_behind;
+    ahead_conflict <= pin_conflict;
+    ahead_skid <= skid_valid;
+    ahead_new_wait <= new_wait;
+    ahead_rows_wanted <= in_first || !(|pin_match || pin_behind);
+  end
+
+  assign ahead_restore = !ahead_first && !(|ahead_match || ahead_behind);
+  assign ahead_wait = ahead_transfer && !ahead_skid
+                      && (ahead_restore || (ahead_first && ahead_new_wait)
+                          || ((ahead_first || ahead_restore) && ahead_conflict));
 
   // a restored last beat on the pins that will find no free stream starts the eviction in its transfer cycle
   // while stage 1 is empty, so that it can take the stream in its first cycle there; while every stream is
   // held and an evicted command is open, a transfer or a beat left waiting in stage 1 is followed by a cycle
   // without a transfer, so that stage 1 is empty when such a beat arrives
-  assign pin_evict = in_transfer && pin_restore && !s1_valid && !evict && !free_any && victim_any
+  assign pin_evict = in_transfer && !in_first && !(|pin_match) && !s1_valid && !evict && !free_any && victim_any
                      && egress_room && !pending_valid[evict_next];
   assign evict_ahead = (in_transfer || (s1_valid && !s1_take)) && !free_any && evicted_open != 12'd0;
 
@@ -1783,16 +1818,20 @@ module betony_ingress #(
   logic       stall_seen;
 
   // extra-beat look-ahead
-  logic [STREAMS-1:0] pin_extra_stream;
-  logic               pin_behind;
-  logic               pin_extra;
+  logic [STREAMS-1:0] ahead_over;
+  logic [STREAMS-1:0] ahead_last_early;
+  logic [STREAMS-1:0] ahead_release;
+  logic [STREAMS-1:0] ahead_full_here;
+  logic [STREAMS-1:0] ahead_full_after;
+  logic [STREAMS-1:0] ahead_extra_stream;
+  logic               ahead_extra;
   logic               entry_extra [2];
+  logic               entry_extra_held [2];
+  logic               entry_marked [2];
   logic               entry_paid [2];
   logic               s1_extra;
   logic               s1_paid;
   logic               skid_extra;
-  assign pin_behind = s1_valid && s1_tag == in_tag;
-
   logic               skid_paid;
   logic               s2_extra;
   logic               s2_paid;
@@ -1809,6 +1848,12 @@ module betony_ingress #(
     logic               residue_high;
     logic [6:0]         last_room;
     logic               room_left;
+    (* keep *)
+    logic               high_over;
+    (* keep *)
+    logic               high_equal;
+    (* keep *)
+    logic               low_over;
     logic               bytes_over;
     logic               last_early;
     logic               full_here;
@@ -1860,34 +1905,66 @@ module betony_ingress #(
     end
 
     // everything but the pins is settled first, since in_end, in_tag and in_last arrive late in the cycle;
-    // an end count of zero stands for 64 bytes
+    // an end count of zero stands for 64 bytes. The end compare is split into halves kept as nets, because
+    // synthesis otherwise builds it as a chain from the late pins.
     assign room_left = !last_room[6];
-    assign bytes_over = room_left && (in_end == 6'd0 || in_end > last_room[5:0]);
+    assign high_over = in_end[5:3] > last_room[5:3];
+    assign high_equal = in_end[5:3] == last_room[5:3];
+    assign low_over = in_end[2:0] > last_room[2:0];
+    assign bytes_over = room_left && (in_end == 6'd0 || high_over || (high_equal && low_over));
     assign last_early = stream_fresh[s]
                         || (release_rule && (stream_progress[s].release_pending || (s2_valid && s2_stream[s])));
     assign full_here = residue_high && insert_here;
     assign full_after = residue_high && insert_after;
-    assign last_extra = last_early || bytes_over || (pin_behind && release_rule);
-    assign full_extra = full_here || (pin_behind && full_after);
-    assign pin_extra_stream[s] = pin_match[s] && (in_last ? last_extra : full_extra);
+
+    always_ff @(posedge clk) begin
+      ahead_over[s] <= bytes_over;
+      ahead_last_early[s] <= last_early;
+      ahead_release[s] <= release_rule;
+      ahead_full_here[s] <= full_here;
+      ahead_full_after[s] <= full_after;
+    end
+
+    assign last_extra = ahead_last_early[s] || ahead_over[s] || (ahead_behind && ahead_release[s]);
+    assign full_extra = ahead_full_here[s] || (ahead_behind && ahead_full_after[s]);
+    assign ahead_extra_stream[s] = ahead_match[s] && (ahead_last ? last_extra : full_extra);
   end
 
-  // the ready is registered, so a beat that can make an extra output beat is marked on the pins and the next
+  // the ready is registered, so a beat that can make an extra output beat is marked as it arrives and the next
   // cycle is left without a transfer; a beat with no stream is a restore, whose residue is empty
-  assign pin_extra = in_transfer && !in_first && (|pin_extra_stream || (!(|pin_match) && in_last));
+  assign ahead_extra = ahead_transfer && !ahead_first && (|ahead_extra_stream || (!(|ahead_match) && ahead_last));
+  assign pin_hold = ahead_wait || ahead_extra;
+
+  // the mark and the row request of the entry written in the last cycle are formed now, and held from then
+  // on; a mark written in a reset cycle comes out clear, since no transfer is seen then
+  logic entry_rows_held [2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      entry_marked[k] <= in_open && entry_write == 1'(k);
+      entry_rows_held[k] <= entry_rows_wanted[k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (reset) begin
-        entry_extra[k] <= 1'b0;
+        entry_extra_held[k] <= 1'b0;
         entry_paid[k] <= 1'b0;
-      end else if (in_ready_flop && entry_write == 1'(k)) begin
-        entry_extra[k] <= pin_extra;
-        entry_paid[k] <= 1'b0;
-      end else if (pay_s1 && entry_read == 1'(k)) begin
-        entry_paid[k] <= 1'b1;
+      end else begin
+        entry_extra_held[k] <= entry_extra[k];
+        if (in_open && entry_write == 1'(k)) begin
+          entry_paid[k] <= 1'b0;
+        end else if (pay_s1 && entry_read == 1'(k)) begin
+          entry_paid[k] <= 1'b1;
+        end
       end
     end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_extra
+    assign entry_extra[k] = entry_marked[k] ? ahead_extra : entry_extra_held[k];
+    assign entry_rows_wanted[k] = entry_marked[k] ? ahead_rows_wanted : entry_rows_held[k];
   end
 
   assign s1_extra = entry_read ? entry_extra[1] : entry_extra[0];
@@ -1916,8 +1993,7 @@ module betony_ingress #(
   assign pay_s2 = spare_gap && data_slot && s2_extra && !s2_paid;
   assign pay_s1 = spare_gap && !pay_s2 && s1_take && s1_extra && !s1_paid;
 
-  assign extra_pending = pin_extra
-                         || (s1_valid && s1_extra && !s1_paid && !pay_s1)
+  assign extra_pending = (s1_valid && s1_extra && !s1_paid && !pay_s1)
                          || (skid_valid && skid_extra && !skid_paid)
                          || (data_slot && s2_extra && !s2_paid && !pay_s2);
 
@@ -1939,7 +2015,7 @@ module betony_ingress #(
 
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
   // the cycle of a resume row write is kept free of reads from the pins
-  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || extra_pending || drain || stall_seen
-                      || save_soon || evict_ahead;
+  assign hold_input = s1_restore_wait || owed_next != 6'd0 || extra_pending || drain || stall_seen || save_soon
+                      || evict_ahead;
 
 endmodule
