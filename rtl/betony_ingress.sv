@@ -149,7 +149,6 @@ module betony_ingress #(
   logic         s1_first;
   logic         s1_last;
   logic [6:0]   s1_bytes;
-  logic         skid_first;
   logic         skid_valid;
   logic [10:0]  skid_tag;
   logic         in_transfer;
@@ -192,6 +191,8 @@ module betony_ingress #(
   // decoded as well, for the lookup of the command state
   logic         entry_write;
   logic         entry_read;
+  logic         entry_read_data;
+  logic         entry_read_match;
   logic [10:0]  entry_tag [2];
   logic         entry_first [2];
   logic         entry_last [2];
@@ -206,9 +207,13 @@ module betony_ingress #(
     if (reset) begin
       entry_write <= 1'b0;
       entry_read <= 1'b0;
+      entry_read_data <= 1'b0;
+      entry_read_match <= 1'b0;
     end else begin
       entry_write <= entry_write ^ in_transfer;
       entry_read <= entry_read ^ s1_take;
+      entry_read_data <= entry_read_data ^ s1_take;
+      entry_read_match <= entry_read_match ^ s1_take;
     end
   end
 
@@ -243,13 +248,21 @@ module betony_ingress #(
     end
   end
 
-  assign s1_data = entry_read ? g_entry[1].data : g_entry[0].data;
+  // the data select and the compares against the pending and metadata entries have copies of the entry
+  // pointer of their own, which keep their load off the decision
+  assign s1_data = entry_read_data ? g_entry[1].data : g_entry[0].data;
   assign s1_tag = entry_read ? entry_tag[1] : entry_tag[0];
   assign s1_first = entry_read ? entry_first[1] : entry_first[0];
   assign s1_last = entry_read ? entry_last[1] : entry_last[0];
   assign s1_bytes = entry_read ? entry_bytes[1] : entry_bytes[0];
   assign skid_tag = entry_read ? entry_tag[0] : entry_tag[1];
-  assign skid_first = entry_read ? entry_first[0] : entry_first[1];
+
+  // the tags that the entries hold after the edge, for compares made a cycle ahead
+  logic [10:0] entry_tag_next [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_next
+    assign entry_tag_next[k] = (in_open && entry_write == 1'(k)) ? in_tag : entry_tag[k];
+  end
 
   // a beat asks for rows as it arrives, and afterwards as the lookup of its last cycle found
   always_ff @(posedge clk) begin
@@ -345,7 +358,6 @@ module betony_ingress #(
                          || (skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]));
 
   assign setup_status_valid = setup_refuse;
-  logic [7:0]   context_busy;
   assign setup_status_tag = write_tag;
 
   // context and resume rows are read for the beat on its way into stage 1, and registered at the end of its
@@ -355,8 +367,6 @@ module betony_ingress #(
   logic [2:0]   evict_id;
   logic [10:0]  evict_tag;
   logic [10:0]  save_tag;
-  logic [2:0]   store_bank;
-  logic [2:0]   save_bank;
   logic [95:0]  resume_write_row;
   logic         reread;
   logic [127:0] context_data;
@@ -376,9 +386,27 @@ module betony_ingress #(
   logic         save_through;
   logic [2:0]   saved_id;
 
-  for (genvar k = 0; k < 8; k++) begin : g_busy_bank
-    assign context_busy[k] = context_store && write_tag[10:8] == 3'(k);
+  // bank compares against the stage-1 tag, made for both entries ahead of the entry pointer
+  logic [1:0] entry_write_bank;
+  logic [1:0] entry_busy;
+  logic [1:0] entry_store_bank;
+  logic [1:0] entry_save_bank;
+  logic [1:0] entry_save_tag;
+  logic       s1_store_bank;
+  logic       s1_save_bank;
+  logic       s1_write_bank;
+  logic       s1_busy;
+  logic       skid_busy;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_bank
+    assign entry_write_bank[k] = write_tag[10:8] == entry_tag[k][10:8];
+    assign entry_busy[k] = context_store && entry_write_bank[k];
+    assign entry_save_tag[k] = save_tag == entry_tag[k];
   end
+
+  assign s1_write_bank = entry_read ? entry_write_bank[1] : entry_write_bank[0];
+  assign s1_busy = entry_read ? entry_busy[1] : entry_busy[0];
+  assign skid_busy = entry_read ? entry_busy[0] : entry_busy[1];
 
   logic context_held;
   logic resume_held;
@@ -390,11 +418,10 @@ module betony_ingress #(
   assign reread = s1_valid && s1_rows_wanted && !(context_held && resume_held);
 
   // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
-  assign write_defer = context_write && !write_deferred && reread && write_tag[10:8] == s1_tag[10:8];
+  assign write_defer = context_write && !write_deferred && reread && s1_write_bank;
   assign context_store = context_write && !write_defer;
   // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
-  assign read_blocked = reread ? context_busy[s1_tag[10:8]]
-                               : (skid_valid ? context_busy[skid_tag[10:8]] : next_valid && context_store);
+  assign read_blocked = reread ? s1_busy : (skid_valid ? skid_busy : next_valid && context_store);
 
   // the memories read whenever a beat may arrive, and the flags above tell which reads are kept; the
   // tag from the pins is used only where neither a reread nor the skid register supplies it
@@ -456,19 +483,25 @@ module betony_ingress #(
     end
   end
 
-  // the banks written in the cycle of a read; a kept read was for the tag now in stage 1
+  // the banks written in the cycle of a read, compared with the entries' tags after the edge; a kept read was
+  // for the tag now in stage 1
   always_ff @(posedge clk) begin
-    store_bank <= write_tag[10:8];
-    save_bank <= save_tag[10:8];
+    for (int k = 0; k < 2; k++) begin
+      entry_store_bank[k] <= write_tag[10:8] == entry_tag_next[k][10:8];
+      entry_save_bank[k] <= save_tag[10:8] == entry_tag_next[k][10:8];
+    end
     saved_id <= save_id;
   end
 
-  assign capture_context_ok = read_kept && !(store_seen && store_bank == s1_tag[10:8]);
-  assign capture_resume_ok = read_kept && !(save_seen && save_bank == s1_tag[10:8]);
+  assign s1_store_bank = entry_read_match ? entry_store_bank[1] : entry_store_bank[0];
+  assign s1_save_bank = entry_read_match ? entry_save_bank[1] : entry_save_bank[0];
+
+  assign capture_context_ok = read_kept && !(store_seen && s1_store_bank);
+  assign capture_resume_ok = read_kept && !(save_seen && s1_save_bank);
 
   // a pending entry serves its command for one cycle after its row is written, and a row held in stage 1
   // for that command after then may have been read before the write, so it is read again
-  assign save_through = save_seen && s1_valid && s1_tag == save_tag;
+  assign save_through = save_seen && s1_valid && (entry_read_match ? entry_save_tag[1] : entry_save_tag[0]);
 
   always_ff @(posedge clk) begin
     if (row_capture) begin
@@ -748,7 +781,6 @@ module betony_ingress #(
   logic [3:0]  beat_words_in;
   logic [3:0]  beat_words_out;
   logic        beat_md;
-  logic [7:0]  pending_match;
 
   // evictions whose rows are not yet written; a restore of such a command takes the offset and sectors
   // from here and the saved guard state and errors on its way down the pipeline
@@ -764,39 +796,82 @@ module betony_ingress #(
   logic [15:0] forward_sectors;
   logic [15:0] restore_sectors;
 
-  always_comb begin
-    forward_id = '0;
-    forward_offset = '0;
-    forward_sectors = '0;
-    for (int k = 0; k < 8; k++) begin
-      pending_match[k] = pending_live[k] && pending_tag[k] == s1_tag;
-      if (pending_match[k]) begin
-        forward_id = forward_id | 3'(k);
-        forward_offset = forward_offset | pending_offset[k];
-        forward_sectors = forward_sectors | pending_sectors[k];
+  // the entries' tags are compared with the live pending entries a cycle ahead, from the values that both
+  // take at the edge; each entry's forward values are then chosen from flops, and the entry pointer chooses last
+  logic [10:0] pending_tag_next [8];
+  logic [7:0]  pending_live_next;
+  logic [7:0]  pending_equal [2];
+  logic [1:0]  entry_forward_hit;
+  logic [2:0]  entry_forward_id [2];
+  logic [12:0] entry_forward_offset [2];
+  logic [15:0] entry_forward_sectors [2];
+
+  for (genvar k = 0; k < 8; k++) begin : g_pending_next
+    assign pending_tag_next[k] = (evict && evict_id == 3'(k)) ? evict_tag : pending_tag[k];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      for (int k = 0; k < 8; k++) begin
+        pending_equal[e][k] <= !reset && pending_live_next[k] && pending_tag_next[k] == entry_tag_next[e];
       end
     end
   end
 
-  assign forward_hit = |pending_match;
-  assign restore_offset = forward_hit ? forward_offset : {resume_row[76:65], resume_row[64] && !fetched.separate};
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_forward_id[e] = '0;
+      entry_forward_offset[e] = '0;
+      entry_forward_sectors[e] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (pending_equal[e][k]) begin
+          entry_forward_id[e] = entry_forward_id[e] | 3'(k);
+          entry_forward_offset[e] = entry_forward_offset[e] | pending_offset[k];
+          entry_forward_sectors[e] = entry_forward_sectors[e] | pending_sectors[k];
+        end
+      end
+      entry_forward_hit[e] = |pending_equal[e];
+    end
+  end
+
+  assign forward_id = entry_read_match ? entry_forward_id[1] : entry_forward_id[0];
+  assign forward_offset = entry_read_match ? entry_forward_offset[1] : entry_forward_offset[0];
+  assign forward_sectors = entry_read_match ? entry_forward_sectors[1] : entry_forward_sectors[0];
+
+  logic [12:0] row_offset;
+
+  assign forward_hit = entry_read_match ? entry_forward_hit[1] : entry_forward_hit[0];
+  assign row_offset = {resume_row[76:65], resume_row[64] && !fetched.separate};
+  assign restore_offset = forward_hit ? forward_offset : row_offset;
   assign restore_sectors = forward_hit ? forward_sectors : resume_row[92:77];
   assign restore_protocol = resume_row[64] && fetched.separate;
   assign restore_md = rows_context_valid && fetched.separate
                       && restore_offset[12:1] == (fetched.sector4k ? 12'd2016 : 12'd224);
 
-  logic [5:0] restore_pi_base;
+  // a restore's positions are formed from the resume row and from the pending entry alike, and the forward
+  // hit, which waits for the tag compares, chooses last
+  logic [5:0] row_pi_base;
+  logic [5:0] forward_low;
 
-  assign restore_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : restore_offset[5:0]);
+  assign row_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : row_offset[5:0]);
+  assign forward_low = fetched.separate ? 6'd0 : forward_offset[5:0];
 
   logic [12:0]        restore_covered_end;
+  logic signed [14:0] row_pi_start;
+  logic signed [14:0] row_sector_stop;
+  logic signed [14:0] forward_pi_start;
+  logic signed [14:0] forward_sector_stop;
   logic signed [14:0] restore_pi_start;
   logic signed [14:0] restore_sector_stop;
 
   assign restore_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
                                + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
-  assign restore_pi_start = 15'(restore_covered_end) - 15'(restore_offset);
-  assign restore_sector_stop = 15'(fetched.sector_length) - 15'(restore_offset);
+  assign row_pi_start = 15'(restore_covered_end) - 15'(row_offset);
+  assign row_sector_stop = 15'(fetched.sector_length) - 15'(row_offset);
+  assign forward_pi_start = 15'(restore_covered_end) - 15'(forward_offset);
+  assign forward_sector_stop = 15'(fetched.sector_length) - 15'(forward_offset);
+  assign restore_pi_start = forward_hit ? forward_pi_start : row_pi_start;
+  assign restore_sector_stop = forward_hit ? forward_sector_stop : row_sector_stop;
   assign beat_md = hit ? hit_md : restore_md;
   assign beat_words_in = hit ? hit_words_in : restore_words_in;
   assign beat_words_out = hit ? hit_words_out : restore_words_out;
@@ -831,8 +906,19 @@ module betony_ingress #(
   logic [11:0] metadata_overflow;
   logic        s2_metadata_match;
 
+  // the entries' tags against the metadata entries, compared a cycle ahead
   for (genvar k = 0; k < 4; k++) begin : g_metadata_match
-    assign metadata_match[k] = metadata_valid[k] && metadata_tag[k] == s1_tag;
+    logic [10:0] tag_next;
+    logic [1:0]  equal;
+
+    assign tag_next = (evict && evict_metadata && metadata_free[k]) ? evict_tag : metadata_tag[k];
+
+    always_ff @(posedge clk) begin
+      equal[0] <= tag_next == entry_tag_next[0];
+      equal[1] <= tag_next == entry_tag_next[1];
+    end
+
+    assign metadata_match[k] = metadata_valid[k] && (entry_read_match ? equal[1] : equal[0]);
   end
 
   assign metadata_clear = s1_bytes != 7'd64 || (metadata_overflow == 12'd0 && metadata_match == 4'd0);
@@ -983,23 +1069,28 @@ module betony_ingress #(
 
   // an entry is held until its row is written; a newer eviction of the same command takes over the
   // lookup, and an entry is reused only once written, since its saved state is still on its way
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pending_live_next[k] = pending_live[k];
+      if (evict && evict_id == 3'(k)) begin
+        pending_live_next[k] = 1'b1;
+      end else if ((save_seen && saved_id == 3'(k)) || (evict && pending_tag[k] == evict_tag)) begin
+        pending_live_next[k] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_valid <= '0;
       pending_live <= '0;
     end else begin
+      pending_live <= pending_live_next;
       for (int k = 0; k < 8; k++) begin
         if (evict && evict_id == 3'(k)) begin
           pending_valid[k] <= 1'b1;
-          pending_live[k] <= 1'b1;
-        end else begin
-          if (save_seen && saved_id == 3'(k)) begin
-            pending_valid[k] <= 1'b0;
-            pending_live[k] <= 1'b0;
-          end
-          if (evict && pending_tag[k] == evict_tag) begin
-            pending_live[k] <= 1'b0;
-          end
+        end else if (save_seen && saved_id == 3'(k)) begin
+          pending_valid[k] <= 1'b0;
         end
       end
     end
@@ -1080,7 +1171,7 @@ module betony_ingress #(
 
   for (genvar j = 0; j < 16; j++) begin : g_pi_select
     assign hit_pi_select[j] = hit_pi_base + 6'(j);
-    assign restore_pi_select[j] = restore_pi_base + 6'(j);
+    assign restore_pi_select[j] = forward_hit ? fetched.md_offset + 6'(j) - forward_low : row_pi_base + 6'(j);
   end
 
   // stage 2 registers
