@@ -242,6 +242,11 @@ a beat of the same command in stage 1 selects the second flag as well. A beat is
   release, has a beat in stage 2, or its command has a beat in stage 1.
 * A last beat has no stream yet (a restore) or belongs to a stream whose context is still being loaded.
 
+The input delay leaves the pins time for little more than the tag and end-count compares. These compares, with
+those of the other waits decided on the pins, are registered together with the stream flags that they are
+judged with. The mark and the wait that lowers ``in_ready`` are formed from those registers in the next cycle,
+between them and the port.
+
 A cycle without a transfer and with the skid register empty first serves the extra beats that stage 3 has
 already counted. Otherwise it pays for the oldest marked beat in flight, in the cycle in which that beat leaves
 stage 1 or in the next one. A gap while the beat still waits in stage 1 comes before its slot and frees no port
@@ -476,8 +481,9 @@ Access
 No macro is accessed twice in one cycle.
 
 * A context macro is written by a setup and read whenever a beat may arrive and no setup writes it, so that the
-  tag from the pins reaches only the address multiplexer. The read of the bank that a first beat or a restore
-  needs is used and the others are discarded. At most one beat is in stage 2 in any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
+  tag from the pins reaches only the address multiplexer. Each bank has a multiplexer of its own, whose select
+  and other input are formed from registers, so the tag meets one multiplexer in front of each macro. The read
+  of the bank that a first beat or a restore needs is used and the others are discarded. At most one beat is in stage 2 in any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
   beat waits one cycle at ingress.
 * A resume macro is written when an eviction's flush has passed stage 11 and read, like the contexts, whenever
   a beat may arrive and no row is written; the read is used by a restore. Ingress holds ``in_ready`` low in the
@@ -682,6 +688,9 @@ pin and that skew. The share below is the period less the external delay and the
      - ``reg_clk``
      - 340 ps
      - 4.64 ns
+
+``in_ready`` has a few gates between its registers and the pin. The waits found on the pins are registered as
+compares and joined to the ready after the edge (see Latency), inside the west share of 353 ps.
 
 In ``shift`` every port has 3.0 ns each way against the 10 ns clock, which leaves the block 6.98 ns.
 

@@ -143,6 +143,8 @@ module betony_ingress #(
 
   // stage 1, input registers with a skid register behind the registered ready
   logic         in_ready_flop;
+  logic         pin_hold;
+  logic         in_open;
   logic         cmd_ready_flop;
   logic         s1_valid;
   logic [511:0] s1_data;
@@ -152,7 +154,6 @@ module betony_ingress #(
   logic [6:0]   s1_bytes;
   logic         skid_valid;
   logic [10:0]  skid_tag;
-  logic         skid_first;
   logic         in_transfer;
   logic         next_valid;
   logic         s1_take;
@@ -163,8 +164,10 @@ module betony_ingress #(
   logic [6:0]   pin_bytes;
   logic         hold_input;
 
-  // the readies drop with the synchronized reset itself, a cycle before the flops clear
-  assign in_ready = in_ready_flop && !reset;
+  // the readies drop with the synchronized reset itself, a cycle before the flops clear; the waits found on
+  // the pins are registered as compares and joined to the ready after the edge
+  assign in_open = in_ready_flop && !pin_hold;
+  assign in_ready = in_open && !reset;
   assign cmd_ready = cmd_ready_flop && !reset;
   assign in_transfer = in_valid && in_ready;
   assign next_valid = skid_valid || in_transfer;
@@ -191,6 +194,8 @@ module betony_ingress #(
   // decoded as well, for the lookup of the command state
   logic         entry_write;
   logic         entry_read;
+  logic         entry_read_data;
+  logic         entry_read_match;
   logic [10:0]  entry_tag [2];
   logic         entry_first [2];
   logic         entry_last [2];
@@ -205,9 +210,13 @@ module betony_ingress #(
     if (reset) begin
       entry_write <= 1'b0;
       entry_read <= 1'b0;
+      entry_read_data <= 1'b0;
+      entry_read_match <= 1'b0;
     end else begin
       entry_write <= entry_write ^ in_transfer;
       entry_read <= entry_read ^ s1_take;
+      entry_read_data <= entry_read_data ^ s1_take;
+      entry_read_match <= entry_read_match ^ s1_take;
     end
   end
 
@@ -218,7 +227,7 @@ module betony_ingress #(
     // with the ready high the skid register is empty, so the entry written next holds no beat
     betony_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_ready_flop && entry_write == 1'(k)),
+      .enable    (in_open && entry_write == 1'(k)),
       .reset     (reset),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -231,25 +240,32 @@ module betony_ingress #(
     // the fields that the decision reads stay on the ungated clock, which arrives earlier than a large
     // gated group's
     always_ff @(posedge clk) begin
-      if (in_ready_flop && entry_write == 1'(k)) begin
+      if (in_open && entry_write == 1'(k)) begin
         entry_tag[k] <= in_tag;
         entry_first[k] <= in_first;
         entry_last[k] <= in_last;
         entry_bytes[k] <= pin_bytes;
-        entry_rows_wanted[k] <= pin_rows_wanted;
         entry_high[k] <= 128'd1 << in_tag[10:4];
         entry_low[k] <= 16'd1 << in_tag[3:0];
       end
     end
   end
 
-  assign s1_data = entry_read ? g_entry[1].data : g_entry[0].data;
+  // the data select and the compares against the pending and metadata entries have copies of the entry
+  // pointer of their own, which keep their load off the decision
+  assign s1_data = entry_read_data ? g_entry[1].data : g_entry[0].data;
   assign s1_tag = entry_read ? entry_tag[1] : entry_tag[0];
   assign s1_first = entry_read ? entry_first[1] : entry_first[0];
   assign s1_last = entry_read ? entry_last[1] : entry_last[0];
   assign s1_bytes = entry_read ? entry_bytes[1] : entry_bytes[0];
   assign skid_tag = entry_read ? entry_tag[0] : entry_tag[1];
-  assign skid_first = entry_read ? entry_first[0] : entry_first[1];
+
+  // the tags that the entries hold after the edge, for compares made a cycle ahead
+  logic [10:0] entry_tag_next [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_next
+    assign entry_tag_next[k] = (in_open && entry_write == 1'(k)) ? in_tag : entry_tag[k];
+  end
 
   // a beat asks for rows as it arrives, and afterwards as the lookup of its last cycle found
   always_ff @(posedge clk) begin
@@ -332,10 +348,17 @@ module betony_ingress #(
     write_row <= command_data[116:0];
   end
 
-  // a first beat that came in no later than the setup is taken first
+  // a first beat that came in no later than the setup is taken first; both entries compare, and the entry
+  // pointer chooses last
+  logic [1:0] setup_behind;
+
+  for (genvar k = 0; k < 2; k++) begin : g_setup_behind
+    assign setup_behind[k] = entry_first[k] && entry_tag[k] == command_data[127:117];
+  end
+
   assign setup_refused = setup_open
-                         || (s1_valid && s1_first && s1_tag == command_data[127:117])
-                         || (skid_valid && skid_first && skid_tag == command_data[127:117]);
+                         || (s1_valid && (entry_read ? setup_behind[1] : setup_behind[0]))
+                         || (skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]));
 
   assign setup_status_valid = setup_refuse;
   assign setup_status_tag = write_tag;
@@ -348,7 +371,6 @@ module betony_ingress #(
   logic [10:0]  evict_tag;
   logic [10:0]  save_tag;
   logic [95:0]  resume_write_row;
-  logic [7:0]   context_busy;
   logic         reread;
   logic [127:0] context_data;
   logic [95:0]  resume_data;
@@ -358,21 +380,36 @@ module betony_ingress #(
   logic         read_kept;
   logic         store_seen;
   logic         save_seen;
-  logic [2:0]   store_bank;
-  logic [2:0]   save_bank;
   logic         rows_context_valid;
   logic         rows_resume_valid;
   logic [116:0] context_row;
   logic [95:0]  resume_row;
   logic         s1_needs_rows;
   logic         s1_rows_wanted;
-  logic         pin_rows_wanted;
   logic         save_through;
   logic [2:0]   saved_id;
 
-  for (genvar k = 0; k < 8; k++) begin : g_busy_bank
-    assign context_busy[k] = context_store && write_tag[10:8] == 3'(k);
+  // bank compares against the stage-1 tag, made for both entries ahead of the entry pointer
+  logic [1:0] entry_write_bank;
+  logic [1:0] entry_busy;
+  logic [1:0] entry_store_bank;
+  logic [1:0] entry_save_bank;
+  logic [1:0] entry_save_tag;
+  logic       s1_store_bank;
+  logic       s1_save_bank;
+  logic       s1_write_bank;
+  logic       s1_busy;
+  logic       skid_busy;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_bank
+    assign entry_write_bank[k] = write_tag[10:8] == entry_tag[k][10:8];
+    assign entry_busy[k] = context_store && entry_write_bank[k];
+    assign entry_save_tag[k] = save_tag == entry_tag[k];
   end
+
+  assign s1_write_bank = entry_read ? entry_write_bank[1] : entry_write_bank[0];
+  assign s1_busy = entry_read ? entry_busy[1] : entry_busy[0];
+  assign skid_busy = entry_read ? entry_busy[0] : entry_busy[1];
 
   logic context_held;
   logic resume_held;
@@ -384,11 +421,10 @@ module betony_ingress #(
   assign reread = s1_valid && s1_rows_wanted && !(context_held && resume_held);
 
   // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
-  assign write_defer = context_write && !write_deferred && reread && write_tag[10:8] == s1_tag[10:8];
+  assign write_defer = context_write && !write_deferred && reread && s1_write_bank;
   assign context_store = context_write && !write_defer;
   // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
-  assign read_blocked = reread ? context_busy[s1_tag[10:8]]
-                               : (skid_valid ? context_busy[skid_tag[10:8]] : next_valid && context_store);
+  assign read_blocked = reread ? s1_busy : (skid_valid ? skid_busy : next_valid && context_store);
 
   // the memories read whenever a beat may arrive, and the flags above tell which reads are kept; the
   // tag from the pins is used only where neither a reread nor the skid register supplies it
@@ -396,7 +432,7 @@ module betony_ingress #(
   logic         read_pin;
   logic [10:0]  held_tag;
 
-  assign read_any = reread || skid_valid || in_ready_flop;
+  assign read_any = reread || skid_valid || in_open;
   assign read_pin = !reread && !skid_valid;
   assign held_tag = reread ? s1_tag : skid_tag;
 
@@ -450,19 +486,25 @@ module betony_ingress #(
     end
   end
 
-  // the banks written in the cycle of a read; a kept read was for the tag now in stage 1
+  // the banks written in the cycle of a read, compared with the entries' tags after the edge; a kept read was
+  // for the tag now in stage 1
   always_ff @(posedge clk) begin
-    store_bank <= write_tag[10:8];
-    save_bank <= save_tag[10:8];
+    for (int k = 0; k < 2; k++) begin
+      entry_store_bank[k] <= write_tag[10:8] == entry_tag_next[k][10:8];
+      entry_save_bank[k] <= save_tag[10:8] == entry_tag_next[k][10:8];
+    end
     saved_id <= save_id;
   end
 
-  assign capture_context_ok = read_kept && !(store_seen && store_bank == s1_tag[10:8]);
-  assign capture_resume_ok = read_kept && !(save_seen && save_bank == s1_tag[10:8]);
+  assign s1_store_bank = entry_read_match ? entry_store_bank[1] : entry_store_bank[0];
+  assign s1_save_bank = entry_read_match ? entry_save_bank[1] : entry_save_bank[0];
+
+  assign capture_context_ok = read_kept && !(store_seen && s1_store_bank);
+  assign capture_resume_ok = read_kept && !(save_seen && s1_save_bank);
 
   // a pending entry serves its command for one cycle after its row is written, and a row held in stage 1
   // for that command after then may have been read before the write, so it is read again
-  assign save_through = save_seen && s1_valid && s1_tag == save_tag;
+  assign save_through = save_seen && s1_valid && (entry_read_match ? entry_save_tag[1] : entry_save_tag[0]);
 
   always_ff @(posedge clk) begin
     if (row_capture) begin
@@ -843,46 +885,88 @@ module betony_ingress #(
   logic [12:0] pending_offset [8];
   logic [15:0] pending_sectors [8];
   logic [7:0]  pending_separate;
-  logic [7:0]  pending_match;
   logic        forward_hit;
   logic [2:0]  forward_id;
   logic [12:0] forward_offset;
   logic [15:0] forward_sectors;
   logic [15:0] restore_sectors;
 
-  always_comb begin
-    forward_id = '0;
-    forward_offset = '0;
-    forward_sectors = '0;
-    for (int k = 0; k < 8; k++) begin
-      pending_match[k] = pending_live[k] && pending_tag[k] == s1_tag;
-      if (pending_match[k]) begin
-        forward_id = forward_id | 3'(k);
-        forward_offset = forward_offset | pending_offset[k];
-        forward_sectors = forward_sectors | pending_sectors[k];
+  // the entries' tags are compared with the live pending entries a cycle ahead, from the values that both
+  // take at the edge; each entry's forward values are then chosen from flops, and the entry pointer chooses last
+  logic [10:0] pending_tag_next [8];
+  logic [7:0]  pending_live_next;
+  logic [7:0]  pending_equal [2];
+  logic [1:0]  entry_forward_hit;
+  logic [2:0]  entry_forward_id [2];
+  logic [12:0] entry_forward_offset [2];
+  logic [15:0] entry_forward_sectors [2];
+
+  for (genvar k = 0; k < 8; k++) begin : g_pending_next
+    assign pending_tag_next[k] = (evict && evict_id == 3'(k)) ? evict_tag : pending_tag[k];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      for (int k = 0; k < 8; k++) begin
+        pending_equal[e][k] <= !reset && pending_live_next[k] && pending_tag_next[k] == entry_tag_next[e];
       end
     end
   end
 
-  assign forward_hit = |pending_match;
-  assign restore_offset = forward_hit ? forward_offset : {resume_row[76:65], resume_row[64] && !fetched.separate};
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_forward_id[e] = '0;
+      entry_forward_offset[e] = '0;
+      entry_forward_sectors[e] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (pending_equal[e][k]) begin
+          entry_forward_id[e] = entry_forward_id[e] | 3'(k);
+          entry_forward_offset[e] = entry_forward_offset[e] | pending_offset[k];
+          entry_forward_sectors[e] = entry_forward_sectors[e] | pending_sectors[k];
+        end
+      end
+      entry_forward_hit[e] = |pending_equal[e];
+    end
+  end
+
+  assign forward_id = entry_read_match ? entry_forward_id[1] : entry_forward_id[0];
+  assign forward_offset = entry_read_match ? entry_forward_offset[1] : entry_forward_offset[0];
+  assign forward_sectors = entry_read_match ? entry_forward_sectors[1] : entry_forward_sectors[0];
+
+  logic [12:0] row_offset;
+
+  assign forward_hit = entry_read_match ? entry_forward_hit[1] : entry_forward_hit[0];
+  assign row_offset = {resume_row[76:65], resume_row[64] && !fetched.separate};
+  assign restore_offset = forward_hit ? forward_offset : row_offset;
   assign restore_sectors = forward_hit ? forward_sectors : resume_row[92:77];
   assign restore_protocol = resume_row[64] && fetched.separate;
   assign restore_md = rows_context_valid && fetched.separate
                       && restore_offset[12:1] == (fetched.sector4k ? 12'd2016 : 12'd224);
 
-  logic [5:0] restore_pi_base;
+  // a restore's positions are formed from the resume row and from the pending entry alike, and the forward
+  // hit, which waits for the tag compares, chooses last
+  logic [5:0] row_pi_base;
+  logic [5:0] forward_low;
 
-  assign restore_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : restore_offset[5:0]);
+  assign row_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : row_offset[5:0]);
+  assign forward_low = fetched.separate ? 6'd0 : forward_offset[5:0];
 
   logic [12:0]        restore_covered_end;
+  logic signed [14:0] row_pi_start;
+  logic signed [14:0] row_sector_stop;
+  logic signed [14:0] forward_pi_start;
+  logic signed [14:0] forward_sector_stop;
   logic signed [14:0] restore_pi_start;
   logic signed [14:0] restore_sector_stop;
 
   assign restore_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
                                + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
-  assign restore_pi_start = 15'(restore_covered_end) - 15'(restore_offset);
-  assign restore_sector_stop = 15'(fetched.sector_length) - 15'(restore_offset);
+  assign row_pi_start = 15'(restore_covered_end) - 15'(row_offset);
+  assign row_sector_stop = 15'(fetched.sector_length) - 15'(row_offset);
+  assign forward_pi_start = 15'(restore_covered_end) - 15'(forward_offset);
+  assign forward_sector_stop = 15'(fetched.sector_length) - 15'(forward_offset);
+  assign restore_pi_start = forward_hit ? forward_pi_start : row_pi_start;
+  assign restore_sector_stop = forward_hit ? forward_sector_stop : row_sector_stop;
   assign beat_md = hit ? hit_md : restore_md;
   assign beat_words_in = hit ? hit_words_in : restore_words_in;
   assign beat_words_out = hit ? hit_words_out : restore_words_out;
@@ -917,8 +1001,19 @@ module betony_ingress #(
   logic [11:0] metadata_overflow;
   logic        s2_metadata_match;
 
+  // the entries' tags against the metadata entries, compared a cycle ahead
   for (genvar k = 0; k < 4; k++) begin : g_metadata_match
-    assign metadata_match[k] = metadata_valid[k] && metadata_tag[k] == s1_tag;
+    logic [10:0] tag_next;
+    logic [1:0]  equal;
+
+    assign tag_next = (evict && evict_metadata && metadata_free[k]) ? evict_tag : metadata_tag[k];
+
+    always_ff @(posedge clk) begin
+      equal[0] <= tag_next == entry_tag_next[0];
+      equal[1] <= tag_next == entry_tag_next[1];
+    end
+
+    assign metadata_match[k] = metadata_valid[k] && (entry_read_match ? equal[1] : equal[0]);
   end
 
   assign metadata_clear = s1_bytes != 7'd64 || (metadata_overflow == 12'd0 && metadata_match == 4'd0);
@@ -1069,23 +1164,28 @@ module betony_ingress #(
 
   // an entry is held until its row is written; a newer eviction of the same command takes over the
   // lookup, and an entry is reused only once written, since its saved state is still on its way
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pending_live_next[k] = pending_live[k];
+      if (evict && evict_id == 3'(k)) begin
+        pending_live_next[k] = 1'b1;
+      end else if ((save_seen && saved_id == 3'(k)) || (evict && pending_tag[k] == evict_tag)) begin
+        pending_live_next[k] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending_valid <= '0;
       pending_live <= '0;
     end else begin
+      pending_live <= pending_live_next;
       for (int k = 0; k < 8; k++) begin
         if (evict && evict_id == 3'(k)) begin
           pending_valid[k] <= 1'b1;
-          pending_live[k] <= 1'b1;
-        end else begin
-          if (save_seen && saved_id == 3'(k)) begin
-            pending_valid[k] <= 1'b0;
-            pending_live[k] <= 1'b0;
-          end
-          if (evict && pending_tag[k] == evict_tag) begin
-            pending_live[k] <= 1'b0;
-          end
+        end else if (save_seen && saved_id == 3'(k)) begin
+          pending_valid[k] <= 1'b0;
         end
       end
     end
@@ -1166,7 +1266,7 @@ module betony_ingress #(
 
   for (genvar j = 0; j < 16; j++) begin : g_pi_select
     assign hit_pi_select[j] = 6'(prefix_sum(16'(hit_pi_base), 16'(j), 1'b0));
-    assign restore_pi_select[j] = restore_pi_base + 6'(j);
+    assign restore_pi_select[j] = forward_hit ? fetched.md_offset + 6'(j) - forward_low : row_pi_base + 6'(j);
   end
 
   // stage 2 registers
@@ -1827,34 +1927,67 @@ module betony_ingress #(
   assign mdo_space = md_popped ? space_taken_held : space_kept_held;
 
   // ingress waits that are known while the beat is still on the pins; the ready falls for the next cycle,
-  // so that no later beat queues behind the waiting one
+  // so that no later beat queues behind the waiting one. The input delay leaves the pins time for the tag and
+  // end compares only, so these are registered with the state they need, and the waits are formed from them
+  // after the edge, in front of the ready.
   logic [STREAMS-1:0] pin_match;
-  logic               pin_hit;
-  logic               pin_restore;
-  logic               pin_new_wait;
+  logic               pin_behind;
   logic               pin_conflict;
-  logic               pin_wait;
+  logic               new_wait;
   logic               s1_restore_wait;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_pin_match
     assign pin_match[s] = stream_valid[s] && !exclude[s] && stream_tags[11*s +: 11] == in_tag;
   end
 
-  assign pin_hit = |pin_match || (s1_valid && s1_tag == in_tag);
-  assign pin_restore = !in_first && !pin_hit;
-  assign pin_rows_wanted = in_first || !pin_hit;
-  assign pin_new_wait = in_first && !(free_two || (free_any && !(s1_valid && s1_needs_rows)));
-  assign pin_conflict = (in_first || pin_restore)
-                        && ((context_write && write_tag[10:8] == in_tag[10:8])
-                            || (save_valid && save_tag[10:8] == in_tag[10:8]));
-  assign pin_wait = in_transfer && !skid_valid && (pin_restore || pin_new_wait || pin_conflict);
+  assign pin_behind = s1_valid && s1_tag == in_tag;
+  assign pin_conflict = (context_write && write_tag[10:8] == in_tag[10:8])
+                        || (save_valid && save_tag[10:8] == in_tag[10:8]);
+  assign new_wait = !(free_two || (free_any && !(s1_valid && s1_needs_rows)));
   assign s1_restore_wait = s1_valid && !hit && !s1_first && beat_open && !take_restore;
+
+  // the last cycle's transfer, its compares and the state they are judged with
+  logic               ahead_transfer;
+  logic               ahead_first;
+  logic               ahead_last;
+  logic [STREAMS-1:0] ahead_match;
+  logic               ahead_behind;
+  logic               ahead_conflict;
+  logic               ahead_skid;
+  logic               ahead_new_wait;
+  logic               ahead_restore;
+  logic               ahead_rows_wanted;
+  logic               ahead_wait;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ahead_transfer <= 1'b0;
+    end else begin
+      ahead_transfer <= in_transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_first <= in_first;
+    ahead_last <= in_last;
+    ahead_match <= pin_match;
+    ahead_behind <= pin_behind;
+    ahead_conflict <= pin_conflict;
+    ahead_skid <= skid_valid;
+    ahead_new_wait <= new_wait;
+    ahead_rows_wanted <= in_first || !(|pin_match || pin_behind);
+  end
+
+  assign ahead_restore = !ahead_first && !(|ahead_match || ahead_behind);
+  assign ahead_wait = ahead_transfer && !ahead_skid
+                      && (ahead_restore || (ahead_first && ahead_new_wait)
+                          || ((ahead_first || ahead_restore) && ahead_conflict));
 
   // a restored last beat on the pins that will find no free stream starts the eviction in its transfer cycle
   // while stage 1 is empty, so that it can take the stream in its first cycle there; while every stream is
   // held and an evicted command is open, a transfer or a beat left waiting in stage 1 is followed by a cycle
   // without a transfer, so that stage 1 is empty when such a beat arrives
-  assign pin_evict = in_transfer && pin_restore && !s1_valid && !evict && !free_any && victim_any
+  assign pin_evict = in_transfer && !in_first && !(|pin_match) && !s1_valid && !evict && !free_any && victim_any
                      && egress_room && !pending_valid[evict_next];
   assign evict_ahead = (in_transfer || (s1_valid && !s1_take)) && !free_any && evicted_open != 12'd0;
 
@@ -1871,10 +2004,16 @@ module betony_ingress #(
   logic       stall_seen;
 
   // extra-beat look-ahead
-  logic [STREAMS-1:0] pin_extra_stream;
-  logic               pin_behind;
-  logic               pin_extra;
+  logic [STREAMS-1:0] ahead_over;
+  logic [STREAMS-1:0] ahead_last_early;
+  logic [STREAMS-1:0] ahead_release;
+  logic [STREAMS-1:0] ahead_full_here;
+  logic [STREAMS-1:0] ahead_full_after;
+  logic [STREAMS-1:0] ahead_extra_stream;
+  logic               ahead_extra;
   logic               entry_extra [2];
+  logic               entry_extra_held [2];
+  logic               entry_marked [2];
   logic               entry_paid [2];
   logic               s1_extra;
   logic               s1_paid;
@@ -1886,8 +2025,6 @@ module betony_ingress #(
   logic               pay_s2;
   logic               extra_pending;
 
-  assign pin_behind = s1_valid && s1_tag == in_tag;
-
   for (genvar s = 0; s < STREAMS; s++) begin : g_extra
     logic               inserting;
     logic               stripping;
@@ -1897,6 +2034,12 @@ module betony_ingress #(
     logic               residue_high;
     logic [6:0]         last_room;
     logic               room_left;
+    (* keep *)
+    logic               high_over;
+    (* keep *)
+    logic               high_equal;
+    (* keep *)
+    logic               low_over;
     logic               bytes_over;
     logic               last_early;
     logic               full_here;
@@ -1962,34 +2105,66 @@ module betony_ingress #(
     end
 
     // everything but the pins is settled first, since in_end, in_tag and in_last arrive late in the cycle;
-    // an end count of zero stands for 64 bytes
+    // an end count of zero stands for 64 bytes. The end compare is split into halves kept as nets, because
+    // synthesis otherwise builds it as a chain from the late pins.
     assign room_left = !last_room[6];
-    assign bytes_over = room_left && (in_end == 6'd0 || in_end > last_room[5:0]);
+    assign high_over = in_end[5:3] > last_room[5:3];
+    assign high_equal = in_end[5:3] == last_room[5:3];
+    assign low_over = in_end[2:0] > last_room[2:0];
+    assign bytes_over = room_left && (in_end == 6'd0 || high_over || (high_equal && low_over));
     assign last_early = stream_fresh[s]
                         || (release_rule && (stream_progress[s].release_pending || (s2_valid && s2_stream[s])));
     assign full_here = residue_high && insert_here;
     assign full_after = residue_high && insert_after;
-    assign last_extra = last_early || bytes_over || (pin_behind && release_rule);
-    assign full_extra = full_here || (pin_behind && full_after);
-    assign pin_extra_stream[s] = pin_match[s] && (in_last ? last_extra : full_extra);
+
+    always_ff @(posedge clk) begin
+      ahead_over[s] <= bytes_over;
+      ahead_last_early[s] <= last_early;
+      ahead_release[s] <= release_rule;
+      ahead_full_here[s] <= full_here;
+      ahead_full_after[s] <= full_after;
+    end
+
+    assign last_extra = ahead_last_early[s] || ahead_over[s] || (ahead_behind && ahead_release[s]);
+    assign full_extra = ahead_full_here[s] || (ahead_behind && ahead_full_after[s]);
+    assign ahead_extra_stream[s] = ahead_match[s] && (ahead_last ? last_extra : full_extra);
   end
 
-  // the ready is registered, so a beat that can make an extra output beat is marked on the pins and the next
+  // the ready is registered, so a beat that can make an extra output beat is marked as it arrives and the next
   // cycle is left without a transfer; a beat with no stream is a restore, whose residue is empty
-  assign pin_extra = in_transfer && !in_first && (|pin_extra_stream || (!(|pin_match) && in_last));
+  assign ahead_extra = ahead_transfer && !ahead_first && (|ahead_extra_stream || (!(|ahead_match) && ahead_last));
+  assign pin_hold = ahead_wait || ahead_extra;
+
+  // the mark and the row request of the entry written in the last cycle are formed now, and held from then
+  // on; a mark written in a reset cycle comes out clear, since no transfer is seen then
+  logic entry_rows_held [2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      entry_marked[k] <= in_open && entry_write == 1'(k);
+      entry_rows_held[k] <= entry_rows_wanted[k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (reset) begin
-        entry_extra[k] <= 1'b0;
+        entry_extra_held[k] <= 1'b0;
         entry_paid[k] <= 1'b0;
-      end else if (in_ready_flop && entry_write == 1'(k)) begin
-        entry_extra[k] <= pin_extra;
-        entry_paid[k] <= 1'b0;
-      end else if (pay_s1 && entry_read == 1'(k)) begin
-        entry_paid[k] <= 1'b1;
+      end else begin
+        entry_extra_held[k] <= entry_extra[k];
+        if (in_open && entry_write == 1'(k)) begin
+          entry_paid[k] <= 1'b0;
+        end else if (pay_s1 && entry_read == 1'(k)) begin
+          entry_paid[k] <= 1'b1;
+        end
       end
     end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_extra
+    assign entry_extra[k] = entry_marked[k] ? ahead_extra : entry_extra_held[k];
+    assign entry_rows_wanted[k] = entry_marked[k] ? ahead_rows_wanted : entry_rows_held[k];
   end
 
   assign s1_extra = entry_read ? entry_extra[1] : entry_extra[0];
@@ -2018,8 +2193,7 @@ module betony_ingress #(
   assign pay_s2 = spare_gap && data_slot && s2_extra && !s2_paid;
   assign pay_s1 = spare_gap && !pay_s2 && s1_take && s1_extra && !s1_paid;
 
-  assign extra_pending = pin_extra
-                         || (s1_valid && s1_extra && !s1_paid && !pay_s1)
+  assign extra_pending = (s1_valid && s1_extra && !s1_paid && !pay_s1)
                          || (skid_valid && skid_extra && !skid_paid)
                          || (data_slot && s2_extra && !s2_paid && !pay_s2);
 
@@ -2041,7 +2215,7 @@ module betony_ingress #(
 
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
   // the cycle of a resume row write is kept free of reads from the pins
-  assign hold_input = pin_wait || s1_restore_wait || owed_next != 6'd0 || extra_pending || drain || stall_seen
-                      || save_soon || evict_ahead;
+  assign hold_input = s1_restore_wait || owed_next != 6'd0 || extra_pending || drain || stall_seen || save_soon
+                      || evict_ahead;
 
 endmodule
