@@ -64,12 +64,12 @@ module betony_egress (
   logic       path_empty;
   logic [1:0] bypass_count;
   logic       read_move;
+  logic       arrival_select;
   logic [1:0] arrive_count;
   logic [2:0] filled;
   logic [PLACES-1:0] queue_valid_next;
 
-  assign out_valid = queue_valid[0];
-  assign pop = out_valid && out_ready;
+  assign pop = queue_valid[0] && out_ready;
   assign queued = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3]);
   assign room = 3'(PLACES) - queued;
   assign path_empty = allocated == 8'd0;
@@ -79,11 +79,19 @@ module betony_egress (
   assign filled = queued + 3'(arrive_count);
 
   // out_ready picks between the flags prepared for a beat leaving and for none
+  logic [PLACES-1:0] valid_kept;
+  logic [PLACES-1:0] valid_popped;
+  logic [PLACES-1:0] valid_ready;
+
   always_comb begin
     for (int k = 0; k < PLACES; k++) begin
-      queue_valid_next[k] = pop ? filled > 3'(k + 1) : filled > 3'(k);
+      valid_kept[k] = filled > 3'(k);
+      valid_popped[k] = filled > 3'(k + 1);
     end
   end
+
+  assign valid_ready = queue_valid[0] ? valid_popped : valid_kept;
+  assign queue_valid_next = out_ready ? valid_ready : valid_kept;
 
   assert property (@(posedge clk) disable iff (reset)
     (queue_valid & (queue_valid + 4'd1)) == 4'd0);
@@ -133,17 +141,24 @@ module betony_egress (
   // the register holds the selects relative to those of the empty queue, so that all zeros is the empty queue
   localparam logic [9:0] EMPTY_SELECTS = 10'b10_0000_1000;
 
-  logic [1:0] ring_head_next;
+  logic [1:0] ring_head_step;
   logic [9:0] selects_held;
   logic [9:0] selects;
+  logic [9:0] selects_kept;
+  logic [9:0] selects_popped;
+  logic [9:0] selects_ready;
 
-  assign ring_head_next = !pop ? ring_head : (ring_head == 2'd2 ? 2'd0 : ring_head + 2'd1);
+  // both outcomes of the pop are formed from flops, so out_ready only picks one
+  assign ring_head_step = ring_head == 2'd2 ? 2'd0 : ring_head + 2'd1;
+  assign selects_kept = selects_for(valid_kept, ring_head) ^ EMPTY_SELECTS;
+  assign selects_popped = selects_for(valid_popped, ring_head_step) ^ EMPTY_SELECTS;
+  assign selects_ready = queue_valid[0] ? selects_popped : selects_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       selects_held <= '0;
     end else begin
-      selects_held <= selects_for(queue_valid_next, ring_head_next) ^ EMPTY_SELECTS;
+      selects_held <= out_ready ? selects_ready : selects_kept;
     end
   end
 
@@ -151,7 +166,7 @@ module betony_egress (
 
   assert property (@(posedge clk) EMPTY_SELECTS == selects_for('0, 2'd0));
 
-  assign arrival = read_move ? read_beat : beat[0];
+  assign arrival = arrival_select ? read_beat : beat[0];
   assign output_next = (ring_beat[0] & {BEAT{selects[6]}})
                      | (ring_beat[1] & {BEAT{selects[7]}})
                      | (ring_beat[2] & {BEAT{selects[8]}})
@@ -204,17 +219,22 @@ module betony_egress (
     if (reset) begin
       ring_head <= '0;
     end else if (pop) begin
-      ring_head <= ring_head == 2'd2 ? 2'd0 : ring_head + 2'd1;
+      ring_head <= ring_head_step;
     end
   end
 
+  // out_valid has a register of its own by the pin, loaded with place 0's flag
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_valid <= '0;
+      out_valid <= 1'b0;
     end else begin
       queue_valid <= queue_valid_next;
+      out_valid <= queue_valid_next[0];
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset) out_valid == queue_valid[0]);
 
   assign {out_tag, out_first, out_last, out_end, out_error, out_data} = output_beat;
 
@@ -232,6 +252,33 @@ module betony_egress (
   assign sram_count = 2'(first_buffered) + 2'(second_buffered);
   assign skip_entry = !first_buffered && second_buffered;
   assign second_entry = write_entry + 7'd1;
+
+  // The bank choice of write_entry[0] drives some 3,600 data selects, so it has copies, each for a
+  // share of them, that load with it.
+  localparam int DATA_COPIES = 4;
+  localparam int SIDE_COPIES = 4;
+
+  logic [6:0]             write_entry_next;
+  logic [DATA_COPIES-1:0] data_parity [2];
+  logic [SIDE_COPIES-1:0] side_parity;
+
+  assign write_entry_next = skip_entry ? write_entry + 7'd2 : write_entry + 7'(sram_count);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_parity[0] <= '0;
+      data_parity[1] <= '0;
+      side_parity <= '0;
+    end else begin
+      data_parity[0] <= {DATA_COPIES{write_entry_next[0]}};
+      data_parity[1] <= {DATA_COPIES{write_entry_next[0]}};
+      side_parity <= {SIDE_COPIES{write_entry_next[0]}};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) data_parity[0] == {DATA_COPIES{write_entry[0]}}
+                                  && data_parity[1] == {DATA_COPIES{write_entry[0]}}
+                                  && side_parity == {SIDE_COPIES{write_entry[0]}});
 
   // side fields of the buffered beats
   logic [SIDE-1:0] side_entry [128];
@@ -252,7 +299,7 @@ module betony_egress (
     );
 
     always_ff @(posedge gated_clk) begin
-      side <= (write_entry[0] == e[0]) ? beat[0][BEAT-1:512] : beat[1][BEAT-1:512];
+      side <= (side_parity[e % SIDE_COPIES] == e[0]) ? beat[0][BEAT-1:512] : beat[1][BEAT-1:512];
     end
 
     assign side_entry[e] = side;
@@ -291,7 +338,14 @@ module betony_egress (
 
     always_ff @(posedge gated_clk) begin
       entry <= write_entry[0] == b ? write_entry : second_entry;
-      data <= write_entry[0] == b ? beat_data[511:0] : beat_data[1023:512];
+    end
+
+    for (genvar c = 0; c < DATA_COPIES; c++) begin : g_copy
+      localparam int SHARE = 512 / DATA_COPIES;
+
+      always_ff @(posedge gated_clk) begin
+        data[SHARE*c +: SHARE] <= data_parity[b][c] == b ? beat_data[SHARE*c +: SHARE] : beat_data[512 + SHARE*c +: SHARE];
+      end
     end
 
     assign pending_entry[b] = entry;
@@ -392,6 +446,31 @@ module betony_egress (
 
   assign allocated_empty = allocated_base == 8'd0 && sram_count == 2'd0;
 
+  // the read register's move and the empty flag take out_ready last
+  logic read_valid_next;
+  logic empty_kept;
+  logic empty_ready;
+  logic arrival_kept;
+  logic arrival_ready;
+
+  assign read_valid_next = read_issued || (read_valid && !read_move);
+  assign empty_kept = allocated_empty && filled <= 3'd1;
+  assign empty_ready = allocated_empty && (queue_valid[0] ? filled <= 3'd2 : filled <= 3'd1);
+  assign arrival_kept = read_valid_next && !valid_kept[PLACES - 1];
+  assign arrival_ready = read_valid_next && !valid_ready[PLACES - 1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      empty <= 1'b1;
+      arrival_select <= 1'b0;
+    end else begin
+      empty <= out_ready ? empty_ready : empty_kept;
+      arrival_select <= out_ready ? arrival_ready : arrival_kept;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) arrival_select == read_move);
+
   // pointers and counts
   always_ff @(posedge clk) begin
     issued_entry <= read_entry;
@@ -406,21 +485,18 @@ module betony_egress (
       write_entry <= '0;
       read_entry <= '0;
       occupancy <= '0;
-      empty <= 1'b1;
     end else begin
       read_issued <= read_go;
-      read_valid <= read_issued || (read_valid && !read_move);
+      read_valid <= read_valid_next;
       allocated <= allocated_next;
       unread <= unread_next;
+      write_entry <= write_entry_next;
       if (skip_entry) begin
-        write_entry <= write_entry + 7'd2;
         read_entry <= write_entry + 7'd1;
       end else begin
-        write_entry <= write_entry + 7'(sram_count);
         read_entry <= read_entry + 7'(read_go);
       end
       occupancy <= occupancy_next;
-      empty <= allocated_empty && (pop ? filled <= 3'd2 : filled <= 3'd1);
     end
   end
 
