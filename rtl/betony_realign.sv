@@ -93,6 +93,26 @@ module betony_realign #(
     localparam logic [1:0] KIND_PROTOCOL = 2'd2;
     localparam logic [1:0] KIND_NONE = 2'd3;
 
+    // Whether a residue length L, at most 63, reaches a bound given as L + value >= target. The
+    // bound is formed a stage ahead, so that the decision compares L alone instead of adding first.
+    typedef struct packed {
+        logic       reached;
+        logic       beyond;
+        logic [5:0] bound;
+    } reach_t;
+
+    function automatic reach_t reach_of(logic [6:0] value, logic [7:0] target);
+        logic signed [9:0] bound;
+        bound = $signed({2'b00, target}) - $signed({3'b000, value});
+        reach_of.reached = bound <= 10'sd0;
+        reach_of.beyond = bound >= 10'sd64;
+        reach_of.bound = bound[5:0];
+    endfunction
+
+    function automatic logic reaches(reach_t reach, logic [5:0] length);
+        return reach.reached || (!reach.beyond && length >= reach.bound);
+    endfunction
+
     typedef struct packed {
         logic [1:0]    kind;
         logic [SW-1:0] stream;
@@ -144,6 +164,13 @@ module betony_realign #(
         logic          insert_wide;
         logic          end_valid;
         logic [6:0]    end_index;
+        reach_t        total_1;
+        reach_t        total_64;
+        reach_t        total_65;
+        reach_t        total_128;
+        reach_t        total_129;
+        reach_t        end_64;
+        reach_t        end_128;
         logic          checked;
         logic          hold;
         logic [15:0]   sector_index;
@@ -352,6 +379,13 @@ module betony_realign #(
         prepare_next.insert_wide = carry.insert_wide;
         prepare_next.end_valid = carry.end_valid;
         prepare_next.end_index = carry.end_at - 7'd1;
+        prepare_next.total_1 = reach_of(prepare_next.edited_bytes, 8'd1);
+        prepare_next.total_64 = reach_of(prepare_next.edited_bytes, 8'd64);
+        prepare_next.total_65 = reach_of(prepare_next.edited_bytes, 8'd65);
+        prepare_next.total_128 = reach_of(prepare_next.edited_bytes, 8'd128);
+        prepare_next.total_129 = reach_of(prepare_next.edited_bytes, 8'd129);
+        prepare_next.end_64 = reach_of(prepare_next.end_index, 8'd64);
+        prepare_next.end_128 = reach_of(prepare_next.end_index, 8'd128);
         prepare_next.checked = carry.checked;
         prepare_next.hold = carry.hold;
         prepare_next.sector_index = carry.sector_index;
@@ -461,6 +495,7 @@ module betony_realign #(
     logic [5:0] first_end;
     logic [5:0] second_end;
     logic [7:0] end_position;
+    logic       end_upper;
     logic       end_leaves;
     logic       hold_slot;
     logic       hold_pending;
@@ -482,24 +517,83 @@ module betony_realign #(
 
     // bytes on hand and beats that leave now. Every input beat but the last carries 64 bytes and a
     // pi is 8 or 16 bytes, so a residue is a multiple of the pi size and at most 128 bytes are on hand.
-    assign total = 8'(length_now) + 8'(prepare.edited_bytes);
+    // The counts come from the bounds, for each stream's residue length, and the stream picks one;
+    // only the low six bits of the total are added.
+    typedef struct packed {
+        logic [1:0] count;
+        logic [5:0] total_low;
+        logic       total_full;
+        logic       end_upper;
+        logic       end_leaves;
+    } decision_t;
 
-    always_comb begin
-        count = 2'd0;
-        if (decide_data && prepare.last)
-            count = 2'((total + 8'd63) >> 6);
-        else if (decide_data)
-            count = total[7:6];
-        else if (decide_flush)
-            count = {1'b0, length_now != 6'd0};
+    function automatic decision_t decision_for(prepare_t ahead, logic [5:0] length);
+        decision_t result;
+        result.count = 2'd0;
+        if (ahead.kind == KIND_DATA && ahead.last) begin
+            if (reaches(ahead.total_129, length))
+                result.count = 2'd3;
+            else if (reaches(ahead.total_65, length))
+                result.count = 2'd2;
+            else if (reaches(ahead.total_1, length))
+                result.count = 2'd1;
+        end else if (ahead.kind == KIND_DATA) begin
+            if (reaches(ahead.total_128, length))
+                result.count = 2'd2;
+            else if (reaches(ahead.total_64, length))
+                result.count = 2'd1;
+        end else if (ahead.kind == KIND_FLUSH) begin
+            result.count = {1'b0, length != 6'd0};
+        end
+        result.total_low = length + ahead.edited_bytes[5:0];
+        result.total_full = reaches(ahead.total_64, length);
+
+        // the sector's last output byte, counted from the residue's first byte: for a data beat,
+        // end_upper is bit 6 of its position, and end_leaves compares it with the beat count
+        result.end_upper = reaches(ahead.end_64, length) && !reaches(ahead.end_128, length);
+        if (ahead.last)
+            result.end_leaves = result.end_upper ? reaches(ahead.total_65, length) && !reaches(ahead.total_129, length)
+                                                 : reaches(ahead.total_1, length);
+        else
+            result.end_leaves = result.end_upper ? reaches(ahead.total_128, length) : reaches(ahead.total_64, length);
+        return result;
+    endfunction
+
+    decision_t  decision_of [STREAMS];
+    decision_t  decision;
+    logic [5:0] total_low;
+
+    for (genvar s = 0; s < STREAMS; s++) begin : g_decision
+        assign decision_of[s] = decision_for(prepare, residue_length[s]);
     end
 
-    assign first_end = (total >= 8'd64) ? 6'd0 : total[5:0];
-    assign second_end = total[5:0];
+    always_comb begin
+        decision = decision_for(prepare, 6'd0);
+        for (int s = 0; s < STREAMS; s++) begin
+            if (prepare.stream == SW'(s))
+                decision = decision_of[s];
+        end
+    end
 
-    // the sector's last output byte, counted from the residue's first byte
+    assign count = decision.count;
+    assign total_low = decision.total_low;
+    assign end_upper = decision.end_upper;
+    assign end_leaves = decision.end_leaves;
+    assign first_end = decision.total_full ? 6'd0 : total_low;
+    assign second_end = total_low;
+
+    // the sums that the bounds stand for
+    assign total = 8'(length_now) + 8'(prepare.edited_bytes);
     assign end_position = 8'(length_now) + 8'(prepare.end_index);
-    assign end_leaves = end_position[6] ? (count == 2'd2) : (count != 2'd0);
+
+    assert property (@(posedge clk) disable iff (reset)
+        !prepare_valid || (total_low == total[5:0] && decision.total_full == (total >= 8'd64)));
+    assert property (@(posedge clk) disable iff (reset)
+        !(prepare_valid && decide_data) || count == (prepare.last ? 2'((total + 8'd63) >> 6) : total[7:6]));
+    assert property (@(posedge clk) disable iff (reset)
+        !(prepare_valid && decide_data)
+        || (end_upper == end_position[6] && end_leaves == (end_position[6] ? (count == 2'd2) : (count != 2'd0))));
+
     assign hold_slot = decide_data && prepare.end_valid && prepare.hold && end_leaves;
     assign hold_pending = decide_data && prepare.end_valid && prepare.hold && !end_leaves;
 
@@ -537,8 +631,8 @@ module betony_realign #(
         decide_next.md_valid = decide_data && prepare.md_valid;
         decide_next.md_offset = prepare.md_offset;
         decide_next.md_wide = prepare.guard64;
-        decide_next.end_first = decide_data && prepare.end_valid && !prepare.hold && end_leaves && !end_position[6];
-        decide_next.end_second = decide_data && prepare.end_valid && !prepare.hold && end_leaves && end_position[6];
+        decide_next.end_first = decide_data && prepare.end_valid && !prepare.hold && end_leaves && !end_upper;
+        decide_next.end_second = decide_data && prepare.end_valid && !prepare.hold && end_leaves && end_upper;
         decide_next.end_residue = decide_data && prepare.end_valid && !prepare.hold && !end_leaves;
         decide_next.hold_slot = hold_slot;
         decide_next.hold_pending = hold_pending;
@@ -567,7 +661,7 @@ module betony_realign #(
                 if (decide_flush || (decide_data && prepare.last))
                     residue_length[s] <= 6'd0;
                 else if (decide_data)
-                    residue_length[s] <= total[5:0];
+                    residue_length[s] <= total_low;
                 if (decide_data)
                     held_ahead[s] <= hold_slot;
             end
@@ -1000,8 +1094,21 @@ module betony_realign #(
     assign save_errors = saved_errors[save_id];
     assign save_protocol = saved_protocol[save_id];
 
-    // outgoing metadata
-    assign md_push_count = (update_data && place.md_valid) ? place.md_words : 4'd0;
+    // Outgoing metadata. The word count has a register of its own, loaded with the place registers,
+    // because place_valid drives the whole stage and the count feeds the buffer's arithmetic.
+    logic [3:0] place_push_count;
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            place_push_count <= 4'd0;
+        else
+            place_push_count <= (decide_valid && decide.data && decide.md_valid) ? decide.md_words : 4'd0;
+    end
+
+    assign md_push_count = place_push_count;
+
+    assert property (@(posedge clk) disable iff (reset)
+        md_push_count == ((update_data && place.md_valid) ? place.md_words : 4'd0));
     assign md_push_tag = place.tag;
 
     // status words: {op, partial, sectors, setup, protocol, length, reference, application, guard, tag}

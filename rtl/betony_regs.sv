@@ -169,63 +169,93 @@ module betony_regs (
   logic [4:0]  log_held_kind;
   logic [15:0] log_held_sector;
   logic [15:0] log_count;
-  logic [1:0]  event_count;
-  logic [15:0] count_after [4];
+
+  assign log_clear = write_access && select_clear;
+
+  // Events from stage 11 are registered here before they reach the log, because stage 11 sits far
+  // from this block. The log as read and as cleared is the registered log with the pending events
+  // applied, so it is the same in every cycle as if the events had gone straight in.
+  logic [2:0]  pending_valid;
+  logic [1:0]  pending_count;
+  logic [32:0] pending_tag;
+  logic [14:0] pending_kind;
+  logic [47:0] pending_sector;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      pending_valid <= '0;
+      pending_count <= '0;
+    end else begin
+      pending_valid <= log_valid;
+      pending_count <= 2'(log_valid[0]) + 2'(log_valid[1]) + 2'(log_valid[2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_tag <= log_tag;
+    pending_kind <= log_kind;
+    pending_sector <= log_sector;
+  end
+
+  // the log with the pending events applied
+  logic        visible_held;
+  logic [10:0] visible_tag;
+  logic [4:0]  visible_kind;
+  logic [15:0] visible_sector;
+  logic [15:0] visible_count;
+  logic [16:0] count_sum;
   logic [10:0] first_tag;
   logic [4:0]  first_kind;
   logic [15:0] first_sector;
 
-  assign log_clear = write_access && select_clear;
-  assign event_count = 2'(log_valid[0]) + 2'(log_valid[1]) + 2'(log_valid[2]);
-
-  // the saturating sums for each number of events are formed ahead of the late event valids
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      count_after[k] = log_count > 16'hffff - 16'(k) ? 16'hffff : log_count + 16'(k);
-    end
-  end
-
-  always_comb begin
-    if (log_valid[0]) begin
-      first_tag = log_tag[10:0];
-      first_kind = log_kind[4:0];
-      first_sector = log_sector[15:0];
-    end else if (log_valid[1]) begin
-      first_tag = log_tag[21:11];
-      first_kind = log_kind[9:5];
-      first_sector = log_sector[31:16];
+    if (pending_valid[0]) begin
+      first_tag = pending_tag[10:0];
+      first_kind = pending_kind[4:0];
+      first_sector = pending_sector[15:0];
+    end else if (pending_valid[1]) begin
+      first_tag = pending_tag[21:11];
+      first_kind = pending_kind[9:5];
+      first_sector = pending_sector[31:16];
     end else begin
-      first_tag = log_tag[32:22];
-      first_kind = log_kind[14:10];
-      first_sector = log_sector[47:32];
+      first_tag = pending_tag[32:22];
+      first_kind = pending_kind[14:10];
+      first_sector = pending_sector[47:32];
     end
   end
 
-  // a clear acts ahead of the errors logged in its cycle
+  // the count saturates on the carry out of its sum
+  assign count_sum = {1'b0, log_count} + 17'(pending_count);
+  assign visible_count = count_sum[16] ? 16'hffff : count_sum[15:0];
+
+  always_comb begin
+    if (!log_held && pending_valid != 3'b000) begin
+      visible_held = 1'b1;
+      visible_tag = first_tag;
+      visible_kind = first_kind;
+      visible_sector = first_sector;
+    end else begin
+      visible_held = log_held;
+      visible_tag = log_held_tag;
+      visible_kind = log_held_kind;
+      visible_sector = log_held_sector;
+    end
+  end
+
+  // a clear acts ahead of the errors logged in its cycle, which are still pending then
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset || log_clear) begin
       log_held <= 1'b0;
       log_held_tag <= '0;
       log_held_kind <= '0;
       log_held_sector <= '0;
       log_count <= '0;
     end else begin
-      if ((log_clear || !log_held) && log_valid != 3'b000) begin
-        log_held <= 1'b1;
-        log_held_tag <= first_tag;
-        log_held_kind <= first_kind;
-        log_held_sector <= first_sector;
-      end else if (log_clear) begin
-        log_held <= 1'b0;
-        log_held_tag <= '0;
-        log_held_kind <= '0;
-        log_held_sector <= '0;
-      end
-      if (log_clear) begin
-        log_count <= 16'(event_count);
-      end else begin
-        log_count <= count_after[event_count];
-      end
+      log_held <= visible_held;
+      log_held_tag <= visible_tag;
+      log_held_kind <= visible_kind;
+      log_held_sector <= visible_sector;
+      log_count <= visible_count;
     end
   end
 
@@ -237,8 +267,8 @@ module betony_regs (
       14'h0000: read_value = IDENTITY;
       14'h0001: read_value = {16'h0000, 8'd16, 4'h0, streams};
       14'h0002: read_value = {30'h0, status};
-      14'h0004: read_value = {log_held, 15'h0000, log_held_kind, log_held_tag};
-      14'h0005: read_value = {log_count, log_held_sector};
+      14'h0004: read_value = {visible_held, 15'h0000, visible_kind, visible_tag};
+      14'h0005: read_value = {visible_count, visible_sector};
       default: read_value = select_format ? {21'h0, format_table[format_index]} : 32'h0;
     endcase
   end
