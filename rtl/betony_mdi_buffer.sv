@@ -138,8 +138,14 @@ module betony_mdi_buffer (
   logic [10:0] issued_tag;
 
   assign run_last = run_tail - 5'd1;
-  assign head_left = run_left[run_head];
-  assign run_extend = run_count != 6'd0 && last_tag == landing_first[WORD-1:64];
+  // each landing word is compared with the newest run's tag, and the landing head picks a result
+  logic [3:0] landing_same;
+
+  for (genvar i = 0; i < 4; i++) begin : g_landing_same
+    assign landing_same[i] = last_tag == landing_word[i][WORD-1:64];
+  end
+
+  assign run_extend = run_count != 6'd0 && landing_same[landing_head];
   assign run_room = run_extend || run_count != 6'd32;
   assign run_push = ram_write && !run_extend;
   assign run_pop = ram_read && head_left == 8'd0;
@@ -207,6 +213,52 @@ module betony_mdi_buffer (
     last_left <= left_next;
   end
 
+  // The oldest run's count is kept in a register of its own, so that a read's pop does not wait for
+  // the choice among the runs. A pop reads no other run in its cycle, since reads and writes never meet.
+  // The register has no reset, like the runs, and is first loaded when the first run is pushed.
+  logic [4:0] run_head_step;
+  logic       head_written;
+
+  assign run_head_step = run_head + 5'd1;
+  assign head_written = ram_read || (ram_write && (run_extend ? run_last : run_tail) == run_head);
+
+  always_ff @(posedge clk) begin
+    if (run_pop) begin
+      head_left <= run_left[run_head_step];
+    end else if (head_written) begin
+      head_left <= left_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) run_count == 6'd0 || head_left == run_left[run_head]);
+
+  // A push and a pop never meet in one cycle, so the count one higher and one lower are kept in
+  // registers, and the late decisions only pick one. The registers hold them with bits inverted so
+  // that they clear to zero.
+  logic [5:0] run_up_mark;
+  logic [5:0] run_down_mark;
+  logic [5:0] run_count_up;
+  logic [5:0] run_count_down;
+
+  assign run_count_up = run_up_mark ^ 6'd1;
+  assign run_count_down = ~run_down_mark;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_up_mark <= '0;
+      run_down_mark <= '0;
+    end else if (run_push) begin
+      run_up_mark <= (run_count_up + 6'd1) ^ 6'd1;
+      run_down_mark <= ~run_count;
+    end else if (run_pop) begin
+      run_up_mark <= run_count ^ 6'd1;
+      run_down_mark <= ~(run_count_down - 6'd1);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset)
+    run_count_up == run_count + 6'd1 && run_count_down == run_count - 6'd1);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       run_head <= '0;
@@ -215,9 +267,34 @@ module betony_mdi_buffer (
     end else begin
       run_head <= run_head + 5'(run_pop);
       run_tail <= run_tail + 5'(run_push);
-      run_count <= run_count + 6'(run_push) - 6'(run_pop);
+      run_count <= run_push ? run_count_up : (run_pop ? run_count_down : run_count);
     end
   end
+
+  // a read and a write never meet in one cycle, and the counts they lead to are kept like the run count's
+  logic [8:0] ram_up_mark;
+  logic [8:0] ram_down_mark;
+  logic [8:0] ram_count_up;
+  logic [8:0] ram_count_down;
+
+  assign ram_count_up = ram_up_mark ^ 9'd1;
+  assign ram_count_down = ~ram_down_mark;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ram_up_mark <= '0;
+      ram_down_mark <= '0;
+    end else if (ram_write) begin
+      ram_up_mark <= (ram_count_up + 9'd1) ^ 9'd1;
+      ram_down_mark <= ~ram_count;
+    end else if (ram_read) begin
+      ram_up_mark <= ram_count ^ 9'd1;
+      ram_down_mark <= ~(ram_count_down - 9'd1);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset)
+    ram_count_up == ram_count + 9'd1 && ram_count_down == ram_count - 9'd1);
 
   // refill pipeline, memory output registered first
   always_ff @(posedge clk) begin
@@ -235,7 +312,7 @@ module betony_mdi_buffer (
     end else begin
       read_issued <= ram_read;
       refill_valid <= read_issued;
-      ram_count <= ram_count + 9'(ram_write) - 9'(ram_read);
+      ram_count <= ram_write ? ram_count_up : (ram_read ? ram_count_down : ram_count);
       ram_write_pointer <= ram_write_pointer + 8'(ram_write);
       ram_read_pointer <= ram_read_pointer + 8'(ram_read);
     end

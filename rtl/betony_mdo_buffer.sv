@@ -97,7 +97,21 @@ module betony_mdo_buffer (
     end
   end
 
-  assign push_first = push_entry[push_head];
+  // The head is also kept one-hot, so that choosing the oldest word needs no decoder in front of
+  // its 75-bit selects. The register holds it with bit 0 inverted, so that it clears to zero.
+  logic [QUEUE-1:0] head_mark;
+  logic [QUEUE-1:0] head_select;
+
+  assign head_select = head_mark ^ QUEUE'(1);
+
+  always_comb begin
+    push_first = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      push_first = push_first | (push_entry[i] & {WORD{head_select[i]}});
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) head_select == QUEUE'(1) << push_head);
 
   // the oldest pushed word goes straight to the output queue while the memory is idle. A refill
   // read is issued whenever room for it is reserved in the output queue, and a write only while
@@ -143,11 +157,13 @@ module betony_mdo_buffer (
   always_ff @(posedge clk) begin
     if (reset) begin
       push_head <= '0;
+      head_mark <= '0;
       push_tail <= '0;
       push_held <= '0;
       free_words <= 6'(QUEUE);
     end else begin
       push_head <= push_pop ? head_step : push_head;
+      head_mark <= (push_pop ? {head_select[QUEUE-2:0], head_select[QUEUE-1]} : head_select) ^ QUEUE'(1);
       push_tail <= push_tail + 5'(push_count);
       push_held <= push_pop ? held_pop : held_stay;
       free_words <= push_pop ? free_pop : free_stay;
@@ -185,8 +201,7 @@ module betony_mdo_buffer (
   logic [10:0] issued_tag;
 
   assign run_last = run_tail - 5'd1;
-  assign head_left = run_left[run_head];
-  assign run_extend = run_count != 6'd0 && push_same[push_head];
+  assign run_extend = run_count != 6'd0 && (push_same & head_select) != '0;
   assign run_room = run_extend || run_count != 6'd32;
   assign run_push = ram_write && !run_extend;
   assign run_pop = ram_read && head_left == 8'd0;
@@ -241,6 +256,52 @@ module betony_mdo_buffer (
     last_left <= left_next;
   end
 
+  // The oldest run's count is kept in a register of its own, so that a read's pop does not wait for
+  // the choice among the runs. A pop reads no other run in its cycle, since reads and writes never meet.
+  // The register has no reset, like the runs, and is first loaded when the first run is pushed.
+  logic [4:0] run_head_step;
+  logic       head_written;
+
+  assign run_head_step = run_head + 5'd1;
+  assign head_written = ram_read || (ram_write && (run_extend ? run_last : run_tail) == run_head);
+
+  always_ff @(posedge clk) begin
+    if (run_pop) begin
+      head_left <= run_left[run_head_step];
+    end else if (head_written) begin
+      head_left <= left_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset) run_count == 6'd0 || head_left == run_left[run_head]);
+
+  // A push and a pop never meet in one cycle, so the count one higher and one lower are kept in
+  // registers, and the late decisions only pick one. The registers hold them with bits inverted so
+  // that they clear to zero.
+  logic [5:0] run_up_mark;
+  logic [5:0] run_down_mark;
+  logic [5:0] run_count_up;
+  logic [5:0] run_count_down;
+
+  assign run_count_up = run_up_mark ^ 6'd1;
+  assign run_count_down = ~run_down_mark;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_up_mark <= '0;
+      run_down_mark <= '0;
+    end else if (run_push) begin
+      run_up_mark <= (run_count_up + 6'd1) ^ 6'd1;
+      run_down_mark <= ~run_count;
+    end else if (run_pop) begin
+      run_up_mark <= run_count ^ 6'd1;
+      run_down_mark <= ~(run_count_down - 6'd1);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset)
+    run_count_up == run_count + 6'd1 && run_count_down == run_count - 6'd1);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       run_head <= '0;
@@ -249,7 +310,7 @@ module betony_mdo_buffer (
     end else begin
       run_head <= run_head + 5'(run_pop);
       run_tail <= run_tail + 5'(run_push);
-      run_count <= run_count + 6'(run_push) - 6'(run_pop);
+      run_count <= run_push ? run_count_up : (run_pop ? run_count_down : run_count);
     end
   end
 
@@ -310,14 +371,33 @@ module betony_mdo_buffer (
     assign output_word[i] = word;
   end
 
+  // mdo_ready comes late from the pins, so it picks between counts formed for both of its values
+  logic       pop_ready;
+  logic       pop_waiting;
+  logic [2:0] count_kept;
+  logic [2:0] count_popped;
+  logic [2:0] count_ready;
+  logic [2:0] count_waiting;
+  logic [1:0] head_ready;
+  logic [1:0] head_waiting;
+
+  assign pop_ready = output_count != 3'd0;
+  assign pop_waiting = output_count != 3'd0 && !mdo_valid;
+  assign count_kept = output_count + 3'(output_push);
+  assign count_popped = count_kept - 3'd1;
+  assign count_ready = pop_ready ? count_popped : count_kept;
+  assign count_waiting = pop_waiting ? count_popped : count_kept;
+  assign head_ready = output_head + 2'(pop_ready);
+  assign head_waiting = output_head + 2'(pop_waiting);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       output_count <= '0;
       output_head <= '0;
       output_tail <= '0;
     end else begin
-      output_count <= output_count + 3'(output_push) - 3'(output_pop);
-      output_head <= output_head + 2'(output_pop);
+      output_count <= mdo_ready ? count_ready : count_waiting;
+      output_head <= mdo_ready ? head_ready : head_waiting;
       output_tail <= output_tail + 2'(output_push);
     end
   end

@@ -54,6 +54,7 @@ module betony_status_queue (
   // Pointers and free space. The free count takes a word that left for the port one cycle late,
   // so that sts_ready does not reach it; it is low by at most one word for that cycle.
   logic [4:0] held;
+  logic [4:0] free_after [4];
   logic [4:0] held_stay;
   logic [4:0] held_take;
   logic [3:0] head_take;
@@ -62,6 +63,11 @@ module betony_status_queue (
   assign held_stay = held + 5'(push_total);
   assign held_take = held_stay - 5'd1;
   assign head_take = head + 4'd1;
+
+  // push_valid comes late from stage 11, so the free count is formed for each number of pushes
+  for (genvar k = 0; k < 4; k++) begin : g_free
+    assign free_after[k] = free_count + 5'(loaded) - 5'(k);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,7 +82,7 @@ module betony_status_queue (
       tail <= tail + 4'(push_total);
       held <= load_output ? held_take : held_stay;
       loaded <= load_output;
-      free_count <= free_count - 5'(push_total) + 5'(loaded);
+      free_count <= free_after[push_total];
       occupied <= load_output ? held_take != 5'd0 : held_stay != 5'd0;
     end
   end
