@@ -527,8 +527,6 @@ Each ready output (``in_ready``, ``cmd_ready``, ``mdi_ready``) and each valid ou
 ``sts_valid``, ``mdo_valid``) is its register gated by the inverted synchronized core reset. It is therefore 0
 in the cycle before the first edge at which the reset acts, so no transfer completes at an edge where the logic
 behind the port is reset. ``reg_ack`` is gated in the same way by both resets as synchronized into ``reg_clk``.
-The gates of ``mdi_ready``, ``out_valid``, ``sts_valid`` and ``mdo_valid`` each take a copy of the core
-synchronizer's second flop, which samples the same first flop and so equals the shared output in every cycle.
 
 Minimum length
 --------------

@@ -62,56 +62,48 @@ module betony_pi #(
 
   // resets, each synchronized into both clocks
   logic core_reset;
-  logic [3:0] core_reset_port;
   logic core_reset_in_reg;
   logic reg_reset_in_clk;
   logic reg_reset;
 
-  betony_reset_sync #(
-    .COPIES (4)
-  ) u_core_reset_sync (
+  betony_reset_sync u_core_reset_sync (
     .clk           (clk),
     .reset_n_async (rst_n),
     .test_mode     (test_mode),
-    .reset         (core_reset),
-    .reset_copy    (core_reset_port)
+    .reset         (core_reset)
   );
 
   betony_reset_sync u_core_reset_reg_sync (
     .clk           (reg_clk),
     .reset_n_async (rst_n),
     .test_mode     (test_mode),
-    .reset         (core_reset_in_reg),
-    .reset_copy    ()
+    .reset         (core_reset_in_reg)
   );
 
   betony_reset_sync u_reg_reset_core_sync (
     .clk           (clk),
     .reset_n_async (reg_rst_n),
     .test_mode     (test_mode),
-    .reset         (reg_reset_in_clk),
-    .reset_copy    ()
+    .reset         (reg_reset_in_clk)
   );
 
   betony_reset_sync u_reg_reset_sync (
     .clk           (reg_clk),
     .reset_n_async (reg_rst_n),
     .test_mode     (test_mode),
-    .reset         (reg_reset),
-    .reset_copy    ()
+    .reset         (reg_reset)
   );
 
-  // Handshakes drop with the synchronized reset itself, a cycle before the flops behind them clear.
-  // Each port has its own copy of the synchronizer's last stage, so the gate sits by its pin.
+  // handshakes drop with the synchronized reset itself, a cycle before the flops behind them clear
   logic mdi_ready_flop;
   logic out_valid_flop;
   logic sts_valid_flop;
   logic mdo_valid_flop;
 
-  assign mdi_ready = mdi_ready_flop && !core_reset_port[0];
-  assign out_valid = out_valid_flop && !core_reset_port[1];
-  assign sts_valid = sts_valid_flop && !core_reset_port[2];
-  assign mdo_valid = mdo_valid_flop && !core_reset_port[3];
+  assign mdi_ready = mdi_ready_flop && !core_reset;
+  assign out_valid = out_valid_flop && !core_reset;
+  assign sts_valid = sts_valid_flop && !core_reset;
+  assign mdo_valid = mdo_valid_flop && !core_reset;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
