@@ -195,6 +195,11 @@ module betony_egress (
   // a ring register loads only when an arrival lands in it, and holds a queued beat otherwise
   for (genvar i = 0; i < PLACES - 1; i++) begin : g_ring
     logic [BEAT-1:0] landing;
+    logic [BEAT-1:0] held;
+
+    // each ring place is a vector of its own: as one array loaded through many gated clocks, synthesis of the
+    // RTL takes it for a memory with a write port per clock, which no gate mapping can build
+    assign ring_beat[i] = held;
 
     assign landing = selects[3 + i] ? beat[1] : arrival;
 
@@ -210,7 +215,7 @@ module betony_egress (
       );
 
       always_ff @(posedge gated_clk) begin
-        ring_beat[i][GROUP*g +: GROUP] <= landing[GROUP*g +: GROUP];
+        held[GROUP*g +: GROUP] <= landing[GROUP*g +: GROUP];
       end
     end
   end
