@@ -79,7 +79,7 @@ module betony_beat_layout (
   assign starts_at_zero = offset == 13'd0;
   assign next_starts = completes && sector_stop < beat_bytes;
   assign start_byte = starts_at_zero ? 6'd0 : 6'(sector_stop);
-  assign end_valid = pi_active && pi_start >= 15'sd1 && pi_start <= beat_bytes && !partial;
+  assign end_valid = pi_active && pi_start >= 15'sd1 && pi_start <= beat_bytes;
   assign end_byte = 7'(pi_start);
 
   always_comb begin
@@ -110,12 +110,12 @@ module betony_beat_layout (
     if (separate || generate_pi) begin
       pi_last = end_valid;
     end else begin
-      pi_last = check_pi && pi_stop >= 15'sd1 && pi_stop <= beat_bytes && !partial;
+      pi_last = check_pi && pi_stop >= 15'sd1 && pi_stop <= beat_bytes;
     end
   end
 
   // edits of the byte stream
-  assign remove_valid = strip_pi && !separate && pi_start < beat_bytes && pi_stop > 15'sd0 && !partial;
+  assign remove_valid = strip_pi && !separate && pi_start < beat_bytes && pi_stop > 15'sd0;
   assign remove_start = pi_start < 15'sd0 ? 7'd0 : 7'(pi_start);
   assign remove_end = pi_stop > beat_bytes ? bytes : 7'(pi_stop);
   assign removed = remove_valid ? remove_end - remove_start : 7'd0;

@@ -874,6 +874,7 @@ module betony_realign #(
     logic       first_error;
     logic       second_error;
     logic       held_error;
+    logic [2:0] partial_errors;
 
     assign checked_errors = (place.checked && s10_result_valid) ? s10_error : 3'd0;
     assign end_kind = {place.md_valid & place.md_tag_error, checked_errors};
@@ -893,6 +894,10 @@ module betony_realign #(
     assign second_error = (place.end_second && end_fails)
                         || (place.slot_last[1] && !place.release_held && place.length_error);
     assign held_error = result_fails || (place.slot_last[0] && place.length_error);
+
+    // a check that ends in a beat with no sector end belongs to the partial sector of a length error
+    assign partial_errors = (place.release_held || place.end_first || place.end_second || pending) ? 3'd0
+                                                                                                   : result_errors;
 
     // egress beats
     logic first_flag;
@@ -1058,7 +1063,7 @@ module betony_realign #(
 
         event_valid[1] = command_done && place.length_error;
         event_tag[1] = place.tag;
-        event_kind[1] = 5'b01000;
+        event_kind[1] = {2'b01, partial_errors[0], partial_errors[1], partial_errors[2]};
         event_sector[1] = place.sectors_after;
 
         event_valid[2] = protocol_status;

@@ -2130,6 +2130,25 @@ module betony_pi_tb;
                  latency_phase_max);
         log_check($sformatf("two extra beats %0d apart", between + 1));
       end
+
+      // partial sectors whose covered end or pi lies in the last beat: a complete pi checked, pi bytes removed,
+      // a pi inserted; the first pi is corrupted, so that its errors must join the length error in the log
+      log_clear();
+      list.delete();
+      command = make_command(11, OP_STRIP, 16, 0, 539, 0);
+      flip_bit(command, 0, 528, 0);
+      command.compute();
+      list.push_back(command);
+      list.push_back(make_command(11, OP_CHECK, 16, 1, 539, 0));
+      list.push_back(make_command(11, OP_STRIP, 16, 0, 533, 0));
+      list.push_back(make_command(1, OP_STRIP, 0, 2, 525, 0));
+      list.push_back(make_command(11, OP_GENERATE, 16, 0, 538, 0));
+      list.push_back(make_command(11, OP_GENERATE, 16, 1, 538, 0));
+      policy = default_policy();
+      policy.window = 1;
+      schedule(list, policy);
+      wait_idle("pi in the last beat of a partial sector");
+      log_check("pi in the last beat of a partial sector");
     endtask
 
     // last beat making two output beats
