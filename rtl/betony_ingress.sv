@@ -1844,7 +1844,7 @@ module betony_ingress #(
     // an end count of zero stands for 64 bytes
     assign room_left = !last_room[6];
     assign bytes_over = room_left && (in_end == 6'd0 || in_end > last_room[5:0]);
-    assign last_early = stream_fresh[s]
+    assign last_early = stream_fresh[s] || early_loaded[s]
                         || (release_rule && (stream_progress[s].release_pending || (s2_valid && s2_stream[s])));
     assign full_here = residue_high && insert_here;
     assign full_after = residue_high && insert_after;
