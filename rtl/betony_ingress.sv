@@ -790,11 +790,11 @@ module betony_ingress #(
 
   // a restored beat is taken while its rows arrive, so that a restored last beat's second output beat still
   // leaves within the limit; its context and positions are formed at stage 3 from the registered rows. It must
-  // not need metadata, which only the rows tell, and a forwarded one stays three cycles behind its flush, which
-  // saves the pi comparison state at stage 9 for the restore's stage 8
+  // not need metadata, which only the rows tell, and a forwarded one stays three cycles behind its own flush,
+  // which saves the pi comparison state at stage 9 for the restore's stage 8
   logic        restore_early;
   logic        metadata_clear;
-  logic        evict_last;
+  logic [7:0]  evict_entry_last;
   logic        evict_metadata;
   logic        restored_metadata;
   logic        pin_evict;
@@ -816,7 +816,8 @@ module betony_ingress #(
 
   assign metadata_clear = s1_bytes != 7'd64 || (metadata_overflow == 12'd0 && metadata_match == 4'd0);
   assign restore_early = !rows_context_valid && row_capture && capture_context_ok
-                         && (capture_resume_ok || forward_hit) && !(forward_hit && evict_last) && metadata_clear;
+                         && (capture_resume_ok || forward_hit) && !(|(pending_match & evict_entry_last))
+                         && metadata_clear;
 
   // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
   assign restore_hazard = s2_valid && s2_restore && |(s2_stream & match);
@@ -912,12 +913,12 @@ module betony_ingress #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      evict_last <= 1'b0;
+      evict_entry_last <= '0;
       evicted_open <= '0;
       metadata_valid <= '0;
       metadata_overflow <= '0;
     end else begin
-      evict_last <= evict;
+      evict_entry_last <= evict ? 8'd1 << evict_id : 8'd0;
       evicted_open <= evicted_open + 12'(evict) - 12'(take_restore);
       for (int k = 0; k < 4; k++) begin
         if (evict && evict_metadata && metadata_free[k]) begin
