@@ -201,3 +201,43 @@ of the top-level testbench.
        the flow's setup slack.
      - Runs 23 and 25 (``runs/014-latency-fixes.rst``): placed -173.4 and -227.8 ps against -118.7 ps in
        run 21, routed -150.7 and -136.5 ps against -28.1 ps
+   * - R28. A check-and-strip command on 512+64 extended, PI at offset 31, ends 549 bytes into its second
+       sector, so its last beat holds 6 bytes of that sector's PI. The 6 bytes stayed in the output, because the
+       beat layout turned off every PI edit and compare in a last beat that ends inside a sector. A PI to be
+       inserted or a complete PI to be checked in that beat was lost in the same way, against the rule for a
+       partial sector (Betony-PI interface, Sector layout in the byte stream).
+     - serious
+     - The layout inserts, checks and removes PI in such a beat as in any other, and the partial sector's check
+       results join its length error in the log. The change removes a term from three stage-3 conditions and
+       adds a select to the log event at stage 11.
+     - The last phase of ``+test=errors`` (a corrupted PI, a complete PI, PIs cut short and inserted PIs in the
+       last beat of a partial sector); ``+test=errors`` with seeds 5, 51, 56, 62 and 77 failed before and pass
+   * - R29. A restore taken before its rows are registered writes its stream's context at the end of its stage-2
+       cycle. A last beat of the same command on the pins in that cycle was judged from the context that the
+       stream held before and was not marked, although it made two output beats (512+8 generate, the restored
+       beat two cycles ahead of the last one).
+     - serious
+     - Such a stream counts as still loading its context in that cycle, from the registered stage-2 flags of the
+       restore, so the beat is marked (specification, Latency). No logic is added behind the pins.
+     - Not seen at the ports except through the latency limit (Betony-PI testbench, Limits). A probe of the
+       unmarked extra beats counted at stage 3 found 1, 2 and 1 in ``+test=eviction`` with seeds 2, 7 and 10
+       before, and none with seeds 2, 7, 10 and 12 after
+   * - R30. A restored beat whose context read lost its bank to a setup write waits one cycle, and its first
+       cycle in stage 1 is the cycle of the eviction that it started from the pins. In the next cycle a forwarded
+       restore was held back after any eviction, not only after its own command's, so the beat waited a second
+       cycle and left 13 cycles after its transfer.
+     - serious
+     - Only a restore forwarded from the entry written by the previous cycle's eviction waits, which is the one
+       whose flush is less than three cycles ahead (specification, Restore). The entry is registered one-hot and
+       replaces the eviction flag in the same AND-OR, so the restore decision gains no depth.
+     - ``+test=eviction +seed=7`` (1 beat at 13 cycles before); seeds 12, 16, 19, 24 and 38 also failed before
+       and pass
+   * - R31. Separate metadata more than 16 words ahead of its data waits in the incoming buffer's macro. When two
+       sectors' last data beats in the three cycles before have emptied the flop queue, a restored sector's last
+       data beat finds its six words in the macro, which returns one word a cycle, and waits four cycles for them
+       after a cycle for its rows. Its output leaves 16 cycles after its transfer, although its last word was
+       sent 33 cycles before.
+     - serious
+     - None yet. The flop queue could be refilled ahead of the sector ends that empty it, or the limit could
+       count such a beat from its words' return. Neither is local, and the miss is listed.
+     - ``+test=eviction +seed=10`` (1 beat at 16 cycles), a listed miss (Betony-PI testbench, Limits)

@@ -240,7 +240,9 @@ a beat of the same command in stage 1 selects the second flag as well. A beat is
   PI bytes can make the residue wrap.
 * A last beat belongs to a strip command with the PI last in the metadata, and its stream holds a beat for
   release, has a beat in stage 2, or its command has a beat in stage 1.
-* A last beat has no stream yet (a restore) or belongs to a stream whose context is still being loaded.
+* A last beat has no stream yet (a restore) or belongs to a stream whose context is still being loaded. That is
+  the case in the stage-2 cycle of a new command's first beat, and of a restored beat that was taken before its
+  rows were registered, since both write the stream's context at the end of that cycle.
 
 A cycle without a transfer and with the skid register empty first serves the extra beats that stage 3 has
 already counted. Otherwise it pays for the oldest marked beat in flight, in the cycle in which that beat leaves
@@ -260,7 +262,10 @@ then wait two cycles longer than its metadata requires. Once the landing queue i
 word arrives on ``mdi`` in the cycle of its own transfer leaves stage 1 without waiting. While the landing queue
 drains, or while the words come back from the macro at one a cycle, the beat can wait one cycle more. It then
 leaves 12 cycles after its last word, and the empty slot that its wait leaves in the pipeline lets the beat
-behind it leave within 12 cycles of its own transfer.
+behind it leave within 12 cycles of its own transfer. This does not hold when the flop queue has been emptied by
+sector ends in the cycles just before and the beat's words are still in the macro. The beat then waits one cycle
+for each word that the macro has still to return, and can leave more than 12 cycles after both its transfer and
+its last word (review case R31, open).
 
 Streams
 =======
@@ -340,9 +345,11 @@ that it could not start from the pins, so it leaves 11 or 12 cycles after its tr
 still wait one cycle for their registered rows. The first is a full beat of a command that may need metadata.
 Ingress keeps the tags of up to four evicted commands whose next beat is a sector's last data beat in the
 separate layout, and a count of those beyond four, and whether such a beat must wait for its metadata is known
-only from its rows. The second is a forwarded restore in the cycle after an eviction, which stays three cycles
-behind its flush so that the PI comparison state saved at the flush's stage 9 is there for the restore's
-stage 8.
+only from its rows. The second is a forwarded restore in the cycle after its own command's eviction, which stays
+three cycles behind its flush so that the PI comparison state saved at the flush's stage 9 is there for the
+restore's stage 8. A forwarded restore whose command was evicted earlier does not wait for an eviction in the
+cycle before, so a restore whose read lost its bank, in the cycle after the eviction that it started from the
+pins, waits one cycle only.
 
 While every stream holds a command and an evicted command is open, ingress leaves one cycle without a transfer
 after each transfer and after each cycle in which a beat waits in stage 1. Stage 1 is then empty when a restored
@@ -354,7 +361,7 @@ in its first cycle. It still leaves after 13 (review case R24) when it waits one
 
 * It is a full beat while more than four evicted commands await a separate-layout sector end, or its own tag is
   among the four.
-* It is a forwarded restore in the cycle after an eviction.
+* It is a forwarded restore in the cycle after its own command's eviction.
 * Its row read lost the bank to a setup write.
 * It arrived behind a beat in stage 1 with no free stream, which happens when that beat took the last free stream.
 
@@ -983,3 +990,11 @@ the beat behind it had left after 13 cycles (review case R26).
 At commit 5527ca3 a restored beat is taken as its rows arrive, with its positions formed at stage 3, and
 starts its eviction from the pins, because a restored last beat that made two
 output beats left its second after 13 cycles in both eviction runs (review case R24, 5 and 3 beats).
+
+At commit 82d9138 the beat layout inserts, checks and removes PI in a last beat that ends inside a sector, as
+Betony-PI interface, Sector layout in the byte stream requires, because ``+test=errors`` with seed 5 had kept a
+cut-short PI in a stripped command's output (review case R28). At commit 13f96b9 a restore taken before its rows
+are registered counts as loading its context in its stage-2 cycle, so that a last beat behind it is marked
+(review case R29). At commit f170bff a forwarded restore waits only in the cycle after its own command's
+eviction, because a restore whose read had lost its bank waited a second cycle and missed the latency limit in
+six eviction seeds (review case R30, ``runs/016-partial-sectors-and-restores.rst``).

@@ -290,3 +290,4 @@ Records
 - ``013-in-flight-eviction.rst``: run 21, the in-flight eviction and the integration of runs 19 and 20
 - ``014-latency-fixes.rst``: runs 22 to 25, the latency fixes, coverage and mutants, and their timing cost
 - ``015-signoff-run21.rst``: the full sign-off run on run 21's layout
+- ``016-partial-sectors-and-restores.rst``: RTL bench runs, partial sectors, restore marking and restore waits (no layout)
