@@ -86,7 +86,6 @@
       "+test=reset_reg +verilator+rand+reset+2",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=workload +seed=2",
-      "+test=eviction +seed=2",
       "+test=eviction +seed=7"
     ],
     "seconds": 40

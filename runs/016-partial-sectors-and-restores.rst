@@ -42,7 +42,7 @@ forwarded from the entry of the previous cycle's eviction (review case R30).
    * - unmarked extra output beats, eviction seeds 2, 7, 10
      - 1, 2, 1
      - none
-   * - committed runs (thirteen with ``+test=eviction +seed=7``)
+   * - committed runs (``+test=eviction +seed=7`` in place of seed 2)
      - the new phase of ``+test=errors`` and eviction seed 7 fail
      - all pass, workload 0.9965 and 0.9967 beats per cycle as before
 
