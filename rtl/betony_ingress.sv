@@ -1018,7 +1018,7 @@ module betony_ingress #(
 
   assign metadata_clear = s1_bytes != 7'd64 || (metadata_overflow == 12'd0 && metadata_match == 4'd0);
   assign restore_early = !rows_context_valid && row_capture && capture_context_ok
-                         && (capture_resume_ok || forward_hit) && !(|(pending_match & evict_entry_last))
+                         && (capture_resume_ok || forward_hit) && !(forward_hit && evict_entry_last[forward_id])
                          && metadata_clear;
 
   // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
