@@ -44,14 +44,15 @@ module betony_command_state (
     end
   end
 
-  // read ports, with the tags decoded into a group of sixteen flags and a flag within the group
+  // read ports, with the tags decoded into a group of sixteen flags and a flag within the group. The group is
+  // chosen first and the flag last, so that a bit of the low decode drives one gate rather than one per group.
   function automatic logic lookup(input logic [2047:0] flags, input logic [127:0] high, input logic [15:0] low);
-    logic found;
-    found = 1'b0;
+    logic [15:0] group;
+    group = '0;
     for (int g = 0; g < 128; g++) begin
-      found = found | (high[g] && |(flags[16*g +: 16] & low));
+      group = group | (flags[16*g +: 16] & {16{high[g]}});
     end
-    return found;
+    return |(group & low);
   endfunction
 
   // a beat's lookup runs for both stage-1 entries, and the entry select comes last

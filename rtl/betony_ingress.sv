@@ -800,6 +800,8 @@ module betony_ingress #(
   logic        pin_evict;
   logic        evict_ahead;
   logic [11:0] evicted_open;
+  logic [11:0] open_after_evict;
+  logic [11:0] open_after_restore;
 
   // evicted commands whose next beat is a sector's last data beat in the separate layout, by tag in four
   // entries and by count beyond them
@@ -910,6 +912,10 @@ module betony_ingress #(
     end
   end
 
+  // both counts are formed ahead of the late restore decision
+  assign open_after_evict = evicted_open + 12'(evict);
+  assign open_after_restore = evicted_open + 12'(evict) - 12'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       evict_last <= 1'b0;
@@ -918,7 +924,7 @@ module betony_ingress #(
       metadata_overflow <= '0;
     end else begin
       evict_last <= evict;
-      evicted_open <= evicted_open + 12'(evict) - 12'(take_restore);
+      evicted_open <= take_restore ? open_after_restore : open_after_evict;
       for (int k = 0; k < 4; k++) begin
         if (evict && evict_metadata && metadata_free[k]) begin
           metadata_valid[k] <= 1'b1;
