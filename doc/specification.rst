@@ -333,16 +333,16 @@ error summary at stages 7, 9 and 11, where its flush has saved them at least thr
 eviction and a take lie between them. When the row is written, it is also written into the row held for a beat of
 that command in stage 1. A newer eviction of the same command takes over the lookup from an older entry.
 
-A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in
-stage 1 unless its read lost the bank to a write. Its context, offset, sectors done and PI positions are formed
-at stage 3 from the registered rows, or from its pending entry. It then waits in stage 1 only for an eviction
-that it could not start from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore
-still wait one cycle for their registered rows. The first is a full beat of a command that may need metadata.
-Ingress keeps the tags of up to four evicted commands whose next beat is a sector's last data beat in the
-separate layout, and a count of those beyond four, and whether such a beat must wait for its metadata is known
-only from its rows. The second is a forwarded restore in the cycle after an eviction, which stays three cycles
-behind its flush so that the PI comparison state saved at the flush's stage 9 is there for the restore's
-stage 8.
+A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage
+1 unless its read lost the bank to a write. Its offset, sectors done and PI byte selects are registered beside the
+rows in that cycle, from the resume row or from its pending entry, and its context and other positions are formed
+at stage 3 from these registers. It then waits in stage 1 only for an eviction that it could not start from the
+pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore still wait one cycle for their
+registered rows. The first is a full beat of a command that may need metadata. Ingress keeps the tags of up to
+four evicted commands whose next beat is a sector's last data beat in the separate layout, and a count of those
+beyond four, and whether such a beat must wait for its metadata is known only from its rows. The second is a
+forwarded restore in the cycle after an eviction, which stays three cycles behind its flush so that the PI
+comparison state saved at the flush's stage 9 is there for the restore's stage 8.
 
 While every stream holds a command and an evicted command is open, ingress leaves one cycle without a transfer
 after each transfer and after each cycle in which a beat waits in stage 1. Stage 1 is then empty when a restored

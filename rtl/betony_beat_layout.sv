@@ -8,7 +8,7 @@ module betony_beat_layout (
   input  logic [511:0] data,
   input  logic [511:0] md_bytes,
   input  logic [95:0]  pi_select,
-  input  logic         pi_metadata,
+  input  logic [7:0]   pi_metadata,
 
   // command and format
   input  logic         pi_active,
@@ -94,8 +94,11 @@ module betony_beat_layout (
 
   assign fold_valid = separate && end_valid && md_offset != 6'd0;
 
-  // received PI, from the beat or from the sector's metadata, at byte positions chosen a stage earlier
-  assign pi_source = pi_metadata ? md_bytes : data;
+  // received PI, from the beat or from the sector's metadata, at byte positions chosen a stage earlier; the
+  // source flag comes in one copy for each eight bytes
+  for (genvar l = 0; l < 8; l++) begin : g_pi_source
+    assign pi_source[64*l +: 64] = pi_metadata[l] ? md_bytes[64*l +: 64] : data[64*l +: 64];
+  end
 
   for (genvar j = 0; j < 16; j++) begin : g_pi_byte
     logic signed [14:0] position;

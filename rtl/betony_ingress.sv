@@ -1080,11 +1080,9 @@ module betony_ingress #(
   context_t      held_context;
   logic signed [14:0] s2_pi_start;
   logic signed [14:0] s2_sector_stop;
-  logic          s2_pi_metadata;
   logic          s2_fresh;
   logic          s2_forward;
   logic          s2_early;
-  logic [15:0]   s2_sectors;
   logic [2:0]    s2_mark_id;
   logic          s2_md_taken;
   logic [3:0]    s2_md_count;
@@ -1113,7 +1111,6 @@ module betony_ingress #(
     for (int j = 0; j < 16; j++) begin
       s2_pi_select[6*j +: 6] <= take_restore ? restore_pi_select[j] : hit_pi_select[j];
     end
-    s2_pi_metadata <= take_restore ? fetched.separate : hit_separate;
     s2_pi_start <= take_restore ? restore_pi_start : hit_pi_start;
     held_context <= context_from_row ? fetched : hit_context;
     s2_sector_stop <= take_restore ? restore_sector_stop : hit_sector_stop;
@@ -1122,7 +1119,6 @@ module betony_ingress #(
     s2_forward <= take_restore && forward_hit;
     s2_early <= take_restore && !rows_context_valid;
     s2_metadata_match <= |metadata_match;
-    s2_sectors <= forward_sectors;
     s2_mark_id <= start_evict ? evict_next : forward_id;
     s2_md_taken <= mdi_pop_count != 4'd0;
     s2_md_count <= mdi_pop_count;
@@ -1153,6 +1149,68 @@ module betony_ingress #(
     s2_md_tags <= mdi_head_tags;
   end
 
+  // a restore taken as its rows arrive has its offset, sectors and PI byte selects registered from the rows and
+  // the pending entries in its capture cycle, so that stage 3 only chooses among flops. The forwarded offset is
+  // looked up for both stage-1 entries ahead of the entry select, off the tag select's path.
+  logic [5:0]  early_md_offset;
+  logic [92:64] early_resume_row;
+  logic [5:0]  entry_forward_low [2];
+  logic [5:0]  forward_low;
+  logic [12:0] early_offset_held;
+  logic [15:0] early_sectors_held;
+  logic [5:0]  early_select [16];
+  logic [5:0]  early_separate_select [16];
+  logic [15:0] s2_early_lane;
+  logic [7:0]  s2_pi_metadata_lane;
+  logic [15:0] separate_lane;
+
+  assign early_md_offset = row_capture ? context_data[116:111] : context_row[116:111];
+  assign early_resume_row = row_capture ? resume_data[92:64] : resume_row[92:64];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_forward_low[e] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (pending_live[k] && pending_tag[k] == entry_tag[e]) begin
+          entry_forward_low[e] = entry_forward_low[e] | pending_offset[k][5:0];
+        end
+      end
+    end
+  end
+
+  assign forward_low = entry_read ? entry_forward_low[1] : entry_forward_low[0];
+
+  always_ff @(posedge clk) begin
+    early_offset_held <= forward_hit ? forward_offset : early_resume_row[76:64];
+    early_sectors_held <= forward_hit ? forward_sectors : early_resume_row[92:77];
+  end
+
+  // copies of the early flag, the PI source flag and the row's layout for the byte select, one for each eight
+  // bytes of the source and each two PI bytes, so that none drives the whole select
+  always_ff @(posedge clk) begin
+    s2_early_lane <= {16{take_restore && !rows_context_valid}};
+    s2_pi_metadata_lane <= {8{take_restore ? fetched.separate : hit_separate}};
+    separate_lane <= {16{entry_next[row_next_format][8]}};
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_early_select
+    logic [5:0] forward_select;
+    logic [5:0] resume_select;
+
+    assign forward_select = early_md_offset - forward_low + 6'(j);
+    assign resume_select = early_md_offset - early_resume_row[69:64] + 6'(j);
+
+    always_ff @(posedge clk) begin
+      early_select[j] <= forward_hit ? forward_select : resume_select;
+    end
+
+    always_ff @(posedge clk) begin
+      if (row_capture) begin
+        early_separate_select[j] <= context_data[116:111] + 6'(j);
+      end
+    end
+  end
+
   assign stage3_stream = s2_valid ? s2_stream : '0;
 
   // stage 3, the beat's command, position and progress
@@ -1165,38 +1223,42 @@ module betony_ingress #(
   assign data_slot = s2_valid && s2_kind == 2'd0;
   assign flush_slot = s2_valid && s2_kind == 2'd1;
 
-  // a restore taken as its rows arrived forms its context and positions here from the registered rows; a
-  // forwarded one brought its offset and sectors from its pending entry
+  // a restore taken as its rows arrived forms its context and positions here from the registered rows and the
+  // offset, sectors and selects registered beside them
   context_t           stage_context;
   logic [12:0]        stage_offset;
   logic [95:0]        stage_pi_select;
-  logic               stage_pi_metadata;
+  logic [7:0]         stage_pi_metadata;
   logic signed [14:0] stage_pi_start;
   logic signed [14:0] stage_sector_stop;
   logic [12:0]        early_offset;
   logic [15:0]        early_sectors;
   logic [47:0]        early_count;
   logic [47:0]        early_reference;
-  logic [5:0]         early_pi_base;
   logic [12:0]        early_covered_end;
 
-  assign early_offset = s2_forward ? s2_offset : {resume_row[76:65], resume_row[64] && !fetched.separate};
-  assign early_sectors = s2_forward ? s2_sectors : resume_row[92:77];
+  // bit 0 of a resume row's offset in the separate layout is the protocol error
+  assign early_offset = {early_offset_held[12:1], early_offset_held[0] && (s2_forward || !fetched.separate)};
+  assign early_sectors = early_sectors_held;
   assign early_count = fetched_seed + 48'(early_sectors);
   assign early_reference = (fetched_seed & ~low_mask(fetched.count_width))
                            | (early_count & low_mask(fetched.count_width));
-  assign early_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : early_offset[5:0]);
   assign early_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
                              + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
 
   assign stage_context = s2_early ? fetched : held_context;
   assign stage_offset = s2_early ? early_offset : s2_offset;
-  assign stage_pi_metadata = s2_early ? fetched.separate : s2_pi_metadata;
+
+  for (genvar l = 0; l < 8; l++) begin : g_stage_pi_metadata
+    assign stage_pi_metadata[l] = s2_early_lane[l] ? separate_lane[l] : s2_pi_metadata_lane[l];
+  end
+
   assign stage_pi_start = s2_early ? 15'(early_covered_end) - 15'(early_offset) : s2_pi_start;
   assign stage_sector_stop = s2_early ? 15'(fetched.sector_length) - 15'(early_offset) : s2_sector_stop;
 
   for (genvar j = 0; j < 16; j++) begin : g_stage_pi_select
-    assign stage_pi_select[6*j +: 6] = s2_early ? early_pi_base + 6'(j) : s2_pi_select[6*j +: 6];
+    assign stage_pi_select[6*j +: 6] = !s2_early_lane[8 + j/2] ? s2_pi_select[6*j +: 6]
+                                       : separate_lane[8 + j/2] ? early_separate_select[j] : early_select[j];
   end
 
   assign restored_metadata = data_slot && s2_restore && stage_context.separate
