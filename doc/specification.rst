@@ -343,18 +343,18 @@ error summary at stages 7, 9 and 11, where its flush has saved them at least thr
 eviction and a take lie between them. When the row is written, it is also written into the row held for a beat of
 that command in stage 1. A newer eviction of the same command takes over the lookup from an older entry.
 
-A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in
-stage 1 unless its read lost the bank to a write. Its context, offset, sectors done and PI positions are formed
-at stage 3 from the registered rows, or from its pending entry. It then waits in stage 1 only for an eviction
-that it could not start from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore
-still wait one cycle for their registered rows. The first is a full beat of a command that may need metadata.
-Ingress keeps the tags of up to four evicted commands whose next beat is a sector's last data beat in the
-separate layout, and a count of those beyond four, and whether such a beat must wait for its metadata is known
-only from its rows. The second is a forwarded restore in the cycle after its own command's eviction, which stays
-three cycles behind its flush so that the PI comparison state saved at the flush's stage 9 is there for the
-restore's stage 8. A forwarded restore whose command was evicted earlier does not wait for an eviction in the
-cycle before, so a restore whose read lost its bank, in the cycle after the eviction that it started from the
-pins, waits one cycle only.
+A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage
+1 unless its read lost the bank to a write. Its offset, sectors done and PI byte selects are registered beside the
+rows in that cycle, from the resume row or from its pending entry, and its context and other positions are formed
+at stage 3 from these registers. It then waits in stage 1 only for an eviction that it could not start from the
+pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore still wait one cycle for their
+registered rows. The first is a full beat of a command that may need metadata. Ingress keeps the tags of up to
+four evicted commands whose next beat is a sector's last data beat in the separate layout, and a count of those
+beyond four, and whether such a beat must wait for its metadata is known only from its rows. The second is a
+forwarded restore in the cycle after its own command's eviction, which stays three cycles behind its flush so
+that the PI comparison state saved at the flush's stage 9 is there for the restore's stage 8. A forwarded
+restore whose command was evicted earlier does not wait for an eviction in the cycle before, so a restore whose
+read lost its bank, in the cycle after the eviction that it started from the pins, waits one cycle only.
 
 While every stream holds a command and an evicted command is open, ingress leaves one cycle without a transfer
 after each transfer and after each cycle in which a beat waits in stage 1. Stage 1 is then empty when a restored
@@ -506,11 +506,12 @@ Command state and protocol errors
 =================================
 
 A 2,048-bit command state in flops records which tags have an open command, from the first beat to the last. It is
-cleared by ``rst_n``, so no resume row written before a reset can be restored after it. A beat with ``in_first`` =
-0 whose tag has no open command, and a first beat for a tag that is open, are protocol errors. Such a beat is
-consumed at stage 2, passes the pipeline as an error descriptor, produces no output, and returns a status word
-with the protocol bit. The first-error log records it at stage 11. An open command of that tag carries on
-unaffected.
+cleared by ``rst_n``, so no resume row written before a reset can be restored after it. A lookup selects the group
+of sixteen flags by the tag's high seven bits first and the flag by its low four bits last. A beat with
+``in_first`` = 0 whose tag has no open command, and a first beat for a tag that is open, are protocol errors. Such
+a beat is consumed at stage 2, passes the pipeline as an error descriptor, produces no output, and returns a
+status word with the protocol bit. The first-error log records it at stage 11. An open command of that tag carries
+on unaffected.
 
 A setup for an open tag is refused. The outcomes of every case in which two requests meet on one resource are
 given in Betony-PI interface, Where requests meet.
