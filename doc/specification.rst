@@ -1008,3 +1008,20 @@ are registered counts as loading its context in its stage-2 cycle, so that a las
 (review case R29). At commit f170bff a forwarded restore waits only in the cycle after its own command's
 eviction, because a restore whose read had lost its bank waited a second cycle and missed the latency limit in
 six eviction seeds (review case R30, ``runs/016-partial-sectors-and-restores.rst``).
+
+The commits from da5420c to 2484db6 shorten the paths that the fixes of R22 and R24 had lengthened (review case
+R27), because run 25's placed timing report missed the clock by 227.8 ps. They retime logic without changing
+any port: the twelve testbench runs give port traces equal to those before each change, cycle by cycle, apart
+from output data while a random-start reset is still asserted. The context row's format entry, with the PI fit,
+offset limit, metadata words and sector lengths of every entry, is selected in the row's capture cycle, and an
+accepted format write is forwarded into it (da5420c, 826e1e8, 302be40, dc48abc). The pin compares of the
+extra-beat look-ahead are registered and joined to the ready after the edge (2547ebe), each context and resume
+bank has its own multiplexer for the tag on the pins (2eb5c62), and the stage-1 compares run for both entries
+ahead of the entry pointer (4f21541). The command-state lookup chooses a group of sixteen flags first (52ab532,
+5e8cdc9). The stream position arithmetic uses prefix adders (b415b4b), the guard compare enters the stream state
+last (7909f4b), and the stage-7 sum is grouped by arrival (df722b0). The early restore's offset, sectors and PI
+byte selects are registered beside its rows (2484db6). The egress, metadata buffers, status queue, realignment
+and register port form their late decisions from prepared counts, flags and copies of high-fanout registers
+(182fabb, 893503f, e39927e). At commit a7cbc3b each egress ring place became a vector of its own, because the
+sign-off RTL check's synthesis took the ring, written through 57 gated clocks, for a memory that it could not
+map (``runs/018-signoff-run25.rst``).
