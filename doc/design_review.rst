@@ -195,12 +195,14 @@ of the top-level testbench.
        through both; the pin look-ahead of R22 compares ``in_end`` and ``in_tag`` with every stream's state in
        the cycle of the transfer, and ``in_tag`` now drives more logic beside the SRAM addresses.
      - serious
-     - None yet. The early restore's context could be decoded from the SRAM row in the cycle of the read, or
-       its layout moved to a stage of its own with the restore paying one input gap; the look-ahead could
-       compare ``in_end`` against per-stream thresholds registered a cycle ahead. The miss is listed with
-       the flow's setup slack.
+     - Partly fixed by retiming that leaves every port's behavior unchanged (specification, RTL freeze): the
+       row's format entry and its terms are selected in the capture cycle, the early restore's offset and PI
+       selects are registered beside its rows, the look-ahead's pin compares are registered, and each bank has
+       its own tag multiplexer. The early restore's stage-3 layout from the decoded context into the extra-beat
+       count is still the worst path; the remaining miss is listed with the flow's setup slack.
      - Runs 23 and 25 (``runs/014-latency-fixes.rst``): placed -173.4 and -227.8 ps against -118.7 ps in
-       run 21, routed -150.7 and -136.5 ps against -28.1 ps
+       run 21, routed -150.7 and -136.5 ps against -28.1 ps. Runs 26 to 32 (``runs/017-retiming.rst``):
+       placed -130.5 ps (TNS -24.1 ns) in run 32
    * - R28. A check-and-strip command on 512+64 extended, PI at offset 31, ends 549 bytes into its second
        sector, so its last beat holds 6 bytes of that sector's PI. The 6 bytes stayed in the output, because the
        beat layout turned off every PI edit and compare in a last beat that ends inside a sector. A PI to be
