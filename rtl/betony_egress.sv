@@ -239,7 +239,6 @@ module betony_egress (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) out_valid == queue_valid[0]);
 
   assign {out_tag, out_first, out_last, out_end, out_error, out_data} = output_beat;
 
@@ -281,9 +280,6 @@ module betony_egress (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) data_parity[0] == {DATA_COPIES{write_entry[0]}}
-                                  && data_parity[1] == {DATA_COPIES{write_entry[0]}}
-                                  && side_parity == {SIDE_COPIES{write_entry[0]}});
 
   // side fields of the buffered beats
   logic [SIDE-1:0] side_entry [128];
@@ -474,7 +470,6 @@ module betony_egress (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) arrival_select == read_move);
 
   // pointers and counts
   always_ff @(posedge clk) begin

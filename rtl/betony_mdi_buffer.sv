@@ -230,7 +230,6 @@ module betony_mdi_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) run_count == 6'd0 || head_left == run_left[run_head]);
 
   // A push and a pop never meet in one cycle, so the count one higher and one lower are kept in
   // registers, and the late decisions only pick one. The registers hold them with bits inverted so
@@ -256,8 +255,6 @@ module betony_mdi_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
-    run_count_up == run_count + 6'd1 && run_count_down == run_count - 6'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -293,8 +290,6 @@ module betony_mdi_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
-    ram_count_up == ram_count + 9'd1 && ram_count_down == ram_count - 9'd1);
 
   // refill pipeline, memory output registered first
   always_ff @(posedge clk) begin

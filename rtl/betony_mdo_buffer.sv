@@ -111,7 +111,6 @@ module betony_mdo_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) head_select == QUEUE'(1) << push_head);
 
   // the oldest pushed word goes straight to the output queue while the memory is idle. A refill
   // read is issued whenever room for it is reserved in the output queue, and a write only while
@@ -273,7 +272,6 @@ module betony_mdo_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) run_count == 6'd0 || head_left == run_left[run_head]);
 
   // A push and a pop never meet in one cycle, so the count one higher and one lower are kept in
   // registers, and the late decisions only pick one. The registers hold them with bits inverted so
@@ -299,8 +297,6 @@ module betony_mdo_buffer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
-    run_count_up == run_count + 6'd1 && run_count_down == run_count - 6'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin

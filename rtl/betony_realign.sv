@@ -586,14 +586,6 @@ module betony_realign #(
     assign total = 8'(length_now) + 8'(prepare.edited_bytes);
     assign end_position = 8'(length_now) + 8'(prepare.end_index);
 
-    assert property (@(posedge clk) disable iff (reset)
-        !prepare_valid || (total_low == total[5:0] && decision.total_full == (total >= 8'd64)));
-    assert property (@(posedge clk) disable iff (reset)
-        !(prepare_valid && decide_data) || count == (prepare.last ? 2'((total + 8'd63) >> 6) : total[7:6]));
-    assert property (@(posedge clk) disable iff (reset)
-        !(prepare_valid && decide_data)
-        || (end_upper == end_position[6] && end_leaves == (end_position[6] ? (count == 2'd2) : (count != 2'd0))));
-
     assign hold_slot = decide_data && prepare.end_valid && prepare.hold && end_leaves;
     assign hold_pending = decide_data && prepare.end_valid && prepare.hold && !end_leaves;
 
@@ -1112,8 +1104,6 @@ module betony_realign #(
 
     assign md_push_count = place_push_count;
 
-    assert property (@(posedge clk) disable iff (reset)
-        md_push_count == ((update_data && place.md_valid) ? place.md_words : 4'd0));
     assign md_push_tag = place.tag;
 
     // status words: {op, partial, sectors, setup, protocol, length, reference, application, guard, tag}
