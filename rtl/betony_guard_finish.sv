@@ -39,14 +39,12 @@ module betony_guard_finish
   logic [SW-1:0]           s9_stream;
   finish_info_t            s9_info;
   logic [63:0]             s9_field;
-  logic [3:0]              s8_pick64;
-  logic [3:0]              s8_pick16;
-  logic [5:0][63:0]        s9_value;
+  logic [2:0][63:0]        s9_value;
   logic [2:0][2:0][63:0]   step_in64;
-  logic [2:0][2:0][63:0]   step_high64;
   logic [2:0][2:0][15:0]   step_in16;
-  logic [63:0]             step_out64;
-  logic [15:0]             step_out16;
+  logic [1:0][63:0]        step_out64;
+  logic [1:0][15:0]        step_out16;
+  logic [1:0][1:0]         step_digit;
   logic [2:0][63:0]        step_offset64;
   logic [2:0][15:0]        step_offset16;
   logic [63:0]             offset64;
@@ -65,6 +63,8 @@ module betony_guard_finish
   logic                    forward_pi;
   logic [STREAMS-1:0]      s9_beat_select;
   logic [STREAMS-1:0]      s9_write_select;
+  logic [63:0]             present64;
+  logic [15:0]             present16;
   logic [63:0]             guard_image;
   logic [3:0]              s9_digit64;
   logic [3:0]              s9_digit16;
@@ -83,10 +83,10 @@ module betony_guard_finish
   logic                    complete;
   logic                    held;
   logic [7:0]              flags_clean;
+  logic [7:0]              flags_dirty;
   logic [63:0]             state_clean;
-  logic                    dirty_mark;
-  logic                    state_mark;
-  logic [2:0]              error_clean_next;
+  logic [63:0]             state_dirty;
+  logic [63:0]             state_next;
   logic [2:0]              error_next;
   logic [127:0]            pi_next;
   logic [3:0]              s9_pick64;
@@ -94,11 +94,7 @@ module betony_guard_finish
   logic                    s9_pick_prior;
   logic [3:0][63:0]        image64_candidate;
   logic [3:0][15:0]        image16_candidate;
-  logic [3:0][7:0]         s9_check64;
-  logic [3:0][1:0]         s9_check16;
-  logic [7:0]              s9_check_held;
-  logic [3:0][7:0]         byte_mismatch64;
-  logic [3:0][1:0]         byte_mismatch16;
+  logic                    held_guard_mismatch;
 
   // received guard in crc register order with the final xor, straight from the field bits
   always_comb begin
@@ -112,19 +108,17 @@ module betony_guard_finish
   // removal of x^(8*shift), two shift bits in each of stages 8, 9 and 10
   // The two polynomials stay apart up to each stage register, so that the guard select ends the path.
   // The stage 8 and 9 values are registered three times, one copy for each power product, as each
-  // bit feeds about a hundred parity trees. Stage 9 has three more copies, which feed the upper
-  // halves of the last step's products and so halve the load ahead of the guard compare.
+  // bit feeds about a hundred parity trees.
   for (genvar c = 0; c < 3; c++) begin : step_copy
     assign step_in64[0][c] = s7_value;
     assign step_in64[1][c] = s8_value[c];
     assign step_in64[2][c] = s9_value[c];
-    assign step_high64[0][c] = s7_value;
-    assign step_high64[1][c] = s8_value[c];
-    assign step_high64[2][c] = s9_value[c + 3];
     assign step_in16[0][c] = s7_value[15:0];
     assign step_in16[1][c] = s8_value[c][15:0];
     assign step_in16[2][c] = s9_value[c][15:0];
   end
+  assign step_digit[0] = s7_info.shift[1:0];
+  assign step_digit[1] = s8_info.shift[3:2];
   assign step_offset64[0] = 64'h0;
   assign step_offset64[1] = 64'h0;
   assign step_offset64[2] = offset64;
@@ -142,24 +136,14 @@ module betony_guard_finish
     localparam matrix16_t THREE16 = crc16_power(-3 * UNIT);
 
     logic [3:0][63:0] product64;
-    logic [3:0][63:0] product_low64;
-    logic [3:0][63:0] product_high64;
     logic [3:0][15:0] product16;
     logic [3:0][63:0] candidate64;
     logic [3:0][15:0] candidate16;
 
-    assign product_low64[0] = step_in64[step][0];
-    assign product_low64[1] = multiply64(ONE64, step_in64[step][0]);
-    assign product_low64[2] = multiply64(TWO64, step_in64[step][1]);
-    assign product_low64[3] = multiply64(THREE64, step_in64[step][2]);
-    assign product_high64[0] = step_high64[step][0];
-    assign product_high64[1] = multiply64(ONE64, step_high64[step][0]);
-    assign product_high64[2] = multiply64(TWO64, step_high64[step][1]);
-    assign product_high64[3] = multiply64(THREE64, step_high64[step][2]);
-
-    for (genvar d = 0; d < 4; d++) begin : half
-      assign product64[d] = {product_high64[d][63:32], product_low64[d][31:0]};
-    end
+    assign product64[0] = step_in64[step][0];
+    assign product64[1] = multiply64(ONE64, step_in64[step][0]);
+    assign product64[2] = multiply64(TWO64, step_in64[step][1]);
+    assign product64[3] = multiply64(THREE64, step_in64[step][2]);
     assign product16[0] = step_in16[step][0];
     assign product16[1] = multiply16(ONE16, step_in16[step][0]);
     assign product16[2] = multiply16(TWO16, step_in16[step][1]);
@@ -170,33 +154,24 @@ module betony_guard_finish
       assign candidate16[d] = product16[d] ^ step_offset16[step];
     end
 
-    if (step == 0) begin : select
-      assign step_out64 = candidate64[s7_info.shift[1:0]];
-      assign step_out16 = candidate16[s7_info.shift[1:0]];
+    if (step < 2) begin : select
+      assign step_out64[step] = candidate64[step_digit[step]];
+      assign step_out16[step] = candidate16[step_digit[step]];
     end
   end
 
-  // the last step's compare is made for each digit and byte before the select, which then picks one bit
+  // the last step's compare is made for each digit before the select, which then picks one bit
+  logic [3:0] mismatch64;
+  logic [3:0] mismatch16;
+
   for (genvar d = 0; d < 4; d++) begin : compare
-    for (genvar j = 0; j < 8; j++) begin : byte64
-      assign byte_mismatch64[d][j] = |removal[2].candidate64[d][56 - 8 * j +: 8];
-    end
-
-    for (genvar j = 0; j < 2; j++) begin : byte16
-      assign byte_mismatch16[d][j] = |removal[2].candidate16[d][8 - 8 * j +: 8];
-    end
+    assign mismatch64[d] = |(removal[2].candidate64[d] & present64);
+    assign mismatch16[d] = |(removal[2].candidate16[d] & present16);
   end
 
-  // crc-16 in bits 15:0, the bits above are not used; stage 9 picks its candidate by one-hot flops
-  assign stage8_next = s7_info.guard64 ? step_out64 : {48'h0, step_out16};
-
-  always_comb begin
-    stage9_next = '0;
-    for (int e = 0; e < 4; e++) begin
-      stage9_next = stage9_next | (removal[1].candidate64[e] & {64{s8_pick64[e]}})
-                  | ({48'h0, removal[1].candidate16[e]} & {64{s8_pick16[e]}});
-    end
-  end
+  // crc-16 in bits 15:0, the bits above are not used
+  assign stage8_next = s7_info.guard64 ? step_out64[0] : {48'h0, step_out16[0]};
+  assign stage9_next = s8_info.guard64 ? step_out64[1] : {48'h0, step_out16[1]};
 
   // stage registers
   always_ff @(posedge clk) begin
@@ -246,10 +221,6 @@ module betony_guard_finish
     s8_value[2] <= forward_pi ? saved_pi[s7_evict_id] : stage8_next;
     s8_flush <= s7_flush;
     s8_evict_id <= s7_evict_id;
-    for (int e = 0; e < 4; e++) begin
-      s8_pick64[e] <= s7_info.guard64 && s7_info.shift[3:2] == 2'(e);
-      s8_pick16[e] <= !s7_info.guard64 && s7_info.shift[3:2] == 2'(e);
-    end
   end
 
   // stage 10's choice among the last step's digits, the polynomials and the held state, one-hot
@@ -259,33 +230,30 @@ module betony_guard_finish
     s9_evict_id <= s8_evict_id;
     s9_info <= s8_info;
     s9_field <= s8_field;
-    for (int c = 0; c < 6; c++) begin
-      s9_value[c] <= stage9_next;
-    end
+    s9_value[0] <= stage9_next;
+    s9_value[1] <= stage9_next;
+    s9_value[2] <= stage9_next;
     for (int d = 0; d < 4; d++) begin
       s9_pick64[d] <= s8_info.finish && s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
       s9_pick16[d] <= s8_info.finish && !s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
     end
     s9_pick_prior <= !s8_info.finish;
     for (int d = 0; d < 4; d++) begin
-      for (int j = 0; j < 8; j++) begin
-        s9_check64[d][j] <= s8_info.finish && s8_info.guard64 && s8_info.shift[5:4] == 2'(d) && s8_info.guard_present[j];
-      end
-      for (int j = 0; j < 2; j++) begin
-        s9_check16[d][j] <= s8_info.finish && !s8_info.guard64 && s8_info.shift[5:4] == 2'(d) && s8_info.guard_present[j];
-      end
-    end
-    for (int j = 0; j < 8; j++) begin
-      s9_check_held[j] <= !s8_info.finish && s8_info.guard_present[j];
-    end
-    for (int d = 0; d < 4; d++) begin
       s9_digit64[d] <= s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
       s9_digit16[d] <= !s8_info.guard64 && s8_info.shift[5:4] == 2'(d);
     end
   end
 
-  // stage 10: the offset enters the last shift, so its output is the difference to the received guard;
-  // the stream state is read through the select that also enables its update
+  // stage 10: the offset enters the last shift, so its output is the difference to the received guard
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      present64[56 - 8 * j +: 8] = {8{s9_info.guard_present[j]}};
+    end
+  end
+
+  assign present16 = {{8{s9_info.guard_present[0]}}, {8{s9_info.guard_present[1]}}};
+
+  // stream state read through the select that also enables its update
   always_comb begin
     prior = 64'h0;
     prior_phase = 1'b0;
@@ -323,7 +291,8 @@ module betony_guard_finish
     end
   end
 
-  assign guard_mismatch = |(byte_mismatch64 & s9_check64) | |(byte_mismatch16 & s9_check16) | |(held_mismatch & s9_check_held);
+  assign held_guard_mismatch = |(s9_info.guard_present & held_mismatch);
+  assign guard_mismatch = |(mismatch64 & s9_pick64) | |(mismatch16 & s9_pick16) | (held_guard_mismatch & s9_pick_prior);
 
   // flags and errors for both outcomes of the guard compare, which arrives last
   assign first = s9_info.guard_present[0];
@@ -338,14 +307,12 @@ module betony_guard_finish
   // a beat that starts the next segment may still end the sector's output, so it reports the result too
   assign held = s9_info.check & prior_phase & ~s9_info.finish & ~first & prior[4];
 
-  // A guard mismatch only sets bit 2 of the flags and of the errors, so both are formed without it
-  // and it is or-ed in last, one gate ahead of the registers.
   assign flags_clean = complete ? {4'h1, 1'b0, error_clean} : {4'h0, escape, tag_mismatch};
+  assign flags_dirty = complete ? {4'h1, 1'b0, error_dirty} : {4'h0, escape, tag_mismatch | 3'b100};
   assign state_clean = {expected[63:8], s9_info.pi_present ? flags_clean : expected[7:0]};
-  assign dirty_mark = complete ? error_dirty[2] : 1'b1;
-  assign state_mark = s9_info.pi_present & dirty_mark;
-  assign error_clean_next = complete ? error_clean : (held ? prior[2:0] : 3'b000);
-  assign error_next = error_clean_next | {complete & error_dirty[2] & guard_mismatch, 2'b00};
+  assign state_dirty = {expected[63:8], s9_info.pi_present ? flags_dirty : expected[7:0]};
+  assign state_next = guard_mismatch ? state_dirty : state_clean;
+  assign error_next = complete ? (guard_mismatch ? error_dirty : error_clean) : (held ? prior[2:0] : 3'b000);
 
   // Generated pi, bytes 8 to 15 only used by the 16-byte pi. The generated guard is the expected
   // image of the digit in the shift, picked by one-hot flops in place of the last step's select.
@@ -397,8 +364,7 @@ module betony_guard_finish
                                     .reset, .test_mode, .gated_clk(state_clk));
 
     always_ff @(posedge state_clk) begin
-      stream_state <= (s8_restore_select[s] ? s8_value[0] : state_clean)
-                      | {61'h0, guard_mismatch & state_mark & ~s8_restore_select[s], 2'b00};
+      stream_state <= s8_restore_select[s] ? s8_value[0] : state_next;
     end
 
     assign phase[s] = stream_phase;
