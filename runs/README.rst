@@ -271,6 +271,86 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 26
+     - commit da5420c, 2; context decode in front of the row register
+     - 
+     - placement
+     - -192.9
+     - -70.6
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 27
+     - commit 826e1e8, 2; format entry registered beside the row
+     - 
+     - placement
+     - -173.9
+     - -73.5
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 28
+     - commit 302be40, 2; entries after the edge ahead of the row's select
+     - 
+     - placement
+     - -144.3
+     - -58.4
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 29
+     - commit dc48abc, 2; format terms in the capture cycle
+     - 148,960 synthesized
+     - placement
+     - -126.8
+     - -41.3
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 30
+     - commit 893fa31, 2; run 29 with position, guard and accumulator retiming
+     - 
+     - placement
+     - -140.6
+     - -74.4
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 31
+     - commit a7cbc3b, 2; run 30 with look-ahead, banks, egress, buffers and log retiming
+     - 
+     - placement
+     - -145.9
+     - -41.9
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 32
+     - commit a70ab1e, 2; run 31 with the fixes of R28 to R30
+     - 149,355 synthesized
+     - placement
+     - -130.5
+     - -24.1
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 33
+     - commit 54fe6ac, 2; run 32 (CI)
+     - 149,355 synthesized, 197,780 after layout
+     - routed, repaired, extracted
+     - -71.6 (placed -130.5)
+     - -11.4 (placed -24.1)
+     - +3.1
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -291,3 +371,5 @@ Records
 - ``014-latency-fixes.rst``: runs 22 to 25, the latency fixes, coverage and mutants, and their timing cost
 - ``015-signoff-run21.rst``: the full sign-off run on run 21's layout
 - ``016-partial-sectors-and-restores.rst``: RTL bench runs, partial sectors, restore marking and restore waits (no layout)
+- ``017-retiming.rst``: runs 26 to 34, retiming the paths of the latency fixes
+- ``018-signoff-run25.rst``: the full sign-off run on run 25's layout, and sign-off's slack on run 33
