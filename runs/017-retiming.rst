@@ -3,8 +3,9 @@ Retiming the latency fixes' paths
 
 Run 25's placed timing missed the 678 ps clock by 227.8 ps (TNS -108.2 ns), most of it on paths that the fixes
 of review cases R22 and R24 had lengthened (review case R27). The changes below move logic across registers or
-split it, and leave every port's behavior unchanged. Runs 26 to 32 stop at placement, at four threads; run 33 is
-the CI flow of the merged RTL at eight threads.
+split it, and leave every port's behavior unchanged. Runs 26 to 32 stop at placement, at four threads; runs 33 and
+34 are CI flows at eight threads (run 33 placed exactly as run 32 did, so the thread count does not move the
+result).
 
 How the changes were checked
 ----------------------------
@@ -79,6 +80,31 @@ macros' read data into the format terms -90.9 ps (98), ``in_tag`` into the SRAM 
 metadata buffer's valid -76.5 ps, the guard compare at stage 9 -71.2 ps, and the command-state flags -55.2 ps
 (300 endpoints). Run 25 had 1,223 failing endpoints led by the context row at -227.8 ps.
 
+Routed
+------
+
+Run 33, the CI flow of commit 54fe6ac (the RTL of run 32), routed with no router violation and read -71.6 ps of
+setup after the routed repair and extraction (TNS -11.4 ns) and +3.1 ps of hold, with 197,780 cells after
+layout and 18.3% SLVT. Sign-off's slack, electrical and RTL checks on its layout pass electrical and RTL and
+read -70.4 ps at SS (357 endpoints, TNS -9.6 ns); TT and hold are met:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.070409 ns (at least 0), mdo_ready to u_mdo_buffer.u_port_gate.u_cell/ENA;
+        357 of 83090 endpoints miss, by 9.64 ns in all
+   PASS  rtl          7 of 7 items passed
+
+The worst sign-off path is new: ``mdo_ready`` into the enable of the outgoing metadata buffer's port clock gate,
+which the tree clocks about 170 ps ahead of the registers, so the port budget loses that much at the gate.
+
+Run 33's floorplan check failed: its netlist placed at 61.1% utilization, over the bound of 61% for the base
+outline. The guard finish's registered byte checks and stage-9 copies (commit 7909f4b) were taken out again,
+since the stage-9 compare had read -76 ps without them (run 29) and -71 ps with them (run 32). Run 34, the CI
+flow of commit 01757af, then placed at 60.4% with 153,310 cells synthesized (the netlist maps to more and
+smaller cells) and read -155.5 ps placed (TNS -59.3 ns) and -96.2 ps routed (TNS -16.7 ns), hold +1.2 ps, no
+router violation, 200,650 cells after layout and 18.9% SLVT. Removing one change moved the whole design by 25 ps
+at placement, in families it does not touch.
+
 Not kept
 --------
 
@@ -86,6 +112,7 @@ Not kept
   off the miss list (-83.3 ps into ``out_valid``), but the first flop then fed five flops, against the
   synchronizer scheme of the crossing check; it was taken out again.
 - A one-hot decode of each PI byte select gained about 30 ps on the PI byte registers for 7,400 more cells.
+- The guard finish's registered byte checks and stage-9 copies, for the utilization bound (see Routed).
 - Assertions that tied each new copy or bound to its original caught every fault injected into a scratch copy,
   but from a random start they fire before the first reset, and sign-off's random-start reset runs stopped on
   them at time 0 (the metadata buffer's one-hot head). They were taken out; the port traces check the copies.

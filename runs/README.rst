@@ -351,6 +351,16 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 34
+     - commit 01757af, 2; run 33 less the guard-finish change (CI)
+     - 153,310 synthesized, 200,650 after layout
+     - routed, repaired, extracted
+     - -96.2 (placed -155.5)
+     - -16.7 (placed -59.3)
+     - +1.2
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
