@@ -1018,8 +1018,9 @@ accepted format write is forwarded into it (da5420c, 826e1e8, 302be40, dc48abc).
 extra-beat look-ahead are registered and joined to the ready after the edge (2547ebe), each context and resume
 bank has its own multiplexer for the tag on the pins (2eb5c62), and the stage-1 compares run for both entries
 ahead of the entry pointer (4f21541). The command-state lookup chooses a group of sixteen flags first (52ab532,
-5e8cdc9). The stream position arithmetic uses prefix adders (b415b4b), the guard compare enters the stream state
-last (7909f4b), and the stage-7 sum is grouped by arrival (df722b0). The early restore's offset, sectors and PI
+5e8cdc9). The stream position arithmetic uses prefix adders (b415b4b), and the stage-7 sum is grouped by arrival
+(df722b0); a change to the guard compare (7909f4b) was taken out again at 01757af, because it put the placed
+netlist over the base outline's utilization bound. The early restore's offset, sectors and PI
 byte selects are registered beside its rows (2484db6). The egress, metadata buffers, status queue, realignment
 and register port form their late decisions from prepared counts, flags and copies of high-fanout registers
 (182fabb, 893503f, e39927e). At commit a7cbc3b each egress ring place became a vector of its own, because the

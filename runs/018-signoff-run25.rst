@@ -44,7 +44,7 @@ The RTL check could not run. Its synthesis of the RTL found the egress ring, one
         error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
 
 Since commit a7cbc3b each ring place is a vector of its own; the same synthesis script then leaves no memory
-unmapped. The mutants check noted the same cell when it could not try its survivors for equivalence.
+unmapped, and the RTL check passes on run 33's layout (7 of 7 items, ``runs/017-retiming.rst``). The mutants check noted the same cell when it could not try its survivors for equivalence.
 
 What passes
 -----------
