@@ -201,8 +201,8 @@ of the top-level testbench.
        its own tag multiplexer. The early restore's stage-3 layout from the decoded context into the extra-beat
        count is still the worst path; the remaining miss is listed with the flow's setup slack.
      - Runs 23 and 25 (``runs/014-latency-fixes.rst``): placed -173.4 and -227.8 ps against -118.7 ps in
-       run 21, routed -150.7 and -136.5 ps against -28.1 ps. Runs 26 to 32 (``runs/017-retiming.rst``):
-       placed -130.5 ps (TNS -24.1 ns) in run 32
+       run 21, routed -150.7 and -136.5 ps against -28.1 ps. Runs 26 to 34 (``runs/017-retiming.rst``):
+       placed -130.5 ps (TNS -24.1 ns) in run 32; run 34 placed -155.5 ps and routed -96.2 ps
    * - R28. A check-and-strip command on 512+64 extended, PI at offset 31, ends 549 bytes into its second
        sector, so its last beat holds 6 bytes of that sector's PI. The 6 bytes stayed in the output, because the
        beat layout turned off every PI edit and compare in a last beat that ends inside a sector. A PI to be
