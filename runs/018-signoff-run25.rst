@@ -2,8 +2,12 @@ Full sign-off run on run 25's layout
 ====================================
 
 ``signoff run signoff/betony_pi.toml -j 6`` ran the whole sign-off in both modes at SS, TT and FF on run 25's
-routed base layout (commit 9caf0f1, built again bit for bit in the clean-clone CI build of commit 1b5c1b9, whose
-later commits changed only the testbench and documents), starting from commit 95baeb4. The check lines:
+routed base layout (commit 9caf0f1, rebuilt from the same RTL and flow in the clean-clone CI build of commit 1b5c1b9, whose
+later commits changed only the testbench and documents), starting from commit 95baeb4. The run did not end: after
+about four hours, while the timing audits of the constraints were still running, the machine ran out of memory
+with the flows and simulations of the retiming work beside it, and the kernel ended the sign-off process
+(12.5 GB resident). Clocks, the constraint checks (sdc, constrained, exceptions), goals and record were
+therefore not judged, and there is no verdict. The check lines that it printed:
 
 .. code-block:: text
 
