@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 # inputs, which come from ports and registers, miss while their read data have 60 to 200 ps in
 # hand. Buffers at each SRAM's clock pin move its edge later while that raises the worse side.
 estimate_parasitics -placement
+read_constraints_again
 proc worst_setup_slack {direction pins} {
     set paths [find_timing_paths $direction $pins -path_delay max -group_path_count 1 -corner slow]
     expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : 1e6}
@@ -61,6 +62,7 @@ puts "SRAM clocks delayed: $delayed_macros"
 detailed_placement
 
 estimate_parasitics -placement
+read_constraints_again
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 
 # extracted parasitics of the routed layout
 extract_routed $build_dir/eco_start.spef
+read_constraints_again
 report_worst_slack -max
 report_worst_slack -min
 

@@ -168,6 +168,7 @@ puts $summary "slvt_percent [format %.2f [expr {100.0 * $slvt / $cells}]]"
 # tool's own extraction options come from the make include, and the extraction reaches the
 # timer only through a SPEF file.
 extract_routed $build_dir/routed.spef
+read_constraints_again
 report_checks -path_delay max -group_path_count 20 -corner slow > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -corner fast > $reports/route_hold.rpt
 report_worst_slack -max > $reports/route_summary.rpt

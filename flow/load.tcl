@@ -53,6 +53,17 @@ proc extract_routed {spef} {
     }
 }
 
+# Port budgets count from the registers' mean clock arrival, which the constraints find as they are read.
+# Read before any parasitics, they took a reference register by arrivals without wires: on run 34's routed
+# layout that put the inputs 17 ps late for hold against sign-off, which missed hold at every corner while the
+# flow read +1.2 ps. Each stage reads them again once its estimate or extraction is in.
+proc read_constraints_again {} {
+    uplevel #0 {
+        source flow/constraints.tcl
+        set_propagated_clock [all_clocks]
+    }
+}
+
 # The input ports keep their buffers: the repairs otherwise move loads onto a port's own net (run 21 left
 # in_tag[2], in_valid and sts_ready driving logic directly, which sign-off's electrical check fails).
 proc keep_port_buffers {} {
