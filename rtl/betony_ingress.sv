@@ -373,6 +373,9 @@ module betony_ingress #(
   logic [95:0]  resume_write_row;
   logic         reread;
   logic [127:0] context_data;
+  logic [15:0]  context_format;
+  logic [15:0]  format_separate;
+  logic         context_separate;
   logic [95:0]  resume_data;
   logic         row_capture;
   logic         capture_context_ok;
@@ -443,6 +446,9 @@ module betony_ingress #(
     .pin_tag      (in_tag),
     .held_tag     (held_tag),
     .read_data    (context_data),
+    .read_format  (context_format),
+    .format_flags (format_separate),
+    .read_flag    (context_separate),
     .write_enable (context_store),
     .write_tag    (write_tag),
     .write_data   ({11'd0, write_row})
@@ -534,12 +540,15 @@ module betony_ingress #(
   context_t      fetched;
   logic [47:0]   fetched_seed;
   format_terms_t fetched_terms;
-  logic [3:0]    row_next_format;
+  format_terms_t fetched_terms_next;
+  logic [15:0]   row_format_select;
   format_terms_t terms_next [16];
   format_terms_t written_terms;
   format_terms_t cleared_terms;
 
-  assign row_next_format = row_capture ? context_data[104:101] : context_row[104:101];
+  for (genvar f = 0; f < 16; f++) begin : g_row_format_select
+    assign row_format_select[f] = context_row[104:101] == 4'(f);
+  end
 
   betony_format_terms u_written_terms (
     .entry       (format_update_entry),
@@ -565,9 +574,13 @@ module betony_ingress #(
 
   assign cleared_terms.entry = 11'd0;
 
-  // each entry as it stands after this edge, so that the late row selects only among finished values
+  // Each entry as it stands after this edge, so that the late row selects only among finished values. The
+  // entries are kept as nets, because synthesis otherwise folds the reset and the table write into the
+  // late select.
   for (genvar k = 0; k < 16; k++) begin : g_terms_next
     format_terms_t table_terms;
+    (* keep *)
+    format_terms_t entry_terms;
 
     betony_format_terms u_terms (
       .entry       (formats[11*k +: 11]),
@@ -580,13 +593,40 @@ module betony_ingress #(
     );
 
     assign table_terms.entry = formats[11*k +: 11];
-    assign terms_next[k] = reset ? cleared_terms
-                         : (format_update && format_update_index == 4'(k)) ? written_terms
-                         : table_terms;
+    assign entry_terms = reset ? cleared_terms
+                       : (format_update && format_update_index == 4'(k)) ? written_terms
+                       : table_terms;
+    assign terms_next[k] = entry_terms;
+    assign format_separate[k] = entry_terms.entry[8];
   end
 
+  // The format's one-hot selects the entry's terms as an and-or. The one-hot is kept in four copies, each
+  // for a quarter of the terms, so that no copy drives all of them.
+  localparam int TERMS_BITS = $bits(format_terms_t);
+
+  logic [TERMS_BITS-1:0] terms_selected;
+
+  for (genvar c = 0; c < 4; c++) begin : g_format_select
+    (* keep *)
+    logic [15:0] format_select;
+
+    assign format_select = row_capture ? context_format : row_format_select;
+
+    for (genvar b = c * TERMS_BITS / 4; b < (c + 1) * TERMS_BITS / 4; b++) begin : g_bit
+      logic [15:0] entry_bits;
+
+      for (genvar f = 0; f < 16; f++) begin : g_entry
+        assign entry_bits[f] = terms_next[f][b];
+      end
+
+      assign terms_selected[b] = |(format_select & entry_bits);
+    end
+  end
+
+  assign fetched_terms_next = terms_selected;
+
   always_ff @(posedge clk) begin
-    fetched_terms <= terms_next[row_next_format];
+    fetched_terms <= fetched_terms_next;
   end
 
   betony_context_decode u_decode (
@@ -1382,7 +1422,7 @@ module betony_ingress #(
   always_ff @(posedge clk) begin
     s2_early_lane <= {16{take_restore && !rows_context_valid}};
     s2_pi_metadata_lane <= {8{take_restore ? fetched.separate : hit_separate}};
-    separate_lane <= {16{terms_next[row_next_format].entry[8]}};
+    separate_lane <= {16{row_capture ? context_separate : |(row_format_select & format_separate)}};
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_early_select
