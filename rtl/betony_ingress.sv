@@ -986,10 +986,12 @@ module betony_ingress #(
   // a restore's positions are formed from the resume row and from the pending entry alike, and the forward
   // hit, which waits for the tag compares, chooses last
   logic [5:0] row_pi_base;
-  logic [5:0] forward_low;
+  logic [5:0] forward_pi_base;
 
-  assign row_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : row_offset[5:0]);
-  assign forward_low = fetched.separate ? 6'd0 : forward_offset[5:0];
+  assign row_pi_base = 6'(prefix_difference(16'(fetched.md_offset),
+                                            16'(fetched.separate ? 6'd0 : row_offset[5:0])));
+  assign forward_pi_base = 6'(prefix_difference(16'(fetched.md_offset),
+                                                16'(fetched.separate ? 6'd0 : forward_offset[5:0])));
 
   logic [12:0]        restore_covered_end;
   logic signed [14:0] row_pi_start;
@@ -999,12 +1001,13 @@ module betony_ingress #(
   logic signed [14:0] restore_pi_start;
   logic signed [14:0] restore_sector_stop;
 
+  // the metadata offset lies below 64 and the data size is a multiple of 512, so the covered end is an or
   assign restore_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
-                               + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
-  assign row_pi_start = 15'(restore_covered_end) - 15'(row_offset);
-  assign row_sector_stop = 15'(fetched.sector_length) - 15'(row_offset);
-  assign forward_pi_start = 15'(restore_covered_end) - 15'(forward_offset);
-  assign forward_sector_stop = 15'(fetched.sector_length) - 15'(forward_offset);
+                               | (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+  assign row_pi_start = 15'(prefix_difference(16'(restore_covered_end), 16'(row_offset)));
+  assign row_sector_stop = 15'(prefix_difference(16'(fetched.sector_length), 16'(row_offset)));
+  assign forward_pi_start = 15'(prefix_difference(16'(restore_covered_end), 16'(forward_offset)));
+  assign forward_sector_stop = 15'(prefix_difference(16'(fetched.sector_length), 16'(forward_offset)));
   assign restore_pi_start = forward_hit ? forward_pi_start : row_pi_start;
   assign restore_sector_stop = forward_hit ? forward_sector_stop : row_sector_stop;
   assign beat_md = hit ? hit_md : restore_md;
@@ -1306,6 +1309,22 @@ module betony_ingress #(
     restore_protocol_held <= restore_protocol;
   end
 
+  // offset - base + j as one carry-save layer and one prefix sum
+  function automatic logic [5:0] byte_select(input logic [5:0] offset, input logic [5:0] base,
+                                             input logic [5:0] j);
+    logic [5:0] inverse;
+    logic [5:0] constant;
+    logic [5:0] sum_bits;
+    logic [5:0] carry_bits;
+
+    inverse = ~base;
+    constant = j + 6'd1;
+    sum_bits = offset ^ inverse ^ constant;
+    carry_bits = {(offset[4:0] & inverse[4:0]) | (offset[4:0] & constant[4:0]) | (inverse[4:0] & constant[4:0]),
+                  1'b0};
+    return 6'(prefix_sum(16'(sum_bits), 16'(carry_bits), 1'b0));
+  endfunction
+
   // the PI byte selects of both sources are formed ahead of the late choice; a new command's first beat
   // has no match, so its offset and base are zero
   logic [5:0] hit_pi_select [16];
@@ -1313,7 +1332,8 @@ module betony_ingress #(
 
   for (genvar j = 0; j < 16; j++) begin : g_pi_select
     assign hit_pi_select[j] = 6'(prefix_sum(16'(hit_pi_base), 16'(j), 1'b0));
-    assign restore_pi_select[j] = forward_hit ? fetched.md_offset + 6'(j) - forward_low : row_pi_base + 6'(j);
+    assign restore_pi_select[j] = forward_hit ? 6'(prefix_sum(16'(forward_pi_base), 16'(j), 1'b0))
+                                              : 6'(prefix_sum(16'(row_pi_base), 16'(j), 1'b0));
   end
 
   // stage 2 registers
@@ -1429,8 +1449,8 @@ module betony_ingress #(
     logic [5:0] forward_select;
     logic [5:0] resume_select;
 
-    assign forward_select = early_md_offset - forward_offset[5:0] + 6'(j);
-    assign resume_select = early_md_offset - early_resume_row[69:64] + 6'(j);
+    assign forward_select = byte_select(early_md_offset, forward_offset[5:0], 6'(j));
+    assign resume_select = byte_select(early_md_offset, early_resume_row[69:64], 6'(j));
 
     always_ff @(posedge clk) begin
       early_select[j] <= forward_hit ? forward_select : resume_select;
@@ -1468,6 +1488,7 @@ module betony_ingress #(
   logic [47:0]        early_count;
   logic [47:0]        early_reference;
   logic [12:0]        early_covered_end;
+  logic               fetched_inserting;
 
   // bit 0 of a resume row's offset in the separate layout is the protocol error
   assign early_offset = {early_offset_held[12:1], early_offset_held[0] && (s2_forward || !fetched.separate)};
@@ -1476,7 +1497,7 @@ module betony_ingress #(
   assign early_reference = (fetched_seed & ~low_mask(fetched.count_width))
                            | (early_count & low_mask(fetched.count_width));
   assign early_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
-                             + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+                             | (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
 
   assign stage_context = s2_early ? fetched : held_context;
   assign stage_offset = s2_early ? early_offset : s2_offset;
@@ -1485,8 +1506,14 @@ module betony_ingress #(
     assign stage_pi_metadata[l] = s2_early_lane[l] ? separate_lane[l] : s2_pi_metadata_lane[l];
   end
 
-  assign stage_pi_start = s2_early ? 15'(early_covered_end) - 15'(early_offset) : s2_pi_start;
-  assign stage_sector_stop = s2_early ? 15'(fetched.sector_length) - 15'(early_offset) : s2_sector_stop;
+  assign stage_pi_start = s2_early ? 15'(prefix_difference(16'(early_covered_end), 16'(early_offset)))
+                                   : s2_pi_start;
+  // an early restore's sector stop is formed for both input lengths, and the pi decision picks last
+  assign fetched_inserting = fetched.pi_active && fetched.operation == 2'd1;
+  assign stage_sector_stop = !s2_early ? s2_sector_stop
+                             : fetched_inserting
+                             ? 15'(prefix_difference(16'(fetched_terms.length_less), 16'(early_offset)))
+                             : 15'(prefix_difference(16'(fetched_terms.length_full), 16'(early_offset)));
 
   for (genvar j = 0; j < 16; j++) begin : g_stage_pi_select
     assign stage_pi_select[6*j +: 6] = !s2_early_lane[8 + j/2] ? s2_pi_select[6*j +: 6]
