@@ -138,6 +138,21 @@ module betony_beat_layout (
   end
 
   assign hold = pi_last_in_metadata && sector_end_valid && pi_stop > beat_bytes;
-  assign out_bytes = bytes + (insert_valid ? 7'(pi_size) : 7'd0) - removed;
+  // Output bytes are picked from candidates formed beside the compares rather than through the removed count. A
+  // removal inside the beat takes the PI size, one that runs past the beat's end leaves the bytes ahead of the
+  // PI, and one that began in an earlier beat leaves the bytes after its end.
+  always_comb begin
+    if (insert_valid) begin
+      out_bytes = bytes + 7'(pi_size);
+    end else if (!remove_valid) begin
+      out_bytes = bytes;
+    end else if (pi_stop > beat_bytes) begin
+      out_bytes = remove_start;
+    end else if (pi_start < 15'sd0) begin
+      out_bytes = bytes - 7'(pi_stop);
+    end else begin
+      out_bytes = bytes - 7'(pi_size);
+    end
+  end
 
 endmodule

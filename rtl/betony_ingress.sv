@@ -1679,7 +1679,8 @@ module betony_ingress #(
   assign reference_next = (beat_progress.reference_field & ~low_mask(stage_context.count_width))
                           | ((beat_progress.reference_field + 48'd1) & low_mask(stage_context.count_width));
   assign out_total = 8'(beat_progress.residue) + 8'(out_bytes);
-  assign held_beat = hold && 7'(beat_progress.residue) + sector_end_at == 7'd64;
+  // a held beat ends its output sector at the PI start, so the compare takes the PI start beside the residue
+  assign held_beat = hold && 7'(stage_pi_start) == 7'd64 - 7'(beat_progress.residue);
   assign restored_ahead = stage_offset + 13'd64;
   assign restored_next = restored_ahead >= stage_context.sector_length
                          ? restored_ahead - stage_context.sector_length : restored_ahead;
