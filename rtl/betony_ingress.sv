@@ -1422,6 +1422,7 @@ module betony_ingress #(
   logic [5:0]  early_md_offset;
   logic [92:64] early_resume_row;
   logic [12:0] early_offset_held;
+  logic        early_borrow;
   logic [15:0] early_sectors_held;
   logic [5:0]  early_select [16];
   logic [5:0]  early_separate_select [16];
@@ -1434,6 +1435,7 @@ module betony_ingress #(
 
   always_ff @(posedge clk) begin
     early_offset_held <= forward_hit ? forward_offset : early_resume_row[76:64];
+    early_borrow <= forward_hit ? early_md_offset < forward_offset[5:0] : early_md_offset < early_resume_row[69:64];
     early_sectors_held <= forward_hit ? forward_sectors : early_resume_row[92:77];
   end
 
@@ -1487,7 +1489,12 @@ module betony_ingress #(
   logic [15:0]        early_sectors;
   logic [47:0]        early_count;
   logic [47:0]        early_reference;
-  logic [12:0]        early_covered_end;
+  logic [5:0]         early_low;
+  logic               early_low_borrow;
+  logic [6:0]         early_base;
+  logic [8:0]         early_high;
+  logic [8:0]         early_high_borrowed;
+  logic signed [14:0] early_pi_start;
   logic               fetched_inserting;
 
   // bit 0 of a resume row's offset in the separate layout is the protocol error
@@ -1496,8 +1503,16 @@ module betony_ingress #(
   assign early_count = fetched_seed + 48'(early_sectors);
   assign early_reference = (fetched_seed & ~low_mask(fetched.count_width))
                            | (early_count & low_mask(fetched.count_width));
-  assign early_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
-                             | (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+
+  // The PI start splits at the beat boundary, as at stage 2. In the extended layout the low difference and
+  // its borrow were registered with the rows, the low difference being the select of PI byte 0. The upper
+  // part is formed for both borrows from flops and picked by the borrow.
+  assign early_low = fetched.separate ? 6'(prefix_difference(16'd0, 16'(early_offset[5:0]))) : early_select[0];
+  assign early_low_borrow = fetched.separate ? early_offset[5:0] != 6'd0 : early_borrow;
+  assign early_base = fetched.sector4k ? 7'd64 : 7'd8;
+  assign early_high = 9'(prefix_difference(16'(early_base), 16'(early_offset[12:6])));
+  assign early_high_borrowed = 9'(prefix_sum(16'(early_base), ~16'(early_offset[12:6]), 1'b0));
+  assign early_pi_start = {early_low_borrow ? early_high_borrowed : early_high, early_low};
 
   assign stage_context = s2_early ? fetched : held_context;
   assign stage_offset = s2_early ? early_offset : s2_offset;
@@ -1506,8 +1521,7 @@ module betony_ingress #(
     assign stage_pi_metadata[l] = s2_early_lane[l] ? separate_lane[l] : s2_pi_metadata_lane[l];
   end
 
-  assign stage_pi_start = s2_early ? 15'(prefix_difference(16'(early_covered_end), 16'(early_offset)))
-                                   : s2_pi_start;
+  assign stage_pi_start = s2_early ? early_pi_start : s2_pi_start;
   // an early restore's sector stop is formed for both input lengths, and the pi decision picks last
   assign fetched_inserting = fetched.pi_active && fetched.operation == 2'd1;
   assign stage_sector_stop = !s2_early ? s2_sector_stop
