@@ -200,7 +200,9 @@ stage 3, where the format lookup and the position logic use them before the stag
 the read one cycle earlier, from the tag on the pins, and registers the rows as they arrive. A first beat and a
 restored beat are decided without them, and their stage-3 logic works from the registered rows. The context
 row's format entry is looked up in the cycle the row is captured and registered beside it; a format write
-accepted at the same edge is forwarded into that register, so it always holds the row's current entry. The macro view
+accepted at the same edge is forwarded into that register, so it always holds the row's current entry. Each
+context bank decodes its row's format field into a one-hot ahead of the bank multiplexer, the entry is selected
+from that one-hot as an and-or, and the separate-layout flag is looked up at each bank. The macro view
 gives 0.218 ns from clock to read data, 0.240 ns with the 10% derate on SRAM timing, which leaves about 0.42 ns
 of the 678 ps cycle, less setup uncertainty, for wire and logic. This figure rests on a typical-only SRAM view
 and is an estimate.
@@ -343,18 +345,19 @@ error summary at stages 7, 9 and 11, where its flush has saved them at least thr
 eviction and a take lie between them. When the row is written, it is also written into the row held for a beat of
 that command in stage 1. A newer eviction of the same command takes over the lookup from an older entry.
 
-A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage
-1 unless its read lost the bank to a write. Its offset, sectors done and PI byte selects are registered beside the
+A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage 1
+unless its read lost the bank to a write. Its offset, sectors done and PI byte selects are registered beside the
 rows in that cycle, from the resume row or from its pending entry, and its context and other positions are formed
-at stage 3 from these registers. It then waits in stage 1 only for an eviction that it could not start from the
-pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore still wait one cycle for their
-registered rows. The first is a full beat of a command that may need metadata. Ingress keeps the tags of up to
-four evicted commands whose next beat is a sector's last data beat in the separate layout, and a count of those
-beyond four, and whether such a beat must wait for its metadata is known only from its rows. The second is a
-forwarded restore in the cycle after its own command's eviction, which stays three cycles behind its flush so
-that the PI comparison state saved at the flush's stage 9 is there for the restore's stage 8. A forwarded
-restore whose command was evicted earlier does not wait for an eviction in the cycle before, so a restore whose
-read lost its bank, in the cycle after the eviction that it started from the pins, waits one cycle only.
+at stage 3 from these registers. The borrow of its PI start within the beat is registered with them, so that stage
+3 forms only the upper part of the PI start. It then waits in stage 1 only for an eviction that it could not start
+from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore still wait one cycle for their
+registered rows. The first is a full beat of a command that may need metadata. Ingress keeps the tags of up to four
+evicted commands whose next beat is a sector's last data beat in the separate layout, and a count of those beyond
+four, and whether such a beat must wait for its metadata is known only from its rows. The second is a forwarded
+restore in the cycle after its own command's eviction, which stays three cycles behind its flush so that the PI
+comparison state saved at the flush's stage 9 is there for the restore's stage 8. A forwarded restore whose command
+was evicted earlier does not wait for an eviction in the cycle before, so a restore whose read lost its bank, in
+the cycle after the eviction that it started from the pins, waits one cycle only.
 
 While every stream holds a command and an evicted command is open, ingress leaves one cycle without a transfer
 after each transfer and after each cycle in which a beat waits in stage 1. Stage 1 is then empty when a restored
