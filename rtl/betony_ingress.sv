@@ -373,6 +373,9 @@ module betony_ingress #(
   logic [95:0]  resume_write_row;
   logic         reread;
   logic [127:0] context_data;
+  logic [15:0]  context_format;
+  logic [15:0]  format_separate;
+  logic         context_separate;
   logic [95:0]  resume_data;
   logic         row_capture;
   logic         capture_context_ok;
@@ -443,6 +446,9 @@ module betony_ingress #(
     .pin_tag      (in_tag),
     .held_tag     (held_tag),
     .read_data    (context_data),
+    .read_format  (context_format),
+    .format_flags (format_separate),
+    .read_flag    (context_separate),
     .write_enable (context_store),
     .write_tag    (write_tag),
     .write_data   ({11'd0, write_row})
@@ -534,12 +540,15 @@ module betony_ingress #(
   context_t      fetched;
   logic [47:0]   fetched_seed;
   format_terms_t fetched_terms;
-  logic [3:0]    row_next_format;
+  format_terms_t fetched_terms_next;
+  logic [15:0]   row_format_select;
   format_terms_t terms_next [16];
   format_terms_t written_terms;
   format_terms_t cleared_terms;
 
-  assign row_next_format = row_capture ? context_data[104:101] : context_row[104:101];
+  for (genvar f = 0; f < 16; f++) begin : g_row_format_select
+    assign row_format_select[f] = context_row[104:101] == 4'(f);
+  end
 
   betony_format_terms u_written_terms (
     .entry       (format_update_entry),
@@ -565,9 +574,13 @@ module betony_ingress #(
 
   assign cleared_terms.entry = 11'd0;
 
-  // each entry as it stands after this edge, so that the late row selects only among finished values
+  // Each entry as it stands after this edge, so that the late row selects only among finished values. The
+  // entries are kept as nets, because synthesis otherwise folds the reset and the table write into the
+  // late select.
   for (genvar k = 0; k < 16; k++) begin : g_terms_next
     format_terms_t table_terms;
+    (* keep *)
+    format_terms_t entry_terms;
 
     betony_format_terms u_terms (
       .entry       (formats[11*k +: 11]),
@@ -580,13 +593,40 @@ module betony_ingress #(
     );
 
     assign table_terms.entry = formats[11*k +: 11];
-    assign terms_next[k] = reset ? cleared_terms
-                         : (format_update && format_update_index == 4'(k)) ? written_terms
-                         : table_terms;
+    assign entry_terms = reset ? cleared_terms
+                       : (format_update && format_update_index == 4'(k)) ? written_terms
+                       : table_terms;
+    assign terms_next[k] = entry_terms;
+    assign format_separate[k] = entry_terms.entry[8];
   end
 
+  // The format's one-hot selects the entry's terms as an and-or. The one-hot is kept in four copies, each
+  // for a quarter of the terms, so that no copy drives all of them.
+  localparam int TERMS_BITS = $bits(format_terms_t);
+
+  logic [TERMS_BITS-1:0] terms_selected;
+
+  for (genvar c = 0; c < 4; c++) begin : g_format_select
+    (* keep *)
+    logic [15:0] format_select;
+
+    assign format_select = row_capture ? context_format : row_format_select;
+
+    for (genvar b = c * TERMS_BITS / 4; b < (c + 1) * TERMS_BITS / 4; b++) begin : g_bit
+      logic [15:0] entry_bits;
+
+      for (genvar f = 0; f < 16; f++) begin : g_entry
+        assign entry_bits[f] = terms_next[f][b];
+      end
+
+      assign terms_selected[b] = |(format_select & entry_bits);
+    end
+  end
+
+  assign fetched_terms_next = terms_selected;
+
   always_ff @(posedge clk) begin
-    fetched_terms <= terms_next[row_next_format];
+    fetched_terms <= fetched_terms_next;
   end
 
   betony_context_decode u_decode (
@@ -946,10 +986,12 @@ module betony_ingress #(
   // a restore's positions are formed from the resume row and from the pending entry alike, and the forward
   // hit, which waits for the tag compares, chooses last
   logic [5:0] row_pi_base;
-  logic [5:0] forward_low;
+  logic [5:0] forward_pi_base;
 
-  assign row_pi_base = fetched.md_offset - (fetched.separate ? 6'd0 : row_offset[5:0]);
-  assign forward_low = fetched.separate ? 6'd0 : forward_offset[5:0];
+  assign row_pi_base = 6'(prefix_difference(16'(fetched.md_offset),
+                                            16'(fetched.separate ? 6'd0 : row_offset[5:0])));
+  assign forward_pi_base = 6'(prefix_difference(16'(fetched.md_offset),
+                                                16'(fetched.separate ? 6'd0 : forward_offset[5:0])));
 
   logic [12:0]        restore_covered_end;
   logic signed [14:0] row_pi_start;
@@ -959,12 +1001,13 @@ module betony_ingress #(
   logic signed [14:0] restore_pi_start;
   logic signed [14:0] restore_sector_stop;
 
+  // the metadata offset lies below 64 and the data size is a multiple of 512, so the covered end is an or
   assign restore_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
-                               + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
-  assign row_pi_start = 15'(restore_covered_end) - 15'(row_offset);
-  assign row_sector_stop = 15'(fetched.sector_length) - 15'(row_offset);
-  assign forward_pi_start = 15'(restore_covered_end) - 15'(forward_offset);
-  assign forward_sector_stop = 15'(fetched.sector_length) - 15'(forward_offset);
+                               | (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+  assign row_pi_start = 15'(prefix_difference(16'(restore_covered_end), 16'(row_offset)));
+  assign row_sector_stop = 15'(prefix_difference(16'(fetched.sector_length), 16'(row_offset)));
+  assign forward_pi_start = 15'(prefix_difference(16'(restore_covered_end), 16'(forward_offset)));
+  assign forward_sector_stop = 15'(prefix_difference(16'(fetched.sector_length), 16'(forward_offset)));
   assign restore_pi_start = forward_hit ? forward_pi_start : row_pi_start;
   assign restore_sector_stop = forward_hit ? forward_sector_stop : row_sector_stop;
   assign beat_md = hit ? hit_md : restore_md;
@@ -1266,6 +1309,22 @@ module betony_ingress #(
     restore_protocol_held <= restore_protocol;
   end
 
+  // offset - base + j as one carry-save layer and one prefix sum
+  function automatic logic [5:0] byte_select(input logic [5:0] offset, input logic [5:0] base,
+                                             input logic [5:0] j);
+    logic [5:0] inverse;
+    logic [5:0] constant;
+    logic [5:0] sum_bits;
+    logic [5:0] carry_bits;
+
+    inverse = ~base;
+    constant = j + 6'd1;
+    sum_bits = offset ^ inverse ^ constant;
+    carry_bits = {(offset[4:0] & inverse[4:0]) | (offset[4:0] & constant[4:0]) | (inverse[4:0] & constant[4:0]),
+                  1'b0};
+    return 6'(prefix_sum(16'(sum_bits), 16'(carry_bits), 1'b0));
+  endfunction
+
   // the PI byte selects of both sources are formed ahead of the late choice; a new command's first beat
   // has no match, so its offset and base are zero
   logic [5:0] hit_pi_select [16];
@@ -1273,7 +1332,8 @@ module betony_ingress #(
 
   for (genvar j = 0; j < 16; j++) begin : g_pi_select
     assign hit_pi_select[j] = 6'(prefix_sum(16'(hit_pi_base), 16'(j), 1'b0));
-    assign restore_pi_select[j] = forward_hit ? fetched.md_offset + 6'(j) - forward_low : row_pi_base + 6'(j);
+    assign restore_pi_select[j] = forward_hit ? 6'(prefix_sum(16'(forward_pi_base), 16'(j), 1'b0))
+                                              : 6'(prefix_sum(16'(row_pi_base), 16'(j), 1'b0));
   end
 
   // stage 2 registers
@@ -1362,6 +1422,7 @@ module betony_ingress #(
   logic [5:0]  early_md_offset;
   logic [92:64] early_resume_row;
   logic [12:0] early_offset_held;
+  logic        early_borrow;
   logic [15:0] early_sectors_held;
   logic [5:0]  early_select [16];
   logic [5:0]  early_separate_select [16];
@@ -1374,6 +1435,7 @@ module betony_ingress #(
 
   always_ff @(posedge clk) begin
     early_offset_held <= forward_hit ? forward_offset : early_resume_row[76:64];
+    early_borrow <= forward_hit ? early_md_offset < forward_offset[5:0] : early_md_offset < early_resume_row[69:64];
     early_sectors_held <= forward_hit ? forward_sectors : early_resume_row[92:77];
   end
 
@@ -1382,15 +1444,15 @@ module betony_ingress #(
   always_ff @(posedge clk) begin
     s2_early_lane <= {16{take_restore && !rows_context_valid}};
     s2_pi_metadata_lane <= {8{take_restore ? fetched.separate : hit_separate}};
-    separate_lane <= {16{terms_next[row_next_format].entry[8]}};
+    separate_lane <= {16{row_capture ? context_separate : |(row_format_select & format_separate)}};
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_early_select
     logic [5:0] forward_select;
     logic [5:0] resume_select;
 
-    assign forward_select = early_md_offset - forward_offset[5:0] + 6'(j);
-    assign resume_select = early_md_offset - early_resume_row[69:64] + 6'(j);
+    assign forward_select = byte_select(early_md_offset, forward_offset[5:0], 6'(j));
+    assign resume_select = byte_select(early_md_offset, early_resume_row[69:64], 6'(j));
 
     always_ff @(posedge clk) begin
       early_select[j] <= forward_hit ? forward_select : resume_select;
@@ -1427,7 +1489,13 @@ module betony_ingress #(
   logic [15:0]        early_sectors;
   logic [47:0]        early_count;
   logic [47:0]        early_reference;
-  logic [12:0]        early_covered_end;
+  logic [5:0]         early_low;
+  logic               early_low_borrow;
+  logic [6:0]         early_base;
+  logic [8:0]         early_high;
+  logic [8:0]         early_high_borrowed;
+  logic signed [14:0] early_pi_start;
+  logic               fetched_inserting;
 
   // bit 0 of a resume row's offset in the separate layout is the protocol error
   assign early_offset = {early_offset_held[12:1], early_offset_held[0] && (s2_forward || !fetched.separate)};
@@ -1435,8 +1503,16 @@ module betony_ingress #(
   assign early_count = fetched_seed + 48'(early_sectors);
   assign early_reference = (fetched_seed & ~low_mask(fetched.count_width))
                            | (early_count & low_mask(fetched.count_width));
-  assign early_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
-                             + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
+
+  // The PI start splits at the beat boundary, as at stage 2. In the extended layout the low difference and
+  // its borrow were registered with the rows, the low difference being the select of PI byte 0. The upper
+  // part is formed for both borrows from flops and picked by the borrow.
+  assign early_low = fetched.separate ? 6'(prefix_difference(16'd0, 16'(early_offset[5:0]))) : early_select[0];
+  assign early_low_borrow = fetched.separate ? early_offset[5:0] != 6'd0 : early_borrow;
+  assign early_base = fetched.sector4k ? 7'd64 : 7'd8;
+  assign early_high = 9'(prefix_difference(16'(early_base), 16'(early_offset[12:6])));
+  assign early_high_borrowed = 9'(prefix_sum(16'(early_base), ~16'(early_offset[12:6]), 1'b0));
+  assign early_pi_start = {early_low_borrow ? early_high_borrowed : early_high, early_low};
 
   assign stage_context = s2_early ? fetched : held_context;
   assign stage_offset = s2_early ? early_offset : s2_offset;
@@ -1445,8 +1521,13 @@ module betony_ingress #(
     assign stage_pi_metadata[l] = s2_early_lane[l] ? separate_lane[l] : s2_pi_metadata_lane[l];
   end
 
-  assign stage_pi_start = s2_early ? 15'(early_covered_end) - 15'(early_offset) : s2_pi_start;
-  assign stage_sector_stop = s2_early ? 15'(fetched.sector_length) - 15'(early_offset) : s2_sector_stop;
+  assign stage_pi_start = s2_early ? early_pi_start : s2_pi_start;
+  // an early restore's sector stop is formed for both input lengths, and the pi decision picks last
+  assign fetched_inserting = fetched.pi_active && fetched.operation == 2'd1;
+  assign stage_sector_stop = !s2_early ? s2_sector_stop
+                             : fetched_inserting
+                             ? 15'(prefix_difference(16'(fetched_terms.length_less), 16'(early_offset)))
+                             : 15'(prefix_difference(16'(fetched_terms.length_full), 16'(early_offset)));
 
   for (genvar j = 0; j < 16; j++) begin : g_stage_pi_select
     assign stage_pi_select[6*j +: 6] = !s2_early_lane[8 + j/2] ? s2_pi_select[6*j +: 6]
@@ -1612,7 +1693,8 @@ module betony_ingress #(
   assign reference_next = (beat_progress.reference_field & ~low_mask(stage_context.count_width))
                           | ((beat_progress.reference_field + 48'd1) & low_mask(stage_context.count_width));
   assign out_total = 8'(beat_progress.residue) + 8'(out_bytes);
-  assign held_beat = hold && 7'(beat_progress.residue) + sector_end_at == 7'd64;
+  // a held beat ends its output sector at the PI start, so the compare takes the PI start beside the residue
+  assign held_beat = hold && 7'(stage_pi_start) == 7'd64 - 7'(beat_progress.residue);
   assign restored_ahead = stage_offset + 13'd64;
   assign restored_next = restored_ahead >= stage_context.sector_length
                          ? restored_ahead - stage_context.sector_length : restored_ahead;
