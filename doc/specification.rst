@@ -507,7 +507,9 @@ Command state and protocol errors
 
 A 2,048-bit command state in flops records which tags have an open command, from the first beat to the last. It is
 cleared by ``rst_n``, so no resume row written before a reset can be restored after it. A lookup selects the group
-of sixteen flags by the tag's high seven bits first and the flag by its low four bits last. A beat with
+of sixteen flags by the tag's high seven bits first and the flag by its low four bits last. The entry select and
+the forward of the last write are folded into the low flags ahead of the lookup, and the stage-2 decision forms
+every flag that depends on the result for an open and for a closed tag, so that the result selects last. A beat with
 ``in_first`` = 0 whose tag has no open command, and a first beat for a tag that is open, are protocol errors. Such
 a beat is consumed at stage 2, passes the pipeline as an error descriptor, produces no output, and returns a
 status word with the protocol bit. The first-error log records it at stage 11. An open command of that tag carries

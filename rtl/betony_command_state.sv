@@ -46,24 +46,33 @@ module betony_command_state (
 
   // read ports, with the tags decoded into a group of sixteen flags and a flag within the group; the group
   // selects first, so that each low flag drives one gate and not one in every group
-  function automatic logic lookup(input logic [2047:0] flags, input logic [127:0] high, input logic [15:0] low);
+  function automatic logic [15:0] group_flags(input logic [2047:0] flags, input logic [127:0] high);
     logic [15:0] column;
     column = '0;
     for (int g = 0; g < 128; g++) begin
       column = column | (high[g] ? flags[16*g +: 16] : 16'd0);
     end
-    return |(column & low);
+    return column;
   endfunction
 
-  // a beat's lookup runs for both stage-1 entries, and the entry select comes last
-  logic [1:0] entry_open;
+  // A beat's lookup runs for both stage-1 entries. The entry select and the forward of a pending write are
+  // folded into each entry's low flags ahead of the lookup, so that a single OR follows the groups.
+  logic [15:0] entry_group [2];
+  logic [1:0]  entry_forward;
+  (* keep *)
+  logic [15:0] entry_pick [2];
+  (* keep *)
+  logic        forward_open;
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
-    assign entry_open[k] = (pending && pending_tag == beat_tags[11*k +: 11])
-                           ? pending_open : lookup(open_flags, beat_high[128*k +: 128], beat_low[16*k +: 16]);
+    assign entry_forward[k] = pending && pending_tag == beat_tags[11*k +: 11];
+    assign entry_group[k] = group_flags(open_flags, beat_high[128*k +: 128]);
+    assign entry_pick[k] = (beat_select == 1'(k) && !entry_forward[k]) ? beat_low[16*k +: 16] : 16'd0;
   end
 
-  assign beat_open = entry_open[beat_select];
-  assign setup_open = (pending && pending_tag == setup_tag) ? pending_open : lookup(open_flags, setup_high, setup_low);
+  assign forward_open = pending_open && entry_forward[beat_select];
+  assign beat_open = |(entry_group[0] & entry_pick[0]) || |(entry_group[1] & entry_pick[1]) || forward_open;
+  assign setup_open = (pending && pending_tag == setup_tag) ? pending_open
+                                                            : |(group_flags(open_flags, setup_high) & setup_low);
 
 endmodule

@@ -260,11 +260,12 @@ module betony_ingress #(
   assign s1_bytes = entry_read ? entry_bytes[1] : entry_bytes[0];
   assign skid_tag = entry_read ? entry_tag[0] : entry_tag[1];
 
-  // the tags that the entries hold after the edge, for compares made a cycle ahead
-  logic [10:0] entry_tag_next [2];
+  // the entry that takes the pins' tag at the edge, for compares made a cycle ahead; each compare is formed
+  // against the pins and against the entry's own tag, so that the pins meet one compare and not one per entry
+  logic [1:0] entry_loading;
 
   for (genvar k = 0; k < 2; k++) begin : g_entry_next
-    assign entry_tag_next[k] = (in_open && entry_write == 1'(k)) ? in_tag : entry_tag[k];
+    assign entry_loading[k] = in_open && entry_write == 1'(k);
   end
 
   // a beat asks for rows as it arrives, and afterwards as the lookup of its last cycle found
@@ -488,10 +489,18 @@ module betony_ingress #(
 
   // the banks written in the cycle of a read, compared with the entries' tags after the edge; a kept read was
   // for the tag now in stage 1
+  (* keep *)
+  logic pin_store_bank;
+  (* keep *)
+  logic pin_save_bank;
+
+  assign pin_store_bank = write_tag[10:8] == in_tag[10:8];
+  assign pin_save_bank = save_tag[10:8] == in_tag[10:8];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      entry_store_bank[k] <= write_tag[10:8] == entry_tag_next[k][10:8];
-      entry_save_bank[k] <= save_tag[10:8] == entry_tag_next[k][10:8];
+      entry_store_bank[k] <= entry_loading[k] ? pin_store_bank : entry_write_bank[k];
+      entry_save_bank[k] <= entry_loading[k] ? pin_save_bank : save_tag[10:8] == entry_tag[k][10:8];
     end
     saved_id <= save_id;
   end
@@ -709,7 +718,7 @@ module betony_ingress #(
 
   // Sums and differences on the stream position are written in parallel prefix form, since
   // synthesis maps a plain + or - to a ripple of full adders.
-  function automatic logic [15:0] prefix_sum(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
+  function automatic logic [16:0] prefix_sum_carry(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
     logic [15:0] generate_bits;
     logic [15:0] propagate_bits;
     logic [15:0] carry_generate;
@@ -730,7 +739,36 @@ module betony_ingress #(
     for (int i = 1; i < 16; i++) begin
       carry[i] = carry_generate[i - 1] | (carry_propagate[i - 1] & carry_in);
     end
-    return propagate_bits ^ carry;
+    return {carry_generate[15] | (carry_propagate[15] & carry_in), propagate_bits ^ carry};
+  endfunction
+
+  function automatic logic [15:0] prefix_sum(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
+    return 16'(prefix_sum_carry(a, b, carry_in));
+  endfunction
+
+  // one up or down, toggling each bit below which every bit is one, or zero going down
+  function automatic logic [11:0] step_count(input logic [11:0] value, input logic down);
+    logic [11:0] level;
+
+    level = value ^ {12{down}};
+    for (int distance = 1; distance < 12; distance = distance * 2) begin
+      for (int i = 11; i >= distance; i--) begin
+        level[i] = level[i] & level[i - distance];
+      end
+    end
+    return value ^ {level[10:0], 1'b1};
+  endfunction
+
+  function automatic logic [31:0] prefix_increment(input logic [31:0] value);
+    logic [31:0] ones_below;
+
+    ones_below = value;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int i = 31; i >= distance; i--) begin
+        ones_below[i] = ones_below[i] & ones_below[i - distance];
+      end
+    end
+    return value ^ {ones_below[30:0], 1'b1};
   endfunction
 
   // bit 15 is set where a < b for operands below 2^15
@@ -769,8 +807,6 @@ module betony_ingress #(
   logic         egress_room;
   logic         status_ok;
   logic [6:0]   mdo_space;
-  logic         status_need;
-  logic         blocked;
   logic         protocol_error;
   logic         context_ready;
   logic         rows_ready;
@@ -875,7 +911,6 @@ module betony_ingress #(
   logic        restore_md;
   logic [3:0]  beat_words_in;
   logic [3:0]  beat_words_out;
-  logic        beat_md;
 
   // evictions whose rows are not yet written; a restore of such a command takes the offset and sectors
   // from here and the saved guard state and errors on its way down the pipeline
@@ -905,10 +940,18 @@ module betony_ingress #(
     assign pending_tag_next[k] = (evict && evict_id == 3'(k)) ? evict_tag : pending_tag[k];
   end
 
+  (* keep *)
+  logic [7:0] pending_pin_equal;
+
+  for (genvar k = 0; k < 8; k++) begin : g_pending_pin
+    assign pending_pin_equal[k] = pending_tag_next[k] == in_tag;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       for (int k = 0; k < 8; k++) begin
-        pending_equal[e][k] <= !reset && pending_live_next[k] && pending_tag_next[k] == entry_tag_next[e];
+        pending_equal[e][k] <= !reset && pending_live_next[k]
+                               && (entry_loading[e] ? pending_pin_equal[k] : pending_tag_next[k] == entry_tag[e]);
       end
     end
   end
@@ -967,15 +1010,12 @@ module betony_ingress #(
   assign forward_sector_stop = 15'(fetched.sector_length) - 15'(forward_offset);
   assign restore_pi_start = forward_hit ? forward_pi_start : row_pi_start;
   assign restore_sector_stop = forward_hit ? forward_sector_stop : row_sector_stop;
-  assign beat_md = hit ? hit_md : restore_md;
   assign beat_words_in = hit ? hit_words_in : restore_words_in;
   assign beat_words_out = hit ? hit_words_out : restore_words_out;
 
   assign hit = |match;
   assign s1_needs_rows = !hit && (s1_first != beat_open);
-  assign status_need = s1_last || protocol_error;
-  assign blocked = !s1_valid || !egress_room || (status_need && !status_ok);
-  assign protocol_error = hit ? s1_first : (s1_first == beat_open);
+  assign protocol_error = s1_first ^ (!hit && !beat_open);
   assign context_ready = context_held;
   assign rows_ready = rows_context_valid && (rows_resume_valid || forward_hit);
 
@@ -991,7 +1031,9 @@ module betony_ingress #(
   logic        pin_evict;
   logic        evict_ahead;
   logic [11:0] evicted_open;
+  (* keep *)
   logic [11:0] open_after_evict;
+  (* keep *)
   logic [11:0] open_after_restore;
 
   // evicted commands whose next beat is a sector's last data beat in the separate layout, by tag in four
@@ -1003,16 +1045,29 @@ module betony_ingress #(
   logic [11:0] metadata_overflow;
   logic        s2_metadata_match;
 
-  // the entries' tags against the metadata entries, compared a cycle ahead
+  // the entries' tags against the metadata entries, compared a cycle ahead; the pins' tag, which comes later
+  // than the choice of the entry that takes the evicted tag, meets the chosen tag, and an entry's own tag meets
+  // both tags with the choice after the compares
+  logic [1:0] evict_equal;
+
+  for (genvar e = 0; e < 2; e++) begin : g_evict_equal
+    assign evict_equal[e] = evict_tag == entry_tag[e];
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_metadata_match
+    logic        take_evicted;
     logic [10:0] tag_next;
     logic [1:0]  equal;
+    (* keep *)
+    logic        pin_equal;
 
-    assign tag_next = (evict && evict_metadata && metadata_free[k]) ? evict_tag : metadata_tag[k];
+    assign take_evicted = evict && evict_metadata && metadata_free[k];
+    assign tag_next = take_evicted ? evict_tag : metadata_tag[k];
+    assign pin_equal = tag_next == in_tag;
 
     always_ff @(posedge clk) begin
-      equal[0] <= tag_next == entry_tag_next[0];
-      equal[1] <= tag_next == entry_tag_next[1];
+      equal[0] <= entry_loading[0] ? pin_equal : (take_evicted ? evict_equal[0] : metadata_tag[k] == entry_tag[0]);
+      equal[1] <= entry_loading[1] ? pin_equal : (take_evicted ? evict_equal[1] : metadata_tag[k] == entry_tag[1]);
     end
 
     assign metadata_match[k] = metadata_valid[k] && (entry_read_match ? equal[1] : equal[0]);
@@ -1048,27 +1103,73 @@ module betony_ingress #(
                                          : 6'(restore_words_in) > mdi_queued;
   assign restore_md_wait = restore_md && (restore_in_short || 7'(restore_words_out) > mdo_space);
   assign md_wait = s1_bytes == 7'd64 && (hit ? |(match & stream_md_wait) : restore_md_wait);
-  assign take_hit = hit && !s1_first && !blocked && !restore_hazard && !md_wait;
-  assign take_new = !hit && s1_first && !beat_open && !blocked && context_ready && free_any;
-  assign take_restore = !hit && !s1_first && beat_open && !blocked && (rows_ready || restore_early) && free_any
-                        && !md_wait;
-  assign start_evict = (!hit && !blocked && !evict && !free_any && victim_any && s1_first != beat_open
-                        && !pending_valid[evict_next]) || pin_evict;
 
-  assign s1_take = (protocol_error && !blocked) || take_hit || take_new || take_restore;
+  // The command-state lookup arrives late, so each flag that depends on it is formed from the other terms for a
+  // closed and for an open tag, kept as nets, and the lookup chooses last. A beat with a protocol error needs a
+  // status word, and any other beat needs one only as a command's last.
+  logic blocked_clean;
+  logic blocked_error;
+  logic evict_ready;
+  (* keep *)
+  logic new_ready;
+  (* keep *)
+  logic restore_ready;
+  (* keep *)
+  logic take_found;
+  (* keep *)
+  logic take_closed;
+  (* keep *)
+  logic take_open;
+  (* keep *)
+  logic evict_closed;
+  (* keep *)
+  logic evict_open;
+  (* keep *)
+  logic evict_stage;
+  (* keep *)
+  logic slot_stage;
+
+  assign blocked_clean = !s1_valid || !egress_room || (s1_last && !status_ok);
+  assign blocked_error = !s1_valid || !egress_room || !status_ok;
+  assign take_hit = hit && !s1_first && !blocked_clean && !restore_hazard && !md_wait;
+  assign new_ready = !hit && s1_first && !blocked_clean && context_ready && free_any;
+  assign restore_ready = !hit && !s1_first && !blocked_clean && (rows_ready || restore_early) && free_any
+                         && !md_wait;
+  assign take_found = take_hit || (hit && s1_first && !blocked_error);
+  assign take_closed = !hit && (s1_first ? new_ready : !blocked_error);
+  assign take_open = !hit && (s1_first ? !blocked_error : restore_ready);
+  assign evict_ready = !hit && !blocked_clean && !evict && !free_any && victim_any && !pending_valid[evict_next];
+  assign evict_closed = evict_ready && s1_first;
+  assign evict_open = evict_ready && !s1_first;
+
+  assign take_new = new_ready && !beat_open;
+  assign take_restore = restore_ready && beat_open;
+  assign s1_take = take_found || (beat_open ? take_open : take_closed);
+
+  // an eviction started from the pins waits for their tag, so it joins the slot last
+  assign evict_stage = beat_open ? evict_open : evict_closed;
+  assign start_evict = evict_stage || pin_evict;
   assign advance_valid = take_hit;
   assign assign_valid = take_new || take_restore;
   assign open_write = take_new ? !s1_last : ((take_hit || take_restore) && s1_last);
   assign open_value = take_new;
 
-  assign slot_valid = s1_take || start_evict;
+  assign slot_stage = s1_take || evict_stage;
+  assign slot_valid = slot_stage || pin_evict;
   assign slot_kind = start_evict ? 2'd1 : (protocol_error ? 2'd2 : 2'd0);
   assign slot_stream = start_evict ? victim_pick : ((take_new || take_restore) ? free_pick : match);
 
   // the buffer forms its next pointers from the word count and takes the late pop as a final choice
   logic [3:0] mdi_pop_count;
 
-  assign mdi_pop = (take_hit || take_restore) && beat_md && s1_bytes == 7'd64;
+  (* keep *)
+  logic pop_found;
+  (* keep *)
+  logic pop_restore;
+
+  assign pop_found = take_hit && hit_md && s1_bytes == 7'd64;
+  assign pop_restore = restore_ready && restore_md && s1_bytes == 7'd64;
+  assign mdi_pop = pop_found || (beat_open && pop_restore);
   assign mdi_pop_words = beat_words_in;
   assign mdi_pop_count = mdi_pop ? beat_words_in : 4'd0;
 
@@ -1115,7 +1216,14 @@ module betony_ingress #(
     end
   end
 
-  // both counts are formed ahead of the late restore decision
+  logic overflow_up;
+  logic overflow_down;
+
+  assign overflow_up = evict && evict_metadata && metadata_free == 4'd0;
+  assign overflow_down = restored_metadata && !s2_metadata_match;
+
+  // both counts are formed ahead of the late restore decision, and kept as nets so that synthesis does not
+  // fold the decision into the sum as a carry
   assign open_after_evict = evicted_open + 12'(evict);
   assign open_after_restore = evicted_open + 12'(evict) - 12'd1;
 
@@ -1135,8 +1243,9 @@ module betony_ingress #(
           metadata_valid[k] <= 1'b0;
         end
       end
-      metadata_overflow <= metadata_overflow + 12'(evict && evict_metadata && metadata_free == 4'd0)
-                           - 12'(restored_metadata && !s2_metadata_match);
+      if (overflow_up != overflow_down) begin
+        metadata_overflow <= step_count(metadata_overflow, overflow_down);
+      end
     end
   end
 
@@ -1237,12 +1346,25 @@ module betony_ingress #(
     return mask;
   endfunction
 
+  // A sector count is added to the seed's low half, and the carry picks the seed's high half as it is or its
+  // masked increment, formed from registers. A restore adds for both of its sources, and the forward hit chooses
+  // the low sum and the carry.
+  logic [47:0] seed_mask;
+  logic [31:0] seed_high_next;
+  logic [31:0] seed_high_carried;
+  logic [16:0] row_count_low;
+  logic [16:0] forward_count_low;
+  logic [16:0] restore_count_low;
   logic [47:0] restore_reference;
-  logic [47:0] restore_count;
 
-  assign restore_count = fetched_seed + 48'(restore_sectors);
-  assign restore_reference = (fetched_seed & ~low_mask(fetched.count_width))
-                             | (restore_count & low_mask(fetched.count_width));
+  assign seed_mask = low_mask(fetched.count_width);
+  assign seed_high_next = prefix_increment(fetched_seed[47:16]);
+  assign seed_high_carried = (fetched_seed[47:16] & ~seed_mask[47:16]) | (seed_high_next & seed_mask[47:16]);
+  assign row_count_low = prefix_sum_carry(fetched_seed[15:0], resume_row[92:77], 1'b0);
+  assign forward_count_low = prefix_sum_carry(fetched_seed[15:0], forward_sectors, 1'b0);
+  assign restore_count_low = forward_hit ? forward_count_low : row_count_low;
+  assign restore_reference = {restore_count_low[16] ? seed_high_carried : fetched_seed[47:16],
+                              (fetched_seed[15:0] & ~seed_mask[15:0]) | (restore_count_low[15:0] & seed_mask[15:0])};
 
   // the restored guard field goes down with the restored beat
   logic [63:0] restore_guard;
@@ -1425,16 +1547,16 @@ module betony_ingress #(
   logic signed [14:0] stage_sector_stop;
   logic [12:0]        early_offset;
   logic [15:0]        early_sectors;
-  logic [47:0]        early_count;
+  logic [16:0]        early_count_low;
   logic [47:0]        early_reference;
   logic [12:0]        early_covered_end;
 
   // bit 0 of a resume row's offset in the separate layout is the protocol error
   assign early_offset = {early_offset_held[12:1], early_offset_held[0] && (s2_forward || !fetched.separate)};
   assign early_sectors = early_sectors_held;
-  assign early_count = fetched_seed + 48'(early_sectors);
-  assign early_reference = (fetched_seed & ~low_mask(fetched.count_width))
-                           | (early_count & low_mask(fetched.count_width));
+  assign early_count_low = prefix_sum_carry(fetched_seed[15:0], early_sectors, 1'b0);
+  assign early_reference = {early_count_low[16] ? seed_high_carried : fetched_seed[47:16],
+                            (fetched_seed[15:0] & ~seed_mask[15:0]) | (early_count_low[15:0] & seed_mask[15:0])};
   assign early_covered_end = (fetched.sector4k ? 13'd4096 : 13'd512)
                              + (fetched.separate ? 13'd0 : 13'(fetched.md_offset));
 
@@ -1607,15 +1729,29 @@ module betony_ingress #(
   logic [1:0]  out_beats;
   progress_t   progress_next;
   logic [12:0] restored_ahead;
+  logic [15:0] restored_past;
   logic [12:0] restored_next;
 
-  assign reference_next = (beat_progress.reference_field & ~low_mask(stage_context.count_width))
-                          | ((beat_progress.reference_field + 48'd1) & low_mask(stage_context.count_width));
   assign out_total = 8'(beat_progress.residue) + 8'(out_bytes);
   assign held_beat = hold && 7'(beat_progress.residue) + sector_end_at == 7'd64;
-  assign restored_ahead = stage_offset + 13'd64;
-  assign restored_next = restored_ahead >= stage_context.sector_length
-                         ? restored_ahead - stage_context.sector_length : restored_ahead;
+  assign restored_ahead = {stage_offset[12:6] + 7'd1, stage_offset[5:0]};
+  assign restored_past = prefix_difference(16'(restored_ahead), 16'(stage_context.sector_length));
+  assign restored_next = restored_past[15] ? restored_ahead : restored_past[12:0];
+
+  // an early restore's next reference is summed from the seed beside its own reference, so that one sum stands
+  // before the register
+  logic [16:0] early_next_low;
+  logic [47:0] early_next_reference;
+  logic [47:0] counted_field;
+  logic [47:0] counted_next;
+
+  assign early_next_low = prefix_sum_carry(fetched_seed[15:0], early_sectors, 1'b1);
+  assign early_next_reference = {early_next_low[16] ? seed_high_carried : fetched_seed[47:16],
+                                 (fetched_seed[15:0] & ~seed_mask[15:0]) | (early_next_low[15:0] & seed_mask[15:0])};
+  assign counted_field = s2_fresh ? fetched_seed : held_progress.reference_field;
+  assign counted_next = (counted_field & ~low_mask(stage_context.count_width))
+                        | ((counted_field + 48'd1) & low_mask(stage_context.count_width));
+  assign reference_next = (s2_early && !s2_fresh) ? early_next_reference : counted_next;
 
   always_comb begin
     progress_next.sectors_done = beat_progress.sectors_done + 16'(completes);
@@ -1654,13 +1790,18 @@ module betony_ingress #(
     logic capture_here;
     logic context_here;
     logic progress_here;
-    logic offset_take;
+    (* keep *)
+    logic new_here;
+    logic new_take;
+    logic hit_take;
     logic offset_fix;
 
     assign capture_here = take_restore && free_pick[s];
     assign context_here = capture_here || context_loaded[s] || early_loaded[s];
     assign progress_here = capture_here || ((data_slot || flush_slot) && s2_stream[s]);
-    assign offset_take = (take_hit && match[s]) || (take_new && free_pick[s]);
+    assign new_here = new_ready && free_pick[s];
+    assign new_take = new_here && !beat_open;
+    assign hit_take = take_hit && match[s];
     assign offset_fix = data_slot && s2_restore && s2_stream[s];
 
     // the stream registers take their late enables as flop enables, on the ungated clock
@@ -1682,8 +1823,10 @@ module betony_ingress #(
     end
 
     always_ff @(posedge clk) begin
-      if (offset_take) begin
-        stream_offset[s] <= s1_first ? 13'd64 : offset_next[s];
+      if (new_take) begin
+        stream_offset[s] <= 13'd64;
+      end else if (hit_take) begin
+        stream_offset[s] <= offset_next[s];
       end else if (offset_fix) begin
         stream_offset[s] <= restored_next;
       end
@@ -1820,20 +1963,24 @@ module betony_ingress #(
 
   assign s3_fold_bytes = s3_md_bytes;
 
-  // formats in use, from a command's first beat to its last
+  // formats in use, from a command's first beat to its last; a beat changes one count at most, so one
+  // step serves them all
   logic [11:0] format_users [16];
+  logic [3:0]  users_index;
+  logic [11:0] users_stepped;
+
+  assign users_index = s2_fresh ? fetched.format_index : stage_context.format_index;
+  assign users_stepped = step_count(format_users[users_index], s2_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int k = 0; k < 16; k++) begin
         format_users[k] <= '0;
       end
-    end else if (data_slot) begin
+    end else if (data_slot && s2_fresh != s2_last) begin
       for (int k = 0; k < 16; k++) begin
-        if (s2_fresh && !s2_last && fetched.format_index == 4'(k)) begin
-          format_users[k] <= format_users[k] + 12'd1;
-        end else if (!s2_fresh && s2_last && stage_context.format_index == 4'(k)) begin
-          format_users[k] <= format_users[k] - 12'd1;
+        if (users_index == 4'(k)) begin
+          format_users[k] <= users_stepped;
         end
       end
     end
@@ -1856,7 +2003,15 @@ module betony_ingress #(
   logic        slot_status;
   logic [3:0]  slot_words;
 
-  assign slot_status = s1_take && (s1_last || protocol_error);
+  // a status word for the slot, formed for both lookup results
+  (* keep *)
+  logic status_open;
+  (* keep *)
+  logic status_closed;
+
+  assign status_open = (take_found || take_open) && (s1_last || s1_first);
+  assign status_closed = (take_found || take_closed) && (s1_last || (s1_first ^ !hit));
+  assign slot_status = beat_open ? status_open : status_closed;
   assign slot_words = mdi_pop ? beat_words_out : 4'd0;
 
   always_ff @(posedge clk) begin
@@ -1896,6 +2051,19 @@ module betony_ingress #(
   assign slots_kept = slots_ahead - 4'(later_slot[LATER_STAGES-1]);
   assign status_kept = status_ahead - 5'(later_status[LATER_STAGES-1]);
   assign words_kept = words_ahead - 7'(later_words[LATER_STAGES-1]);
+
+  // the counts for a slot taken are kept as nets, so that synthesis does not fold the late decision into the
+  // sums as a carry
+  (* keep *)
+  logic [3:0] slots_taken;
+  (* keep *)
+  logic [4:0] status_taken;
+  (* keep *)
+  logic [6:0] words_taken;
+
+  assign slots_taken = slots_kept + 4'd1;
+  assign status_taken = status_kept + 5'd1;
+  assign words_taken = words_kept + 7'(beat_words_out);
 
   // three output beats at most for each slot, counted for one more slot than in flight
   assign room_kept = 9'(egress_occupancy) + 9'd3 * 9'(slots_kept + 4'd2) <= 9'(EGRESS_BEATS);
@@ -1939,9 +2107,9 @@ module betony_ingress #(
       words_ahead <= '0;
       status_room <= 1'b0;
     end else begin
-      slots_ahead <= slot_valid ? slots_kept + 4'd1 : slots_kept;
-      status_ahead <= slot_status ? status_kept + 5'd1 : status_kept;
-      words_ahead <= mdi_pop ? words_kept + 7'(beat_words_out) : words_kept;
+      slots_ahead <= slot_valid ? slots_taken : slots_kept;
+      status_ahead <= slot_status ? status_taken : status_kept;
+      words_ahead <= mdi_pop ? words_taken : words_kept;
       status_room <= slot_status ? command_ok_taken : command_ok_kept;
     end
   end
@@ -2040,8 +2208,12 @@ module betony_ingress #(
   // while stage 1 is empty, so that it can take the stream in its first cycle there; while every stream is
   // held and an evicted command is open, a transfer or a beat left waiting in stage 1 is followed by a cycle
   // without a transfer, so that stage 1 is empty when such a beat arrives
-  assign pin_evict = in_transfer && !in_first && !(|pin_match) && !s1_valid && !evict && !free_any && victim_any
-                     && egress_room && !pending_valid[evict_next];
+  (* keep *)
+  logic pin_evict_ready;
+
+  assign pin_evict_ready = in_open && !reset && !s1_valid && !evict && !free_any && victim_any && egress_room
+                           && !pending_valid[evict_next];
+  assign pin_evict = pin_evict_ready && in_valid && !in_first && !(|pin_match);
   assign evict_ahead = (in_transfer || (s1_valid && !s1_take)) && !free_any && evicted_open != 12'd0;
 
   // gaps, one for every output beat beyond one per slot, and after an egress stall until egress is empty
