@@ -281,7 +281,8 @@ Stream state
 A stream holds one command in flight: its context fields, sector offset, sectors done, reference-tag counter,
 guard state, error summary, an output residue of up to 63 bytes, a hold slot of one beat and a pending
 sector-end flag. ``STREAMS`` sets the number of streams. It was planned as 8, with a range of 2 to 12, and is set
-to 2 from the measured size (see Size).
+to 2 from the measured size (see Size). Beside its context a stream keeps its sector length less one beat,
+counted in beats, so that its next sector offset takes one subtraction.
 
 The guard state of a stream is a 64-bit field with two meanings. While the sector's covered bytes are open it
 holds the running guard. After they end it holds the PI comparison state, which keeps the results of the PI

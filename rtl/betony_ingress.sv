@@ -713,6 +713,7 @@ module betony_ingress #(
   context_t    stream_context [STREAMS];
   progress_t   stream_progress [STREAMS];
   logic [12:0] stream_offset [STREAMS];
+  logic [6:0]  wrap_high [STREAMS];
   logic [STREAMS-1:0] md_beat;
   logic [12:0] offset_next [STREAMS];
 
@@ -790,8 +791,17 @@ module betony_ingress #(
       end
     end
 
-    // one subtraction gives both the sector end compare and the wrapped offset
-    assign past_end = prefix_difference(16'(ahead), 16'(stream_context[s].sector_length));
+    // One subtraction of the sector length less a beat gives both the sector end compare and the wrapped
+    // offset. It is split at bit 6, and the low part's borrow picks one of two high parts formed beside it.
+    logic [15:0] low_difference;
+    logic [15:0] high_clear;
+    logic [15:0] high_borrow;
+
+    assign low_difference = prefix_difference(16'(stream_offset[s][5:0]), 16'(stream_context[s].sector_length[5:0]));
+    assign high_clear = prefix_difference(16'(stream_offset[s][12:6]), 16'(wrap_high[s]));
+    assign high_borrow = prefix_sum(16'(stream_offset[s][12:6]), ~16'(wrap_high[s]), 1'b0);
+    assign past_end = low_difference[15] ? {high_borrow[9:0], low_difference[5:0]}
+                                         : {high_clear[9:0], low_difference[5:0]};
     assign offset_next[s] = (!stream_fresh[s] && !past_end[15]) ? past_end[12:0] : ahead;
     // in the separate layout a sector's data is 512 or 4,096 bytes
     assign md_beat[s] = !stream_fresh[s] && stream_context[s].separate
@@ -1786,6 +1796,11 @@ module betony_ingress #(
 
   assign early_loaded = (data_slot && s2_early && !s2_last) ? s2_stream : '0;
 
+  // the sector length less one beat, in beats, is loaded beside each stream's context for its offset's wrap
+  logic [6:0] fetched_wrap_high;
+
+  assign fetched_wrap_high = 7'(prefix_sum(16'(fetched.sector_length[12:6]), 16'hffff, 1'b0));
+
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic capture_here;
     logic context_here;
@@ -1808,6 +1823,7 @@ module betony_ingress #(
     always_ff @(posedge clk) begin
       if (context_here) begin
         stream_context[s] <= fetched;
+        wrap_high[s] <= fetched_wrap_high;
       end
     end
 
