@@ -338,6 +338,12 @@ the sector offset, the sectors done and the error summary, and rebuilds the refe
 guard field holds a running guard or a PI comparison state follows from the sector offset, which shows whether
 the covered bytes have ended. The context fields are reloaded from the context row.
 
+The first free stream, which a restore would take, loads the restore's context and progress in every cycle, and
+the stage-2 position registers take a restore's values for every later beat that has no stream, so that none of
+these waits for the decision. The loads are not visible. A free stream's state is read only after a first beat or
+a restore has loaded it, and a later beat without a stream that is not restored leaves either no slot or a
+protocol-error slot, whose descriptor's valid flags mask those fields.
+
 A command whose resume row has not yet been written is restored from its pending entry. Its beat takes the
 sector offset and sectors done from the entry at stage 2, and the saved guard state, PI comparison state and
 error summary at stages 7, 9 and 11, where its flush has saved them at least three cycles earlier, since an

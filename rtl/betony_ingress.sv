@@ -1439,7 +1439,15 @@ module betony_ingress #(
     end
   end
 
-  // the stage-2 registers load every cycle on the ungated clock; they are read only with a slot in stage 2
+  // The stage-2 registers load every cycle on the ungated clock; they are read only with a slot in stage 2. The
+  // positions take a restore's values for every later beat without a stream, before the decision is known. Such a
+  // beat that is not restored either leaves no slot or is a protocol error, whose descriptor's valid flags mask
+  // every field formed from them.
+  (* keep *)
+  logic restore_positions;
+
+  assign restore_positions = !hit && !s1_first;
+
   always_ff @(posedge clk) begin
     s2_kind <= slot_kind;
     s2_stream <= slot_stream;
@@ -1447,13 +1455,13 @@ module betony_ingress #(
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_bytes <= s1_bytes;
-    s2_offset <= take_restore ? restore_offset : hit_offset;
+    s2_offset <= restore_positions ? restore_offset : hit_offset;
     for (int j = 0; j < 16; j++) begin
-      s2_pi_select[6*j +: 6] <= take_restore ? restore_pi_select[j] : hit_pi_select[j];
+      s2_pi_select[6*j +: 6] <= restore_positions ? restore_pi_select[j] : hit_pi_select[j];
     end
-    s2_pi_start <= take_restore ? restore_pi_start : hit_pi_start;
+    s2_pi_start <= restore_positions ? restore_pi_start : hit_pi_start;
     held_context <= context_from_row ? fetched : hit_context;
-    s2_sector_stop <= take_restore ? restore_sector_stop : hit_sector_stop;
+    s2_sector_stop <= restore_positions ? restore_sector_stop : hit_sector_stop;
     s2_fresh <= take_new;
     s2_restore <= take_restore;
     s2_forward <= take_restore && forward_hit;
@@ -1801,6 +1809,10 @@ module betony_ingress #(
 
   assign fetched_wrap_high = 7'(prefix_sum(16'(fetched.sector_length[12:6]), 16'hffff, 1'b0));
 
+  // The stream that a restore would take loads the restore's context and progress in every cycle, so that these
+  // wide registers wait for neither the decision nor the command-state lookup. A stream that stays free holds
+  // nothing that is read: a free stream's context and progress are read again only after a first beat or a
+  // restore has loaded them.
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     logic capture_here;
     logic context_here;
@@ -1811,7 +1823,7 @@ module betony_ingress #(
     logic hit_take;
     logic offset_fix;
 
-    assign capture_here = take_restore && free_pick[s];
+    assign capture_here = free_pick[s];
     assign context_here = capture_here || context_loaded[s] || early_loaded[s];
     assign progress_here = capture_here || ((data_slot || flush_slot) && s2_stream[s]);
     assign new_here = new_ready && free_pick[s];
