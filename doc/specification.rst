@@ -283,7 +283,8 @@ Stream state
 A stream holds one command in flight: its context fields, sector offset, sectors done, reference-tag counter,
 guard state, error summary, an output residue of up to 63 bytes, a hold slot of one beat and a pending
 sector-end flag. ``STREAMS`` sets the number of streams. It was planned as 8, with a range of 2 to 12, and is set
-to 2 from the measured size (see Size).
+to 2 from the measured size (see Size). Beside its context a stream keeps its sector length less one beat,
+counted in beats, so that its next sector offset takes one subtraction.
 
 The guard state of a stream is a 64-bit field with two meanings. While the sector's covered bytes are open it
 holds the running guard. After they end it holds the PI comparison state, which keeps the results of the PI
@@ -338,6 +339,12 @@ The first beat after a restore loads the stream from the resume row before use. 
 the sector offset, the sectors done and the error summary, and rebuilds the reference-tag counter. Whether the
 guard field holds a running guard or a PI comparison state follows from the sector offset, which shows whether
 the covered bytes have ended. The context fields are reloaded from the context row.
+
+The first free stream, which a restore would take, loads the restore's context and progress in every cycle, and
+the stage-2 position registers take a restore's values for every later beat that has no stream, so that none of
+these waits for the decision. The loads are not visible. A free stream's state is read only after a first beat or
+a restore has loaded it, and a later beat without a stream that is not restored leaves either no slot or a
+protocol-error slot, whose descriptor's valid flags mask those fields.
 
 A command whose resume row has not yet been written is restored from its pending entry. Its beat takes the
 sector offset and sectors done from the entry at stage 2, and the saved guard state, PI comparison state and
@@ -510,7 +517,9 @@ Command state and protocol errors
 
 A 2,048-bit command state in flops records which tags have an open command, from the first beat to the last. It is
 cleared by ``rst_n``, so no resume row written before a reset can be restored after it. A lookup selects the group
-of sixteen flags by the tag's high seven bits first and the flag by its low four bits last. A beat with
+of sixteen flags by the tag's high seven bits first and the flag by its low four bits last. The entry select and
+the forward of the last write are folded into the low flags ahead of the lookup, and the stage-2 decision forms
+every flag that depends on the result for an open and for a closed tag, so that the result selects last. A beat with
 ``in_first`` = 0 whose tag has no open command, and a first beat for a tag that is open, are protocol errors. Such
 a beat is consumed at stage 2, passes the pipeline as an error descriptor, produces no output, and returns a
 status word with the protocol bit. The first-error log records it at stage 11. An open command of that tag carries
