@@ -110,6 +110,24 @@ package betony_pi_bench;
       return (beat == beats - 1) ? in_stream.size() - 64 * beat : 64;
     endfunction
 
+    // output beats that an input beat completes when the command keeps its stream
+    function int beat_outputs(int beat);
+      int count;
+      int last;
+      count = 0;
+      for (int j = 0; 64 * j < out_stream.size(); j++) begin
+        last = (64 * j + 63 < out_stream.size()) ? 64 * j + 63 : out_stream.size() - 1;
+        if (out_dependency(last) / 64 == beat) count++;
+      end
+      return count;
+    endfunction
+
+    // first beat that is not the last and completes two output beats, else -1
+    function int first_double_beat();
+      for (int beat = 0; beat < beats - 1; beat++) if (beat_outputs(beat) == 2) return beat;
+      return -1;
+    endfunction
+
     // last data beat of a full sector in the separate layout, else -1
     function int sector_ending_in_beat(int beat);
       int end_byte;
@@ -2149,6 +2167,41 @@ module betony_pi_tb;
       schedule(list, policy);
       wait_idle("pi in the last beat of a partial sector");
       log_check("pi in the last beat of a partial sector");
+
+      // two full beats that each make two output beats, the first right behind a beat of its own command or after
+      // a gap, with none to two beats between them; the second must not be taken before the first one's gap
+      for (int pair = 0; pair < 12; pair++) begin
+        bench_command leading;
+        bench_command trailing;
+        int behind;
+        int between;
+        int leading_double;
+        int trailing_double;
+        behind = pair % 2;
+        between = (pair / 2) % 3;
+        leading = make_full_double_command();
+        trailing = make_full_double_command();
+        leading_double = leading.first_double_beat();
+        trailing_double = trailing.first_double_beat();
+        if (leading_double < 1 || trailing_double < between + 1) begin
+          fail("bench: no full beat with two output beats");
+          return;
+        end
+        log_clear();
+        emit_interleaved(leading, leading_double - behind, trailing, trailing_double - between);
+        queue_gap(20);
+        emit_beats(leading, behind + 1, 0);
+        emit_beats(trailing, between + 1, 0);
+        emit_interleaved(leading, leading.beats, trailing, trailing.beats);
+        latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
+        wait_idle($sformatf("two full beats with extra beats %0d apart", between + 1));
+        $display("errors: full beats %0d of tag %0d and %0d of tag %0d make two output beats each, %0s, %0d beats between, taken %0d cycles apart, latency at most %0d cycles",
+                 leading_double, leading.tag, trailing_double, trailing.tag,
+                 behind ? "the first right behind its own beat" : "the first after a gap", between,
+                 trailing.in_beat_cycle[trailing_double] - leading.in_beat_cycle[leading_double], latency_phase_max);
+        log_check($sformatf("two full beats with extra beats %0d apart", between + 1));
+      end
     endtask
 
     // last beat making two output beats
@@ -2160,6 +2213,24 @@ module betony_pi_tb;
       // the held beat leaves with the short beat of a partial sector, and the inserted pi meets a residue of 64 - P
       if (held) return make_command(format_index, OP_STRIP, -2, 1, rng.range(1, 64 - format.pi_bytes), 50);
       return make_command(format_index, OP_GENERATE, -2, 64 / format.pi_bytes, 0, 0);
+    endfunction
+
+    // generate whose pi insertion meets a residue of at least 64 - P bytes in a full beat
+    function bench_command make_full_double_command();
+      int format_index;
+      format_t format;
+      format_index = pick_of(0, 1, 8, 13);
+      format = format_decode(format_table[format_index]);
+      return make_command(format_index, OP_GENERATE, -3, 64 / format.pi_bytes + 2, 0, 0);
+    endfunction
+
+    // two commands' beats up to the given counts, the one with more left first
+    function void emit_interleaved(bench_command first, int first_end, bench_command second, int second_end);
+      while (first.scheduled < first_end || second.scheduled < second_end) begin
+        if (first.scheduled < first_end && first_end - first.scheduled >= second_end - second.scheduled)
+          emit_beats(first, 1, 0);
+        else emit_beats(second, 1, 0);
+      end
     endfunction
 
     function string double_kind(bench_command command);
