@@ -2471,6 +2471,42 @@ module betony_pi_tb;
         wait_idle(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
         log_check(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
       end
+
+      // a restored last beat that makes two output beats while more evicted commands than the four tag entries
+      // wait for a sector's last data beat in the separate layout; it is still taken as its rows arrive
+      begin
+        bench_command waiting[$];
+        bench_command newcomers[$];
+        bench_command restored;
+        log_clear();
+        for (int i = 0; i < streams + 5; i++) begin
+          waiting.push_back(make_command(10, OP_CHECK, 0, 2, 0, 0));
+          emit_beats(waiting[i], 7, 0);
+        end
+
+        // 12 sectors of 517 bytes leave 60 bytes in the last beat, which the inserted pi takes to 68
+        restored = make_command(13, OP_GENERATE, 0, 12, 0, 0);
+        if (restored.beat_length(restored.beats - 1) != 60) fail("bench: the restored last beat is not 60 bytes");
+        emit_beats(restored, restored.beats - 1, 0);
+        for (int i = 0; i < streams; i++) begin
+          newcomers.push_back(make_command(0, OP_GENERATE, 0, 2, 0, 0));
+          emit_beats(newcomers[i], 1, 0);
+        end
+        queue_gap(20);
+        emit_beats(restored, 1, 0);
+        queue_gap(20);
+        foreach (waiting[i]) emit_beats(waiting[i], waiting[i].beats, 0);
+        foreach (newcomers[i]) emit_beats(newcomers[i], newcomers[i].beats, 0);
+        latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
+        wait_idle("restored last beat with evicted commands awaiting metadata");
+        $display("eviction: a restored last beat of two output beats behind %0d evicted commands awaiting metadata, latency at most %0d cycles",
+                 streams + 5, latency_phase_max);
+        if (restored.residues != 1)
+          fail($sformatf("eviction: command %0d has %0d residue beats, so its last beat was not restored",
+                         restored.id, restored.residues));
+        log_check("restored last beat with evicted commands awaiting metadata");
+      end
     endtask
 
     // protocol errors and races on one tag
