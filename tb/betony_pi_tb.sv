@@ -414,8 +414,6 @@ module betony_pi_tb;
   int last_out_low = -1000000;
   int last_sts_low = -1000000;
   int last_mdo_low = -1000000;
-  int stall_start[3] = '{-1, -1, -1};
-  int recover_until = -1000000;
 
   // separate-layout sectors whose last data beat is in and whose metadata is not
   bench_command md_waiting_commands[$];
@@ -1453,8 +1451,9 @@ module betony_pi_tb;
         end
         latency = cycle - start;
 
-        // judged only if every egress ready stayed high over the beat's life
-        if (entry > recover_until && entry > last_out_low && entry > last_sts_low && entry > last_mdo_low) begin
+        // judged if every egress ready stayed high over the beat's life; after a stall ingress takes no beat until
+        // the buffers behind the ports have drained, so a beat taken after the stall is judged at once
+        if (entry > last_out_low && entry > last_sts_low && entry > last_mdo_low) begin
           latency_count++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
@@ -1538,22 +1537,8 @@ module betony_pi_tb;
       fail($sformatf("status %s, expected %s", describe_status(sts_data), describe_status(expected)));
   endfunction
 
-  // after a stall on out_ready, sts_ready or mdo_ready the block leaves input gaps until the buffers behind it
-  // have drained, which the bench cannot see, so the limit applies again only to input beats taken more than
-  // twice the stall plus 24 cycles after that ready returned
+  // the last cycle of each egress port's ready low
   function automatic void track_readies();
-    bit ready[3];
-    ready = '{out_ready, sts_ready, mdo_ready};
-    for (int port = 0; port < 3; port++) begin
-      if (!ready[port]) begin
-        if (stall_start[port] < 0) stall_start[port] = cycle;
-      end
-      else if (stall_start[port] >= 0) begin
-        if (cycle + 2 * (cycle - stall_start[port]) + 24 > recover_until)
-          recover_until = cycle + 2 * (cycle - stall_start[port]) + 24;
-        stall_start[port] = -1;
-      end
-    end
     if (!out_ready) last_out_low = cycle;
     if (!sts_ready) last_sts_low = cycle;
     if (!mdo_ready) last_mdo_low = cycle;
