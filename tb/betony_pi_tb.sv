@@ -110,6 +110,24 @@ package betony_pi_bench;
       return (beat == beats - 1) ? in_stream.size() - 64 * beat : 64;
     endfunction
 
+    // output beats that an input beat completes when the command keeps its stream
+    function int beat_outputs(int beat);
+      int count;
+      int last;
+      count = 0;
+      for (int j = 0; 64 * j < out_stream.size(); j++) begin
+        last = (64 * j + 63 < out_stream.size()) ? 64 * j + 63 : out_stream.size() - 1;
+        if (out_dependency(last) / 64 == beat) count++;
+      end
+      return count;
+    endfunction
+
+    // first beat that is not the last and completes two output beats, else -1
+    function int first_double_beat();
+      for (int beat = 0; beat < beats - 1; beat++) if (beat_outputs(beat) == 2) return beat;
+      return -1;
+    endfunction
+
     // last data beat of a full sector in the separate layout, else -1
     function int sector_ending_in_beat(int beat);
       int end_byte;
@@ -396,8 +414,6 @@ module betony_pi_tb;
   int last_out_low = -1000000;
   int last_sts_low = -1000000;
   int last_mdo_low = -1000000;
-  int stall_start[3] = '{-1, -1, -1};
-  int recover_until = -1000000;
 
   // separate-layout sectors whose last data beat is in and whose metadata is not
   bench_command md_waiting_commands[$];
@@ -1435,8 +1451,9 @@ module betony_pi_tb;
         end
         latency = cycle - start;
 
-        // judged only if every egress ready stayed high over the beat's life
-        if (entry > recover_until && entry > last_out_low && entry > last_sts_low && entry > last_mdo_low) begin
+        // judged if every egress ready stayed high over the beat's life; after a stall ingress takes no beat until
+        // the buffers behind the ports have drained, so a beat taken after the stall is judged at once
+        if (entry > last_out_low && entry > last_sts_low && entry > last_mdo_low) begin
           latency_count++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
@@ -1520,22 +1537,8 @@ module betony_pi_tb;
       fail($sformatf("status %s, expected %s", describe_status(sts_data), describe_status(expected)));
   endfunction
 
-  // after a stall on out_ready, sts_ready or mdo_ready the block leaves input gaps until the buffers behind it
-  // have drained, which the bench cannot see, so the limit applies again only to input beats taken more than
-  // twice the stall plus 24 cycles after that ready returned
+  // the last cycle of each egress port's ready low
   function automatic void track_readies();
-    bit ready[3];
-    ready = '{out_ready, sts_ready, mdo_ready};
-    for (int port = 0; port < 3; port++) begin
-      if (!ready[port]) begin
-        if (stall_start[port] < 0) stall_start[port] = cycle;
-      end
-      else if (stall_start[port] >= 0) begin
-        if (cycle + 2 * (cycle - stall_start[port]) + 24 > recover_until)
-          recover_until = cycle + 2 * (cycle - stall_start[port]) + 24;
-        stall_start[port] = -1;
-      end
-    end
     if (!out_ready) last_out_low = cycle;
     if (!sts_ready) last_sts_low = cycle;
     if (!mdo_ready) last_mdo_low = cycle;
@@ -2149,6 +2152,41 @@ module betony_pi_tb;
       schedule(list, policy);
       wait_idle("pi in the last beat of a partial sector");
       log_check("pi in the last beat of a partial sector");
+
+      // two full beats that each make two output beats, the first right behind a beat of its own command or after
+      // a gap, with none to two beats between them; the second must not be taken before the first one's gap
+      for (int pair = 0; pair < 12; pair++) begin
+        bench_command leading;
+        bench_command trailing;
+        int behind;
+        int between;
+        int leading_double;
+        int trailing_double;
+        behind = pair % 2;
+        between = (pair / 2) % 3;
+        leading = make_full_double_command();
+        trailing = make_full_double_command();
+        leading_double = leading.first_double_beat();
+        trailing_double = trailing.first_double_beat();
+        if (leading_double < 1 || trailing_double < between + 1) begin
+          fail("bench: no full beat with two output beats");
+          return;
+        end
+        log_clear();
+        emit_interleaved(leading, leading_double - behind, trailing, trailing_double - between);
+        queue_gap(20);
+        emit_beats(leading, behind + 1, 0);
+        emit_beats(trailing, between + 1, 0);
+        emit_interleaved(leading, leading.beats, trailing, trailing.beats);
+        latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
+        wait_idle($sformatf("two full beats with extra beats %0d apart", between + 1));
+        $display("errors: full beats %0d of tag %0d and %0d of tag %0d make two output beats each, %0s, %0d beats between, taken %0d cycles apart, latency at most %0d cycles",
+                 leading_double, leading.tag, trailing_double, trailing.tag,
+                 behind ? "the first right behind its own beat" : "the first after a gap", between,
+                 trailing.in_beat_cycle[trailing_double] - leading.in_beat_cycle[leading_double], latency_phase_max);
+        log_check($sformatf("two full beats with extra beats %0d apart", between + 1));
+      end
     endtask
 
     // last beat making two output beats
@@ -2160,6 +2198,24 @@ module betony_pi_tb;
       // the held beat leaves with the short beat of a partial sector, and the inserted pi meets a residue of 64 - P
       if (held) return make_command(format_index, OP_STRIP, -2, 1, rng.range(1, 64 - format.pi_bytes), 50);
       return make_command(format_index, OP_GENERATE, -2, 64 / format.pi_bytes, 0, 0);
+    endfunction
+
+    // generate whose pi insertion meets a residue of at least 64 - P bytes in a full beat
+    function bench_command make_full_double_command();
+      int format_index;
+      format_t format;
+      format_index = pick_of(0, 1, 8, 13);
+      format = format_decode(format_table[format_index]);
+      return make_command(format_index, OP_GENERATE, -3, 64 / format.pi_bytes + 2, 0, 0);
+    endfunction
+
+    // two commands' beats up to the given counts, the one with more left first
+    function void emit_interleaved(bench_command first, int first_end, bench_command second, int second_end);
+      while (first.scheduled < first_end || second.scheduled < second_end) begin
+        if (first.scheduled < first_end && first_end - first.scheduled >= second_end - second.scheduled)
+          emit_beats(first, 1, 0);
+        else emit_beats(second, 1, 0);
+      end
     endfunction
 
     function string double_kind(bench_command command);
@@ -2399,6 +2455,42 @@ module betony_pi_tb;
         gate_released = gate;
         wait_idle(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
         log_check(kind == 0 ? "held beat never evicted" : "pending sector end never evicted");
+      end
+
+      // a restored last beat that makes two output beats while more evicted commands than the four tag entries
+      // wait for a sector's last data beat in the separate layout; it is still taken as its rows arrive
+      begin
+        bench_command waiting[$];
+        bench_command newcomers[$];
+        bench_command restored;
+        log_clear();
+        for (int i = 0; i < streams + 5; i++) begin
+          waiting.push_back(make_command(10, OP_CHECK, 0, 2, 0, 0));
+          emit_beats(waiting[i], 7, 0);
+        end
+
+        // 12 sectors of 517 bytes leave 60 bytes in the last beat, which the inserted pi takes to 68
+        restored = make_command(13, OP_GENERATE, 0, 12, 0, 0);
+        if (restored.beat_length(restored.beats - 1) != 60) fail("bench: the restored last beat is not 60 bytes");
+        emit_beats(restored, restored.beats - 1, 0);
+        for (int i = 0; i < streams; i++) begin
+          newcomers.push_back(make_command(0, OP_GENERATE, 0, 2, 0, 0));
+          emit_beats(newcomers[i], 1, 0);
+        end
+        queue_gap(20);
+        emit_beats(restored, 1, 0);
+        queue_gap(20);
+        foreach (waiting[i]) emit_beats(waiting[i], waiting[i].beats, 0);
+        foreach (newcomers[i]) emit_beats(newcomers[i], newcomers[i].beats, 0);
+        latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
+        wait_idle("restored last beat with evicted commands awaiting metadata");
+        $display("eviction: a restored last beat of two output beats behind %0d evicted commands awaiting metadata, latency at most %0d cycles",
+                 streams + 5, latency_phase_max);
+        if (restored.residues != 1)
+          fail($sformatf("eviction: command %0d has %0d residue beats, so its last beat was not restored",
+                         restored.id, restored.residues));
+        log_check("restored last beat with evicted commands awaiting metadata");
       end
     endtask
 
