@@ -1,6 +1,7 @@
 include = "signoff/betony_pi.limits.toml"
 design = "design.json"
-patience = 3
+# the constraint audits trace every port's paths twice and ran past 180 minutes on run 34's layout
+patience = 6
 
 [[mode]]
 name = "func"
