@@ -2010,6 +2010,32 @@ module betony_pi_tb;
         schedule(list, policy);
         wait_idle($sformatf("every offset of format %0d", sweep[f]));
       end
+
+      // every format entry read from every context bank
+      for (int k = 0; k < 16; k++) program_format(k, format_encode(512, 16 + 3 * k, k % 4 == 3, k % 2, 1));
+      list.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        int row;
+        row = rng.below(256);
+        for (int k = 0; k < 16; k++) begin
+          bench_command command;
+          context_t fields;
+          int tag;
+          tag = 256 * bank + (row + k) % 256;
+          if (tag_reserved[tag]) fail($sformatf("bench: tag %0d of the format sweep is taken", tag));
+          tag_reserved[tag] = 1'b1;
+          fields = random_context(tag, k, OP_GENERATE, -3);
+          command = make_command_context(tag, k, context_encode(fields), 1, 0, 0);
+          command.setup = new();
+          command.setup.word = command.context_word;
+          command.setup.tag = tag;
+          list.push_back(command);
+        end
+      end
+      policy = default_policy();
+      policy.window = streams;
+      schedule(list, policy);
+      wait_idle("every format entry in every bank");
       log_check("formats");
     endtask
 
