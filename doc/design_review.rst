@@ -198,11 +198,16 @@ of the top-level testbench.
      - Partly fixed by retiming that leaves every port's behavior unchanged (specification, RTL freeze): the
        row's format entry and its terms are selected in the capture cycle, the early restore's offset and PI
        selects are registered beside its rows, the look-ahead's pin compares are registered, and each bank has
-       its own tag multiplexer. The early restore's stage-3 layout from the decoded context into the extra-beat
-       count is still the worst path; the remaining miss is listed with the flow's setup slack.
+       its own tag multiplexer. A second round decodes each context bank's format into a one-hot ahead of the
+       bank multiplexer, splits the early restore's PI start at the beat boundary and lets the command-state
+       lookup choose last in the stage-2 decision. The context macros' read data into the early restore's byte
+       selects (-86.2 ps) and the pending entries into the stream progress (-83.8 ps) still miss at placement,
+       beside the reset synchronizer into ``mdo_valid``, ``out_ready`` and the guard compare; the remaining miss
+       is listed with the flow's setup slack.
      - Runs 23 and 25 (``runs/014-latency-fixes.rst``): placed -173.4 and -227.8 ps against -118.7 ps in
        run 21, routed -150.7 and -136.5 ps against -28.1 ps. Runs 26 to 34 (``runs/017-retiming.rst``):
-       placed -130.5 ps (TNS -24.1 ns) in run 32; run 34 placed -155.5 ps and routed -96.2 ps
+       placed -130.5 ps (TNS -24.1 ns) in run 32; run 34 placed -155.5 ps and routed -96.2 ps. Run 45
+       (``runs/020-retiming-round-two.rst``): placed -96.8 ps (TNS -20.3 ns), routed -39.6 ps
    * - R28. A check-and-strip command on 512+64 extended, PI at offset 31, ends 549 bytes into its second
        sector, so its last beat holds 6 bytes of that sector's PI. The 6 bytes stayed in the output, because the
        beat layout turned off every PI edit and compare in a last beat that ends inside a sector. A PI to be

@@ -667,7 +667,9 @@ Each edge has one external delay, which applies to every port on that edge in bo
 from the mean arrival of the port's clock at the block's registers, so the insertion delay of the block's clock
 tree neither adds to nor takes from the budget, and only the skew of a port register from the mean does. Every
 interface is registered at the pins on both sides, so the block's share covers one register, the wire to the
-pin and that skew. The share below is the period less the external delay and the setup uncertainty.
+pin and that skew. The share below is the period less the external delay and the setup uncertainty. The flow picks
+the register at the mean arrival again once each stage's parasitics are in: picked before them, on run 34's
+routed layout, it stood 24 ps late at the slow corner and hid 17 ps of hold at the inputs (run 35).
 
 .. list-table:: Port budgets in ``func``
    :header-rows: 1
@@ -1038,3 +1040,14 @@ and register port form their late decisions from prepared counts, flags and copi
 (182fabb, 893503f, e39927e). At commit a7cbc3b each egress ring place became a vector of its own, because the
 sign-off RTL check's synthesis took the ring, written through 57 gated clocks, for a memory that it could not
 map (``runs/018-signoff-run25.rst``).
+
+Commits eb11aa1 to e55a869 and 5581959 to 682935d retime the context row, the early restore and the stream
+bookkeeping, because run 34's placed timing report, on the RTL above, missed the clock by 155.5 ps from the
+context macros' read data into the separate-layout flags and by up to 127 ps from the pending entries and the
+command state into the stream progress. They change no port: the twelve testbench runs give port traces equal to
+those of commit 1765155, cycle by cycle. Each context bank decodes its row's format into a one-hot before the
+bank multiplexer (eb11aa1), the restore arithmetic uses prefix subtractions (6537fa8), the beat layout picks its
+output bytes from candidates (ed312ae), and an early restore's PI-start borrow is registered with its rows
+(e55a869). The stage-2 decision forms each flag for an open and a closed tag and lets the command-state lookup
+choose last (5581959), each stream keeps its sector length less one beat (8cac77a), and the first free stream
+and the stage-2 positions load a restore's values ahead of the decision (682935d) (``runs/020-retiming-round-two.rst``).

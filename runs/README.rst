@@ -361,6 +361,106 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 35
+     - commit 01757af, 2; run 34's routed layout, repair and final timing again with the constraints read after extraction
+     - 200,751 after layout
+     - routed, repaired, extracted
+     - -96.2
+     - -15.0
+     - +1.2
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 36
+     - commit 1765155, 2, with the port-queue and guard-path retiming (branches)
+     - 154,211 synthesized
+     - placement
+     - -186.7
+     - -87.5
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 37
+     - run 36 with the context-row retiming (branch)
+     - 
+     - placement
+     - -140.7
+     - -75.2
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 38
+     - commit 1765155, 2, with the context-row and stream-bookkeeping retiming (landed)
+     - 150,583 synthesized
+     - placement
+     - -96.8
+     - -20.3
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 39
+     - run 38 with the guard-path retiming (branch)
+     - 150,858 synthesized
+     - placement
+     - -115.1
+     - -32.1
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 40
+     - run 38 with the port-queue and guard-path retiming (branch)
+     - 150,859 synthesized
+     - placement
+     - -68.6
+     - -20.7
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 41
+     - run 38 with the port queues and the guard path's stage-7 product (branch)
+     - 156,383 synthesized
+     - placement
+     - -73.1
+     - -3.5
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 42
+     - run 38 with the port-queue retiming (branch)
+     - 156,242 synthesized
+     - placement
+     - -94.1
+     - -19.4
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 43
+     - run 38 with the status queue and outgoing metadata buffer (branch)
+     - 150,213 synthesized
+     - placement
+     - -113.9
+     - -28.9
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 44
+     - run 38 with the outgoing metadata buffer (branch)
+     - 155,685 synthesized
+     - placement
+     - -127.0
+     - -29.3
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
 
 Records
 -------
@@ -383,3 +483,5 @@ Records
 - ``016-partial-sectors-and-restores.rst``: RTL bench runs, partial sectors, restore marking and restore waits (no layout)
 - ``017-retiming.rst``: runs 26 to 34, retiming the paths of the latency fixes
 - ``018-signoff-run25.rst``: the full sign-off run on run 25's layout, and sign-off's slack on run 33
+- ``019-signoff-run34.rst``: the full sign-off run on run 34's layout
+- ``020-retiming-round-two.rst``: runs 35 to 45, the second retiming round, the flow's port reference and the utilization bound
