@@ -461,6 +461,16 @@ is named in its record.
      - 
      - 
      - 341.7 x 213.6
+   * - 45
+     - commit 2df4e04, 2; run 38 with the flow's port reference and the testbench phases (CI)
+     - 150,583 synthesized, 197,899 after layout
+     - routed, repaired, extracted
+     - -39.6 (placed -96.8)
+     - -24.6 (placed -20.3)
+     - +0.7
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
