@@ -166,3 +166,23 @@ latency 11 to 12 cycles), 99.8% of lines and 99.9% of branches, and 28 of 30 mut
 logic caught. The survivors are the realignment's stuck select of run 34's list, the status queue's occupancy
 (``held_take``), and a new one in the per-bank format one-hot, ``bank_format[70]`` stuck at 0 (bank 4, format
 entry 6), which no run reaches.
+
+Sign-off's slack and electrical checks on run 45
+------------------------------------------------
+
+``signoff run signoff/betony_pi.toml --only slack,electrical -j 4`` on run 45's layout: electrical rules pass
+(13 of 13 items), and slack passes 32 of 36 items. The flow and sign-off now agree on setup within 0.5 ps:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.001107 ns (at least 0), u_egress.output_beat[529]$_DFF_P_/QN to out_tag[8];
+        1 of 710 endpoints miss, by 0.001107 ns in all
+   fail hold/func/FF: -0.000196 ns (at least 0), in_tag[7] to
+        u_ingress.u_resume.g_bank[2].u_ram_low.u_macro/addr_in[7]; 2 of 82632 endpoints miss, by 0.000305 ns in all
+   fail hold/shift/FF: -0.000196 ns (at least 0), the same path; 2 of 82630 endpoints miss
+   fail setup/func/SS: -0.040132 ns (at least 0), u_ingress.u_context.g_bank[7].u_ram.u_macro/rd_out[104] to
+        u_ingress.separate_lane[4]$_DFF_P_/D; 1107 of 82640 endpoints miss, by 14.04 ns in all
+
+Setup and hold at TT and hold at SS are met. The routed repair had left +0.7 ps of hold at FF against its margin
+of 6 ps on the SRAM address pins behind ``in_tag``, whose setup it also has to keep; sign-off's extraction reads
+0.9 ps less there. Each miss stands in ``signoff/pending``.
