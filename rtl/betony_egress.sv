@@ -164,6 +164,15 @@ module betony_egress (
 
   assign selects = selects_held ^ EMPTY_SELECTS;
 
+`ifndef SYNTHESIS
+  // the retimed copies stand for their sources only once a reset has acted, so their
+  // checks wait for one
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (reset === 1'b1) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) selects == selects_for(queue_valid, ring_head));
+`endif
   assert property (@(posedge clk) EMPTY_SELECTS == selects_for('0, 2'd0));
 
   assign arrival = arrival_select ? read_beat : beat[0];
@@ -239,6 +248,9 @@ module betony_egress (
     end
   end
 
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) out_valid == queue_valid[0]);
+`endif
 
   assign {out_tag, out_first, out_last, out_end, out_error, out_data} = output_beat;
 
@@ -280,6 +292,11 @@ module betony_egress (
     end
   end
 
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) data_parity[0] == {DATA_COPIES{write_entry[0]}}
+                                  && data_parity[1] == {DATA_COPIES{write_entry[0]}}
+                                  && side_parity == {SIDE_COPIES{write_entry[0]}});
+`endif
 
   // side fields of the buffered beats
   logic [SIDE-1:0] side_entry [128];
@@ -470,6 +487,9 @@ module betony_egress (
     end
   end
 
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) arrival_select == read_move);
+`endif
 
   // pointers and counts
   always_ff @(posedge clk) begin

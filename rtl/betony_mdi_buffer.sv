@@ -230,6 +230,15 @@ module betony_mdi_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // the retimed copies stand for their sources only once a reset has acted, so their
+  // checks wait for one
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (reset === 1'b1) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) run_count == 6'd0 || head_left == run_left[run_head]);
+`endif
 
   // A push and a pop never meet in one cycle, so the count one higher and one lower are kept in
   // registers, and the late decisions only pick one. The registers hold them with bits inverted so
@@ -255,6 +264,10 @@ module betony_mdi_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    run_count_up == run_count + 6'd1 && run_count_down == run_count - 6'd1);
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -290,6 +303,10 @@ module betony_mdi_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    ram_count_up == ram_count + 9'd1 && ram_count_down == ram_count - 9'd1);
+`endif
 
   // refill pipeline, memory output registered first
   always_ff @(posedge clk) begin

@@ -111,6 +111,15 @@ module betony_mdo_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  // the retimed copies stand for their sources only once a reset has acted, so their
+  // checks wait for one
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) if (reset === 1'b1) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) head_select == QUEUE'(1) << push_head);
+`endif
 
   // the oldest pushed word goes straight to the output queue while the memory is idle. A refill
   // read is issued whenever room for it is reserved in the output queue, and a write only while
@@ -272,6 +281,9 @@ module betony_mdo_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) run_count == 6'd0 || head_left == run_left[run_head]);
+`endif
 
   // A push and a pop never meet in one cycle, so the count one higher and one lower are kept in
   // registers, and the late decisions only pick one. The registers hold them with bits inverted so
@@ -297,6 +309,10 @@ module betony_mdo_buffer (
     end
   end
 
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    run_count_up == run_count + 6'd1 && run_count_down == run_count - 6'd1);
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -586,6 +586,22 @@ module betony_realign #(
     assign total = 8'(length_now) + 8'(prepare.edited_bytes);
     assign end_position = 8'(length_now) + 8'(prepare.end_index);
 
+`ifndef SYNTHESIS
+    // the retimed copies stand for their sources only once a reset has acted, so their
+    // checks wait for one
+    bit reset_seen = 1'b0;
+
+    always @(posedge clk) if (reset === 1'b1) reset_seen <= 1'b1;
+
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
+        !prepare_valid || (total_low == total[5:0] && decision.total_full == (total >= 8'd64)));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
+        !(prepare_valid && decide_data) || count == (prepare.last ? 2'((total + 8'd63) >> 6) : total[7:6]));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
+        !(prepare_valid && decide_data)
+        || (end_upper == end_position[6] && end_leaves == (end_position[6] ? (count == 2'd2) : (count != 2'd0))));
+`endif
+
     assign hold_slot = decide_data && prepare.end_valid && prepare.hold && end_leaves;
     assign hold_pending = decide_data && prepare.end_valid && prepare.hold && !end_leaves;
 
@@ -1104,6 +1120,10 @@ module betony_realign #(
 
     assign md_push_count = place_push_count;
 
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
+        md_push_count == ((update_data && place.md_valid) ? place.md_words : 4'd0));
+`endif
     assign md_push_tag = place.tag;
 
     // status words: {op, partial, sectors, setup, protocol, length, reference, application, guard, tag}
