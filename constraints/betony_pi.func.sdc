@@ -73,8 +73,9 @@ set_output_delay {*}$regport -max 340 [get_ports {scan_out[15]}]
 set_output_delay {*}$regport -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n and reg_rst_n assert asynchronously and are released through two-flop synchronizers
-# in both clocks, so only a bound of one core period stands on them and their hold is not timed
+# rst_n and reg_rst_n are asynchronous at the pins and reach the logic only through two-flop
+# synchronizers in both clocks, which take assertion and release alike, so only a bound of one core
+# period stands on them and their hold is not timed
 set resets [get_ports {rst_n reg_rst_n}]
 set_max_delay 678 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -68,7 +68,7 @@ reason = "the core loads the read data once, before it raises the acknowledge, a
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop synchronizers in clk and in reg_clk"
+reason = "both resets are asynchronous at the pins, and their assertion and release each pass through two-flop synchronizers in clk and in reg_clk"
 
 # the shift mode needs no entry of its own: with scan_en at 1 every flop takes its chain, and
 # sign-off searches no crossing there
