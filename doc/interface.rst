@@ -159,9 +159,10 @@ valid for any number of commands of its tag until it is written again.
    * - 127:117
      - Tag.
 
-A setup for a tag whose command is open (first beat seen, last beat not yet seen) is refused. The context is
-left unchanged and a status word with the setup and protocol bits is returned. When a setup and the first beat
-of the same tag meet in one cycle, the beat is taken first, so the setup is refused.
+A setup for a tag whose command is open (from the transfer of its first beat to the transfer of its last) is
+refused. The context is left unchanged and a status word with the setup and protocol bits is returned. When a
+setup and the first beat of the same tag meet in one cycle, the beat is taken first, so the setup is refused.
+When a setup and the last beat of the same tag meet in one cycle, the setup is refused.
 
 Formats and PI layout
 ---------------------
@@ -229,9 +230,9 @@ data stream holds data only, and each sector's metadata travels on ``mdi`` and `
 Sectors follow each other with no gap, so a sector may start and end anywhere in a beat. Output beats are packed,
 so every output beat of a command carries 64 bytes except its last one and a residue beat (see eviction). A
 command whose last beat ends inside a sector has a length error. Its partial sector is processed as far as its
-bytes go (a PI whose covered bytes were all sent is inserted or checked, received PI bytes are removed by a strip),
-and the command's last output byte is flagged. In the separate layout the source sends no metadata for a partial
-sector.
+bytes go (a PI whose covered bytes were all sent is inserted, a PI that was received whole is checked, received PI
+bytes are removed by a strip), and the command's last output byte is flagged. In the separate layout the source
+sends no metadata for a partial sector.
 
 Reference field and checks
 --------------------------
@@ -274,27 +275,31 @@ beat when it ends inside a sector. In the separate layout a sector's last byte i
 
 Latency is counted from the transfer of the input beat that carries an output byte (or, for a stripped sector's
 last output beat that waits for its PI, the input beat that completes the PI) to the transfer of the output beat
-that carries it. In the separate layout the count starts at the later of that transfer and the transfer of the
-last ``mdi`` word that the beat's sector needs, since the block holds a sector's last data beat until then. With
-``out_ready``, ``sts_ready`` and ``mdo_ready`` held at 1, every output beat leaves at most 12 cycles after its
-input beat. A
-beat leaves after 11 cycles when nothing is ahead of it in the expansion buffer, and the second output beat made
-from one input beat (an inserted PI, or a held beat released) leaves after 12. Ingress leaves a gap in the input
-wherever a following beat would otherwise have to wait more. After ``out_ready``, ``sts_ready`` or ``mdo_ready``
-has been low, it leaves gaps until the buffers behind them have drained, and the limit holds again for beats
-transferred after that. A beat transferred behind a sector's last data beat that waits for its metadata counts
-from that metadata too, since ingress keeps beats in order.
+that carries it. An inserted PI counts from the input beat that carries its sector's last covered byte. In the
+separate layout the count starts at the later of that transfer and the transfer of the last ``mdi`` word that the
+beat's sector needs, since the block holds a sector's last data beat until then. With ``out_ready``, ``sts_ready``
+and ``mdo_ready`` held at 1, every output beat leaves at most 12 cycles after its input beat. A residue beat is
+outside this limit and leaves ahead of its command's next output beat. A beat leaves after 11 cycles when nothing
+is ahead of it in the expansion buffer, and the second output beat made from one input beat (an inserted PI, or a
+held beat released) leaves after 12. Ingress leaves a gap in the input wherever a following beat would otherwise
+have to wait more. When an ``out`` beat is first held by ``out_ready`` = 0, ``in_ready`` falls one cycle later and
+stays low until the expansion buffer and the output registers are empty, so ingress takes only the beats in
+flight. After ``sts_ready`` or ``mdo_ready`` has been low, ingress leaves gaps until the buffers behind them have
+drained. In both cases the limit holds again for beats transferred after that. A beat transferred behind a
+sector's last data beat that waits for its metadata counts from that metadata too, since ingress keeps beats in
+order.
 
 Streams and eviction
 --------------------
 
-The block keeps up to ``STREAMS`` commands in flight, one per stream. A beat of a command that has no stream takes a
-free one. When none is free, the least recently used stream with no held output is evicted, even with beats of its
-command still in the pipeline. Its running state is saved once those beats have passed, any partial output beat
-(residue) leaves behind them as a short beat with ``out_end`` giving its byte count, and the command's next beat
-restores the state. Eviction holds ingress for one cycle, and the write of the saved state holds ``in_ready`` low
-for one cycle about ten cycles later. A command whose stream was evicted in the middle of a PI that is split across two beats keeps its partial
-PI comparison, so the result is the same as without eviction.
+The block keeps up to ``STREAMS`` commands in flight, one per stream. A beat of a command that has no stream takes
+a free one. When none is free, the least recently used stream with no held output is evicted, even with beats of
+its command still in the pipeline. Its running state is saved once those beats have passed, any partial output
+beat (residue) leaves behind them as a short beat with ``out_end`` giving its byte count, and the command's next
+beat restores the state. A beat with ``in_first`` = 0 whose tag has no stream can evict a stream even when it
+turns out to be a protocol error. Eviction holds ingress for one cycle, and the write of the saved state holds
+``in_ready`` low for one cycle about ten cycles later. A command whose stream was evicted in the middle of a PI
+that is split across two beats keeps its partial PI comparison, so the result is the same as without eviction.
 
 Separate metadata
 -----------------
@@ -305,18 +310,20 @@ word are ignored on ``mdi`` and zero on ``mdo``. ``mdi_tag`` must equal the sect
 the sector, is logged as a protocol error and sets the protocol bit of the command's status.
 
 The block holds a sector's last data beat at ingress until all of that sector's metadata words are in the incoming
-buffer. The incoming buffer takes up to 272 words (16 in flops, 256 in SRAM) ahead of their data, fewer when the
-words in SRAM span more than 32 runs of equal tags. Metadata that is at most 16 words ahead of its data keeps the
-full rate. ``mdo`` carries each output sector's words, in the order
-of those sectors' last output beats, with ``mdo_tag`` set to the command's tag. The order between ``mdo`` words and
-``out`` beats is free. A stall on ``mdo`` stops ingress before the outgoing buffer can overflow, so nothing is lost.
+buffer. The incoming buffer takes up to 276 words (16 in flops, 256 in SRAM and 4 in its landing queue) ahead of
+their data, fewer when the words in SRAM span more than 32 runs of equal tags. Metadata that is at most 16 words
+ahead of its data keeps the full rate. ``mdo`` carries each output sector's words, in the order of those sectors'
+last output beats, with ``mdo_tag`` set to the command's tag. The order between ``mdo`` words and ``out`` beats is
+free. A stall on ``mdo`` stops ingress before the outgoing buffer can overflow, so nothing is lost.
 
 Status
 ------
 
 One status word is returned for each command, after its last beat has been processed, in the order of those last
-beats. Protocol errors and refused setups return a status word of their own in the same order, and both are
-logged as protocol errors.
+beats. A protocol error returns a status word of its own in the same order, and a refused setup returns one too.
+Both are logged as protocol errors. Their words give 0 in every field but the tag and the protocol and setup bits,
+and ``ERROR_LOG1`` gives sector index 0 for them. Refused-setup words keep their own order, and their place among
+the command words is free.
 
 .. list-table:: ``sts_data``
    :header-rows: 1
@@ -341,7 +348,8 @@ logged as protocol errors.
    * - 32:17
      - Sectors completed.
    * - 45:33
-     - Bytes of the partial sector at the end (0 for a whole number of sectors).
+     - Bytes of the partial sector at the end as sent on ``in_data``, so data bytes only in the separate layout (0
+       for a whole number of sectors).
    * - 47:46
      - Operation as executed (0 when PI was not processed).
 
@@ -351,53 +359,62 @@ Register port
 The register port is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` stable, and keeps them so until it sees ``reg_ack`` high. The block performs the
 access in the ``clk`` domain and raises ``reg_ack`` (with ``reg_rdata`` for a read) within 12 ``reg_clk`` cycles.
-The master then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may start once ``reg_ack`` is
-low. Addresses are byte addresses of 32-bit registers, ``reg_addr[1:0]`` is ignored, unmapped addresses read as 0
-and ignore writes.
+The master then lowers ``reg_req``, and the block lowers ``reg_ack`` within 12 ``reg_clk`` cycles. A new request
+may start once ``reg_ack`` is low. Addresses are byte addresses of 32-bit registers, ``reg_addr[1:0]`` is ignored,
+unmapped addresses read as 0 and ignore writes. ``rst_n`` sets every register to its reset value.
 
 .. list-table:: Register map
    :header-rows: 1
-   :widths: 12 16 8 64
+   :widths: 12 14 8 12 54
 
    * - Address
      - Name
      - Access
+     - Reset
      - Contents
    * - 0x0000
      - ``ID``
      - R
+     - fixed
      - 0x42504901.
    * - 0x0004
      - ``CONFIG``
      - R
+     - fixed
      - [3:0] ``STREAMS``, [15:8] number of formats (16).
    * - 0x0008
      - ``STATUS``
      - R, W1C
+     - 0
      - [0] a format write was refused because the format is in use, [1] a format write was refused because M
-       exceeds 64. Sticky, cleared by writing 1.
+       exceeds 64. A format write refused for both reasons sets both bits. Sticky, cleared by writing 1.
    * - 0x0010
      - ``ERROR_LOG0``
      - R
+     - 0
      - First error since the log was cleared: [10:0] tag, [11] guard, [12] application tag, [13] reference tag,
        [14] length, [15] protocol, [31] valid.
    * - 0x0014
      - ``ERROR_LOG1``
      - R
+     - 0
      - [15:0] sector index of the first error within its command, [31:16] number of errors since the log was
        cleared, saturating at 65,535.
    * - 0x0018
      - ``ERROR_CLEAR``
      - W
-     - Any write clears the log and the count.
+     - 0
+     - Any write clears the log and the count. Reads as 0.
    * - 0x0100 + 4k
      - ``FORMAT[k]``
      - R, W
+     - 0
      - k = 0 to 15. [0] sector size (0: 512, 1: 4,096), [7:1] metadata bytes M (0 to 64), [8] layout (0:
-       extended, 1: separate), [9] guard (0: 16-bit, 1: 64-bit), [10] PI enabled. Other bits read as 0.
+       extended, 1: separate), [9] guard (0: 16-bit, 1: 64-bit), [10] PI enabled. Other bits read as 0. The
+       reset value 0 selects 512 bytes, M = 0, extended, the 16-bit guard and PI disabled.
 
 Errors are logged in the order of the ``out_error`` flags and status words on the ports. A logged event is one
-failing sector, one length error or one protocol error.
+failing sector, one length error or one protocol error. A sector is one event, with the bits of all its causes.
 
 Where requests meet
 -------------------
@@ -408,7 +425,7 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Setup for an open tag, or in the same cycle as that tag's first beat
+   * - Setup for an open tag, or in the same cycle as that tag's first or last beat
      - Refused, context unchanged, status with setup and protocol bits.
    * - Setup and a data beat reading the same context bank in one cycle
      - The setup is written first, the beat waits one cycle at ingress. Neither is lost.

@@ -418,19 +418,19 @@ words in its flop queue.
 Metadata arrives in whole sectors, in the order of the sectors' last data beats across all commands, as Betony-PI
 interface, Data beats, rule 3, requires. The words at the head of the incoming buffer therefore always belong to
 the next sector whose last data beat will arrive. That beat waits at ingress for them, and the source sends them
-without waiting for any data transfer, so a lag never deadlocks. Metadata may lead by up to 272 words, fewer when the leading words carry more than 32 runs of tags. Beyond that
-``mdi_ready`` falls, and the data that the waiting metadata belongs to must still be sent, so the source must not
-hold data back until later metadata has been accepted. Each incoming word is kept with its tag until its sector's
+without waiting for any data transfer, so a lag never deadlocks. Metadata may lead its data by as many words as
+Betony-PI interface, Separate metadata, gives. Beyond that ``mdi_ready`` falls, and the data that the waiting
+metadata belongs to must still be sent, so the source must not hold data back until later metadata has been
+accepted. Each incoming word is kept with its tag until its sector's
 last data beat takes it, and each outgoing word with its command's tag.
 
 Gaps
 ----
 
-Ingress leaves a cycle without a transfer for each extra output beat, as described under Latency. After
-egress backpressure, beats have collected in the expansion buffer. When ``out_ready`` returns to 1, ingress
-leaves gaps until the buffer is empty, each gap letting one more beat leave than enter. The latency of beats
-accepted before the buffer is empty exceeds 11 cycles. Once it is empty, the latency limits of Betony-PI
-interface, Egress, hold again.
+Ingress leaves a cycle without a transfer for each extra output beat, as described under Latency. An output
+beat held by ``out_ready`` = 0 lowers ``in_ready`` one cycle later, and ``in_ready`` stays low until the expansion
+buffer and the output registers are empty, so only the beats already in flight collect there. Their latency
+can exceed 12 cycles. Once egress is empty, the latency limits of Betony-PI interface, Egress, hold again.
 
 While every stream holds a command and an evicted command is open, ingress also leaves a cycle without a
 transfer after each transfer, and after each cycle in which a beat waits in stage 1, so that a restored beat
