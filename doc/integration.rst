@@ -2,11 +2,13 @@
 Betony-PI integration notes
 ===========================
 
-Betony-PI is one flat hard block, ``betony_pi``, in ASAP7 at 1.475 GHz, with about 80,000 cells and 30 SRAM
-macros. It sits between the host DMA on its west edge and the buffer manager on its east edge. It is delivered
-in two outlines built from one netlist. The base outline is ``betony_pi``, and the revised outline,
-``betony_pi_revised``, gives the eastern 5% of the base width to the buffer manager. Its behaviour at the ports
-is specified in Betony-PI interface, and its implementation in Betony-PI specification.
+Betony-PI is one flat hard block, ``betony_pi``, in ASAP7 at 1.475 GHz, with 150,583 cells after synthesis at
+``STREAMS`` = 2 (197,899 after layout, run 45) and 30 SRAM macros. It sits between the host DMA on its west edge
+and the buffer manager on its east edge. It is delivered in two outlines built from one netlist. The base outline
+is ``betony_pi``, and the revised outline, ``betony_pi_revised``, gives the eastern 5% of the base width to the
+buffer manager. Both outlines were fixed at RTL freeze, and their sizes are given in Betony-PI floorplan, Sizes
+and margins. Its behaviour at the ports is specified in Betony-PI interface, and its implementation in Betony-PI
+specification.
 
 Clocks
 ======
@@ -70,10 +72,9 @@ Keep-out
 --------
 
 The process and thermal monitor gets the keep-out described in Betony-PI specification, Floorplan, Keep-out. Its
-absolute coordinates are the same in both outlines. They are fixed with the outline from the first placement at
-RTL freeze and are pending until that run. Inside the keep-out the block places no cells, routes nothing on M1
-to M4 and has no power shape below M5. The block reserves no tracks above M4 for the monitor, and its own
-signals and power straps may cross the keep-out there.
+absolute coordinates, given in Betony-PI floorplan, Sizes and margins, are the same in both outlines. Inside the
+keep-out the block places no cells, routes nothing on M1 to M4 and has no power shape below M5. The block reserves
+no tracks above M4 for the monitor, and its own signals and power straps may cross the keep-out there.
 
 Power
 =====
@@ -88,10 +89,11 @@ are given in Betony-PI specification, Floorplan, IR drop.
 Scan
 ====
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15 holds the ``reg_clk`` flops
-and chains 0 to 14 the ``clk`` flops. ``scan_en`` and ``test_mode`` are both 0 in functional operation and both
-1 in scan shift, with the port budgets of Betony-PI specification, Clocking. The chain lengths follow from the
-first synthesis and are pending until that run.
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain 15 holds the ``reg_clk`` flops,
+and chains 0 to 14 share the ``clk`` flops in lengths that differ by at most one. The lengths follow from the flop
+count of the netlist, and scan stitching writes every chain's flops in order to a chain list beside the routed
+netlist. ``scan_en`` and ``test_mode`` are both 0 in functional operation and both 1 in scan shift, with the port
+budgets of Betony-PI specification, Clocking.
 
 Hand-off views
 ==============

@@ -612,7 +612,7 @@ Modes and scan
 Every flop is a scan flop. The flops are swapped for their scan versions after the floorplan, and the 16 chains
 (``scan_in[15:0]``, ``scan_out[15:0]``) are stitched by location after global placement. The flops clocked by
 ``reg_clk`` form chain 15, so no chain changes clock domain, and chains 0 to 14 share the ``clk`` flops in
-balanced lengths. The chain lengths follow from the flop count of the first synthesis.
+lengths that differ by at most one. The chain lengths follow from the flop count of the netlist.
 
 Clocking
 ========
