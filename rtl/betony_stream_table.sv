@@ -97,7 +97,7 @@ module betony_stream_table #(
 
   // victim, the least recently used stream that holds no output beat and leaves none held behind its beats
   // in flight; its beats ahead of the flush keep the stream's state until the flush saves it
-  assign candidate = valid & ~fresh & ~hold_open & ~stage3_hold & ~(held & ~in_pipeline) & ~exclude;
+  assign candidate = valid & ~hold_open & ~stage3_hold & ~(held & ~in_pipeline) & ~exclude;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_victim
     logic [STREAMS-1:0] beaten;

@@ -2518,6 +2518,55 @@ module betony_pi_tb;
                          restored.id, restored.residues));
         log_check("restored last beat with evicted commands awaiting metadata");
       end
+
+      run_loading_victim();
+    endtask
+
+    // Every stream but one holds a stripped beat for its pi, a beat takes the last stream, and the next beat needs
+    // a stream in the cycle after. The only victim is the stream that is still loading its context. The next beat
+    // is a first beat, a restore, or a restored generate last beat that makes two output beats. The last kind runs
+    // only with +loading_two_beats, because its second output beat leaves after 13 cycles (review case R24).
+    task run_loading_victim();
+      string kinds[3] = '{"first beat", "restore", "restored last beat of two output beats"};
+      int kind_count;
+      kind_count = $test$plusargs("loading_two_beats") ? 3 : 2;
+      for (int kind = 0; kind < kind_count; kind++) begin
+        bench_command holders[$];
+        bench_command other;
+        bench_command taker;
+        bench_command waiter;
+        log_clear();
+        // after 15 beats a two-sector generate command has 8 bytes of residue, which its eviction sends
+        waiter = make_command(0, (kind == 2) ? OP_GENERATE : OP_PASS, 0, 2, 0, 0);
+        // the taker is evicted after its first beat, and its inserted guards show the state that was saved
+        taker = make_command(0, OP_GENERATE, 0, 2, 0, 0);
+        for (int i = 0; i < streams - 1; i++) holders.push_back(make_command(0, OP_STRIP, 0, 2, 0, 0));
+
+        // a holder evicts the waiter, and the other command frees the stream that the taker takes
+        if (kind != 0) begin
+          other = make_command(0, OP_PASS, 0, 1, 0, 0);
+          emit_beats(waiter, waiter.beats - 1, 0);
+          emit_beats(other, 1, 0);
+        end
+        queue_gap(20);
+        foreach (holders[i]) emit_beats(holders[i], 8, 0);
+        if (kind != 0) emit_beats(other, other.beats, 0);
+        emit_beats(taker, 1, 0);
+        emit_beats(waiter, 1, 0);
+        queue_gap(20);
+        foreach (holders[i]) emit_beats(holders[i], holders[i].beats, 0);
+        emit_beats(taker, taker.beats, 0);
+        emit_beats(waiter, waiter.beats, 0);
+        latency_phase_max = 0;
+        wait_idle($sformatf("loading victim, %s", kinds[kind]));
+        $display("eviction: %s behind a beat that took the last stream, %0d cycles after the taker, latency at most %0d cycles",
+                 kinds[kind], waiter.in_beat_cycle[(kind == 0) ? 0 : waiter.beats - 1] - taker.in_beat_cycle[0],
+                 latency_phase_max);
+        if (kind == 2 && waiter.residues != 1)
+          fail($sformatf("eviction: command %0d has %0d residue beats, so it was not restored", waiter.id,
+                         waiter.residues));
+        log_check($sformatf("loading victim, %s", kinds[kind]));
+      end
     endtask
 
     // protocol errors and races on one tag
