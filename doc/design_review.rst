@@ -245,6 +245,9 @@ of the top-level testbench.
        after a cycle for its rows. Its output leaves 16 cycles after its transfer, although its last word was
        sent 33 cycles before.
      - serious
-     - None yet. The flop queue could be refilled ahead of the sector ends that empty it, or the limit could
-       count such a beat from its words' return. Neither is local, and the miss is listed.
-     - ``+test=eviction +seed=10`` (1 beat at 16 cycles), a listed miss (Betony-PI testbench, Limits)
+     - None yet. The flop queue is already refilled whenever it has room, but the macro returns one word a
+       cycle and the queue holds two sectors' words, so sector ends that meet drain it faster than it refills.
+       Ingress would have to keep such a beat on the pins until its words are in the flop queue, or the limit
+       would have to count it from its words' return. Neither is local, and the miss is listed.
+     - ``+test=eviction +seed=10`` (1 beat at 16 cycles) and ``+test=stalls +metadata_burst`` (up to 17 cycles,
+       24 with ``STREAMS`` = 12), listed misses (Betony-PI testbench, Limits)

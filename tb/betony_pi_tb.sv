@@ -2996,6 +2996,47 @@ module betony_pi_tb;
       wait_idle("random out_ready with inserted pi");
       out_low_percent = 0;
       log_check("stalls");
+
+      if ($test$plusargs("metadata_burst")) run_metadata_burst();
+    endtask
+
+    // Twelve check commands in the separate layout send their metadata first, until mdi_ready falls, and then
+    // their data round robin at a beat a cycle, so that sector ends meet while their words are still in the
+    // macro. Their wait is review case R31, a listed miss, so the phase runs only with +metadata_burst.
+    task run_metadata_burst();
+      bench_command list[$];
+      policy_t policy;
+      int entries[3] = '{12, 6, 7};
+      int sizes[3] = '{64, 56, 48};
+      logic [31:0] saved[3];
+      int waited;
+
+      foreach (entries[i]) begin
+        saved[i] = format_table[entries[i]];
+        program_format(entries[i], format_encode(512, sizes[i], 1, 1, 1));
+      end
+      for (int i = 0; i < 12; i++) list.push_back(make_command(entries[i % 3], OP_CHECK, 0, 6, 0, 0));
+      md_mode = 0;
+      policy = default_policy();
+      policy.window = 12;
+      policy.round_robin = 1;
+      policy.gate = gate_released + 1;
+      schedule(list, policy);
+
+      waited = 0;
+      for (int k = 0; k < 3000 && waited < 20 && md_queue.size() > 0 && !failed; k++) begin
+        @(posedge clk);
+        waited = (mdi_valid && !mdi_ready) ? waited + 1 : 0;
+      end
+      gate_released++;
+      latency_phase_max = 0;
+      latency_phase_unjudged_max = 0;
+      wait_idle("metadata burst");
+      $display("stalls: sector ends of twelve commands with their metadata sent first, latency at most %0d cycles",
+               latency_phase_max);
+      md_mode = 1;
+      foreach (entries[i]) program_format(entries[i], saved[i]);
+      log_check("metadata burst");
     endtask
 
     // every register, refused writes, log races
