@@ -1210,7 +1210,7 @@ module betony_realign #(
     assert property (@(posedge clk) disable iff (reset)
         !update_data || (s10_valid && select[s10_stream]));
     assert property (@(posedge clk) disable iff (reset)
-        !(update_data && (held || pending)) || s10_result_valid);
+        !(update_data && (held || pending)) || s10_result_valid || (place.last && place.length_error));
     assert property (@(posedge clk) disable iff (reset)
         !(update_data && place.checked && (place.end_first || place.end_second || place.end_residue)) || s10_result_valid);
     assert property (@(posedge clk) disable iff (reset)

@@ -2213,6 +2213,21 @@ module betony_pi_tb;
                  trailing.in_beat_cycle[trailing_double] - leading.in_beat_cycle[leading_double], latency_phase_max);
         log_check($sformatf("two full beats with extra beats %0d apart", between + 1));
       end
+      stripped_pi_last_beats();
+    endtask
+
+    // partial sectors in strip whose last beat ends inside the pi
+    task stripped_pi_last_beats();
+      bench_command list[$];
+      policy_t policy;
+      log_clear();
+      list.push_back(make_command(0, OP_STRIP, 0, 0, 513, 0));
+      list.push_back(make_command(1, OP_STRIP, 0, 4, 515, 0));
+      policy = default_policy();
+      policy.window = 1;
+      schedule(list, policy);
+      wait_idle("stripped pi in a last beat");
+      log_check("stripped pi in a last beat");
     endtask
 
     // last beat making two output beats
