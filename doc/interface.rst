@@ -254,8 +254,9 @@ source must keep these rules, which the testbench asserts.
 
 1. A data beat with ``in_first`` = 0 belongs to an open command. Each command's last beat has ``in_last`` = 1.
 2. While ``STREAMS`` check-and-strip commands each have a sector whose covered bytes have been sent but whose PI has
-   not been sent completely, the source sends only beats of those commands. The block holds such a sector's last
-   output beat until its PI is checked and cannot evict that command, so any other command would wait for ever.
+   not been sent completely, the source sends only beats of those commands. The block cannot evict such a command
+   until the PI has been sent, and may hold its last complete output beat until then, so any other command would
+   wait for ever.
 3. Separate layout: each sector's metadata is sent on ``mdi`` in whole sectors, in the order in which the sectors'
    last data beats are sent, across all commands. The source never holds back a data beat until later metadata has
    been accepted, and never holds back metadata until a later data beat has been accepted.
@@ -272,9 +273,9 @@ different commands interleave in the order in which they were processed. ``out_e
 carries the last byte of an output sector that had an enabled check fail (not escaped), and on a command's last
 beat when it ends inside a sector. In the separate layout a sector's last byte is its last data byte.
 
-Latency is counted from the transfer of the input beat that carries an output byte (or, for a stripped sector's
-last output beat that waits for its PI, the input beat that completes the PI) to the transfer of the output beat
-that carries it. In the separate layout the count starts at the later of that transfer and the transfer of the
+Latency is counted from the transfer of the input beat that carries an output byte (or, for a stripped output beat
+that ends where a PI begins, the input beat that completes that PI) to the transfer of the output beat that
+carries it. In the separate layout the count starts at the later of that transfer and the transfer of the
 last ``mdi`` word that the beat's sector needs, since the block holds a sector's last data beat until then. With
 ``out_ready``, ``sts_ready`` and ``mdo_ready`` held at 1, every output beat leaves at most 12 cycles after its
 input beat. A

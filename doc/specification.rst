@@ -305,9 +305,8 @@ Eviction
 
 When no stream is free, the victim is the least recently used stream, counted by the last beat that used it,
 among those with no held beat and no pending sector end that will not get one from a beat still in the
-pipeline. The victim's command may have beats in the pipeline. A stream whose last beat ended its output sector
-before the PI was complete keeps a held beat or a pending sector end until its next beat, so it is not a victim,
-and neither is a stream whose stage-3 beat does so.
+pipeline. The victim's command may have beats in the pipeline. A stream whose last beat stopped inside a stripped
+PI is not a victim until its next beat, and neither is a stream whose stage-3 beat does so.
 
 Eviction takes one cycle, in which a flush descriptor enters the pipeline behind the victim's last beat. The
 waiting beat takes the stream in the next cycle, so it waits at most one cycle. A restored beat that finds no
@@ -325,12 +324,17 @@ source to send such a beat, and the testbench asserts the rule.
 Hold slot
 ---------
 
-In check and strip with the extended layout and the PI last in the metadata, the output sector ends where its PI
-begins, so the output byte that carries the error flag can be ready before the PI is checked. When the output beat
-holding that byte is complete before the check, it waits in the stream's hold slot. When it is not yet complete,
-the stream keeps a pending sector-end flag instead. Either is resolved by the check result of the beat that
-completes the PI, at its stage 11. Neither can be saved in the resume row, so a stream with a held beat or a
-pending sector end is never a victim.
+In check and strip with the extended layout, an input beat can stop inside a PI. The command's next beat may then
+hold PI bytes only and be its last, and the output bytes ahead of the PI must still be there to carry
+``out_last``. When the output reaches a beat boundary where the PI begins, that complete output beat waits in the
+stream's hold slot. Otherwise the bytes ahead of the PI stay in the residue. Either way the stream keeps its
+command until the next beat, because neither the held beat nor the residue can be saved in the resume row.
+
+With the PI last in the metadata, the output sector also ends where its PI begins, so the output byte that
+carries the error flag can be ready before the PI is checked. A held beat then takes the check result, and when
+the sector's last output byte stays in the residue the stream keeps a pending sector-end flag instead. With the PI
+elsewhere in the metadata, the held beat takes only a length error, and the check result goes to the sector's
+last byte behind the PI. The held beat, or the pending sector end, is resolved at stage 11 of the next beat.
 
 Restore
 -------

@@ -477,7 +477,7 @@ package betony_pi_model;
         return base + r - p;
       end
       if (r >= s + pi_offset) return base + r + p;
-      if (r == out_sector - 1) return base + s + pi_offset + p - 1;
+      if (r == s + pi_offset - 1) return base + s + pi_offset + p - 1;
       return base + r;
     endfunction
 

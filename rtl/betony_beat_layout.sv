@@ -137,7 +137,9 @@ module betony_beat_layout (
     end
   end
 
-  assign hold = pi_last_in_metadata && sector_end_valid && pi_stop > beat_bytes;
+  // a beat that stops inside a stripped PI keeps its stream, since its command's next beat may be PI bytes alone
+  assign hold = strip_pi && !separate && !last && pi_start >= 15'sd1 && pi_start <= beat_bytes
+                && pi_stop > beat_bytes;
   // Output bytes are picked from candidates formed beside the compares rather than through the removed count. A
   // removal inside the beat takes the PI size, one that runs past the beat's end leaves the bytes ahead of the
   // PI, and one that began in an earlier beat leaves the bytes after its end.

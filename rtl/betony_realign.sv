@@ -216,6 +216,7 @@ module betony_realign #(
         logic               end_second;
         logic               end_residue;
         logic               hold_slot;
+        logic               hold_no_end;
         logic               hold_pending;
         logic               checked;
         logic [15:0]        sector_index;
@@ -254,6 +255,7 @@ module betony_realign #(
         logic               end_second;
         logic               end_residue;
         logic               hold_slot;
+        logic               hold_no_end;
         logic               hold_pending;
         logic               checked;
         logic [15:0]        sector_index;
@@ -523,6 +525,7 @@ module betony_realign #(
         logic [1:0] count;
         logic [5:0] total_low;
         logic       total_full;
+        logic       total_exact;
         logic       end_upper;
         logic       end_leaves;
     } decision_t;
@@ -547,6 +550,7 @@ module betony_realign #(
         end
         result.total_low = length + ahead.edited_bytes[5:0];
         result.total_full = reaches(ahead.total_64, length);
+        result.total_exact = result.total_full && !reaches(ahead.total_65, length);
 
         // the sector's last output byte, counted from the residue's first byte: for a data beat,
         // end_upper is bit 6 of its position, and end_leaves compares it with the beat count
@@ -586,7 +590,10 @@ module betony_realign #(
     assign total = 8'(length_now) + 8'(prepare.edited_bytes);
     assign end_position = 8'(length_now) + 8'(prepare.end_index);
 
-    assign hold_slot = decide_data && prepare.end_valid && prepare.hold && end_leaves;
+    // A beat that stops inside a stripped PI holds the output beat that it completes, since a last beat of PI
+    // bytes alone would leave nothing to carry out_last. With the PI last in the metadata the held beat also
+    // ends its output sector.
+    assign hold_slot = decide_data && prepare.hold && decision.total_exact;
     assign hold_pending = decide_data && prepare.end_valid && prepare.hold && !end_leaves;
 
     always_comb begin
@@ -627,6 +634,7 @@ module betony_realign #(
         decide_next.end_second = decide_data && prepare.end_valid && !prepare.hold && end_leaves && end_upper;
         decide_next.end_residue = decide_data && prepare.end_valid && !prepare.hold && !end_leaves;
         decide_next.hold_slot = hold_slot;
+        decide_next.hold_no_end = hold_slot && !prepare.end_valid;
         decide_next.hold_pending = hold_pending;
         decide_next.checked = prepare.checked;
         decide_next.sector_index = prepare.sector_index;
@@ -787,6 +795,7 @@ module betony_realign #(
         place_next.end_second = decide.end_second;
         place_next.end_residue = decide.end_residue;
         place_next.hold_slot = decide.hold_slot;
+        place_next.hold_no_end = decide.hold_no_end;
         place_next.hold_pending = decide.hold_pending;
         place_next.checked = decide.checked;
         place_next.sector_index = decide.sector_index;
@@ -858,6 +867,7 @@ module betony_realign #(
     logic [STREAMS-1:0]     stream_pending;
     logic [STREAMS-1:0]     stream_flagged;
     logic [STREAMS-1:0]     stream_first;
+    logic [STREAMS-1:0]     stream_held_no_end;
     logic [2:0]             stream_errors [STREAMS];
     logic [STREAMS-1:0]     stream_protocol;
     logic [15:0]            stream_sector [STREAMS];
@@ -868,6 +878,7 @@ module betony_realign #(
     logic         pending;
     logic         flagged;
     logic         first_pending;
+    logic         held_no_end;
     logic [2:0]   errors;
     logic         protocol;
     logic [15:0]  record_sector;
@@ -899,6 +910,7 @@ module betony_realign #(
         pending = 1'b0;
         flagged = 1'b0;
         first_pending = 1'b0;
+        held_no_end = 1'b0;
         errors = 3'd0;
         protocol = 1'b0;
         record_sector = 16'd0;
@@ -909,6 +921,7 @@ module betony_realign #(
             pending = pending | (select[s] & stream_pending[s]);
             flagged = flagged | (select[s] & stream_flagged[s]);
             first_pending = first_pending | (select[s] & stream_first[s]);
+            held_no_end = held_no_end | (select[s] & stream_held_no_end[s]);
             errors = errors | (stream_errors[s] & {3{select[s]}});
             protocol = protocol | (select[s] & stream_protocol[s]);
             record_sector = record_sector | (stream_sector[s] & {16{select[s]}});
@@ -979,11 +992,12 @@ module betony_realign #(
                        || (place.slot_last[1] && place.release_held && place.length_error);
     assign second_error = (place.end_second && end_fails)
                         || (place.slot_last[1] && !place.release_held && place.length_error);
-    assign held_error = result_fails || (place.slot_last[0] && place.length_error);
+    // a held beat that ends no sector takes only the length error
+    assign held_error = (result_fails && !held_no_end) || (place.slot_last[0] && place.length_error);
 
     // a check that ends in a beat with no sector end belongs to the partial sector of a length error
-    assign partial_errors = (place.release_held || place.end_first || place.end_second || pending) ? 3'd0
-                                                                                                   : result_errors;
+    assign partial_errors = ((place.release_held && !held_no_end) || place.end_first || place.end_second
+                             || pending) ? 3'd0 : result_errors;
 
     // egress beats
     logic first_flag;
@@ -1046,6 +1060,7 @@ module betony_realign #(
             .pending_next      (pending_next),
             .flagged_next      (flagged_next),
             .first_next        (first_next),
+            .held_no_end_next  (place.data && place.hold_no_end),
             .errors_next       (errors_next),
             .protocol_next     (protocol_next),
             .record_write      (update_data & select[s] & record_write),
@@ -1057,6 +1072,7 @@ module betony_realign #(
             .pending           (stream_pending[s]),
             .flagged           (stream_flagged[s]),
             .first_pending     (stream_first[s]),
+            .held_no_end       (stream_held_no_end[s]),
             .errors            (stream_errors[s]),
             .protocol          (stream_protocol[s]),
             .record_sector     (stream_sector[s]),
@@ -1146,7 +1162,7 @@ module betony_realign #(
         event_tag[0] = place.data ? place.tag : stream_command_tag;
         event_kind[0] = 5'd0;
         event_sector[0] = record_sector;
-        if (update && place.release_held && result_fails) begin
+        if (update && place.release_held && !held_no_end && result_fails) begin
             event_valid[0] = 1'b1;
             event_kind[0] = {record_kind[3], 1'b0, result_errors[0], result_errors[1], result_errors[2]};
         end else if (update && place.emit_first && residue_fails) begin
@@ -1202,7 +1218,7 @@ module betony_realign #(
     assert property (@(posedge clk) disable iff (reset)
         !(prepare_valid && decide_data) || (total <= 8'd128));
     assert property (@(posedge clk) disable iff (reset)
-        !(prepare_valid && hold_slot) || ((count == 2'd1) && !end_position[6]));
+        !(prepare_valid && hold_slot) || ((count == 2'd1) && (!end_position[6] || !prepare.end_valid)));
     assert property (@(posedge clk) disable iff (reset)
         !(prepare_valid && decide_data && held_now) || (count != 2'd2));
     assert property (@(posedge clk) disable iff (reset)

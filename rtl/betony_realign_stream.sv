@@ -10,6 +10,7 @@ module betony_realign_stream (
     input  logic         pending_next,
     input  logic         flagged_next,
     input  logic         first_next,
+    input  logic         held_no_end_next,
     input  logic [2:0]   errors_next,
     input  logic         protocol_next,
     input  logic         record_write,
@@ -22,6 +23,7 @@ module betony_realign_stream (
     output logic         pending,
     output logic         flagged,
     output logic         first_pending,
+    output logic         held_no_end,
     output logic [2:0]   errors,
     output logic         protocol,
     output logic [15:0]  record_sector,
@@ -64,6 +66,7 @@ module betony_realign_stream (
             pending <= 1'b0;
             flagged <= 1'b0;
             first_pending <= 1'b0;
+            held_no_end <= 1'b0;
             errors <= 3'd0;
             protocol <= 1'b0;
         end else begin
@@ -71,6 +74,7 @@ module betony_realign_stream (
             pending <= pending_next;
             flagged <= flagged_next;
             first_pending <= first_next;
+            held_no_end <= held_no_end_next;
             errors <= errors_next;
             protocol <= protocol_next;
         end

@@ -2216,18 +2216,44 @@ module betony_pi_tb;
       stripped_pi_last_beats();
     endtask
 
-    // partial sectors in strip whose last beat ends inside the pi
+    // Partial sectors in strip whose last beat holds PI bytes only. With the PI first in 512 + 64, the output of
+    // sectors 0 and 8 reaches a beat boundary where the PI starts, so only the PI follows a complete output beat.
     task stripped_pi_last_beats();
       bench_command list[$];
       policy_t policy;
+      int sectors[3] = '{0, 1, 8};
       log_clear();
       list.push_back(make_command(0, OP_STRIP, 0, 0, 513, 0));
       list.push_back(make_command(1, OP_STRIP, 0, 4, 515, 0));
+      foreach (sectors[i]) begin
+        list.push_back(make_command(11, OP_STRIP, 0, sectors[i], 520, 0));
+        list.push_back(make_command(11, OP_STRIP, 0, sectors[i], 515, 0));
+      end
+      list.push_back(make_command(8, OP_STRIP, 0, 0, 528, 0));
+      list.push_back(make_command(8, OP_STRIP, 0, 0, 517, 0));
+      list.push_back(make_command(11, OP_STRIP, 0, 2, 0, 100));
+      list.push_back(make_command(11, OP_STRIP, 16, 3, 536, 100));
       policy = default_policy();
       policy.window = 1;
       schedule(list, policy);
       wait_idle("stripped pi in a last beat");
       log_check("stripped pi in a last beat");
+
+      // the last beat releases the held beat and ends with a short beat, a second output beat from one input beat
+      for (int pair = 0; pair < 8; pair++) begin
+        bench_command leading;
+        bench_command trailing;
+        leading = make_command(pair < 4 ? 11 : 8, OP_STRIP, 0, 1, 0, 50);
+        trailing = make_command(pair < 4 ? 8 : 11, OP_STRIP, 0, 1, 0, 50);
+        log_clear();
+        emit_double_pair(leading, trailing, pair % 4);
+        latency_phase_max = 0;
+        latency_phase_unjudged_max = 0;
+        wait_idle("held beats released by last beats");
+        $display("errors: held beats released by the last beats of tags %0d and %0d, %0d beats between, latency at most %0d cycles",
+                 leading.tag, trailing.tag, pair % 4, latency_phase_max);
+        log_check("held beats released by last beats");
+      end
     endtask
 
     // last beat making two output beats
@@ -2533,6 +2559,33 @@ module betony_pi_tb;
                          restored.id, restored.residues));
         log_check("restored last beat with evicted commands awaiting metadata");
       end
+      stripped_pi_eviction();
+    endtask
+
+    // With 512 + 56 and the 64-bit guard, sector 1's PI starts at byte 56 of beat 16 behind 40 residue bytes, and
+    // the last beat holds its other 8 bytes only. The command must keep its stream, and its residue, until then.
+    task stripped_pi_eviction();
+      bench_command waiting;
+      bench_command others[$];
+      logic [31:0] saved_format;
+      log_clear();
+      saved_format = format_table[12];
+      program_format(12, format_encode(512, 56, 0, 1, 1));
+      waiting = make_command(12, OP_STRIP, 0, 1, 528, 0);
+      emit_beats(waiting, waiting.beats - 1, 0);
+      if (!waiting.awaits_pi(64 * waiting.scheduled)) fail("bench: the stripped command does not wait for its pi");
+      for (int i = 0; i < streams; i++) begin
+        others.push_back(make_command(0, OP_GENERATE, 0, 2, 0, 0));
+        queue_gap(20);
+        emit_beats(others[i], 1, 0);
+      end
+      emit_beats(waiting, 1, 0);
+      foreach (others[i]) emit_beats(others[i], others[i].beats, 0);
+      wait_idle("stripped pi in a last beat after an eviction");
+      if (waiting.residues != 0)
+        fail($sformatf("eviction: command %0d awaiting its pi left %0d residue beats", waiting.id, waiting.residues));
+      log_check("stripped pi in a last beat after an eviction");
+      program_format(12, saved_format);
     endtask
 
     // protocol errors and races on one tag
