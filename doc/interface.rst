@@ -161,7 +161,9 @@ valid for any number of commands of its tag until it is written again.
 
 A setup for a tag whose command is open (first beat seen, last beat not yet seen) is refused. The context is
 left unchanged and a status word with the setup and protocol bits is returned. When a setup and the first beat
-of the same tag meet in one cycle, the beat is taken first, so the setup is refused.
+of the same tag meet in one cycle, the beat is taken first, so the setup is refused. A setup that meets or
+follows a command's last beat is accepted, and every beat transferred no later than the setup is processed with
+the context that it found.
 
 Formats and PI layout
 ---------------------
@@ -418,7 +420,8 @@ Where requests meet
      - ``in_ready`` is low in the cycle of the write. A read for a beat already at ingress is repeated in the
        next cycle.
    * - Format write while a command that uses the format is open, or while a first beat reads it
-     - Refused, entry unchanged, ``STATUS[0]`` set. A command uses its format from its first beat to its last.
+     - Refused, entry unchanged, ``STATUS[0]`` set. A command uses its format from its first beat's transfer
+       to its last beat's. A write taken after that does not reach the command.
    * - Error logged in the cycle in which the log is read
      - The read returns the log as it was before that cycle. The error appears in the next read.
    * - Error logged in the cycle of ``ERROR_CLEAR``

@@ -528,6 +528,24 @@ on unaffected.
 A setup for an open tag is refused. The outcomes of every case in which two requests meet on one resource are
 given in Betony-PI interface, Where requests meet.
 
+Open commands at ingress
+------------------------
+
+The command state changes as a beat leaves stage 1, while a command is open at the ports from its first beat's
+transfer to its last beat's. The setup check and the format check therefore also read the beats in stage 1 and
+in the skid register.
+
+* Setup check. The newer of the two beats that carries the setup's tag decides. A first beat opens the tag and
+  a last beat closes it, and with neither the command state decides. An accepted setup whose tag has a last beat
+  at ingress that came in no later than the check is written only after that beat has registered its context
+  row or left stage 1, so the beat keeps the context it came in with. The command port waits meanwhile.
+* Format check. Each format has a count of the open commands that use it, stepped at stage 2. A first beat at
+  ingress holds its row's format, or every format until that row is registered. A last beat in stage 1 that has
+  a stream releases its format one cycle later when it is the only command counted on it. Its stream holds the
+  format entry, so a write taken then does not reach it.
+
+A restored last beat, and a last beat in the skid register, hold their command's format until they pass stage 2.
+
 Resets
 ======
 

@@ -296,6 +296,8 @@ module betony_ingress #(
   logic         command_clk;
   logic         write_clk;
   logic         write_defer;
+  logic         context_held;
+  logic         resume_held;
   logic         write_deferred;
   logic         context_store;
   logic         read_blocked;
@@ -349,17 +351,48 @@ module betony_ingress #(
     write_row <= command_data[116:0];
   end
 
-  // a first beat that came in no later than the setup is taken first; both entries compare, and the entry
-  // pointer chooses last
+  // A beat that came in no later than the setup is taken first, although the command state changes only as
+  // the beat leaves stage 1. A first beat there opens the tag and a last beat closes it, the newer entry
+  // deciding. Both entries compare, and the entry pointer chooses last.
+  logic [1:0] setup_same;
   logic [1:0] setup_behind;
+  logic [1:0] setup_closing;
+  logic       s1_opens;
+  logic       s1_closes;
+  logic       skid_opens;
+  logic       skid_closes;
 
   for (genvar k = 0; k < 2; k++) begin : g_setup_behind
-    assign setup_behind[k] = entry_first[k] && entry_tag[k] == command_data[127:117];
+    assign setup_same[k] = entry_tag[k] == command_data[127:117];
+    assign setup_behind[k] = entry_first[k] && setup_same[k];
+    assign setup_closing[k] = entry_last[k] && !entry_first[k] && setup_same[k];
   end
 
-  assign setup_refused = setup_open
-                         || (s1_valid && (entry_read ? setup_behind[1] : setup_behind[0]))
-                         || (skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]));
+  assign s1_opens = s1_valid && (entry_read ? setup_behind[1] : setup_behind[0]);
+  assign s1_closes = s1_valid && (entry_read ? setup_closing[1] : setup_closing[0]);
+  assign skid_opens = skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]);
+  assign skid_closes = skid_valid && (entry_read ? setup_closing[0] : setup_closing[1]);
+  assign setup_refused = skid_opens || (!skid_closes && (s1_opens || (!s1_closes && setup_open)));
+
+  // An accepted setup must not reach a last beat that came in ahead of it, so its write waits while such a
+  // beat has not yet registered its context row. The entries are marked when the setup is checked.
+  logic [1:0] setup_ahead;
+  logic [1:0] entry_settled;
+
+  for (genvar k = 0; k < 2; k++) begin : g_setup_ahead
+    assign entry_settled[k] = s1_valid && entry_read == 1'(k) && (context_held || s1_take);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        setup_ahead[k] <= 1'b0;
+      end else if (write_defer) begin
+        setup_ahead[k] <= setup_ahead[k] && !entry_settled[k];
+      end else begin
+        setup_ahead[k] <= command_valid && !setup_refused && setup_closing[k] && !entry_settled[k]
+                          && (entry_read == 1'(k) ? s1_valid : skid_valid);
+      end
+    end
+  end
 
   assign setup_status_valid = setup_refuse;
   assign setup_status_tag = write_tag;
@@ -415,9 +448,6 @@ module betony_ingress #(
   assign s1_busy = entry_read ? entry_busy[1] : entry_busy[0];
   assign skid_busy = entry_read ? entry_busy[0] : entry_busy[1];
 
-  logic context_held;
-  logic resume_held;
-
   assign context_held = rows_context_valid || (row_capture && capture_context_ok);
   assign resume_held = rows_resume_valid || (row_capture && capture_resume_ok);
   // a beat in stage 1 that has no rows reads again, from flops only; rows read for a beat that left with
@@ -425,7 +455,7 @@ module betony_ingress #(
   assign reread = s1_valid && s1_rows_wanted && !(context_held && resume_held);
 
   // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
-  assign write_defer = context_write && !write_deferred && reread && s1_write_bank;
+  assign write_defer = context_write && ((!write_deferred && reread && s1_write_bank) || |(setup_ahead & ~entry_settled));
   assign context_store = context_write && !write_defer;
   // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
   assign read_blocked = reread ? s1_busy : (skid_valid ? skid_busy : next_valid && context_store);
@@ -2096,8 +2126,47 @@ module betony_ingress #(
     end
   end
 
+  // The counts step at stage 2, but a command holds its format from its first beat's transfer to its last
+  // beat's. A first beat at ingress holds its row's format, or every format until that row is registered. A
+  // last beat in stage 1 on a stream releases its format, registered a cycle late since the count steps only
+  // at the end of the beat's stage-2 cycle.
+  logic        skid_first;
+  logic        format_unknown;
+  logic [15:0] format_opening;
+  logic        closing_valid;
+  logic [3:0]  closing_index;
+  logic [3:0]  match_format;
+
+  assign skid_first = entry_read ? entry_first[0] : entry_first[1];
+  assign format_unknown = (s1_valid && s1_first && !rows_context_valid) || (skid_valid && skid_first);
+  assign format_opening = (s1_valid && s1_first && rows_context_valid) ? row_format_select : 16'd0;
+
+  always_comb begin
+    match_format = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (match[s]) begin
+        match_format = match_format | stream_context[s].format_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closing_valid <= 1'b0;
+    end else begin
+      closing_valid <= s1_valid && s1_last && !s1_first && hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closing_index <= match_format;
+  end
+
   for (genvar k = 0; k < 16; k++) begin : g_busy
-    assign format_busy[k] = format_users[k] != 12'd0
+    logic released;
+
+    assign released = closing_valid && closing_index == 4'(k) && format_users[k] == 12'd1;
+    assign format_busy[k] = (format_users[k] != 12'd0 && !released) || format_unknown || format_opening[k]
                             || (data_slot && s2_fresh && fetched.format_index == 4'(k));
   end
 

@@ -1139,6 +1139,7 @@ module betony_pi_tb;
   function automatic void flush_all();
     in_queue.delete();
     in_current = null;
+    in_items_done = in_items_queued;
     setup_queue.delete();
     setup_current = null;
     md_queue.delete();
@@ -2532,6 +2533,70 @@ module betony_pi_tb;
       return command;
     endfunction
 
+    // setups for a tag whose last beat is in, while that beat still waits at ingress
+    task protocol_closed_setups();
+      bench_command command;
+      bench_command second;
+      bench_command others[$];
+      setup_item accepted;
+      ingress_item item;
+
+      program_format(8, format_encode(512, 28, 1, 0, 1));
+      program_format(12, format_encode(512, 61, 1, 0, 1));
+
+      // the last beat waits for metadata sent 13 cycles late
+      log_clear();
+      md_mode = 2;
+      command = make_command(8, OP_CHECK, 10, 1, 0, 0);
+      emit_beats(command, command.beats, 0);
+      md_queue[$].delay = 12;
+      accepted = new();
+      accepted.tag = command.tag;
+      accepted.word = context_encode(random_context(command.tag, 8, OP_GENERATE, -3));
+      queue_setup(accepted);
+      accepted.after = command.items[command.beats - 1];
+      accepted.after_cycles = 4;
+      second = make_command_reuse(command.tag, 2, 0, 0);
+      emit_beats(second, second.beats, 0);
+      wait_idle("setup behind a last beat that waits for metadata");
+      md_mode = 1;
+      log_check("setup behind a last beat that waits for metadata");
+
+      // the last beat is restored, and the setup meets it or follows it by one to three cycles
+      for (int spacing = 0; spacing < 4; spacing++) begin
+        log_clear();
+        others.delete();
+        command = make_command(12, OP_CHECK, -3, 1, 0, 0);
+        emit_beats(command, command.beats - 1, 0);
+        for (int i = 0; i < streams; i++) begin
+          others.push_back(make_command(0, OP_GENERATE, 0, 2, 0, 0));
+          emit_beats(others[i], 1, 0);
+        end
+        queue_gap(2);
+        accepted = new();
+        accepted.tag = command.tag;
+        accepted.word = context_encode(random_context(command.tag, 12, OP_STRIP, -3));
+        item = emit_beat(command, 0);
+        queue_setup(accepted);
+        if (spacing == 0) begin
+          accepted.meet = 1'b1;
+          item.meet = 1'b1;
+          item.meet_setup = accepted;
+        end
+        else begin
+          accepted.after = item;
+          accepted.after_cycles = spacing;
+        end
+        foreach (others[i]) emit_beats(others[i], others[i].beats, 0);
+        second = make_command_reuse(command.tag, 2, 0, 0);
+        emit_beats(second, second.beats, 0);
+        wait_idle($sformatf("setup %0d cycles behind a restored last beat", spacing));
+        log_check($sformatf("setup %0d cycles behind a restored last beat", spacing));
+      end
+      standard_formats();
+      program_formats();
+    endtask
+
     task run_protocol();
       bench_command list[$];
       bench_command command;
@@ -2774,6 +2839,8 @@ module betony_pi_tb;
         if (longest < 100) fail("bench: refused setups did not fill the status queue during the status stall");
         log_check("refused setups in a status stall");
       end
+
+      protocol_closed_setups();
     endtask
 
     // egress stalls, metadata lead and lag, latency before and after stalls
@@ -2950,6 +3017,56 @@ module betony_pi_tb;
     endtask
 
     // every register, refused writes, log races
+    // a format write while ingress is stopped by a full status queue, with command 72's first beat or its last
+    // beat the newest one in
+    task registers_stopped_writes();
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bench_command command;
+      bench_command singles[$];
+      int counts[3] = '{16, 15, 14};
+      int last_in;
+      bit open;
+
+      old_value = format_encode(512, 16, 0, 1, 0);
+      new_value = 32'h616;
+      foreach (counts[c]) begin
+        program_format(0, old_value);
+        reg_write_word(ADDR_STATUS, 32'h3);
+        singles.delete();
+        for (int i = 0; i < counts[c]; i++) begin
+          singles.push_back(make_command(0, OP_PASS, -3, 0, 10, 0));
+          queue_setup(singles[i].setup);
+        end
+        command = make_command(0, OP_PASS, -3, 5, 0, 0);
+        queue_setup(command.setup);
+        wait_setups_done();
+        wait_cycles(8);
+        sts_low_until = cycle + 1000000;
+        foreach (singles[i]) emit_beats(singles[i], 1, 0);
+        emit_beats(command, command.beats, 0);
+        last_in = cycle;
+        while (cycle - last_in < 40 && !failed) begin
+          @(posedge clk);
+          if (in_valid && in_ready) last_in = cycle;
+        end
+        open = command.transferred > 0 && command.transferred < command.beats;
+        $display("registers: with %0d commands ahead, ingress stopped after %0d of command %0d's %0d beats", counts[c],
+                 command.transferred, command.id, command.beats);
+        if (command.transferred == 0) fail("bench: ingress stopped ahead of the command");
+        reg_write_word(ADDR_FORMAT, new_value);
+        reg_expect(ADDR_FORMAT, 32'hFFFFFFFF, open ? old_value : new_value,
+                   $sformatf("FORMAT written with %0d commands ahead", counts[c]));
+        reg_expect(ADDR_STATUS, 32'h3, open ? 32'h1 : 32'h0, $sformatf("STATUS with %0d commands ahead", counts[c]));
+        sts_low_until = cycle;
+        wait_idle($sformatf("format write with %0d commands ahead", counts[c]));
+      end
+      format_table[0] = old_value;
+      reg_write_word(ADDR_STATUS, 32'h3);
+      standard_formats();
+      program_formats();
+    endtask
+
     task run_registers();
       logic [31:0] value;
       logic [31:0] values[16];
@@ -3074,6 +3191,8 @@ module betony_pi_tb;
         wait_idle("saturation");
         log_check("saturated count");
       end
+
+      registers_stopped_writes();
     endtask
 
     // test_mode bypasses the synchronizers, so the reset gates every ready and valid before the next edge
