@@ -353,7 +353,9 @@ eviction and a take lie between them. When the row is written, it is also writte
 that command in stage 1. A newer eviction of the same command takes over the lookup from an older entry.
 
 A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage 1
-unless its read lost the bank to a write. Its offset, sectors done and PI byte selects are registered beside the
+unless its read lost the bank to a write. A repeated read replaces only a row that is not yet registered, so a
+row that arrived is kept when the other row's read loses its bank again, and the beat is taken as the second row
+arrives. Its offset, sectors done and PI byte selects are registered beside the
 rows in that cycle, from the resume row or from its pending entry, and its context and other positions are formed
 at stage 3 from these registers. The borrow of its PI start within the beat is registered with them, so that stage
 3 forms only the upper part of the PI start. It then waits in stage 1 only for an eviction that it could not start

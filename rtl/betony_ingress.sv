@@ -514,8 +514,8 @@ module betony_ingress #(
         rows_context_valid <= 1'b0;
         rows_resume_valid <= 1'b0;
       end else if (row_capture) begin
-        rows_context_valid <= capture_context_ok;
-        rows_resume_valid <= capture_resume_ok;
+        rows_context_valid <= context_held;
+        rows_resume_valid <= resume_held;
       end
       if (save_through) begin
         rows_resume_valid <= 1'b0;
@@ -551,14 +551,22 @@ module betony_ingress #(
   // for that command after then may have been read before the write, so it is read again
   assign save_through = save_seen && s1_valid && (entry_read_match ? entry_save_tag[1] : entry_save_tag[0]);
 
+  // a repeated read replaces only the row that is not yet held, so that a read that loses its bank again
+  // does not drop a row already taken
+  logic context_capture;
+  logic resume_capture;
+
+  assign context_capture = row_capture && !rows_context_valid;
+  assign resume_capture = row_capture && !rows_resume_valid;
+
   always_ff @(posedge clk) begin
-    if (row_capture) begin
+    if (context_capture) begin
       context_row <= context_data[116:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_capture) begin
+    if (resume_capture) begin
       resume_row <= resume_data;
     end
   end
@@ -649,7 +657,7 @@ module betony_ingress #(
     (* keep *)
     logic [15:0] format_select;
 
-    assign format_select = row_capture ? context_format : row_format_select;
+    assign format_select = context_capture ? context_format : row_format_select;
 
     for (genvar b = c * TERMS_BITS / 4; b < (c + 1) * TERMS_BITS / 4; b++) begin : g_bit
       logic [15:0] entry_bits;
@@ -1063,7 +1071,7 @@ module betony_ingress #(
   assign restore_offset = forward_hit ? forward_offset : row_offset;
   assign restore_sectors = forward_hit ? forward_sectors : resume_row[92:77];
   assign restore_protocol = resume_row[64] && fetched.separate;
-  assign restore_md = rows_context_valid && fetched.separate
+  assign restore_md = rows_ready && fetched.separate
                       && restore_offset[12:1] == (fetched.sector4k ? 12'd2016 : 12'd224);
 
   // a restore's positions are formed from the resume row and from the pending entry alike, and the forward
@@ -1157,9 +1165,8 @@ module betony_ingress #(
   end
 
   assign metadata_clear = s1_bytes != 7'd64 || (metadata_overflow == 12'd0 && metadata_match == 4'd0);
-  assign restore_early = !rows_context_valid && row_capture && capture_context_ok
-                         && (capture_resume_ok || forward_hit) && !(forward_hit && evict_entry_last[forward_id])
-                         && metadata_clear;
+  assign restore_early = row_capture && context_held && (resume_held || forward_hit)
+                         && !(forward_hit && evict_entry_last[forward_id]) && metadata_clear;
 
   // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
   assign restore_hazard = s2_valid && s2_restore && |(s2_stream & match);
@@ -1555,7 +1562,7 @@ module betony_ingress #(
     s2_fresh <= take_new;
     s2_restore <= take_restore;
     s2_forward <= take_restore && forward_hit;
-    s2_early <= take_restore && !rows_context_valid;
+    s2_early <= take_restore && !rows_ready;
     s2_metadata_match <= |metadata_match;
     s2_mark_id <= start_evict ? evict_next : forward_id;
     s2_md_taken <= mdi_pop_count != 4'd0;
@@ -1600,8 +1607,8 @@ module betony_ingress #(
   logic [7:0]  s2_pi_metadata_lane;
   logic [15:0] separate_lane;
 
-  assign early_md_offset = row_capture ? context_data[116:111] : context_row[116:111];
-  assign early_resume_row = row_capture ? resume_data[92:64] : resume_row[92:64];
+  assign early_md_offset = context_capture ? context_data[116:111] : context_row[116:111];
+  assign early_resume_row = resume_capture ? resume_data[92:64] : resume_row[92:64];
 
   always_ff @(posedge clk) begin
     early_offset_held <= forward_hit ? forward_offset : early_resume_row[76:64];
@@ -1612,9 +1619,9 @@ module betony_ingress #(
   // copies of the early flag, the PI source flag and the row's layout for the byte select, one for each eight
   // bytes of the source and each two PI bytes, so that none drives the whole select
   always_ff @(posedge clk) begin
-    s2_early_lane <= {16{take_restore && !rows_context_valid}};
+    s2_early_lane <= {16{take_restore && !rows_ready}};
     s2_pi_metadata_lane <= {8{take_restore ? fetched.separate : hit_separate}};
-    separate_lane <= {16{row_capture ? context_separate : |(row_format_select & format_separate)}};
+    separate_lane <= {16{context_capture ? context_separate : |(row_format_select & format_separate)}};
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_early_select
@@ -2518,8 +2525,10 @@ module betony_ingress #(
     assign bytes_over = room_left && (in_end == 6'd0 || high_over || (high_equal && low_over));
     assign last_early = stream_fresh[s] || early_loaded[s]
                         || (release_rule && (stream_progress[s].release_pending || (s2_valid && s2_stream[s])));
-    assign full_here = residue_high && insert_here;
-    assign full_after = residue_high && insert_after;
+    // a stream loaded by an early restore still holds the free stream's loads in its first cycle; its residue
+    // is empty then, so it has no extra beat to mark
+    assign full_here = residue_high && insert_here && !early_loaded[s];
+    assign full_after = residue_high && insert_after && !early_loaded[s];
 
     always_ff @(posedge clk) begin
       ahead_over[s] <= bytes_over;

@@ -2266,6 +2266,46 @@ module betony_pi_tb;
     endfunction
 
     // more commands than streams
+    // restores in one context bank while setups for other tags of that bank arrive in 30% of cycles
+    task eviction_bank_setups();
+      bench_command list[$];
+      policy_t policy;
+      int formats[$] = '{0, 1, 3, 8, 11, 13};
+      int saved_pool[$];
+
+      saved_pool = tag_pool;
+      tag_pool.delete();
+      for (int tag = 0; tag < 128; tag++) tag_pool.push_back(tag);
+      for (int i = 0; i < 6 * streams; i++) begin
+        int format_index;
+        format_index = pick(formats);
+        list.push_back(make_command(format_index, pick_operation(1, 2, 2, 1), -3, default_sectors(format_index) + 1, 0,
+                                    10));
+      end
+      policy = default_policy();
+      policy.window = streams + 2;
+      policy.stick_percent = 30;
+      policy.gap_percent = 10;
+      policy.max_gap = 3;
+      schedule(list, policy);
+      latency_phase_max = 0;
+      while ((in_queue.size() > 0 || in_current != null) && !failed) begin
+        @(posedge clk);
+        if (setup_queue.size() == 0 && setup_current == null && rng.chance(30)) begin
+          setup_item setup;
+          int tag;
+          tag = 128 + rng.below(128);
+          setup = new();
+          setup.tag = tag;
+          setup.word = context_encode(random_context(tag, pick(formats), pick_operation(1, 1, 1, 1), -3));
+          queue_setup(setup);
+        end
+      end
+      wait_idle("restores among setups in one context bank");
+      tag_pool = saved_pool;
+      $display("eviction: restores among setups in context bank 0, latency at most %0d cycles", latency_phase_max);
+    endtask
+
     task run_eviction();
       bench_command list[$];
       bench_command fillers[$];
@@ -2519,6 +2559,8 @@ module betony_pi_tb;
                          restored.id, restored.residues));
         log_check("restored last beat with evicted commands awaiting metadata");
       end
+
+      eviction_bank_setups();
     endtask
 
     // protocol errors and races on one tag
