@@ -296,6 +296,8 @@ module betony_ingress #(
   logic         command_clk;
   logic         write_clk;
   logic         write_defer;
+  logic         context_held;
+  logic         resume_held;
   logic         write_deferred;
   logic         context_store;
   logic         read_blocked;
@@ -349,17 +351,48 @@ module betony_ingress #(
     write_row <= command_data[116:0];
   end
 
-  // a first beat that came in no later than the setup is taken first; both entries compare, and the entry
-  // pointer chooses last
+  // A beat that came in no later than the setup is taken first, although the command state changes only as
+  // the beat leaves stage 1. A first beat there opens the tag and a last beat closes it, the newer entry
+  // deciding. Both entries compare, and the entry pointer chooses last.
+  logic [1:0] setup_same;
   logic [1:0] setup_behind;
+  logic [1:0] setup_closing;
+  logic       s1_opens;
+  logic       s1_closes;
+  logic       skid_opens;
+  logic       skid_closes;
 
   for (genvar k = 0; k < 2; k++) begin : g_setup_behind
-    assign setup_behind[k] = entry_first[k] && entry_tag[k] == command_data[127:117];
+    assign setup_same[k] = entry_tag[k] == command_data[127:117];
+    assign setup_behind[k] = entry_first[k] && setup_same[k];
+    assign setup_closing[k] = entry_last[k] && !entry_first[k] && setup_same[k];
   end
 
-  assign setup_refused = setup_open
-                         || (s1_valid && (entry_read ? setup_behind[1] : setup_behind[0]))
-                         || (skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]));
+  assign s1_opens = s1_valid && (entry_read ? setup_behind[1] : setup_behind[0]);
+  assign s1_closes = s1_valid && (entry_read ? setup_closing[1] : setup_closing[0]);
+  assign skid_opens = skid_valid && (entry_read ? setup_behind[0] : setup_behind[1]);
+  assign skid_closes = skid_valid && (entry_read ? setup_closing[0] : setup_closing[1]);
+  assign setup_refused = skid_opens || (!skid_closes && (s1_opens || (!s1_closes && setup_open)));
+
+  // An accepted setup must not reach a last beat that came in ahead of it, so its write waits while such a
+  // beat has not yet registered its context row. The entries are marked when the setup is checked.
+  logic [1:0] setup_ahead;
+  logic [1:0] entry_settled;
+
+  for (genvar k = 0; k < 2; k++) begin : g_setup_ahead
+    assign entry_settled[k] = s1_valid && entry_read == 1'(k) && (context_held || s1_take);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        setup_ahead[k] <= 1'b0;
+      end else if (write_defer) begin
+        setup_ahead[k] <= setup_ahead[k] && !entry_settled[k];
+      end else begin
+        setup_ahead[k] <= command_valid && !setup_refused && setup_closing[k] && !entry_settled[k]
+                          && (entry_read == 1'(k) ? s1_valid : skid_valid);
+      end
+    end
+  end
 
   assign setup_status_valid = setup_refuse;
   assign setup_status_tag = write_tag;
@@ -415,9 +448,6 @@ module betony_ingress #(
   assign s1_busy = entry_read ? entry_busy[1] : entry_busy[0];
   assign skid_busy = entry_read ? entry_busy[0] : entry_busy[1];
 
-  logic context_held;
-  logic resume_held;
-
   assign context_held = rows_context_valid || (row_capture && capture_context_ok);
   assign resume_held = rows_resume_valid || (row_capture && capture_resume_ok);
   // a beat in stage 1 that has no rows reads again, from flops only; rows read for a beat that left with
@@ -425,7 +455,7 @@ module betony_ingress #(
   assign reread = s1_valid && s1_rows_wanted && !(context_held && resume_held);
 
   // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
-  assign write_defer = context_write && !write_deferred && reread && s1_write_bank;
+  assign write_defer = context_write && ((!write_deferred && reread && s1_write_bank) || |(setup_ahead & ~entry_settled));
   assign context_store = context_write && !write_defer;
   // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
   assign read_blocked = reread ? s1_busy : (skid_valid ? skid_busy : next_valid && context_store);
@@ -484,8 +514,8 @@ module betony_ingress #(
         rows_context_valid <= 1'b0;
         rows_resume_valid <= 1'b0;
       end else if (row_capture) begin
-        rows_context_valid <= capture_context_ok;
-        rows_resume_valid <= capture_resume_ok;
+        rows_context_valid <= context_held;
+        rows_resume_valid <= resume_held;
       end
       if (save_through) begin
         rows_resume_valid <= 1'b0;
@@ -521,14 +551,22 @@ module betony_ingress #(
   // for that command after then may have been read before the write, so it is read again
   assign save_through = save_seen && s1_valid && (entry_read_match ? entry_save_tag[1] : entry_save_tag[0]);
 
+  // a repeated read replaces only the row that is not yet held, so that a read that loses its bank again
+  // does not drop a row already taken
+  logic context_capture;
+  logic resume_capture;
+
+  assign context_capture = row_capture && !rows_context_valid;
+  assign resume_capture = row_capture && !rows_resume_valid;
+
   always_ff @(posedge clk) begin
-    if (row_capture) begin
+    if (context_capture) begin
       context_row <= context_data[116:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_capture) begin
+    if (resume_capture) begin
       resume_row <= resume_data;
     end
   end
@@ -619,7 +657,7 @@ module betony_ingress #(
     (* keep *)
     logic [15:0] format_select;
 
-    assign format_select = row_capture ? context_format : row_format_select;
+    assign format_select = context_capture ? context_format : row_format_select;
 
     for (genvar b = c * TERMS_BITS / 4; b < (c + 1) * TERMS_BITS / 4; b++) begin : g_bit
       logic [15:0] entry_bits;
@@ -1033,7 +1071,7 @@ module betony_ingress #(
   assign restore_offset = forward_hit ? forward_offset : row_offset;
   assign restore_sectors = forward_hit ? forward_sectors : resume_row[92:77];
   assign restore_protocol = resume_row[64] && fetched.separate;
-  assign restore_md = rows_context_valid && fetched.separate
+  assign restore_md = rows_ready && fetched.separate
                       && restore_offset[12:1] == (fetched.sector4k ? 12'd2016 : 12'd224);
 
   // a restore's positions are formed from the resume row and from the pending entry alike, and the forward
@@ -1127,9 +1165,8 @@ module betony_ingress #(
   end
 
   assign metadata_clear = s1_bytes != 7'd64 || (metadata_overflow == 12'd0 && metadata_match == 4'd0);
-  assign restore_early = !rows_context_valid && row_capture && capture_context_ok
-                         && (capture_resume_ok || forward_hit) && !(forward_hit && evict_entry_last[forward_id])
-                         && metadata_clear;
+  assign restore_early = row_capture && context_held && (resume_held || forward_hit)
+                         && !(forward_hit && evict_entry_last[forward_id]) && metadata_clear;
 
   // a restored beat fixes its stream's offset at stage 3, so the stream's next beat waits for it
   assign restore_hazard = s2_valid && s2_restore && |(s2_stream & match);
@@ -1525,7 +1562,7 @@ module betony_ingress #(
     s2_fresh <= take_new;
     s2_restore <= take_restore;
     s2_forward <= take_restore && forward_hit;
-    s2_early <= take_restore && !rows_context_valid;
+    s2_early <= take_restore && !rows_ready;
     s2_metadata_match <= |metadata_match;
     s2_mark_id <= start_evict ? evict_next : forward_id;
     s2_md_taken <= mdi_pop_count != 4'd0;
@@ -1570,8 +1607,8 @@ module betony_ingress #(
   logic [7:0]  s2_pi_metadata_lane;
   logic [15:0] separate_lane;
 
-  assign early_md_offset = row_capture ? context_data[116:111] : context_row[116:111];
-  assign early_resume_row = row_capture ? resume_data[92:64] : resume_row[92:64];
+  assign early_md_offset = context_capture ? context_data[116:111] : context_row[116:111];
+  assign early_resume_row = resume_capture ? resume_data[92:64] : resume_row[92:64];
 
   always_ff @(posedge clk) begin
     early_offset_held <= forward_hit ? forward_offset : early_resume_row[76:64];
@@ -1582,9 +1619,9 @@ module betony_ingress #(
   // copies of the early flag, the PI source flag and the row's layout for the byte select, one for each eight
   // bytes of the source and each two PI bytes, so that none drives the whole select
   always_ff @(posedge clk) begin
-    s2_early_lane <= {16{take_restore && !rows_context_valid}};
+    s2_early_lane <= {16{take_restore && !rows_ready}};
     s2_pi_metadata_lane <= {8{take_restore ? fetched.separate : hit_separate}};
-    separate_lane <= {16{row_capture ? context_separate : |(row_format_select & format_separate)}};
+    separate_lane <= {16{context_capture ? context_separate : |(row_format_select & format_separate)}};
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_early_select
@@ -2096,8 +2133,47 @@ module betony_ingress #(
     end
   end
 
+  // The counts step at stage 2, but a command holds its format from its first beat's transfer to its last
+  // beat's. A first beat at ingress holds its row's format, or every format until that row is registered. A
+  // last beat in stage 1 on a stream releases its format, registered a cycle late since the count steps only
+  // at the end of the beat's stage-2 cycle.
+  logic        skid_first;
+  logic        format_unknown;
+  logic [15:0] format_opening;
+  logic        closing_valid;
+  logic [3:0]  closing_index;
+  logic [3:0]  match_format;
+
+  assign skid_first = entry_read ? entry_first[0] : entry_first[1];
+  assign format_unknown = (s1_valid && s1_first && !rows_context_valid) || (skid_valid && skid_first);
+  assign format_opening = (s1_valid && s1_first && rows_context_valid) ? row_format_select : 16'd0;
+
+  always_comb begin
+    match_format = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (match[s]) begin
+        match_format = match_format | stream_context[s].format_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closing_valid <= 1'b0;
+    end else begin
+      closing_valid <= s1_valid && s1_last && !s1_first && hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closing_index <= match_format;
+  end
+
   for (genvar k = 0; k < 16; k++) begin : g_busy
-    assign format_busy[k] = format_users[k] != 12'd0
+    logic released;
+
+    assign released = closing_valid && closing_index == 4'(k) && format_users[k] == 12'd1;
+    assign format_busy[k] = (format_users[k] != 12'd0 && !released) || format_unknown || format_opening[k]
                             || (data_slot && s2_fresh && fetched.format_index == 4'(k));
   end
 
@@ -2449,8 +2525,10 @@ module betony_ingress #(
     assign bytes_over = room_left && (in_end == 6'd0 || high_over || (high_equal && low_over));
     assign last_early = stream_fresh[s] || early_loaded[s]
                         || (release_rule && (stream_progress[s].release_pending || (s2_valid && s2_stream[s])));
-    assign full_here = residue_high && insert_here;
-    assign full_after = residue_high && insert_after;
+    // a stream loaded by an early restore still holds the free stream's loads in its first cycle; its residue
+    // is empty then, so it has no extra beat to mark
+    assign full_here = residue_high && insert_here && !early_loaded[s];
+    assign full_after = residue_high && insert_after && !early_loaded[s];
 
     always_ff @(posedge clk) begin
       ahead_over[s] <= bytes_over;

@@ -1139,6 +1139,7 @@ module betony_pi_tb;
   function automatic void flush_all();
     in_queue.delete();
     in_current = null;
+    in_items_done = in_items_queued;
     setup_queue.delete();
     setup_current = null;
     md_queue.delete();
@@ -2306,6 +2307,46 @@ module betony_pi_tb;
     endfunction
 
     // more commands than streams
+    // restores in one context bank while setups for other tags of that bank arrive in 30% of cycles
+    task eviction_bank_setups();
+      bench_command list[$];
+      policy_t policy;
+      int formats[$] = '{0, 1, 3, 8, 11, 13};
+      int saved_pool[$];
+
+      saved_pool = tag_pool;
+      tag_pool.delete();
+      for (int tag = 0; tag < 128; tag++) tag_pool.push_back(tag);
+      for (int i = 0; i < 6 * streams; i++) begin
+        int format_index;
+        format_index = pick(formats);
+        list.push_back(make_command(format_index, pick_operation(1, 2, 2, 1), -3, default_sectors(format_index) + 1, 0,
+                                    10));
+      end
+      policy = default_policy();
+      policy.window = streams + 2;
+      policy.stick_percent = 30;
+      policy.gap_percent = 10;
+      policy.max_gap = 3;
+      schedule(list, policy);
+      latency_phase_max = 0;
+      while ((in_queue.size() > 0 || in_current != null) && !failed) begin
+        @(posedge clk);
+        if (setup_queue.size() == 0 && setup_current == null && rng.chance(30)) begin
+          setup_item setup;
+          int tag;
+          tag = 128 + rng.below(128);
+          setup = new();
+          setup.tag = tag;
+          setup.word = context_encode(random_context(tag, pick(formats), pick_operation(1, 1, 1, 1), -3));
+          queue_setup(setup);
+        end
+      end
+      wait_idle("restores among setups in one context bank");
+      tag_pool = saved_pool;
+      $display("eviction: restores among setups in context bank 0, latency at most %0d cycles", latency_phase_max);
+    endtask
+
     task run_eviction();
       bench_command list[$];
       bench_command fillers[$];
@@ -2562,6 +2603,7 @@ module betony_pi_tb;
 
       run_loading_victim();
       stripped_pi_eviction();
+      eviction_bank_setups();
     endtask
 
     // Every stream but one holds a stripped beat for its pi, a beat takes the last stream, and the next beat needs
@@ -2648,6 +2690,70 @@ module betony_pi_tb;
       queue_setup(command.setup);
       return command;
     endfunction
+
+    // setups for a tag whose last beat is in, while that beat still waits at ingress
+    task protocol_closed_setups();
+      bench_command command;
+      bench_command second;
+      bench_command others[$];
+      setup_item accepted;
+      ingress_item item;
+
+      program_format(8, format_encode(512, 28, 1, 0, 1));
+      program_format(12, format_encode(512, 61, 1, 0, 1));
+
+      // the last beat waits for metadata sent 13 cycles late
+      log_clear();
+      md_mode = 2;
+      command = make_command(8, OP_CHECK, 10, 1, 0, 0);
+      emit_beats(command, command.beats, 0);
+      md_queue[$].delay = 12;
+      accepted = new();
+      accepted.tag = command.tag;
+      accepted.word = context_encode(random_context(command.tag, 8, OP_GENERATE, -3));
+      queue_setup(accepted);
+      accepted.after = command.items[command.beats - 1];
+      accepted.after_cycles = 4;
+      second = make_command_reuse(command.tag, 2, 0, 0);
+      emit_beats(second, second.beats, 0);
+      wait_idle("setup behind a last beat that waits for metadata");
+      md_mode = 1;
+      log_check("setup behind a last beat that waits for metadata");
+
+      // the last beat is restored, and the setup meets it or follows it by one to three cycles
+      for (int spacing = 0; spacing < 4; spacing++) begin
+        log_clear();
+        others.delete();
+        command = make_command(12, OP_CHECK, -3, 1, 0, 0);
+        emit_beats(command, command.beats - 1, 0);
+        for (int i = 0; i < streams; i++) begin
+          others.push_back(make_command(0, OP_GENERATE, 0, 2, 0, 0));
+          emit_beats(others[i], 1, 0);
+        end
+        queue_gap(2);
+        accepted = new();
+        accepted.tag = command.tag;
+        accepted.word = context_encode(random_context(command.tag, 12, OP_STRIP, -3));
+        item = emit_beat(command, 0);
+        queue_setup(accepted);
+        if (spacing == 0) begin
+          accepted.meet = 1'b1;
+          item.meet = 1'b1;
+          item.meet_setup = accepted;
+        end
+        else begin
+          accepted.after = item;
+          accepted.after_cycles = spacing;
+        end
+        foreach (others[i]) emit_beats(others[i], others[i].beats, 0);
+        second = make_command_reuse(command.tag, 2, 0, 0);
+        emit_beats(second, second.beats, 0);
+        wait_idle($sformatf("setup %0d cycles behind a restored last beat", spacing));
+        log_check($sformatf("setup %0d cycles behind a restored last beat", spacing));
+      end
+      standard_formats();
+      program_formats();
+    endtask
 
     task run_protocol();
       bench_command list[$];
@@ -2891,6 +2997,8 @@ module betony_pi_tb;
         if (longest < 100) fail("bench: refused setups did not fill the status queue during the status stall");
         log_check("refused setups in a status stall");
       end
+
+      protocol_closed_setups();
     endtask
 
     // egress stalls, metadata lead and lag, latency before and after stalls
@@ -3108,6 +3216,56 @@ module betony_pi_tb;
     endtask
 
     // every register, refused writes, log races
+    // a format write while ingress is stopped by a full status queue, with command 72's first beat or its last
+    // beat the newest one in
+    task registers_stopped_writes();
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bench_command command;
+      bench_command singles[$];
+      int counts[3] = '{16, 15, 14};
+      int last_in;
+      bit open;
+
+      old_value = format_encode(512, 16, 0, 1, 0);
+      new_value = 32'h616;
+      foreach (counts[c]) begin
+        program_format(0, old_value);
+        reg_write_word(ADDR_STATUS, 32'h3);
+        singles.delete();
+        for (int i = 0; i < counts[c]; i++) begin
+          singles.push_back(make_command(0, OP_PASS, -3, 0, 10, 0));
+          queue_setup(singles[i].setup);
+        end
+        command = make_command(0, OP_PASS, -3, 5, 0, 0);
+        queue_setup(command.setup);
+        wait_setups_done();
+        wait_cycles(8);
+        sts_low_until = cycle + 1000000;
+        foreach (singles[i]) emit_beats(singles[i], 1, 0);
+        emit_beats(command, command.beats, 0);
+        last_in = cycle;
+        while (cycle - last_in < 40 && !failed) begin
+          @(posedge clk);
+          if (in_valid && in_ready) last_in = cycle;
+        end
+        open = command.transferred > 0 && command.transferred < command.beats;
+        $display("registers: with %0d commands ahead, ingress stopped after %0d of command %0d's %0d beats", counts[c],
+                 command.transferred, command.id, command.beats);
+        if (command.transferred == 0) fail("bench: ingress stopped ahead of the command");
+        reg_write_word(ADDR_FORMAT, new_value);
+        reg_expect(ADDR_FORMAT, 32'hFFFFFFFF, open ? old_value : new_value,
+                   $sformatf("FORMAT written with %0d commands ahead", counts[c]));
+        reg_expect(ADDR_STATUS, 32'h3, open ? 32'h1 : 32'h0, $sformatf("STATUS with %0d commands ahead", counts[c]));
+        sts_low_until = cycle;
+        wait_idle($sformatf("format write with %0d commands ahead", counts[c]));
+      end
+      format_table[0] = old_value;
+      reg_write_word(ADDR_STATUS, 32'h3);
+      standard_formats();
+      program_formats();
+    endtask
+
     task run_registers();
       logic [31:0] value;
       logic [31:0] values[16];
@@ -3232,6 +3390,8 @@ module betony_pi_tb;
         wait_idle("saturation");
         log_check("saturated count");
       end
+
+      registers_stopped_writes();
     endtask
 
     // test_mode bypasses the synchronizers, so the reset gates every ready and valid before the next edge
