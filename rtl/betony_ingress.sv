@@ -1980,8 +1980,8 @@ module betony_ingress #(
     end
   end
 
-  // a stream whose last beat ended its output sector before the pi is complete keeps a held beat or a
-  // pending sector end until its next beat, so it cannot be evicted
+  // a stream whose last beat stopped inside a stripped pi keeps its held beat, residue or pending sector
+  // end until its next beat, so it cannot be evicted
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_hold_open <= '0;
