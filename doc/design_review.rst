@@ -251,3 +251,38 @@ of the top-level testbench.
        would have to count it from its words' return. Neither is local, and the miss is listed.
      - ``+test=eviction +seed=10`` (1 beat at 16 cycles) and ``+test=stalls +metadata_burst`` (up to 17 cycles,
        24 with ``STREAMS`` = 12), listed misses (Betony-PI testbench, Limits)
+   * - R32. An extended strip command whose last input beat holds PI bytes only adds no output byte, so when the
+       output reached a beat boundary at the PI start, or its residue had left with an eviction, no beat carries
+       ``out_last`` or the length error's ``out_error``.
+     - serious
+     - A beat that stops inside a stripped PI holds the output beat that it completes, wherever the PI sits in
+       the metadata, and the stream is no victim until its next beat. The held beat counts its latency from
+       the beat that completes the PI.
+     - ``+test=errors`` (partial sectors with PI bytes only in the last beat), ``+test=eviction`` (a split PI
+       with a residue ahead of it)
+   * - R33. The setup and format checks followed a command from its first beat's stage 2 to its last beat's, so
+       a setup behind a closed command's waiting last beat was refused, and a format write was taken while a
+       first beat waited at ingress and then reached it.
+     - serious
+     - A command is open from its first beat's transfer to its last beat's for both checks. Beats in stage 1
+       and the skid register count, and a last beat keeps the entry that its stream loaded.
+     - ``+test=protocol`` (setups behind a waiting last beat, also restored), ``+test=registers`` (format
+       writes with 14, 15 and 16 commands ahead)
+   * - R34. The realignment's assertion that a released held beat or pending sector end has a check result fails
+       on a last beat that ends inside the PI, where only the length error applies.
+     - minor
+     - The assertion admits a last beat with a length error. The logic is unchanged.
+     - ``+test=errors`` (one PI byte in the last beat; four sectors and three PI bytes)
+   * - R35. The victim candidates left out a stream whose context was still loading, so a beat that needed a
+       stream in the cycle after another beat took the last one waited a cycle for the load and one for the
+       eviction (13 cycles).
+     - serious
+     - A loading stream can be the victim, since the eviction reads its state one cycle later, when it has been
+       written.
+     - ``+test=eviction`` (a first beat or a restore right behind the beat that took the last stream)
+   * - R36. A repeated read of one registered row replaced both rows, so a row already held was dropped when the
+       repeated read lost its bank to a setup, and a restored beat waited four cycles in stage 1 (15 cycles).
+     - serious
+     - Each row register loads only while its row is not held, and a restore is taken as its second row
+       arrives.
+     - ``+test=eviction`` (restores in context bank 0 with setups for other tags of that bank)
