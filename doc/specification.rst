@@ -1075,3 +1075,16 @@ output bytes from candidates (ed312ae), and an early restore's PI-start borrow i
 (e55a869). The stage-2 decision forms each flag for an open and a closed tag and lets the command-state lookup
 choose last (5581959), each stream keeps its sector length less one beat (8cac77a), and the first free stream
 and the stage-2 positions load a restore's values ahead of the decision (682935d) (``runs/020-retiming-round-two.rst``).
+
+Five defects at the ports were mended after that, each with a testbench phase that failed before the change
+(review cases R32 to R36). At commit 912be88 a beat that stops inside a stripped PI holds the output beat that
+it completes, because a last beat of PI bytes alone left the command without ``out_last`` and its length error's
+flag (R32). At commit 6e00c60 the realignment's assertion on released held beats admits a last beat that ends
+inside the PI (R34). At commit 78a9a87 a command is open for the setup and format checks from its first beat's
+transfer to its last beat's, because a setup behind a closed command's waiting last beat was refused and a
+format write was taken while a first beat waited at ingress (R33). At commit 490f8b4 a stream that is still
+loading its context can be the victim, and at commit 02a3525 a registered row is kept when the other row is
+read again and a restore is taken as its second row arrives, because beats right behind them left after 13 and
+15 cycles (R35, R36). The latter also clears a loading stream's insertion flags after an early restore, which
+the new phase showed unknown in four-state simulation. At commit b7d5253 the copy and bound assertions of the
+egress, metadata buffers and realignment are back, armed once a reset has acted, outside synthesis.
