@@ -375,7 +375,8 @@ module betony_ingress #(
   assign setup_refused = skid_opens || (!skid_closes && (s1_opens || (!s1_closes && setup_open)));
 
   // An accepted setup must not reach a last beat that came in ahead of it, so its write waits while such a
-  // beat has not yet registered its context row. The entries are marked when the setup is checked.
+  // beat has not yet registered its context row. The entries are marked when the setup is checked, and a mark
+  // clears at the edge after its beat settles, which keeps the stage-1 take decision off the memories' pins.
   logic [1:0] setup_ahead;
   logic [1:0] entry_settled;
 
@@ -455,7 +456,7 @@ module betony_ingress #(
   assign reread = s1_valid && s1_rows_wanted && !(context_held && resume_held);
 
   // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
-  assign write_defer = context_write && ((!write_deferred && reread && s1_write_bank) || |(setup_ahead & ~entry_settled));
+  assign write_defer = context_write && ((!write_deferred && reread && s1_write_bank) || |setup_ahead);
   assign context_store = context_write && !write_defer;
   // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
   assign read_blocked = reread ? s1_busy : (skid_valid ? skid_busy : next_valid && context_store);
