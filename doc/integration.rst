@@ -31,7 +31,8 @@ alone does to the other is described in Betony-PI specification, Resets. In ``te
 synchronizers are bypassed, so the tester drives the resets directly.
 
 A register write that is in flight when either reset asserts is abandoned and may or may not have taken effect.
-The register master repeats it after the reset, which is safe because every register write is idempotent.
+The register master repeats it after the reset. Every register write but those to ``STATUS`` and ``ERROR_CLEAR`` is
+idempotent, and a repeated clear also drops what was flagged or logged between the two writes.
 
 Source rules
 ============

@@ -470,5 +470,6 @@ which that reset acts, and no transfer is taken into logic that is being reset. 
 from the second or third ``clk`` edge after ``rst_n`` falls until the second or third edge after it rises. The
 readies rise within 8 ``clk`` cycles after that. A register access in progress when either synchronized reset acts
 is abandoned with ``reg_ack`` low, and a write may or may not have taken effect, so the master repeats it. Every
-write but ``ERROR_CLEAR`` is idempotent; a repeated clear also drops errors logged between the two. If ``reg_req`` is still high when both resets have ended, it is served as a
-new request. Contexts in SRAM keep their contents through a reset.
+write but those to ``STATUS`` and ``ERROR_CLEAR`` is idempotent. A repeated clear of either also drops errors
+that were flagged or logged between the two writes. If ``reg_req`` is still high when both resets have ended, it
+is served as a new request. Contexts in SRAM keep their contents through a reset.

@@ -592,7 +592,8 @@ synchronizers have released.
 ``reg_rst_n`` alone clears both halves of the register handshake and nothing else. Data, command, status and
 metadata traffic carries on, and the format table and the error log keep their contents. A write that reached
 the ``clk`` domain before the reset acted there may have been performed even though it is never acknowledged.
-Every register write is idempotent, so the master repeats an abandoned write.
+The master repeats an abandoned write, which is safe for every register but ``STATUS`` and ``ERROR_CLEAR``
+(Betony-PI interface, Resets).
 
 Clock gating
 ============
