@@ -2755,6 +2755,88 @@ module betony_pi_tb;
       program_formats();
     endtask
 
+    // setups for a tag whose beat waits in the skid register behind a sector's last data beat that waits for
+    // its metadata, first a first beat (refused), then a restored last beat (accepted without reaching it)
+    task protocol_skid_setups();
+      bench_command blocker;
+      bench_command command;
+      bench_command second;
+      bench_command others[$];
+      setup_item setup;
+      ingress_item item;
+
+      md_mode = 2;
+
+      // nine beats behind eight, so that the two cases load different entries
+      for (int i = 0; i < 2; i++) begin
+        log_clear();
+        blocker = make_command(10, OP_PASS, -3, 1, 0, 0);
+        command = make_command(1, OP_CHECK, -3, 1, 0, 0);
+        emit_beats(blocker, blocker.beats, 0);
+        md_queue[$].delay = 20;
+        item = emit_beat(command, 0);
+        setup = new();
+        setup.tag = command.tag;
+        setup.word = context_encode(random_context(command.tag, 1, OP_STRIP, -3));
+        setup.refused = 1'b1;
+        queue_setup(setup);
+        setup.after = item;
+        setup.after_cycles = 1 + 2 * i;
+        emit_beats(command, command.beats, 0);
+        wait_idle($sformatf("setup %0d cycles behind a first beat in the skid register", 1 + 2 * i));
+        log_check($sformatf("setup %0d cycles behind a first beat in the skid register", 1 + 2 * i));
+      end
+
+      // the evicting commands close first, because ingress closes the input behind a waiting beat while every
+      // stream is held and an evicted command is open; the second command's 18 beats make the two cases load
+      // different entries
+      for (int i = 0; i < 2; i++) begin
+        log_clear();
+        others.delete();
+        command = make_command(11, OP_CHECK, -3, 1, 0, 0);
+        emit_beats(command, command.beats - 1, 0);
+        for (int k = 0; k < streams; k++) begin
+          others.push_back(make_command(0, OP_GENERATE, 0, 2, 0, 0));
+          emit_beats(others[k], 1, 0);
+        end
+        foreach (others[k]) emit_beats(others[k], others[k].beats, 0);
+        queue_gap(DRAIN_CYCLES);
+        blocker = make_command(10, OP_PASS, -3, 1, 0, 0);
+        emit_beats(blocker, blocker.beats, 0);
+        md_queue[$].delay = 20;
+        item = emit_beat(command, 0);
+        setup = new();
+        setup.tag = command.tag;
+        setup.word = context_encode(random_context(command.tag, 11, OP_STRIP, -3));
+        queue_setup(setup);
+        setup.after = item;
+        setup.after_cycles = 1 + 2 * i;
+        second = make_command_reuse(command.tag, 2, 0, 0);
+        emit_beats(second, second.beats, 0);
+        wait_idle($sformatf("setup %0d cycles behind a restored last beat in the skid register", 1 + 2 * i));
+        log_check($sformatf("setup %0d cycles behind a restored last beat in the skid register", 1 + 2 * i));
+      end
+
+      // only with +single_beat_setup, because ingress refuses this setup (Limits)
+      if ($test$plusargs("single_beat_setup")) begin
+        log_clear();
+        blocker = make_command(10, OP_PASS, -3, 1, 0, 0);
+        command = make_command(0, OP_CHECK, -3, 0, 40, 0);
+        emit_beats(blocker, blocker.beats, 0);
+        md_queue[$].delay = 20;
+        item = emit_beat(command, 0);
+        setup = new();
+        setup.tag = command.tag;
+        setup.word = context_encode(random_context(command.tag, 0, OP_STRIP, -3));
+        queue_setup(setup);
+        setup.after = item;
+        setup.after_cycles = 1;
+        wait_idle("setup behind a one-beat command in the skid register");
+        log_check("setup behind a one-beat command in the skid register");
+      end
+      md_mode = 1;
+    endtask
+
     task run_protocol();
       bench_command list[$];
       bench_command command;
@@ -2999,6 +3081,7 @@ module betony_pi_tb;
       end
 
       protocol_closed_setups();
+      protocol_skid_setups();
     endtask
 
     // egress stalls, metadata lead and lag, latency before and after stalls
