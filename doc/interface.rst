@@ -161,8 +161,8 @@ valid for any number of commands of its tag until it is written again.
 
 A setup for a tag whose command is open (from the transfer of its first beat to the transfer of its last) is
 refused. The context is left unchanged and a status word with the setup and protocol bits is returned. When a
-setup and the first beat of the same tag meet in one cycle, the beat is taken first, so the setup is refused. A
-setup that meets or follows a command's last beat is accepted, and every beat transferred no later than the setup
+setup and the first beat of the same tag meet in one cycle, the beat is taken first, so the setup is refused
+unless that beat is also the command's last. A setup that meets or follows a command's last beat is accepted, and every beat transferred no later than the setup
 is processed with the context that it found.
 
 Formats and PI layout
@@ -427,7 +427,7 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Setup for an open tag, or in the same cycle as that tag's first beat
+   * - Setup for an open tag, or in the same cycle as that tag's first beat (unless that beat is also the last)
      - Refused, context unchanged, status with setup and protocol bits.
    * - Setup and a data beat reading the same context bank in one cycle
      - The setup is written first, the beat waits one cycle at ingress. Neither is lost.

@@ -353,10 +353,12 @@ module betony_ingress #(
 
   // A beat that came in no later than the setup is taken first, although the command state changes only as
   // the beat leaves stage 1. A first beat there opens the tag and a last beat closes it, the newer entry
-  // deciding. Both entries compare, and the entry pointer chooses last.
+  // deciding. A one-beat command opens and closes, so it leaves the tag as it found it. Both entries compare,
+  // and the entry pointer chooses last.
   logic [1:0] setup_same;
   logic [1:0] setup_behind;
   logic [1:0] setup_closing;
+  logic [1:0] setup_last;
   logic       s1_opens;
   logic       s1_closes;
   logic       skid_opens;
@@ -364,8 +366,9 @@ module betony_ingress #(
 
   for (genvar k = 0; k < 2; k++) begin : g_setup_behind
     assign setup_same[k] = entry_tag[k] == command_data[127:117];
-    assign setup_behind[k] = entry_first[k] && setup_same[k];
+    assign setup_behind[k] = entry_first[k] && !entry_last[k] && setup_same[k];
     assign setup_closing[k] = entry_last[k] && !entry_first[k] && setup_same[k];
+    assign setup_last[k] = entry_last[k] && setup_same[k];
   end
 
   assign s1_opens = s1_valid && (entry_read ? setup_behind[1] : setup_behind[0]);
@@ -389,7 +392,7 @@ module betony_ingress #(
       end else if (write_defer) begin
         setup_ahead[k] <= setup_ahead[k] && !entry_settled[k];
       end else begin
-        setup_ahead[k] <= command_valid && !setup_refused && setup_closing[k] && !entry_settled[k]
+        setup_ahead[k] <= command_valid && !setup_refused && setup_last[k] && !entry_settled[k]
                           && (entry_read == 1'(k) ? s1_valid : skid_valid);
       end
     end

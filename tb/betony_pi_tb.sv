@@ -2817,8 +2817,9 @@ module betony_pi_tb;
         log_check($sformatf("setup %0d cycles behind a restored last beat in the skid register", 1 + 2 * i));
       end
 
-      // only with +single_beat_setup, because ingress refuses this setup (Limits)
-      if ($test$plusargs("single_beat_setup")) begin
+      // a one-beat command closes with the transfer of its beat, so a setup in the same cycle or behind it is
+      // taken
+      for (int meet = 1; meet >= 0; meet--) begin
         log_clear();
         blocker = make_command(10, OP_PASS, -3, 1, 0, 0);
         command = make_command(0, OP_CHECK, -3, 0, 40, 0);
@@ -2829,10 +2830,17 @@ module betony_pi_tb;
         setup.tag = command.tag;
         setup.word = context_encode(random_context(command.tag, 0, OP_STRIP, -3));
         queue_setup(setup);
-        setup.after = item;
-        setup.after_cycles = 1;
-        wait_idle("setup behind a one-beat command in the skid register");
-        log_check("setup behind a one-beat command in the skid register");
+        if (meet) begin
+          setup.meet = 1'b1;
+          item.meet = 1'b1;
+          item.meet_setup = setup;
+        end
+        else begin
+          setup.after = item;
+          setup.after_cycles = 1;
+        end
+        wait_idle($sformatf("setup %s a one-beat command", meet ? "meeting" : "behind"));
+        log_check($sformatf("setup %s a one-beat command", meet ? "meeting" : "behind"));
       end
       md_mode = 1;
     endtask
