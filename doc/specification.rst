@@ -1083,7 +1083,9 @@ it completes, because a last beat of PI bytes alone left the command without ``o
 flag (R32). At commit 6e00c60 the realignment's assertion on released held beats admits a last beat that ends
 inside the PI (R34). At commit 78a9a87 a command is open for the setup and format checks from its first beat's
 transfer to its last beat's, because a setup behind a closed command's waiting last beat was refused and a
-format write was taken while a first beat waited at ingress (R33). At commit 490f8b4 a stream that is still
+format write was taken while a first beat waited at ingress (R33). Commit 77a666c extends this to one-beat
+commands, which close with their beat, and commit 8c6b97d lets a setup's write wait for a registered mark, so
+that the stage-1 take decision stays off the context macros' pins (placed at -207 ps before). At commit 490f8b4 a stream that is still
 loading its context can be the victim, and at commit 02a3525 a registered row is kept when the other row is
 read again and a restore is taken as its second row arrives, because beats right behind them left after 13 and
 15 cycles (R35, R36). The latter also clears a loading stream's insertion flags after an early restore, which
