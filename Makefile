@@ -231,7 +231,7 @@ equivalence:
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(BUILD)/scan_swap.def CHECK_UTILIZATION=1 \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_utilization.log 2>&1; \
-		status=$$?; grep -E "^(PASS|FAIL|NOTE)" $(LOGS)/check_utilization.log; \
+		status=$$?; grep -E "^(PASS|FAIL|NOTE|PENDING)" $(LOGS)/check_utilization.log; \
 	CHECK_DEF=$(BUILD)/placed.def \
 		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
 		|| status=1; grep -E "^(PASS|FAIL|NOTE|floorplan)" $(LOGS)/check_floorplan.log; exit $$status

@@ -35,6 +35,10 @@ builds a broken input from the real one and must see the check fail on it.
 The failing targets are ``check-scan-fails``, ``check-reset-fails``, ``check-clocks-fails`` and
 ``check-routed-fails``. Their broken inputs are made by the scripts and the patch under ``tests/cases``.
 
+``check-floorplan`` holds the scan-swapped netlist's utilization to the bounds in the flow's settings. As in the
+flow gate, a miss that ``signoff/pending`` lists under ``floorplan_utilization`` is printed as PENDING and not
+counted, and a listed row that the netlist meets fails, so that the row goes.
+
 Scan shift
 ==========
 

@@ -167,7 +167,25 @@ set utilization [expr {$cell_area / $free_area}]
 set bounds [dict get $utilization_range $outline]
 set message "[format %.1f [expr {100 * $utilization}]]% ([format %.0f $cell_area] of [format %.0f $free_area] um2), bounds [lmap b $bounds { format %.0f [expr {100 * $b}] }]%"
 if {$utilization_only} {
-    result [expr {$utilization >= [lindex $bounds 0] && $utilization <= [lindex $bounds 1]}] utilization $message
+    # a miss listed in the pending list is reported there and not counted, as in the flow gate, and
+    # a listed row that the layout meets fails, so that it goes
+    set pending_path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+    set pending_reason ""
+    set handle [open $pending_path]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^floorplan_utilization\s+(.+)$} $line -> reason]} {
+            set pending_reason $reason
+        }
+    }
+    close $handle
+    set within [expr {$utilization >= [lindex $bounds 0] && $utilization <= [lindex $bounds 1]}]
+    if {!$within && $pending_reason ne ""} {
+        puts "PENDING utilization: $message ($pending_reason)"
+    } elseif {$within && $pending_reason ne ""} {
+        result 0 utilization "$message, within the bounds, so its pending row must go"
+    } else {
+        result $within utilization $message
+    }
 } else {
     puts "NOTE utilization: $message, after repair, so not held to the bounds"
 }
