@@ -240,9 +240,9 @@ module betony_pi_tb;
   /* verilator lint_off ZERODLY */
 
   // ports
-  logic clk;
+  logic clk = 1'b0;
   logic rst_n;
-  logic reg_clk;
+  logic reg_clk = 1'b0;
   logic reg_rst_n;
   logic in_valid;
   wire in_ready;
