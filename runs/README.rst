@@ -471,6 +471,36 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 46
+     - commit 4104b78, 2; the port defects of review cases R32 to R36 and the restored assertions
+     - 151,071 synthesized
+     - placed
+     - -207.1
+     - -44.9
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 47
+     - commit 8c6b97d, 2; run 46 with the setup write's deferral registered
+     - 151,275 synthesized
+     - placed
+     - -74.7
+     - -15.1
+     - 
+     - 
+     - 
+     - 341.7 x 213.6
+   * - 48
+     - commit 2a86e1d, 2; run 47 with one-beat commands in the setup check (CI)
+     - 151,432 synthesized, 196,018 after layout
+     - routed, repaired, extracted
+     - -29.5 (placed -122.4)
+     - -3.0 (placed -32.7)
+     - +1.5
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -495,3 +525,4 @@ Records
 - ``018-signoff-run25.rst``: the full sign-off run on run 25's layout, and sign-off's slack on run 33
 - ``019-signoff-run34.rst``: the full sign-off run on run 34's layout
 - ``020-retiming-round-two.rst``: runs 35 to 45, the second retiming round, the flow's port reference and the utilization bound
+- ``021-port-defects.rst``: runs 46 to 48, the port defects of review cases R32 to R36, the utilization over its bound, and the sign-off of run 48
