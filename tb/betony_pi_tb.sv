@@ -5,7 +5,7 @@ package betony_pi_bench;
 
   typedef class ingress_item;
 
-  // xorshift generator, so that a seed repeats a run on any simulator
+  // xorshift generator, so that a seed repeats a run
   class random_source;
     logic [63:0] state;
 
