@@ -92,3 +92,49 @@ repair recovered it to -29.5 ps, 10 ps better than run 45. The worst placed fami
    -103.6  u_guard_path.u_finish.s9_value      -> s10_error, stream_state
    -103.4  u_ingress.s2_early_lane, s2_pi_select -> s3_pi_bytes
     -99.7  u_ingress.u_resume (SRAM read data) -> early_select
+
+Sign-off on run 48
+------------------
+
+``signoff run signoff/betony_pi.toml -j 4`` ran the whole sign-off in both modes on run 48's layout (the
+clean-clone CI build of commit 2a86e1d). The CI build of commit 2988b7a, which changes only the testbench and
+documents, gave a byte-identical netlist, routed netlist and DEF.
+
+.. code-block:: text
+
+   PASS  size, placement, structure, grid, design, crossings, equiv, electrical, parasitics, corners
+   PASS  power, coverage, lvs, bench, rtl, macros, ir, routing, drc
+   FAIL  slack        35 of 39 items passed
+   FAIL  gatesim      22 of 24 items passed
+   N/A   frozen, rebuilt, lock, antenna
+
+The run was not over when the round had to land, about 2 h 10 min in. The constraint audit of each mode had
+traced all 1,493 ports once, in 54 minutes, and about a third of them a second time, so clocks, sdc, constrained
+and exceptions have no verdict. Mutants were still running (the CI step on commit 2988b7a read 29 of 30 caught,
+18 of 20 in control logic), and goals and record follow the rest. The run has no verdict line.
+
+Setup at SS in ``func`` misses, and hold is met in both modes at every corner, so the three pending rows of run
+45's hold and output misses had to go:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.02738 ns (at least 0), out_ready to u_egress.g_output[1].u_gate.u_cell/ENA;
+        237 of 82662 endpoints miss, by 1.804 ns in all
+        in_tag[5] to u_ingress.u_resume.g_bank[3].u_ram_low.u_macro: -21.8 ps
+
+Static IR drop reads 1.86% on VDD and 2.58% on VSS, fed at the assumed 50 um pitch of the chip's grid.
+
+The gate-level ``stalls`` run failed on the synthesized and the routed netlist from two of its four start states
+(all ones, and random seed 2), with one stimulus:
+
+.. code-block:: text
+
+   BENCH FAIL 4 beats over the latency limit of 12 cycles, the first: tag 1616 command 157: latency 152 cycles
+   for output bytes 960..1023, counted from input beat 15 by its transfer
+
+Those starts set the testbench's clock to one, so its first step was a falling edge at time 0 and every random
+draw moved by one (45,382 cycles against 42,484 from the other starts). Commit 3333b3f starts both clocks at 0
+from their declaration, so every start state plays the same stimulus. ``signoff run --only gatesim`` with the
+testbench of commit 2988b7a, on the same netlists, passes all 24 runs. The failing stimulus shows that the bench
+can judge a beat taken just before a long ``out_ready`` stall, which it means to leave unjudged (testbench
+README, Limits).
