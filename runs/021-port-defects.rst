@@ -103,16 +103,19 @@ documents, gave a byte-identical netlist, routed netlist and DEF.
 .. code-block:: text
 
    PASS  size, placement, structure, grid, design, crossings, equiv, electrical, parasitics, corners
-   PASS  power, coverage, lvs, bench, rtl, macros, ir, routing, drc, mutants
+   PASS  power, coverage, lvs, bench, rtl, macros, ir, routing, drc, mutants, goals
    FAIL  slack        35 of 39 items passed
    FAIL  gatesim      22 of 24 items passed
-   N/A   frozen, rebuilt, lock, antenna
+   FAIL  exceptions, clocks, constrained, sdc   only on their pending rows
+   OPEN  record
+   SIGNOFF FAIL betony_pi (not signed off): 21 passed; failed: gatesim, slack, clocks, sdc, constrained,
+         exceptions; open: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The run was not over when the round had to land, about 2 h 10 min in. The constraint audit of each mode had
-traced all 1,493 ports once, in 54 minutes, and then about 40% of them (``func``) and nearly all (``shift``) a
-second time, so clocks, sdc, constrained and exceptions have no verdict. Mutants pass with 29 of 30 caught and 18
-of 20 in control logic, as the CI step on commit 2988b7a read. Goals and record follow the rest. The run has no
-verdict line.
+The run took 2 h 31 min. The constraint audit of each mode traced all 1,493 ports twice and finished this time,
+and clocks, sdc, constrained and exceptions failed only because their pending rows (not judged in the run on run
+34) had nothing left to cover; those rows are gone. Mutants pass with 29 of 30 caught and 18 of 20 in control
+logic, as the CI step on commit 2988b7a read. Record stays open, since no run has ended with a layout worth
+recording as signed off.
 
 Setup at SS in ``func`` misses, and hold is met in both modes at every corner, so the three pending rows of run
 45's hold and output misses had to go:
