@@ -163,7 +163,11 @@ unchanged in the revised one.
      - x 6.2 to 35.5
      - M5 and M7 in turn
 
-The west and east pins use 94% of their edges, and the east pins keep their spacing in the revised outline.
+On the west and east edges the data bits run from bit 511 at the bottom to bit 0 at the top, and the
+handshake, end and tag pins sit at the middle, between bits 256 and 255. They fan out along the whole edge and
+into the band at mid-height, and from the bottom end of the edge ``out_ready`` reached the top clock gates of
+the egress output register 27 ps late at sign-off (run 48). The west and east pins use 94% of their edges, and the
+east pins keep their spacing in the revised outline.
 The south window lies west of the narrow resume stack, so its wires reach the register port without crossing
 a macro. No north or south pin lies east of 288.1 um, well clear of the eastern 5%, which begins at
 323.45 um.

@@ -250,8 +250,14 @@ proc bits {name width} {
     return $names
 }
 
-set west_pins [concat in_valid in_ready in_first in_last [bits in_end 6] [bits in_tag 11] [bits in_data 512]]
-set east_pins [concat out_valid out_ready out_first out_last out_error [bits out_end 6] [bits out_tag 11] [bits out_data 512]]
+# the handshakes, tags and ends fan out along the whole edge, so they sit at its middle between the two
+# halves of the data
+set west_data [bits in_data 512]
+set west_pins [concat [lrange $west_data 0 255] in_valid in_ready in_first in_last [bits in_end 6] [bits in_tag 11] \
+    [lrange $west_data 256 end]]
+set east_data [bits out_data 512]
+set east_pins [concat [lrange $east_data 0 255] out_valid out_ready out_first out_last out_error [bits out_end 6] \
+    [bits out_tag 11] [lrange $east_data 256 end]]
 set command_pins [concat cmd_valid cmd_ready [bits cmd_data 128]]
 set status_pins [concat sts_valid sts_ready [bits sts_data 48] \
     mdi_valid mdi_ready [bits mdi_tag 11] [bits mdi_data 64] \
