@@ -680,7 +680,10 @@ Clock tree
 
 The tree of ``clk`` is built from SLVT buffers, with the skew between registers bounded to 60 ps, a bound that
 includes the builder's reserve for legalizing and routing. A clock gate is clocked ahead of its registers by its
-own delay and that of its branch, so its enable comes from a register. The builder clocks the SRAMs about 60 ps
+own delay and that of its branch, so its enable comes from a register where the logic allows. The enables of
+the egress output register's gates come from ``out_ready`` and that of the eviction gate from ``in_tag``, so at
+global route up to three buffers at a gate's clock pin delay its branch, one at a time while that raises the
+worst of the enable's slack and the slacks into and out of the gated registers. The builder clocks the SRAMs about 60 ps
 ahead of the registers' mean, where their inputs miss and their read data have time in hand. Up to four buffers
 at each SRAM's clock pin therefore delay its edge, one at a time while that raises the worse of its input and
 read-data slacks.

@@ -10,6 +10,77 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 read_constraints_again
 repair_timing -setup -setup_margin $setup_margin
+
+# A clock gate is clocked ahead of its registers, so an enable from a port (out_ready into the egress output
+# register's gates, in_tag into the eviction gate) has over 100 ps less than a register would. Where the
+# gated registers have room, delay buffers at the gate's clock pin move the whole branch later. This waits
+# for global route, because before the repair the slacks of the clock tree stage stand far from the routed ones.
+# an enable is also checked in a group of its own, so the worst group counts
+proc worst_setup_slack {direction pins} {
+    set worst 1e6
+    foreach path [find_timing_paths $direction $pins -path_delay max -group_path_count 1 -corner slow] {
+        set worst [expr {min($worst, [$path slack] * 1e12)}]
+    }
+    return $worst
+}
+proc gated_registers {iterm} {
+    set registers {}
+    foreach sink [[$iterm getNet] getITerms] {
+        if {[$sink isOutputSignal]} continue
+        set inst [$sink getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend registers {*}[gated_registers [$inst findITerm Y]]
+        } else {
+            lappend registers [$inst getName]
+        }
+    }
+    return $registers
+}
+set delayed_gates 0
+foreach gate [get_cells -hier -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    set enable_pin [get_pins $name/ENA]
+    set enable_slack [worst_setup_slack -to $enable_pin]
+    if {$enable_slack >= 0} continue
+    set clock_pin [get_pins $name/CLK]
+    set registers [get_cells [gated_registers [[sta::sta_to_db_inst $gate] findITerm GCLK]]]
+    set into_slack [worst_setup_slack -to $registers]
+    set from_slack [worst_setup_slack -from $registers]
+    set pin_box [[sta::sta_to_db_pin $clock_pin] getBBox]
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+    set added 0
+    while {$added < $gate_clock_delay_limit && min($enable_slack, $into_slack) < $from_slack} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $gate_clock_delay_cell -load_pins $clock_pin \
+            -location $location -buffer_name gate_clock_delay -net_name gate_clock_delay]]
+        estimate_parasitics -global_routing
+        set new_enable [worst_setup_slack -to $enable_pin]
+        set new_into [worst_setup_slack -to $registers]
+        set new_from [worst_setup_slack -from $registers]
+        if {min($new_enable, $new_into, $new_from) <= min($enable_slack, $into_slack, $from_slack)} {
+            set pin [sta::sta_to_db_pin $clock_pin]
+            set input_net [[$buffer findITerm A] getNet]
+            set output_net [[$buffer findITerm Y] getNet]
+            $pin disconnect
+            odb::dbInst_destroy $buffer
+            $pin connect $input_net
+            odb::dbNet_destroy $output_net
+            estimate_parasitics -global_routing
+            break
+        }
+        set enable_slack $new_enable
+        set into_slack $new_into
+        set from_slack $new_from
+        incr added
+    }
+    puts [format "clock gate %s: %d delay buffers, enable slack %.1f ps, gated registers %d, into %.1f ps, from %.1f ps" \
+        $name $added $enable_slack [llength $registers] $into_slack $from_slack]
+    incr delayed_gates [expr {$added > 0}]
+}
+puts "clock gates delayed: $delayed_gates"
+if {$delayed_gates} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

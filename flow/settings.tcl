@@ -98,6 +98,9 @@ set sram_clock_delay_cell BUFx2_ASAP7_75t_SL
 set sram_clock_delay_limit 4
 
 # routing
+# delay buffers at the clock pins of clock gates whose enables miss at global route
+set gate_clock_delay_cell BUFx2_ASAP7_75t_SL
+set gate_clock_delay_limit 3
 # M1 carries the cells' pins, so signals are routed from M2 up
 set signal_layers M2-M7
 set clock_layers M4-M7
