@@ -132,7 +132,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 
 # repair of hold and setup on the extracted layout, and routing of what it changed
 $(STAMPS)/eco.sha: FORCE | $(BUILD)/routed.odb
-	@$(call stamp,eco,$(BUILD)/routed.odb $(LAYOUT_SCRIPTS) flow/eco.tcl,'design and kit' routing 'repair on the extracted layout',$(LIB_FAST))
+	@$(call stamp,eco,$(BUILD)/routed.odb $(LAYOUT_SCRIPTS) flow/eco.tcl flow/eco_hold.tcl flow/eco_flavors.tcl,'design and kit' routing 'repair on the extracted layout',$(LIB_FAST))
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	@$(call run_stage,eco)
 	@cat $(BUILD)/reports/eco.summary

@@ -21,6 +21,16 @@ proc worst_setup_slack {direction pins} {
     set paths [find_timing_paths $direction $pins -path_delay max -group_path_count 1 -corner slow]
     expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : 1e6}
 }
+# An SRAM input from a port has little hold in hand at the fast corner once the SRAM's edge is late, and
+# the hold buffers that repair it cost about twice their fast delay at the slow corner on the same pin, so
+# the inputs' setup slack counts that cost ahead of the hold repair.
+proc write_slack_after_hold {pins} {
+    set hold 1e6
+    foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 1 -corner fast] {
+        set hold [expr {min($hold, [$path slack] * 1e12)}]
+    }
+    expr {[worst_setup_slack -to $pins] + $::hold_delay_ratio * min(0.0, $hold - $::sram_hold_reserve)}
+}
 set delayed_macros 0
 foreach macro [get_cells -hier -filter "ref_name =~ fakeram*"] {
     set name [get_full_name $macro]
@@ -29,14 +39,14 @@ foreach macro [get_cells -hier -filter "ref_name =~ fakeram*"] {
     set outputs [get_pins $name/* -filter "direction == output"]
     set pin_box [[sta::sta_to_db_pin $clock_pin] getBBox]
     set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
-    set write_slack [worst_setup_slack -to $inputs]
+    set write_slack [write_slack_after_hold $inputs]
     set read_slack [worst_setup_slack -from $outputs]
     set added 0
     while {$added < $sram_clock_delay_limit && $write_slack < $read_slack} {
         set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $sram_clock_delay_cell -load_pins $clock_pin \
             -location $location -buffer_name sram_clock_delay -net_name sram_clock_delay]]
         estimate_parasitics -placement
-        set new_write [worst_setup_slack -to $inputs]
+        set new_write [write_slack_after_hold $inputs]
         set new_read [worst_setup_slack -from $outputs]
         if {min($new_write, $new_read) <= min($write_slack, $read_slack)} {
             # the last buffer overshot: the pin goes back to the buffer's input net

@@ -68,6 +68,12 @@ if {[llength [info commands repair_routed_layout]]} {
     detailed_route {*}$route_args
 }
 
+source flow/eco_hold.tcl
+if {$delayed_pins && [llength [info commands repair_routed_layout]]} {
+    repair_routed_layout $eco_hold_margin $route_args
+}
+source flow/eco_flavors.tcl
+
 filler_placement $fillers
 global_connect
 check_placement
@@ -80,4 +86,6 @@ if {$rerouted ne {}} {
     puts $summary "eco_rerouted_nets $rerouted"
 }
 puts $summary "router_violations [drt::detailed_route_num_drvs]"
+puts $summary "eco_hold_buffers $delayed_pins"
+puts $summary "eco_flavor_swaps $flavor_swaps"
 close $summary

@@ -96,6 +96,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # delay buffers at SRAM clock pins
 set sram_clock_delay_cell BUFx2_ASAP7_75t_SL
 set sram_clock_delay_limit 4
+# the slow corner's cost of a hold buffer's fast delay, and the hold an SRAM input keeps in hand
+set hold_delay_ratio 2.0
+set sram_hold_reserve 20
 
 # routing
 # delay buffers at the clock pins of clock gates whose enables miss at global route
@@ -119,3 +122,11 @@ foreach vt {L R SL} {
 # by a few tenths of a ps (-0.12 ps at the final extraction of run 15), so it keeps 3 ps in hand
 set eco_hold_margin 6
 set eco_buffer_percent 5
+# single-pin hold buffers after the repair: the cell, its cost at the slow corner as measured on run 55,
+# and the setup slack that a pin keeps
+set hold_buffer_cell BUFx2_ASAP7_75t_SL
+set hold_buffer_slow_cost 40
+set hold_setup_reserve 2
+set hold_buffer_rounds 2
+# the slack that the last flavour swaps aim for, setup and hold
+set flavor_margin 2
