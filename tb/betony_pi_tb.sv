@@ -181,6 +181,7 @@ package betony_pi_bench;
     int bad_word;
     int sent;
     int delay;
+    bit withheld;
   endclass
 
   class event_record;
@@ -1037,7 +1038,7 @@ module betony_pi_tb;
     md = md_queue[0];
     if (md.sent == 0) begin
       if (md_mode == 1 && md_words_sent - md_words_consumed >= md_lead_limit) return;
-      if (md_mode == 2) begin
+      if (md_mode == 2 || md.withheld) begin
         if (in_items_done < md.last_index) return;
         if (md.delay > 0) begin
           md.delay--;
@@ -2755,80 +2756,112 @@ module betony_pi_tb;
       program_formats();
     endtask
 
-    // setups for a tag whose beat waits in the skid register behind a sector's last data beat that waits for
-    // its metadata, first a first beat (refused), then a restored last beat (accepted without reaching it)
-    task protocol_skid_setups();
+    // a command on a fixed tag at PI offset 0, so that the skid-register phase plays the same cycles whatever
+    // the random values
+    function bench_command fixed_command(int tag, int format_index, int operation, int sectors, int partial);
+      bench_command command;
+      context_t fields;
+      tag_reserved[tag] = 1'b1;
+      fields = random_context(tag, format_index, operation, 0);
+      command = make_command_context(tag, format_index, context_encode(fields), sectors, partial, 0);
+      command.setup = new();
+      command.setup.word = command.context_word;
+      command.setup.tag = tag;
+      return command;
+    endfunction
+
+    // a separate-layout sector whose last data beat waits in stage 1 for its metadata word, which is sent 20
+    // cycles after the beat ahead of it; the hold is marked on the item and not through md_mode, because the
+    // two-state build of the bench dropped this task's write of md_mode as dead
+    function md_item queue_blocker();
       bench_command blocker;
+      blocker = fixed_command(240, 10, OP_PASS, 1, 0);
+      emit_beats(blocker, blocker.beats, 0);
+      md_queue[$].withheld = 1'b1;
+      md_queue[$].delay = 20;
+      return md_queue[$];
+    endfunction
+
+    task check_blocked(setup_item setup, md_item blocker, string where);
+      while (setup.transfer_cycle < 0 && !failed) @(posedge clk);
+      if (blocker.sent > 0) fail($sformatf("bench: %s: the blocking beat had its metadata before the setup", where));
+    endtask
+
+    // setups for a tag whose beat waits in the skid register behind a sector's last data beat that waits for
+    // its metadata, first a first beat (refused), then a restored last beat (accepted without reaching it); the
+    // tags, sizes and offsets are fixed, and each case starts from an idle block
+    task protocol_skid_setups();
       bench_command command;
       bench_command second;
       bench_command others[$];
       setup_item setup;
       ingress_item item;
-
-      md_mode = 2;
+      md_item blocker;
+      string where;
 
       // nine beats behind eight, so that the two cases load different entries
       for (int i = 0; i < 2; i++) begin
+        wait_idle("skid register setups");
         log_clear();
-        blocker = make_command(10, OP_PASS, -3, 1, 0, 0);
-        command = make_command(1, OP_CHECK, -3, 1, 0, 0);
-        emit_beats(blocker, blocker.beats, 0);
-        md_queue[$].delay = 20;
+        blocker = queue_blocker();
+        command = fixed_command(769 + i, 1, OP_CHECK, 1, 0);
         item = emit_beat(command, 0);
         setup = new();
         setup.tag = command.tag;
-        setup.word = context_encode(random_context(command.tag, 1, OP_STRIP, -3));
+        setup.word = context_encode(random_context(command.tag, 1, OP_STRIP, 0));
         setup.refused = 1'b1;
         queue_setup(setup);
         setup.after = item;
         setup.after_cycles = 1 + 2 * i;
         emit_beats(command, command.beats, 0);
-        wait_idle($sformatf("setup %0d cycles behind a first beat in the skid register", 1 + 2 * i));
-        log_check($sformatf("setup %0d cycles behind a first beat in the skid register", 1 + 2 * i));
+        where = $sformatf("setup %0d cycles behind a first beat in the skid register", 1 + 2 * i);
+        check_blocked(setup, blocker, where);
+        wait_idle(where);
+        log_check(where);
       end
 
       // the evicting commands close first, because ingress closes the input behind a waiting beat while every
       // stream is held and an evicted command is open; the second command's 18 beats make the two cases load
       // different entries
       for (int i = 0; i < 2; i++) begin
+        wait_idle("skid register setups");
         log_clear();
         others.delete();
-        command = make_command(11, OP_CHECK, -3, 1, 0, 0);
+        command = fixed_command(785 + i, 11, OP_CHECK, 1, 0);
         emit_beats(command, command.beats - 1, 0);
         for (int k = 0; k < streams; k++) begin
-          others.push_back(make_command(0, OP_GENERATE, 0, 2, 0, 0));
+          others.push_back(fixed_command(1280 + k, 0, OP_GENERATE, 2, 0));
           emit_beats(others[k], 1, 0);
         end
         foreach (others[k]) emit_beats(others[k], others[k].beats, 0);
         queue_gap(DRAIN_CYCLES);
-        blocker = make_command(10, OP_PASS, -3, 1, 0, 0);
-        emit_beats(blocker, blocker.beats, 0);
-        md_queue[$].delay = 20;
+        blocker = queue_blocker();
         item = emit_beat(command, 0);
         setup = new();
         setup.tag = command.tag;
-        setup.word = context_encode(random_context(command.tag, 11, OP_STRIP, -3));
+        setup.word = context_encode(random_context(command.tag, 11, OP_STRIP, 0));
         queue_setup(setup);
         setup.after = item;
         setup.after_cycles = 1 + 2 * i;
         second = make_command_reuse(command.tag, 2, 0, 0);
         emit_beats(second, second.beats, 0);
-        wait_idle($sformatf("setup %0d cycles behind a restored last beat in the skid register", 1 + 2 * i));
-        log_check($sformatf("setup %0d cycles behind a restored last beat in the skid register", 1 + 2 * i));
+        where = $sformatf("setup %0d cycles behind a restored last beat in the skid register", 1 + 2 * i);
+        check_blocked(setup, blocker, where);
+        wait_idle(where);
+        log_check(where);
       end
 
       // a one-beat command closes with the transfer of its beat, so a setup in the same cycle or behind it is
       // taken
       for (int meet = 1; meet >= 0; meet--) begin
+        wait_idle("skid register setups");
         log_clear();
-        blocker = make_command(10, OP_PASS, -3, 1, 0, 0);
-        command = make_command(0, OP_CHECK, -3, 0, 40, 0);
-        emit_beats(blocker, blocker.beats, 0);
-        md_queue[$].delay = 20;
+        blocker = queue_blocker();
+        command = fixed_command(801 + meet, 0, OP_CHECK, 0, 40);
         item = emit_beat(command, 0);
         setup = new();
         setup.tag = command.tag;
-        setup.word = context_encode(random_context(command.tag, 0, OP_STRIP, -3));
+        setup.word = context_encode(random_context(command.tag, 0, OP_STRIP, 0));
         queue_setup(setup);
         if (meet) begin
           setup.meet = 1'b1;
@@ -2839,10 +2872,11 @@ module betony_pi_tb;
           setup.after = item;
           setup.after_cycles = 1;
         end
-        wait_idle($sformatf("setup %s a one-beat command", meet ? "meeting" : "behind"));
-        log_check($sformatf("setup %s a one-beat command", meet ? "meeting" : "behind"));
+        where = $sformatf("setup %s a one-beat command", meet ? "meeting" : "behind");
+        check_blocked(setup, blocker, where);
+        wait_idle(where);
+        log_check(where);
       end
-      md_mode = 1;
     endtask
 
     task run_protocol();
