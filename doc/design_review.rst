@@ -286,3 +286,23 @@ of the top-level testbench.
      - Each row register loads only while its row is not held, and a restore is taken as its second row
        arrives.
      - ``+test=eviction`` (restores in context bank 0 with setups for other tags of that bank)
+   * - R37. A separate-layout sector's last data beat waits in stage 1 for room in the outgoing metadata
+       buffer's 32-word flop queue, which ``mdo`` drains one word a cycle, while ingress goes on taking beats.
+       At ``STREAMS`` = 12 the sector ends of many streams meet there and such beats leave up to 17 cycles after
+       their transfer. Ingress also leaves no gaps after an ``mdo_ready`` or ``sts_ready`` stall, which
+       Betony-PI interface, Egress, asks for, so after a long ``mdo_ready`` stall one beat left after 84 cycles.
+     - serious
+     - None yet.
+     - ``+test=stalls`` with the instance at ``STREAMS`` = 12, a listed miss (Betony-PI testbench, Limits)
+   * - R38. A first beat in the skid register, behind a sector end that waits for its metadata, loses its
+       context read when a setup writes its bank in the cycle in which it moves to stage 1. The bank deferral
+       covers only a repeated read, so the beat waits one more cycle and leaves 13 cycles after its metadata.
+     - serious
+     - None yet.
+     - ``+test=formats`` with the instance at ``STREAMS`` = 12 (tag 364), a listed miss
+   * - R39. A first beat finds no victim in its first cycle in stage 1 when every stream is held for a stripped
+       PI and one of them is released only once the beat that completes its PI has passed stage 3. The beat
+       waits one cycle for that and one for the eviction (13 cycles). Which stream held it was not traced.
+     - serious
+     - None yet.
+     - ``+test=eviction +seed=7`` with the instance at ``STREAMS`` = 12 (tag 588), a listed miss
