@@ -43,7 +43,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: all flow synth floorplan pdn scan place cts route eco final gds views early check-floorplan \
 	check-floorplan-fails check-routed check-routed-fails check-clocks check-clocks-fails \
-	check-scan check-scan-fails check-reset check-reset-fails \
+	check-scan check-scan-fails check-reset check-reset-fails check-pins check-pins-fails \
 	flow-gate flow-gate-fails equivalence docs bench-signoff image \
 	versions ci layout-script signoff clean FORCE
 
@@ -264,6 +264,21 @@ check-routed-fails:
 	if [ $$(grep -cE "^FAIL (keepout_wires|routing_layers|slvt_share):" $(LOGS)/check_routed_broken.log) -eq 3 ]; then \
 		echo "the routed check failed the broken routing, as it must"; \
 	else echo "the routed check missed a broken rule"; exit 1; fi
+
+# the revised outline's pins against the base: west, north and south in place, east in order and moved with
+# the edge. Both layouts and their views must be built (make views, and make views OUTLINE=revised).
+REVISED := build/$(DESIGN)_revised
+check-pins:
+	$(PYTHON) scripts/compare_pins.py $(SYNTH_BUILD)/views/$(DESIGN).pins.tsv $(SYNTH_BUILD)/final.def \
+		$(REVISED)/views/$(DESIGN).pins.tsv $(REVISED)/final.def
+
+check-pins-fails:
+	mkdir -p $(REVISED)/cases
+	$(PYTHON) tests/cases/broken_pins.py $(REVISED)/views/$(DESIGN).pins.tsv $(REVISED)/cases/broken.pins.tsv
+	if $(PYTHON) scripts/compare_pins.py $(SYNTH_BUILD)/views/$(DESIGN).pins.tsv $(SYNTH_BUILD)/final.def \
+		$(REVISED)/cases/broken.pins.tsv $(REVISED)/final.def; then \
+		echo "the pin comparison passed a broken listing"; exit 1; \
+	else echo "the pin comparison failed the broken listing, as it must"; fi
 
 # insertion delay and skew of both clocks at every register and macro, on the extracted layout
 check-clocks:
