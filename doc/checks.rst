@@ -31,9 +31,14 @@ builds a broken input from the real one and must see the check fail on it.
      - routed DEF
      - The rules of ``check-floorplan``, and on the wires: nothing on M1 to M4 in the keep-out, signals on M1
        to M7, and at most 35% of the cells SLVT.
+   * - ``check-pins``
+     - pin listings and DEFs of both outlines
+     - West, north and south pins of the revised outline stand where the base has them, on the same layers,
+       and the east pins keep their order and spacing and move with the edge by the difference of the die
+       widths.
 
-The failing targets are ``check-scan-fails``, ``check-reset-fails``, ``check-clocks-fails`` and
-``check-routed-fails``. Their broken inputs are made by the scripts and the patch under ``tests/cases``.
+The failing targets are ``check-scan-fails``, ``check-reset-fails``, ``check-clocks-fails``,
+``check-routed-fails`` and ``check-pins-fails``. Their broken inputs are made by the scripts and the patch under ``tests/cases``.
 
 ``check-floorplan`` holds the scan-swapped netlist's utilization to the bounds in the flow's settings. As in the
 flow gate, a miss that ``signoff/pending`` lists under ``floorplan_utilization`` is printed as PENDING and not

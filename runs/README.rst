@@ -501,6 +501,86 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 49
+     - commit 2a86e1d, 2; run 48 with delay buffers at clock gate clock pins at the tree stage
+     - 151,432 synthesized, 203,512 after layout
+     - routed, repaired, extracted
+     - -19.4 (placed -122.4)
+     - -0.45 (placed -32.7)
+     - +1.7
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 50
+     - same, 2; run 49 with the SRAM clock delay counting the hold repair's cost
+     - 151,432 synthesized, 199,484 after layout
+     - routed, repaired, extracted
+     - -23.4
+     - -1.04
+     - +3.3
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 51
+     - same, 2; run 49 with the handshake, end and tag pins at the middle of the west and east edges
+     - 151,432 synthesized, 200,767 after layout
+     - routed, repaired, extracted
+     - -6.3 (placed -53.4)
+     - -0.01 (placed -8.6)
+     - +1.4
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 52
+     - same, 2; run 48 with the clock gate delay buffers at global route
+     - 151,432 synthesized, 198,285 after layout
+     - routed, repaired, extracted
+     - -8.8 (placed -122.4)
+     - -0.04
+     - +3.7
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 53
+     - same, 2; run 52 with the pins at the middle
+     - 151,432 synthesized, 195,022 after layout
+     - routed, repaired, extracted
+     - +0.4 (placed -53.4)
+     - 0
+     - -22.7
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 54
+     - same, 2; run 53 with the SRAM clock delay counting the hold repair's cost
+     - 151,432 synthesized, 190,141 after layout
+     - routed, repaired, extracted
+     - +2.0
+     - 0
+     - -18.1
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 55
+     - same, 2; run 54 with 20 ps of hold in hand, single-pin hold buffers and flavour swaps
+     - 151,432 synthesized, 191,403 after layout
+     - routed, repaired, extracted
+     - +2.1 (placed -53.4)
+     - 0 (placed -8.6)
+     - +1.3
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 56
+     - same, 2; run 55 with a cost ratio of 2.6 and 30 ps in hand, swaps to 0 ps
+     - 151,432 synthesized, 189,515 after layout
+     - routed, repaired, extracted
+     - +0.8
+     - 0
+     - +0.9
+     - 
+     - 0
+     - 341.7 x 213.6
 
 Records
 -------
@@ -526,3 +606,5 @@ Records
 - ``019-signoff-run34.rst``: the full sign-off run on run 34's layout
 - ``020-retiming-round-two.rst``: runs 35 to 45, the second retiming round, the flow's port reference and the utilization bound
 - ``021-port-defects.rst``: runs 46 to 48, the port defects of review cases R32 to R36, the utilization over its bound, and the sign-off of run 48
+- ``022-port-pins-and-gate-clocks.rst``: runs 49 to 57, the port pins at the middle of their edges, delayed clock
+  gates, hold at the resume macros and the sign-off of run 57
