@@ -2,13 +2,13 @@
 Betony-PI integration notes
 ===========================
 
-Betony-PI is one flat hard block, ``betony_pi``, in ASAP7 at 1.475 GHz, with 150,583 cells after synthesis at
-``STREAMS`` = 2 (197,899 after layout, run 45) and 30 SRAM macros. It sits between the host DMA on its west edge
-and the buffer manager on its east edge. It is delivered in two outlines built from one netlist. The base outline
-is ``betony_pi``, and the revised outline, ``betony_pi_revised``, gives the eastern 5% of the base width to the
-buffer manager. Both outlines were fixed at RTL freeze, and their sizes are given in Betony-PI floorplan, Sizes
-and margins. Its behaviour at the ports is specified in Betony-PI interface, and its implementation in Betony-PI
-specification.
+Betony-PI is one flat hard block, ``betony_pi``, in ASAP7 at 1.475 GHz, with 151,432 cells after synthesis at
+``STREAMS`` = 2 (191,403 after layout in the base outline, run 57, and 188,415 in the revised one, run 58) and 30
+SRAM macros. It sits between the host DMA on its west edge and the buffer manager on its east edge. It is
+delivered in two outlines built from one netlist. The base outline is ``betony_pi``, and the revised outline,
+``betony_pi_revised``, gives the eastern 5% of the base width to the buffer manager. Both outlines were fixed at
+RTL freeze, and their sizes are given in Betony-PI floorplan, Sizes and margins. Its behaviour at the ports is
+specified in Betony-PI interface, and its implementation in Betony-PI specification.
 
 Clocks
 ======

@@ -980,9 +980,11 @@ Pins
      - M5 and M7
      - In a window where their wires reach logic without long runs over SRAMs, west of 0.95 W.
 
-Adjacent pins alternate between the two layers of their edge. The west pins over most of 183.5 um give one pin
-about every 0.69 um on each layer, some 14 M4 tracks or 11 M6 tracks apart. West, north and south pins keep their
-coordinates in the revised outline.
+On the west and east edges the data bits run from bit 511 at the bottom to bit 0 at the top, with the handshake,
+end and tag pins between bits 256 and 255 at the middle of the edge, where their loads along the edge and in the
+band at mid-height are nearest. Adjacent pins alternate between the two layers of their edge. The west pins over
+most of 183.5 um give one pin about every 0.69 um on each layer, some 14 M4 tracks or 11 M6 tracks apart. West,
+north and south pins keep their coordinates in the revised outline.
 
 Power grid
 ----------
