@@ -1,4 +1,4 @@
-Port pins, clock gates and SRAM hold, runs 49 to 57
+Port pins, clock gates and SRAM hold, runs 49 to 58
 ===================================================
 
 Run 48 missed setup at SS by 27.4 ps at sign-off, on two families. ``out_ready`` reached the enables of the
@@ -8,7 +8,8 @@ gate is clocked ahead of its registers by its own delay and its branch. The SRAM
 about 80 ps after the registers' mean, where they reach the slow corner about 30 ps after it, so their inputs
 from ports need hold buffers at FF that cost about twice their delay at SS on the same pin. The netlist is that
 of run 48 in every run below (commit 2a86e1d, 151,432 cells synthesized), and so is the placement until the pins
-move. Run 53 was made at four and at eight threads, with the same figures.
+move. Run 53 was made at four and at eight threads, with the same figures, and the CI flow of commit 6a6f75e (run
+57, eight threads, clean clone) wrote the same DEF and routed netlist as run 55, byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,32 @@ The margin is there because sign-off's extraction reads a little apart from the 
 55 with the swaps aimed at 0 ps (flow +1.2 ps setup, +0.4 ps hold) met setup everywhere and missed hold at FF by
 0.39 ps on one pin, ``in_tag[1]`` to ``u_ingress.u_resume.g_bank[4].u_ram_high.u_macro/addr_in[1]``, in both
 modes.
+
+Revised outline
+---------------
+
+Run 58 is the first layout of the revised outline, from the same netlist and the flow of run 57 with the
+revised outline's die (328.698 um wide, the eastern 5% removed):
+
+.. code-block:: text
+
+   placed               WNS -80.5 ps   TNS -6.1 ns
+   routed and repaired  WNS  +3.1 ps   TNS  0        hold +3.6 ps
+   cells 188,415   SLVT 16.1%   router violations 0
+
+``make check-pins`` compares its pin listing with run 57's: 533 west, 334 north and 121 south pins in place
+on the same layers, and the 534 east pins in their order and spacing, 17.334 um further west. Its failing
+target swaps two east pins and moves one north pin, and the comparison names all three.
+
+``make equivalence OUTLINE=revised`` proved the routed netlist equal to the RTL. ``signoff run
+signoff/betony_pi_revised.toml --only timing`` passed slack in both modes at every corner (36 of 36 items, setup
++3.1 ps at SS and hold +2.1 ps at FF in ``func``), electrical rules, parasitics and corners. It was stopped in
+its constraint audits, which take over two hours, and no other check has been run on run 58, so the revised
+layout is not signed off.
+
+Sign-off of run 57
+------------------
+
+``signoff run signoff/betony_pi.toml --record -j 6`` runs the whole sign-off in both modes on run 57's layout.
+Its timing checks pass: slack in both modes at every corner (36 of 36 items), electrical rules, parasitics and
+corners.

@@ -581,6 +581,26 @@ is named in its record.
      - 
      - 0
      - 341.7 x 213.6
+   * - 57
+     - commit 6a6f75e, 2; run 55 as the CI flow, at eight threads, byte for byte the same DEF and netlist
+     - 151,432 synthesized, 191,403 after layout
+     - routed, repaired, extracted
+     - +2.1 (placed -53.4)
+     - 0 (placed -8.6)
+     - +1.3
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 58
+     - same, 2; run 57's flow in the revised outline
+     - 151,432 synthesized, 188,415 after layout
+     - routed, repaired, extracted
+     - +3.1 (placed -80.5)
+     - 0 (placed -6.1)
+     - +3.6
+     - 
+     - 0
+     - 324.4 x 213.6
 
 Records
 -------
@@ -606,5 +626,5 @@ Records
 - ``019-signoff-run34.rst``: the full sign-off run on run 34's layout
 - ``020-retiming-round-two.rst``: runs 35 to 45, the second retiming round, the flow's port reference and the utilization bound
 - ``021-port-defects.rst``: runs 46 to 48, the port defects of review cases R32 to R36, the utilization over its bound, and the sign-off of run 48
-- ``022-port-pins-and-gate-clocks.rst``: runs 49 to 57, the port pins at the middle of their edges, delayed clock
-  gates, hold at the resume macros and the sign-off of run 57
+- ``022-port-pins-and-gate-clocks.rst``: runs 49 to 58, the port pins at the middle of their edges, delayed clock
+  gates, hold at the resume macros, the first revised layout and the sign-off of run 57
