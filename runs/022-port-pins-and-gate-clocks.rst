@@ -136,6 +136,43 @@ layout is not signed off.
 Sign-off of run 57
 ------------------
 
-``signoff run signoff/betony_pi.toml --record -j 6`` runs the whole sign-off in both modes on run 57's layout.
-Its timing checks pass: slack in both modes at every corner (36 of 36 items), electrical rules, parasitics and
-corners.
+``signoff run signoff/betony_pi.toml --record -j 6`` ran the whole sign-off in both modes on run 55's DEF, GDS and
+netlists, which run 57 reproduced byte for byte, with the testbench and pending list of commit 6a6f75e. It ended
+after 2 h 18 min:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, grid, design, crossings, lvs, equiv, coverage, bench, electrical
+   PASS  parasitics, slack, corners, rtl, macros, power, gatesim, ir, routing, drc, mutants
+   PASS  exceptions, constrained, clocks, sdc, goals
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS betony_pi: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 48 (sign-off)
+     - Run 57 (sign-off)
+   * - setup at SS, ``func``
+     - -27.4 ps, 237 endpoints
+     - +3.3 ps
+   * - hold at FF, both modes
+     - +2.1 ps
+     - +0.07 ps
+   * - static IR drop, VDD and VSS
+     - 1.86%, 2.58%
+     - 1.83%, 2.58%
+   * - power (workload, seed 1)
+     - 279.5 mW
+     - 277.0 mW
+   * - mutants, all and control logic
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+
+Hold at FF is met by 0.07 ps where the flow read +1.3 ps, so the 2 ps aim of the flavour swaps leaves little over
+the difference between the two extractions. The lock check had nothing to judge, since the run started from a
+checkout without the locked files beside it; ``signoff lock`` from the main checkout passes. The first start of
+this run was ended by the machine's out-of-memory killer eight minutes in, while the flow of run 57 and two
+timing runs were also going; it was started again with fewer jobs beside it.
