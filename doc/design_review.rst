@@ -306,3 +306,15 @@ of the top-level testbench.
      - serious
      - None yet.
      - ``+test=eviction +seed=7`` with the instance at ``STREAMS`` = 12 (tag 588), a listed miss
+   * - R40. The format check held every format while a first beat at ingress had no registered context row, and
+       held a closed command's format while its last beat waited in the skid register or as a restore in
+       stage 1, so writes were refused to formats that no open command used. A held row's format entry was
+       selected from the table in every cycle, so a write taken after a closed command's last beat reached it.
+     - serious
+     - Each stage-1 entry learns its beat's format from the read made for it, and the first and last beats at
+       stage 2, in stage 1 and in the skid register correct the stage-2 count, so a write is refused exactly
+       while a command that uses the format is open at the ports. A write waits while such a beat has no format
+       yet. A row's entry is registered only at capture, from the table as the beat found it, with an entry
+       written since its transfer kept in its stage-1 entry.
+     - ``+test=registers`` (writes to a format that no command uses, behind a closed command's last beat in the
+       skid register or restored in stage 1, and among traffic at about 70% load)

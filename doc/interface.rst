@@ -438,7 +438,8 @@ Where requests meet
        next cycle.
    * - Format write while a command that uses the format is open, or while a first beat reads it
      - Refused, entry unchanged, ``STATUS[0]`` set. A command uses its format from its first beat's transfer
-       to its last beat's. A write taken after that does not reach the command.
+       to its last beat's. A write taken after that does not reach the command. A format write can hold
+       ``in_ready`` low for a few cycles while the block reads the formats of the beats at ingress.
    * - Error logged in the cycle in which the log is read
      - The read returns the log as it was before that cycle. The error appears in the next read.
    * - Error logged in the cycle of ``ERROR_CLEAR``

@@ -199,8 +199,8 @@ The context read must fit inside the latency. It is issued in stage 2 and the ma
 stage 3, where the format lookup and the position logic use them before the stage-3 registers. The RTL issues
 the read one cycle earlier, from the tag on the pins, and registers the rows as they arrive. A first beat and a
 restored beat are decided without them, and their stage-3 logic works from the registered rows. The context
-row's format entry is looked up in the cycle the row is captured and registered beside it; a format write
-accepted at the same edge is forwarded into that register, so it always holds the row's current entry. Each
+row's format entry is looked up in the cycle the row is captured and registered beside it, from the table as
+the beat found it (Open commands at ingress). Each
 context bank decodes its row's format field into a one-hot ahead of the bank multiplexer, the entry is selected
 from that one-hot as an and-or, and the separate-layout flag is looked up at each bank. The macro view
 gives 0.218 ns from clock to read data, 0.240 ns with the 10% derate on SRAM timing, which leaves about 0.42 ns
@@ -545,12 +545,16 @@ in the skid register.
   a last beat closes it, and with neither the command state decides. An accepted setup whose tag has a last beat
   at ingress that came in no later than the check is written only after that beat has registered its context
   row or left stage 1, so the beat keeps the context it came in with. The command port waits meanwhile.
-* Format check. Each format has a count of the open commands that use it, stepped at stage 2. A first beat at
-  ingress holds its row's format, or every format until that row is registered. A last beat in stage 1 that has
-  a stream releases its format one cycle later when it is the only command counted on it. Its stream holds the
-  format entry, so a write taken then does not reach it.
-
-A restored last beat, and a last beat in the skid register, hold their command's format until they pass stage 2.
+* Format check. Each format has a count of the open commands that use it, stepped at stage 2. The first and
+  last beats at stage 2, in stage 1 and in the skid register correct the count, a first beat adding its command
+  and a last beat removing it, so a format is refused exactly while a command that uses it is open at the ports.
+  Each stage-1 entry learns its beat's format from the context read made for it, one cycle after the read, or
+  from its stream. While a first or last beat there has no format yet, a format write waits and the input closes
+  from the second cycle of the wait, which ends within a few cycles as the beats settle.
+* A format write decided in a cycle comes after every beat transferred before that cycle. A beat that has not
+  yet registered its context row takes its format entry from the table as it stands, and an entry written since
+  its transfer is kept for it in its stage-1 entry, so the write does not reach it. A row's entry and terms are
+  registered only as the row is captured. A beat on a stream uses the entry that its stream loaded.
 
 Resets
 ======

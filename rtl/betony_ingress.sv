@@ -26,8 +26,9 @@ module betony_ingress #(
   input  logic [175:0]         formats,
   input  logic                 format_update,
   input  logic [3:0]           format_update_index,
-  input  logic [10:0]          format_update_entry,
   output logic [15:0]          format_busy,
+  output logic                 format_unsure,
+  input  logic                 format_waiting,
 
   // incoming metadata buffer
   input  logic [5:0]           mdi_queued,
@@ -575,9 +576,10 @@ module betony_ingress #(
     end
   end
 
-  // context fields of the registered row, with its format entry. The entry and its terms are selected in the
-  // cycle the row is captured or held, from the table as it stands after this edge's write, so that they always
-  // belong to context_row's format without the lookup and its arithmetic on the row's paths.
+  // Context fields of the registered row, with its format entry. The entry and its terms are selected as the
+  // row is captured, so that the lookup and its arithmetic stay off the row's paths. A format write decided in
+  // that cycle does not reach the row, since the beat came in ahead of it, and a beat that came in ahead of an
+  // earlier write takes the entry that it found, kept for it in its stage-1 entry.
   typedef struct packed {
     logic [10:0] entry;
     logic        fits;
@@ -588,46 +590,39 @@ module betony_ingress #(
     logic [12:0] length_less;
   } format_terms_t;
 
+  // a format entry kept for the beat in each stage-1 entry, filled below by a write decided after its transfer
+  logic [1:0]    kept_valid;
+  logic [3:0]    kept_index [2];
+  logic [10:0]   kept_entry [2];
+
   context_t      fetched;
   logic [47:0]   fetched_seed;
   format_terms_t fetched_terms;
   format_terms_t fetched_terms_next;
-  logic [15:0]   row_format_select;
   format_terms_t terms_next [16];
-  format_terms_t written_terms;
-  format_terms_t cleared_terms;
+  format_terms_t kept_terms;
+  logic          s1_kept_valid;
+  logic [3:0]    s1_kept_index;
+  logic [10:0]   s1_kept_entry;
 
-  for (genvar f = 0; f < 16; f++) begin : g_row_format_select
-    assign row_format_select[f] = context_row[104:101] == 4'(f);
-  end
+  assign s1_kept_valid = entry_read ? kept_valid[1] : kept_valid[0];
+  assign s1_kept_index = entry_read ? kept_index[1] : kept_index[0];
+  assign s1_kept_entry = entry_read ? kept_entry[1] : kept_entry[0];
 
-  betony_format_terms u_written_terms (
-    .entry       (format_update_entry),
-    .fits        (written_terms.fits),
-    .limit       (written_terms.limit),
-    .words_full  (written_terms.words_full),
-    .words_less  (written_terms.words_less),
-    .length_full (written_terms.length_full),
-    .length_less (written_terms.length_less)
+  betony_format_terms u_kept_terms (
+    .entry       (s1_kept_entry),
+    .fits        (kept_terms.fits),
+    .limit       (kept_terms.limit),
+    .words_full  (kept_terms.words_full),
+    .words_less  (kept_terms.words_less),
+    .length_full (kept_terms.length_full),
+    .length_less (kept_terms.length_less)
   );
 
-  assign written_terms.entry = format_update_entry;
+  assign kept_terms.entry = s1_kept_entry;
 
-  betony_format_terms u_cleared_terms (
-    .entry       (11'd0),
-    .fits        (cleared_terms.fits),
-    .limit       (cleared_terms.limit),
-    .words_full  (cleared_terms.words_full),
-    .words_less  (cleared_terms.words_less),
-    .length_full (cleared_terms.length_full),
-    .length_less (cleared_terms.length_less)
-  );
-
-  assign cleared_terms.entry = 11'd0;
-
-  // Each entry as it stands after this edge, so that the late row selects only among finished values. The
-  // entries are kept as nets, because synthesis otherwise folds the reset and the table write into the
-  // late select.
+  // Each entry as the beat in stage 1 found it, so that the late row selects only among finished values.
+  // The entries are kept as nets, because synthesis otherwise folds the kept entry into the late select.
   for (genvar k = 0; k < 16; k++) begin : g_terms_next
     format_terms_t table_terms;
     (* keep *)
@@ -644,9 +639,7 @@ module betony_ingress #(
     );
 
     assign table_terms.entry = formats[11*k +: 11];
-    assign entry_terms = reset ? cleared_terms
-                       : (format_update && format_update_index == 4'(k)) ? written_terms
-                       : table_terms;
+    assign entry_terms = (s1_kept_valid && s1_kept_index == 4'(k)) ? kept_terms : table_terms;
     assign terms_next[k] = entry_terms;
     assign format_separate[k] = entry_terms.entry[8];
   end
@@ -661,7 +654,7 @@ module betony_ingress #(
     (* keep *)
     logic [15:0] format_select;
 
-    assign format_select = context_capture ? context_format : row_format_select;
+    assign format_select = context_format;
 
     for (genvar b = c * TERMS_BITS / 4; b < (c + 1) * TERMS_BITS / 4; b++) begin : g_bit
       logic [15:0] entry_bits;
@@ -677,7 +670,9 @@ module betony_ingress #(
   assign fetched_terms_next = terms_selected;
 
   always_ff @(posedge clk) begin
-    fetched_terms <= fetched_terms_next;
+    if (context_capture) begin
+      fetched_terms <= fetched_terms_next;
+    end
   end
 
   betony_context_decode u_decode (
@@ -1625,7 +1620,7 @@ module betony_ingress #(
   always_ff @(posedge clk) begin
     s2_early_lane <= {16{take_restore && !rows_ready}};
     s2_pi_metadata_lane <= {8{take_restore ? fetched.separate : hit_separate}};
-    separate_lane <= {16{context_capture ? context_separate : |(row_format_select & format_separate)}};
+    separate_lane <= {16{context_capture ? context_separate : fetched_terms.entry[8]}};
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_early_select
@@ -2137,20 +2132,17 @@ module betony_ingress #(
     end
   end
 
-  // The counts step at stage 2, but a command holds its format from its first beat's transfer to its last
-  // beat's. A first beat at ingress holds its row's format, or every format until that row is registered. A
-  // last beat in stage 1 on a stream releases its format, registered a cycle late since the count steps only
-  // at the end of the beat's stage-2 cycle.
-  logic        skid_first;
-  logic        format_unknown;
-  logic [15:0] format_opening;
-  logic        closing_valid;
-  logic [3:0]  closing_index;
-  logic [3:0]  match_format;
-
-  assign skid_first = entry_read ? entry_first[0] : entry_first[1];
-  assign format_unknown = (s1_valid && s1_first && !rows_context_valid) || (skid_valid && skid_first);
-  assign format_opening = (s1_valid && s1_first && rows_context_valid) ? row_format_select : 16'd0;
+  // Each stage-1 entry learns its beat's format from the context read made for it, kept unless the bank was
+  // written in that cycle, or for a beat on a stream from its stream. A first or last beat whose format is not
+  // known yet makes a format write wait, and the write's wait closes the input so that the beats settle.
+  logic       format_read_valid;
+  logic       format_read_entry;
+  logic       format_read_ok;
+  logic [1:0] entry_format_valid;
+  logic [3:0] entry_format [2];
+  logic       stream_format_valid;
+  logic [3:0] stream_format;
+  logic [3:0] match_format;
 
   always_comb begin
     match_format = '0;
@@ -2163,22 +2155,100 @@ module betony_ingress #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      closing_valid <= 1'b0;
+      format_read_valid <= 1'b0;
+      stream_format_valid <= 1'b0;
     end else begin
-      closing_valid <= s1_valid && s1_last && !s1_first && hit;
+      format_read_valid <= reread || skid_valid || in_transfer;
+      stream_format_valid <= s1_valid && hit && !s1_take;
+    end
+    format_read_entry <= reread ? entry_read : (skid_valid ? !entry_read : entry_write);
+    stream_format <= match_format;
+  end
+
+  assign format_read_ok = format_read_valid && !(store_seen && entry_store_bank[format_read_entry]);
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_format
+    always_ff @(posedge clk) begin
+      if (reset || entry_loading[k]) begin
+        entry_format_valid[k] <= 1'b0;
+      end else if (format_read_ok && format_read_entry == 1'(k)) begin
+        entry_format_valid[k] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (format_read_ok && format_read_entry == 1'(k)) begin
+        entry_format[k] <= context_data[104:101];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    closing_index <= match_format;
+  // beats at ingress that open or close a command, and their formats
+  logic [1:0] entry_held;
+  logic [1:0] entry_known;
+  logic [1:0] entry_opens;
+  logic [1:0] entry_closes;
+  logic [3:0] held_format [2];
+  logic       s2_opens;
+  logic       s2_closes;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_held
+    logic on_stream;
+
+    assign on_stream = entry_read == 1'(k) && stream_format_valid && !entry_format_valid[k];
+    assign entry_held[k] = entry_read == 1'(k) ? s1_valid : skid_valid;
+    assign entry_known[k] = entry_format_valid[k] || on_stream;
+    assign held_format[k] = on_stream ? stream_format : entry_format[k];
+    assign entry_opens[k] = entry_held[k] && entry_first[k] && !entry_last[k];
+    assign entry_closes[k] = entry_held[k] && entry_last[k] && !entry_first[k];
   end
 
-  for (genvar k = 0; k < 16; k++) begin : g_busy
-    logic released;
+  assign format_unsure = |(entry_held & ~entry_known & {entry_first[1] || entry_last[1], entry_first[0] || entry_last[0]});
+  assign s2_opens = data_slot && s2_fresh && !s2_last;
+  assign s2_closes = data_slot && s2_last && !s2_fresh;
 
-    assign released = closing_valid && closing_index == 4'(k) && format_users[k] == 12'd1;
-    assign format_busy[k] = (format_users[k] != 12'd0 && !released) || format_unknown || format_opening[k]
-                            || (data_slot && s2_fresh && fetched.format_index == 4'(k));
+  // A format is busy while the commands that use it and are open at the ports, counted at stage 2 and
+  // corrected by the first and last beats at stage 2 and at ingress, number more than zero.
+  for (genvar k = 0; k < 16; k++) begin : g_busy
+    logic [1:0] opens;
+    logic [1:0] closes;
+
+    assign opens = 2'(s2_opens && users_index == 4'(k))
+                 + 2'(entry_opens[0] && held_format[0] == 4'(k))
+                 + 2'(entry_opens[1] && held_format[1] == 4'(k));
+    assign closes = 2'(s2_closes && users_index == 4'(k))
+                  + 2'(entry_closes[0] && held_format[0] == 4'(k))
+                  + 2'(entry_closes[1] && held_format[1] == 4'(k));
+    assign format_busy[k] = opens > closes || format_users[k] > 12'(closes - opens);
+  end
+
+  // A write decided now does not reach the beats at ingress, which came in ahead of it. The entry as it was
+  // is kept for each one on that format until another beat takes its stage-1 entry; an earlier kept entry
+  // stays, being older still.
+  logic [10:0] entry_before;
+
+  assign entry_before = formats[11*format_update_index +: 11];
+
+  for (genvar k = 0; k < 2; k++) begin : g_kept
+    logic keep_now;
+
+    assign keep_now = format_update && entry_held[k] && entry_known[k] && held_format[k] == format_update_index
+                      && !kept_valid[k];
+
+    always_ff @(posedge clk) begin
+      if (reset || entry_loading[k]) begin
+        kept_valid[k] <= 1'b0;
+      end else if (keep_now) begin
+        kept_valid[k] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (keep_now) begin
+        kept_index[k] <= format_update_index;
+        kept_entry[k] <= entry_before;
+      end
+    end
   end
 
   // room behind stage 2, counted for every slot until it leaves stage 11
@@ -2633,6 +2703,6 @@ module betony_ingress #(
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
   // the cycle of a resume row write is kept free of reads from the pins
   assign hold_input = s1_restore_wait || owed_next != 6'd0 || extra_pending || drain || stall_seen || save_soon
-                      || evict_ahead;
+                      || evict_ahead || format_waiting;
 
 endmodule

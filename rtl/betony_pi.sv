@@ -216,8 +216,9 @@ module betony_pi #(
   logic [175:0]         formats;
   logic                 format_update;
   logic [3:0]           format_update_index;
-  logic [10:0]          format_update_entry;
   logic [15:0]          format_busy;
+  logic                 format_unsure;
+  logic                 format_waiting;
 
   // stages 1 to 3
   betony_ingress #(
@@ -241,8 +242,9 @@ module betony_pi #(
     .formats             (formats),
     .format_update       (format_update),
     .format_update_index (format_update_index),
-    .format_update_entry (format_update_entry),
     .format_busy         (format_busy),
+    .format_unsure       (format_unsure),
+    .format_waiting      (format_waiting),
     .mdi_queued          (mdi_queued),
     .mdi_queued_plus_one (mdi_queued_plus_one),
     .mdi_entering        (mdi_entering),
@@ -521,8 +523,9 @@ module betony_pi #(
     .formats             (formats),
     .format_update       (format_update),
     .format_update_index (format_update_index),
-    .format_update_entry (format_update_entry),
     .format_busy         (format_busy),
+    .format_unsure       (format_unsure),
+    .format_waiting      (format_waiting),
     .log_valid           (log_valid),
     .log_tag             (log_tag),
     .log_kind            (log_kind),

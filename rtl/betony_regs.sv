@@ -13,8 +13,9 @@ module betony_regs (
   output logic [175:0] formats,
   output logic         format_update,
   output logic [3:0]   format_update_index,
-  output logic [10:0]  format_update_entry,
   input  logic [15:0]  format_busy,
+  input  logic         format_unsure,
+  output logic         format_waiting,
   input  logic [2:0]   log_valid,
   input  logic [32:0]  log_tag,
   input  logic [14:0]  log_kind,
@@ -108,7 +109,7 @@ module betony_regs (
   always_ff @(posedge clk) begin
     if (clk_handshake_reset) begin
       ack_to_reg <= 1'b0;
-    end else if (access) begin
+    end else if (access && !format_wait) begin
       ack_to_reg <= 1'b1;
     end else if (!request_seen) begin
       ack_to_reg <= 1'b0;
@@ -128,13 +129,24 @@ module betony_regs (
   assign select_format = hold_address[13:4] == 10'h004;
   assign format_index = hold_address[3:0];
 
-  // format table
+  // format table; a write waits while a beat at ingress that opens or closes a command has not yet read
+  // its format
   logic [10:0] format_table [16];
   logic        format_busy_refused;
   logic        format_size_refused;
+  logic        format_wait;
   logic        format_write;
 
-  assign format_write = write_access && select_format;
+  assign format_wait = write_access && select_format && format_unsure;
+  assign format_write = write_access && select_format && !format_unsure;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      format_waiting <= 1'b0;
+    end else begin
+      format_waiting <= format_wait;
+    end
+  end
   assign format_busy_refused = format_busy[format_index];
   assign format_size_refused = hold_write_data[7:1] > 7'd64;
 
@@ -155,7 +167,6 @@ module betony_regs (
   // the write taken at the next edge, for copies of an entry that are registered beside the table
   assign format_update = !core_reset && format_write && !format_busy_refused && !format_size_refused;
   assign format_update_index = format_index;
-  assign format_update_entry = hold_write_data[10:0];
 
   // status, sticky until written with ones
   logic [1:0] status;

@@ -3391,6 +3391,100 @@ module betony_pi_tb;
       program_formats();
     endtask
 
+    // Format writes that no open command holds back: a format that no command uses, and formats whose last
+    // command has transferred its last beat, which still waits at ingress on its stream or as a restore
+    task registers_closed_writes();
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      bench_command command;
+      bench_command others[$];
+      bench_command singles[$];
+      string where;
+      int last_in;
+      int count;
+
+      old_value = format_encode(512, 16, 0, 1, 0);
+      new_value = 32'h616;
+      for (int c = 0; c < 5 && !failed; c++) begin
+        count = (c == 0) ? 17 : (c % 2 == 1) ? 16 : 15;
+        where = $sformatf("format write, case %0d with %0d one-beat commands ahead", c, count);
+        for (int k = 0; k < 3; k++) program_format(k, old_value);
+        reg_write_word(ADDR_STATUS, 32'h3);
+        singles.delete();
+        others.delete();
+        for (int i = 0; i < count; i++) begin
+          singles.push_back(make_command(1, OP_PASS, -3, 0, 10, 0));
+          queue_setup(singles[i].setup);
+        end
+        if (c > 0) begin
+          command = make_command(0, OP_PASS, -3, 2, 0, 0);
+          queue_setup(command.setup);
+        end
+        if (c > 2) begin
+          for (int i = 0; i < 2; i++) begin
+            others.push_back(make_command(2, OP_PASS, -3, 2, 0, 0));
+            queue_setup(others[i].setup);
+          end
+        end
+        wait_setups_done();
+        wait_cycles(8);
+        sts_low_until = cycle + 1000000;
+        if (c > 0) emit_beats(command, command.beats - 1, 0);
+        foreach (others[i]) emit_beats(others[i], 1, 0);
+        foreach (singles[i]) emit_beats(singles[i], 1, 0);
+        if (c > 0) emit_beats(command, 1, 0);
+        foreach (others[i]) emit_beats(others[i], others[i].beats, 0);
+        last_in = cycle;
+        while (cycle - last_in < 40 && !failed) begin
+          @(posedge clk);
+          if (in_valid && in_ready) last_in = cycle;
+        end
+        if (c > 0 && command.transferred != command.beats)
+          fail($sformatf("bench: %s, ingress stopped after %0d of %0d beats", where, command.transferred,
+                         command.beats));
+        reg_write_word(ADDR_FORMAT, new_value);
+        reg_expect(ADDR_FORMAT, 32'hFFFFFFFF, new_value, where);
+        reg_expect(ADDR_STATUS, 32'h3, 32'h0, {"STATUS after ", where});
+        format_table[0] = new_value;
+        sts_low_until = cycle;
+        wait_idle(where);
+      end
+      format_table[0] = old_value;
+      program_format(0, old_value);
+
+      // writes to formats 12 to 15 among random commands on formats 0 to 11 at about 70% input load
+      begin
+        bench_command list[$];
+        policy_t policy;
+        logic [31:0] value;
+        int short_formats[$] = '{0, 1, 2, 6, 8, 10, 11};
+        standard_formats();
+        program_formats();
+        for (int i = 0; i < 120; i++) begin
+          int format_index;
+          format_index = pick(short_formats);
+          list.push_back(make_command(format_index, pick_operation(3, 3, 4, 0), -1, rng.range(1, 2), 0, 0));
+        end
+        policy = default_policy();
+        policy.window = streams;
+        policy.gap_percent = 30;
+        policy.max_gap = 2;
+        schedule(list, policy);
+        for (int i = 0; i < 32 && !failed; i++) begin
+          value = format_encode(rng.chance(50) ? 512 : 4096, rng.range(0, 64), rng.chance(50), rng.chance(50),
+                                rng.chance(80));
+          reg_write_word(ADDR_FORMAT + 16'(4 * (12 + i % 4)), value);
+          format_table[12 + i % 4] = value;
+          reg_expect(ADDR_FORMAT + 16'(4 * (12 + i % 4)), 32'hFFFFFFFF, value, "a format that no command uses");
+        end
+        reg_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after writes to formats that no command uses");
+        wait_idle("writes to formats that no command uses");
+      end
+      reg_write_word(ADDR_STATUS, 32'h3);
+      standard_formats();
+      program_formats();
+    endtask
+
     task run_registers();
       logic [31:0] value;
       logic [31:0] values[16];
@@ -3517,6 +3611,7 @@ module betony_pi_tb;
       end
 
       registers_stopped_writes();
+      registers_closed_writes();
     endtask
 
     // test_mode bypasses the synchronizers, so the reset gates every ready and valid before the next edge
