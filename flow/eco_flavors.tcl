@@ -27,14 +27,21 @@ proc worst_of {delay corner {pins {}}} {
     return $worst
 }
 
-proc path_cells {path} {
+# the clock gate or register at the end of a setup path is tried as well, since a clock gate's enable
+# setup is about 20 ps shorter in the SLVT flavour than in RVT
+proc path_cells {path with_end} {
     set cells {}
+    set end [get_full_name [$path pin]]
     foreach pin [[$path path] pins] {
         set name [get_full_name $pin]
         if {[string first / $name] < 0} continue
         set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
         if {$inst eq "NULL" || $inst in $cells} continue
         set master [[$inst getMaster] getName]
+        if {$with_end && $name eq $end && [regexp {^(ICG|SDF|DFF)} $master]} {
+            lappend cells $inst
+            continue
+        }
         if {[regexp {^(SDF|DFF|ICG|fakeram)} $master] || [string match clkbuf* [$inst getName]]} continue
         lappend cells $inst
     }
@@ -42,21 +49,31 @@ proc path_cells {path} {
 }
 
 # try each cell on the path in the given direction, keeping a swap that helps the end and takes the other
-# check neither below its margin nor below where it stood
+# check neither below its margin nor below where it stood; a clock gate moves the clock of every register
+# behind it and a register launches other paths, so for those the same check must hold over the whole
+# design too
 proc swap_along {path step delay corner other_delay other_corner} {
     set end [$path pin]
     set swaps 0
-    foreach inst [path_cells $path] {
+    foreach inst [path_cells $path [expr {$step > 0}]] {
         set before [worst_of $delay $corner $end]
         if {$before >= $::flavor_margin} break
+        set gate [regexp {^(ICG|SDF|DFF)} [[$inst getMaster] getName]]
         set other_before [worst_of $other_delay $other_corner]
+        if {$gate} {
+            set same_before [worst_of $delay $corner]
+        }
         set old [$inst getMaster]
         set new [flavor_master $inst $step]
         if {$new eq "" || $new eq "NULL"} continue
         $inst swapMaster $new
         set after [worst_of $delay $corner $end]
         set other_after [worst_of $other_delay $other_corner]
-        if {$after > $before && $other_after >= min($::flavor_margin, $other_before)} {
+        set same_kept 1
+        if {$gate} {
+            set same_kept [expr {[worst_of $delay $corner] >= min($::flavor_margin, $same_before)}]
+        }
+        if {$after > $before && $other_after >= min($::flavor_margin, $other_before) && $same_kept} {
             incr swaps
         } else {
             $inst swapMaster $old

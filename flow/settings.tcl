@@ -129,4 +129,4 @@ set hold_buffer_slow_cost 40
 set hold_setup_reserve 2
 set hold_buffer_rounds 2
 # the slack that the last flavour swaps aim for, setup and hold
-set flavor_margin 2
+set flavor_margin 3
