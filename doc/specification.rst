@@ -306,7 +306,10 @@ Eviction
 When no stream is free, the victim is the least recently used stream, counted by the last beat that used it,
 among those with no held beat and no pending sector end that will not get one from a beat still in the
 pipeline. The victim's command may have beats in the pipeline. A stream whose last beat stopped inside a stripped
-PI is not a victim until its next beat, and neither is a stream whose stage-3 beat does so.
+PI is not a victim until its next beat. The victim choice reads this from the positions that stage 3 forms in the
+same cycle, so a stream is left out from the cycle in which its beat's positions show such a stop, and counts again
+from the cycle in which its next beat's positions are formed. A beat that needs a stream right behind that next
+beat, while every other stream holds a PI, therefore waits only for the eviction.
 
 Eviction takes one cycle, in which a flush descriptor enters the pipeline behind the victim's last beat. The
 waiting beat takes the stream in the next cycle, so it waits at most one cycle. A restored beat that finds no

@@ -736,7 +736,7 @@ module betony_ingress #(
   logic                  take_new;
   logic                  take_restore;
   logic [STREAMS-1:0]    stream_hold_open;
-  logic [STREAMS-1:0]    stage3_hold;
+  logic [STREAMS-1:0]    stream_hold_next;
 
   assign exclude = evict ? evict_stream : '0;
 
@@ -769,8 +769,7 @@ module betony_ingress #(
     .context_loaded (context_loaded),
     .drop           (exclude),
     .stage3_stream  (stage3_stream),
-    .hold_open      (stream_hold_open),
-    .stage3_hold    (stage3_hold),
+    .hold_open      (stream_hold_next),
     .held           (stream_held)
   );
 
@@ -1985,20 +1984,17 @@ module betony_ingress #(
   end
 
   // a stream whose last beat stopped inside a stripped pi keeps its held beat, residue or pending sector
-  // end until its next beat, so it cannot be evicted
+  // end until its next beat, so it cannot be evicted; the victim choice takes the hold as it stands after
+  // this edge, so that the stream can be evicted while its next beat is in stage 2
+  assign stream_hold_next = data_slot ? (stream_hold_open & ~s2_stream) | (hold ? s2_stream : '0) : stream_hold_open;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_hold_open <= '0;
     end else begin
-      for (int s = 0; s < STREAMS; s++) begin
-        if (data_slot && s2_stream[s]) begin
-          stream_hold_open[s] <= hold;
-        end
-      end
+      stream_hold_open <= stream_hold_next;
     end
   end
-
-  assign stage3_hold = (data_slot && hold) ? s2_stream : '0;
 
   // stage 3 registers, the descriptor
   logic s3_clk;

@@ -34,7 +34,6 @@ module betony_stream_table #(
   // occupancy of stage 3, and held outputs at the back end
   input  logic [STREAMS-1:0]      stage3_stream,
   input  logic [STREAMS-1:0]      hold_open,
-  input  logic [STREAMS-1:0]      stage3_hold,
   input  logic [STREAMS-1:0]      held
 );
 
@@ -97,7 +96,7 @@ module betony_stream_table #(
 
   // victim, the least recently used stream that holds no output beat and leaves none held behind its beats
   // in flight; its beats ahead of the flush keep the stream's state until the flush saves it
-  assign candidate = valid & ~hold_open & ~stage3_hold & ~(held & ~in_pipeline) & ~exclude;
+  assign candidate = valid & ~hold_open & ~(held & ~in_pipeline) & ~exclude;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_victim
     logic [STREAMS-1:0] beaten;
