@@ -300,9 +300,13 @@ of the top-level testbench.
      - serious
      - None yet.
      - ``+test=formats`` with the instance at ``STREAMS`` = 12 (tag 364), a listed miss
-   * - R39. A first beat finds no victim in its first cycle in stage 1 when every stream is held for a stripped
-       PI and one of them is released only once the beat that completes its PI has passed stage 3. The beat
-       waits one cycle for that and one for the eviction (13 cycles). Which stream held it was not traced.
+   * - R39. Every stream holds a stripped PI, and a new command's first beat follows the beat that completes one
+       of them in the next cycle. The victim choice counted that stream again only once the completing beat had
+       passed stage 3, so the first beat found no victim in its first cycle in stage 1 and waited one cycle for
+       that and one for the eviction (13 cycles).
      - serious
-     - None yet.
-     - ``+test=eviction +seed=7`` with the instance at ``STREAMS`` = 12 (tag 588), a listed miss
+     - The victim choice takes each stream's hold as it stands after the current edge, from the stage-3
+       positions formed in that cycle (specification, Eviction). The stage-3 hold already fed the candidates, so
+       its path gains no depth.
+     - The last phase of ``+test=eviction`` (13 cycles before, 12 after), and ``+test=eviction`` with seeds 1 and
+       7 and the instance at ``STREAMS`` = 12 (tag 588 at 13 cycles before)

@@ -2605,6 +2605,7 @@ module betony_pi_tb;
       run_loading_victim();
       stripped_pi_eviction();
       eviction_bank_setups();
+      released_holder_victim();
     endtask
 
     // Every stream but one holds a stripped beat for its pi, a beat takes the last stream, and the next beat needs
@@ -2678,6 +2679,38 @@ module betony_pi_tb;
         fail($sformatf("eviction: command %0d awaiting its pi left %0d residue beats", waiting.id, waiting.residues));
       log_check("stripped pi in a last beat after an eviction");
       program_format(12, saved_format);
+    endtask
+
+    // Every stream holds a stripped beat for its PI (512 + 8, eight beats each). The first holder's next beat
+    // completes its PI, and a new command's first beat follows it in the next cycle, while that beat is still in
+    // stage 2. The holder is the only victim and must be evicted at once, so that the first beat leaves within 12
+    // cycles.
+    task released_holder_victim();
+      bench_command holders[$];
+      bench_command newcomer;
+      int spacing;
+      log_clear();
+      for (int i = 0; i < streams; i++) begin
+        holders.push_back(make_command(0, OP_STRIP, 0, 2, 0, 0));
+        emit_beats(holders[i], 8, 0);
+      end
+      newcomer = make_command(0, OP_PASS, 0, 2, 0, 0);
+      queue_gap(20);
+      emit_beats(holders[0], 1, 0);
+      emit_beats(newcomer, 1, 0);
+      queue_gap(20);
+      foreach (holders[i]) emit_beats(holders[i], holders[i].beats, 0);
+      emit_beats(newcomer, newcomer.beats, 0);
+      latency_phase_max = 0;
+      wait_idle("first beat behind the beat that completes a held pi");
+      spacing = newcomer.in_beat_cycle[0] - holders[0].in_beat_cycle[8];
+      $display("eviction: first beat %0d cycles behind the beat that completes a held pi, latency at most %0d cycles",
+               spacing, latency_phase_max);
+      if (spacing != 1) fail("bench: the first beat did not follow the beat that completes the held pi");
+      if (holders[0].residues != 1)
+        fail($sformatf("eviction: command %0d has %0d residue beats, so the first beat did not evict it",
+                       holders[0].id, holders[0].residues));
+      log_check("first beat behind the beat that completes a held pi");
     endtask
 
     // protocol errors and races on one tag
