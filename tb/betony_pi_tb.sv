@@ -2681,17 +2681,17 @@ module betony_pi_tb;
       program_format(12, saved_format);
     endtask
 
-    // Every stream holds a stripped beat for its PI (512 + 8, eight beats each). The first holder's next beat
-    // completes its PI, and a new command's first beat follows it in the next cycle, while that beat is still in
-    // stage 2. The holder is the only victim and must be evicted at once, so that the first beat leaves within 12
-    // cycles.
+    // Every stream holds a stripped beat for its PI (512 + 8, eight beats each, every sector corrupted). The first
+    // holder's next beat completes its PI, and a new command's first beat follows it in the next cycle, while that
+    // beat is still in stage 2. The holder is the only victim and must be evicted at once, so that the first beat
+    // leaves within 12 cycles. Its held beat then takes the check result a cycle ahead of the flush.
     task released_holder_victim();
       bench_command holders[$];
       bench_command newcomer;
       int spacing;
       log_clear();
       for (int i = 0; i < streams; i++) begin
-        holders.push_back(make_command(0, OP_STRIP, 0, 2, 0, 0));
+        holders.push_back(make_command(0, OP_STRIP, 0, 2, 0, 100));
         emit_beats(holders[i], 8, 0);
       end
       newcomer = make_command(0, OP_PASS, 0, 2, 0, 0);
