@@ -163,6 +163,7 @@ module betony_ingress #(
   logic         skid_valid_next;
   logic [6:0]   pin_bytes;
   logic         hold_input;
+  logic         setup_hold;
 
   // the readies drop with the synchronized reset itself, a cycle before the flops clear; the waits found on
   // the pins are registered as compares and joined to the ready after the edge
@@ -185,7 +186,7 @@ module betony_ingress #(
     end else begin
       s1_valid <= s1_load || (s1_valid && !s1_take);
       skid_valid <= skid_valid_next;
-      in_ready_flop <= !skid_valid_next && !hold_input;
+      in_ready_flop <= !skid_valid_next && !hold_input && !setup_hold;
     end
   end
 
@@ -296,6 +297,10 @@ module betony_ingress #(
   logic         command_clk;
   logic         write_clk;
   logic         write_defer;
+  logic         reread_defer;
+  logic         restore_risk;
+  logic         skid_write_bank;
+  logic         skid_defer;
   logic         context_held;
   logic         resume_held;
   logic         write_deferred;
@@ -311,7 +316,7 @@ module betony_ingress #(
       cmd_ready_flop <= 1'b0;
     end else if (write_defer) begin
       command_valid <= command_valid || (cmd_valid && cmd_ready);
-      write_deferred <= 1'b1;
+      write_deferred <= reread_defer;
       setup_refuse <= 1'b0;
       cmd_ready_flop <= 1'b0;
     end else begin
@@ -319,8 +324,9 @@ module betony_ingress #(
       context_write <= command_valid && !setup_refused;
       write_deferred <= 1'b0;
       setup_refuse <= command_valid && setup_refused;
-      // a read that lost its bank is repeated next cycle and may hold the write back, so the port pauses
-      cmd_ready_flop <= status_room && !read_blocked;
+      // a read that lost its bank is repeated next cycle and may hold the write back, and so may a beat
+      // waiting in the skid register, so the port pauses
+      cmd_ready_flop <= status_room && !read_blocked && !(command_valid && skid_valid);
     end
   end
 
@@ -454,13 +460,25 @@ module betony_ingress #(
 
   assign context_held = rows_context_valid || (row_capture && capture_context_ok);
   assign resume_held = rows_resume_valid || (row_capture && capture_resume_ok);
-  // a beat in stage 1 that has no rows reads again, from flops only; rows read for a beat that left with
-  // the same edge are marked as not held by the next one
-  assign reread = s1_valid && s1_rows_wanted && !(context_held && resume_held);
+  // a beat in stage 1 reads again a row that it uses and lacks, from flops only; a first beat uses no resume
+  // row, nor does a restore from a pending entry. Rows read for a beat that left with the same edge are marked
+  // as not held by the next one.
+  assign reread = s1_valid && s1_rows_wanted && !(context_held && (resume_held || forward_hit || s1_first));
 
-  // a repeated read takes the bank from a setup write once, so that the beat waits one cycle only
-  assign write_defer = context_write && ((!write_deferred && reread && s1_write_bank) || |setup_ahead);
+  // A repeated context read takes the bank from a setup write once, so that the beat waits one cycle only. A
+  // beat in the skid register reads as it moves to stage 1, which only the late decision shows, so a write to
+  // its bank waits for it, unless the port may still add a setup behind the write.
+  assign reread_defer = !write_deferred && reread && !context_held && s1_write_bank;
+  assign skid_write_bank = entry_read ? entry_write_bank[0] : entry_write_bank[1];
+  assign skid_defer = skid_valid && skid_write_bank && !(command_valid && cmd_ready_flop);
+  assign write_defer = context_write && (reread_defer || |setup_ahead || skid_defer);
   assign context_store = context_write && !write_defer;
+
+  // A restore needs an evicted command. While one is open or being evicted, or a beat in stage 1 may start an
+  // eviction, the input closes in each cycle in which a setup may be written, so that no restore on the pins
+  // loses its context read to the write.
+  assign restore_risk = evict || evicted_open != 12'd0 || (s1_valid && s1_rows_wanted && !free_any);
+  assign setup_hold = restore_risk && (command_valid || write_defer);
   // a beat on the pins counts as reading the written bank, so that the port's ready does not wait for the tag
   assign read_blocked = reread ? s1_busy : (skid_valid ? skid_busy : next_valid && context_store);
 
@@ -517,12 +535,13 @@ module betony_ingress #(
       if (s1_load) begin
         rows_context_valid <= 1'b0;
         rows_resume_valid <= 1'b0;
-      end else if (row_capture) begin
-        rows_context_valid <= context_held;
-        rows_resume_valid <= resume_held;
-      end
-      if (save_through) begin
-        rows_resume_valid <= 1'b0;
+      end else begin
+        if (row_capture) begin
+          rows_context_valid <= context_held;
+        end
+        if (row_capture || save_through) begin
+          rows_resume_valid <= resume_held || save_through;
+        end
       end
     end
   end
@@ -551,8 +570,9 @@ module betony_ingress #(
   assign capture_context_ok = read_kept && !(store_seen && s1_store_bank);
   assign capture_resume_ok = read_kept && !(save_seen && s1_save_bank);
 
-  // a pending entry serves its command for one cycle after its row is written, and a row held in stage 1
-  // for that command after then may have been read before the write, so it is read again
+  // A pending entry serves its command for one cycle after its row is written, and in that cycle the written
+  // row is loaded into the row held for the command's beat in stage 1, over a capture whose read came before
+  // the write or lost the bank to it. The row's sources hold, since saves are two cycles apart at least.
   assign save_through = save_seen && s1_valid && (entry_read_match ? entry_save_tag[1] : entry_save_tag[0]);
 
   // a repeated read replaces only the row that is not yet held, so that a read that loses its bank again
@@ -570,8 +590,8 @@ module betony_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (resume_capture) begin
-      resume_row <= resume_data;
+    if (resume_capture || save_through) begin
+      resume_row <= save_through ? resume_write_row : resume_data;
     end
   end
 
@@ -2395,16 +2415,16 @@ module betony_ingress #(
                           || ((ahead_first || ahead_restore) && ahead_conflict));
 
   // a restored last beat on the pins that will find no free stream starts the eviction in its transfer cycle
-  // while stage 1 is empty, so that it can take the stream in its first cycle there; while every stream is
-  // held and an evicted command is open, a transfer or a beat left waiting in stage 1 is followed by a cycle
-  // without a transfer, so that stage 1 is empty when such a beat arrives
+  // while stage 1 is empty, so that it can take the stream in its first cycle there; while no stream is free
+  // after this cycle's take and an evicted command is open, a transfer or a beat left waiting in stage 1 is
+  // followed by a cycle without a transfer, so that stage 1 is empty when such a beat arrives
   (* keep *)
   logic pin_evict_ready;
 
   assign pin_evict_ready = in_open && !reset && !s1_valid && !evict && !free_any && victim_any && egress_room
                            && !pending_valid[evict_next];
   assign pin_evict = pin_evict_ready && in_valid && !in_first && !(|pin_match);
-  assign evict_ahead = (in_transfer || (s1_valid && !s1_take)) && !free_any && evicted_open != 12'd0;
+  assign evict_ahead = (in_transfer || (s1_valid && !s1_take)) && new_wait && evicted_open != 12'd0;
 
   // gaps, one for every output beat beyond one per slot, and after an egress stall until egress is empty
   logic       extra_beat;
