@@ -2039,6 +2039,47 @@ module betony_pi_tb;
       schedule(list, policy);
       wait_idle("every format entry in every bank");
       log_check("formats");
+      standard_formats();
+      program_formats();
+      skid_bank_setup();
+    endtask
+
+    // A first beat waits in the skid register behind a separate-layout sector's last data beat, whose metadata
+    // word is sent 20 cycles late, and a setup for another tag of its context bank is sent one cycle ahead of
+    // that word, so that it is written in the cycle in which the first beat moves to stage 1. The first beat
+    // counts its latency from that word. Tags and sizes are fixed, so the cycles are the same whatever the
+    // random values.
+    task skid_bank_setup();
+      bench_command first;
+      md_item blocker;
+      bench_command blocking;
+      setup_item setup;
+      ingress_item item;
+      wait_idle("setup into the bank of a first beat in the skid register");
+      log_clear();
+      blocking = fixed_command(240, 10, OP_PASS, 1, 0);
+      emit_beats(blocking, blocking.beats - 2, 0);
+      item = emit_beat(blocking, 0);
+      emit_beats(blocking, 1, 0);
+      blocker = md_queue[$];
+      blocker.withheld = 1'b1;
+      blocker.delay = 20;
+      first = fixed_command(612, 0, OP_GENERATE, 1, 0);
+      emit_beats(first, first.beats, 0);
+      setup = new();
+      setup.tag = 700;
+      setup.word = context_encode(random_context(setup.tag, 0, OP_PASS, 0));
+      queue_setup(setup);
+      setup.after = item;
+      setup.after_cycles = 20;
+      latency_phase_max = 0;
+      wait_idle("setup into the bank of a first beat in the skid register");
+      $display("formats: a first beat in the skid register with a setup into its bank as it moves on, setup %0d and beat %0d cycles before the metadata, latency at most %0d cycles",
+               blocking.md_done_cycle[0] - setup.transfer_cycle, blocking.md_done_cycle[0] - first.in_beat_cycle[0],
+               latency_phase_max);
+      if (blocking.md_done_cycle[0] - setup.transfer_cycle != 1 || first.in_beat_cycle[0] >= blocking.md_done_cycle[0])
+        fail("bench: the setup is not written as the first beat leaves the skid register");
+      log_check("setup into the bank of a first beat in the skid register");
     endtask
 
     // checks on each pi field, with escapes and enables
@@ -2605,6 +2646,62 @@ module betony_pi_tb;
       run_loading_victim();
       stripped_pi_eviction();
       eviction_bank_setups();
+      restore_bank_losses();
+    endtask
+
+    // A restored beat on the pins in context bank 4, whose command was evicted ahead of it, while a setup for
+    // another tag of that bank meets the beat ahead of it and the evicted command's resume row is written about
+    // then. The restore is the last data beat of a separate-layout sector with no metadata (512 + 0), taken
+    // from its registered rows, or the last beat of a one-sector 512 + 8 generate command, which makes two
+    // output beats. Each spacing moves both beats a cycle later against the eviction. Tags and sizes are fixed
+    // and every case starts from an idle block, so the cycles are the same whatever the random values.
+    task restore_bank_losses();
+      logic [31:0] saved_format;
+      int phase_max;
+      saved_format = format_table[12];
+      program_format(12, format_encode(512, 0, 1, 0, 1));
+      phase_max = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int spacing = 0; spacing < 5; spacing++) begin
+          bench_command restored;
+          bench_command fillers[$];
+          setup_item setup;
+          ingress_item item;
+          int variant;
+          string where;
+          variant = 5 * kind + spacing;
+          wait_idle("restore among bank losses");
+          log_clear();
+          restored = fixed_command(1045 + variant, (kind == 0) ? 12 : 0, (kind == 0) ? OP_PASS : OP_GENERATE, 1, 0);
+          emit_beats(restored, restored.beats - 1, 0);
+          queue_gap(20);
+          for (int k = 0; k < streams; k++) begin
+            fillers.push_back(fixed_command(1280 + 32 * variant + k, 0, OP_GENERATE, 2, 0));
+            emit_beats(fillers[k], 1, 0);
+          end
+          queue_gap(4 + spacing);
+          item = emit_beat(fillers[0], 0);
+          setup = new();
+          setup.tag = 1098 + variant;
+          setup.word = context_encode(random_context(setup.tag, 0, OP_PASS, 0));
+          queue_setup(setup);
+          setup.meet = 1'b1;
+          item.meet = 1'b1;
+          item.meet_setup = setup;
+          emit_beats(restored, 1, 0);
+          foreach (fillers[k]) emit_beats(fillers[k], fillers[k].beats, 0);
+          latency_phase_max = 0;
+          wait_idle("restore among bank losses");
+          where = $sformatf("%s restored %0d cycles after the setup, spacing %0d",
+                            (kind == 0) ? "512 + 0 separate" : "512 + 8 generate",
+                            restored.in_beat_cycle[restored.beats - 1] - setup.transfer_cycle, spacing);
+          $display("eviction: %s, latency at most %0d cycles", where, latency_phase_max);
+          if (latency_phase_max > phase_max) phase_max = latency_phase_max;
+          log_check(where);
+        end
+      end
+      program_format(12, saved_format);
+      $display("eviction: restores among bank losses, latency at most %0d cycles", phase_max);
     endtask
 
     // Every stream but one holds a stripped beat for its pi, a beat takes the last stream, and the next beat needs
