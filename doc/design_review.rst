@@ -160,12 +160,12 @@ of the top-level testbench.
        on the pins that finds no free stream starts the eviction while stage 1 is empty, and while every
        stream is held and an evicted command is open ingress leaves a cycle without a transfer after each
        transfer or waiting beat. The miss is narrowed, not closed: a restore that may need metadata, a
-       forwarded restore in the cycle after an eviction, a read that lost its bank to a setup write and a
-       restore behind a beat that took the last free stream still wait one cycle (Betony-PI specification,
-       Restore). These cases are listed. The change costs timing: in static timing of the unrepaired
-       synthesized netlist without wires, the stage-3 layout endpoints (``s3_pi_bytes``, ``s3_sector_end_at``)
-       fall by up to 225 ps to -153 ps, and the stage-2 slot, stream state and ``in_ready`` endpoints by 100
-       to 190 ps, against the netlist of the integration commit. The miss in timing is open.
+       forwarded restore in the cycle after an eviction and a restore right behind a beat that took the last
+       free stream still wait one cycle (Betony-PI specification, Restore). These cases are listed. A restore's
+       read no longer loses its bank to a setup write (R38). The change costs timing: in static timing of the
+       unrepaired synthesized netlist without wires, the stage-3 layout endpoints (``s3_pi_bytes``,
+       ``s3_sector_end_at``) fall by up to 225 ps to -153 ps, and the stage-2 slot, stream state and ``in_ready``
+       endpoints by 100 to 190 ps, against the netlist of the integration commit. The miss in timing is open.
      - Latency checks in ``+test=eviction`` (before the change 5 beats with seed 1 and 3 with seed 2, after it
        none with seeds 1 to 6)
    * - R25. Refused setups arriving one a cycle while ``sts_ready`` is low overflow the status queue. The
@@ -298,8 +298,13 @@ of the top-level testbench.
        context read when a setup writes its bank in the cycle in which it moves to stage 1. The bank deferral
        covers only a repeated read, so the beat waits one more cycle and leaves 13 cycles after its metadata.
      - serious
-     - None yet.
-     - ``+test=formats`` with the instance at ``STREAMS`` = 12 (tag 364), a listed miss
+     - A setup write to the bank of a beat in the skid register waits until the beat has moved, and the command
+       port pauses after a check while the skid register holds a beat. While a restore can arrive, the input is
+       closed in each cycle in which a setup may be written, so no restore loses its read on the pins either. A
+       beat that entered the skid register in the cycle before it moves, with a second setup taken in that
+       cycle, is not covered (Betony-PI specification, Access).
+     - The last phase of ``+test=formats`` (13 cycles before, 12 after), and ``+test=formats`` with the instance
+       at ``STREAMS`` = 12 (tag 364, 13 cycles before, 12 after)
    * - R39. A first beat finds no victim in its first cycle in stage 1 when every stream is held for a stripped
        PI and one of them is released only once the beat that completes its PI has passed stage 3. The beat
        waits one cycle for that and one for the eviction (13 cycles). Which stream held it was not traced.

@@ -354,28 +354,30 @@ A command whose resume row has not yet been written is restored from its pending
 sector offset and sectors done from the entry at stage 2, and the saved guard state, PI comparison state and
 error summary at stages 7, 9 and 11, where its flush has saved them at least three cycles earlier, since an
 eviction and a take lie between them. When the row is written, it is also written into the row held for a beat of
-that command in stage 1. A newer eviction of the same command takes over the lookup from an older entry.
+that command in stage 1, in the next cycle, while the entry still serves the beat, so that the beat reads no row
+again. A newer eviction of the same command takes over the lookup from an older entry.
 
-A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage 1
-unless its read lost the bank to a write. A repeated read replaces only a row that is not yet registered, so a
-row that arrived is kept when the other row's read loses its bank again, and the beat is taken as the second row
-arrives. Its offset, sectors done and PI byte selects are registered beside the
-rows in that cycle, from the resume row or from its pending entry, and its context and other positions are formed
-at stage 3 from these registers. The borrow of its PI start within the beat is registered with them, so that stage
-3 forms only the upper part of the PI start. It then waits in stage 1 only for an eviction that it could not start
-from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore still wait one cycle for their
-registered rows. The first is a full beat of a command that may need metadata. Ingress keeps the tags of up to four
-evicted commands whose next beat is a sector's last data beat in the separate layout, and a count of those beyond
-four, and whether such a beat must wait for its metadata is known only from its rows. The second is a forwarded
-restore in the cycle after its own command's eviction, which stays three cycles behind its flush so that the PI
-comparison state saved at the flush's stage 9 is there for the restore's stage 8. A forwarded restore whose command
-was evicted earlier does not wait for an eviction in the cycle before, so a restore whose read lost its bank, in
-the cycle after the eviction that it started from the pins, waits one cycle only.
+A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage 1.
+No write takes the bank from its reads on the pins, because the input is closed in the cycle of a resume row write
+and in each cycle in which a setup may be written while a restore can arrive (see Access). A restore that moves from
+the skid register reads its rows as it moves, and a resume row write in that cycle can take the bank, so the read is
+repeated. A repeated read replaces only a row that is not yet registered, so a row that arrived is kept when the
+other row's read loses its bank again, and the beat is taken as the second row arrives. Its offset, sectors done and
+PI byte selects are registered beside the rows in that cycle, from the resume row or from its pending entry, and its
+context and other positions are formed at stage 3 from these registers. The borrow of its PI start within the beat
+is registered with them, so that stage 3 forms only the upper part of the PI start. It then waits in stage 1 only
+for an eviction that it could not start from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of
+restore still wait one cycle for their registered rows. The first is a full beat of a command that may need
+metadata. Ingress keeps the tags of up to four evicted commands whose next beat is a sector's last data beat in the
+separate layout, and a count of those beyond four, and whether such a beat must wait for its metadata is known only
+from its rows. The second is a forwarded restore in the cycle after its own command's eviction, which stays three
+cycles behind its flush so that the PI comparison state saved at the flush's stage 9 is there for the restore's
+stage 8. A forwarded restore whose command was evicted earlier does not wait for an eviction in the cycle before.
 
-While every stream holds a command and an evicted command is open, ingress leaves one cycle without a transfer
-after each transfer and after each cycle in which a beat waits in stage 1. Stage 1 is then empty when a restored
-beat arrives, so that the beat can start its eviction from the pins. With no evicted command open, as in the
-sustained workload, the rule leaves no gap.
+While no stream is free, or the beat in stage 1 takes the last free one, and an evicted command is open, ingress
+leaves one cycle without a transfer after each transfer and after each cycle in which a beat waits in stage 1.
+Stage 1 is then empty when a restored beat arrives, so that the beat can start its eviction from the pins. With
+no evicted command open, as in the sustained workload, the rule leaves no gap.
 
 A restored last beat that makes two output beats leaves its second 12 cycles after its transfer when it is taken
 in its first cycle. It still leaves after 13 (review case R24) when it waits one cycle for one of these reasons.
@@ -383,8 +385,12 @@ in its first cycle. It still leaves after 13 (review case R24) when it waits one
 * It is a full beat while more than four evicted commands await a separate-layout sector end, or its own tag is
   among the four.
 * It is a forwarded restore in the cycle after its own command's eviction.
-* Its row read lost the bank to a setup write.
-* It arrived behind a beat in stage 1 with no free stream, which happens when that beat took the last free stream.
+* It arrived in the cycle right behind a beat that took the last free stream.
+
+A beat that waits in the skid register behind a separate-layout sector's last data beat, which waits for its
+metadata, counts its latency from that metadata and enters stage 1 in the cycle after the metadata is taken. Such
+a beat that makes two output beats, a restored last beat among them, leaves its second 13 cycles after the
+metadata.
 
 Flow control
 ============
@@ -438,9 +444,10 @@ beat held by ``out_ready`` = 0 lowers ``in_ready`` one cycle later, and ``in_rea
 buffer and the output registers are empty, so only the beats already in flight collect there. Their latency
 can exceed 12 cycles. Once egress is empty, the latency limits of Betony-PI interface, Egress, hold again.
 
-While every stream holds a command and an evicted command is open, ingress also leaves a cycle without a
-transfer after each transfer, and after each cycle in which a beat waits in stage 1, so that a restored beat
-finds stage 1 empty (see Restore). Such traffic then runs at up to half a beat per cycle.
+While no stream is free after the take of the beat in stage 1 and an evicted command is open, ingress also leaves a
+cycle without a transfer after each transfer, and after each cycle in which a beat waits in stage 1, so that a
+restored beat finds stage 1 empty (see Restore). Such traffic then runs at up to half a beat per cycle. While a
+restore can arrive, the cycle in which a setup may be written is also left without a transfer (see Access).
 
 Memories
 ========
@@ -506,8 +513,16 @@ No macro is accessed twice in one cycle.
 * A context macro is written by a setup and read whenever a beat may arrive and no setup writes it, so that the
   tag from the pins reaches only the address multiplexer. Each bank has a multiplexer of its own, whose select
   and other input are formed from registers, so the tag meets one multiplexer in front of each macro. The read
-  of the bank that a first beat or a restore needs is used and the others are discarded. At most one beat is in stage 2 in any cycle. When a setup and a read fall on one bank in the same cycle, the setup is written first and the
-  beat waits one cycle at ingress.
+  of the bank that a first beat or a restore needs is used and the others are discarded. At most one beat is in
+  stage 2 in any cycle. When a setup and a read from the pins fall on one bank in the same cycle, the setup is
+  written first and the beat waits one cycle at ingress. That happens only while no restore can arrive. While an
+  evicted command is open, an eviction is under way or a beat in stage 1 may start one, the input is closed in
+  each cycle in which a setup may be written, since a restore that waits for its registered rows, or that makes
+  two output beats, has no cycle to spare. A beat in the skid register reads its rows as it moves to stage 1, so
+  a write to its bank waits until it has moved, and the command port pauses after each setup's check while the
+  skid register holds a beat, so that no setup is taken behind a write that waits. A beat that entered the skid
+  register in the cycle before it moves is not covered when a second setup was taken in that cycle, and it can
+  still lose its read. A repeated read of a context row takes the bank from a write once.
 * A resume macro is written when an eviction's flush has passed stage 11 and read, like the contexts, whenever
   a beat may arrive and no row is written; the read is used by a restore. Ingress holds ``in_ready`` low in the
   cycle of the write, so no read from the pins meets it. A read for a waiting beat that meets the write on one
@@ -1096,3 +1111,12 @@ read again and a restore is taken as its second row arrives, because beats right
 15 cycles (R35, R36). The latter also clears a loading stream's insertion flags after an early restore, which
 the new phase showed unknown in four-state simulation. At commit b7d5253 the copy and bound assertions of the
 egress, metadata buffers and realignment are back, armed once a reset has acted, outside synthesis.
+
+At commit f69514d the resume row written for a command is loaded into the row held for its beat in stage 1, a beat
+reads again only the rows that it uses, the input is closed in the cycles of setup writes while a restore can
+arrive, and a setup write to the bank of a beat in the skid register waits until the beat has moved. A restore
+whose context read had lost its bank to a setup, and whose held resume row its own row write had then dropped,
+left 15 cycles after its transfer, and a first beat that lost its read as it left the skid register left 13 cycles
+after its metadata (review case R38). The eviction gap is now also left behind a beat that takes the last free
+stream, since the new input timing put the four-state run of ``+test=eviction +seed=7`` on a restore right behind
+such a beat.
