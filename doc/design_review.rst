@@ -327,3 +327,14 @@ of the top-level testbench.
        written since its transfer kept in its stage-1 entry.
      - ``+test=registers`` (writes to a format that no command uses, behind a closed command's last beat in the
        skid register or restored in stage 1, and among traffic at about 70% load)
+   * - R41. A restored beat's losses in stage 1 added up. A setup took the bank from its context read on the pins,
+       its own command's resume row was then written, which dropped the row that the beat held and read it
+       again, and as a possible separate-layout sector end it was taken only from registered rows, so it left
+       15 cycles after its transfer.
+     - serious
+     - A resume row written for the command of a beat in stage 1 is loaded into the row that the beat holds, a
+       beat re-reads only a row that it uses, and while an evicted command is open the input is closed in each
+       cycle in which a setup may be written, so no restore on the pins loses its context read (Betony-PI
+       specification, Restore).
+     - The restores among bank losses in ``+test=eviction`` (8 beats over the limit before, up to 15 cycles; none
+       after)
