@@ -81,6 +81,57 @@ if {$delayed_gates} {
     repair_timing -setup -setup_margin $setup_margin
 }
 
+# A register whose input still misses after the repair, mostly behind in_tag, gets the same delay at its clock
+# pin while the paths that it launches have more room than those into it.
+proc remove_clock_delay {buffer clock_pin} {
+    set pin [sta::sta_to_db_pin $clock_pin]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    $pin connect $input_net
+    odb::dbNet_destroy $output_net
+}
+set late_registers {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $register_clock_delay_count \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set inst [get_cells -quiet -of_objects [$path pin]]
+    if {[llength $inst] && [regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+        lappend late_registers [get_full_name $inst]
+    }
+}
+set delayed_registers 0
+foreach name [lsort -unique $late_registers] {
+    set register [get_cells $name]
+    set clock_pin [get_pins $name/CLK]
+    set into_slack [worst_setup_slack -to $register]
+    set from_slack [worst_setup_slack -from $register]
+    set pin_box [[sta::sta_to_db_pin $clock_pin] getBBox]
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+    set added 0
+    while {$added < $register_clock_delay_limit && $into_slack < 0 && $into_slack < $from_slack} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $gate_clock_delay_cell -load_pins $clock_pin \
+            -location $location -buffer_name register_clock_delay -net_name register_clock_delay]]
+        estimate_parasitics -global_routing
+        set new_into [worst_setup_slack -to $register]
+        set new_from [worst_setup_slack -from $register]
+        if {min($new_into, $new_from) <= min($into_slack, $from_slack)} {
+            remove_clock_delay $buffer $clock_pin
+            estimate_parasitics -global_routing
+            break
+        }
+        set into_slack $new_into
+        set from_slack $new_from
+        incr added
+    }
+    puts [format "register %s: %d delay buffers, into %.1f ps, from %.1f ps" $name $added $into_slack $from_slack]
+    incr delayed_registers [expr {$added > 0}]
+}
+puts "registers delayed: $delayed_registers"
+if {$delayed_registers} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

@@ -104,6 +104,9 @@ set sram_hold_reserve 20
 # delay buffers at the clock pins of clock gates whose enables miss at global route
 set gate_clock_delay_cell BUFx2_ASAP7_75t_SL
 set gate_clock_delay_limit 3
+# and at the clock pins of registers among the worst endpoints whose inputs still miss after the repair
+set register_clock_delay_count 40
+set register_clock_delay_limit 2
 # M1 carries the cells' pins, so signals are routed from M2 up
 set signal_layers M2-M7
 set clock_layers M4-M7
