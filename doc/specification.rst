@@ -1127,3 +1127,10 @@ left 15 cycles after its transfer, and a first beat that lost its read as it lef
 after its metadata (review case R38). The eviction gap is now also left behind a beat that takes the last free
 stream, since the new input timing put the four-state run of ``+test=eviction +seed=7`` on a restore right behind
 such a beat.
+
+At commit c3809e8 the victim choice takes each stream's stripped-PI hold as it stands after the current edge,
+because a first beat right behind the beat that completed a held PI found no victim for a cycle and left after 13
+(review case R39). At commit f09cfeb the format check follows the commands that are open at the ports, from the
+formats that the beats at ingress read, and a format entry written after a waiting beat's transfer is kept for
+it, because writes to formats that no open command used were refused and a write could reach a closed command's
+waiting last beat (review case R40).
