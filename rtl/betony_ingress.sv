@@ -33,6 +33,8 @@ module betony_ingress #(
   input  logic [5:0]           mdi_queued,
   input  logic [5:0]           mdi_queued_plus_one,
   input  logic                 mdi_entering,
+  input  logic [5:0]           mdi_arriving,
+  input  logic                 mdi_lagging,
   input  logic [511:0]         mdi_head_words,
   input  logic [87:0]          mdi_head_tags,
   output logic                 mdi_pop,
@@ -2630,9 +2632,230 @@ module betony_ingress #(
     end
   end
 
+  // Sector ends ahead of the input. The flags are used a cycle late, when the offset may have stepped once, so
+  // a stream counts while its sector ends within its next four beats.
+  logic [STREAMS-1:0] end_here;
+  logic [STREAMS-1:0] end_after;
+  logic [STREAMS-1:0] end_near;
+  logic [STREAMS-1:0] restoring;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_end_near
+    logic [12:0] end_offset;
+    logic        separate_open;
+
+    assign end_offset = stream_context[s].sector4k ? 13'd4032 : 13'd448;
+    assign separate_open = stream_valid[s] && !stream_fresh[s] && stream_context[s].separate;
+    assign end_here[s] = separate_open && stream_offset[s] == end_offset;
+    assign end_after[s] = separate_open && stream_offset[s] == end_offset - 13'd64;
+    assign end_near[s] = end_here[s] || end_after[s]
+                         || (separate_open && stream_offset[s][12:7] == end_offset[12:7] - 6'd1);
+    assign restoring[s] = data_slot && s2_restore && s2_stream[s];
+  end
+
+  // the beat transferred in the last cycle, from the compares registered with it; its position is not known
+  // behind a beat without a stream or on a stream whose restore is in stage 2
+  logic [STREAMS-1:0] ahead_end_here;
+  logic [STREAMS-1:0] ahead_end_after;
+  logic [STREAMS-1:0] ahead_unsure;
+  logic [STREAMS-1:0] ahead_end_stream;
+  logic               ahead_end_restore;
+  logic               ahead_end_unknown;
+
+  always_ff @(posedge clk) begin
+    ahead_end_here <= end_here;
+    ahead_end_after <= end_after;
+    ahead_unsure <= restoring;
+  end
+
+  assign ahead_end_stream = ahead_transfer ? ahead_match & (ahead_behind ? ahead_end_after : ahead_end_here) : '0;
+  assign ahead_end_restore = ahead_transfer && ahead_restore;
+  assign ahead_end_unknown = ahead_transfer && !ahead_first
+                             && (|(ahead_match & ahead_unsure) || (ahead_behind && !(|ahead_match)));
+
+  // sector-end marks of the two entries
+  logic [STREAMS-1:0] entry_end_stream [2];
+  logic               entry_end_restore [2];
+  logic               entry_end_unknown [2];
+  logic [STREAMS-1:0] entry_end_stream_held [2];
+  logic               entry_end_restore_held [2];
+  logic               entry_end_unknown_held [2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      entry_end_stream_held[k] <= entry_end_stream[k];
+      entry_end_restore_held[k] <= entry_end_restore[k];
+      entry_end_unknown_held[k] <= entry_end_unknown[k];
+    end
+  end
+
+  // Words and room that each entry's beat will take. A restore takes a full sector while its command, or more
+  // commands than are kept by tag, await a separate-layout sector end.
+  logic [1:0]         entry_valid;
+  logic [3:0]         entry_claim_in [2];
+  logic [3:0]         entry_claim_out [2];
+  logic [3:0]         entry_awaited [2];
+  logic [STREAMS-1:0] claimed_streams;
+  logic [3:0]         awaited_here;
+  logic               restore_here;
+  logic               unknown_here;
+  logic [4:0]         claims_in;
+  logic [4:0]         claims_out;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry_claim
+    logic [3:0] words_in;
+    logic [3:0] words_out;
+    logic       restore_full;
+
+    assign entry_end_stream[k] = entry_marked[k] ? ahead_end_stream : entry_end_stream_held[k];
+    assign entry_end_restore[k] = entry_marked[k] ? ahead_end_restore : entry_end_restore_held[k];
+    assign entry_end_unknown[k] = entry_marked[k] ? ahead_end_unknown : entry_end_unknown_held[k];
+    assign entry_valid[k] = entry_read == 1'(k) ? s1_valid : skid_valid;
+
+    for (genvar m = 0; m < 4; m++) begin : g_awaited
+      assign entry_awaited[k][m] = metadata_valid[m] && g_metadata_match[m].equal[k];
+    end
+
+    always_comb begin
+      words_in = '0;
+      words_out = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (entry_end_stream[k][s]) begin
+          words_in = words_in | stream_context[s].md_words_in;
+          words_out = words_out | stream_context[s].md_words_out;
+        end
+      end
+    end
+
+    assign restore_full = entry_end_unknown[k]
+                          || (entry_end_restore[k] && (metadata_overflow != 12'd0 || entry_awaited[k] != 4'd0));
+    assign entry_claim_in[k] = (!entry_valid[k] || entry_bytes[k] != 7'd64) ? 4'd0
+                               : (restore_full ? 4'd8 : words_in);
+    assign entry_claim_out[k] = (!entry_valid[k] || entry_bytes[k] != 7'd64) ? 4'd0
+                                : (restore_full ? 4'd8 : words_out);
+  end
+
+  assign claims_in = 5'(entry_claim_in[0]) + 5'(entry_claim_in[1]);
+  assign claims_out = 5'(entry_claim_out[0]) + 5'(entry_claim_out[1]);
+  assign claimed_streams = (entry_valid[0] ? entry_end_stream[0] : '0) | (entry_valid[1] ? entry_end_stream[1] : '0);
+  assign awaited_here = (entry_valid[0] && entry_end_restore[0] ? entry_awaited[0] : 4'd0)
+                        | (entry_valid[1] && entry_end_restore[1] ? entry_awaited[1] : 4'd0);
+  assign restore_here = (entry_valid[0] && entry_end_restore[0]) || (entry_valid[1] && entry_end_restore[1]);
+  assign unknown_here = (entry_valid[0] && entry_end_unknown[0]) || (entry_valid[1] && entry_end_unknown[1]);
+
+  // Words and room left for sector ends not yet at ingress. Each stream compares them with its sector's words,
+  // for one sector end and for two, with and without a full sector taken by the beat that the next cycle finds
+  // transferred. The results are used in the next cycle, which gates a transfer two cycles on. The later of two
+  // sector ends may wait a cycle, so it gets one more incoming word.
+  logic signed [7:0] left_in;
+  logic signed [7:0] left_out;
+  logic              full_one [2];
+  logic              full_two [2];
+  logic              full_one_held [2];
+  logic              full_two_held [2];
+
+  assign left_in = 8'(mdi_arriving) - 8'(s2_md_taken ? s2_md_count : 4'd0) - 8'(claims_in);
+  assign left_out = 8'(mdo_space) - 8'(claims_out);
+
+  function automatic logic words_short(input logic [4:0] words_in, input logic [4:0] words_out,
+                                       input logic signed [7:0] room_in, input logic signed [7:0] room_out,
+                                       input logic lagging);
+    return (lagging && $signed(8'(words_in)) > room_in) || $signed(8'(words_out)) > room_out;
+  endfunction
+
+  for (genvar b = 0; b < 2; b++) begin : g_full_short
+    assign full_one[b] = words_short(5'd8 + 5'(8 * b), 5'd8 + 5'(8 * b), left_in, left_out, mdi_lagging);
+    assign full_two[b] = words_short(5'd16 + 5'(8 * b), 5'd16 + 5'(8 * b), left_in + 8'sd1, left_out, mdi_lagging);
+  end
+
+  logic [STREAMS-1:0] near_held;
+  logic [STREAMS-1:0] claimed_held;
+  logic [STREAMS-1:0] one_held [2];
+  logic [STREAMS-1:0] two_held [2];
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_end_short
+    logic [4:0] words_in;
+    logic [4:0] words_out;
+
+    assign words_in = 5'(stream_context[s].md_words_in);
+    assign words_out = 5'(stream_context[s].md_words_out);
+
+    for (genvar b = 0; b < 2; b++) begin : g_claim
+      logic one;
+      logic two;
+
+      always_ff @(posedge clk) begin
+        one <= words_short(words_in + 5'(8 * b), words_out + 5'(8 * b), left_in, left_out, mdi_lagging);
+        two <= words_short(5'(2 * words_in) + 5'(8 * b), 5'(2 * words_out) + 5'(8 * b), left_in + 8'sd1, left_out,
+                           mdi_lagging);
+      end
+
+      assign one_held[b][s] = one;
+      assign two_held[b][s] = two;
+    end
+  end
+
+  // candidates with a full sector: evicted commands that await a sector end, and beats whose position is not
+  // known
+  logic [3:0] evicted_held;
+  logic       restore_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      near_held <= '0;
+      claimed_held <= '0;
+      evicted_held <= '0;
+      restore_held <= 1'b0;
+    end else begin
+      near_held <= end_near;
+      claimed_held <= claimed_streams;
+      restore_held <= restore_here;
+      evicted_held <= 4'($countones(metadata_valid & ~awaited_here)) + (metadata_overflow != 12'd0 ? 4'd2 : 4'd0)
+                      + 4'(unknown_here);
+    end
+    for (int b = 0; b < 2; b++) begin
+      full_one_held[b] <= full_one[b];
+      full_two_held[b] <= full_two[b];
+    end
+  end
+
+  // gap ahead of a sector end; with the ready high two sector ends may come
+  logic [STREAMS-1:0] candidate;
+  logic [STREAMS-1:0] candidate_later;
+  logic [4:0]         full_count;
+  logic               two_ends;
+  logic               end_short;
+  logic               claim;
+
+  // claim of the beat transferred in the last cycle
+  logic [1:0] marked_claim;
+
+  for (genvar k = 0; k < 2; k++) begin : g_marked_claim
+    assign marked_claim[k] = entry_marked[k] && entry_bytes[k] == 7'd64
+                             && (|ahead_end_stream || ahead_end_unknown
+                                 || (ahead_end_restore && (metadata_overflow != 12'd0 || entry_awaited[k] != 4'd0)));
+  end
+
+  assign claim = |marked_claim;
+  assign candidate = near_held & ~claimed_held & ~ahead_end_stream;
+  assign full_count = 5'(evicted_held) + 5'($countones(restoring))
+                      + 5'(in_ready_flop && (restore_held || ahead_end_restore));
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_candidate_later
+    if (s == STREAMS - 1) begin : g_last
+      assign candidate_later[s] = 1'b0;
+    end else begin : g_rest
+      assign candidate_later[s] = |candidate[STREAMS-1:s+1];
+    end
+  end
+
+  assign two_ends = in_ready_flop && (|(candidate & candidate_later) || (|candidate && full_count != 5'd0)
+                                      || full_count > 5'd1);
+  assign end_short = two_ends ? (|(candidate & two_held[claim]) || (full_count != 5'd0 && full_two_held[claim]))
+                              : (|(candidate & one_held[claim]) || (full_count != 5'd0 && full_one_held[claim]));
+
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
   // the cycle of a resume row write is kept free of reads from the pins
   assign hold_input = s1_restore_wait || owed_next != 6'd0 || extra_pending || drain || stall_seen || save_soon
-                      || evict_ahead;
+                      || evict_ahead || end_short;
 
 endmodule

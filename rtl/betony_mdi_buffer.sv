@@ -11,6 +11,8 @@ module betony_mdi_buffer (
   output logic [5:0]   queued,
   output logic [5:0]   queued_plus_one,
   output logic         entering,
+  output logic [5:0]   arriving,
+  output logic         lagging,
   input  logic         pop,
   input  logic [3:0]   pop_words
 );
@@ -473,6 +475,31 @@ module betony_mdi_buffer (
   assign queued = count;
   assign queued_plus_one = count_plus_one;
   assign entering = queue_write;
+
+  // Words that a beat in stage 1 four cycles from now can take, before any pop: those entering now, refills
+  // issued up to two cycles on, and the landing queue while the macro is idle. The buffer lags while a word that
+  // has arrived is not among them.
+  logic [2:0] landing_left;
+  logic [2:0] landing_soon;
+  logic [8:0] ram_left;
+  logic [1:0] ram_soon;
+  logic [5:0] arriving_sum;
+
+  assign landing_left = landing_count + 3'(landing_push) - 3'(landing_pops);
+  assign landing_soon = (ram_idle && !ram_write) ? landing_left : 3'd0;
+  assign ram_left = ram_count + 9'(ram_write) - 9'(ram_read);
+  assign ram_soon = ram_left > 9'd2 ? 2'd2 : 2'(ram_left);
+  assign arriving_sum = count_kept + 6'(read_issued) + 6'(ram_read) + 6'(ram_soon) + 6'(landing_soon);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arriving <= '0;
+      lagging <= 1'b0;
+    end else begin
+      arriving <= arriving_sum > 6'd16 ? 6'd16 : arriving_sum;
+      lagging <= ram_left > 9'(ram_soon) || landing_left != landing_soon || arriving_sum > 6'd16;
+    end
+  end
 
   always_ff @(posedge clk) begin
     assert (reset !== 1'b0 || !pop || (pop_words <= 4'd8 && 6'(pop_words) <= available))

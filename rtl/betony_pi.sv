@@ -207,6 +207,8 @@ module betony_pi #(
   logic [5:0]           mdi_queued;
   logic [5:0]           mdi_queued_plus_one;
   logic                 mdi_entering;
+  logic [5:0]           mdi_arriving;
+  logic                 mdi_lagging;
   logic [511:0]         mdi_head_words;
   logic [87:0]          mdi_head_tags;
   logic                 mdi_pop;
@@ -246,6 +248,8 @@ module betony_pi #(
     .mdi_queued          (mdi_queued),
     .mdi_queued_plus_one (mdi_queued_plus_one),
     .mdi_entering        (mdi_entering),
+    .mdi_arriving        (mdi_arriving),
+    .mdi_lagging         (mdi_lagging),
     .mdi_head_words      (mdi_head_words),
     .mdi_head_tags       (mdi_head_tags),
     .mdi_pop             (mdi_pop),
@@ -474,6 +478,8 @@ module betony_pi #(
     .queued          (mdi_queued),
     .queued_plus_one (mdi_queued_plus_one),
     .entering        (mdi_entering),
+    .arriving        (mdi_arriving),
+    .lagging         (mdi_lagging),
     .pop             (mdi_pop),
     .pop_words       (mdi_pop_words)
   );
