@@ -1453,9 +1453,10 @@ module betony_pi_tb;
         end
         latency = cycle - start;
 
-        // judged if every egress ready stayed high over the beat's life; after a stall ingress takes no beat until
-        // the buffers behind the ports have drained, so a beat taken after the stall is judged at once
-        if (entry > last_out_low && entry > last_sts_low && entry > last_mdo_low) begin
+        // judged if every egress ready stayed high over the beat's life; after an out_ready stall ingress takes the
+        // beat in flight on the pins and then no beat until egress has drained, so a beat taken after that is
+        // judged at once
+        if (entry > last_out_low + 1 && entry > last_sts_low && entry > last_mdo_low) begin
           latency_count++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
