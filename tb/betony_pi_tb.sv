@@ -3299,12 +3299,35 @@ module betony_pi_tb;
       out_low_percent = 0;
       log_check("stalls");
 
-      if ($test$plusargs("metadata_burst")) run_metadata_burst();
+      run_metadata_burst();
+      stalls_outgoing_drain();
+    endtask
+
+    // Separate-layout commands with eight outgoing words a sector run on every stream through a long mdo_ready
+    // stall, which fills the outgoing buffer's flop queue and macro, and go on after it. While the macro drains,
+    // the flop queue frees a word only every other cycle, so ingress must leave gaps until a sector's last data
+    // beat taken after the stall finds its room at once.
+    task stalls_outgoing_drain();
+      bench_command list[$];
+      policy_t policy;
+
+      for (int i = 0; i < 24; i++) list.push_back(make_command(2, OP_PASS, -3, 6, 0, 0));
+      policy = default_policy();
+      policy.window = streams;
+      policy.round_robin = 1;
+      schedule(list, policy);
+      mdo_low_until = cycle + 400;
+      latency_phase_max = 0;
+      latency_phase_unjudged_max = 0;
+      wait_idle("outgoing buffer drain");
+      $display("stalls: traffic through and after an mdo_ready stall of 400 cycles, latency at most %0d cycles, %0d where not judged",
+               latency_phase_max, latency_phase_unjudged_max);
+      log_check("outgoing buffer drain");
     endtask
 
     // Twelve check commands in the separate layout send their metadata first, until mdi_ready falls, and then
     // their data round robin at a beat a cycle, so that sector ends meet while their words are still in the
-    // macro. Their wait is review case R31, a listed miss, so the phase runs only with +metadata_burst.
+    // macro. Ingress must leave gaps until each sector's words can reach the flop queue in time.
     task run_metadata_burst();
       bench_command list[$];
       policy_t policy;
