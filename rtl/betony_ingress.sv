@@ -2633,7 +2633,8 @@ module betony_ingress #(
   end
 
   // Sector ends ahead of the input. The flags are used a cycle late, when the offset may have stepped once, so
-  // a stream counts while its sector ends within its next four beats.
+  // a stream counts while its sector ends within its next four beats. A stream whose restore is in stage 2
+  // holds no offset yet and counts as a full sector instead.
   logic [STREAMS-1:0] end_here;
   logic [STREAMS-1:0] end_after;
   logic [STREAMS-1:0] end_near;
@@ -2644,12 +2645,12 @@ module betony_ingress #(
     logic        separate_open;
 
     assign end_offset = stream_context[s].sector4k ? 13'd4032 : 13'd448;
-    assign separate_open = stream_valid[s] && !stream_fresh[s] && stream_context[s].separate;
+    assign restoring[s] = data_slot && s2_restore && s2_stream[s];
+    assign separate_open = stream_valid[s] && !stream_fresh[s] && !restoring[s] && stream_context[s].separate;
     assign end_here[s] = separate_open && stream_offset[s] == end_offset;
     assign end_after[s] = separate_open && stream_offset[s] == end_offset - 13'd64;
     assign end_near[s] = end_here[s] || end_after[s]
                          || (separate_open && stream_offset[s][12:7] == end_offset[12:7] - 6'd1);
-    assign restoring[s] = data_slot && s2_restore && s2_stream[s];
   end
 
   // the beat transferred in the last cycle, from the compares registered with it; its position is not known
