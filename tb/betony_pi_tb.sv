@@ -1453,9 +1453,10 @@ module betony_pi_tb;
         end
         latency = cycle - start;
 
-        // judged if every egress ready stayed high over the beat's life; after a stall ingress takes no beat until
-        // the buffers behind the ports have drained, so a beat taken after the stall is judged at once
-        if (entry > last_out_low && entry > last_sts_low && entry > last_mdo_low) begin
+        // judged if every egress ready stayed high over the beat's life; after an out_ready stall ingress takes the
+        // beat in flight on the pins and then no beat until egress has drained, so a beat taken after that is
+        // judged at once
+        if (entry > last_out_low + 1 && entry > last_sts_low && entry > last_mdo_low) begin
           latency_count++;
           if (latency < latency_min) latency_min = latency;
           if (latency > latency_max) latency_max = latency;
@@ -3428,12 +3429,35 @@ module betony_pi_tb;
       out_low_percent = 0;
       log_check("stalls");
 
-      if ($test$plusargs("metadata_burst")) run_metadata_burst();
+      run_metadata_burst();
+      stalls_outgoing_drain();
+    endtask
+
+    // Separate-layout commands with eight outgoing words a sector run on every stream through a long mdo_ready
+    // stall, which fills the outgoing buffer's flop queue and macro, and go on after it. While the macro drains,
+    // the flop queue frees a word only every other cycle, so ingress must leave gaps until a sector's last data
+    // beat taken after the stall finds its room at once.
+    task stalls_outgoing_drain();
+      bench_command list[$];
+      policy_t policy;
+
+      for (int i = 0; i < 24; i++) list.push_back(make_command(2, OP_PASS, -3, 6, 0, 0));
+      policy = default_policy();
+      policy.window = streams;
+      policy.round_robin = 1;
+      schedule(list, policy);
+      mdo_low_until = cycle + 400;
+      latency_phase_max = 0;
+      latency_phase_unjudged_max = 0;
+      wait_idle("outgoing buffer drain");
+      $display("stalls: traffic through and after an mdo_ready stall of 400 cycles, latency at most %0d cycles, %0d where not judged",
+               latency_phase_max, latency_phase_unjudged_max);
+      log_check("outgoing buffer drain");
     endtask
 
     // Twelve check commands in the separate layout send their metadata first, until mdi_ready falls, and then
     // their data round robin at a beat a cycle, so that sector ends meet while their words are still in the
-    // macro. Their wait is review case R31, a listed miss, so the phase runs only with +metadata_burst.
+    // macro. Ingress must leave gaps until each sector's words can reach the flop queue in time.
     task run_metadata_burst();
       bench_command list[$];
       policy_t policy;
