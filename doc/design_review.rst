@@ -245,12 +245,12 @@ of the top-level testbench.
        after a cycle for its rows. Its output leaves 16 cycles after its transfer, although its last word was
        sent 33 cycles before.
      - serious
-     - None yet. The flop queue is already refilled whenever it has room, but the macro returns one word a
-       cycle and the queue holds two sectors' words, so sector ends that meet drain it faster than it refills.
-       Ingress would have to keep such a beat on the pins until its words are in the flop queue, or the limit
-       would have to count it from its words' return. Neither is local, and the miss is listed.
-     - ``+test=eviction +seed=10`` (1 beat at 16 cycles) and ``+test=stalls +metadata_burst`` (up to 17 cycles,
-       24 with ``STREAMS`` = 12), listed misses (Betony-PI testbench, Limits)
+     - Ingress leaves a gap ahead of a sector end that could not find its arrived words in the flop queue in
+       time. It counts the words that the macro and the landing queue can deliver by then, the words that the
+       beats at ingress will take and the sectors that the next transfers may end (specification, Gaps;
+       commits f5ae987 and cdce8c4).
+     - The metadata burst of ``+test=stalls`` (up to 17 cycles before, 24 with ``STREAMS`` = 12; none after).
+       ``+test=eviction +seed=10`` no longer reaches the case in either simulator
    * - R32. An extended strip command whose last input beat holds PI bytes only adds no output byte, so when the
        output reached a beat boundary at the PI start, or its residue had left with an eviction, no beat carries
        ``out_last`` or the length error's ``out_error``.
@@ -292,8 +292,11 @@ of the top-level testbench.
        their transfer. Ingress also leaves no gaps after an ``mdo_ready`` or ``sts_ready`` stall, which
        Betony-PI interface, Egress, asks for, so after a long ``mdo_ready`` stall one beat left after 84 cycles.
      - serious
-     - None yet.
-     - ``+test=stalls`` with the instance at ``STREAMS`` = 12, a listed miss (Betony-PI testbench, Limits)
+     - The gap of R31 also counts the outgoing room, with no word leaving on ``mdo`` before the transfer, so
+       after a stall the input runs at the rate at which the outgoing flop queue frees room. The status queue
+       has no gap rule, and no miss after an ``sts_ready`` stall has been seen (Betony-PI testbench, Limits).
+     - The ``mdo_ready`` stall in 512+64 traffic at the end of ``+test=stalls`` (up to 18 cycles before, 157
+       with ``STREAMS`` = 12; none after), and ``+test=stalls`` with ``STREAMS`` = 12 (84 cycles before)
    * - R38. A first beat in the skid register, behind a sector end that waits for its metadata, loses its
        context read when a setup writes its bank in the cycle in which it moves to stage 1. The bank deferral
        covers only a repeated read, so the beat waits one more cycle and leaves 13 cycles after its metadata.

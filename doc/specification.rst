@@ -269,10 +269,9 @@ then wait two cycles longer than its metadata requires. Once the landing queue i
 word arrives on ``mdi`` in the cycle of its own transfer leaves stage 1 without waiting. While the landing queue
 drains, or while the words come back from the macro at one a cycle, the beat can wait one cycle more. It then
 leaves 12 cycles after its last word, and the empty slot that its wait leaves in the pipeline lets the beat
-behind it leave within 12 cycles of its own transfer. This does not hold when the flop queue has been emptied by
-sector ends in the cycles just before and the beat's words are still in the macro. The beat then waits one cycle
-for each word that the macro has still to return, and can leave more than 12 cycles after both its transfer and
-its last word (review case R31, open).
+behind it leave within 12 cycles of its own transfer. Where sector ends just before have emptied the flop queue
+while the beat's words still wait in the macro, or the outgoing flop queue has no room for its words, ingress
+keeps the beat off the pins until the words or the room can be there in time (see Gaps).
 
 Streams
 =======
@@ -441,6 +440,31 @@ can exceed 12 cycles. Once egress is empty, the latency limits of Betony-PI inte
 While every stream holds a command and an evicted command is open, ingress also leaves a cycle without a
 transfer after each transfer, and after each cycle in which a beat waits in stage 1, so that a restored beat
 finds stage 1 empty (see Restore). Such traffic then runs at up to half a beat per cycle.
+
+In the separate layout ingress leaves a gap ahead of a sector's last data beat that would wait in stage 1 for
+incoming words that have already arrived, or for room in the outgoing flop queue. Because ``in_ready`` is
+registered, the gap is decided in the cycle before the transfer, from compares registered a cycle earlier, and
+the beats in stage 1, in the skid register and on the pins are not yet known to be sector ends then. The
+decision therefore counts the following.
+
+* The incoming words that can be in the flop queue by the first cycle in stage 1 of that transfer, before any
+  pop: the words in the queue, refills from the macro issued up to two cycles ahead at one a cycle, and the
+  landing queue while the macro is idle. Words that have not arrived cost no gap, since the latency then counts
+  from their arrival, so the incoming side counts only while an arrived word lies beyond these.
+* The outgoing room as the stage-1 check sees it, with no word leaving on ``mdo`` before the transfer.
+* The words and room that the beats in stage 1 and the skid register will take. Each beat is marked as it leaves
+  the pins, from its registered stream compare and its stream's offset. A restore takes a full sector (8 words)
+  while its command, or more evicted commands than ingress keeps by tag, await a separate-layout sector end.
+* The sectors that the next transfers may end: those of every stream whose sector ends within its next four
+  beats and has no sector end at ingress, and a full sector for each evicted command that awaits a sector end,
+  each stream whose restore is in stage 2 and each beat whose position is not yet known. While ``in_ready`` is
+  high and two such candidates exist, two sector ends of the larger one are counted, and the later of the two
+  may use one more incoming word, since it may wait one cycle. The compares are formed a cycle before the
+  decision, so the beat transferred between them counts as a full sector end if it may be one.
+
+While the outgoing macro holds words, after an ``mdo_ready`` stall, the outgoing flop queue frees about a word
+every other cycle, so separate-layout traffic with many outgoing words runs at about that rate until the macro
+has drained. The status queue has no such rule.
 
 Memories
 ========
@@ -1096,3 +1120,7 @@ read again and a restore is taken as its second row arrives, because beats right
 15 cycles (R35, R36). The latter also clears a loading stream's insertion flags after an early restore, which
 the new phase showed unknown in four-state simulation. At commit b7d5253 the copy and bound assertions of the
 egress, metadata buffers and realignment are back, armed once a reset has acted, outside synthesis.
+
+At commits f5ae987 and cdce8c4 ingress leaves a gap ahead of a separate-layout sector end whose incoming words
+or outgoing room would come late (Gaps), because such a beat had waited in stage 1 while ingress went on taking
+beats (review cases R31 and R37, the metadata burst and the ``mdo_ready`` stall of ``+test=stalls``).
