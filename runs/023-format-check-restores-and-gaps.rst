@@ -1,5 +1,5 @@
 Format check, restores, victims and ingress gaps, runs 59 to 63
-==============================================================
+===============================================================
 
 This round changes the RTL for the defects of review cases R31 and R37 to R41: the format check now follows
 the commands that are open at the ports (R40), a restore keeps its rows through resume-row and setup writes
@@ -43,11 +43,11 @@ runs 59 to 61 carry part of the round and run 62 carries all of it.
      - +6.1
      - 157,234, 193,344
    * - 63
-     - run 62 in the revised outline
-     - 
-     - 
-     - 
-     - 157,234, 
+     - run 62 in the revised outline, four threads
+     - -58.6, -2.7
+     - +0.3, 0
+     - +3.8
+     - 157,234, 194,682
 
 Setup and hold are those of the flow after routing, the repair and extraction, at SS and FF. No run had a
 router violation.

@@ -601,6 +601,56 @@ is named in its record.
      - 
      - 0
      - 324.4 x 213.6
+   * - 59
+     - commit f09cfeb, 2; the format check alone, run 57's flow
+     - 150,824 synthesized, 193,940 after layout
+     - routed, repaired, extracted
+     - -16.8 (placed -141.7)
+     - -0.19 (placed -33.7)
+     - +3.7
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 60
+     - commit 6622e57, 2; the format check, restores and victims, swaps of the end cell
+     - 151,297 synthesized, 187,315 after layout
+     - routed, repaired, extracted
+     - -10.2 (placed -93.2)
+     - -0.02 (placed -10.6)
+     - +3.8
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 61
+     - commit 5c5fc2d, 2; run 60 with delay buffers at late registers' clock pins
+     - 151,297 synthesized, 184,683 after layout
+     - routed, repaired, extracted
+     - +3.3 (placed -93.2)
+     - 0 (placed -10.6)
+     - +6.1
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 62
+     - commit a08b539, 2; all of the round, run 61's flow
+     - 157,234 synthesized, 193,344 after layout
+     - routed, repaired, extracted
+     - +3.8 (placed -53.6)
+     - 0 (placed -6.0)
+     - +6.1
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 63
+     - same, 2; run 62's flow in the revised outline
+     - 157,234 synthesized, 194,682 after layout
+     - routed, repaired, extracted
+     - +0.3 (placed -58.6)
+     - 0 (placed -2.7)
+     - +3.8
+     - 
+     - 0
+     - 324.4 x 213.6
 
 Records
 -------
@@ -628,3 +678,5 @@ Records
 - ``021-port-defects.rst``: runs 46 to 48, the port defects of review cases R32 to R36, the utilization over its bound, and the sign-off of run 48
 - ``022-port-pins-and-gate-clocks.rst``: runs 49 to 58, the port pins at the middle of their edges, delayed clock
   gates, hold at the resume macros, the first revised layout and the sign-off of run 57
+- ``023-format-check-restores-and-gaps.rst``: runs 59 to 63, the format check, restores, victims and ingress
+  gaps, swaps of the end cell, delay buffers at late registers' clock pins, and the sign-off of run 62
