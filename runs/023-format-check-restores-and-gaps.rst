@@ -72,5 +72,5 @@ read result and error count behind the synchronized log events.
 Left open
 ---------
 
-Run 62 was made at five threads and the CI flow runs at eight; run 53 gave the same layout at four and eight
-threads, and the CI run of this round's last commit is compared with run 62 below.
+Run 62 was made at five threads. The CI flow of commit a27d659, at eight threads on a clean clone, wrote the same
+DEF and routed netlist as run 62, byte for byte.
