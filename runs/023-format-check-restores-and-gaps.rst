@@ -69,6 +69,44 @@ registers while that raises the worse of the slacks into and out of it. Run 61 d
 both checks after the ECO with no swap left to make. Run 62 delayed 22, most of them in the register port's
 read result and error count behind the synchronized log events.
 
+Sign-off
+--------
+
+A full sign-off run on run 62's layout (six jobs) was ended by the machine's out-of-memory killer after about 20
+minutes, while the revised outline's run and the CI dry run ran beside it; lock, size, placement, design,
+structure, grid, equivalence and crossings had passed. A partial run with the layout checks was ended the same
+way, this time by the score that had been raised for it, so that the revised run went on. Runs of single groups
+then judged the base layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Run 62, base
+     - Run 63, revised
+   * - Setup at SS, ``func``
+     - +3.8 ps (flow +3.8)
+     - +2.2 ps (flow +0.3)
+   * - Hold at FF
+     - +3.4 ps (flow +6.1)
+     - +2.8 ps (flow +3.8)
+   * - Slack, electrical, parasitics, corners
+     - pass
+     - pass
+   * - IR drop, VDD and VSS
+     - power passes, IR not ended
+     - 1.91%, 2.68%
+   * - LVS
+     - pass
+     - pass
+   * - Gate-level runs, RTL check, routing, macros
+     - not run
+     - pass (24 of 24 gate-level runs)
+   * - DRC, constraint audits, goals, record
+     - not run
+     - DRC and mutants pass; the constraint audits had not ended when the round ended, so no verdict
+
 Left open
 ---------
 
