@@ -3639,6 +3639,145 @@ module betony_pi_tb;
       program_formats();
     endtask
 
+    // format writes swept across the first beat of a command on that format
+    task registers_first_beat_writes();
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      logic [31:0] status;
+      bench_command command;
+      bench_command other;
+      reg_op op;
+      real phase;
+      int gate;
+      int first_in;
+      int taken;
+      int refused;
+      string where;
+      string outcome;
+
+      old_value = format_encode(512, 8, 0, 0, 1);
+      new_value = format_encode(512, 16, 0, 1, 1);
+      taken = 0;
+      refused = 0;
+      program_format(14, old_value);
+      reg_write_word(ADDR_STATUS, 32'h3);
+      for (int offset = 6; offset <= 26 && !failed; offset++) begin
+        where = $sformatf("format write with the first beat %0d cycles after the request", offset + 1);
+        other = make_command(6, OP_PASS, -1, 1, 0, 0);
+        command = make_command(14, OP_GENERATE, -1, 1, 0, 0);
+        queue_setup(other.setup);
+        queue_setup(command.setup);
+        wait_setups_done();
+
+        // the last beat waits for the acknowledge, so the command is open whenever the write decides
+        gate = gate_released + 1;
+        emit_beats(other, 1, 0);
+        emit_beats(other, 1, gate);
+        emit_beats(command, command.beats - 1, gate);
+        emit_beats(command, 1, gate + 1);
+        emit_beats(other, other.beats, gate + 1);
+        wait_cycles(20);
+
+        // The request starts at a reg_clk edge 40% to 85% of a clk period after a rising clk edge, so that its
+        // crossing takes the same number of clk cycles in every repetition.
+        do begin
+          @(posedge reg_clk);
+          phase = $realtime + 5.0 - period_ns / 2.0;
+          phase = phase - period_ns * $floor(phase / period_ns);
+        end while (phase < 0.4 * period_ns || phase >= 0.85 * period_ns);
+        @(negedge reg_clk);
+        op = new(1'b1, ADDR_FORMAT + 16'(4 * 14), new_value);
+        reg_submit(op);
+        do begin
+          @(posedge clk);
+          #(period_ns / 4.0);
+        end while (op.req_cycle == 0 && !failed);
+        while (cycle < op.req_cycle + offset - 1 && !failed) begin
+          @(posedge clk);
+          #(period_ns / 4.0);
+        end
+        gate_released = gate;
+        reg_wait_done(op);
+        reg_read(ADDR_FORMAT + 16'(4 * 14), value);
+        reg_read(ADDR_STATUS, status);
+
+        first_in = command.items[0].transfer_cycle;
+        if (other.items[1].transfer_cycle != op.req_cycle + offset || first_in != op.req_cycle + offset + 1)
+          fail($sformatf("bench: %s, beats sent %0d and %0d cycles after the request", where,
+                         other.items[1].transfer_cycle - op.req_cycle, first_in - op.req_cycle));
+        outcome = $sformatf("FORMAT reads %08x", value);
+        if (value == new_value) outcome = "taken";
+        if (value == old_value) outcome = "refused";
+        $display("registers: %s, acknowledged %0d cycles after it: %s", where, op.ack_cycle - op.req_cycle, outcome);
+        if (value == new_value) begin
+          taken++;
+          if (status[0]) fail($sformatf("%s: STATUS[0] set although the write was taken", where));
+
+          // a taken write reaches the command
+          command.format_value = new_value;
+          command.decode();
+          command.compute();
+        end
+        else if (value == old_value) begin
+          refused++;
+          if (!status[0]) fail($sformatf("%s: refused with STATUS[0] clear", where));
+        end
+        else fail($sformatf("%s: FORMAT reads %08x", where, value));
+        gate_released = gate + 1;
+        wait_idle(where);
+        program_format(14, old_value);
+        reg_write_word(ADDR_STATUS, 32'h3);
+      end
+      if (taken == 0 || refused == 0)
+        fail($sformatf("bench: the format writes were taken %0d times and refused %0d times", taken, refused));
+      reg_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after the format writes");
+      standard_formats();
+      program_format(14, format_table[14]);
+    endtask
+
+    // A format write during a burst of first beats on an open tag, each a protocol error. A beat's format is not
+    // known in its first cycle at ingress, so the write is acknowledged in time only if the input closes.
+    task registers_start_burst_write();
+      bench_command command;
+      ingress_item item;
+      ingress_item burst[$];
+      reg_op op;
+      logic [31:0] value;
+      int gate;
+      int span;
+
+      value = format_encode(512, 24, 0, 0, 1);
+      command = make_command(6, OP_PASS, -1, 1, 0, 0);
+      emit_beats(command, 1, 0);
+      gate = gate_released + 1;
+      for (int i = 0; i < 200; i++) begin
+        item = queue_raw(command.tag, 1'b1, 1'b0, gate);
+        burst.push_back(item);
+      end
+      emit_beats(command, command.beats, gate);
+      while (command.transferred == 0 && !failed) @(posedge clk);
+      wait_cycles(20);
+      gate_released = gate;
+      while (burst[0].transfer_cycle < 0 && !failed) @(posedge clk);
+      wait_cycles(40);
+      op = new(1'b1, ADDR_FORMAT + 16'(4 * 13), value);
+      reg_submit(op);
+      reg_wait_done(op);
+      if (burst[burst.size() - 1].transfer_cycle >= 0 && burst[burst.size() - 1].transfer_cycle <= op.ack_cycle)
+        fail("bench: the burst of first beats ended before the format write was acknowledged");
+      $display("registers: format write during a burst of first beats, acknowledged %0d cycles after the request",
+               op.ack_cycle - op.req_cycle);
+      while (burst[burst.size() - 1].transfer_cycle < 0 && !failed) @(posedge clk);
+      span = burst[burst.size() - 1].transfer_cycle - burst[0].transfer_cycle + 1;
+      $display("registers: %0d first beats in %0d cycles", burst.size(), span);
+      if (span > burst.size() + 10) fail("bench: the first beats of the burst did not arrive one a cycle");
+      reg_expect(ADDR_FORMAT + 16'(4 * 13), 32'hFFFFFFFF, value, "FORMAT written during a burst of first beats");
+      reg_expect(ADDR_STATUS, 32'h3, 32'h0, "STATUS after a write during a burst of first beats");
+      wait_idle("format write during a burst of first beats");
+      program_format(13, format_table[13]);
+    endtask
+
     task run_registers();
       logic [31:0] value;
       logic [31:0] values[16];
@@ -3766,6 +3905,8 @@ module betony_pi_tb;
 
       registers_stopped_writes();
       registers_closed_writes();
+      registers_first_beat_writes();
+      registers_start_burst_write();
     endtask
 
     // test_mode bypasses the synchronizers, so the reset gates every ready and valid before the next edge
