@@ -285,11 +285,11 @@ outside this limit and leaves ahead of its command's next output beat. A beat le
 is ahead of it in the expansion buffer, and the second output beat made from one input beat (an inserted PI, or a
 held beat released) leaves after 12. Ingress leaves a gap in the input wherever a following beat would otherwise
 have to wait more. When an ``out`` beat is first held by ``out_ready`` = 0, ``in_ready`` falls one cycle later and
-stays low until the expansion buffer and the output registers are empty, so ingress takes only the beats in
-flight. After ``sts_ready`` or ``mdo_ready`` has been low, ingress leaves gaps until the buffers behind them have
-drained. In both cases the limit holds again for beats transferred after that. A beat transferred behind a
-sector's last data beat that waits for its metadata counts from that metadata too, since ingress keeps beats in
-order.
+stays low while ``out_ready`` = 0 holds a beat and until the expansion buffer is empty and at most one beat is
+left in the output registers, so ingress takes only the beats in flight. After ``sts_ready`` or ``mdo_ready`` has
+been low, ingress leaves gaps until the buffers behind them have drained. In both cases the limit holds again for
+beats transferred after that. A beat transferred behind a sector's last data beat that waits for its metadata
+counts from that metadata too, since ingress keeps beats in order.
 
 Streams and eviction
 --------------------

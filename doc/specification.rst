@@ -442,9 +442,10 @@ Gaps
 ----
 
 Ingress leaves a cycle without a transfer for each extra output beat, as described under Latency. An output
-beat held by ``out_ready`` = 0 lowers ``in_ready`` one cycle later, and ``in_ready`` stays low until the expansion
-buffer and the output registers are empty, so only the beats already in flight collect there. Their latency
-can exceed 12 cycles. Once egress is empty, the latency limits of Betony-PI interface, Egress, hold again.
+beat held by ``out_ready`` = 0 lowers ``in_ready`` one cycle later, and ``in_ready`` stays low while
+``out_ready`` = 0 holds a beat and until the expansion buffer is empty and at most one beat is left in the output
+registers, so only the beats already in flight collect there. Their latency can exceed 12 cycles. Once egress is
+empty, the latency limits of Betony-PI interface, Egress, hold again.
 
 While no stream is free after the take of the beat in stage 1 and an evicted command is open, ingress also leaves a
 cycle without a transfer after each transfer, and after each cycle in which a beat waits in stage 1, so that a
