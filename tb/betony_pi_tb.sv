@@ -2258,6 +2258,7 @@ module betony_pi_tb;
         log_check($sformatf("two full beats with extra beats %0d apart", between + 1));
       end
       stripped_pi_last_beats();
+      errors_extra_gaps();
     endtask
 
     // Partial sectors in strip whose last beat holds PI bytes only. With the PI first in 512 + 64, the output of
@@ -2298,6 +2299,34 @@ module betony_pi_tb;
                  leading.tag, trailing.tag, pair % 4, latency_phase_max);
         log_check("held beats released by last beats");
       end
+    endtask
+
+    // A generate command alone on an idle block, whose inserted pi makes an extra output beat every fourth
+    // sector. With every egress ready high, ingress leaves one cycle without a transfer for each extra beat and
+    // for nothing else, so the source never waits in more cycles than there are extra beats.
+    task errors_extra_gaps();
+      bench_command list[$];
+      policy_t policy;
+      int extra;
+
+      list.push_back(make_command(1, OP_GENERATE, 0, 24, 0, 0));
+      extra = (list[0].out_stream.size() + 63) / 64 - list[0].beats;
+      policy = default_policy();
+      policy.window = 1;
+      policy.gate = gate_released + 1;
+      schedule(list, policy);
+      wait_setups_done();
+      wait_cycles(8);
+      in_waits = 0;
+      count_waits = 1;
+      gate_released++;
+      wait_idle("extra beats alone");
+      count_waits = 0;
+      $display("errors: a generate command of %0d beats with %0d extra output beats waited at ingress in %0d cycles",
+               list[0].beats, extra, in_waits);
+      if (in_waits > extra)
+        fail($sformatf("errors: a generate command alone waited at ingress in %0d cycles, more than its %0d extra output beats",
+                       in_waits, extra));
     endtask
 
     // last beat making two output beats
@@ -3010,6 +3039,27 @@ module betony_pi_tb;
       end
     endtask
 
+    // One-beat commands on fresh tags at a beat a cycle, every egress ready high. Each returns a status word,
+    // so the status port must pass a word a cycle for the beats to stay within the latency limit.
+    task protocol_short_commands();
+      bench_command list[$];
+      int span;
+
+      for (int i = 0; i < 40; i++) begin
+        list.push_back(make_command(0, OP_PASS, 0, 0, 10, 0));
+        queue_setup(list[i].setup);
+      end
+      wait_setups_done();
+      wait_cycles(8);
+      latency_phase_max = 0;
+      foreach (list[i]) emit_beats(list[i], 1, 0);
+      wait_idle("one-beat commands");
+      span = list[39].in_beat_cycle[0] - list[0].in_beat_cycle[0] + 1;
+      $display("protocol: 40 one-beat commands taken over %0d cycles, latency at most %0d cycles", span,
+               latency_phase_max);
+      log_check("one-beat commands");
+    endtask
+
     task run_protocol();
       bench_command list[$];
       bench_command command;
@@ -3255,6 +3305,7 @@ module betony_pi_tb;
 
       protocol_closed_setups();
       protocol_skid_setups();
+      protocol_short_commands();
     endtask
 
     // egress stalls, metadata lead and lag, latency before and after stalls
@@ -3431,6 +3482,7 @@ module betony_pi_tb;
 
       run_metadata_burst();
       stalls_outgoing_drain();
+      stalls_drain_ready();
     endtask
 
     // Separate-layout commands with eight outgoing words a sector run on every stream through a long mdo_ready
@@ -3453,6 +3505,62 @@ module betony_pi_tb;
       $display("stalls: traffic through and after an mdo_ready stall of 400 cycles, latency at most %0d cycles, %0d where not judged",
                latency_phase_max, latency_phase_unjudged_max);
       log_check("outgoing buffer drain");
+    endtask
+
+    // Round-robin traffic in pass and with inserted pi, stalled by out_ready after 24 beats. From the second
+    // cycle of the stall in_ready stays low until the expansion buffer is empty and at most one beat is left in
+    // the output registers, so when it first rises at most one output beat whose input is in may still be owed.
+    task stalls_drain_ready();
+      bench_command list[$];
+      policy_t policy;
+      int lengths[2] = '{16, 150};
+      string traffic[2] = '{"pass", "generate"};
+      int start_beats;
+      int stalled;
+      int opened;
+      int resumed;
+      int owed;
+
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (lengths[l]) begin
+          list.delete();
+          for (int i = 0; i < streams; i++)
+            list.push_back(make_command(kind, kind == 0 ? OP_PASS : OP_GENERATE, 0, 8, 0, 0));
+          policy = default_policy();
+          policy.window = streams;
+          policy.round_robin = 1;
+          policy.gate = gate_released + 1;
+          schedule(list, policy);
+          wait_setups_done();
+          wait_cycles(8);
+          start_beats = in_beats;
+          gate_released++;
+          while (in_beats - start_beats < 24 && !failed) @(posedge clk);
+
+          // at a falling edge in_ready shows the ready of the next rising edge, and the drivers take the stall at
+          // this falling edge or the next
+          @(negedge clk);
+          stalled = cycle;
+          out_low_until = cycle + lengths[l];
+          opened = 0;
+          while (cycle < out_low_until && !failed) begin
+            @(negedge clk);
+            if (cycle >= stalled + 3 && cycle < out_low_until && in_ready) opened++;
+          end
+          resumed = cycle;
+          while (!in_ready && !failed && cycle - resumed < 1000) @(negedge clk);
+          owed = complete_beats();
+          $display("stalls: %s traffic, in_ready up %0d cycles after an out_ready stall of %0d, %0d output beats owed",
+                   traffic[kind], cycle - resumed, lengths[l], owed);
+          if (opened > 0)
+            fail($sformatf("in_ready high in %0d cycles of an out_ready stall of %0d", opened, lengths[l]));
+          if (!in_ready) fail($sformatf("in_ready low for 1000 cycles after an out_ready stall of %0d", lengths[l]));
+          if (owed > 1)
+            fail($sformatf("in_ready rose after an out_ready stall of %0d with %0d output beats still owed",
+                           lengths[l], owed));
+          wait_idle("drain after a stall");
+        end
+      end
     endtask
 
     // Twelve check commands in the separate layout send their metadata first, until mdi_ready falls, and then
