@@ -107,6 +107,8 @@ then judged the base layout:
      - not run
      - DRC and mutants pass; the constraint audits had not ended when the round ended, so no verdict
 
+The full sign-off runs on both layouts that followed are in ``runs/024-signoff-runs-62-and-63.rst``.
+
 Left open
 ---------
 

@@ -679,4 +679,7 @@ Records
 - ``022-port-pins-and-gate-clocks.rst``: runs 49 to 58, the port pins at the middle of their edges, delayed clock
   gates, hold at the resume macros, the first revised layout and the sign-off of run 57
 - ``023-format-check-restores-and-gaps.rst``: runs 59 to 63, the format check, restores, victims and ingress
-  gaps, swaps of the end cell, delay buffers at late registers' clock pins, and the sign-off of run 62
+  gaps, swaps of the end cell, delay buffers at late registers' clock pins, and the first sign-off checks of runs
+  62 and 63
+- ``024-signoff-runs-62-and-63.rst``: the full sign-off runs on runs 62 and 63, and the phases for the
+  mutants that survived them

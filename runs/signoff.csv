@@ -8,16 +8,16 @@ betony_pi,bench_latency_min_cycles,11
 betony_pi,bench_latency_over_limit_beats,0
 betony_pi,bench_latency_unjudged_beats,0
 betony_pi,bench_latency_unjudged_max_cycles,0
-betony_pi,cell_area_um2,31420.5
+betony_pi,cell_area_um2,31362.4
 betony_pi,core_area_um2,72979.4
 betony_pi,die_area_um2,75396.9
-betony_pi,excepted_endpoints,7992
+betony_pi,excepted_endpoints,7834
 betony_pi,exceptions,16
-betony_pi,hold_slack_ns,7.2e-05
+betony_pi,hold_slack_ns,0.00338
 betony_pi,max_delays_ns,10.678
 betony_pi,period_ns,0.678
-betony_pi,power_mw,276.968
-betony_pi,setup_slack_ns,0.003276
-betony_pi,synth_cells,151402
-betony_pi,timed_endpoints,166757
-betony_pi,wire_length_um,2.04898e+06
+betony_pi,power_mw,276.878
+betony_pi,setup_slack_ns,0.003798
+betony_pi,synth_cells,157204
+betony_pi,timed_endpoints,167100
+betony_pi,wire_length_um,2.00341e+06
