@@ -116,3 +116,5 @@ A first full run on run 63's layout was started while the base run was in its co
 processes' OOM score raised so that the base run would be kept. The machine ran out of memory 12 minutes later and
 the killer ended that run's main process, as intended. It was started again alone once the base run had ended
 (``signoff run signoff/betony_pi_revised.toml --record -j 6``, tree of commit 17a0d87).
+
+That run had not ended when this record was last written.
