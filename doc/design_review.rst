@@ -329,7 +329,8 @@ of the top-level testbench.
        yet. A row's entry is registered only at capture, from the table as the beat found it, with an entry
        written since its transfer kept in its stage-1 entry.
      - ``+test=registers`` (writes to a format that no command uses, behind a closed command's last beat in the
-       skid register or restored in stage 1, and among traffic at about 70% load)
+       skid register or restored in stage 1, among traffic at about 70% load, swept across a command's first
+       beat, and during a burst of first beats)
    * - R41. A restored beat's losses in stage 1 added up. A setup took the bank from its context read on the pins,
        its own command's resume row was then written, which dropped the row that the beat held and read it
        again, and as a possible separate-layout sector end it was taken only from registered rows, so it left
