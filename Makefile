@@ -70,7 +70,7 @@ stamp = mkdir -p $(dir $@) $(dir $@)../logs $(dir $@)../reports && { sha256sum $
 	echo '$(4)'; } | sha256sum > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-LAYOUT_SCRIPTS := flow/load.tcl flow/constraints.tcl $(SDC_FUNC) $(LAYOUT_HOOK_FILES)
+LAYOUT_SCRIPTS := flow/settings.tcl flow/load.tcl flow/constraints.tcl $(SDC_FUNC) $(LAYOUT_HOOK_FILES)
 run_stage = echo "layout stage $(1)" && $(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 
 # synthesis

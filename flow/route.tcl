@@ -36,6 +36,55 @@ proc gated_registers {iterm} {
     }
     return $registers
 }
+# Port budgets count from the mean clock arrival, so a register on a path from or to a port of clk keeps its
+# clock within the sign-off bound of that mean at every corner (5% of the period on this kit). A delay buffer
+# stays only while each register that it moves and that is on such a path stays $port_skew_reserve ps inside the
+# bound. The resets, the test inputs, scan and the register port have no budget against clk.
+set port_skew_bound [expr {0.05 * [get_property [get_clocks clk] period] - $port_skew_reserve}]
+set no_budget {rst_n reg_rst_n scan_en test_mode scan_in* scan_out* reg_*}
+set port_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_full_name $port }] \
+    [join [lmap pattern $no_budget { string map {* .*} "^$pattern\$" }] |]]
+set port_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] { get_full_name $port }] \
+    [join [lmap pattern $no_budget { string map {* .*} "^$pattern\$" }] |]]
+puts "ports with budgets against clk: [llength $port_inputs] inputs, [llength $port_outputs] outputs"
+set port_inputs [get_ports $port_inputs]
+set port_outputs [get_ports $port_outputs]
+proc on_port_path {register} {
+    expr {[llength [find_timing_paths -from $::port_inputs -to $register -path_delay max -corner slow]]
+        || [llength [find_timing_paths -from $register -to $::port_outputs -path_delay max -corner slow]]}
+}
+# the latest arrival of clk at the given clock pins after the mean, midway between early and late, over the corners
+proc clock_offset {clock_pins} {
+    set worst -1e6
+    foreach corner $::corners {
+        set mean [mean_clock_arrival clk $corner]
+        foreach pin $clock_pins {
+            sta::redirect_string_begin
+            report_arrival -scene $corner $pin
+            set report [sta::redirect_string_end]
+            foreach line [split $report \n] {
+                if {[regexp {^\(clk \^\) r ([-\d.]+):([-\d.]+)} $line -> early late]} {
+                    set worst [expr {max($worst, ($early + $late) / 2 - $mean)}]
+                }
+            }
+        }
+    }
+    if {$worst == -1e6} {
+        error "no arrival of clk at [llength $clock_pins] clock pins"
+    }
+    return $worst
+}
+proc port_clock_pins {registers} {
+    set pins {}
+    foreach register $registers {
+        if {[on_port_path $register]} {
+            set name [get_full_name $register]
+            lappend pins {*}[get_pins -quiet [list $name/CLK $name/clk]]
+        }
+    }
+    return $pins
+}
+
 set delayed_gates 0
 foreach gate [get_cells -hier -filter "ref_name =~ ICG*"] {
     set name [get_full_name $gate]
@@ -46,6 +95,7 @@ foreach gate [get_cells -hier -filter "ref_name =~ ICG*"] {
     set registers [get_cells [gated_registers [[sta::sta_to_db_inst $gate] findITerm GCLK]]]
     set into_slack [worst_setup_slack -to $registers]
     set from_slack [worst_setup_slack -from $registers]
+    set port_pins [port_clock_pins $registers]
     set pin_box [[sta::sta_to_db_pin $clock_pin] getBBox]
     set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
     set added 0
@@ -56,7 +106,8 @@ foreach gate [get_cells -hier -filter "ref_name =~ ICG*"] {
         set new_enable [worst_setup_slack -to $enable_pin]
         set new_into [worst_setup_slack -to $registers]
         set new_from [worst_setup_slack -from $registers]
-        if {min($new_enable, $new_into, $new_from) <= min($enable_slack, $into_slack, $from_slack)} {
+        if {min($new_enable, $new_into, $new_from) <= min($enable_slack, $into_slack, $from_slack)
+            || ([llength $port_pins] && [clock_offset $port_pins] > $port_skew_bound)} {
             set pin [sta::sta_to_db_pin $clock_pin]
             set input_net [[$buffer findITerm A] getNet]
             set output_net [[$buffer findITerm Y] getNet]
@@ -106,6 +157,7 @@ foreach name [lsort -unique $late_registers] {
     set clock_pin [get_pins $name/CLK]
     set into_slack [worst_setup_slack -to $register]
     set from_slack [worst_setup_slack -from $register]
+    set port_register [on_port_path $register]
     set pin_box [[sta::sta_to_db_pin $clock_pin] getBBox]
     set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
     set added 0
@@ -115,7 +167,8 @@ foreach name [lsort -unique $late_registers] {
         estimate_parasitics -global_routing
         set new_into [worst_setup_slack -to $register]
         set new_from [worst_setup_slack -from $register]
-        if {min($new_into, $new_from) <= min($into_slack, $from_slack)} {
+        if {min($new_into, $new_from) <= min($into_slack, $from_slack)
+            || ($port_register && [clock_offset $clock_pin] > $port_skew_bound)} {
             remove_clock_delay $buffer $clock_pin
             estimate_parasitics -global_routing
             break
@@ -124,7 +177,8 @@ foreach name [lsort -unique $late_registers] {
         set from_slack $new_from
         incr added
     }
-    puts [format "register %s: %d delay buffers, into %.1f ps, from %.1f ps" $name $added $into_slack $from_slack]
+    puts [format "register %s: %d delay buffers, into %.1f ps, from %.1f ps, %s" $name $added $into_slack $from_slack \
+        [expr {$port_register ? [format "on a port path, clock %.1f ps after the mean" [clock_offset $clock_pin]] : "on no port path"}]]
     incr delayed_registers [expr {$added > 0}]
 }
 puts "registers delayed: $delayed_registers"

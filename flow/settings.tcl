@@ -107,6 +107,9 @@ set gate_clock_delay_limit 3
 # and at the clock pins of registers among the worst endpoints whose inputs still miss after the repair
 set register_clock_delay_count 40
 set register_clock_delay_limit 2
+# room kept inside sign-off's bound on the clock arrival of registers on port paths, for the change from the
+# global route's estimate to the extracted layout
+set port_skew_reserve 8
 # M1 carries the cells' pins, so signals are routed from M2 up
 set signal_layers M2-M7
 set clock_layers M4-M7
