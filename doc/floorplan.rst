@@ -94,7 +94,7 @@ netlist (144,656 synthesized cells), was written into the flow's settings as a f
 
 The revised outline lands at 63.4% rather than 64% because the sizing estimates the tap count before the taps
 exist. The base figures are those that ``make check-floorplan`` measured on run 13; the revised figure is the
-base's cell and tap area over the revised core, since the revised layout has not been built yet.
+base's cell and tap area over the revised core, since no revised layout had been built at freeze.
 
 The keep-out is 12 x 12 um with its centre at a third of the base die's width and at mid-height, which is
 (115.34, 108.95) um. Its box, (109.34, 102.95) to (121.34, 114.95) um, is fixed from the base outline and used
