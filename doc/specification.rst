@@ -727,13 +727,18 @@ Clock tree
 
 The tree of ``clk`` is built from SLVT buffers, with the skew between registers bounded to 60 ps, a bound that
 includes the builder's reserve for legalizing and routing. A clock gate is clocked ahead of its registers by its
-own delay and that of its branch, so its enable comes from a register where the logic allows. The enables of
-the egress output register's gates come from ``out_ready`` and that of the eviction gate from ``in_tag``, so at
-global route up to three buffers at a gate's clock pin delay its branch, one at a time while that raises the
-worst of the enable's slack and the slacks into and out of the gated registers. The builder clocks the SRAMs about 60 ps
-ahead of the registers' mean, where their inputs miss and their read data have time in hand. Up to four buffers
-at each SRAM's clock pin therefore delay its edge, one at a time while that raises the worse of its input and
-read-data slacks.
+own delay and that of its branch, so its enable comes from a register where the logic allows. The enables of the
+egress output register's gates come from ``out_ready`` and that of the eviction gate from ``in_tag``, so at global
+route up to three buffers at a gate's clock pin delay its branch, one at a time while that raises the worst of the
+enable's slack and the slacks into and out of the gated registers. After the repair that follows, each of the 40
+worst registers whose input still misses gets up to two buffers at its clock pin, one at a time while that raises
+the worse of the slacks into and out of it. A register on a path from or to a port of ``clk`` keeps its clock
+within 5% of the period of the mean arrival, on which its port budget counts (see Port budgets), so a buffer at a
+register or at a gate that moves such a register more than 25.9 ps after the mean at either corner of the global
+route's estimate is taken out again; the 8 ps kept in hand cover the change to the extracted layout. The builder
+clocks the SRAMs about 60 ps ahead of the registers' mean, where their inputs miss and their read data have time in
+hand. Up to four buffers at each SRAM's clock pin therefore delay its edge, one at a time while that raises the
+worse of its input and read-data slacks.
 
 Port budgets
 ------------

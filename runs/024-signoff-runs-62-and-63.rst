@@ -1,5 +1,5 @@
-Full sign-off runs on runs 62 and 63
-====================================
+Full sign-off runs on runs 62 and 64, and run 65
+================================================
 
 Runs 62 and 63 (``runs/023-format-check-restores-and-gaps.rst``) are the base and revised layouts of the RTL of
 commit a08b539, which has not changed since. Their earlier full sign-off runs were ended by the machine's
@@ -114,7 +114,91 @@ Revised outline
 
 A first full run on run 63's layout was started while the base run was in its constraint audits, with its
 processes' OOM score raised so that the base run would be kept. The machine ran out of memory 12 minutes later and
-the killer ended that run's main process, as intended. It was started again alone once the base run had ended
-(``signoff run signoff/betony_pi_revised.toml --record -j 6``, tree of commit 17a0d87).
+the killer ended that run's main process, as intended. It was started again alone once the base run had ended,
+and that run was ended with the machine, which was replaced before the run had a verdict.
 
-That run had not ended when this record was last written.
+On the new machine the revised layout was built again from commit aeada35 (run 64: ``make flow gds views
+OUTLINE=revised``, eight threads, 27 minutes), with run 63's figures: 194,682 cells, +0.3 ps setup and +3.8 ps
+hold after the repair and extraction, no router violation. ``signoff run signoff/betony_pi_revised.toml --record
+-j 6`` on it, alone on the machine, ended with SIGNOFF FAIL after 2 h 47 min on one item of the clock check:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  placement    4 of 4 items passed, 115 s
+   PASS  structure    7 of 7 items passed, 151 s
+   PASS  design       14 of 14 items passed, 171 s
+   PASS  grid         7 of 7 items passed, 389 s
+   PASS  crossings    7 of 7 items passed, 487 s
+   PASS  equiv        6 of 6 items passed, 707 s
+   PASS  lvs          7 of 7 items passed, 1367 s
+   PASS  bench        16 of 16 items passed, 1524 s
+   PASS  coverage     3 of 3 items passed, 2017 s
+   PASS  rtl          7 of 7 items passed, 2211 s
+   PASS  electrical   13 of 13 items passed, 2744 s
+   PASS  parasitics   3 of 3 items passed, 2754 s
+   PASS  slack        36 of 36 items passed, 2769 s
+   PASS  corners      11 of 11 items passed, 2770 s
+   PASS  macros       19 of 19 items passed, 3535 s
+   PASS  power        4 of 4 items passed, 3821 s
+   PASS  ir           2 of 2 items passed, 4778 s
+   PASS  gatesim      24 of 24 items passed, 4976 s
+   PASS  routing      5 of 5 items passed, 6061 s
+   PASS  drc          3 of 3 items passed, 6357 s
+   PASS  mutants      2 of 2 items passed, 6475 s
+   PASS  exceptions   3 of 3 items passed, 10040 s
+   FAIL  clocks       15 of 16 items passed, 10043 s
+           fail port_skew/func/SS/clk: 0.041662 ns (at most 0.0339), u_ingress.slots_ahead[1]$_DFF_P_/CLK at 0.4053,
+           mean 0.3636; 3 of 2521 port registers over
+   PASS  constrained  19 of 19 items passed, 10043 s
+   PASS  sdc          21 of 21 items passed, 10044 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL betony_pi_revised (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Setup at SS is +2.2 ps (``in_tag[4]`` into ``u_ingress.s2_stream[1]``), hold at FF +2.8 ps in both modes, static
+IR drop 1.91% on VDD and 2.68% on VSS, mutants 29 of 30 and 20 of 20 in control logic (survivor ``place[39]``),
+the bench 0.9965 beats per cycle with latency 11 to 12 cycles. The run wrote its figures to the record file; they
+are not committed, since the run did not sign off.
+
+The registers over the bound are three of the four stage-2 slot counts behind ``in_tag``
+(``u_ingress.slots_ahead``), which the clock check counts among the registers on port paths: their clock arrives
+up to 41.7 ps after the mean, where the check allows 5% of the period, 33.9 ps. They are among the late registers
+that the route stage delays with buffers at their clock pins, and each had taken two. In the base layout the slot
+counts are not among the delayed registers, and the item passes. The earlier full run on run 63 had ended before
+its constraint audits, which hold this item, had finished.
+
+Run 65: registers on port paths within the bound
+------------------------------------------------
+
+The route stage's delay buffers at late registers weigh only the slacks into and out of the register. A register
+on a path from or to a port of ``clk`` also carries that port's budget, which counts from the mean clock arrival,
+so the stage now takes a buffer out again, at a register or at a clock gate, once a register that it moves and
+that is on such a path stands more than 25.9 ps after the mean at either corner of the global route's estimate:
+the check's 33.9 ps less 8 ps for the change to the extracted layout (the slot counts read about 36 ps with two
+buffers at global route and 41.7 ps at sign-off). The resets, the test inputs, scan and the register port have no
+budget against ``clk`` and are left out of the port paths. The log now names each delayed register's offset.
+
+In the base layout no register that the stage delays is on such a path, so its decisions do not change: the flow
+of commit 42e725f wrote the same DEF and routed netlist as that of commit aeada35, byte for byte, on this machine.
+In the revised outline the four slot counts, four metadata comparisons and two ``pending_equal`` registers each
+keep one buffer, between 12.6 and 24.3 ps after the mean at global route, where run 64 had given the slot counts
+two. Run 65 ends at +1.0 ps setup and +5.2 ps hold after the repair and extraction (23 flavour swaps, no hold
+buffer), with 194,880 cells and no router violation; the pins compare as before (``make check-pins``).
+
+``signoff run signoff/betony_pi_revised.toml --only slack,electrical,parasitics,corners -j 6`` on run 65:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1617 s
+   PASS  parasitics   3 of 3 items passed, 1622 s
+   PASS  slack        36 of 36 items passed, 1630 s
+   PASS  corners      11 of 11 items passed, 1631 s
+   SIGNOFF PARTIAL betony_pi_revised (not signed off): 4 passed; not run: lock, design, bench, coverage, ...
+
+Setup at SS is +2.0 ps in ``func`` (``in_tag[1]`` into a resume macro of bank 1) and +84.3 ps in ``shift``, hold at
+FF +2.8 ps. In that run's arrival table at SS the slot counts stand 18.1 to 26.1 ps after the reference register at
+the mean, the metadata comparisons 16.8 to 18.2 ps and the two ``pending_equal`` registers 9.4 and 21.1 ps; the
+clock check itself, one of the constraint audits, has not run on run 65. A full sign-off run on run 65 takes about
+2 h 50 min alone on the machine and was not started, since it could not end before this round was landed, so the
+revised outline is not signed off.

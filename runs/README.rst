@@ -651,6 +651,26 @@ is named in its record.
      - 
      - 0
      - 324.4 x 213.6
+   * - 64
+     - same, 2; run 63 built again from commit aeada35 on a new machine
+     - 157,234 synthesized, 194,682 after layout
+     - routed, repaired, extracted
+     - +0.3 (placed -58.6)
+     - 0 (placed -2.7)
+     - +3.8
+     - 
+     - 0
+     - 324.4 x 213.6
+   * - 65
+     - same, 2; commit 42e725f, registers on port paths kept within the port skew bound
+     - 157,234 synthesized, 194,880 after layout
+     - routed, repaired, extracted
+     - +1.0 (placed -58.6)
+     - 0 (placed -2.7)
+     - +5.2
+     - 
+     - 0
+     - 324.4 x 213.6
 
 Records
 -------
@@ -681,5 +701,5 @@ Records
 - ``023-format-check-restores-and-gaps.rst``: runs 59 to 63, the format check, restores, victims and ingress
   gaps, swaps of the end cell, delay buffers at late registers' clock pins, and the first sign-off checks of runs
   62 and 63
-- ``024-signoff-runs-62-and-63.rst``: the full sign-off runs on runs 62 and 63, and the phases for the
-  mutants that survived them
+- ``024-signoff-runs-62-and-63.rst``: the full sign-off runs on runs 62 and 64 (run 63 built again), the phases
+  for the mutants that survived them, and run 65, which keeps registers on port paths within the port skew bound
