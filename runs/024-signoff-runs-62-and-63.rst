@@ -1,5 +1,5 @@
-Full sign-off runs on runs 62 and 64, and run 65
-================================================
+Full sign-off runs on runs 62, 64 and 65
+========================================
 
 Runs 62 and 63 (``runs/023-format-check-restores-and-gaps.rst``) are the base and revised layouts of the RTL of
 commit a08b539, which has not changed since. Their earlier full sign-off runs were ended by the machine's
@@ -198,7 +198,87 @@ buffer), with 194,880 cells and no router violation; the pins compare as before 
 
 Setup at SS is +2.0 ps in ``func`` (``in_tag[1]`` into a resume macro of bank 1) and +84.3 ps in ``shift``, hold at
 FF +2.8 ps. In that run's arrival table at SS the slot counts stand 18.1 to 26.1 ps after the reference register at
-the mean, the metadata comparisons 16.8 to 18.2 ps and the two ``pending_equal`` registers 9.4 and 21.1 ps; the
-clock check itself, one of the constraint audits, has not run on run 65. A full sign-off run on run 65 takes about
-2 h 50 min alone on the machine and was not started, since it could not end before this round was landed, so the
-revised outline is not signed off.
+the mean, the metadata comparisons 16.8 to 18.2 ps and the two ``pending_equal`` registers 9.4 and 21.1 ps.
+
+Full sign-off run on run 65
+---------------------------
+
+``signoff run signoff/betony_pi_revised.toml --record -j 6`` on run 65's layout, with the tree of commit 260f45c
+and alone on the machine, ended with SIGNOFF PASS after 2 h 46 min and wrote its figures to ``runs/signoff.csv``
+beside the base outline's.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  placement    4 of 4 items passed, 94 s
+   PASS  structure    7 of 7 items passed, 136 s
+   PASS  design       14 of 14 items passed, 138 s
+   PASS  grid         7 of 7 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 319 s
+   PASS  crossings    7 of 7 items passed, 424 s
+   PASS  lvs          7 of 7 items passed, 1279 s
+   PASS  bench        16 of 16 items passed, 1393 s
+   PASS  rtl          7 of 7 items passed, 1832 s
+   PASS  coverage     3 of 3 items passed, 1998 s
+   PASS  electrical   13 of 13 items passed, 2037 s
+   PASS  parasitics   3 of 3 items passed, 2049 s
+   PASS  slack        36 of 36 items passed, 2062 s
+   PASS  corners      11 of 11 items passed, 2062 s
+   PASS  power        4 of 4 items passed, 3639 s
+   PASS  ir           2 of 2 items passed, 4015 s
+   PASS  macros       19 of 19 items passed, 4150 s
+   PASS  gatesim      24 of 24 items passed, 4925 s
+   PASS  routing      5 of 5 items passed, 6367 s
+   PASS  drc          3 of 3 items passed, 6435 s
+   PASS  mutants      2 of 2 items passed, 6575 s
+   PASS  exceptions   3 of 3 items passed, 9930 s
+   PASS  clocks       16 of 16 items passed, 9932 s
+   PASS  constrained  19 of 19 items passed, 9934 s
+   PASS  sdc          21 of 21 items passed, 9935 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS betony_pi_revised: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock check's item that failed on run 64 now reads:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk pass 0.026056 ns (at most 0.0339), u_ingress.slots_ahead[1]$_DFF_P_/CLK at 0.391,
+   mean 0.3649; 0 of 2521 port registers over
+
+The same register is the latest at TT (21.5 ps) and FF (18.2 ps). Setup at SS is +2.0 ps in ``func``
+(``in_tag[1]`` into a resume macro of bank 1) and +84.3 ps in ``shift``; hold at FF is +2.8 ps in both modes, into
+a scan input of the outgoing metadata buffer. Static IR drop is 1.91% on VDD and 2.68% on VSS. The mutant check
+catches 29 of 30 and 20 of 20 in control logic, the survivor being ``place[39]``; coverage is 99.7% of lines and of
+branches, and the bench reads 0.9965 beats per cycle and at most 12 cycles of latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 64 (SIGNOFF FAIL, not in ``runs/signoff.csv``)
+     - Run 65 (``runs/signoff.csv``)
+   * - Port skew, SS, ``clk``
+     - 41.7 ps
+     - 26.1 ps
+   * - Setup slack, SS
+     - +2.2 ps
+     - +2.0 ps
+   * - Hold slack, FF
+     - +2.8 ps
+     - +2.8 ps
+   * - Static IR drop, VDD and VSS
+     - 1.91%, 2.68%
+     - 1.91%, 2.68%
+   * - Cell area
+     - 31,393.5 um2
+     - 31,410.2 um2
+   * - Wire length
+     - 1.900 m
+     - 1.900 m
+   * - Power
+     - 275.64 mW
+     - 275.69 mW
+
+The revised outline is signed off on run 65's layout.

@@ -702,4 +702,5 @@ Records
   gaps, swaps of the end cell, delay buffers at late registers' clock pins, and the first sign-off checks of runs
   62 and 63
 - ``024-signoff-runs-62-and-63.rst``: the full sign-off runs on runs 62 and 64 (run 63 built again), the phases
-  for the mutants that survived them, and run 65, which keeps registers on port paths within the port skew bound
+  for the mutants that survived them, and run 65, which keeps registers on port paths within the port skew bound,
+  with its full sign-off run
