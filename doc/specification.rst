@@ -361,20 +361,22 @@ again. A newer eviction of the same command takes over the lookup from an older 
 
 A restored beat is taken in the cycle in which its rows arrive from the macros, which is its first cycle in stage 1.
 No write takes the bank from its reads on the pins, because the input is closed in the cycle of a resume row write
-and in each cycle in which a setup may be written while a restore can arrive (see Access). A restore that moves from
-the skid register reads its rows as it moves, and a resume row write in that cycle can take the bank, so the read is
-repeated. A repeated read replaces only a row that is not yet registered, so a row that arrived is kept when the
-other row's read loses its bank again, and the beat is taken as the second row arrives. Its offset, sectors done and
-PI byte selects are registered beside the rows in that cycle, from the resume row or from its pending entry, and its
-context and other positions are formed at stage 3 from these registers. The borrow of its PI start within the beat
-is registered with them, so that stage 3 forms only the upper part of the PI start. It then waits in stage 1 only
-for an eviction that it could not start from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of
-restore still wait one cycle for their registered rows. The first is a full beat of a command that may need
-metadata. Ingress keeps the tags of up to four evicted commands whose next beat is a sector's last data beat in the
-separate layout, and a count of those beyond four, and whether such a beat must wait for its metadata is known only
-from its rows. The second is a forwarded restore in the cycle after its own command's eviction, which stays three
-cycles behind its flush so that the PI comparison state saved at the flush's stage 9 is there for the restore's
-stage 8. A forwarded restore whose command was evicted earlier does not wait for an eviction in the cycle before.
+and in each cycle in which a setup may be written while a restore can arrive (see Access). A restore that moves
+from the skid register reads its rows as it moves. A setup write to its bank waits until it has moved, and where a
+resume row write of another command takes the bank in that cycle, the row read for the beat in the cycle before,
+from the skid register or the pins, is kept and used in place of the lost read. A read repeated from stage 1
+replaces only a row that is not yet registered, so a row that arrived is kept when the other row's read loses its
+bank again, and the beat is taken as the second row arrives. Its offset, sectors done and PI byte selects are
+registered beside the rows in that cycle, from the resume row or from its pending entry, and its context and other
+positions are formed at stage 3 from these registers. The borrow of its PI start within the beat is registered with
+them, so that stage 3 forms only the upper part of the PI start. It then waits in stage 1 only for an eviction that
+it could not start from the pins, so it leaves 11 or 12 cycles after its transfer. Two kinds of restore still wait
+one cycle for their registered rows. The first is a full beat of a command that may need metadata. Ingress keeps
+the tags of up to four evicted commands whose next beat is a sector's last data beat in the separate layout, and a
+count of those beyond four, and whether such a beat must wait for its metadata is known only from its rows. The
+second is a forwarded restore in the cycle after its own command's eviction, which stays three cycles behind its
+flush so that the PI comparison state saved at the flush's stage 9 is there for the restore's stage 8. A forwarded
+restore whose command was evicted earlier does not wait for an eviction in the cycle before.
 
 While no stream is free, or the beat in stage 1 takes the last free one, and an evicted command is open, ingress
 leaves one cycle without a transfer after each transfer and after each cycle in which a beat waits in stage 1.
@@ -389,10 +391,16 @@ in its first cycle. It still leaves after 13 (review case R24) when it waits one
 * It is a forwarded restore in the cycle after its own command's eviction.
 * It arrived in the cycle right behind a beat that took the last free stream.
 
-A beat that waits in the skid register behind a separate-layout sector's last data beat, which waits for its
-metadata, counts its latency from that metadata and enters stage 1 in the cycle after the metadata is taken. Such
-a beat that makes two output beats, a restored last beat among them, leaves its second 13 cycles after the
-metadata.
+While a separate-layout sector's last data beat waits in stage 1 for its metadata, the input is closed, so no
+beat waits behind it in the skid register. A beat behind it would count its latency from that metadata and could
+enter stage 1 only after the wait. It is transferred instead after the wait and counts from its own transfer. The
+hold is formed from registers, ahead of the port. For a beat arriving from the pins it comes from its stream's
+sector-end flags and from word compares made a cycle earlier for either pop of the beat ahead, for a beat moving
+from the skid register from its sector-end mark, and in each later cycle from the wait of the cycle before. A
+restore of a full beat that may need metadata holds the input until its rows show whether it does. Words that
+enter the incoming flop queue in the cycle itself are not counted, so the input also stays closed in the cycle in
+which the wait ends, and in the first cycle of a sector end whose last word arrived on ``mdi`` in the cycle of its
+transfer. Stage 1 is full in the other closed cycles, which therefore cost no throughput.
 
 Flow control
 ============
@@ -450,7 +458,8 @@ transferred after that, the latency limits of Betony-PI interface, Egress, hold 
 While no stream is free after the take of the beat in stage 1 and an evicted command is open, ingress also leaves a
 cycle without a transfer after each transfer, and after each cycle in which a beat waits in stage 1, so that a
 restored beat finds stage 1 empty (see Restore). Such traffic then runs at up to half a beat per cycle. While a
-restore can arrive, the cycle in which a setup may be written is also left without a transfer (see Access).
+restore can arrive, the cycle in which a setup may be written is also left without a transfer (see Access). While a
+separate-layout sector's last data beat waits in stage 1 for its metadata, the input is closed as well (see Restore).
 
 In the separate layout ingress leaves a gap ahead of a sector's last data beat that would wait in stage 1 for
 incoming words that have already arrived, or for room in the outgoing flop queue. Because ``in_ready`` is
@@ -548,13 +557,12 @@ No macro is accessed twice in one cycle.
   each cycle in which a setup may be written, since a restore that waits for its registered rows, or that makes
   two output beats, has no cycle to spare. A beat in the skid register reads its rows as it moves to stage 1, so
   a write to its bank waits until it has moved, and the command port pauses after each setup's check while the
-  skid register holds a beat, so that no setup is taken behind a write that waits. A beat that entered the skid
-  register in the cycle before it moves is not covered when a second setup was taken in that cycle, and it can
-  still lose its read. A repeated read of a context row takes the bank from a write once.
+  skid register holds a beat after that cycle's edge, a beat entering it in that cycle included, so that no setup
+  is taken behind a write that waits. A repeated read of a context row takes the bank from a write once.
 * A resume macro is written when an eviction's flush has passed stage 11 and read, like the contexts, whenever
   a beat may arrive and no row is written; the read is used by a restore. Ingress holds ``in_ready`` low in the
-  cycle of the write, so no read from the pins meets it. A read for a waiting beat that meets the write on one
-  bank is repeated.
+  cycle of the write, so no read from the pins meets it. A read for a beat in stage 1 that meets the write on one
+  bank is repeated, and a beat that moves from the skid register uses its read of the cycle before (see Restore).
 * A metadata macro alternates between write and read cycles. The flop queues take the traffic that moves at
   full rate.
 * The expansion buffer takes up to two writes and one read in a cycle. Two beats written together go to
@@ -591,6 +599,9 @@ in the skid register.
 * Format check. Each format has a count of the open commands that use it, stepped at stage 2. The first and
   last beats at stage 2, in stage 1 and in the skid register correct the count, a first beat adding its command
   and a last beat removing it, so a format is refused exactly while a command that uses it is open at the ports.
+  A last beat removes a command only if its tag is open, so a last beat with no open command, a protocol error,
+  leaves the count alone. Each stage-1 entry has a lookup of the command state of its own, and the beat in the skid
+  register takes its tag as the beat in stage 1 leaves it, opened or closed by that beat if both have the same tag.
   Each stage-1 entry learns its beat's format from the context read made for it, one cycle after the read, or
   from its stream. While a first or last beat there has no format yet, a format write waits and the input closes
   from the second cycle of the wait, which ends within a few cycles as the beats settle.

@@ -7,6 +7,7 @@ module betony_command_state (
   input  logic [31:0]  beat_low,
   input  logic         beat_select,
   output logic         beat_open,
+  output logic [1:0]   entry_open,
   input  logic [10:0]  setup_tag,
   input  logic [127:0] setup_high,
   input  logic [15:0]  setup_low,
@@ -71,6 +72,12 @@ module betony_command_state (
   end
 
   assign forward_open = pending_open && entry_forward[beat_select];
+
+  // each entry's own lookup, for the format check, which needs the state of the beat in the skid register too
+  for (genvar k = 0; k < 2; k++) begin : g_entry_open
+    assign entry_open[k] = entry_forward[k] ? pending_open : |(entry_group[k] & beat_low[16*k +: 16]);
+  end
+
   assign beat_open = |(entry_group[0] & entry_pick[0]) || |(entry_group[1] & entry_pick[1]) || forward_open;
   assign setup_open = (pending && pending_tag == setup_tag) ? pending_open
                                                             : |(group_flags(open_flags, setup_high) & setup_low);

@@ -33,6 +33,8 @@ module betony_ingress #(
   // incoming metadata buffer
   input  logic [5:0]           mdi_queued,
   input  logic [5:0]           mdi_queued_plus_one,
+  input  logic [5:0]           mdi_queued_kept,
+  input  logic [5:0]           mdi_queued_popped,
   input  logic                 mdi_entering,
   input  logic [5:0]           mdi_arriving,
   input  logic                 mdi_lagging,
@@ -327,9 +329,9 @@ module betony_ingress #(
       context_write <= command_valid && !setup_refused;
       write_deferred <= 1'b0;
       setup_refuse <= command_valid && setup_refused;
-      // a read that lost its bank is repeated next cycle and may hold the write back, and so may a beat
-      // waiting in the skid register, so the port pauses
-      cmd_ready_flop <= status_room && !read_blocked && !(command_valid && skid_valid);
+      // a read that lost its bank is repeated next cycle and may hold the write back, and so may a beat in
+      // the skid register after this edge, so the port pauses
+      cmd_ready_flop <= status_room && !read_blocked && !(command_valid && skid_valid_next);
     end
   end
 
@@ -445,6 +447,7 @@ module betony_ingress #(
   logic [1:0] entry_store_bank;
   logic [1:0] entry_save_bank;
   logic [1:0] entry_save_tag;
+  logic [1:0] entry_save_bank_now;
   logic       s1_store_bank;
   logic       s1_save_bank;
   logic       s1_write_bank;
@@ -455,6 +458,7 @@ module betony_ingress #(
     assign entry_write_bank[k] = write_tag[10:8] == entry_tag[k][10:8];
     assign entry_busy[k] = context_store && entry_write_bank[k];
     assign entry_save_tag[k] = save_tag == entry_tag[k];
+    assign entry_save_bank_now[k] = save_tag[10:8] == entry_tag[k][10:8];
   end
 
   assign s1_write_bank = entry_read ? entry_write_bank[1] : entry_write_bank[0];
@@ -562,7 +566,7 @@ module betony_ingress #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       entry_store_bank[k] <= entry_loading[k] ? pin_store_bank : entry_write_bank[k];
-      entry_save_bank[k] <= entry_loading[k] ? pin_save_bank : save_tag[10:8] == entry_tag[k][10:8];
+      entry_save_bank[k] <= entry_loading[k] ? pin_save_bank : entry_save_bank_now[k];
     end
     saved_id <= save_id;
   end
@@ -570,8 +574,38 @@ module betony_ingress #(
   assign s1_store_bank = entry_read_match ? entry_store_bank[1] : entry_store_bank[0];
   assign s1_save_bank = entry_read_match ? entry_save_bank[1] : entry_save_bank[0];
 
+  // A beat in the skid register reads its rows again as it moves, and a resume row write of another command
+  // can take the bank in that cycle. Its row read in the cycle before is then kept and used in place of the
+  // lost read, so that a restore moving on loses no cycle.
+  logic        skid_read;
+  logic        skid_save_bank;
+  logic        skid_save_other;
+  logic        resume_copy_take;
+  logic        resume_copied;
+  logic [95:0] resume_copy;
+
+  assign skid_save_bank = entry_read ? entry_save_bank_now[0] : entry_save_bank_now[1];
+  assign skid_save_other = !(entry_read ? entry_save_tag[0] : entry_save_tag[1]);
+  assign resume_copy_take = save_valid && skid_valid && skid_read && skid_save_bank && skid_save_other;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_read <= 1'b0;
+      resume_copied <= 1'b0;
+    end else begin
+      skid_read <= !reread && skid_valid_next && !save_valid;
+      resume_copied <= resume_copy_take && s1_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resume_copy_take) begin
+      resume_copy <= resume_data;
+    end
+  end
+
   assign capture_context_ok = read_kept && !(store_seen && s1_store_bank);
-  assign capture_resume_ok = read_kept && !(save_seen && s1_save_bank);
+  assign capture_resume_ok = (read_kept && !(save_seen && s1_save_bank)) || resume_copied;
 
   // A pending entry serves its command for one cycle after its row is written, and in that cycle the written
   // row is loaded into the row held for the command's beat in stage 1, over a capture whose read came before
@@ -594,7 +628,7 @@ module betony_ingress #(
 
   always_ff @(posedge clk) begin
     if (resume_capture || save_through) begin
-      resume_row <= save_through ? resume_write_row : resume_data;
+      resume_row <= (save_through || resume_copied) ? (save_through ? resume_write_row : resume_copy) : resume_data;
     end
   end
 
@@ -747,6 +781,7 @@ module betony_ingress #(
   logic [STREAMS-1:0]    context_loaded;
   logic [STREAMS-1:0]    stage3_stream;
   logic                  beat_open;
+  logic [1:0]            entry_open;
   logic                  open_write;
   logic                  open_value;
   logic                  take_hit;
@@ -798,6 +833,7 @@ module betony_ingress #(
     .beat_low    ({entry_low[1], entry_low[0]}),
     .beat_select (entry_read),
     .beat_open   (beat_open),
+    .entry_open  (entry_open),
     .setup_tag   (command_data[127:117]),
     .setup_high  (command_high),
     .setup_low   (command_low),
@@ -1628,7 +1664,8 @@ module betony_ingress #(
   logic [15:0] separate_lane;
 
   assign early_md_offset = context_capture ? context_data[116:111] : context_row[116:111];
-  assign early_resume_row = resume_capture ? resume_data[92:64] : resume_row[92:64];
+  assign early_resume_row = (resume_capture && !resume_copied) ? resume_data[92:64]
+                            : (resume_capture ? resume_copy[92:64] : resume_row[92:64]);
 
   always_ff @(posedge clk) begin
     early_offset_held <= forward_hit ? forward_offset : early_resume_row[76:64];
@@ -2207,8 +2244,21 @@ module betony_ingress #(
   logic [1:0] entry_opens;
   logic [1:0] entry_closes;
   logic [3:0] held_format [2];
+  logic [15:0] busy_now;
+  logic       unsure_now;
   logic       s2_opens;
   logic       s2_closes;
+
+  // A last beat closes a command only if its tag is open. The beat in the skid register finds its tag as the
+  // beat in stage 1 leaves it, which opens or closes that tag when both beats have the same one.
+  logic       tags_same;
+  logic       s1_open;
+  logic       s1_changes;
+  logic [1:0] entry_tag_open;
+
+  assign tags_same = entry_tag[0] == entry_tag[1];
+  assign s1_open = entry_read ? entry_open[1] : entry_open[0];
+  assign s1_changes = s1_valid && tags_same && (s1_open ? s1_last && !s1_first : s1_first && !s1_last);
 
   for (genvar k = 0; k < 2; k++) begin : g_entry_held
     logic on_stream;
@@ -2217,11 +2267,12 @@ module betony_ingress #(
     assign entry_held[k] = entry_read == 1'(k) ? s1_valid : skid_valid;
     assign entry_known[k] = entry_format_valid[k] || on_stream;
     assign held_format[k] = on_stream ? stream_format : entry_format[k];
+    assign entry_tag_open[k] = entry_read == 1'(k) ? entry_open[k] : entry_open[k] ^ s1_changes;
     assign entry_opens[k] = entry_held[k] && entry_first[k] && !entry_last[k];
-    assign entry_closes[k] = entry_held[k] && entry_last[k] && !entry_first[k];
+    assign entry_closes[k] = entry_held[k] && entry_last[k] && !entry_first[k] && entry_tag_open[k];
   end
 
-  assign format_unsure = |(entry_held & ~entry_known & {entry_first[1] || entry_last[1], entry_first[0] || entry_last[0]});
+  assign unsure_now = |(entry_held & ~entry_known & {entry_first[1] || entry_last[1], entry_first[0] || entry_last[0]});
   assign s2_opens = data_slot && s2_fresh && !s2_last;
   assign s2_closes = data_slot && s2_last && !s2_fresh;
 
@@ -2237,8 +2288,25 @@ module betony_ingress #(
     assign closes = 2'(s2_closes && users_index == 4'(k))
                   + 2'(entry_closes[0] && held_format[0] == 4'(k))
                   + 2'(entry_closes[1] && held_format[1] == 4'(k));
-    assign format_busy[k] = opens > closes || format_users[k] > 12'(closes - opens);
+    assign busy_now[k] = opens > closes || format_users[k] > 12'(closes - opens);
   end
+
+  // The check is registered and used a cycle late, which keeps the command-state lookups off the table write. The
+  // counts move with the beats and change only as beats arrive, whose formats are not known in their first cycle,
+  // so a write also waits for a cycle after its formats were unsure, and the registered check is then exact.
+  logic unsure_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      format_busy <= '0;
+      unsure_held <= 1'b0;
+    end else begin
+      format_busy <= busy_now;
+      unsure_held <= unsure_now;
+    end
+  end
+
+  assign format_unsure = unsure_now || unsure_held;
 
   // A write decided now does not reach the beats at ingress, which came in ahead of it. The entry as it was
   // is kept for each one on that format until another beat takes its stage-1 entry; an earlier kept entry
@@ -2638,7 +2706,7 @@ module betony_ingress #(
   // the ready is registered, so a beat that can make an extra output beat is marked as it arrives and the next
   // cycle is left without a transfer; a beat with no stream is a restore, whose residue is empty
   assign ahead_extra = ahead_transfer && !ahead_first && (|ahead_extra_stream || (!(|ahead_match) && ahead_last));
-  assign pin_hold = ahead_wait || ahead_extra;
+  assign pin_hold = ahead_wait || ahead_extra || ahead_md_hold || md_hold_held;
 
   // the mark and the row request of the entry written in the last cycle are formed now, and held from then
   // on; a mark written in a reset cycle comes out clear, since no transfer is seen then
@@ -2939,6 +3007,64 @@ module betony_ingress #(
                                       || full_count > 5'd1);
   assign end_short = two_ends ? (|(candidate & two_held[claim]) || (full_count != 5'd0 && full_two_held[claim]))
                               : (|(candidate & one_held[claim]) || (full_count != 5'd0 && full_one_held[claim]));
+
+  // A beat behind a sector end that waits for its metadata would count from that metadata and still enter stage 1
+  // only after the wait, so the input closes while a beat waits there for its metadata. The hold comes from
+  // registers: for a beat from the pins from its stream's sector-end flags and word compares made a cycle ahead for
+  // either pop, and after that from the wait of the last cycle. Words that enter in the cycle are not counted. A
+  // beat right behind a restore of its command has no known position and holds the input too, while a command's
+  // second beat is never a sector end.
+  logic               ahead_full;
+  logic               ahead_after_restore;
+  logic [STREAMS-1:0] short_kept;
+  logic [STREAMS-1:0] short_popped;
+  logic [STREAMS-1:0] here_kept_held;
+  logic [STREAMS-1:0] here_popped_held;
+  logic [STREAMS-1:0] after_kept_held;
+  logic [STREAMS-1:0] after_popped_held;
+  logic [STREAMS-1:0] ahead_short;
+  logic               ahead_md_hold;
+  logic               restore_md_unknown;
+  logic               skid_md_short;
+  logic               md_hold_held;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_md_short
+    assign short_kept[s] = 6'(stream_context[s].md_words_in) > mdi_queued_kept
+                           || 7'(stream_context[s].md_words_out) > space_kept;
+    assign short_popped[s] = 6'(stream_context[s].md_words_in) > mdi_queued_popped
+                             || 7'(stream_context[s].md_words_out) > space_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    ahead_full <= !in_last || in_end == 6'd0;
+    ahead_after_restore <= pin_behind && !s1_first;
+    here_kept_held <= end_here & short_kept;
+    here_popped_held <= end_here & short_popped;
+    after_kept_held <= end_after & short_kept;
+    after_popped_held <= end_after & short_popped;
+  end
+
+  assign ahead_short = ahead_behind ? (md_popped ? after_popped_held : after_kept_held)
+                                    : (md_popped ? here_popped_held : here_kept_held);
+  assign ahead_md_hold = ahead_transfer && !ahead_skid && ahead_full && !ahead_first
+                         && (|(ahead_match & (ahead_short | ahead_unsure)) || (ahead_after_restore && !(|ahead_match)));
+
+  // a restore that may need metadata learns it from its rows, and a sector end moving from the skid register is
+  // judged against the words left after this cycle's pop
+  assign restore_md_unknown = !hit && !s1_first && beat_open && s1_bytes == 7'd64 && !rows_ready && !metadata_clear;
+  assign skid_md_short = mdi_pop ? 6'(entry_claim_in[!entry_read]) > mdi_queued_popped
+                                   || 7'(entry_claim_out[!entry_read]) > space_taken
+                                 : 6'(entry_claim_in[!entry_read]) > mdi_queued_kept
+                                   || 7'(entry_claim_out[!entry_read]) > space_kept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      md_hold_held <= 1'b0;
+    end else begin
+      md_hold_held <= (s1_valid && !s1_first && ((md_wait && (hit || beat_open)) || restore_md_unknown))
+                      || (skid_valid && skid_md_short);
+    end
+  end
 
   // an output stall closes the input from the cycle after it is registered, which the egress credit allows
   // the cycle of a resume row write is kept free of reads from the pins

@@ -11,6 +11,8 @@ module betony_mdi_buffer (
   output logic [5:0]   queued,
   output logic [5:0]   queued_plus_one,
   output logic         entering,
+  output logic [5:0]   queued_kept,
+  output logic [5:0]   queued_popped,
   output logic [5:0]   arriving,
   output logic         lagging,
   input  logic         pop,
@@ -475,6 +477,8 @@ module betony_mdi_buffer (
   assign queued = count;
   assign queued_plus_one = count_plus_one;
   assign entering = queue_write;
+  assign queued_kept = count_kept;
+  assign queued_popped = count_popped;
 
   // Words that a beat in stage 1 four cycles from now can take, before any pop: those entering now, refills
   // issued up to two cycles on, and the landing queue while the macro is idle. The buffer lags while a word that

@@ -206,6 +206,8 @@ module betony_pi #(
   logic                 egress_empty;
   logic [5:0]           mdi_queued;
   logic [5:0]           mdi_queued_plus_one;
+  logic [5:0]           mdi_queued_kept;
+  logic [5:0]           mdi_queued_popped;
   logic                 mdi_entering;
   logic [5:0]           mdi_arriving;
   logic                 mdi_lagging;
@@ -249,6 +251,8 @@ module betony_pi #(
     .format_waiting      (format_waiting),
     .mdi_queued          (mdi_queued),
     .mdi_queued_plus_one (mdi_queued_plus_one),
+    .mdi_queued_kept     (mdi_queued_kept),
+    .mdi_queued_popped   (mdi_queued_popped),
     .mdi_entering        (mdi_entering),
     .mdi_arriving        (mdi_arriving),
     .mdi_lagging         (mdi_lagging),
@@ -479,6 +483,8 @@ module betony_pi #(
     .head_tags       (mdi_head_tags),
     .queued          (mdi_queued),
     .queued_plus_one (mdi_queued_plus_one),
+    .queued_kept     (mdi_queued_kept),
+    .queued_popped   (mdi_queued_popped),
     .entering        (mdi_entering),
     .arriving        (mdi_arriving),
     .lagging         (mdi_lagging),
