@@ -82,6 +82,7 @@ package betony_pi_bench;
     int flagged;
     int md_done_cycle[];
     md_barrier in_beat_barrier[];
+    int out_cycle[$];
 
     function new(int tag, logic [31:0] format_value, logic [127:0] context_word);
       super.new(tag, format_value, context_word);
@@ -1478,6 +1479,7 @@ module betony_pi_tb;
       end
     end
 
+    command.out_cycle.push_back(cycle);
     command.out_position += count;
     if (last_expected) begin
       void'(out_expect[tag].pop_front());
@@ -1971,6 +1973,7 @@ module betony_pi_tb;
       policy_t policy;
       int sweep[3] = '{2, 11, 12};
       int offsets[4] = '{-1, -2, -3, -4};
+      int shifts[3] = '{0, 1, -1};
       for (int k = 0; k < 16; k++) begin
         for (int operation = 0; operation < 4; operation++) begin
           for (int o = 0; o < 4; o++) begin
@@ -2043,6 +2046,15 @@ module betony_pi_tb;
       standard_formats();
       program_formats();
       skid_bank_setup();
+
+      // a separate-layout sector end held for its metadata word with a beat behind it in the skid register
+      program_format(0, format_encode(512, 8, 1, 0, 1));
+      program_format(1, format_encode(512, 8, 0, 0, 1));
+      for (int delay = 2; delay >= 0; delay--) formats_two_beats_behind_metadata(delay);
+      foreach (shifts[i]) formats_skid_setup_pair(shifts[i]);
+      standard_formats();
+      program_format(0, format_table[0]);
+      program_format(1, format_table[1]);
     endtask
 
     // A first beat waits in the skid register behind a separate-layout sector's last data beat, whose metadata
@@ -2081,6 +2093,113 @@ module betony_pi_tb;
       if (blocking.md_done_cycle[0] - setup.transfer_cycle != 1 || first.in_beat_cycle[0] >= blocking.md_done_cycle[0])
         fail("bench: the setup is not written as the first beat leaves the skid register");
       log_check("setup into the bank of a first beat in the skid register");
+    endtask
+
+    // A separate-layout sector's last data beat waits in stage 1 for its metadata word, which is sent delay
+    // cycles after it, and the last beat of a generate command behind it makes two output beats. Both count from
+    // the word when the word comes after that beat, and the second must leave within the limit.
+    task formats_two_beats_behind_metadata(int delay);
+      bench_command held;
+      bench_command behind;
+      string where;
+      int judged;
+      int start;
+      int word;
+
+      where = "two output beats behind a sector end, its metadata word in the same cycle";
+      if (delay == 1) where = "two output beats behind a sector end, its metadata word a cycle later";
+      if (delay > 1) where = $sformatf("two output beats behind a sector end, its metadata word %0d cycles later", delay);
+      wait_idle(where);
+      log_clear();
+      held = fixed_command(330, 0, OP_CHECK, 1, 0);
+      behind = fixed_command(331, 1, OP_GENERATE, 1, 0);
+      queue_setup(held.setup);
+      queue_setup(behind.setup);
+      wait_setups_done();
+      wait_cycles(8);
+
+      // the word is sent delay cycles after the sector's last data beat, which follows beat 6 at once
+      latency_phase_max = 0;
+      judged = latency_count;
+      emit_beats(behind, behind.beats - 1, 0);
+      emit_beats(held, held.beats, 0);
+      md_queue[$].withheld = 1'b1;
+      md_queue[$].delay = delay;
+      emit_beats(behind, 1, 0);
+      wait_idle(where);
+
+      start = behind.in_beat_cycle[0];
+      word = held.md_done_cycle[0];
+      $display("formats: %s, the sector end, the word and the beat behind at cycles %0d, %0d and %0d, out at %0d and %0d, latency at most %0d cycles",
+               where, held.in_beat_cycle[held.beats - 1] - start, word - start,
+               behind.in_beat_cycle[behind.beats - 1] - start, behind.out_cycle[7] - start,
+               behind.out_cycle[8] - start, latency_phase_max);
+      if (word - held.in_beat_cycle[held.beats - 1] != delay)
+        fail($sformatf("bench: %s, the word came %0d cycles after the sector end", where,
+                       word - held.in_beat_cycle[held.beats - 1]));
+      if (latency_count - judged != held.out_cycle.size() + behind.out_cycle.size())
+        fail($sformatf("bench: %s, %0d of %0d output beats judged", where, latency_count - judged,
+                       held.out_cycle.size() + behind.out_cycle.size()));
+      log_check(where);
+    endtask
+
+    // A first beat of a command in context bank 5 waits in the skid register behind a separate-layout sector's
+    // last data beat, whose metadata word is sent a cycle after that beat, while two setups for other tags of
+    // bank 5 are taken in consecutive cycles, the first shift cycles after the sector end. The first beat must
+    // read its rows as it moves to stage 1 and leave within the limit.
+    task formats_skid_setup_pair(int shift);
+      bench_command held;
+      bench_command first;
+      setup_item setups[2];
+      string where;
+      int judged;
+      int start;
+      int word;
+
+      where = "a first beat in the skid register, two setups into its bank from the cycle of the sector end";
+      if (shift < 0) where = "a first beat in the skid register, two setups into its bank from a cycle before the sector end";
+      if (shift > 0) where = "a first beat in the skid register, two setups into its bank from a cycle after the sector end";
+      wait_idle(where);
+      log_clear();
+      held = fixed_command(332, 0, OP_CHECK, 1, 0);
+      first = fixed_command(1300, 1, OP_GENERATE, 1, 0);
+      queue_setup(held.setup);
+      queue_setup(first.setup);
+      wait_setups_done();
+      wait_cycles(8);
+
+      // the word one cycle after the sector end, the setups counted from the sector's beat 5
+      latency_phase_max = 0;
+      judged = latency_count;
+      emit_beats(held, held.beats, 0);
+      md_queue[$].withheld = 1'b1;
+      md_queue[$].delay = 1;
+      emit_beats(first, first.beats, 0);
+      foreach (setups[i]) begin
+        setups[i] = new();
+        setups[i].tag = 1310 + 2 * (shift + 1) + i;
+        setups[i].word = context_encode(random_context(setups[i].tag, 0, OP_PASS, 0));
+        queue_setup(setups[i]);
+        setups[i].after = held.items[5];
+        setups[i].after_cycles = 2 + shift + i;
+      end
+      wait_idle(where);
+
+      start = held.in_beat_cycle[0];
+      word = held.md_done_cycle[0];
+      $display("formats: %s, setups at cycles %0d and %0d, the first beat and the word at %0d and %0d, out at %0d, latency at most %0d cycles",
+               where, setups[0].transfer_cycle - start, setups[1].transfer_cycle - start,
+               first.in_beat_cycle[0] - start, word - start, first.out_cycle[0] - start, latency_phase_max);
+      if (setups[0].transfer_cycle - held.in_beat_cycle[held.beats - 1] != shift
+          || setups[1].transfer_cycle - setups[0].transfer_cycle != 1 || word - held.in_beat_cycle[held.beats - 1] != 1)
+        fail($sformatf("bench: %s, setups %0d and %0d and the word %0d cycles after the sector end", where,
+                       setups[0].transfer_cycle - held.in_beat_cycle[held.beats - 1],
+                       setups[1].transfer_cycle - held.in_beat_cycle[held.beats - 1],
+                       word - held.in_beat_cycle[held.beats - 1]));
+      if (latency_count - judged != held.out_cycle.size() + first.out_cycle.size())
+        fail($sformatf("bench: %s, %0d of %0d output beats judged", where, latency_count - judged,
+                       held.out_cycle.size() + first.out_cycle.size()));
+      log_check(where);
     endtask
 
     // checks on each pi field, with escapes and enables
@@ -3886,6 +4005,106 @@ module betony_pi_tb;
       program_format(13, format_table[13]);
     endtask
 
+    // A format write while ingress is stopped by a full status queue, with command 72 open on format 0 and a
+    // last beat at ingress behind the one-beat commands: a protocol error on tag 300, whose context names format
+    // 0, or a one-beat command on format 1. The write must be refused either way, and command 72, evicted and
+    // restored once the write has been refused, keeps 512 + 16 throughout.
+    task registers_protocol_last_write(int ahead, bit legal);
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      logic [31:0] status;
+      bench_command command;
+      bench_command closing;
+      bench_command singles[$];
+      bench_command later[$];
+      setup_item setup;
+      ingress_item item;
+      string beat_kind;
+      string where;
+      string outcome;
+      int gate;
+      int last_in;
+      int start;
+
+      old_value = format_encode(512, 16, 0, 1, 0);
+      new_value = 32'h616;
+      beat_kind = "a protocol-error last beat";
+      if (legal) beat_kind = "a one-beat command's last beat";
+      where = $sformatf("format write with %s at ingress behind %0d one-beat commands", beat_kind, ahead);
+      wait_idle(where);
+      for (int k = 0; k < 16; k++) program_format(k, old_value);
+      reg_write_word(ADDR_STATUS, 32'h3);
+      log_clear();
+
+      // tags and sizes of the case, every setup well ahead
+      command = fixed_command(72, 0, OP_PASS, 3, 0);
+      queue_setup(command.setup);
+      for (int i = 0; i < ahead; i++) begin
+        singles.push_back(fixed_command(200 + i, 1, OP_PASS, 0, 10));
+        queue_setup(singles[i].setup);
+      end
+      closing = null;
+      if (legal) begin
+        closing = fixed_command(216, 1, OP_PASS, 0, 10);
+        queue_setup(closing.setup);
+      end
+      else begin
+        setup = new();
+        setup.tag = 300;
+        setup.word = context_encode(random_context(setup.tag, 0, OP_PASS, 0));
+        queue_setup(setup);
+      end
+      for (int i = 0; i < 2; i++) begin
+        later.push_back(fixed_command(220 + i, 1, OP_PASS, 2, 0));
+        queue_setup(later[i].setup);
+      end
+      wait_setups_done();
+      wait_cycles(8);
+
+      // two beats of command 72, the one-beat commands and the last beat, the rest held for the write
+      sts_low_until = cycle + 1000000;
+      gate = gate_released + 1;
+      emit_beats(command, 2, 0);
+      foreach (singles[i]) emit_beats(singles[i], 1, 0);
+      if (legal) item = emit_beat(closing, 0);
+      else item = queue_raw(300, 1'b0, 1'b1, 0);
+      foreach (later[i]) emit_beats(later[i], 1, gate);
+      emit_beats(command, command.beats, gate);
+      foreach (later[i]) emit_beats(later[i], later[i].beats, gate);
+      last_in = cycle;
+      while (cycle - last_in < 40 && !failed) begin
+        @(posedge clk);
+        if (in_valid && in_ready) last_in = cycle;
+      end
+      if (item.transfer_cycle < 0) fail($sformatf("bench: %s, ingress stopped ahead of the last beat", where));
+      start = command.in_beat_cycle[0];
+
+      reg_write_word(ADDR_FORMAT, new_value);
+      reg_read(ADDR_FORMAT, value);
+      reg_read(ADDR_STATUS, status);
+      outcome = $sformatf("FORMAT reads %08x", value);
+      if (value == new_value) outcome = "taken";
+      if (value == old_value) outcome = "refused";
+      $display("registers: %s, beats at cycles 0 to %0d, the last beat at %0d: %s", where,
+               singles[ahead - 1].in_beat_cycle[0] - start, item.transfer_cycle - start, outcome);
+      if (value != old_value)
+        fail($sformatf("%s: register %04x reads %08x, expected %08x", where, ADDR_FORMAT, value, old_value));
+      if (status[1:0] != 2'b01)
+        fail($sformatf("STATUS after %s: register %04x reads %08x, expected %08x under mask %08x", where, ADDR_STATUS,
+                       status, 32'h1, 32'h3));
+
+      // Two new commands on format 1, which evict command 72 at STREAMS = 2, then the rest of all three. They wait
+      // for the status words, because a beat taken up to two cycles after sts_ready rises waits behind the last
+      // beat and misses the latency limit, a listed miss that +beats_at_status_release sets up.
+      sts_low_until = cycle;
+      if (!$test$plusargs("beats_at_status_release"))
+        while ((sts_expect.size() > 0 || sts_setup_expect.size() > 0) && !failed) @(posedge clk);
+      gate_released = gate;
+      wait_idle(where);
+      log_check(where);
+    endtask
+
     task run_registers();
       logic [31:0] value;
       logic [31:0] values[16];
@@ -4015,6 +4234,12 @@ module betony_pi_tb;
       registers_closed_writes();
       registers_first_beat_writes();
       registers_start_burst_write();
+      registers_protocol_last_write(15, 1'b1);
+      registers_protocol_last_write(15, 1'b0);
+      registers_protocol_last_write(16, 1'b0);
+      reg_write_word(ADDR_STATUS, 32'h3);
+      standard_formats();
+      program_formats();
     endtask
 
     // test_mode bypasses the synchronizers, so the reset gates every ready and valid before the next edge
