@@ -306,8 +306,10 @@ of the top-level testbench.
        closed in each cycle in which a setup may be written, so no restore loses its read on the pins either. A
        beat that entered the skid register in the cycle before it moves, with a second setup taken in that
        cycle, is not covered (Betony-PI specification, Access).
-     - The last phase of ``+test=formats`` (13 cycles before, 12 after), and ``+test=formats`` with the instance
-       at ``STREAMS`` = 12 (tag 364, 13 cycles before, 12 after)
+     - The phase of ``+test=formats`` with one setup into a moving skid beat (13 cycles before, 12 after), and
+       ``+test=formats`` with the instance at ``STREAMS`` = 12 (tag 364, 13 cycles before, 12 after). The case
+       that is not covered fails the phase of ``+test=formats`` with a pair of setups from the sector end's
+       cycle (13 cycles)
    * - R39. Every stream holds a stripped PI, and a new command's first beat follows the beat that completes one
        of them in the next cycle. The victim choice counted that stream again only once the completing beat had
        passed stage 3, so the first beat found no victim in its first cycle in stage 1 and waited one cycle for
