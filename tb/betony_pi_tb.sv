@@ -2057,42 +2057,40 @@ module betony_pi_tb;
       program_format(1, format_table[1]);
     endtask
 
-    // A first beat waits in the skid register behind a separate-layout sector's last data beat, whose metadata
-    // word is sent 20 cycles late, and a setup for another tag of its context bank is sent one cycle ahead of
-    // that word, so that it is written in the cycle in which the first beat moves to stage 1. The first beat
-    // counts its latency from that word. Tags and sizes are fixed, so the cycles are the same whatever the
-    // random values.
+    // A first beat waits one cycle in the skid register with every ready high (skid_stop), and a setup for
+    // another tag of its context bank meets it, the earliest that the command port allows after the status stop.
+    // The setup is written in the beat's first cycle in stage 1, as the beat registers the row that it read on
+    // its way there. The beat has no cycle to spare.
     task skid_bank_setup();
       bench_command first;
-      md_item blocker;
-      bench_command blocking;
+      bench_command restored;
+      bench_command held[$];
       setup_item setup;
+      ingress_item marker;
+      ingress_item follower;
       ingress_item item;
-      wait_idle("setup into the bank of a first beat in the skid register");
-      log_clear();
-      blocking = fixed_command(240, 10, OP_PASS, 1, 0);
-      emit_beats(blocking, blocking.beats - 2, 0);
-      item = emit_beat(blocking, 0);
-      emit_beats(blocking, 1, 0);
-      blocker = md_queue[$];
-      blocker.withheld = 1'b1;
-      blocker.delay = 20;
+      string where;
+      int start;
+      where = "setup into the bank of a first beat in the skid register";
       first = fixed_command(612, 0, OP_GENERATE, 1, 0);
-      emit_beats(first, first.beats, 0);
+      skid_stop(where, -1, first, held, restored, marker, follower, start);
+      item = emit_beat(first, 0);
       setup = new();
       setup.tag = 700;
       setup.word = context_encode(random_context(setup.tag, 0, OP_PASS, 0));
       queue_setup(setup);
-      setup.after = item;
-      setup.after_cycles = 20;
+      setup.meet = 1'b1;
+      item.meet = 1'b1;
+      item.meet_setup = setup;
+      emit_beats(first, first.beats, 0);
       latency_phase_max = 0;
-      wait_idle("setup into the bank of a first beat in the skid register");
-      $display("formats: a first beat in the skid register with a setup into its bank as it moves on, setup %0d and beat %0d cycles before the metadata, latency at most %0d cycles",
-               blocking.md_done_cycle[0] - setup.transfer_cycle, blocking.md_done_cycle[0] - first.in_beat_cycle[0],
+      skid_release(where, restored, marker, follower, item);
+      $display("formats: a first beat one cycle in the skid register, met by a setup into its bank, latency at most %0d cycles",
                latency_phase_max);
-      if (blocking.md_done_cycle[0] - setup.transfer_cycle != 1 || first.in_beat_cycle[0] >= blocking.md_done_cycle[0])
-        fail("bench: the setup is not written as the first beat leaves the skid register");
-      log_check("setup into the bank of a first beat in the skid register");
+      if (setup.transfer_cycle != item.transfer_cycle)
+        fail($sformatf("bench: %s: the setup came %0d cycles after the first beat", where,
+                       setup.transfer_cycle - item.transfer_cycle));
+      log_check(where);
     endtask
 
     // A separate-layout sector's last data beat waits in stage 1 for its metadata word, which is sent delay
@@ -3049,100 +3047,181 @@ module betony_pi_tb;
       return command;
     endfunction
 
-    // a separate-layout sector whose last data beat waits in stage 1 for its metadata word, which is sent 20
-    // cycles after the beat ahead of it; the hold is marked on the item and not through md_mode, because the
-    // two-state build of the bench dropped this task's write of md_mode as dead
-    function md_item queue_blocker();
-      bench_command blocker;
-      blocker = fixed_command(240, 10, OP_PASS, 1, 0);
-      emit_beats(blocker, blocker.beats, 0);
-      md_queue[$].withheld = 1'b1;
-      md_queue[$].delay = 20;
-      return md_queue[$];
-    endfunction
+    // A beat waits in the skid register only while the beat in stage 1 stays, and a wait for status room leaves
+    // the input open, with the command port closed. So a protocol error that waits for room holds a restore in
+    // the skid register, and the chain behind it ends in a target beat that waits there for one cycle with
+    // every ready high, as the port reopens. The restore waits a cycle for its rows, since its command awaits a
+    // separate-layout sector end, and its command's next beat waits in the skid register and then a cycle in
+    // stage 1 behind it. The cycles rest on the pipeline's timing, so tags and sizes are fixed, each case starts
+    // from an idle block, and skid_release checks that the case was reached. held lists commands evicted with
+    // the restored one, each ahead of its last beat. With base at 0 or more, a one-beat command first makes the
+    // case start an odd number of transfers after base, which puts the target into the other stage-1 entry.
+    task skid_stop(string where, int base, bench_command target, bench_command held[$],
+                   output bench_command restored, output ingress_item marker, output ingress_item follower,
+                   output int transfers);
+      bench_command starters[$];
+      bench_command filler;
+      setup_item raw;
+      ingress_item item;
+      int fillers;
+      wait_idle(where);
+      log_clear();
+      fillers = (base >= 0) ? (in_beats - base + 1) % 2 : 0;
+      for (int i = 0; i < fillers; i++) begin
+        filler = fixed_command(1700, 0, OP_PASS, 0, 10);
+        emit_beats(filler, 1, 0);
+        wait_idle(where);
+      end
+      transfers = in_beats;
 
-    task check_blocked(setup_item setup, md_item blocker, string where);
-      while (setup.transfer_cycle < 0 && !failed) @(posedge clk);
-      if (blocker.sent > 0) fail($sformatf("bench: %s: the blocking beat had its metadata before the setup", where));
+      // contexts, including the protocol errors' tag, whose row is read like any other
+      restored = fixed_command(785, 2, OP_PASS, 2, 0);
+      for (int t = 1600; t < 1602; t++) begin
+        raw = new();
+        raw.tag = t;
+        raw.word = context_encode(random_context(raw.tag, 0, OP_PASS, 0));
+        queue_setup(raw);
+      end
+      queue_setup(restored.setup);
+      if (target != null && !target.setup.queued) queue_setup(target.setup);
+      foreach (held[i]) queue_setup(held[i].setup);
+      wait_setups_done();
+      wait_cycles(8);
+
+      // evictions, so that the restored command's next beat is a sector's last data beat
+      emit_beats(restored, 7, 0);
+      foreach (held[i]) emit_beats(held[i], held[i].beats - 1, 0);
+      for (int k = 0; k < streams; k++) begin
+        starters.push_back(fixed_command(1280 + k, 0, OP_GENERATE, 2, 0));
+        emit_beats(starters[k], 1, 0);
+      end
+      foreach (starters[k]) emit_beats(starters[k], starters[k].beats, 0);
+      while (starters[streams - 1].transferred < starters[streams - 1].beats && !failed) @(posedge clk);
+      wait_cycles(40);
+
+      // status stop, the marker taking the last room
+      sts_low_until = cycle + 1000000;
+      for (int i = 0; i < 13; i++) item = queue_raw(1600, 1'b0, 1'b0, 0);
+      queue_gap(30);
+      marker = queue_raw(1600, 1'b0, 1'b0, 0);
+      item = queue_raw(1601, 1'b0, 1'b0, 0);
+      emit_beats(restored, 1, 0);
+      follower = emit_beat(restored, 0);
     endtask
 
-    // setups for a tag whose beat waits in the skid register behind a sector's last data beat that waits for
-    // its metadata, first a first beat (refused), then a restored last beat (accepted without reaching it); the
-    // tags, sizes and offsets are fixed, and each case starts from an idle block
+    // sts_ready returns 5 cycles after the marker and is low again in the transfer cycle of the restored
+    // command's next beat, which leaves 13 cycles after its transfer. The interface's limit does not cover that
+    // beat, since the status queue has not drained, and the bench then leaves it unjudged. The target is judged.
+    task skid_release(string where, bench_command restored, ingress_item marker, ingress_item follower,
+                      ingress_item target);
+      int start;
+      int left;
+      emit_beats(restored, restored.beats, 0);
+      while (marker.transfer_cycle < 0 && !failed) @(negedge clk);
+      start = marker.transfer_cycle;
+      sts_low_until = start + 5;
+      @(negedge clk);
+      while (cycle < start + 8 && !failed) @(negedge clk);
+      if (cycle != start + 8) fail($sformatf("bench: %s: sts_ready set late", where));
+      #(period_ns / 4.0);
+      sts_low_until = start + 10;
+      while (restored.out_position < 64 * (follower.beat + 1) && !failed) @(negedge clk);
+      left = cycle;
+      wait_idle(where);
+      $display("%s: restore %0d, next beat %0d and target %0d cycles after the protocol error that took the last status room, next beat out after %0d cycles",
+               where, restored.in_beat_cycle[follower.beat - 1] - start, follower.transfer_cycle - start,
+               target.transfer_cycle - start, left - follower.transfer_cycle);
+      if (restored.in_beat_cycle[follower.beat - 1] > start + 5)
+        fail($sformatf("bench: %s: the restore came after sts_ready returned", where));
+      if (follower.transfer_cycle != start + 10)
+        fail($sformatf("bench: %s: the restored command's next beat came %0d cycles after the protocol error that took the last status room, not 10",
+                       where, follower.transfer_cycle - start));
+      if (left - follower.transfer_cycle != 13)
+        fail($sformatf("bench: %s: the restored command's next beat left %0d cycles after its transfer, not 13", where,
+                       left - follower.transfer_cycle));
+      if (target.transfer_cycle != follower.transfer_cycle + 2)
+        fail($sformatf("bench: %s: the target came %0d cycles behind the restored command's next beat, not 2", where,
+                       target.transfer_cycle - follower.transfer_cycle));
+    endtask
+
+    // setups for a tag whose beat waits one cycle in the skid register (skid_stop): a first beat (refused), a
+    // restored last beat (accepted without reaching it) and a one-beat command (accepted), each in both
+    // stage-1 entries, and a setup one cycle behind a one-beat command, which has then moved to stage 1
     task protocol_skid_setups();
       bench_command command;
       bench_command second;
-      bench_command others[$];
+      bench_command restored;
+      bench_command held[$];
       setup_item setup;
       ingress_item item;
-      md_item blocker;
+      ingress_item marker;
+      ingress_item follower;
       string where;
+      int base;
+      int start;
 
-      // nine beats behind eight, so that the two cases load different entries
+      // first beats
+      base = -1;
       for (int i = 0; i < 2; i++) begin
-        wait_idle("skid register setups");
-        log_clear();
-        blocker = queue_blocker();
+        where = $sformatf("setup meeting a first beat in the skid register, case %0d", i);
         command = fixed_command(769 + i, 1, OP_CHECK, 1, 0);
+        held.delete();
+        skid_stop(where, base, command, held, restored, marker, follower, start);
+        base = start;
         item = emit_beat(command, 0);
         setup = new();
         setup.tag = command.tag;
         setup.word = context_encode(random_context(command.tag, 1, OP_STRIP, 0));
         setup.refused = 1'b1;
         queue_setup(setup);
-        setup.after = item;
-        setup.after_cycles = 1 + 2 * i;
+        setup.meet = 1'b1;
+        item.meet = 1'b1;
+        item.meet_setup = setup;
         emit_beats(command, command.beats, 0);
-        where = $sformatf("setup %0d cycles behind a first beat in the skid register", 1 + 2 * i);
-        check_blocked(setup, blocker, where);
-        wait_idle(where);
+        second = make_command_reuse(command.tag, 1, 0, 0);
+        emit_beats(second, second.beats, 0);
+        skid_release(where, restored, marker, follower, item);
         log_check(where);
       end
 
-      // the evicting commands close first, because ingress closes the input behind a waiting beat while every
-      // stream is held and an evicted command is open; the second command's 18 beats make the two cases load
-      // different entries
+      // restored last beats
+      base = -1;
       for (int i = 0; i < 2; i++) begin
-        wait_idle("skid register setups");
-        log_clear();
-        others.delete();
-        command = fixed_command(785 + i, 11, OP_CHECK, 1, 0);
-        emit_beats(command, command.beats - 1, 0);
-        for (int k = 0; k < streams; k++) begin
-          others.push_back(fixed_command(1280 + k, 0, OP_GENERATE, 2, 0));
-          emit_beats(others[k], 1, 0);
-        end
-        foreach (others[k]) emit_beats(others[k], others[k].beats, 0);
-        queue_gap(DRAIN_CYCLES);
-        blocker = queue_blocker();
+        where = $sformatf("setup meeting a restored last beat in the skid register, case %0d", i);
+        command = fixed_command(1041 + i, 11, OP_CHECK, 1, 0);
+        held.delete();
+        held.push_back(command);
+        skid_stop(where, base, null, held, restored, marker, follower, start);
+        base = start;
         item = emit_beat(command, 0);
         setup = new();
         setup.tag = command.tag;
         setup.word = context_encode(random_context(command.tag, 11, OP_STRIP, 0));
         queue_setup(setup);
-        setup.after = item;
-        setup.after_cycles = 1 + 2 * i;
+        setup.meet = 1'b1;
+        item.meet = 1'b1;
+        item.meet_setup = setup;
         second = make_command_reuse(command.tag, 2, 0, 0);
         emit_beats(second, second.beats, 0);
-        where = $sformatf("setup %0d cycles behind a restored last beat in the skid register", 1 + 2 * i);
-        check_blocked(setup, blocker, where);
-        wait_idle(where);
+        skid_release(where, restored, marker, follower, item);
         log_check(where);
       end
 
-      // a one-beat command closes with the transfer of its beat, so a setup in the same cycle or behind it is
-      // taken
-      for (int meet = 1; meet >= 0; meet--) begin
-        wait_idle("skid register setups");
-        log_clear();
-        blocker = queue_blocker();
-        command = fixed_command(801 + meet, 0, OP_CHECK, 0, 40);
+      // one-beat commands, which close with the transfer of their beat
+      base = -1;
+      for (int i = 0; i < 3; i++) begin
+        where = $sformatf("setup meeting a one-beat command, case %0d", i);
+        if (i == 2) where = "setup one cycle behind a one-beat command";
+        command = fixed_command(801 + i, 0, OP_CHECK, 0, 40);
+        held.delete();
+        skid_stop(where, (i == 1) ? base : -1, command, held, restored, marker, follower, start);
+        base = start;
         item = emit_beat(command, 0);
         setup = new();
         setup.tag = command.tag;
         setup.word = context_encode(random_context(command.tag, 0, OP_STRIP, 0));
         queue_setup(setup);
-        if (meet) begin
+        if (i < 2) begin
           setup.meet = 1'b1;
           item.meet = 1'b1;
           item.meet_setup = setup;
@@ -3151,9 +3230,12 @@ module betony_pi_tb;
           setup.after = item;
           setup.after_cycles = 1;
         end
-        where = $sformatf("setup %s a one-beat command", meet ? "meeting" : "behind");
-        check_blocked(setup, blocker, where);
-        wait_idle(where);
+        second = make_command_reuse(command.tag, 0, 40, 0);
+        emit_beats(second, second.beats, 0);
+        skid_release(where, restored, marker, follower, item);
+        if (setup.transfer_cycle != item.transfer_cycle + ((i < 2) ? 0 : 1))
+          fail($sformatf("bench: %s: the setup came %0d cycles after the beat", where,
+                         setup.transfer_cycle - item.transfer_cycle));
         log_check(where);
       end
     endtask
