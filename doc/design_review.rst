@@ -302,14 +302,17 @@ of the top-level testbench.
        covers only a repeated read, so the beat waits one more cycle and leaves 13 cycles after its metadata.
      - serious
      - A setup write to the bank of a beat in the skid register waits until the beat has moved, and the command
-       port pauses after a check while the skid register holds a beat. While a restore can arrive, the input is
-       closed in each cycle in which a setup may be written, so no restore loses its read on the pins either. A
-       beat that entered the skid register in the cycle before it moves, with a second setup taken in that
-       cycle, is not covered (Betony-PI specification, Access).
-     - The phase of ``+test=formats`` with one setup into a moving skid beat (13 cycles before, 12 after), and
-       ``+test=formats`` with the instance at ``STREAMS`` = 12 (tag 364, 13 cycles before, 12 after). The case
-       that is not covered fails the phase of ``+test=formats`` with a pair of setups from the sector end's
-       cycle (13 cycles)
+       port pauses after a check while the skid register will hold a beat after the edge, a beat that enters it
+       in that cycle included, so a second setup taken in the cycle in which the beat entered no longer reaches
+       its read. While a restore can arrive, the input is closed in each cycle in which a setup may be written, so
+       no restore loses its read on the pins either, and a restore moving from the skid register whose resume
+       read meets another command's row write uses its read of the cycle before (Betony-PI specification,
+       Access). The input now also closes while a sector end waits for its metadata (R43).
+     - The phases of ``+test=formats`` with a pair of setups into a moving skid beat (13 cycles before the mend,
+       12 after). The skid-register phase of ``+test=formats``, which showed the first case (13 cycles before, 12
+       after), now parks its beat behind a full status queue, since the input closes during a metadata wait
+       (R43), and no phase reaches a setup written as a beat moves from the skid register or the resume read
+       (Betony-PI testbench, Limits)
    * - R39. Every stream holds a stripped PI, and a new command's first beat follows the beat that completes one
        of them in the next cycle. The victim choice counted that stream again only once the completing beat had
        passed stage 3, so the first beat found no victim in its first cycle in stage 1 and waited one cycle for
@@ -344,3 +347,23 @@ of the top-level testbench.
        specification, Restore).
      - The restores among bank losses in ``+test=eviction`` (8 beats over the limit before, up to 15 cycles; none
        after)
+   * - R42. A last beat with ``in_first`` = 0 on a tag with no open command, a protocol error, waits at ingress
+       behind a full status queue while another command on its tag's format is open. The format check counted
+       every last beat at ingress as closing a command of its tag's format, so the count read zero and a write
+       to that format was taken while the open command used it, which then ran its later beats with the new entry.
+     - serious
+     - A last beat at ingress counts as closing only if its tag is open, from a command-state lookup of each
+       stage-1 entry, the beat in the skid register taking its tag as the beat in stage 1 leaves it. The check is
+       registered and used a cycle late (Betony-PI specification, Open commands at ingress).
+     - The phases of ``+test=registers`` with format writes behind a protocol-error last beat (write taken before,
+       ``FORMAT[0]`` 0x616 where 0x220 is expected; refused after)
+   * - R43. A beat transferred into the skid register behind a separate-layout sector's last data beat that waits
+       for its metadata counts its latency from that metadata, but enters stage 1 only a cycle after the wait, so
+       a beat that makes two output beats leaves its second 13 cycles after the metadata.
+     - serious
+     - The input closes while such a sector end waits in stage 1, from registered sector-end flags and word
+       compares, so the beat behind it is transferred after the wait and counts from its own transfer
+       (Betony-PI specification, Restore). The input also stays closed in the cycle in which a wait ends, and in
+       the first cycle of a sector end whose last word came in the cycle of its transfer.
+     - The phases of ``+test=formats`` with two output beats behind a sector end (13 cycles before with the word
+       one or two cycles late, 12 after)

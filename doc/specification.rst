@@ -1179,3 +1179,12 @@ waiting last beat (review case R40).
 At commits f5ae987 and cdce8c4 ingress leaves a gap ahead of a separate-layout sector end whose incoming words
 or outgoing room would come late (Gaps), because such a beat had waited in stage 1 while ingress went on taking
 beats (review cases R31 and R37, the metadata burst and the ``mdo_ready`` stall of ``+test=stalls``).
+
+At commit 090cc03 a last beat at ingress counts as closing a command of its format only if its tag is open, and the
+format check is registered, because a protocol-error last beat behind a full status queue let a write through to
+a format that an open command used (review case R42). The input closes while a separate-layout sector end waits in
+stage 1 for its metadata (Restore), because a beat of two output beats taken behind it into the skid register left
+its second 13 cycles after the metadata (R43). The command port also pauses for a beat that enters the skid
+register in the cycle of a setup's check, and a restore moving from the skid register whose resume read meets
+another command's row write uses its read of the cycle before, because a second setup taken back to back still
+took the bank from a moving beat (R38).
