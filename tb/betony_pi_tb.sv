@@ -2047,7 +2047,7 @@ module betony_pi_tb;
       program_formats();
       skid_bank_setup();
 
-      // a separate-layout sector end held for its metadata word with a beat behind it in the skid register
+      // a separate-layout sector end held for its metadata word with a beat behind it
       program_format(0, format_encode(512, 8, 1, 0, 1));
       program_format(1, format_encode(512, 8, 0, 0, 1));
       for (int delay = 2; delay >= 0; delay--) formats_two_beats_behind_metadata(delay);
@@ -2141,10 +2141,9 @@ module betony_pi_tb;
       log_check(where);
     endtask
 
-    // A first beat of a command in context bank 5 waits in the skid register behind a separate-layout sector's
-    // last data beat, whose metadata word is sent a cycle after that beat, while two setups for other tags of
-    // bank 5 are taken in consecutive cycles, the first shift cycles after the sector end. The first beat must
-    // read its rows as it moves to stage 1 and leave within the limit.
+    // A first beat of a command in context bank 5 follows a separate-layout sector's last data beat, whose
+    // metadata word is sent a cycle after that beat, while two setups for other tags of bank 5 are taken in
+    // consecutive cycles, the first shift cycles after the sector end. The first beat must leave within the limit.
     task formats_skid_setup_pair(int shift);
       bench_command held;
       bench_command first;
