@@ -308,10 +308,10 @@ of the top-level testbench.
        no restore loses its read on the pins either, and a restore moving from the skid register whose resume
        read meets another command's row write uses its read of the cycle before (Betony-PI specification,
        Access). The input now also closes while a sector end waits for its metadata (R43).
-     - The phases of ``+test=formats`` with a pair of setups into a moving skid beat (13 cycles before the mend,
-       12 after). The skid-register phase of ``+test=formats``, which showed the first case (13 cycles before, 12
-       after), now parks its beat behind a full status queue, since the input closes during a metadata wait
-       (R43), and no phase reaches a setup written as a beat moves from the skid register or the resume read
+     - The phases of ``+test=formats`` with a pair of setups behind a held sector end (13 cycles before the mend,
+       12 after, where the beat behind is now taken after the wait). The skid-register phase of ``+test=formats``,
+       which showed the first case (13 cycles before, 12 after), now parks its beat behind a full status queue,
+       since the input closes during a metadata wait (R43). No phase exercises the port's pause or the resume read
        (Betony-PI testbench, Limits)
    * - R39. Every stream holds a stripped PI, and a new command's first beat follows the beat that completes one
        of them in the next cycle. The victim choice counted that stream again only once the completing beat had

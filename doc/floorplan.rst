@@ -18,13 +18,13 @@ south-east, by the east pins. The register port takes the south-west corner besi
    :width: 640
    :alt: placed layout of the base outline
 
-The placed base outline of run 62 (``runs/README.rst``).
+The placed base outline of run 70 (``runs/README.rst``).
 
 .. image:: images/placed_revised.png
    :width: 610
    :alt: placed layout of the revised outline
 
-The placed revised outline of run 65 (``runs/README.rst``), drawn at the same scale: the macros stand where the base
+The placed revised outline of run 71 (``runs/README.rst``), drawn at the same scale: the macros stand where the base
 has them, the die is 5% narrower at its east edge, and the east pins stand 17.334 um further west.
 
 The floorplan script finds every macro by its master and its place in the hierarchy, and places them in

@@ -2,9 +2,9 @@
 Betony-PI integration notes
 ===========================
 
-Betony-PI is one flat hard block, ``betony_pi``, in ASAP7 at 1.475 GHz, with 157,234 cells after synthesis at
-``STREAMS`` = 2 (193,344 after layout in the base outline, run 62, and 194,880 in the revised one, run 65) and 30
-SRAM macros. It sits between the host DMA on its west edge and the buffer manager on its east edge. It is
+Betony-PI is one flat hard block, ``betony_pi``, in ASAP7 at 1.475 GHz, with 153,065 cells after synthesis at
+``STREAMS`` = 2 (198,429 after layout in the base outline, run 70, and 193,017 in the revised one, run 71, whose
+setup is not closed) and 30 SRAM macros. It sits between the host DMA on its west edge and the buffer manager on its east edge. It is
 delivered in two outlines built from one netlist. The base outline is ``betony_pi``, and the revised outline,
 ``betony_pi_revised``, gives the eastern 5% of the base width to the buffer manager. Both outlines were fixed at
 RTL freeze, and their sizes are given in Betony-PI floorplan, Sizes and margins. Its behaviour at the ports is
