@@ -391,16 +391,18 @@ in its first cycle. It still leaves after 13 (review case R24) when it waits one
 * It is a forwarded restore in the cycle after its own command's eviction.
 * It arrived in the cycle right behind a beat that took the last free stream.
 
-While a separate-layout sector's last data beat waits in stage 1 for its metadata, the input is closed, so no
-beat waits behind it in the skid register. A beat behind it would count its latency from that metadata and could
-enter stage 1 only after the wait. It is transferred instead after the wait and counts from its own transfer. The
-hold is formed from registers, ahead of the port. For a beat arriving from the pins it comes from its stream's
-sector-end flags and from word compares made a cycle earlier for either pop of the beat ahead, for a beat moving
-from the skid register from its sector-end mark, and in each later cycle from the wait of the cycle before. A
-restore of a full beat that may need metadata holds the input until its rows show whether it does. Words that
-enter the incoming flop queue in the cycle itself are not counted, so the input also stays closed in the cycle in
-which the wait ends, and in the first cycle of a sector end whose last word arrived on ``mdi`` in the cycle of its
-transfer. Stage 1 is full in the other closed cycles, which therefore cost no throughput.
+While a separate-layout sector's last data beat waits in stage 1 for its metadata, the input is closed, so no beat
+waits behind it in the skid register. A beat behind it would count its latency from that metadata and could enter
+stage 1 only after the wait. It is transferred instead after the wait and counts from its own transfer. The hold is
+formed from registers, ahead of the port. For a beat arriving from the pins it comes from its stream's sector-end
+flags and from word compares made a cycle earlier for either pop of the beat ahead, for a beat moving from the skid
+register from its sector-end mark, and in each later cycle from the wait of the cycle before. A restore of a full
+beat that may need metadata holds the input until its rows show whether it does, and so does a full beat right
+behind a restore of its command, whose position is not known yet. A command's second beat is never a sector end and
+holds nothing. Words that enter the incoming flop queue in the cycle itself are not counted, so the input also
+stays closed in the cycle in which the wait ends, and in the first cycle of a sector end whose last word arrived on
+``mdi`` in the cycle of its transfer. Stage 1 is full in the other closed cycles, which therefore cost no
+throughput.
 
 Flow control
 ============
