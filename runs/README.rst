@@ -671,6 +671,66 @@ is named in its record.
      - 
      - 0
      - 324.4 x 213.6
+   * - 66
+     - the round before its last two changes, 2
+     - 152,735 synthesized, 198,160 after layout
+     - routed, repaired, extracted
+     - +1.0 (placed -53.4)
+     - 0 (placed -7.2)
+     - +4.9
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 67
+     - run 66 in the revised outline
+     - 152,735 synthesized, 192,233 after layout
+     - routed, repaired, extracted
+     - +1.3 (placed -75.6)
+     - 0 (placed -7.3)
+     - +3.1
+     - 
+     - 0
+     - 324.4 x 213.6
+   * - 68
+     - the round before its last change, 2
+     - 152,452 synthesized, 196,887 after layout
+     - routed, repaired, extracted
+     - +3.1 (placed -68.3)
+     - 0 (placed -8.2)
+     - +3.0
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 69
+     - run 68 in the revised outline
+     - 152,452 synthesized, 194,614 after layout
+     - routed, repaired, extracted
+     - +1.9 (placed -52.0)
+     - 0 (placed -3.8)
+     - +0.9
+     - 
+     - 0
+     - 324.4 x 213.6
+   * - 70
+     - commit 090cc03, 2
+     - 153,065 synthesized, 198,429 after layout
+     - routed, repaired, extracted
+     - +4.7 (placed -71.3)
+     - 0 (placed -11.0)
+     - +6.1
+     - 
+     - 0
+     - 341.7 x 213.6
+   * - 71
+     - run 70 in the revised outline
+     - 153,065 synthesized, 193,017 after layout
+     - routed, repaired, extracted
+     - -21.6 (placed -169.0)
+     - -1.32 (placed -43.7)
+     - +3.9
+     - 
+     - 0
+     - 324.4 x 213.6
 
 Records
 -------
@@ -704,3 +764,5 @@ Records
 - ``024-signoff-runs-62-and-63.rst``: the full sign-off runs on runs 62 and 64 (run 63 built again), the phases
   for the mutants that survived them, and run 65, which keeps registers on port paths within the port skew bound,
   with its full sign-off run
+- ``025-format-check-metadata-waits-and-skid-reads.rst``: runs 66 to 71, the format check of protocol-error last
+  beats, the input hold during metadata waits, the skid register's reads, and the sign-off of run 70
